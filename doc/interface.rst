@@ -1,0 +1,204 @@
+.. ===========================================================================
+.. interface.rst : Innsbruck-ME ports, registers and transfer rules
+.. ===========================================================================
+
+=========================
+Innsbruck-ME interfaces
+=========================
+
+1 Ports
+=======
+
+The block's ports are listed below by interface. Inputs are sampled and
+outputs change at the rising edge of the clock named.
+
+================  =========  =====  =====  ===============================================
+Port              Width      Dir    Clock  Use
+================  =========  =====  =====  ===============================================
+clk               1          in            core clock, 12.0 ns
+rst_n             1          in            core-domain reset, active low
+rclk              1          in            register-port clock, 50.0 ns
+rrst_n            1          in            register-port reset, active low
+fill_valid        1          in     clk    fill word offered
+fill_ready        1          out    clk    fill buffer has room
+fill_addr         12         in     clk    fill word address
+fill_data         32         in     clk    fill word
+res_valid         1          out    clk    result word offered
+res_ready         1          in     clk    mode decision takes the word
+res_data          32         out    clk    result word
+reg_req           1          in     rclk   register request, four-phase
+reg_write         1          in     rclk   1 for a write
+reg_addr          8          in     rclk   register byte offset
+reg_wdata         32         in     rclk   write data
+reg_ack           1          out    rclk   acknowledge
+reg_rdata         32         out    rclk   read data, valid while reg_ack is 1
+scan_in           9          in     clk,   chain inputs; chain 8 is on rclk
+                                    rclk
+scan_out          9          out    clk,   chain outputs
+                                    rclk
+scan_en           1          in            scan shift enable
+test_mode         1          in            test mode, changed only in reset
+================  =========  =====  =====  ===============================================
+
+2 Fill port
+===========
+
+2.1 Transfer
+------------
+
+A word is transferred at a rising edge of ``clk`` where ``fill_valid`` and
+``fill_ready`` are both 1. The DMA holds ``fill_addr`` and ``fill_data``
+stable while ``fill_valid`` is 1 and ``fill_ready`` is 0. The block takes
+each word into a two-entry buffer beside the pins. ``fill_ready`` is driven
+by a flop that is 1 while the buffer holds at most one word, so it falls in
+the cycle after the buffer fills. It is 0 during a core reset and rises at
+the first edge after the reset ends. At most one buffered word is written to
+memory per cycle, so the port sustains one word per cycle unless a memory
+defers the write.
+
+2.2 Address map
+---------------
+
+Fill addresses are word addresses. The map is given in the table below.
+
+==============  =====================  ============================================
+fill_addr       Memory                 Word
+==============  =====================  ============================================
+0x000 to 0x7FF  reference              bank ``fill_addr[2:0]``, row ``fill_addr[10:3]``
+0x800 to 0x9FF  data memory            ``fill_addr[8:0]``
+0xA00 to 0xBFF  instruction memory     ``fill_addr[8:0]``
+0xC00 to 0xFFF  none                   accepted and discarded
+==============  =====================  ============================================
+
+The eight words of one reference row therefore go to the eight banks, and
+pixel ``p`` of row ``r`` is byte ``p mod 4`` of fill address
+``8r + p / 4``. Data memory word ``w`` is the core's byte address ``4w``.
+
+2.3 Ordering against the program
+--------------------------------
+
+Fill words are written in the order accepted. When a fill write meets a read
+of the same row, the read returns the old row and the write follows in the
+next cycle with priority, as the specification's section 3.1 states. The
+port gives no completion signal. A word is in memory at most three cycles
+after its transfer unless a store holds data memory port 0, so the DMA
+signals the program through a register (for example PARAM0) after its last
+word.
+
+3 Result port
+=============
+
+A word is transferred at a rising edge of ``clk`` where ``res_valid`` and
+``res_ready`` are both 1. ``res_valid`` and ``res_data`` come from flops.
+``res_data`` is held while ``res_valid`` is 1 and ``res_ready`` is 0. Words
+leave in the order that ``me.out`` pushed them. ``res_valid`` is 0 during a
+core reset, and words in the FIFO are lost. With ``res_ready`` held at 0 the
+FIFO fills after four words and ``me.out`` then stalls the core.
+
+The search program sends the best word of each block (section 5 of the
+specification): cost in bits 31:16, ``dy`` in bits 15:8 and ``dx`` in bits
+7:0, both signed.
+
+4 Register port
+===============
+
+4.1 Handshake
+-------------
+
+The register port uses a four-phase handshake on ``rclk``:
+
+1. The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and
+   ``reg_wdata`` and holds them.
+2. The block performs the access in the core domain and raises ``reg_ack``.
+   For a read, ``reg_rdata`` is valid while ``reg_ack`` is 1.
+3. The host drops ``reg_req``.
+4. The block drops ``reg_ack``.
+
+The host raises ``reg_req`` again only after ``reg_ack`` is 0. An access
+takes about ten ``rclk`` cycles. The block takes a new request only while
+its synchronized copy of the core's acknowledge is 0, so a stale
+acknowledge from before either reset is never taken for a new one. The
+request's fields are captured in ``rclk`` flops without reset when the
+request is taken and are held until the next request is taken.
+
+4.2 Reset during an access
+--------------------------
+
+The outcome of a reset of one domain at each phase is given below. "Before
+the core acts" means before the core domain has performed the access.
+
+=============================  ==========================================  ==========================================
+Phase when the reset begins    Core reset (``rst_n``)                      Register-port reset (``rrst_n``)
+=============================  ==========================================  ==========================================
+1, before the core acts        the access is performed after the reset     the request is dropped and not performed;
+                               ends, and ``reg_ack`` rises then            ``reg_ack`` stays 0
+1, after the core acts and     a write may be lost (cleared by the reset)  the access has been performed;
+before ``reg_ack`` rises       or performed again after it; the host       ``reg_ack`` stays 0
+                               reads the register back to check
+2, ``reg_ack`` is 1            ``reg_ack`` and ``reg_rdata`` hold until    ``reg_ack`` falls at once; the access has
+                               ``reg_req`` falls; a write is then cleared  been performed
+                               by the reset if its register resets
+3 and 4                        the handshake completes normally            ``reg_ack`` falls at once
+=============================  ==========================================  ==========================================
+
+After either reset the host starts its next access with ``reg_req`` low.
+
+4.3 Registers
+-------------
+
+The registers are in the core domain and are listed below. Offsets not
+listed read 0 and ignore writes.
+
+======  ==========  ======  =====  =========================================================
+Offset  Name        Access  Reset  Fields
+======  ==========  ======  =====  =========================================================
+0x00    CTRL        RW      0      bit 0 RUN: writing 1 starts the core at address 0 with
+                                   its pipelines empty; writing 0 halts it. EBREAK clears it
+0x04    STATUS      RO      0      bit 0 RUNNING, bit 1 HALTED (by EBREAK, cleared when RUN
+                                   is written 1), bit 2 RESULTS_EMPTY (result FIFO empty),
+                                   bits 6:4 result FIFO level (0 to 4)
+0x08    PARAM0      RW      0      mailbox word, loaded by the program at 0x1008
+0x0C    PARAM1      RW      0      mailbox word, loaded by the program at 0x100C
+0x10    BLOCKS      RO      0      result words accepted on the result port since the core
+                                   reset, modulo 2^32
+0x14    RING_DEPTH  RO      0      reserved for the change order; reads 0
+======  ==========  ======  =====  =========================================================
+
+The program reads the same registers with loads at byte address
+``0x1000 + offset``. It cannot write them.
+
+5 Search program interface
+==========================
+
+The search program in ``sw/`` processes blocks numbered from 0. Block ``n``
+uses reference window ``n mod 8`` (rows ``32 (n mod 8)`` to
+``32 (n mod 8) + 31``) and the current block at data memory words
+``64 (n mod 2)`` to ``64 (n mod 2) + 63``, row ``r`` in words ``4r`` to
+``4r + 3``. The program waits until PARAM0, the count of blocks whose data
+is loaded, exceeds ``n``. When PARAM1 is not 0 the program executes EBREAK
+after block ``PARAM1 - 1``.
+
+6 Requests that meet
+====================
+
+The table below gives the outcome wherever two requests can meet on one
+address or resource.
+
+==============================================  ============================================================
+Case                                            Outcome
+==============================================  ============================================================
+Fill write and ``me.sad`` read, same row        read first with the old row; write next cycle with priority;
+                                                a read of that row in that cycle waits one cycle
+Fill write and fetch, same word                 as above, the fetch waits
+Fill write and load or ``me.vld``, same word    as above, the load waits
+Fill write and store or ``me.vld`` on data      the core wins; the fill word waits in the buffer
+memory port 0
+Both VRF write ports, one register              ``me.vld`` writes two different quarters, so they never
+                                                meet on one quarter
+``me.vget`` after ``me.vld`` of its register    ``me.vget`` waits for the write
+``me.out`` with the result FIFO full            the core stalls until a word leaves
+``me.best`` with SAD operations in flight       the core stalls until the pipeline and tracker are empty
+Core reset with fill words buffered             the words are discarded; the DMA sends them again
+Core reset with result words in the FIFO        the words are lost
+Register access and a core reset                see section 4.2
+==============================================  ============================================================

@@ -1,0 +1,303 @@
+.. ===========================================================================
+.. specification.rst : Innsbruck-ME block specification
+.. ===========================================================================
+
+=====================================
+Innsbruck-ME motion-estimation engine
+=====================================
+
+1 Design
+========
+
+Innsbruck-ME is the motion-estimation engine of a VGA H.264 encoder. It
+searches a +/-8 pixel window around each 16 x 16 luma block and reports the
+lowest sum of absolute differences (SAD) with its motion vector. The block is
+one flat level, ``innsbruck_me``, in sky130hd with ten SRAM macros, clocked at
+83.3 MHz (12.0 ns).
+
+An RV32I in-order pipeline runs the search program from its own instruction
+memory. A fused custom operation, ``me.sad``, reads one 256-bit reference row,
+aligns 23 pixels at a byte offset and feeds eight SAD lanes. Each lane
+compares sixteen pixels with one row of the current block and accumulates. A
+tracker keeps the lowest cost and its vector, and the program sends one
+result word per block to mode decision.
+
+The engine is loaded through a 32-bit fill port from the fetch DMA, reports
+on a 32-bit result port and is controlled through a four-phase register port
+on its own clock. ``doc/interface.rst`` gives the behaviour at the ports and
+registers in full. This document gives the structure, timing and rules behind
+it.
+
+2 Clocks, resets and modes
+==========================
+
+2.1 Clocks
+----------
+
+The block has two clocks, listed in the table below. SDC clock names equal
+the port names. The clocks are asynchronous to each other in both modes.
+
+=====================  =====  ============  =============  ====================
+Name                   Port   func period   shift period   Uncertainty (setup /
+                                                           hold)
+=====================  =====  ============  =============  ====================
+Core clock             clk    12.0 ns       40.0 ns        0.36 / 0.05 ns
+Register-port clock    rclk   50.0 ns       40.0 ns        1.5 / 0.05 ns
+=====================  =====  ============  =============  ====================
+
+2.2 Resets
+----------
+
+``rst_n`` resets the core domain and ``rrst_n`` the register-port domain.
+Each is taken through a two-flop synchronizer on its own clock, for assertion
+as well as release, so the domain's flops are cleared two clock edges after
+the pin falls and released two edges after it rises. The reset pin must be
+held low for at least three cycles of its clock, with the clock running.
+Assertion is synchronous because an asynchronous clear of a chip-select flop
+could change the select inside a macro's setup window and damage a row.
+
+In test mode the synchronizer is bypassed and the pin drives the clears
+directly. ``test_mode`` changes only while both reset pins are low.
+
+A reset of one domain leaves the other domain running. SRAM contents and the
+vector register file survive every reset. The effect of each reset alone is
+listed in the table below.
+
+=================================  ===========================  ===========================
+Item                               Core reset (``rst_n``)        Register-port reset (``rrst_n``)
+=================================  ===========================  ===========================
+Core, SAD pipeline, tracker        halted, emptied, best cost   running
+                                   0xFFFF
+CTRL, PARAM0, PARAM1, BLOCKS,      cleared to 0                 kept
+STATUS flags
+Fill buffer                        emptied, ``fill_ready`` low  kept
+                                   (accepted words are lost and
+                                   the DMA sends them again)
+Result FIFO                        emptied, ``res_valid`` low   kept
+Register handshake, core side      acknowledge level cleared    acknowledge level follows
+                                                                the dropped request
+Register handshake, rclk side      kept                         ``reg_ack`` low, request
+                                                                dropped
+=================================  ===========================  ===========================
+
+Flops that drive macro pins and output ports are reset only where they carry
+a chip select or a valid flag, which clears to inactive. Address, data and
+mask flops have no reset. A reset therefore either lets a memory write or a
+result word complete whole or stops it whole. No port accepts a transfer
+while the logic behind it is in reset.
+
+2.3 Modes
+---------
+
+The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and
+``test_mode`` are 1 and both clocks run at 25 MHz from the tester. Every
+macro chip select is held inactive while ``test_mode`` is 1, so scan shift
+leaves the memories unchanged.
+
+3 Memories
+==========
+
+The block has ten single-clock macros, each with a read-write port 0 and a
+read port 1. A macro latches its inputs at the rising edge of ``clk`` and
+gives read data after the following falling edge, so read data is captured
+at the next rising edge, next to the macro's pins.
+
+================  ===========  =======================================  =================================
+Instance          Size         Port 0                                   Port 1
+================  ===========  =======================================  =================================
+8 reference       256 x 32     fill writes                              ``me.sad`` row reads
+banks
+Data memory       512 x 32     stores, ``me.vld`` first word, fill      loads, ``me.vld`` second word
+                               writes
+Instruction       512 x 32     fill writes                              instruction fetch
+memory
+================  ===========  =======================================  =================================
+
+A reference row is 256 bits wide and holds 32 pixels. Pixel ``p`` of row
+``r`` lies in bank ``p / 4``, word ``r``, byte ``p mod 4``. The eight banks
+hold 256 rows, which is eight 32 x 32 search windows.
+
+3.1 Accesses that meet
+----------------------
+
+A memory can see a fill write and a read of the same row in one cycle, on
+different ports. The outcome is fixed:
+
+* The read goes first and returns the old row. The write is deferred.
+* In the next cycle the deferred write has priority. It is performed, and a
+  read of the same row in that cycle is not performed and waits one cycle.
+  The reader stalls for that cycle.
+* A core store or ``me.vld`` on data memory port 0 wins over a fill write,
+  which waits in the fill buffer. A deferred write keeps its priority until
+  it is performed.
+
+Reads assert their chip select only when they read, and a stalled or halted
+pipeline does not read. These rules hold for the reference memory against
+``me.sad``, for the data memory against loads and ``me.vld`` and for the
+instruction memory against fetch. A fill word that is accepted is written
+exactly once unless a core reset discards it.
+
+4 Core
+======
+
+4.1 Pipeline
+------------
+
+The core is an in-order RV32I pipeline with five stages (IF, ID, EX, MEM,
+WB) and full forwarding. The fetch address for the next cycle is presented
+to the instruction memory combinationally, so a taken branch or jump, which
+is resolved in EX, costs two cycles. A load followed by a dependent
+instruction costs one cycle. The register file has 31 registers and x0 reads
+0.
+
+FENCE, ECALL and unknown opcodes execute as no-operations. EBREAK halts the
+core once all older instructions have completed, clears CTRL.RUN and sets
+STATUS.HALTED. Loads and stores ignore the address bits below their access
+size, and fetch ignores bits 1:0 of the program counter. The program counter
+wraps within the 2 KB instruction memory.
+
+4.2 Address map
+---------------
+
+The core addresses the data memory and the register block as listed below.
+The instruction memory cannot be read or written by the core.
+
+======================  ================================  ===========================
+Byte address            Target                            Access
+======================  ================================  ===========================
+0x0000 to 0x07FF        data memory, word ``addr[10:2]``   load and store, any size
+0x1000 to 0x101F        register block, word ``addr[4:2]`` load only; stores ignored
+other                   none                              loads return 0, stores ignored
+======================  ================================  ===========================
+
+4.3 Start and halt
+------------------
+
+While CTRL.RUN is 0 the core is held with its pipeline, the SAD pipeline and
+the tracker empty, the program counter at 0 and the best cost at 0xFFFF. A
+write of 1 to RUN starts the program at address 0 with these cleared, so a
+search aborted by clearing RUN leaves nothing behind. Clearing RUN halts the
+core at once. Instructions that have not reached WB are discarded, and a
+store in EX in that cycle is not written.
+
+5 Custom operations
+===================
+
+The operations use the custom-0 opcode (0001011) and select the operation by
+funct3. The table below gives the fields. Unused bits must be 0.
+
+==========  ======  ==================================================================
+Operation   funct3  Fields
+==========  ======  ==================================================================
+me.sad      000     [11:7] offset, [19:15] rs1, [24:20] rs2, [28:25] row, [29] clear,
+                    [30] commit
+me.vld      001     [11:8] vd, [7] half, [19:15] rs1, [31:20] imm (signed)
+me.vget     010     [11:7] rd, [18:15] vs, [21:20] quarter
+me.best     011     [11:7] rd
+me.out      100     [19:15] rs1
+==========  ======  ==================================================================
+
+**me.sad** reads reference row ``(rs1 + row) mod 256`` and compares it with
+vector register ``row``. Lane ``l`` (0 to 7) takes the sixteen pixels that
+start at pixel ``offset + l`` of the reference row and the sixteen pixels of
+the vector register, and adds their absolute differences to its accumulator.
+With ``clear`` set the accumulator is loaded instead. With ``commit`` set,
+each lane's accumulated sum after this row enters the tracker as the cost of
+vector ``dx = offset - 8 + l``, ``dy = rs2`` (signed, -8 to 8). The offset
+must lie in 0 to 9. ``me.sad`` writes no register and issues every cycle.
+
+**me.vld** reads data memory words ``w = (rs1 + imm)[10:2]`` on port 0 and
+``(w + 1) mod 512`` on port 1 in one cycle, and writes them into quarters
+``2 * half`` and ``2 * half + 1`` of vector register ``vd`` through the two
+write ports. Quarter ``q`` of a vector register holds pixels ``4q`` to
+``4q + 3``, pixel ``4q + b`` in byte ``b``. The 16 x 16 block is loaded by 32
+``me.vld``.
+
+**me.vget** writes quarter ``quarter`` of vector register ``vs`` to ``rd``,
+through read port 1. It waits while an older ``me.vld`` has not written its
+register.
+
+**me.best** waits until the SAD pipeline and the tracker are empty, writes
+the best word to ``rd`` and restores the best cost to 0xFFFF, so that the
+next block starts afresh. The best word holds the cost in bits 31:16, ``dy``
+in bits 15:8 and ``dx`` in bits 7:0, both in two's complement. With no
+commit since the last restore it reads cost 0xFFFF with a zero vector.
+
+**me.out** pushes ``rs1`` into the four-entry result FIFO and waits while the
+FIFO is full.
+
+6 SAD pipeline
+==============
+
+``me.sad`` goes through seven stages. Issue to accumulated row SAD is seven
+cycles, the architecture's limit, so no stage may be added. The table below
+lists the work of each stage.
+
+=====  =================  =====================================================
+Stage  Module             Work
+=====  =================  =====================================================
+S0     ``me_core`` (EX)    row address ``rs1 + row``, registered in
+                          ``me_ref_addr``
+S1     ``me_ref_addr``     address to all eight banks, latched at the rising edge
+S2     ``me_ref_bank``     read, data after the falling edge, captured beside each
+                          bank
+S3     ``me_align``,       256-bit bus to the aligner, 23 pixels selected by offset
+       ``me_vrf``          and registered; current row read from VRF port 0 and
+                          registered
+S4     ``me_sad_lane``     sixteen absolute differences, first adder level
+S5     ``me_sad_lane``     rest of the adder tree, row sum registered
+S6     ``me_sad_lane``     16-bit accumulate in one cycle, or load when clear is set
+=====  =================  =====================================================
+
+``me_ref_addr`` also carries each operation's valid flag, offset, row, clear,
+commit and ``dy`` from S1 to S6. When a deferred fill write blocks the S1
+read, S1 holds, S0 and the core stall, and S2 gets an empty slot.
+
+6.1 Tracker
+-----------
+
+The tracker takes the lanes' sums in the cycle after a commit row leaves S6.
+Its first stage finds the lowest sum over the lanes, and the lowest lane
+wins a tie. Its second stage compares that sum with the best cost, and a
+lower sum replaces the best cost and vector. An equal sum does not, so the
+earliest candidate in search order (``dy``, then ``dx``) is kept. The largest
+possible SAD is 16 x 16 x 255 = 65,280, so the restored cost 0xFFFF is
+replaced by the first commit. Commits are at least sixteen cycles apart in
+the search program, and the tracker needs two.
+
+7 Throughput
+============
+
+A +/-8 full search tests 17 x 17 = 289 vectors. The block sits at column 8
+and row 8 of its 32 x 32 window. Each vertical offset takes three passes of
+sixteen rows at byte offsets 0, 8 and 9, which cover ``dx`` from -8 to -1, 0
+to 7 and 1 to 8. The cycle count of one block is derived below.
+
+==========================================  ======
+Item                                        Cycles
+==========================================  ======
+Block load, 32 ``me.vld``                   32
+``me.sad``, 17 x 3 x 16                     816
+Loop control, 17 x (two increments and a    85
+taken branch with a two-cycle penalty)
+Setup, pipeline drain, ``me.best``,         about 22
+``me.out``
+Total                                       about 955
+==========================================  ======
+
+The limit is 1,100 cycles between consecutive result words. The testbench
+measures it on a stream of at least eight blocks while the fill port loads
+the next window and block.
+
+8 Change order
+==============
+
+The change order adds a programmable window depth in register RING_DEPTH
+(offset 0x14, 8 bits). While it is non-zero, the reference read row wraps
+modulo the depth: ``rs1 + row`` is reduced by the depth when it is not below
+it. The compare, subtract and select stand between ``me_ref_addr`` and the
+banks. The fill collision check compares the wrapped row. Legal depths are 0
+(off) and 32 to 240, ``rs1`` must stay below the depth, and RING_DEPTH is
+written only while the core is halted. With these rules ``rs1 + row`` stays
+below 256 and one subtraction suffices. In the base revision word 0x14 reads
+0 and ignores writes.
