@@ -213,6 +213,8 @@ module innsbruck_me
   logic [31:0] wr_data;
   logic [7:0]  ref_wr_cs;
   logic        imem_wr_cs;
+  logic        imem_read_cs;
+  logic        dmem_read_cs;
   logic        s1_valid;
   logic [7:0]  ref_addr;
   logic        ref_hold;
@@ -239,6 +241,7 @@ module innsbruck_me
     .imem_rd_cs      (imem_cs),
     .imem_rd_row     (imem_addr),
     .fetch_hold      (fetch_hold),
+    .imem_read_cs    (imem_read_cs),
     .core_dmem0_cs   (core_dmem0_cs),
     .core_dmem0_we   (core_dmem0_we),
     .core_dmem0_addr (core_dmem0_addr),
@@ -247,6 +250,7 @@ module innsbruck_me
     .dmem1_rd_cs     (dmem1_cs),
     .dmem1_rd_row    (dmem1_addr),
     .dmem_hold       (dmem_hold),
+    .dmem_read_cs    (dmem_read_cs),
     .dmem0_cs        (dmem0_cs),
     .dmem0_we        (dmem0_we),
     .dmem0_addr      (dmem0_addr),
@@ -268,7 +272,7 @@ module innsbruck_me
     .wdata0    (wr_data),
     .wmask0    (4'b1111),
     .rdata0    (imem_rdata0_unused),
-    .cs1       (imem_cs),
+    .cs1       (imem_read_cs),
     .addr1     (imem_addr),
     .rdata1    (imem_rdata)
   );
@@ -282,7 +286,7 @@ module innsbruck_me
     .wdata0    (dmem0_wdata),
     .wmask0    (dmem0_wmask),
     .rdata0    (dmem0_rdata),
-    .cs1       (dmem1_cs),
+    .cs1       (dmem_read_cs),
     .addr1     (dmem1_addr),
     .rdata1    (dmem1_rdata)
   );
