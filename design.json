@@ -7,6 +7,10 @@
     "rtl/me_clock_gate.sv",
     "rtl/me_sram_256x32.sv",
     "rtl/me_sram_512x32.sv",
+    "rtl/me_core_alu.sv",
+    "rtl/me_core_regfile.sv",
+    "rtl/me_core_decode.sv",
+    "rtl/me_core_fetch.sv",
     "rtl/me_core.sv",
     "rtl/me_vrf.sv",
     "rtl/me_ref_addr.sv",
@@ -22,24 +26,66 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 12.0, "target_ns": 12.0},
-    {"port": "rclk", "period_ns": 50.0, "target_ns": 50.0}
+    {
+      "port": "clk",
+      "period_ns": 12.0,
+      "target_ns": 12.0
+    },
+    {
+      "port": "rclk",
+      "period_ns": 50.0,
+      "target_ns": 50.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rrst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rrst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "innsbruck_me_tb",
-    "files": ["model/me_model_pkg.sv", "tb/innsbruck_me_tb.sv"],
+    "files": [
+      "model/me_model_pkg.sv",
+      "tb/innsbruck_me_tb.sv"
+    ],
     "inc": [],
-    "data": ["sw/search.hex", "tests/cases"],
+    "data": [
+      "sw/search.hex",
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/me_model_pkg.sv",
-  "macros": ["sky130_sram_1kbyte_1rw1r_32x256_8", "sky130_sram_2kbyte_1rw1r_32x512_8"],
+  "macros": [
+    "sky130_sram_1kbyte_1rw1r_32x256_8",
+    "sky130_sram_2kbyte_1rw1r_32x512_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "flow/config.tcl", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_search_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["A DSP Architecture for Motion Estimation Accelerating"]}
+  "flow": {
+    "config": "flow/config.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_search_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "A DSP Architecture for Motion Estimation Accelerating"
+    ]
+  }
 }
