@@ -1,0 +1,187 @@
+# ============================================================================
+# settings.tcl : layout settings by stage, libraries and paths
+# ============================================================================
+
+set flow_dir     [file dirname [file normalize [info script]]]
+set project_dir  [file dirname $flow_dir]
+set design_top   innsbruck_me
+
+# ----------------------------------------------------------------------------
+# Paths
+# ----------------------------------------------------------------------------
+
+# Development runs point these at a scratch netlist and folder.
+if {[info exists ::env(ME_NETLIST)]} {
+  set netlist_file $::env(ME_NETLIST)
+} else {
+  set netlist_file $project_dir/build/$design_top/synth/netlist.v
+}
+if {[info exists ::env(ME_BUILD)]} {
+  set build_dir $::env(ME_BUILD)
+} else {
+  set build_dir $project_dir/build/$design_top
+}
+if {[info exists ::env(ME_SDC)]} {
+  set sdc_file $::env(ME_SDC)
+} else {
+  set sdc_file $project_dir/constraints/func.sdc
+}
+
+set floorplan_dir $build_dir/floorplan
+set place_dir     $build_dir/place
+set report_dir    $build_dir/reports
+
+set platform_dir  $::env(FLOW_HOME)/platforms/sky130hd
+set cell_lib_dir  $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set sram_dir      $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+
+set tech_lef      $platform_dir/lef/sky130_fd_sc_hd.tlef
+set cell_lef      $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+set slow_lib      $cell_lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib
+
+set ref_master    sky130_sram_1kbyte_1rw1r_32x256_8
+set mem_master    sky130_sram_2kbyte_1rw1r_32x512_8
+set sram_masters  [list $ref_master $mem_master]
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+set fp(utilization)     0.46
+set fp(aspect)          1.5
+set fp(core_margin)     {2.76 2.72}
+# Planned cell area, used only while the netlist holds no logic yet
+set fp(planned_area)    460000.0
+set fp(site)            unithd
+
+set fp(keepout_size)    200.0
+set fp(outer_channel)   25.0
+set fp(west_channel)    25.0
+set fp(band_channel)    30.0
+set fp(read_gap)        10.0
+set fp(write_gap)       15.0
+set fp(grid_pitch)      6.9
+set fp(grid_offset)     0.8
+set fp(row_min_width)   16.0
+set fp(sparse_size)     40.0
+
+# Reference banks by row, west to east, and their orientations
+set fp(south_banks)     {0 2 4 6}
+set fp(north_banks)     {1 3 5 7}
+set fp(south_orient)    {R0 MY R0 MY}
+set fp(north_orient)    {MX R180 MX R180}
+set fp(band_orient)     R0
+
+set fp(west_pins)  {fill_* clk rst_n scan_in[0] scan_in[1] scan_in[2] scan_in[3]
+                    scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_out[0]
+                    scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]
+                    scan_out[6] scan_out[7] scan_en test_mode}
+set fp(east_pins)  {res_*}
+set fp(south_pins) {reg_* rclk rrst_n scan_in[8] scan_out[8]}
+set fp(pin_hor_layer) met3
+set fp(pin_ver_layer) met2
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set pdn(power_net)    VDD
+set pdn(ground_net)   VSS
+set pdn(rail_width)   0.48
+set pdn(met4_width)   1.6
+set pdn(met4_pitch)   27.14
+set pdn(met4_offset)  3.0
+set pdn(met4_spacing) 2.0
+set pdn(met5_width)   1.6
+set pdn(met5_pitch)   27.2
+set pdn(met5_offset)  13.6
+set pdn(macro_halo)   2.0
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+set scan(clk_chains)  8
+set scan(clk_port)    clk
+set scan(rclk_port)   rclk
+set scan(rclk_chain)  8
+set scan(sync_first)  {*stage1*}
+
+# ----------------------------------------------------------------------------
+# Placement and routing layers
+# ----------------------------------------------------------------------------
+
+set place(threads)       8
+set place(seed)          7
+set place(density)       0.60
+set place(tap_master)    sky130_fd_sc_hd__tapvpwrvgnd_1
+set place(tap_distance)  14
+set place(signal_layers) met1-met4
+set place(clock_layers)  met3-met4
+set place(dont_use) {
+  sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8
+  sky130_fd_sc_hd__lpflow_*
+}
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+
+# The SRAM views carry a 0.04 ns slew limit on address and mask pins that no
+# cell meets. Read a copy without it, so that repair works to the SDC's limit.
+proc sram_lib_copy {master} {
+  global sram_dir build_dir
+  set source $sram_dir/lib/${master}_TT_1p8V_25C.lib
+  set copy   $build_dir/views/${master}_TT_1p8V_25C.lib
+  if {![file exists $copy] || [file mtime $copy] < [file mtime $source]} {
+    file mkdir [file dirname $copy]
+    set in  [open $source r]
+    set out [open $copy w]
+    while {[gets $in line] >= 0} {
+      if {![regexp {^\s*max_transition\s*:\s*0\.04\s*;} $line]} {
+        puts $out $line
+      }
+    }
+    close $in
+    close $out
+  }
+  return $copy
+}
+
+proc read_physical {} {
+  global tech_lef cell_lef sram_dir sram_masters
+  read_lef $tech_lef
+  read_lef $cell_lef
+  foreach master $sram_masters {
+    read_lef $sram_dir/lef/$master.lef
+  }
+}
+
+proc read_timing {} {
+  global slow_lib sram_masters platform_dir place
+  read_liberty $slow_lib
+  foreach master $sram_masters {
+    read_liberty [sram_lib_copy $master]
+  }
+  set_dont_use $place(dont_use)
+}
+
+# Open a saved stage with libraries, constraints and wire values
+proc open_stage {odb_file} {
+  global sdc_file platform_dir place
+  read_db $odb_file
+  read_timing
+  if {[file exists $sdc_file]} {
+    read_sdc $sdc_file
+  } else {
+    puts "WARNING: no constraints at $sdc_file"
+  }
+  source $platform_dir/setRC.tcl
+  set_routing_layers -signal $place(signal_layers) -clock $place(clock_layers)
+}
+
+proc write_stage {dir name} {
+  file mkdir $dir
+  write_db  $dir/$name.odb
+  write_def $dir/$name.def
+}
