@@ -1,0 +1,105 @@
+# ============================================================================
+# Makefile : build and check targets of Innsbruck-ME
+# ============================================================================
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := synth
+
+DESIGN  := innsbruck_me
+BUILD   := build/$(DESIGN)
+SIGNOFF := signoff run signoff/$(DESIGN).toml
+
+PDK_ROOT ?= /opt/pdk
+
+# ----------------------------------------------------------------------------
+# Design files
+# ----------------------------------------------------------------------------
+# Top and sources are read from design.json, in its order
+design_key = $(shell python3 -c 'import json; value = json.load(open("design.json"))["$(1)"]; print(value if isinstance(value, str) else " ".join(value))')
+
+TOP := $(call design_key,top)
+RTL ?= $(call design_key,files)
+
+# ----------------------------------------------------------------------------
+# Kit views
+# ----------------------------------------------------------------------------
+CELL_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
+SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAMS    := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
+
+SLOW_LIB := $(CELL_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+TECH_LEF := $(CELL_DIR)/techlef/sky130_fd_sc_hd__nom.tlef
+CELL_LEF := $(CELL_DIR)/lef/sky130_fd_sc_hd.lef
+
+# Run-time copies of the SRAM views without the 0.04 ns slew limit on the
+# address and mask pins, which no cell can meet. The constraints set the
+# limit that applies there.
+VIEWS     := $(BUILD)/views
+SRAM_LIBS := $(SRAMS:%=$(VIEWS)/%_TT_1p8V_25C.lib)
+
+$(VIEWS)/%.lib: $(SRAM_DIR)/lib/%.lib
+	@mkdir -p $(@D)
+	sed '/max_transition *: *0\.04 *;/d' $< > $@
+
+.PHONY: views
+views: $(SRAM_LIBS)
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+# A stamp lists the checksums of a stage's inputs and the stage's settings.
+# It is rewritten only when they change, so a fresh checkout, whose files
+# are all new, redoes no stage whose inputs are the same.
+define write_stamp
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@echo '$(2)' >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+SYNTH_DIR  := $(BUILD)/synth
+SYNTH_SDC  := constraints/func.sdc
+SYNTH_LIBS  = $(SLOW_LIB) $(SRAM_LIBS)
+SYNTH_LEFS  = $(TECH_LEF) $(CELL_LEF)
+
+SYNTH_INPUTS = design.json $(RTL) $(SYNTH_SDC) constraints/common.tcl \
+               tools/synth.tcl tools/tools.mk $(SYNTH_LIBS) $(SYNTH_LEFS)
+
+include tools/tools.mk
+
+$(SYNTH_DIR)/inputs.sha256: $(SRAM_LIBS) FORCE
+	$(call write_stamp,$(SYNTH_INPUTS),$(SYNTH_VERSION) $(SYNTH_OPTIONS))
+
+$(SYNTH_DIR)/netlist.v: $(SYNTH_DIR)/inputs.sha256
+	@echo "synthesis of $(TOP), log in $(SYNTH_DIR)/synth.log"
+	@$(SYNTHESIZE) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -v '^#' $(SYNTH_DIR)/results.txt
+
+.PHONY: synth
+synth: $(SYNTH_DIR)/netlist.v
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# Early checks of the constraints on a netlist or a placed DEF
+EARLY ?= $(SYNTH_DIR)/netlist.v
+
+.PHONY: early
+early: $(EARLY)
+	$(SIGNOFF) --early $(EARLY) --out build/signoff/early
+
+# ----------------------------------------------------------------------------
+# Program images and tests
+# ----------------------------------------------------------------------------
+include sw/rules.mk
+
+.PHONY: test
+test: $(SW_HEX)
+	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench

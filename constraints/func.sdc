@@ -1,0 +1,31 @@
+# ============================================================================
+# func.sdc : functional-mode constraints
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+create_clock -name clk  -period 12.0 [get_ports clk]
+create_clock -name rclk -period 50.0 [get_ports rclk]
+
+set_clock_uncertainty -setup 0.36 [get_clocks clk]
+set_clock_uncertainty -hold  0.05 [get_clocks clk]
+set_clock_uncertainty -setup 1.5  [get_clocks rclk]
+set_clock_uncertainty -hold  0.05 [get_clocks rclk]
+
+# ----------------------------------------------------------------------------
+# Mode pins
+# ----------------------------------------------------------------------------
+# Functional operation keeps the scan muxes, the reset bypass and the
+# macro select override switched off.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+source [file join [file dirname [file normalize [info script]]] common.tcl]
+
+# ----------------------------------------------------------------------------
+# Scan ports
+# ----------------------------------------------------------------------------
+# The tester reads scan_out only while shifting, so a quarter of the period
+# is left outside, as in shift mode
+scan_budget 3.0

@@ -1,0 +1,29 @@
+# ============================================================================
+# shift.sdc : scan shift constraints
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+create_clock -name clk  -period 40.0 [get_ports clk]
+create_clock -name rclk -period 40.0 [get_ports rclk]
+
+set_clock_uncertainty -setup 0.36 [get_clocks clk]
+set_clock_uncertainty -hold  0.05 [get_clocks clk]
+set_clock_uncertainty -setup 1.5  [get_clocks rclk]
+set_clock_uncertainty -hold  0.05 [get_clocks rclk]
+
+# ----------------------------------------------------------------------------
+# Mode pins
+# ----------------------------------------------------------------------------
+# Shift selects the scan inputs of every flop, opens the clock gates and
+# lets the reset pins drive the clears directly.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+source [file join [file dirname [file normalize [info script]]] common.tcl]
+
+# ----------------------------------------------------------------------------
+# Scan ports
+# ----------------------------------------------------------------------------
+scan_budget 10.0
