@@ -176,8 +176,8 @@ foreach layer_name {met1 met2 met3 met4} {
 
 proc expected_edge {name} {
   global fp
-  foreach edge {west east south} {
-    foreach pattern $fp(${edge}_pins) {
+  foreach {group edge} $fp(pin_edges) {
+    foreach pattern $fp($group) {
       if {[string match $pattern $name] || $pattern eq $name} {
         return $edge
       }
@@ -228,57 +228,60 @@ puts "Ports checked: $ports"
 # Macros
 # ----------------------------------------------------------------------------
 
-# Orientations as set in the settings, and every reference macro's read data
-# pins (dout1) on the edge that faces the band.
-set die_middle [expr {([$die yMin] + [$die yMax]) / 2}]
+# Orientations as the arrangement sets them, and the read data pins (dout1)
+# of every macro on the side that the arrangement gives.
+foreach {macro macro_orient read_side} $fp(macros,$fp(arrangement)) {
+  set want_orient($macro) $macro_orient
+  set want_side($macro) $read_side
+}
 set macros 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
+  if {$master ni $sram_masters} {
+    continue
+  }
+  incr macros
   set name [$inst getName]
-  set orient [$inst getOrient]
-  if {$master eq $ref_master} {
-    incr macros
-    if {![regexp {g_bank\\?\[(\d+)\\?\]} $name -> bank]} {
-      fail "reference macro $name has no bank number"
-      continue
-    }
-    foreach row {south north} {
-      set index [lsearch -exact $fp(${row}_banks) $bank]
-      if {$index >= 0} {
-        set want [lindex $fp(${row}_orient) $index]
-        set want_row $row
-      }
-    }
-    if {$orient ne $want} {
-      fail "bank $bank is $orient, not $want"
-    }
-    set box [$inst getBBox]
-    set centre [expr {([$box yMin] + [$box yMax]) / 2}]
-    set read_y 0
-    set read_pins 0
-    foreach iterm [$inst getITerms] {
-      if {[string match dout1* [[$iterm getMTerm] getName]]} {
-        set pin_box [$iterm getBBox]
-        set read_y [expr {$read_y + ([$pin_box yMin] + [$pin_box yMax]) / 2}]
-        incr read_pins
-      }
-    }
-    set read_y [expr {$read_y / max(1, $read_pins)}]
-    set in_south [expr {$centre < $die_middle}]
-    if {$in_south != ($want_row eq "south")} {
-      fail "bank $bank lies in the wrong row"
-    }
-    if {($in_south && $read_y < $centre) || (!$in_south && $read_y > $centre)} {
-      fail "bank $bank has its read pins away from the band"
-    }
-  } elseif {$master eq $mem_master} {
-    incr macros
-    if {$orient ne $fp(band_orient)} {
-      fail "$name is $orient, not $fp(band_orient)"
+  if {[regexp {g_bank\\?\[(\d+)\\?\]} $name -> bank]} {
+    set macro bank$bank
+  } elseif {[string match *u_imem* $name]} {
+    set macro imem
+  } elseif {[string match *u_dmem* $name]} {
+    set macro dmem
+  } else {
+    fail "macro $name is neither a bank nor a memory"
+    continue
+  }
+  if {[$inst getOrient] ne $want_orient($macro)} {
+    fail "$macro is [$inst getOrient], not $want_orient($macro)"
+  }
+  set box [$inst getBBox]
+  set x_sum 0.0
+  set y_sum 0.0
+  set read_pins 0
+  foreach iterm [$inst getITerms] {
+    if {[string match dout1* [[$iterm getMTerm] getName]]} {
+      set pin_box [$iterm getBBox]
+      set x_sum [expr {$x_sum + ([$pin_box xMin] + [$pin_box xMax]) / 2.0}]
+      set y_sum [expr {$y_sum + ([$pin_box yMin] + [$pin_box yMax]) / 2.0}]
+      incr read_pins
     }
   }
-  if {$master in $sram_masters && [$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
-    fail "$name is not fixed"
+  if {$read_pins == 0} {
+    fail "$macro has no read data pins"
+    continue
+  }
+  set x [expr {$x_sum / $read_pins}]
+  set y [expr {$y_sum / $read_pins}]
+  set distance [dict create \
+    west  [expr {$x - [$box xMin]}] east  [expr {[$box xMax] - $x}] \
+    south [expr {$y - [$box yMin]}] north [expr {[$box yMax] - $y}]]
+  set side [lindex [lsort -real -stride 2 -index 1 $distance] 0]
+  if {$side ne $want_side($macro)} {
+    fail "$macro has its read pins on the $side side, not the $want_side($macro) side"
+  }
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    fail "$macro is not fixed"
   }
 }
 if {$macros != 10} {

@@ -11,6 +11,8 @@ link_design $design_top
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
+set arrangement $fp(arrangement)
+puts "Floorplan: arrangement $arrangement"
 
 # ----------------------------------------------------------------------------
 # Cell and macro area from the netlist
@@ -34,44 +36,50 @@ if {$cell_area < 0.1 * $fp(planned_area)} {
   set sizing_area $cell_area
 }
 
-# ----------------------------------------------------------------------------
-# Die and core
-# ----------------------------------------------------------------------------
-
-# The keep-out counts only where it overlaps the core.
-lassign $fp(core_margin) margin_x margin_y
-set keepout_core_area [expr {($fp(keepout_size) - $margin_x) * ($fp(keepout_size) - $margin_y)}]
-set core_target [expr {$sizing_area / $fp(utilization) + $macro_area + $keepout_core_area}]
-
-# Solve (a*H - 2mx)(H - 2my) = core area for the die height H.
-set a $fp(aspect)
-set qb [expr {-2.0 * ($a * $margin_y + $margin_x)}]
-set qc [expr {4.0 * $margin_x * $margin_y - $core_target}]
-set die_height [expr {(-$qb + sqrt($qb * $qb - 4.0 * $a * $qc)) / (2.0 * $a)}]
-set die_height [expr {round($die_height * 100.0) / 100.0}]
-set die_width  [expr {round($a * $die_height * 100.0) / 100.0}]
-
-initialize_floorplan \
-  -die_area  [list 0 0 $die_width $die_height] \
-  -core_area [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]] \
-  -site      $fp(site)
-source $platform_dir/make_tracks.tcl
-
-set core [$block getCoreArea]
-set core_x0 [expr {[$core xMin] / double($dbu)}]
-set core_y0 [expr {[$core yMin] / double($dbu)}]
-set core_x1 [expr {[$core xMax] / double($dbu)}]
-set core_y1 [expr {[$core yMax] / double($dbu)}]
-set site_width [expr {[[[lindex [$block getRows] 0] getSite] getWidth] / double($dbu)}]
-
-puts [format "Floorplan: cells %.0f um2, macros %.0f um2, core target %.0f um2" \
-  $cell_area $macro_area $core_target]
-puts [format "Floorplan: die %.2f x %.2f um, core %.2f %.2f %.2f %.2f" \
-  $die_width $die_height $core_x0 $core_y0 $core_x1 $core_y1]
+set ref_master_db [[ord::get_db] findMaster $ref_master]
+set mem_master_db [[ord::get_db] findMaster $mem_master]
+set ref_w [expr {[$ref_master_db getWidth]  / double($dbu)}]
+set ref_h [expr {[$ref_master_db getHeight] / double($dbu)}]
+set mem_w [expr {[$mem_master_db getWidth]  / double($dbu)}]
+set mem_h [expr {[$mem_master_db getHeight] / double($dbu)}]
 
 # ----------------------------------------------------------------------------
 # Macro geometry
 # ----------------------------------------------------------------------------
+
+# Side of the placed macro that each side of the unrotated macro lands on
+set side_map {
+  R0   {north north south south east east west west}
+  MX   {north south south north east east west west}
+  MY   {north north south south east west west east}
+  R180 {north south south north east west west east}
+  R90  {north west west south south east east north}
+  R270 {north east east south south west west north}
+}
+
+# Port 1 (read) pins sit on the north and east sides of the unrotated
+# macro, port 0 (write) pins on the south and west sides.
+proc port_on_side {orient side} {
+  global side_map
+  dict for {r0_side placed} [dict get $side_map $orient] {
+    if {$placed eq $side} {
+      return [expr {$r0_side in {north east} ? "read" : "write"}]
+    }
+  }
+}
+
+proc macro_size {macro orient} {
+  global ref_w ref_h mem_w mem_h
+  if {[string match bank* $macro]} {
+    set size [list $ref_w $ref_h]
+  } else {
+    set size [list $mem_w $mem_h]
+  }
+  if {$orient in {R90 R270}} {
+    set size [lreverse $size]
+  }
+  return $size
+}
 
 proc snap_site {x {mode round}} {
   global core_x0 site_width
@@ -88,14 +96,9 @@ proc top_on_grid {top mode} {
   return [expr {round(($k * $fp(grid_pitch) + $fp(grid_offset)) * 1000.0) / 1000.0}]
 }
 
-# Port 1 address pins sit on the macro's east edge in R0, port 0 on the west.
-proc read_edge_east {orient} {
-  return [expr {$orient in {R0 MX}}]
-}
-
 proc row_gap {left_orient right_orient} {
   global fp site_width
-  if {[read_edge_east $left_orient] && ![read_edge_east $right_orient]} {
+  if {[port_on_side $left_orient east] eq "read" && [port_on_side $right_orient west] eq "read"} {
     set gap $fp(read_gap)
   } else {
     set gap $fp(write_gap)
@@ -103,104 +106,200 @@ proc row_gap {left_orient right_orient} {
   return [expr {ceil($gap / $site_width - 1e-6) * $site_width}]
 }
 
-set ref_insts {}
-set imem_inst {}
-set dmem_inst {}
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  set name [$inst getName]
-  if {$master eq $ref_master && [regexp {g_bank\\?\[(\d+)\\?\]} $name -> bank]} {
-    set ref_inst($bank) $inst
-  } elseif {$master eq $mem_master && [string match *u_imem* $name]} {
-    set imem_inst $inst
-  } elseif {$master eq $mem_master && [string match *u_dmem* $name]} {
-    set dmem_inst $inst
+# Macros west to east from x, bottoms at y (south) or tops at y (north)
+proc macro_row {macros x y align} {
+  global orient
+  set row {}
+  set previous ""
+  foreach macro $macros {
+    lassign [macro_size $macro $orient($macro)] w h
+    if {$previous ne ""} {
+      set x [expr {$x + [row_gap $orient($previous) $orient($macro)]}]
+    }
+    set macro_y [expr {$align eq "top" ? [top_on_grid $y down] - $h : $y}]
+    lappend row [list $macro $x $macro_y]
+    set x [expr {$x + $w}]
+    set previous $macro
   }
-}
-if {[array size ref_inst] != 8 || $imem_inst eq "" || $dmem_inst eq ""} {
-  error "expected eight reference banks, an instruction and a data memory"
+  return $row
 }
 
-set ref_master_db [[ord::get_db] findMaster $ref_master]
-set mem_master_db [[ord::get_db] findMaster $mem_master]
-set ref_w [expr {[$ref_master_db getWidth]  / double($dbu)}]
-set ref_h [expr {[$ref_master_db getHeight] / double($dbu)}]
-set mem_w [expr {[$mem_master_db getWidth]  / double($dbu)}]
-set mem_h [expr {[$mem_master_db getHeight] / double($dbu)}]
+proc row_width {macros} {
+  global orient
+  set width 0.0
+  set previous ""
+  foreach macro $macros {
+    if {$previous ne ""} {
+      set width [expr {$width + [row_gap $orient($previous) $orient($macro)]}]
+    }
+    set width [expr {$width + [lindex [macro_size $macro $orient($macro)] 0]}]
+    set previous $macro
+  }
+  return $width
+}
+
+foreach {macro macro_orient read_side} $fp(macros,$arrangement) {
+  set orient($macro) $macro_orient
+}
+
+# ----------------------------------------------------------------------------
+# Die and core
+# ----------------------------------------------------------------------------
+
+lassign $fp(core_margin) margin_x margin_y
+set keepout_core_area [expr {($fp(keepout_size) - $margin_x) * ($fp(keepout_size) - $margin_y)}]
+foreach lib [[ord::get_db] getLibs] {
+  set site [$lib findSite $fp(site)]
+  if {$site ne "NULL" && $site ne ""} {
+    set site_width [expr {[$site getWidth] / double($dbu)}]
+  }
+}
+set a $fp(aspect)
+
+if {$fp(outline,$arrangement) eq "fit"} {
+  # North row of four with its west channel, a write channel and the keep-out
+  set die_width [expr {$margin_x + $fp(west_channel) + [row_width {bank1 bank3 bank5 bank7}] \
+    + $fp(outer_channel) + $fp(keepout_size)}]
+  set die_width [expr {ceil($die_width * 10.0) / 10.0}]
+  set die_height [expr {ceil($die_width / $a * 10.0) / 10.0}]
+  set die_width [expr {round($a * $die_height * 100.0) / 100.0}]
+} else {
+  # Solve (a*H - 2mx)(H - 2my) = core area for the die height H.
+  set core_target [expr {$sizing_area / $fp(utilization) + $macro_area + $keepout_core_area}]
+  set qb [expr {-2.0 * ($a * $margin_y + $margin_x)}]
+  set qc [expr {4.0 * $margin_x * $margin_y - $core_target}]
+  set die_height [expr {(-$qb + sqrt($qb * $qb - 4.0 * $a * $qc)) / (2.0 * $a)}]
+  set die_height [expr {round($die_height * 100.0) / 100.0}]
+  set die_width  [expr {round($a * $die_height * 100.0) / 100.0}]
+}
+
+initialize_floorplan \
+  -die_area  [list 0 0 $die_width $die_height] \
+  -core_area [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]] \
+  -site      $fp(site)
+source $platform_dir/make_tracks.tcl
+
+set core [$block getCoreArea]
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+set core_x1 [expr {[$core xMax] / double($dbu)}]
+set core_y1 [expr {[$core yMax] / double($dbu)}]
+
+set free_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0) - $macro_area - $keepout_core_area}]
+puts [format "Floorplan: cells %.0f um2, macros %.0f um2, free %.0f um2, starting utilization %.2f%%" \
+  $cell_area $macro_area $free_area [expr {100.0 * $cell_area / $free_area}]]
+puts [format "Floorplan: die %.2f x %.2f um, core %.2f %.2f %.2f %.2f" \
+  $die_width $die_height $core_x0 $core_y0 $core_x1 $core_y1]
 
 set keepout_x0 [expr {$die_width  - $fp(keepout_size)}]
 set keepout_y0 [expr {$die_height - $fp(keepout_size)}]
 
 # ----------------------------------------------------------------------------
-# Reference rows
+# Macro instances
+# ----------------------------------------------------------------------------
+
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  set name [$inst getName]
+  if {$master eq $ref_master && [regexp {g_bank\\?\[(\d+)\\?\]} $name -> bank]} {
+    set macro_inst(bank$bank) $inst
+  } elseif {$master eq $mem_master && [string match *u_imem* $name]} {
+    set macro_inst(imem) $inst
+  } elseif {$master eq $mem_master && [string match *u_dmem* $name]} {
+    set macro_inst(dmem) $inst
+  }
+}
+if {[array size macro_inst] != 10} {
+  error "expected eight reference banks, an instruction and a data memory"
+}
+
+# ----------------------------------------------------------------------------
+# Arrangement
 # ----------------------------------------------------------------------------
 
 # Banks alternate between the rows west to east (0 south, 1 north, 2 south
-# and so on), so that pixels 0 to 31 run west to east across both rows. Each
-# aligner output takes ten neighbouring pixels, which then lie in neighbouring
-# banks. Banks 0 to 3 in one row would put pixels 15 and 16 at opposite ends.
-
-proc row_width {orients} {
-  global ref_w
-  set width [expr {[llength $orients] * $ref_w}]
-  for {set i 1} {$i < [llength $orients]} {incr i} {
-    set width [expr {$width + [row_gap [lindex $orients [expr {$i - 1}]] [lindex $orients $i]]}]
-  }
-  return $width
-}
+# and so on), so that pixels 0 to 31 run west to east. Each aligner output
+# takes ten neighbouring pixels, which then lie in neighbouring banks.
 
 set south_top [top_on_grid [expr {$fp(outer_channel) + $ref_h}] up]
 set south_y   [expr {$south_top - $ref_h}]
 set north_top [top_on_grid [expr {$die_height - $fp(outer_channel)}] down]
-set north_y   [expr {$north_top - $ref_h}]
+set west_x    [snap_site [expr {$core_x0 + $fp(west_channel)}] up]
+set placements [macro_row {bank0 bank2 bank4 bank6} $west_x $south_y bottom]
+set band_y0 $south_top
 
-# The north row gets what is left of its west channel beside the keep-out.
-set north_room [expr {$keepout_x0 - $core_x0 - [row_width $fp(north_orient)]}]
-set north_west [expr {max(0.0, min($fp(west_channel), $north_room))}]
-puts [format "Floorplan: north row west channel %.2f um, room beside keep-out %.2f um" \
-  $north_west $north_room]
-
-set placements {}
-foreach row {south north} {
-  set banks   $fp(${row}_banks)
-  set orients $fp(${row}_orient)
-  if {$row eq "south"} {
-    set x [snap_site [expr {$core_x0 + $fp(west_channel)}] up]
-    set y $south_y
-  } else {
-    set x [snap_site [expr {$core_x0 + $north_west}] down]
-    set y $north_y
+switch $arrangement {
+  plan {
+    lappend placements {*}[macro_row {bank1 bank3 bank5 bank7} $west_x $north_top top]
+    set band_y1 [expr {$north_top - $ref_h}]
+    set mem_y [expr {[top_on_grid [expr {($band_y0 + $band_y1 + $mem_h) / 2.0}] round] - $mem_h}]
+    set imem_x [snap_site $fp(band_channel) up]
+    set dmem_x [snap_site [expr {$die_width - $fp(band_channel) - $mem_w}] down]
+    lappend placements [list imem $imem_x $mem_y] [list dmem $dmem_x $mem_y]
+    set logic_x0 [expr {$imem_x + $mem_w}]
+    set logic_x1 $dmem_x
+    set regions [list \
+      band_west [list [list $core_x0 $band_y0 $logic_x0 $band_y1]] \
+      datapath  [list [list $logic_x0 $band_y0 $logic_x1 $band_y1]] \
+      band_east [list [list $logic_x1 $band_y0 $core_x1 $band_y1]]]
   }
-  for {set i 0} {$i < [llength $banks]} {incr i} {
-    set orient [lindex $orients $i]
-    if {$i > 0} {
-      set x [expr {$x + $ref_w + [row_gap [lindex $orients [expr {$i - 1}]] $orient]}]
-    }
-    set macro_y $y
-    # Too little room beside the keep-out: drop the last macro below it, write
-    # port up into a channel along the keep-out's south edge.
-    if {$row eq "north" && $x + $ref_w > $keepout_x0 + 1e-3} {
-      set lowered_top [top_on_grid [expr {$keepout_y0 - $fp(outer_channel)}] down]
-      set macro_y [expr {$lowered_top - $ref_h}]
-      set x [snap_site [expr {$core_x1 - $ref_w}] down]
-      puts "WARNING: north bank [lindex $banks $i] lowered below the keep-out"
-    }
-    lappend placements [list $ref_inst([lindex $banks $i]) $x $macro_y $orient $ref_w $ref_h]
+  lowered_west {
+    # Bank 7 drops below the keep-out, write port up into a channel along
+    # the keep-out's south edge. The data memory moves west beside the
+    # instruction memory, since the lowered bank leaves too little height
+    # for it at the band's east end.
+    lappend placements {*}[macro_row {bank1 bank3 bank5} $west_x $north_top top]
+    set bank7_top [top_on_grid [expr {$keepout_y0 - $fp(outer_channel)}] down]
+    set bank7_x [snap_site [expr {$core_x1 - $fp(outer_channel) - $ref_w}] down]
+    set bank7_y [expr {$bank7_top - $ref_h}]
+    lappend placements [list bank7 $bank7_x $bank7_y]
+    set band_y1 [expr {$north_top - $ref_h}]
+    set mem_y [expr {[top_on_grid [expr {($band_y0 + $band_y1 + $mem_h) / 2.0}] round] - $mem_h}]
+    set imem_x [snap_site $fp(band_channel) up]
+    set dmem_x [snap_site [expr {$imem_x + $mem_w + $fp(band_channel)}] up]
+    lappend placements [list imem $imem_x $mem_y] [list dmem $dmem_x $mem_y]
+    set logic_x0 [expr {$dmem_x + $mem_w}]
+    set logic_x1 $core_x1
+    set north_x1 [expr {$west_x + [row_width {bank1 bank3 bank5}]}]
+    set regions [list \
+      band_west [list [list $core_x0 $band_y0 $logic_x0 $band_y1]] \
+      datapath  [list [list $logic_x0 $band_y0 $core_x1 $bank7_y] \
+                      [list $logic_x0 $bank7_y $bank7_x $band_y1]] \
+      north_east [list [list $north_x1 $band_y1 $bank7_x $north_top] \
+                       [list $bank7_x $bank7_top $keepout_x0 $north_top]]]
+  }
+  dmem_north -
+  imem_north {
+    # One memory heads the north row. Banks 5 and 7 stand turned in the
+    # band, read ports facing the datapath between them, write ports facing
+    # the other memory and the east edge.
+    set north_mem [expr {$arrangement eq "dmem_north" ? "dmem" : "imem"}]
+    set band_mem  [expr {$arrangement eq "dmem_north" ? "imem" : "dmem"}]
+    lappend placements {*}[macro_row [list $north_mem bank1 bank3] $west_x $north_top top]
+    set band_y1 [expr {$north_top - $ref_h}]
+    set mem_band_y1 [expr {$north_top - $mem_h}]
+    set mem_y [expr {[top_on_grid [expr {($band_y0 + $mem_band_y1 + $mem_h) / 2.0}] round] - $mem_h}]
+    set mem_x [snap_site $fp(band_channel) up]
+    lassign [macro_size bank5 $orient(bank5)] turned_w turned_h
+    set turned_y [expr {[top_on_grid [expr {($band_y0 + $band_y1 + $turned_h) / 2.0}] round] - $turned_h}]
+    set bank5_x [snap_site [expr {$mem_x + $mem_w + $fp(band_channel)}] up]
+    set bank7_x [snap_site [expr {$core_x1 - $fp(outer_channel) - $turned_w}] down]
+    lappend placements [list $band_mem $mem_x $mem_y] \
+      [list bank5 $bank5_x $turned_y] [list bank7 $bank7_x $turned_y]
+    set logic_x0 [expr {$bank5_x + $turned_w}]
+    set logic_x1 $bank7_x
+    set north_x1 [expr {$west_x + [row_width [list $north_mem bank1 bank3]]}]
+    set regions [list \
+      band_west [list [list $core_x0 $band_y0 $bank5_x $band_y1]] \
+      turned    [list [list $bank5_x $band_y0 $logic_x0 $band_y1] \
+                      [list $logic_x1 $band_y0 $core_x1 $band_y1]] \
+      datapath  [list [list $logic_x0 $band_y0 $logic_x1 $band_y1]] \
+      north_east [list [list $north_x1 $band_y1 $keepout_x0 $north_top]]]
   }
 }
-
-# ----------------------------------------------------------------------------
-# Band memories
-# ----------------------------------------------------------------------------
-
-set band_y0 $south_top
-set band_y1 $north_y
-set mem_top [top_on_grid [expr {($band_y0 + $band_y1 + $mem_h) / 2.0}] round]
-set mem_y   [expr {$mem_top - $mem_h}]
-set imem_x  [snap_site $fp(band_channel) up]
-set dmem_x  [snap_site [expr {$die_width - $fp(band_channel) - $mem_w}] down]
-lappend placements [list $imem_inst $imem_x $mem_y $fp(band_orient) $mem_w $mem_h]
-lappend placements [list $dmem_inst $dmem_x $mem_y $fp(band_orient) $mem_w $mem_h]
+set regions [linsert $regions 0 \
+  south [list [list $core_x0 $core_y0 $core_x1 $south_y]] \
+  north [list [list $core_x0 $north_top $keepout_x0 $core_y1]]]
 
 # ----------------------------------------------------------------------------
 # Place and check
@@ -208,13 +307,15 @@ lappend placements [list $dmem_inst $dmem_x $mem_y $fp(band_orient) $mem_w $mem_
 
 set boxes {}
 foreach placement $placements {
-  lassign $placement inst x y orient w h
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  lassign $placement macro x y
+  set inst $macro_inst($macro)
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient($macro) -exact
   $inst setPlacementStatus FIRM
   set box [$inst getBBox]
-  lappend boxes [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  puts [format "Macro %-40s %-5s %9.3f %9.3f" [$inst getName] $orient \
-    [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+  lappend boxes [list $macro [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  puts [format "Macro %-6s %-40s %-5s %9.3f %9.3f %9.3f %9.3f" $macro [$inst getName] $orient($macro) \
+    [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+    [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
 }
 
 set keepout_dbu [list [expr {round($keepout_x0 * $dbu)}] [expr {round($keepout_y0 * $dbu)}] \
@@ -264,13 +365,13 @@ foreach row [$block getRows] {
   set site     [$row getSite]
   set name     [$row getName]
   set origin   [$row getOrigin]
-  set orient   [$row getOrient]
+  set row_orient [$row getOrient]
   set spacing  [$row getSpacing]
   set sites    [expr {($kx0 - [lindex $origin 0]) / $spacing}]
   odb::dbRow_destroy $row
   if {$sites > 0} {
     odb::dbRow_create $block $name $site [lindex $origin 0] [lindex $origin 1] \
-      $orient HORIZONTAL $sites $spacing
+      $row_orient HORIZONTAL $sites $spacing
   }
 }
 
@@ -289,44 +390,68 @@ tapcell \
 # Channel blockages
 # ----------------------------------------------------------------------------
 
-# Soft blockages keep the placer's logic out of the channels around the
-# reference rows, where the fill and read-address buses run. Buffers may
-# still go there.
+# Soft blockages keep the placer's logic out of every gap under 35 um
+# between a macro and its neighbour or the core edge, where the fill and
+# read-address buses run. Buffers may still go there.
+set keepout_box [list $keepout_x0 $keepout_y0 $die_width $die_height]
+set obstacles [lmap box $boxes {
+  lassign $box name x0 y0 x1 y1
+  list [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}]
+}]
 set channels {}
-lappend channels [list $core_x0 $core_y0 $core_x1 $south_y]
-lappend channels [list $core_x0 $north_top $keepout_x0 $core_y1]
-foreach placement [lrange $placements 0 7] {
-  lassign $placement inst x y orient w h
-  set row_y0 $y
-  set row_y1 [expr {$y + $h}]
-  set neighbour_x $core_x0
-  foreach other [lrange $placements 0 7] {
-    lassign $other other_inst ox oy
-    if {$oy == $y && $ox + $w <= $x + 1e-3 && $ox + $w > $neighbour_x} {
-      set neighbour_x [expr {$ox + $w}]
+foreach box $obstacles {
+  lassign $box x0 y0 x1 y1
+  set nearest [dict create \
+    west  [list $core_x0 $x0] east  [list $x1 $core_x1] \
+    south [list $core_y0 $y0] north [list $y1 $core_y1]]
+  foreach other [concat $obstacles [list $keepout_box]] {
+    lassign $other ox0 oy0 ox1 oy1
+    if {$other eq $box} {
+      continue
+    }
+    if {$oy0 < $y1 && $y0 < $oy1} {
+      if {$ox1 <= $x0 && $ox1 > [lindex [dict get $nearest west] 0]} {
+        dict set nearest west [list $ox1 $x0]
+      }
+      if {$ox0 >= $x1 && $ox0 < [lindex [dict get $nearest east] 1]} {
+        dict set nearest east [list $x1 $ox0]
+      }
+    }
+    if {$ox0 < $x1 && $x0 < $ox1} {
+      if {$oy1 <= $y0 && $oy1 > [lindex [dict get $nearest south] 0]} {
+        dict set nearest south [list $oy1 $y0]
+      }
+      if {$oy0 >= $y1 && $oy0 < [lindex [dict get $nearest north] 1]} {
+        dict set nearest north [list $y1 $oy0]
+      }
     }
   }
-  if {$x - $neighbour_x > 0.1} {
-    lappend channels [list $neighbour_x $row_y0 $x $row_y1]
+  dict for {side span} $nearest {
+    lassign $span from to
+    if {$to - $from <= 0.1 || $to - $from >= $fp(channel_width)} {
+      continue
+    }
+    if {$side in {west east}} {
+      lappend channels [list $from $y0 $to $y1]
+    } else {
+      lappend channels [list $x0 $from $x1 $to]
+    }
   }
 }
-foreach channel $channels {
-  lassign $channel x0 y0 x1 y1
-  if {$x1 - $x0 > 0.1 && $y1 - $y0 > 0.1} {
-    create_blockage -region [list $x0 $y0 $x1 $y1] -soft
-  }
+foreach channel [lsort -unique $channels] {
+  create_blockage -region $channel -soft
 }
+puts "Floorplan: [llength [lsort -unique $channels]] channel blockages"
 
 # ----------------------------------------------------------------------------
 # Low-density area
 # ----------------------------------------------------------------------------
 
-# Kept nearly empty in the middle of the band, beside the SAD address stage
-# and the register block, so that a later change can add logic there. It is
-# a soft blockage, because the taps under a partial one fail the placement
-# check.
-set band_x0 [expr {$imem_x + $mem_w}]
-set sparse_x [expr {($band_x0 + $dmem_x - $fp(sparse_size)) / 2.0}]
+# Kept nearly empty in the middle of the datapath, beside the SAD address
+# stage and the register block, so that a later change can add logic there.
+# It is a soft blockage, because the taps under a partial one fail the
+# placement check.
+set sparse_x [expr {($logic_x0 + $logic_x1 - $fp(sparse_size)) / 2.0}]
 set sparse_y [expr {($band_y0 + $band_y1 - $fp(sparse_size)) / 2.0}]
 create_blockage -soft \
   -region [list $sparse_x $sparse_y [expr {$sparse_x + $fp(sparse_size)}] [expr {$sparse_y + $fp(sparse_size)}]]
@@ -335,20 +460,13 @@ create_blockage -soft \
 # Pins
 # ----------------------------------------------------------------------------
 
-# West and east pins face the band, clear of the reference rows. South pins
-# lie east of the south row, where the wide way into the band is.
-set south_row_x1 0.0
-foreach placement [lrange $placements 0 7] {
-  lassign $placement inst x y orient w h
-  if {$y == $south_y} {
-    set south_row_x1 [expr {max($south_row_x1, $x + $w)}]
-  }
-}
-set pin_y0 [expr {$south_top + 5.0}]
-set pin_y1 [expr {$north_y - 5.0}]
-set_io_pin_constraint -pin_names $fp(west_pins)  -region [format "left:%.2f-%.2f"   $pin_y0 $pin_y1]
-set_io_pin_constraint -pin_names $fp(east_pins)  -region [format "right:%.2f-%.2f"  $pin_y0 [expr {min($pin_y1, $keepout_y0 - 5.0)}]]
-set_io_pin_constraint -pin_names $fp(south_pins) -region [format "bottom:%.2f-%.2f" [expr {$south_row_x1 + 10.0}] [expr {$die_width - 10.0}]]
+# West and east pins face the band, clear of the reference rows. The
+# register port takes the east edge beside the south row.
+set pin_y0 [expr {$band_y0 + 5.0}]
+set pin_y1 [expr {$band_y1 - 5.0}]
+set_io_pin_constraint -pin_names $fp(west_pins)     -region [format "left:%.2f-%.2f"  $pin_y0 $pin_y1]
+set_io_pin_constraint -pin_names $fp(east_pins)     -region [format "right:%.2f-%.2f" $pin_y0 [expr {min($pin_y1, $keepout_y0 - 5.0)}]]
+set_io_pin_constraint -pin_names $fp(register_pins) -region [format "right:%.2f-%.2f" [expr {$south_y + 5.0}] [expr {$band_y0 - 5.0}]]
 place_pins -hor_layers $fp(pin_hor_layer) -ver_layers $fp(pin_ver_layer)
 
 # ----------------------------------------------------------------------------
@@ -356,3 +474,12 @@ place_pins -hor_layers $fp(pin_hor_layer) -ver_layers $fp(pin_ver_layer)
 # ----------------------------------------------------------------------------
 
 write_stage $floorplan_dir 1_floorplan
+
+# Regions for the density report, in um
+set out [open $floorplan_dir/regions.tcl w]
+puts $out "set regions {"
+foreach {name rects} $regions {
+  puts $out "  $name {[join [lmap rect $rects {format {{%.2f %.2f %.2f %.2f}} {*}$rect}] { }]}"
+}
+puts $out "}"
+close $out

@@ -52,8 +52,15 @@ add_pdn_connect -grid core_grid -layers {met4 met5}
 # core's met5 straps cross them and are joined there.
 set halo $pdn(macro_halo)
 define_pdn_grid -name sram_grid -voltage_domains CORE -macro -cells $sram_masters \
-  -halo [list $halo $halo $halo $halo] -grid_over_boundary
+  -orient {R0 R180 MX MY} -halo [list $halo $halo $halo $halo] -grid_over_boundary
 add_pdn_connect -grid sram_grid -layers {met4 met5}
+
+# A turned SRAM's met4 rails lie along the met5 straps and never cross them.
+# Its ring's met3 sides stand upright instead, and are joined to met5 by
+# stacked vias.
+define_pdn_grid -name turned_grid -voltage_domains CORE -macro -cells $sram_masters \
+  -orient {R90 R270 MXR90 MYR90} -halo [list $halo $halo $halo $halo] -grid_over_boundary
+add_pdn_connect -grid turned_grid -layers {met3 met5}
 
 pdngen
 

@@ -25,6 +25,10 @@ report_tns -max
 # Density by region
 # ----------------------------------------------------------------------------
 
+# Free area is the region inside the core, less macros and hard blockages.
+# Regions come from the floorplan run, in um.
+source $floorplan_dir/regions.tcl
+
 proc overlap {a b} {
   lassign $a ax0 ay0 ax1 ay1
   lassign $b bx0 by0 bx1 by1
@@ -36,92 +40,84 @@ proc overlap {a b} {
   return [expr {double($w) * double($h)}]
 }
 
-proc box_list {box} {
-  return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+proc box_um {box} {
+  global dbu
+  return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}]
 }
 
-set core [box_list [$block getCoreArea]]
-lassign $core core_x0 core_y0 core_x1 core_y1
-set south_y0 $core_y1
-set south_y1 $core_y0
-set north_y0 $core_y1
-set north_y1 $core_y0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![$master isBlock]} {
-    continue
-  }
-  lassign [box_list [$inst getBBox]] x0 y0 x1 y1
-  if {[$master getName] eq $ref_master} {
-    if {$y0 < ($core_y0 + $core_y1) / 2} {
-      set south_y0 [expr {min($south_y0, $y0)}]
-      set south_y1 [expr {max($south_y1, $y1)}]
-    } else {
-      set north_y0 [expr {min($north_y0, $y0)}]
-      set north_y1 [expr {max($north_y1, $y1)}]
-    }
-  } elseif {[string match *u_imem* [$inst getName]]} {
-    set imem_x1 $x1
-  } elseif {[string match *u_dmem* [$inst getName]]} {
-    set dmem_x0 $x0
-  }
-}
-
-set regions [list \
-  south    [list $core_x0 $core_y0  $core_x1 $south_y0] \
-  north    [list $core_x0 $north_y1 $core_x1 $core_y1] \
-  west     [list $core_x0 $south_y0 $imem_x1 $north_y1] \
-  datapath [list $imem_x1 $south_y0 $dmem_x0 $north_y1] \
-  east     [list $dmem_x0 $south_y0 $core_x1 $north_y1]]
-
-# Free area is the rows' area in the region, less hard blockages.
-foreach {name rect} $regions {
-  set free($name) 0.0
-  set used($name) 0.0
-  set taps($name) 0.0
-}
-foreach row [$block getRows] {
-  set box [box_list [$row getBBox]]
-  foreach {name rect} $regions {
-    set free($name) [expr {$free($name) + [overlap $box $rect]}]
-  }
-}
-foreach blockage [$block getBlockages] {
-  if {[$blockage isSoft]} {
-    continue
-  }
-  set box [box_list [$blockage getBBox]]
-  foreach {name rect} $regions {
-    set free($name) [expr {$free($name) - [overlap $box $rect]}]
-  }
-}
+set core_box [box_um [$block getCoreArea]]
+set macro_boxes {}
+set cell_boxes {}
+set tap_boxes {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
-    continue
+    lappend macro_boxes [box_um [$inst getBBox]]
+  } elseif {[$master getType] eq "CORE_WELLTAP"} {
+    lappend tap_boxes [box_um [$inst getBBox]]
+  } else {
+    lappend cell_boxes [box_um [$inst getBBox]]
   }
-  set box [box_list [$inst getBBox]]
-  foreach {name rect} $regions {
-    set area [overlap $box $rect]
-    if {$area > 0} {
-      set used($name) [expr {$used($name) + $area}]
-      if {[$master getType] eq "CORE_WELLTAP"} {
-        set taps($name) [expr {$taps($name) + $area}]
-      }
-    }
+}
+set hard_boxes {}
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    lappend hard_boxes [box_um [$blockage getBBox]]
   }
 }
 
-set um2 [expr {double($dbu) * $dbu}]
+proc area_in {rect boxes} {
+  set area 0.0
+  foreach box $boxes {
+    set area [expr {$area + [overlap $rect $box]}]
+  }
+  return $area
+}
+
 puts ""
-puts "Region      x0       y0       x1       y1      free um2    cells um2   taps um2  density"
-foreach {name rect} $regions {
-  lassign $rect x0 y0 x1 y1
-  set density [expr {$free($name) > 0 ? 100.0 * $used($name) / $free($name) : 0.0}]
-  puts [format "%-9s %7.1f  %7.1f  %7.1f  %7.1f  %11.0f  %11.0f  %9.0f  %6.1f%%" $name \
-    [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] \
-    [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}] \
-    [expr {$free($name) / $um2}] [expr {$used($name) / $um2}] [expr {$taps($name) / $um2}] $density]
+puts "Region       free um2    cells um2   taps um2  density"
+foreach {name rects} $regions {
+  set free 0.0
+  set cells 0.0
+  set taps 0.0
+  foreach rect $rects {
+    set inside [overlap $rect $core_box]
+    set free  [expr {$free + $inside - [area_in $rect $macro_boxes] - [area_in $rect $hard_boxes]}]
+    set cells [expr {$cells + [area_in $rect $cell_boxes]}]
+    set taps  [expr {$taps + [area_in $rect $tap_boxes]}]
+  }
+  set density [expr {$free > 0 ? 100.0 * ($cells + $taps) / $free : 0.0}]
+  puts [format "%-10s %11.0f  %11.0f  %9.0f  %6.1f%%" $name $free $cells $taps $density]
+}
+
+# Densest tiles of 50 um that are at least half free. A cell counts in the
+# tile that holds its centre.
+set tile 50.0
+lassign $core_box core_x0 core_y0 core_x1 core_y1
+foreach box [concat $cell_boxes $tap_boxes] {
+  lassign $box x0 y0 x1 y1
+  set key [expr {int((($x0 + $x1) / 2.0 - $core_x0) / $tile)}],[expr {int((($y0 + $y1) / 2.0 - $core_y0) / $tile)}]
+  if {![info exists tile_used($key)]} {
+    set tile_used($key) 0.0
+  }
+  set tile_used($key) [expr {$tile_used($key) + ($x1 - $x0) * ($y1 - $y0)}]
+}
+set tiles {}
+foreach key [array names tile_used] {
+  lassign [split $key ,] i j
+  set x [expr {$core_x0 + $i * $tile}]
+  set y [expr {$core_y0 + $j * $tile}]
+  set rect [list $x $y [expr {$x + $tile}] [expr {$y + $tile}]]
+  set free [expr {[overlap $rect $core_box] - [area_in $rect $macro_boxes] - [area_in $rect $hard_boxes]}]
+  if {$free >= 0.5 * $tile * $tile} {
+    lappend tiles [list [expr {100.0 * $tile_used($key) / $free}] $x $y]
+  }
+}
+set tiles [lsort -real -decreasing -index 0 $tiles]
+puts "Densest tiles:"
+foreach item [lrange $tiles 0 4] {
+  lassign $item density x y
+  puts [format "  %6.1f%% at (%.0f, %.0f)" $density $x $y]
 }
 puts ""
 
@@ -129,5 +125,9 @@ puts ""
 # Global route congestion
 # ----------------------------------------------------------------------------
 
+foreach {layer adjustment} $route(adjustment) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 file mkdir $report_dir
 global_route -congestion_report_file $report_dir/congestion.rpt -allow_congestion -verbose
+write_guides $report_dir/route.guide

@@ -60,24 +60,86 @@ set fp(west_channel)    25.0
 set fp(band_channel)    30.0
 set fp(read_gap)        10.0
 set fp(write_gap)       15.0
+set fp(channel_width)   35.0
 set fp(grid_pitch)      6.9
 set fp(grid_offset)     0.8
 set fp(row_min_width)   16.0
 set fp(sparse_size)     40.0
 
-# Reference banks by row, west to east, and their orientations
-set fp(south_banks)     {0 2 4 6}
-set fp(north_banks)     {1 3 5 7}
-set fp(south_orient)    {R0 MY R0 MY}
-set fp(north_orient)    {MX R180 MX R180}
-set fp(band_orient)     R0
+# ----------------------------------------------------------------------------
+# Macro arrangements
+# ----------------------------------------------------------------------------
+
+# The arrangement is chosen here, or by ME_ARRANGEMENT for a trial run.
+#   plan          two rows of four banks, memories at the band's ends
+#   lowered_west  bank 7 below the keep-out, data memory beside the
+#                 instruction memory at the band's west end
+#   dmem_north    data memory at the west end of the north row, banks 5
+#                 and 7 turned in the band with their read ports facing it
+#   imem_north    as dmem_north with the two memories swapped
+set fp(arrangement) plan
+if {[info exists ::env(ME_ARRANGEMENT)]} {
+  set fp(arrangement) $::env(ME_ARRANGEMENT)
+}
+
+# The plan's arrangement cannot hold the north row and the keep-out at the
+# utilization target, so its die is the smallest 3:2 die that holds them.
+set fp(outline,plan)         fit
+set fp(outline,lowered_west) utilization
+set fp(outline,dmem_north)   utilization
+set fp(outline,imem_north)   utilization
+
+# Orientation and the side of the read port (dout1) of each macro
+set fp(macros,plan) {
+  bank0  R0    north
+  bank2  MY    north
+  bank4  R0    north
+  bank6  MY    north
+  bank1  MX    south
+  bank3  R180  south
+  bank5  MX    south
+  bank7  R180  south
+  imem   R0    north
+  dmem   R0    north
+}
+set fp(macros,lowered_west) $fp(macros,plan)
+set fp(macros,dmem_north) {
+  bank0  R0    north
+  bank2  MY    north
+  bank4  R0    north
+  bank6  MY    north
+  bank1  MX    south
+  bank3  R180  south
+  bank5  R270  east
+  bank7  R90   west
+  imem   R0    north
+  dmem   MX    south
+}
+set fp(macros,imem_north) {
+  bank0  R0    north
+  bank2  MY    north
+  bank4  R0    north
+  bank6  MY    north
+  bank1  MX    south
+  bank3  R180  south
+  bank5  R270  east
+  bank7  R90   west
+  imem   MX    south
+  dmem   R0    north
+}
+if {![info exists fp(macros,$fp(arrangement))]} {
+  error "unknown macro arrangement $fp(arrangement)"
+}
 
 set fp(west_pins)  {fill_* clk rst_n scan_in[0] scan_in[1] scan_in[2] scan_in[3]
                     scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_out[0]
                     scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]
                     scan_out[6] scan_out[7] scan_en test_mode}
 set fp(east_pins)  {res_*}
-set fp(south_pins) {reg_* rclk rrst_n scan_in[8] scan_out[8]}
+# The register port enters low on the east edge, beside its front end in
+# the pocket east of the south row.
+set fp(register_pins) {reg_* rclk rrst_n scan_in[8] scan_out[8]}
+set fp(pin_edges)  {west_pins west east_pins east register_pins east}
 set fp(pin_hor_layer) met3
 set fp(pin_ver_layer) met2
 
@@ -112,12 +174,18 @@ set scan(sync_first)  {*stage1*}
 # ----------------------------------------------------------------------------
 
 set place(threads)       8
+if {[info exists ::env(ME_THREADS)]} {
+  set place(threads) $::env(ME_THREADS)
+}
 set place(seed)          7
 set place(density)       0.60
 set place(tap_master)    sky130_fd_sc_hd__tapvpwrvgnd_1
 set place(tap_distance)  14
 set place(signal_layers) met1-met4
 set place(clock_layers)  met3-met4
+# Global routing leaves this share of each layer to the detailed router.
+set route(adjustment) {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
+
 set place(dont_use) {
   sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8
   sky130_fd_sc_hd__lpflow_*
