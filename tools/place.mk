@@ -4,41 +4,83 @@
 
 PNR_BUILD   ?= build/innsbruck_me
 PNR_NETLIST ?= $(PNR_BUILD)/synth/netlist.v
-LAYOUT      ?= laypnr -no_init -no_splash -exit -threads 4
-LAYOUT_READ ?= openroad -no_init -no_splash -exit -threads 4
+THREADS     ?= 8
+ARRANGEMENT ?=
+
+LAYOUT_CMD  := laypnr -no_init -no_splash -exit -threads $(THREADS)
+LAYOUT_READ := openroad -no_init -no_splash -exit -threads $(THREADS)
 
 FLOORPLAN_DIR := $(PNR_BUILD)/floorplan
 PLACE_DIR     := $(PNR_BUILD)/place
 PNR_REPORTS   := $(PNR_BUILD)/reports
-PNR_ENV        = ME_BUILD=$(abspath $(PNR_BUILD)) ME_NETLIST=$(abspath $(PNR_NETLIST))
+PNR_ENV        = ME_BUILD=$(abspath $(PNR_BUILD)) ME_NETLIST=$(abspath $(PNR_NETLIST)) \
+                 ME_THREADS=$(THREADS) $(if $(ARRANGEMENT),ME_ARRANGEMENT=$(ARRANGEMENT))
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+# Each stage depends on a stamp that lists the checksums of its inputs and
+# its settings. The stamp is rewritten only when they change, so a stage
+# reruns on new content and never on a new date alone.
+define pnr_stamp
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@echo 'layout $(LAYOUT_CMD) arrangement=$(ARRANGEMENT)' >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: pnr-force
+pnr-force:
+
+FLOORPLAN_INPUTS   = $(PNR_NETLIST) flow/floorplan.tcl flow/settings.tcl
+POWER_GRID_INPUTS  = $(FLOORPLAN_DIR)/1_floorplan.odb flow/power_grid.tcl flow/settings.tcl
+SCAN_INPUTS        = $(FLOORPLAN_DIR)/2_power_grid.odb flow/scan_insert.tcl flow/settings.tcl
+PLACE_INPUTS       = $(FLOORPLAN_DIR)/3_scan_insert.odb flow/place.tcl flow/scan_stitch.tcl \
+                     flow/settings.tcl constraints/func.sdc constraints/common.tcl
+PLACE_REPORT_INPUTS = $(PLACE_DIR)/5_place.odb $(FLOORPLAN_DIR)/regions.tcl flow/report_place.tcl \
+                     flow/settings.tcl constraints/func.sdc constraints/common.tcl
+
+$(FLOORPLAN_DIR)/1_floorplan.sha256: pnr-force
+	$(call pnr_stamp,$(FLOORPLAN_INPUTS))
+
+$(FLOORPLAN_DIR)/2_power_grid.sha256: $(FLOORPLAN_DIR)/1_floorplan.odb pnr-force
+	$(call pnr_stamp,$(POWER_GRID_INPUTS))
+
+$(FLOORPLAN_DIR)/3_scan_insert.sha256: $(FLOORPLAN_DIR)/2_power_grid.odb pnr-force
+	$(call pnr_stamp,$(SCAN_INPUTS))
+
+$(PLACE_DIR)/5_place.sha256: $(FLOORPLAN_DIR)/3_scan_insert.odb pnr-force
+	$(call pnr_stamp,$(PLACE_INPUTS))
+
+$(PNR_REPORTS)/place.sha256: $(PLACE_DIR)/5_place.odb pnr-force
+	$(call pnr_stamp,$(PLACE_REPORT_INPUTS))
 
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
-$(FLOORPLAN_DIR)/1_floorplan.odb: $(PNR_NETLIST) flow/floorplan.tcl flow/settings.tcl
-	@mkdir -p $(@D)
-	$(PNR_ENV) $(LAYOUT) -log $(@D)/1_floorplan.log flow/floorplan.tcl
+$(FLOORPLAN_DIR)/1_floorplan.odb: $(FLOORPLAN_DIR)/1_floorplan.sha256
+	$(PNR_ENV) $(LAYOUT_CMD) -log $(@D)/1_floorplan.log flow/floorplan.tcl
 
-$(FLOORPLAN_DIR)/2_power_grid.odb: $(FLOORPLAN_DIR)/1_floorplan.odb flow/power_grid.tcl
-	$(PNR_ENV) $(LAYOUT) -log $(@D)/2_power_grid.log flow/power_grid.tcl
+$(FLOORPLAN_DIR)/regions.tcl: $(FLOORPLAN_DIR)/1_floorplan.odb
 
-$(FLOORPLAN_DIR)/3_scan_insert.odb: $(FLOORPLAN_DIR)/2_power_grid.odb flow/scan_insert.tcl
-	$(PNR_ENV) $(LAYOUT) -log $(@D)/3_scan_insert.log flow/scan_insert.tcl
+$(FLOORPLAN_DIR)/2_power_grid.odb: $(FLOORPLAN_DIR)/2_power_grid.sha256
+	$(PNR_ENV) $(LAYOUT_CMD) -log $(@D)/2_power_grid.log flow/power_grid.tcl
 
-$(PLACE_DIR)/5_place.odb: $(FLOORPLAN_DIR)/3_scan_insert.odb flow/place.tcl flow/scan_stitch.tcl constraints/func.sdc
-	@mkdir -p $(@D)
-	$(PNR_ENV) $(LAYOUT) -log $(@D)/5_place.log flow/place.tcl
+$(FLOORPLAN_DIR)/3_scan_insert.odb: $(FLOORPLAN_DIR)/3_scan_insert.sha256
+	$(PNR_ENV) $(LAYOUT_CMD) -log $(@D)/3_scan_insert.log flow/scan_insert.tcl
+
+$(PLACE_DIR)/5_place.odb: $(PLACE_DIR)/5_place.sha256
+	$(PNR_ENV) $(LAYOUT_CMD) -log $(@D)/5_place.log flow/place.tcl
 
 # ----------------------------------------------------------------------------
 # Reports and checks
 # ----------------------------------------------------------------------------
-$(PNR_REPORTS)/place.log: $(PLACE_DIR)/5_place.odb flow/report_place.tcl
-	@mkdir -p $(@D)
-	$(PNR_ENV) $(LAYOUT) -log $@ flow/report_place.tcl
+$(PNR_REPORTS)/place.log: $(PNR_REPORTS)/place.sha256
+	$(PNR_ENV) $(LAYOUT_CMD) -log $@ flow/report_place.tcl
 
 $(PNR_REPORTS)/power_sources.toml: $(FLOORPLAN_DIR)/2_power_grid.odb flow/power_sources.tcl
 	@mkdir -p $(@D)
-	$(PNR_ENV) $(LAYOUT) -log $(PNR_REPORTS)/power_sources.log flow/power_sources.tcl
+	$(PNR_ENV) $(LAYOUT_CMD) -log $(PNR_REPORTS)/power_sources.log flow/power_sources.tcl
 
 .PHONY: floorplan place place-report power-sources check-floorplan
 floorplan: $(FLOORPLAN_DIR)/3_scan_insert.odb
