@@ -17,7 +17,7 @@ one flat level, ``innsbruck_me``, in sky130hd with ten SRAM macros, clocked at
 
 An RV32I in-order pipeline runs the search program from its own instruction
 memory. A fused custom operation, ``me.sad``, reads one 256-bit reference row,
-aligns 23 pixels at a byte offset and feeds eight SAD lanes. Each lane
+aligns 25 pixels at a byte offset and feeds ten SAD lanes. Each lane
 compares sixteen pixels with one row of the current block and accumulates. A
 tracker keeps the lowest cost and its vector, and the program sends one
 result word per block to mode decision.
@@ -198,13 +198,13 @@ me.out      100     [19:15] rs1
 ==========  ======  ==================================================================
 
 **me.sad** reads reference row ``(rs1 + row) mod 256`` and compares it with
-vector register ``row``. Lane ``l`` (0 to 7) takes the sixteen pixels that
+vector register ``row``. Lane ``l`` (0 to 9) takes the sixteen pixels that
 start at pixel ``offset + l`` of the reference row and the sixteen pixels of
 the vector register, and adds their absolute differences to its accumulator.
 With ``clear`` set the accumulator is loaded instead. With ``commit`` set,
 each lane's accumulated sum after this row enters the tracker as the cost of
 vector ``dx = offset - 8 + l``, ``dy = rs2`` (signed, -8 to 8). The offset
-must lie in 0 to 9. ``me.sad`` writes no register and issues every cycle.
+must lie in 0 to 7. ``me.sad`` writes no register and issues every cycle.
 
 **me.vld** reads data memory words ``w = (rs1 + imm)[10:2]`` on port 0 and
 ``(w + 1) mod 512`` on port 1 in one cycle, and writes them into quarters
@@ -241,7 +241,7 @@ S0     ``me_core`` (EX)    row address ``rs1 + row``, registered in
 S1     ``me_ref_addr``     address to all eight banks, latched at the rising edge
 S2     ``me_ref_bank``     read, data after the falling edge, captured beside each
                           bank
-S3     ``me_align``,       256-bit bus to the aligner, 23 pixels selected by offset
+S3     ``me_align``,       256-bit bus to the aligner, 25 pixels selected by offset
        ``me_vrf``          and registered; current row read from VRF port 0 and
                           registered
 S4     ``me_sad_lane``     sixteen absolute differences, first adder level
@@ -269,25 +269,29 @@ the search program, and the tracker needs two.
 ============
 
 A +/-8 full search tests 17 x 17 = 289 vectors. The block sits at column 8
-and row 8 of its 32 x 32 window. Each vertical offset takes three passes of
-sixteen rows at byte offsets 0, 8 and 9, which cover ``dx`` from -8 to -1, 0
-to 7 and 1 to 8. The cycle count of one block is derived below.
+and row 8 of its 32 x 32 window. The lane count ``LANES`` (package
+``me_pkg``) was set to 10 at the first synthesis, as section 9 derives. Each
+vertical offset then takes two passes of sixteen rows at byte offsets 0 and
+7, which cover ``dx`` from -8 to 1 and from -1 to 8. The cycle count of one
+block is derived below.
 
 ==========================================  ======
 Item                                        Cycles
 ==========================================  ======
 Block load, 32 ``me.vld``                   32
-``me.sad``, 17 x 3 x 16                     816
+``me.sad``, 17 x 2 x 16                     544
 Loop control, 17 x (two increments and a    85
 taken branch with a two-cycle penalty)
-Setup, pipeline drain, ``me.best``,         about 22
+Setup, pipeline drain, ``me.best``,         about 20
 ``me.out``
-Total                                       about 955
+Total                                       about 681
 ==========================================  ======
 
-The limit is 1,100 cycles between consecutive result words. The testbench
-measures it on a stream of at least eight blocks while the fill port loads
-the next window and block.
+With eight lanes the program takes three passes at offsets 0, 8 and 9 (about
+950 cycles), and with six lanes three at offsets 0, 6 and 11. The search
+program selects the passes from ``LANES``. The limit is 1,100 cycles between
+consecutive result words. The testbench measures it on a stream of at least
+eight blocks while the fill port loads the next window and block.
 
 8 Change order
 ==============
@@ -301,3 +305,14 @@ banks. The fill collision check compares the wrapped row. Legal depths are 0
 written only while the core is halted. With these rules ``rs1 + row`` stays
 below 256 and one subtraction suffices. In the base revision word 0x14 reads
 0 and ignores writes.
+
+9 Size and lane count
+=====================
+
+The statement of work estimates 38,000 cells and lets the lane count move
+between 6 and 10 once the first synthesis gives the area. The first
+synthesis with eight lanes gave 25,475 cells (registers kept by name), of
+which the eight lanes took 7,260. Ten lanes gave 27,883 cells, the nearest
+count to the estimate that the range allows, so ``LANES`` is 10. No logic is
+added to reach a size. The aligner then selects ``LANES + 15`` = 25 pixels at
+offsets 0 to ``17 - LANES`` = 7.

@@ -5,7 +5,7 @@
 package me_pkg;
 
   // Lane count and aligner width
-  localparam int LANES       = 8;
+  localparam int LANES       = 10;
   localparam int PIXELS      = LANES + 15;
   localparam int MAX_OFFSET  = 17 - LANES;
 
