@@ -11,6 +11,7 @@ BUILD   := build/$(DESIGN)
 SIGNOFF := signoff run signoff/$(DESIGN).toml
 
 PDK_ROOT ?= /opt/pdk
+THREADS  ?= 8
 
 # ----------------------------------------------------------------------------
 # Design files
@@ -100,6 +101,17 @@ early: $(EARLY)
 # ----------------------------------------------------------------------------
 include sw/rules.mk
 
+# Committed images must equal the ones built from their sources
+.PHONY: sw-check
+sw-check:
+	$(MAKE) -B sw
+	git diff --exit-code -- $(SW_HEX)
+
 .PHONY: test
 test: $(SW_HEX)
 	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+include tools/place.mk
