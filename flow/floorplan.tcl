@@ -444,6 +444,31 @@ foreach channel [lsort -unique $channels] {
 puts "Floorplan: [llength [lsort -unique $channels]] channel blockages"
 
 # ----------------------------------------------------------------------------
+# Strips beside the end memories
+# ----------------------------------------------------------------------------
+
+# The strips above and below the end memories are about 100 um tall and hold
+# the memories' and the facing banks' read pins. Logic packed into them routes
+# along their length, so global placement caps their density and the logic
+# stays in the datapath. The pocket east of the south row is reached only
+# through such a strip and gets its own cap. The caps are written for
+# place.tcl, since taps under a partial blockage fail the placement check.
+set density_caps {}
+if {$arrangement eq "plan"} {
+  set mem_top [expr {$mem_y + $mem_h}]
+  foreach {end x0 x1} [list west $core_x0 $logic_x0 east $logic_x1 $core_x1] {
+    lappend density_caps \
+      [list $x0 $band_y0 $x1 $mem_y]    [dict get $fp(strip_density) ${end}_low] \
+      [list $x0 $mem_top $x1 $band_y1] [dict get $fp(strip_density) ${end}_high]
+  }
+  set south_x1 [expr {$west_x + [row_width {bank0 bank2 bank4 bank6}]}]
+  set north_x1 [expr {$west_x + [row_width {bank1 bank3 bank5 bank7}]}]
+  lappend density_caps \
+    [list $south_x1 $core_y0 $core_x1 $band_y0] [dict get $fp(pocket_density) south_east] \
+    [list $north_x1 $band_y1 $core_x1 $keepout_y0] [dict get $fp(pocket_density) north_east]
+}
+
+# ----------------------------------------------------------------------------
 # Low-density area
 # ----------------------------------------------------------------------------
 
@@ -460,14 +485,27 @@ create_blockage -soft \
 # Pins
 # ----------------------------------------------------------------------------
 
-# West and east pins face the band, clear of the reference rows. The
-# register port takes the east edge beside the south row.
-set pin_y0 [expr {$band_y0 + 5.0}]
-set pin_y1 [expr {$band_y1 - 5.0}]
-set_io_pin_constraint -pin_names $fp(west_pins)     -region [format "left:%.2f-%.2f"  $pin_y0 $pin_y1]
-set_io_pin_constraint -pin_names $fp(east_pins)     -region [format "right:%.2f-%.2f" $pin_y0 [expr {min($pin_y1, $keepout_y0 - 5.0)}]]
-set_io_pin_constraint -pin_names $fp(register_pins) -region [format "right:%.2f-%.2f" [expr {$south_y + 5.0}] [expr {$band_y0 - 5.0}]]
-place_pins -hor_layers $fp(pin_hor_layer) -ver_layers $fp(pin_ver_layer)
+# Pins face the band, clear of the reference rows. Each group takes a span
+# of its edge: the whole band, the band's strip below or above the end
+# memories, or the pocket east of the south row.
+set pin_spans [dict create \
+  band      [list [expr {$band_y0 + 5.0}] [expr {$band_y1 - 5.0}]] \
+  band_low  [list [expr {$band_y0 + 5.0}] [expr {$mem_y - 5.0}]] \
+  band_high [list [expr {$mem_y + $mem_h + 5.0}] [expr {$band_y1 - 5.0}]] \
+  pocket    [list [expr {$south_y + 5.0}] [expr {$band_y0 - 5.0}]]]
+# On the south edge the only span is the pocket east of the south row.
+set south_row_x1 [expr {$west_x + [row_width {bank0 bank2 bank4 bank6}]}]
+dict set pin_spans south_pocket [list [expr {$south_row_x1 + 5.0}] [expr {$core_x1 - 5.0}]]
+foreach {group edge} $fp(pin_edges) {
+  lassign [dict get $pin_spans [dict get $fp(pin_spans) $group]] span_0 span_1
+  if {$edge eq "east"} {
+    set span_1 [expr {min($span_1, $keepout_y0 - 5.0)}]
+  }
+  set side [dict get {west left east right south bottom} $edge]
+  set_io_pin_constraint -pin_names $fp($group) -region [format "%s:%.2f-%.2f" $side $span_0 $span_1]
+}
+place_pins -hor_layers $fp(pin_hor_layer) -ver_layers $fp(pin_ver_layer) \
+  -min_distance $fp(pin_min_tracks) -min_distance_in_tracks
 
 # ----------------------------------------------------------------------------
 # Save
@@ -480,6 +518,11 @@ set out [open $floorplan_dir/regions.tcl w]
 puts $out "set regions {"
 foreach {name rects} $regions {
   puts $out "  $name {[join [lmap rect $rects {format {{%.2f %.2f %.2f %.2f}} {*}$rect}] { }]}"
+}
+puts $out "}"
+puts $out "set density_caps {"
+foreach {rect cap} $density_caps {
+  puts $out [format "  {%.2f %.2f %.2f %.2f} %s" {*}$rect $cap]
 }
 puts $out "}"
 close $out

@@ -129,5 +129,6 @@ foreach {layer adjustment} $route(adjustment) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 file mkdir $report_dir
-global_route -congestion_report_file $report_dir/congestion.rpt -allow_congestion -verbose
+global_route -congestion_report_file $report_dir/congestion.rpt -allow_congestion -verbose \
+  -congestion_iterations $route(iterations)
 write_guides $report_dir/route.guide

@@ -65,6 +65,10 @@ set fp(grid_pitch)      6.9
 set fp(grid_offset)     0.8
 set fp(row_min_width)   16.0
 set fp(sparse_size)     40.0
+# Density caps in percent during global placement (0 for none) for the
+# strips beside the end memories and the pockets east of the macro rows
+set fp(strip_density)   {west_low 35 west_high 35 east_low 10 east_high 10}
+set fp(pocket_density)  {south_east 10 north_east 1}
 
 # ----------------------------------------------------------------------------
 # Macro arrangements
@@ -135,13 +139,20 @@ set fp(west_pins)  {fill_* clk rst_n scan_in[0] scan_in[1] scan_in[2] scan_in[3]
                     scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_out[0]
                     scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]
                     scan_out[6] scan_out[7] scan_en test_mode}
-set fp(east_pins)  {res_*}
-# The register port enters low on the east edge, beside its front end in
-# the pocket east of the south row.
+set fp(result_pins) {res_*}
 set fp(register_pins) {reg_* rclk rrst_n scan_in[8] scan_out[8]}
-set fp(pin_edges)  {west_pins west east_pins east register_pins east}
+# The fill port enters on the west edge, the result port on the east edge
+# and the register port on the south edge, as the specification places them.
+# The result and register pins use the pocket east of the south row, so their
+# small front ends sit there and draw no core logic into the strips beside
+# the data memory.
+set fp(pin_edges)  {west_pins west result_pins east register_pins south}
+# Span of the edge for each group: band, band_low, band_high, pocket (east
+# or west edge) or south_pocket (south edge)
+set fp(pin_spans)  {west_pins band result_pins pocket register_pins south_pocket}
 set fp(pin_hor_layer) met3
 set fp(pin_ver_layer) met2
+set fp(pin_min_tracks) 2
 
 # ----------------------------------------------------------------------------
 # Power grid
@@ -181,10 +192,20 @@ set place(seed)          7
 set place(density)       0.60
 set place(tap_master)    sky130_fd_sc_hd__tapvpwrvgnd_1
 set place(tap_distance)  14
+# Timing-driven placement keeps its buffers and sizes while the placement
+# overflow is at or under this share.
+set place(timing_repair_overflow) 1.0
+set place(global_options) {}
+# Sites kept free on each side of the cells of a pattern
+set place(padding) {}
+# Module regions: name, type, boxes in um, instance patterns
+set place(regions) {}
+# Signals stay on met1 to met4; met5 carries power only.
 set place(signal_layers) met1-met4
 set place(clock_layers)  met3-met4
 # Global routing leaves this share of each layer to the detailed router.
 set route(adjustment) {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
+set route(iterations) 50
 
 set place(dont_use) {
   sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8
@@ -252,4 +273,13 @@ proc write_stage {dir name} {
   file mkdir $dir
   write_db  $dir/$name.odb
   write_def $dir/$name.def
+}
+
+# ----------------------------------------------------------------------------
+# Trial overrides
+# ----------------------------------------------------------------------------
+
+# A trial run can name a Tcl file that changes the settings above.
+if {[info exists ::env(ME_SETTINGS)]} {
+  source $::env(ME_SETTINGS)
 }

@@ -3,3 +3,19 @@ fp-lowered_west,2026-12-20,001d2a0+flow,global route,-0.81,-37.03,0.34,163641,,3
 fp-dmem_north,2026-12-20,001d2a0+flow,global route,-12.10,-452.25,0.51,124921,,397683,46.39,data memory heads the north row and banks 5 and 7 turned in the band. lane 5 split across the band
 fp-imem_north,2026-12-20,001d2a0+flow,global route,-1.66,-88.13,0.27,96975,,390169,46.39,instruction memory heads the north row and banks 5 and 7 turned in the band. 49% of the die over capacity
 fp-plan,2026-12-20,001d2a0+flow,global route,-0.29,-0.70,0.27,34246,,379257,26.57,plan's arrangement on the smallest 3:2 die that holds it (2207.4 x 1471.6 um). flow default. overflow in the band's east half. 46% target missed
+gr-no_td_buffers,2026-12-20,a63c320+flow,global route,-1.39,-34.58,0.28,51451,,360383,26.57,timing-driven placement keeps no buffers. repair_design adds 4943 instead. rejected
+gr-routability,2026-12-20,a63c320+flow,global route,-0.29,-0.70,0.27,34246,,379257,26.57,-routability_driven on both placements. identical to fp-plan
+gr-core_vrf_region,2026-12-20,a63c320+flow,global route,-4.12,-1260.07,0.29,118078,,407441,26.57,core and VRF held in the datapath by a region. the rest pushed into the strips. rejected
+gr-pins_west,2026-12-20,a63c320+flow,global route,-0.58,-5.56,0.28,44399,,386187,26.57,result and register pins on the west edge. core moves west and the lanes fill the east strips
+gr-caps_w30_e30,2026-12-20,a63c320+flow,global route,-0.49,-4.74,0.29,14380,,384915,26.57,pins west. strips capped at 30% and south-east pocket at 10%. VRF fills the north-east pocket
+gr-caps_pins_east,2026-12-20,a63c320+flow,global route,-0.49,-2.24,0.35,14959,,384197,26.57,pins east. strips and south-east pocket capped at 30%
+gr-caps_w30_e20_east,2026-12-20,a63c320+flow,global route,-0.92,-30.69,0.31,7915,,385576,26.57,pins east. strips west 30% east 20%. pockets 30% and 5%
+gr-caps_w30_e20,2026-12-20,a63c320+flow,global route,-0.60,-5.08,0.33,6262,,382036,26.57,pins west. strips west 30% east 20%. pockets 5%
+gr-caps_w20_e5,2026-12-20,a63c320+flow,global route,-0.31,-2.50,0.32,1203,,376049,26.57,pins west. strips west 20% east 5%. pockets 1%. datapath at 72%
+gr-caps_w30_e20_met5,2026-12-20,a63c320+flow,global route,-0.20,-0.73,0.33,1443,,379878,26.57,as gr-caps_w30_e20 with met5 for signals
+gr-pins_strips_met5,2026-12-20,a63c320+flow,global route,-0.66,-2.98,0.29,7791,,375914,26.57,as gr-caps_w20_e5 with met5 and pins in the strips at one track. no off-track fallback. rejected
+gr-caps_w20_e5_met5,2026-12-20,a63c320+flow,global route,-0.26,-0.48,0.33,3424,,377266,26.57,as gr-caps_w20_e5 with met5
+gr-final,2026-12-20,a63c320+flow,global route,-0.33,-1.13,0.29,655,,377374,26.57,flow default. pins west. strips west 35% east 10%. pockets 1%. met5 for signals. 0.5% of the die over 100%
+gr-caps_w20_35_e10,2026-12-20,a63c320+flow,global route,-0.25,-3.00,0.30,3317,,378362,26.57,as gr-final with the strip under the instruction memory at 20%
+gr-caps_w20_35_e15,2026-12-20,a63c320+flow,global route,-0.09,-0.13,0.33,2935,,381408,26.57,as gr-final with the west lower strip at 20% and east strips at 15%
+gr-lane_padding,2026-12-20,a63c320+flow,global route,-0.32,-1.39,0.32,3409,,380240,26.57,as gr-final with one site of padding on each side of lane cells. rejected
