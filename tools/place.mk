@@ -35,7 +35,7 @@ pnr-force:
 FLOORPLAN_INPUTS   = $(PNR_NETLIST) flow/floorplan.tcl flow/settings.tcl
 POWER_GRID_INPUTS  = $(FLOORPLAN_DIR)/1_floorplan.odb flow/power_grid.tcl flow/settings.tcl
 SCAN_INPUTS        = $(FLOORPLAN_DIR)/2_power_grid.odb flow/scan_insert.tcl flow/settings.tcl
-PLACE_INPUTS       = $(FLOORPLAN_DIR)/3_scan_insert.odb flow/place.tcl flow/scan_stitch.tcl \
+PLACE_INPUTS       = $(FLOORPLAN_DIR)/3_scan_insert.odb $(FLOORPLAN_DIR)/regions.tcl flow/place.tcl flow/scan_stitch.tcl \
                      flow/settings.tcl constraints/func.sdc constraints/common.tcl
 PLACE_REPORT_INPUTS = $(PLACE_DIR)/5_place.odb $(FLOORPLAN_DIR)/regions.tcl flow/report_place.tcl \
                      flow/settings.tcl constraints/func.sdc constraints/common.tcl
@@ -90,3 +90,13 @@ power-sources: $(PNR_REPORTS)/power_sources.toml
 
 check-floorplan: $(PLACE_DIR)/5_place.odb
 	$(PNR_ENV) $(LAYOUT_READ) flow/check_floorplan.tcl
+
+# ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+PICTURE ?= runs/innsbruck_me_place.png
+
+.PHONY: picture
+picture: $(PLACE_DIR)/5_place.odb
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/picture.py --def $(PLACE_DIR)/5_place.def \
+	  --out $(PICTURE) --title "$(notdir $(abspath $(PNR_BUILD)))"
