@@ -130,18 +130,22 @@ the core acts" means before the core domain has performed the access.
 =============================  ==========================================  ==========================================
 Phase when the reset begins    Core reset (``rst_n``)                      Register-port reset (``rrst_n``)
 =============================  ==========================================  ==========================================
-1, before the core acts        the access is performed after the reset     the request is dropped and not performed;
-                               ends, and ``reg_ack`` rises then            ``reg_ack`` stays 0
+1, before the core acts        the access is performed after the reset     the request is dropped; a request already
+                               ends, and ``reg_ack`` rises then            in the core's synchronizer can still be
+                                                                           performed; ``reg_ack`` stays 0
 1, after the core acts and     a write may be lost (cleared by the reset)  the access has been performed;
-before ``reg_ack`` rises       or performed again after it; the host       ``reg_ack`` stays 0
-                               reads the register back to check
+before ``reg_ack`` rises       or performed again after it; a read may     ``reg_ack`` stays 0
+                               return the value from before the reset,
+                               from after it, or a mix of their bits; the
+                               host reads the register back to check
 2, ``reg_ack`` is 1            ``reg_ack`` and ``reg_rdata`` hold until    ``reg_ack`` falls at once; the access has
                                ``reg_req`` falls; a write is then cleared  been performed
                                by the reset if its register resets
 3 and 4                        the handshake completes normally            ``reg_ack`` falls at once
 =============================  ==========================================  ==========================================
 
-After either reset the host starts its next access with ``reg_req`` low.
+After either reset the host starts its next access with ``reg_req`` low,
+and repeats any access whose ``reg_ack`` it has not seen.
 
 4.3 Registers
 -------------
@@ -154,13 +158,14 @@ Offset  Name        Access  Reset  Fields
 ======  ==========  ======  =====  =========================================================
 0x00    CTRL        RW      0      bit 0 RUN: writing 1 starts the core at address 0 with
                                    its pipelines empty; writing 0 halts it. EBREAK clears it
-0x04    STATUS      RO      0      bit 0 RUNNING, bit 1 HALTED (by EBREAK, cleared when RUN
+0x04    STATUS      RO      0x4    bit 0 RUNNING, bit 1 HALTED (by EBREAK, cleared when RUN
                                    is written 1), bit 2 RESULTS_EMPTY (result FIFO empty),
                                    bits 6:4 result FIFO level (0 to 4)
 0x08    PARAM0      RW      0      mailbox word, loaded by the program at 0x1008
 0x0C    PARAM1      RW      0      mailbox word, loaded by the program at 0x100C
 0x10    BLOCKS      RO      0      result words accepted on the result port since the core
-                                   reset, modulo 2^32
+                                   reset, modulo 2^32; a word counts one cycle after its
+                                   transfer
 0x14    RING_DEPTH  RO      0      reserved for the change order; reads 0
 ======  ==========  ======  =====  =========================================================
 

@@ -150,7 +150,10 @@ is resolved in EX, costs two cycles. A load followed by a dependent
 instruction costs one cycle. The register file has 31 registers and x0 reads
 0.
 
-FENCE, ECALL and unknown opcodes execute as no-operations. EBREAK halts the
+FENCE, ECALL and unknown opcodes execute as no-operations. Of funct7 only
+bit 5 is decoded, where it selects SUB and SRA, so other funct7 values of an
+RV32I opcode execute as the base operation. The reference model rejects such
+programs rather than follow them. EBREAK halts the
 core once all older instructions have completed, clears CTRL.RUN and sets
 STATUS.HALTED. Loads and stores ignore the address bits below their access
 size, and fetch ignores bits 1:0 of the program counter. The program counter
