@@ -62,7 +62,14 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=reset",
+      "+test=regreset",
+      "+test=collide",
+      "+test=backpressure",
+      "+test=tracker",
+      "+test=restart",
+      "+test=regmap"
     ]
   },
   "spec": "doc/specification.rst",
@@ -73,9 +80,10 @@
   ],
   "platform": "sky130hd",
   "flow": {
-    "config": "flow/config.tcl",
+    "config": "flow/settings.tcl",
     "sdc": [
-      "constraints/func.sdc"
+      "constraints/func.sdc",
+      "constraints/shift.sdc"
     ]
   },
   "goal": {

@@ -1,0 +1,37 @@
+# =============================================================================
+# hammer.S : one data word and one reference row read every cycle
+# =============================================================================
+
+        .equ    OPCODE_CUSTOM0, 0x0B
+
+        .macro  me_sad offset, rs1, row, clear, commit, rs2
+        .insn   r OPCODE_CUSTOM0, 0, ((\commit) << 5) | ((\clear) << 4) | (\row), x\offset, \rs1, \rs2
+        .endm
+
+        .macro  me_out rs1
+        .insn   r OPCODE_CUSTOM0, 4, 0, zero, \rs1, zero
+        .endm
+
+# PARAM0 passes over data memory word 300 and reference row 40. The
+# accumulators are never committed, so the tracker stays empty.
+        .text
+        .globl  _start
+_start:
+        lui     s1, 1
+        lw      a1, 0x08(s1)
+        li      a0, 0x4B0
+        li      a2, 40
+
+pass:
+        .rept   48
+        lw      t0, 0(a0)
+        .endr
+        me_sad  0, a2, 0, 1, 0, zero
+        .rept   47
+        me_sad  0, a2, 0, 0, 0, zero
+        .endr
+        addi    a1, a1, -1
+        bnez    a1, pass
+
+        me_out  t0
+        ebreak
