@@ -120,3 +120,8 @@ include tools/place.mk
 # Equivalence
 # ----------------------------------------------------------------------------
 include tools/equiv.mk
+
+# ----------------------------------------------------------------------------
+# Own simulations: scan shift and reset from unknown state
+# ----------------------------------------------------------------------------
+include tools/sim.mk

@@ -59,6 +59,12 @@ could change the select inside a macro's setup window and damage a row.
 In test mode the synchronizer is bypassed and the pin drives the clears
 directly. ``test_mode`` changes only while both reset pins are low.
 
+At power-up both reset pins must stay low together until each has been low
+for three cycles of the slower clock (``rclk``). Released earlier, the core
+domain could sample the register port's request level before the register
+port's own reset has cleared it, and perform an access with unknown fields.
+A reset of one domain alone at any later time needs no such care.
+
 A reset of one domain leaves the other domain running. SRAM contents and the
 vector register file survive every reset. The effect of each reset alone is
 listed in the table below.
@@ -93,6 +99,12 @@ The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and
 ``test_mode`` are 1 and both clocks run at 25 MHz from the tester. Every
 macro chip select is held inactive while ``test_mode`` is 1, so scan shift
 leaves the memories unchanged.
+
+A test session starts with both reset pins low. ``test_mode`` rises, and the
+resets are then released, because in test mode they drive the asynchronous
+clears directly and would hold those flops during the shift. Patterns are
+shifted with ``scan_en`` at 1 and captured with it at 0. The session ends
+with both resets low again before ``test_mode`` falls.
 
 3 Memories
 ==========
