@@ -1,0 +1,71 @@
+# ============================================================================
+# sim.mk : scan shift and reset X simulations
+# ============================================================================
+
+SIM_DIR  ?= build/sim
+SIM_SEED ?= 1
+
+# Functional kit models. The 1 ns flop delay keeps flops on gated and
+# ungated clocks from racing in the shift.
+SIM_MODELS = $(CELL_DIR)/verilog/primitives.v $(CELL_DIR)/verilog/sky130_fd_sc_hd.v \
+             $(SRAMS:%=$(SRAM_DIR)/verilog/%.v)
+
+SIM_OPTIONS = -DFUNCTIONAL -DUNIT_DELAY=\#1 -nospecify --timescale 1ns/1ps --seed $(SIM_SEED)
+
+# $(call run_bench,name,top,sources,plusargs,log) prints one PASS or FAIL
+# line. Only exit 0 with a PASS line as the last verdict passes.
+define run_bench
+	@mkdir -p $(@D)
+	@rm -f $@
+	@rc=0; \
+	$(SIMULATE) $(SIM_OPTIONS) $(SIM_MODELS) $(3) --top $(2) $(4) > $(5) 2>&1 || rc=$$?; \
+	verdict=$$(grep -oE '(PASS|FAIL):.*' $(5) | tail -n 1); \
+	if [ $$rc -ne 0 ] || [ "$${verdict%%:*}" != PASS ]; then \
+	  echo "$(1): FAIL, exit $$rc, $${verdict:-no verdict}"; \
+	  grep -E '^(FAIL|  [a-z])' $(5) | head -n 12; \
+	  echo "log in $(5)"; \
+	  exit 1; \
+	fi; \
+	echo "$(1): $$verdict" > $@
+endef
+
+# ----------------------------------------------------------------------------
+# Scan shift
+# ----------------------------------------------------------------------------
+# Netlist of the last layout stage that exists
+SCAN_NETLIST ?= $(firstword $(wildcard $(BUILD)/final/final.v) $(BUILD)/place/5_place.v)
+SCAN_BENCH   := tests/scan/scan_shift_tb.sv
+
+# The bench checks the flushed lengths against the count of scan flops
+SCAN_FLOPS = $(shell grep -cE '^ *sky130_fd_sc_hd__sdf[a-z]+_[0-9]+ ' $(SCAN_NETLIST))
+
+$(SIM_DIR)/scan_shift.sha256: $(SCAN_NETLIST) FORCE
+	$(call write_stamp,$(SCAN_NETLIST) $(SCAN_BENCH) tools/sim.mk $(SIM_MODELS),$(SIM_VERSION) $(SIM_OPTIONS))
+
+$(SIM_DIR)/scan_shift.txt: $(SIM_DIR)/scan_shift.sha256
+	$(call run_bench,scan-shift $(notdir $(SCAN_NETLIST)),scan_shift_tb,$(SCAN_NETLIST) $(SCAN_BENCH),+flops=$(SCAN_FLOPS),$(SIM_DIR)/scan_shift.log)
+
+.PHONY: scan-shift
+scan-shift: $(SIM_DIR)/scan_shift.txt
+	@cat $<
+
+# ----------------------------------------------------------------------------
+# Reset from X
+# ----------------------------------------------------------------------------
+RESET_BENCH := tests/xprop/reset_x_tb.sv
+
+$(SIM_DIR)/reset_x_rtl.sha256: FORCE
+	$(call write_stamp,design.json $(RTL) $(RESET_BENCH) tools/sim.mk $(SIM_MODELS),$(SIM_VERSION) $(SIM_OPTIONS))
+
+$(SIM_DIR)/reset_x_rtl.txt: $(SIM_DIR)/reset_x_rtl.sha256
+	$(call run_bench,reset-x RTL,reset_x_tb,$(RTL) $(RESET_BENCH),,$(SIM_DIR)/reset_x_rtl.log)
+
+$(SIM_DIR)/reset_x_synth.sha256: $(SYNTH_DIR)/netlist.v FORCE
+	$(call write_stamp,$(SYNTH_DIR)/netlist.v $(RESET_BENCH) tools/sim.mk $(SIM_MODELS),$(SIM_VERSION) $(SIM_OPTIONS))
+
+$(SIM_DIR)/reset_x_synth.txt: $(SIM_DIR)/reset_x_synth.sha256
+	$(call run_bench,reset-x synthesized netlist,reset_x_tb,$(SYNTH_DIR)/netlist.v $(RESET_BENCH),,$(SIM_DIR)/reset_x_synth.log)
+
+.PHONY: reset-x
+reset-x: $(SIM_DIR)/reset_x_rtl.txt $(SIM_DIR)/reset_x_synth.txt
+	@echo "reset-x: PASS on the RTL and the synthesized netlist"
