@@ -11,7 +11,8 @@ Innsbruck-ME plan review
 
 The plan was reviewed before design work by reviews that had no part in it
 and worked concrete cases through it. A second reading of the plan against
-the requirements added the cases R2-1 to R2-4. Each finding below gives the
+the requirements added the cases R2-1 to R2-4, and the project's own
+netlist simulations found P-1 and P-2. Each finding below gives the
 failing case, its severity, the fix or the reason for none, and the test or
 run that covers it. Bench runs are named by their ``+test=`` argument.
 
@@ -47,8 +48,8 @@ DR-11  minor     ``reg_rdata`` from core flops had no path on       As DR-3     
 DR-12  minor     Crossings not in the limits                        Not adopted. Crossing entries follow the        sign-off ``crossings``
                                                                     implementation and stand in the project's
                                                                     configuration
-DR-13  minor     Chip selects shifted in during scan could write    Selects held off while ``test_mode`` is 1;      scan shift simulation (not built yet)
-                 a row when ``test_mode`` falls                     ``test_mode`` changes only in reset
+DR-13  minor     Chip selects shifted in during scan could write    Selects held off while ``test_mode`` is 1;      scan shift simulation (``make
+                 a row when ``test_mode`` falls                     ``test_mode`` changes only in reset             scan-shift``)
 DR-14  minor     No room reserved for the change order beside the   ``me_regs`` beside ``me_ref_addr`` with a       change-order run (not built yet)
                  read address                                       low-density region
 DR-15  minor     Straps cut by the keep-out reach no feed; macro    Feed points listed strap by strap; added macro  sign-off ``ir``
@@ -64,4 +65,12 @@ R2-3   serious   A write acknowledged by the core but not yet by    The request 
                                                                     before ``reg_ack``
 R2-4   serious   A register-port reset cleared captured address     Captured fields are ``rclk`` flops without      bench ``regport``
                  and data while the core still used them            reset, loaded only when a request is taken
+P-1    serious   At power-up ``rst_n`` released before the          Power-up rule: both resets stay low together    reset simulation from unknown state
+                 register port's reset has cleared its request      for three ``rclk`` cycles; a later reset of     (``make reset-x``) releases them together
+                 level lets the core act on an unknown request      one domain alone needs no such care
+                 (found by the netlist simulation from X)
+P-2    minor     Shifting with both resets low holds every flop     Scan session releases the resets after          scan shift simulation (``make
+                 with a clear, since test mode bypasses the         ``test_mode`` rises and asserts them again      scan-shift``)
+                 synchronizers (found by the scan shift             before it falls
+                 simulation)
 =====  ========  =================================================  ==============================================  ==========================================

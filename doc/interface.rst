@@ -61,14 +61,14 @@ defers the write.
 
 Fill addresses are word addresses. The map is given in the table below.
 
-==============  =====================  ============================================
+==============  =====================  ================================================
 fill_addr       Memory                 Word
-==============  =====================  ============================================
+==============  =====================  ================================================
 0x000 to 0x7FF  reference              bank ``fill_addr[2:0]``, row ``fill_addr[10:3]``
 0x800 to 0x9FF  data memory            ``fill_addr[8:0]``
 0xA00 to 0xBFF  instruction memory     ``fill_addr[8:0]``
 0xC00 to 0xFFF  none                   accepted and discarded
-==============  =====================  ============================================
+==============  =====================  ================================================
 
 The eight words of one reference row therefore go to the eight banks, and
 pixel ``p`` of row ``r`` is byte ``p mod 4`` of fill address
@@ -127,22 +127,25 @@ request is taken and are held until the next request is taken.
 The outcome of a reset of one domain at each phase is given below. "Before
 the core acts" means before the core domain has performed the access.
 
-=============================  ==========================================  ==========================================
-Phase when the reset begins    Core reset (``rst_n``)                      Register-port reset (``rrst_n``)
-=============================  ==========================================  ==========================================
-1, before the core acts        the access is performed after the reset     the request is dropped; a request already
-                               ends, and ``reg_ack`` rises then            in the core's synchronizer can still be
-                                                                           performed; ``reg_ack`` stays 0
-1, after the core acts and     a write may be lost (cleared by the reset)  the access has been performed;
-before ``reg_ack`` rises       or performed again after it; a read may     ``reg_ack`` stays 0
-                               return the value from before the reset,
-                               from after it, or a mix of their bits; the
-                               host reads the register back to check
-2, ``reg_ack`` is 1            ``reg_ack`` and ``reg_rdata`` hold until    ``reg_ack`` falls at once; the access has
-                               ``reg_req`` falls; a write is then cleared  been performed
-                               by the reset if its register resets
-3 and 4                        the handshake completes normally            ``reg_ack`` falls at once
-=============================  ==========================================  ==========================================
++-----------------------------+--------------------------------------------+-------------------------------------------+
+| Phase when the reset begins | Core reset (``rst_n``)                     | Register-port reset (``rrst_n``)          |
++=============================+============================================+===========================================+
+| 1, before the core acts     | the access is performed after the reset    | the request is dropped; a request already |
+|                             | ends, and ``reg_ack`` rises then           | in the core's synchronizer can still be   |
+|                             |                                            | performed; ``reg_ack`` stays 0            |
++-----------------------------+--------------------------------------------+-------------------------------------------+
+| 1, after the core acts and  | a write may be lost (cleared by the reset) | the access has been performed;            |
+| before ``reg_ack`` rises    | or performed again after it; a read may    | ``reg_ack`` stays 0                       |
+|                             | return the value from before the reset,    |                                           |
+|                             | from after it, or a mix of their bits; the |                                           |
+|                             | host reads the register back to check      |                                           |
++-----------------------------+--------------------------------------------+-------------------------------------------+
+| 2, ``reg_ack`` is 1         | ``reg_ack`` and ``reg_rdata`` hold until   | ``reg_ack`` falls at once; the access has |
+|                             | ``reg_req`` falls; a write is then cleared | been performed                            |
+|                             | by the reset if its register resets        |                                           |
++-----------------------------+--------------------------------------------+-------------------------------------------+
+| 3 and 4                     | the handshake completes normally           | ``reg_ack`` falls at once                 |
++-----------------------------+--------------------------------------------+-------------------------------------------+
 
 After either reset the host starts its next access with ``reg_req`` low,
 and repeats any access whose ``reg_ack`` it has not seen.
@@ -189,21 +192,31 @@ after block ``PARAM1 - 1``.
 The table below gives the outcome wherever two requests can meet on one
 address or resource.
 
-==============================================  ============================================================
-Case                                            Outcome
-==============================================  ============================================================
-Fill write and ``me.sad`` read, same row        read first with the old row; write next cycle with priority;
-                                                a read of that row in that cycle waits one cycle
-Fill write and fetch, same word                 as above, the fetch waits
-Fill write and load or ``me.vld``, same word    as above, the load waits
-Fill write and store or ``me.vld`` on data      the core wins; the fill word waits in the buffer
-memory port 0
-Both VRF write ports, one register              ``me.vld`` writes two different quarters, so they never
-                                                meet on one quarter
-``me.vget`` after ``me.vld`` of its register    ``me.vget`` waits for the write
-``me.out`` with the result FIFO full            the core stalls until a word leaves
-``me.best`` with SAD operations in flight       the core stalls until the pipeline and tracker are empty
-Core reset with fill words buffered             the words are discarded; the DMA sends them again
-Core reset with result words in the FIFO        the words are lost
-Register access and a core reset                see section 4.2
-==============================================  ============================================================
++----------------------------------------------+--------------------------------------------------------------+
+| Case                                         | Outcome                                                      |
++==============================================+==============================================================+
+| Fill write and ``me.sad`` read, same row     | read first with the old row; write next cycle with priority; |
+|                                              | a read of that row in that cycle waits one cycle             |
++----------------------------------------------+--------------------------------------------------------------+
+| Fill write and fetch, same word              | as above, the fetch waits                                    |
++----------------------------------------------+--------------------------------------------------------------+
+| Fill write and load or ``me.vld``, same word | as above, the load waits                                     |
++----------------------------------------------+--------------------------------------------------------------+
+| Fill write and store or ``me.vld`` on data   | the core wins; the fill word waits in the buffer             |
+| memory port 0                                |                                                              |
++----------------------------------------------+--------------------------------------------------------------+
+| Both VRF write ports, one register           | ``me.vld`` writes two different quarters, so they never      |
+|                                              | meet on one quarter                                          |
++----------------------------------------------+--------------------------------------------------------------+
+| ``me.vget`` after ``me.vld`` of its register | ``me.vget`` waits for the write                              |
++----------------------------------------------+--------------------------------------------------------------+
+| ``me.out`` with the result FIFO full         | the core stalls until a word leaves                          |
++----------------------------------------------+--------------------------------------------------------------+
+| ``me.best`` with SAD operations in flight    | the core stalls until the pipeline and tracker are empty     |
++----------------------------------------------+--------------------------------------------------------------+
+| Core reset with fill words buffered          | the words are discarded; the DMA sends them again            |
++----------------------------------------------+--------------------------------------------------------------+
+| Core reset with result words in the FIFO     | the words are lost                                           |
++----------------------------------------------+--------------------------------------------------------------+
+| Register access and a core reset             | see section 4.2                                              |
++----------------------------------------------+--------------------------------------------------------------+

@@ -69,22 +69,27 @@ A reset of one domain leaves the other domain running. SRAM contents and the
 vector register file survive every reset. The effect of each reset alone is
 listed in the table below.
 
-=================================  ===========================  ===========================
-Item                               Core reset (``rst_n``)        Register-port reset (``rrst_n``)
-=================================  ===========================  ===========================
-Core, SAD pipeline, tracker        halted, emptied, best cost   running
-                                   0xFFFF
-CTRL, PARAM0, PARAM1, BLOCKS,      cleared to 0                 kept
-STATUS flags
-Fill buffer                        emptied, ``fill_ready`` low  kept
-                                   (accepted words are lost and
-                                   the DMA sends them again)
-Result FIFO                        emptied, ``res_valid`` low   kept
-Register handshake, core side      acknowledge level cleared    acknowledge level follows
-                                                                the dropped request
-Register handshake, rclk side      kept                         ``reg_ack`` low, request
-                                                                dropped
-=================================  ===========================  ===========================
++-------------------------------+------------------------------+----------------------------------+
+| Item                          | Core reset (``rst_n``)       | Register-port reset (``rrst_n``) |
++===============================+==============================+==================================+
+| Core, SAD pipeline, tracker   | halted, emptied, best cost   | running                          |
+|                               | 0xFFFF                       |                                  |
++-------------------------------+------------------------------+----------------------------------+
+| CTRL, PARAM0, PARAM1, BLOCKS, | cleared to 0                 | kept                             |
+| STATUS flags                  |                              |                                  |
++-------------------------------+------------------------------+----------------------------------+
+| Fill buffer                   | emptied, ``fill_ready`` low  | kept                             |
+|                               | (accepted words are lost and |                                  |
+|                               | the DMA sends them again)    |                                  |
++-------------------------------+------------------------------+----------------------------------+
+| Result FIFO                   | emptied, ``res_valid`` low   | kept                             |
++-------------------------------+------------------------------+----------------------------------+
+| Register handshake, core side | acknowledge level cleared    | acknowledge level follows        |
+|                               |                              | the dropped request              |
++-------------------------------+------------------------------+----------------------------------+
+| Register handshake, rclk side | kept                         | ``reg_ack`` low, request         |
+|                               |                              | dropped                          |
++-------------------------------+------------------------------+----------------------------------+
 
 Flops that drive macro pins and output ports are reset only where they carry
 a chip select or a valid flag, which clears to inactive. Address, data and
@@ -114,16 +119,14 @@ read port 1. A macro latches its inputs at the rising edge of ``clk`` and
 gives read data after the following falling edge, so read data is captured
 at the next rising edge, next to the macro's pins.
 
-================  ===========  =======================================  =================================
-Instance          Size         Port 0                                   Port 1
-================  ===========  =======================================  =================================
-8 reference       256 x 32     fill writes                              ``me.sad`` row reads
-banks
-Data memory       512 x 32     stores, ``me.vld`` first word, fill      loads, ``me.vld`` second word
-                               writes
-Instruction       512 x 32     fill writes                              instruction fetch
-memory
-================  ===========  =======================================  =================================
+==================  ===========  =======================================  =================================
+Instance            Size         Port 0                                   Port 1
+==================  ===========  =======================================  =================================
+8 reference banks   256 x 32     fill writes                              ``me.sad`` row reads
+Data memory         512 x 32     stores, ``me.vld`` first word, fill      loads, ``me.vld`` second word
+                                 writes
+Instruction memory  512 x 32     fill writes                              instruction fetch
+==================  ===========  =======================================  =================================
 
 A reference row is 256 bits wide and holds 32 pixels. Pixel ``p`` of row
 ``r`` lies in bank ``p / 4``, word ``r``, byte ``p mod 4``. The eight banks
@@ -177,13 +180,13 @@ wraps within the 2 KB instruction memory.
 The core addresses the data memory and the register block as listed below.
 The instruction memory cannot be read or written by the core.
 
-======================  ================================  ===========================
-Byte address            Target                            Access
-======================  ================================  ===========================
-0x0000 to 0x07FF        data memory, word ``addr[10:2]``   load and store, any size
-0x1000 to 0x101F        register block, word ``addr[4:2]`` load only; stores ignored
-other                   none                              loads return 0, stores ignored
-======================  ================================  ===========================
+======================  ==================================  ==============================
+Byte address            Target                              Access
+======================  ==================================  ==============================
+0x0000 to 0x07FF        data memory, word ``addr[10:2]``    load and store, any size
+0x1000 to 0x101F        register block, word ``addr[4:2]``  load only; stores ignored
+other                   none                                loads return 0, stores ignored
+======================  ==================================  ==============================
 
 4.3 Start and halt
 ------------------
@@ -248,21 +251,21 @@ FIFO is full.
 cycles, the architecture's limit, so no stage may be added. The table below
 lists the work of each stage.
 
-=====  =================  =====================================================
+=====  =================  =========================================================
 Stage  Module             Work
-=====  =================  =====================================================
-S0     ``me_core`` (EX)    row address ``rs1 + row``, registered in
+=====  =================  =========================================================
+S0     ``me_core`` (EX)   row address ``rs1 + row``, registered in
                           ``me_ref_addr``
-S1     ``me_ref_addr``     address to all eight banks, latched at the rising edge
-S2     ``me_ref_bank``     read, data after the falling edge, captured beside each
+S1     ``me_ref_addr``    address to all eight banks, latched at the rising edge
+S2     ``me_ref_bank``    read, data after the falling edge, captured beside each
                           bank
-S3     ``me_align``,       256-bit bus to the aligner, 25 pixels selected by offset
-       ``me_vrf``          and registered; current row read from VRF port 0 and
+S3     ``me_align``,      256-bit bus to the aligner, 25 pixels selected by offset
+       ``me_vrf``         and registered; current row read from VRF port 0 and
                           registered
-S4     ``me_sad_lane``     sixteen absolute differences, first adder level
-S5     ``me_sad_lane``     rest of the adder tree, row sum registered
-S6     ``me_sad_lane``     16-bit accumulate in one cycle, or load when clear is set
-=====  =================  =====================================================
+S4     ``me_sad_lane``    sixteen absolute differences, first adder level
+S5     ``me_sad_lane``    rest of the adder tree, row sum registered
+S6     ``me_sad_lane``    16-bit accumulate in one cycle, or load when clear is set
+=====  =================  =========================================================
 
 ``me_ref_addr`` also carries each operation's valid flag, offset, row, clear,
 commit and ``dy`` from S1 to S6. When a deferred fill write blocks the S1
@@ -290,17 +293,21 @@ vertical offset then takes two passes of sixteen rows at byte offsets 0 and
 7, which cover ``dx`` from -8 to 1 and from -1 to 8. The cycle count of one
 block is derived below.
 
-==========================================  ======
-Item                                        Cycles
-==========================================  ======
-Block load, 32 ``me.vld``                   32
-``me.sad``, 17 x 2 x 16                     544
-Loop control, 17 x (two increments and a    85
-taken branch with a two-cycle penalty)
-Setup, pipeline drain, ``me.best``,         about 20
-``me.out``
-Total                                       about 681
-==========================================  ======
++------------------------------------------+-----------+
+| Item                                     | Cycles    |
++==========================================+===========+
+| Block load, 32 ``me.vld``                | 32        |
++------------------------------------------+-----------+
+| ``me.sad``, 17 x 2 x 16                  | 544       |
++------------------------------------------+-----------+
+| Loop control, 17 x (two increments and a | 85        |
+| taken branch with a two-cycle penalty)   |           |
++------------------------------------------+-----------+
+| Setup, pipeline drain, ``me.best``,      | about 20  |
+| ``me.out``                               |           |
++------------------------------------------+-----------+
+| Total                                    | about 681 |
++------------------------------------------+-----------+
 
 With eight lanes the program takes three passes at offsets 0, 8 and 9 (about
 950 cycles), and with six lanes three at offsets 0, 6 and 11. The search

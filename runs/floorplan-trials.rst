@@ -29,18 +29,23 @@ The plan's arrangement needs a north row of four banks beside the keep-out.
 The arithmetic below rules it and its nearest variants out at the 46%
 outline. Widths count the 10 um read gaps and 15 um write gaps.
 
-=======================================  ==================================================  ============
-Arrangement                              Needed                                              Available
-=======================================  ==================================================  ============
-North row of four, west of the keep-out  4 x 479.78 + 10 + 15 + 10 = 1954.1 um               1840.8 um
-Bank 7 turned at the end of that row     3 x 479.78 + 10 + 15 + 15 + 397.5 = 1877 um         1840.8 um
-Plan's fallback (bank 7 lowered, data    bank 7 at y 734.9 to 1132.4, data memory at         overlap
-memory at the band's east end)           y 474.4 to 890.9, both at x above 1536
-North row turned in pairs (R270, R90)    band of 424.1 um for 416.54 um memories, 7.6 um     none
-                                         for both strips over the south row's read pins
-Both rows turned                         band of 341 um for 416.54 um memories               none
-North row below the keep-out             band of 306 um for 416.54 um memories               none
-=======================================  ==================================================  ============
++-----------------------------------------+-------------------------------------------------+-----------+
+| Arrangement                             | Needed                                          | Available |
++=========================================+=================================================+===========+
+| North row of four, west of the keep-out | 4 x 479.78 + 10 + 15 + 10 = 1954.1 um           | 1840.8 um |
++-----------------------------------------+-------------------------------------------------+-----------+
+| Bank 7 turned at the end of that row    | 3 x 479.78 + 10 + 15 + 15 + 397.5 = 1877 um     | 1840.8 um |
++-----------------------------------------+-------------------------------------------------+-----------+
+| Plan's fallback (bank 7 lowered, data   | bank 7 at y 734.9 to 1132.4, data memory at     | overlap   |
+| memory at the band's east end)          | y 474.4 to 890.9, both at x above 1536          |           |
++-----------------------------------------+-------------------------------------------------+-----------+
+| North row turned in pairs (R270, R90)   | band of 424.1 um for 416.54 um memories, 7.6 um | none      |
+|                                         | for both strips over the south row's read pins  |           |
++-----------------------------------------+-------------------------------------------------+-----------+
+| Both rows turned                        | band of 341 um for 416.54 um memories           | none      |
++-----------------------------------------+-------------------------------------------------+-----------+
+| North row below the keep-out            | band of 306 um for 416.54 um memories           | none      |
++-----------------------------------------+-------------------------------------------------+-----------+
 
 A lowered bank 7 with the data memory moved west only as far as the bank
 needs is legal, but the datapath between the two memories is then 109 um
