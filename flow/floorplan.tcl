@@ -156,21 +156,87 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set a $fp(aspect)
 
-if {$fp(outline,$arrangement) eq "fit"} {
-  # North row of four with its west channel, a write channel and the keep-out
-  set die_width [expr {$margin_x + $fp(west_channel) + [row_width {bank1 bank3 bank5 bank7}] \
-    + $fp(outer_channel) + $fp(keepout_size)}]
-  set die_width [expr {ceil($die_width * 10.0) / 10.0}]
-  set die_height [expr {ceil($die_width / $a * 10.0) / 10.0}]
-  set die_width [expr {round($a * $die_height * 100.0) / 100.0}]
-} else {
-  # Solve (a*H - 2mx)(H - 2my) = core area for the die height H.
+proc die_width_of {height} {
+  global a
+  return [expr {round($a * $height * 100.0) / 100.0}]
+}
+
+# Utilization rule: solve (a*H - 2mx)(H - 2my) = core area for the height H.
+proc utilization_height {} {
+  global a margin_x margin_y sizing_area fp macro_area keepout_core_area
   set core_target [expr {$sizing_area / $fp(utilization) + $macro_area + $keepout_core_area}]
   set qb [expr {-2.0 * ($a * $margin_y + $margin_x)}]
   set qc [expr {4.0 * $margin_x * $margin_y - $core_target}]
-  set die_height [expr {(-$qb + sqrt($qb * $qb - 4.0 * $a * $qc)) / (2.0 * $a)}]
-  set die_height [expr {round($die_height * 100.0) / 100.0}]
-  set die_width  [expr {round($a * $die_height * 100.0) / 100.0}]
+  set height [expr {(-$qb + sqrt($qb * $qb - 4.0 * $a * $qc)) / (2.0 * $a)}]
+  return [expr {round($height * 100.0) / 100.0}]
+}
+
+# North row of four with its west channel, a write channel and the keep-out
+proc fit_height {} {
+  global a margin_x fp
+  set width [expr {$margin_x + $fp(west_channel) + [row_width {bank1 bank3 bank5 bank7}] \
+    + $fp(outer_channel) + $fp(keepout_size)}]
+  set width [expr {ceil($width * 10.0) / 10.0}]
+  return [expr {ceil($width / $a * 10.0) / 10.0}]
+}
+
+# Datapath of the plan's arrangement on a die, placed as the arrangement
+# below places the rows and the end memories
+proc datapath_area {height} {
+  global fp ref_h mem_w
+  set width     [die_width_of $height]
+  set south_top [top_on_grid [expr {$fp(outer_channel) + $ref_h}] up]
+  set north_top [top_on_grid [expr {$height - $fp(outer_channel)}] down]
+  set imem_x    [snap_site $fp(band_channel) up]
+  set dmem_x    [snap_site [expr {$width - $fp(band_channel) - $mem_w}] down]
+  set band      [expr {$north_top - $ref_h - $south_top}]
+  set span      [expr {$dmem_x - $imem_x - $mem_w}]
+  if {$band <= 0 || $span <= 0} {
+    return 0.0
+  }
+  return [expr {$band * $span}]
+}
+
+# Taps take one cell in every two tap distances of row, and count towards
+# the band density as the placement report measures it.
+proc band_density_height {} {
+  global fp place dbu sizing_area
+  set tap [[ord::get_db] findMaster $place(tap_master)]
+  set tap_share [expr {[$tap getWidth] / double($dbu) / (2.0 * $place(tap_distance))}]
+  set placed [expr {$sizing_area * $fp(placed_growth)}]
+  set needed [expr {$placed / ($fp(band_density) - $tap_share)}]
+  puts [format "Floorplan: %.0f um2 placed (x%.2f) and taps (%.2f%%) need %.0f um2 of datapath at %.0f%%" \
+    $placed $fp(placed_growth) [expr {100.0 * $tap_share}] $needed [expr {100.0 * $fp(band_density)}]]
+  for {set height 100.0} {$height < 10000.0} {set height [expr {$height + 0.1}]} {
+    if {[datapath_area $height] >= $needed} {
+      return [expr {round($height * 10.0) / 10.0}]
+    }
+  }
+  error "no die up to 10 mm holds the datapath"
+}
+
+# The floorplan's own core edge, for site snapping before the die exists
+set core_x0 $margin_x
+
+set die_height 0.0
+set binding ""
+foreach rule $fp(outline,$arrangement) {
+  switch $rule {
+    utilization  { set height [utilization_height] }
+    fit          { set height [fit_height] }
+    band_density { set height [band_density_height] }
+    default      { error "unknown outline rule $rule" }
+  }
+  puts [format "Floorplan: %-12s die %8.2f x %7.2f um" $rule [die_width_of $height] $height]
+  if {$height > $die_height} {
+    set die_height $height
+    set binding $rule
+  }
+}
+set die_width [die_width_of $die_height]
+puts "Floorplan: the $binding rule sets the die"
+if {$arrangement eq "plan"} {
+  puts [format "Floorplan: datapath %.0f um2" [datapath_area $die_height]]
 }
 
 initialize_floorplan \

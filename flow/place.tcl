@@ -1,5 +1,5 @@
 # ============================================================================
-# place.tcl : global placement, scan stitching, repair, legalization
+# place.tcl : global placement, scan stitching, design repair, legalization
 # ============================================================================
 
 source [file join [file dirname [file normalize [info script]]] settings.tcl]
@@ -79,4 +79,4 @@ repair_design
 detailed_placement
 check_placement -verbose
 
-write_stage $place_dir 5_place
+write_stage $place_dir 4_detail_place

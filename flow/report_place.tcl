@@ -4,8 +4,14 @@
 
 source [file join [file dirname [file normalize [info script]]] settings.tcl]
 
+# Stage to report, 5_place unless ME_STAGE names another in the place folder
+set stage 5_place
+if {[info exists ::env(ME_STAGE)]} {
+  set stage $::env(ME_STAGE)
+}
+
 set_thread_count $place(threads)
-open_stage $place_dir/5_place.odb
+open_stage $place_dir/$stage.odb
 estimate_parasitics -placement
 
 set block [ord::get_db_block]
@@ -128,7 +134,12 @@ puts ""
 foreach {layer adjustment} $route(adjustment) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+# The router's own options (ME_ROUTE_OPTIONS) come from the make include.
+set route_options {}
+if {[info exists ::env(ME_ROUTE_OPTIONS)]} {
+  set route_options $::env(ME_ROUTE_OPTIONS)
+}
 file mkdir $report_dir
-global_route -congestion_report_file $report_dir/congestion.rpt -allow_congestion -verbose \
+global_route {*}$route_options -congestion_report_file $report_dir/${stage}_congestion.rpt -allow_congestion -verbose \
   -congestion_iterations $route(iterations)
-write_guides $report_dir/route.guide
+write_guides $report_dir/${stage}_route.guide

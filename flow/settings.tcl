@@ -49,6 +49,13 @@ set sram_masters  [list $ref_master $mem_master]
 
 set fp(utilization)     0.46
 set fp(aspect)          1.5
+# Local density of placed cells and taps in the datapath, the band between
+# the end memories
+set fp(band_density)    0.60
+# Placed over synthesized cell area, for scan flops, buffers and sizing.
+# Measured on the plan's die: 379,257 um2 (fp-plan) and 377,374 um2
+# (gr-final) placed from 290,673 um2, or 1.30.
+set fp(placed_growth)   1.30
 set fp(core_margin)     {2.76 2.72}
 # Planned cell area, used only while the netlist holds no logic yet
 set fp(planned_area)    460000.0
@@ -86,9 +93,11 @@ if {[info exists ::env(ME_ARRANGEMENT)]} {
   set fp(arrangement) $::env(ME_ARRANGEMENT)
 }
 
-# The plan's arrangement cannot hold the north row and the keep-out at the
-# utilization target, so its die is the smallest 3:2 die that holds them.
-set fp(outline,plan)         fit
+# The die is the largest of those that each listed rule asks for:
+#   utilization   cells at fp(utilization) of the free core
+#   fit           the north row of four banks beside the keep-out
+#   band_density  placed cells at fp(band_density) of the datapath
+set fp(outline,plan)         {utilization fit band_density}
 set fp(outline,lowered_west) utilization
 set fp(outline,dmem_north)   utilization
 set fp(outline,imem_north)   utilization
@@ -196,8 +205,13 @@ set place(tap_distance)  14
 # overflow is at or under this share.
 set place(timing_repair_overflow) 1.0
 set place(global_options) {}
-# Sites kept free on each side of the cells of a pattern
-set place(padding) {}
+# Setup repair after legalization, bounded in passes
+set place(setup_margin)  0.0
+set place(repair_passes) 5
+# Sites kept free on each side of the cells of a pattern. The vector
+# register file packed to 70% in tiles beside the data memory and held most
+# of the global-route overflow, so its cells get one site each side.
+set place(padding) {u_vrf.* 1}
 # Module regions: name, type, boxes in um, instance patterns
 set place(regions) {}
 # Signals stay on met1 to met4; met5 carries power only.

@@ -19,3 +19,16 @@ gr-final,2026-12-20,a63c320+flow,global route,-0.33,-1.13,0.29,655,,377374,26.57
 gr-caps_w20_35_e10,2026-12-20,a63c320+flow,global route,-0.25,-3.00,0.30,3317,,378362,26.57,as gr-final with the strip under the instruction memory at 20%
 gr-caps_w20_35_e15,2026-12-20,a63c320+flow,global route,-0.09,-0.13,0.33,2935,,381408,26.57,as gr-final with the west lower strip at 20% and east strips at 15%
 gr-lane_padding,2026-12-20,a63c320+flow,global route,-0.32,-1.39,0.32,3409,,380240,26.57,as gr-final with one site of padding on each side of lane cells. rejected
+pl-base,2026-12-20,cfad662,global route,-1.33,-67.45,0.38,11378,,376256,26.57,committed flow rerun. 4984 tracks with the router's off-track fallback and 11378 on tracks. no setup repair
+pl-band60,2026-12-20,cfad662+flow,global route,0.34,0.00,0.40,1614,,368977,19.33,die from the 60% band density (2343.45 x 1562.3 um) and setup repair after legalization. -0.16 ns before repair
+pl-d55,2026-12-20,cfad662+flow,global route,0.29,0.00,0.41,1911,,369959,19.33,as pl-band60 with placement density 0.55. rejected
+pl-d50,2026-12-20,cfad662+flow,global route,0.30,0.00,0.45,3862,,384716,19.33,as pl-band60 with placement density 0.50. logic spills into the strips. off-track fallback on. rejected
+pl-pins,2026-12-20,cfad662+flow,global route,0.33,0.00,0.41,1109,,366138,19.33,as pl-band60 with the fill pins in the strip below the instruction memory and the test pins in the strip above
+pl-vrfpad,2026-12-20,cfad662+flow,global route,0.29,0.00,0.43,417,,367189,19.33,as pl-band60 with one site of padding on the vector register file
+pl-pins_vrfpad,2026-12-20,cfad662+flow,global route,0.27,0.00,0.42,1151,,369678,19.33,pl-pins and pl-vrfpad together. not kept
+pl-vrfpad2,2026-12-20,cfad662+flow,global route,0.33,0.00,0.44,1195,,365967,19.33,two sites of padding on the vector register file. rejected
+pl-vrfcorepad,2026-12-20,cfad662+flow,global route,0.26,0.00,0.41,3080,,382286,19.33,one site of padding on the vector register file and the core. rejected
+pl-vrfpad_s11,2026-12-20,cfad662+flow,global route,0.25,0.00,0.42,934,,368066,19.33,pl-vrfpad with placement seed 11 for the spread between draws
+pl-halo_vrfpad,2026-12-20,cfad662+flow,global route,0.34,0.00,0.43,1413,,364643,19.33,pl-vrfpad with 20 um soft blockages before the memories' inner sides. rejected
+pl-halo_vrfpad_s11,2026-12-20,cfad662+flow,global route,0.31,0.00,0.29,796,,366026,19.33,pl-halo_vrfpad with seed 11. rejected
+pl-final,2026-12-20,cfad662+flow,global route,0.29,0.00,0.43,417,,367189,19.33,flow default (settings of pl-vrfpad). -0.19 ns before repair. 0.1% of the die over 100%. overflow not zero

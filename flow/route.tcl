@@ -1,0 +1,74 @@
+# ============================================================================
+# route.tcl : global route, antenna repair, detailed route
+# ============================================================================
+
+source [file join [file dirname [file normalize [info script]]] route_settings.tcl]
+
+set_thread_count $route(threads)
+open_routing_stage $cts_dir/6_cts.odb
+read_built_constraints
+set_propagated_clock [all_clocks]
+load_sram_antennas
+
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+foreach {pattern sites} $place(padding) {
+  set_placement_padding -instances [get_cells $pattern] -left $sites -right $sites
+}
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+foreach {layer share} $route(adjustment) {
+  set_global_routing_layer_adjustment $layer $share
+}
+
+# A route that still overflows is saved for inspection, and the stage stops
+# there without detailed routing.
+file mkdir $route_dir
+if {[catch {global_route -congestion_iterations $route(iterations) \
+              -congestion_report_file $route_dir/congestion.rpt} message]} {
+  puts "Global route failed: $message"
+  global_route -allow_congestion -congestion_iterations $route(iterations) \
+    -congestion_report_file $route_dir/congestion.rpt
+  write_stage $route_dir 7_global_route_overflow
+  exit 1
+}
+
+estimate_parasitics -global_routing
+report_scenes "at global route"
+
+# ----------------------------------------------------------------------------
+# Timing repair on global routes
+# ----------------------------------------------------------------------------
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $repair(setup_margin) -max_passes $repair(passes)
+repair_timing -hold -hold_margin $repair(hold_margin) -max_buffer_percent $repair(hold_buffers)
+detailed_placement
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+report_scenes "after repair at global route"
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+
+repair_antennas $route(diode) -ratio_margin $route(ratio_margin)
+check_placement -verbose
+puts "Antenna violations after repair: [check_antennas]"
+
+write_stage $route_dir 7_global_route
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+detailed_route -output_drc $route(drc_report) -verbose 1
+set violations [detailed_route -check_only]
+puts "Router violations: $violations"
+puts "Antenna violations: [check_antennas]"
+
+write_stage $route_dir 8_route

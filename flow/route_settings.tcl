@@ -1,0 +1,181 @@
+# ============================================================================
+# route_settings.tcl : clock tree, routing and finishing settings
+# ============================================================================
+
+source [file join [file dirname [file normalize [info script]]] settings.tcl]
+
+set cts_dir   $build_dir/cts
+set route_dir $build_dir/route
+set final_dir $build_dir/final
+set views_dir $build_dir/views
+
+set route(threads) 6
+if {[info exists ::env(ME_THREADS)]} {
+  set route(threads) $::env(ME_THREADS)
+}
+
+# ----------------------------------------------------------------------------
+# Corners and modes
+# ----------------------------------------------------------------------------
+
+set fast_lib   $cell_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib
+set corners    [list slow $slow_lib fast $fast_lib]
+set mode_sdcs  [list func $project_dir/constraints/func.sdc \
+                     shift $project_dir/constraints/shift.sdc]
+# Extraction rules of the kit for each corner, slow with max RC and fast
+# with min RC
+set rc_rules   [list slow $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre \
+                     fast $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre]
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+set cts(buffers)      {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set cts(root_buffer)  sky130_fd_sc_hd__clkbuf_16
+# Bounds the whole tree, so that every register stays within 1.25% of the
+# core period of the mean, under the 2% that port registers are allowed.
+set cts(max_skew)     0.15
+set cts(cluster_size) 24
+set cts(cluster_span) 60
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+set repair(setup_margin) 0.05
+set repair(hold_margin)  0.08
+set repair(passes)       5
+# Share of the placed area that hold buffers may take
+set repair(hold_buffers) 10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set route(diode)         sky130_fd_sc_hd__diode_2
+set route(ratio_margin)  30
+# Antenna gate area given to every input pin of an SRAM, in um2
+set route(sram_gate_area) 0.06
+set route(drc_report)    $route_dir/drc.rpt
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+
+# Plain fill only. Decap cells placed after routing can break spacing to
+# the wires beside them.
+set finish(fillers) {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2
+                     sky130_fd_sc_hd__fill_1}
+
+# ----------------------------------------------------------------------------
+# Port register skew
+# ----------------------------------------------------------------------------
+
+# Largest distance of a port register's clock arrival from the mean, in
+# percent of the period, without and with macros on port paths
+set skew(limit_pct)       2.0
+set skew(macro_limit_pct) 3.0
+
+# ----------------------------------------------------------------------------
+# Sessions
+# ----------------------------------------------------------------------------
+
+# Libraries of both corners, both modes and one scene for each pair
+proc read_scenes {} {
+  global corners mode_sdcs sram_masters
+  set sram_libs [lmap master $sram_masters {sram_lib_copy $master}]
+  foreach {corner lib} $corners {
+    read_liberty $lib
+  }
+  foreach lib $sram_libs {
+    read_liberty $lib
+  }
+  foreach {mode sdc} $mode_sdcs {
+    read_sdc -mode $mode $sdc
+  }
+  foreach {mode sdc} $mode_sdcs {
+    foreach {corner lib} $corners {
+      define_scene ${mode}_$corner -mode $mode -liberty [concat $lib $sram_libs]
+    }
+  }
+}
+
+# Read the constraints again once the tree stands, so that the port delays
+# count from the registers' mean arrival
+proc read_built_constraints {} {
+  global mode_sdcs
+  set ::clock_tree_built 1
+  foreach {mode sdc} $mode_sdcs {
+    read_sdc -mode $mode $sdc
+  }
+}
+
+proc open_routing_stage {odb_file} {
+  global place platform_dir
+  read_db $odb_file
+  read_scenes
+  source $platform_dir/setRC.tcl
+  set_routing_layers -signal $place(signal_layers) -clock $place(clock_layers)
+  set_dont_use $place(dont_use)
+}
+
+proc report_scenes {title} {
+  puts "Slack $title"
+  foreach scene {func_slow func_fast shift_slow shift_fast} {
+    puts [format "  %-11s setup %8.3f  hold %8.3f" $scene \
+      [sta::worst_slack -max -scene $scene] [sta::worst_slack -min -scene $scene]]
+  }
+  report_tns -max
+}
+
+# ----------------------------------------------------------------------------
+# SRAM antenna values
+# ----------------------------------------------------------------------------
+
+# The SRAM LEFs state no gate area, so the antenna check cannot see the
+# gates behind their inputs. A run-time copy gives every input pin one, and
+# the database's masters take it from that copy.
+proc sram_lef_copy {master} {
+  global sram_dir views_dir route
+  set source $sram_dir/lef/$master.lef
+  set copy   $views_dir/$master.lef
+  if {![file exists $copy] || [file mtime $copy] < [file mtime $source]} {
+    file mkdir $views_dir
+    set in  [open $source r]
+    set out [open $copy w]
+    while {[gets $in line] >= 0} {
+      puts $out $line
+      if {[regexp {^\s*DIRECTION\s+INPUT\s*;} $line]} {
+        puts $out "      ANTENNAGATEAREA $route(sram_gate_area) ;"
+      }
+    }
+    close $in
+    close $out
+  }
+  return $copy
+}
+
+proc load_sram_antennas {} {
+  global sram_masters
+  set db [ord::get_db]
+  set pins 0
+  foreach name $sram_masters {
+    set master [$db findMaster $name]
+    set handle [open [sram_lef_copy $name] r]
+    set pin ""
+    while {[gets $handle line] >= 0} {
+      if {[regexp {^\s*PIN\s+(\S+)} $line -> found]} {
+        set pin $found
+      } elseif {[regexp {^\s*ANTENNAGATEAREA\s+([0-9.]+)} $line -> area] && $pin ne ""} {
+        set mterm [$master findMTerm $pin]
+        if {![$mterm hasDefaultAntennaModel]} {
+          [$mterm createDefaultAntennaModel] addGateAreaEntry $area
+          incr pins
+        }
+      }
+    }
+    close $handle
+  }
+  puts "SRAM antenna gate area on $pins pins"
+}
