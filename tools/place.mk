@@ -13,8 +13,13 @@ LAYOUT_READ := openroad -no_init -no_splash -exit -threads $(THREADS)
 FLOORPLAN_DIR := $(PNR_BUILD)/floorplan
 PLACE_DIR     := $(PNR_BUILD)/place
 PNR_REPORTS   := $(PNR_BUILD)/reports
+# Without -keep_to_tracks an overfull die gets off-track capacity on met3 and
+# met4 at global route, which hid 6,400 tracks of overflow on the plan's die.
+ROUTE_OPTIONS := -keep_to_tracks
+
 PNR_ENV        = ME_BUILD=$(abspath $(PNR_BUILD)) ME_NETLIST=$(abspath $(PNR_NETLIST)) \
-                 ME_THREADS=$(THREADS) $(if $(ARRANGEMENT),ME_ARRANGEMENT=$(ARRANGEMENT))
+                 ME_THREADS=$(THREADS) $(if $(ARRANGEMENT),ME_ARRANGEMENT=$(ARRANGEMENT)) \
+                 ME_ROUTE_OPTIONS='$(ROUTE_OPTIONS)'
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -25,7 +30,7 @@ PNR_ENV        = ME_BUILD=$(abspath $(PNR_BUILD)) ME_NETLIST=$(abspath $(PNR_NET
 define pnr_stamp
 	@mkdir -p $(@D)
 	@sha256sum $(1) > $@.new
-	@echo 'layout $(LAYOUT_CMD) arrangement=$(ARRANGEMENT)' >> $@.new
+	@echo 'layout $(LAYOUT_CMD) arrangement=$(ARRANGEMENT) route=$(ROUTE_OPTIONS)' >> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -37,6 +42,8 @@ POWER_GRID_INPUTS  = $(FLOORPLAN_DIR)/1_floorplan.odb flow/power_grid.tcl flow/s
 SCAN_INPUTS        = $(FLOORPLAN_DIR)/2_power_grid.odb flow/scan_insert.tcl flow/settings.tcl
 PLACE_INPUTS       = $(FLOORPLAN_DIR)/3_scan_insert.odb $(FLOORPLAN_DIR)/regions.tcl flow/place.tcl flow/scan_stitch.tcl \
                      flow/settings.tcl constraints/func.sdc constraints/common.tcl
+REPAIR_INPUTS      = $(PLACE_DIR)/4_detail_place.odb flow/repair_place.tcl flow/settings.tcl \
+                     constraints/func.sdc constraints/common.tcl
 PLACE_REPORT_INPUTS = $(PLACE_DIR)/5_place.odb $(FLOORPLAN_DIR)/regions.tcl flow/report_place.tcl \
                      flow/settings.tcl constraints/func.sdc constraints/common.tcl
 
@@ -49,8 +56,11 @@ $(FLOORPLAN_DIR)/2_power_grid.sha256: $(FLOORPLAN_DIR)/1_floorplan.odb pnr-force
 $(FLOORPLAN_DIR)/3_scan_insert.sha256: $(FLOORPLAN_DIR)/2_power_grid.odb pnr-force
 	$(call pnr_stamp,$(SCAN_INPUTS))
 
-$(PLACE_DIR)/5_place.sha256: $(FLOORPLAN_DIR)/3_scan_insert.odb pnr-force
+$(PLACE_DIR)/4_detail_place.sha256: $(FLOORPLAN_DIR)/3_scan_insert.odb pnr-force
 	$(call pnr_stamp,$(PLACE_INPUTS))
+
+$(PLACE_DIR)/5_place.sha256: $(PLACE_DIR)/4_detail_place.odb pnr-force
+	$(call pnr_stamp,$(REPAIR_INPUTS))
 
 $(PNR_REPORTS)/place.sha256: $(PLACE_DIR)/5_place.odb pnr-force
 	$(call pnr_stamp,$(PLACE_REPORT_INPUTS))
@@ -69,8 +79,11 @@ $(FLOORPLAN_DIR)/2_power_grid.odb: $(FLOORPLAN_DIR)/2_power_grid.sha256
 $(FLOORPLAN_DIR)/3_scan_insert.odb: $(FLOORPLAN_DIR)/3_scan_insert.sha256
 	$(PNR_ENV) $(LAYOUT_CMD) -log $(@D)/3_scan_insert.log flow/scan_insert.tcl
 
+$(PLACE_DIR)/4_detail_place.odb: $(PLACE_DIR)/4_detail_place.sha256
+	$(PNR_ENV) $(LAYOUT_CMD) -log $(@D)/4_detail_place.log flow/place.tcl
+
 $(PLACE_DIR)/5_place.odb: $(PLACE_DIR)/5_place.sha256
-	$(PNR_ENV) $(LAYOUT_CMD) -log $(@D)/5_place.log flow/place.tcl
+	$(PNR_ENV) $(LAYOUT_CMD) -log $(@D)/5_place.log flow/repair_place.tcl
 
 # ----------------------------------------------------------------------------
 # Reports and checks
