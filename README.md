@@ -11,23 +11,26 @@ instruction memory) and about 28,000 standard cells.
 
 ![Placed layout](runs/innsbruck_me_place.png)
 
-The picture is the placed design of run `FIGURE_RUN` (commit `FIGURE_COMMIT`).
+The picture is the placed design of run `pl-final` (commit `07d3aa1`), coloured by module.
 
 ## Targets and results
 
 The table compares the specification's targets with the measured results.
-Figures come from commit `FIGURE_COMMIT` unless a row names another run.
+Figures come from commit `07d3aa1` and the runs named, which `runs/runs.csv` lists.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
 | Search of one block | at most 1,100 cycles | 678 cycles | bench `workload` | met |
 | Cell count | about 38,000 (ceiling 76,000) | 27,883 at ten lanes | `make synth` | lanes at the top of their range |
-| Starting utilization | 46% at 3:2 | 26.6% | `fp-plan` | open |
-| Placed setup slack, slow corner | within 0.6 ns of 12.0 ns | FIGURE_WNS | FIGURE_RUN | FIGURE_WNS_STATUS |
-| Global-route overflow | 0 | FIGURE_OVERFLOW | FIGURE_RUN | FIGURE_OVERFLOW_STATUS |
+| Starting utilization | 46% at 3:2 | 19.3% (die 2343 x 1562 um) | `pl-final` | open |
+| Placed setup slack, slow corner | no worse than -0.6 ns | +0.29 ns (hold +0.43 ns) | `pl-final` | met |
+| Global-route overflow | 0 | 417 tracks | `pl-final` | open |
 | Testbench on RTL | every run passes | 8 of 8 | `signoff --only bench` | met |
 | Coverage | 90% lines and branches | passes | `signoff --only coverage` | met |
 | Mutants | 85% and 70% caught | passes, 2 survivors | `signoff --only mutants` | survivors open |
+| Early sign-off on the placed DEF | lock, sdc, constrained, exceptions, taps | pass | `signoff --early` | met |
+| Scan shift through nine chains, memories kept | flushes, contents unchanged | pass | `make scan-shift` | met |
+| Control outputs known after reset from X | no unknown | pass on RTL and netlist | `make reset-x` | met |
 | Placed netlist against RTL | proved equal | equal | `make equiv` | met |
 | Sign-off (all checks, both modes) | SIGNOFF PASS | not run yet | | open |
 
