@@ -220,6 +220,55 @@ package innsbruck_me_tb_pkg;
       return {16'(best_cost), 8'(best_dy), 8'(best_dx)};
     endfunction
 
+    // ------------------------------------------------------------------------
+    // Lane minimum cases
+    // ------------------------------------------------------------------------
+
+    // Row whose lanes at the offset cost level + 1 below lane low, level at
+    // low and level + 2 above it, against a vector row of 0, or of 0xFF when
+    // inverted. Pixels offset + 9 to offset + 15 lie in every lane.
+    function void lane_row(int offset, int low, int level, bit inverted, output bit [7:0] pixels [32]);
+      int distance [32];
+      int rest;
+      int share;
+      foreach (distance[pixel]) distance[pixel] = level / 16;
+      rest = level % 16;
+      for (int pixel = offset + 9; pixel <= offset + 15; pixel++) begin
+        share           = (rest > 3) ? 3 : rest;
+        distance[pixel] = distance[pixel] + share;
+        rest            = rest - share;
+      end
+      if (low > 0) begin
+        distance[offset + low - 1] = distance[offset + low - 1] + 1;
+      end
+      if (low < me_pkg::LANES - 1) begin
+        distance[offset + low + 16] = distance[offset + low + 16] + 2;
+      end
+      foreach (pixels[pixel]) begin
+        pixels[pixel] = inverted ? 8'(255 - distance[pixel]) : 8'(distance[pixel]);
+      end
+    endfunction
+
+    // One lane of one me.sad on the accepted images. The vector row holds
+    // data memory words word and word + 1 in both of its halves.
+    function int row_cost(int row, int word, int offset, int lane);
+      bit [31:0] data;
+      int        column;
+      int        reference;
+      int        current;
+      int        cost;
+      cost = 0;
+      for (int pixel = 0; pixel < 16; pixel++) begin
+        column    = offset + lane + pixel;
+        data      = ref_image[8 * row + column / 4];
+        reference = data[8 * (column % 4) +: 8];
+        data      = dmem_image[word + (pixel / 4) % 2];
+        current   = data[8 * (pixel % 4) +: 8];
+        cost      = cost + ((reference > current) ? reference - current : current - reference);
+      end
+      return cost;
+    endfunction
+
   endclass
 
 endpackage
@@ -951,12 +1000,108 @@ module innsbruck_me_tb;
   // --------------------------------------------------------------------------
   // Test: tracker
   // --------------------------------------------------------------------------
+  localparam int LANE_CASES = 240;
+  localparam int LANE_TABLE = 16;
+  localparam int ZERO_ROW   = 254;
+  localparam int LEVEL_ROW  = 255;
+  localparam int LEVEL_COST = 16 * 200;
+
+  // Lane costs that straddle a power of two, so that each compare in the
+  // lane minimum sees a bit set on its lower side and a lower cost on its
+  // upper side. Every lane below the lowest costs one more than it, every
+  // lane above it two more.
+  task automatic lane_minimum_cases();
+    bit [7:0]  pixels [32];
+    bit [31:0] expected [LANE_CASES];
+    int        costs [me_pkg::LANES];
+    int        lowest_lane [LANE_CASES];
+    int        low;
+    int        value;
+    int        bit_index;
+    int        offset;
+    int        dy;
+    int        levels;
+    int        lowest;
+    int        results_before;
+
+    // Vector rows of 0 and 0xFF, the zero row and the level row
+    queue_fill(12'h800, 32'h0);
+    queue_fill(12'h801, 32'h0);
+    queue_fill(12'h802, 32'hFFFF_FFFF);
+    queue_fill(12'h803, 32'hFFFF_FFFF);
+    for (int bank = 0; bank < 8; bank++) begin
+      queue_fill(12'(8 * ZERO_ROW + bank), 32'h0);
+      queue_fill(12'(8 * LEVEL_ROW + bank), 32'hC8C8_C8C8);
+    end
+
+    // Ten lanes at each power of two, then random costs with the bit set
+    for (int index = 0; index < LANE_CASES; index++) begin
+      if (index < 16 * me_pkg::LANES) begin
+        bit_index = index / me_pkg::LANES;
+        low       = index % me_pkg::LANES;
+        value     = 1 << bit_index;
+      end else begin
+        bit_index = (index - 16 * me_pkg::LANES) % 16;
+        low       = random_below(me_pkg::LANES);
+        do begin
+          value = int'(random_word() & 32'hFFFF) | (1 << bit_index);
+        end while (value > 60000);
+      end
+      offset             = index % 8;
+      dy                 = index % 17 - 8;
+      levels             = (value - 1) / LEVEL_COST;
+      lowest_lane[index] = low;
+      expected[index]    = {16'(value - 1), 8'(dy), 8'(offset + low - 8)};
+      images.lane_row(offset, low, (value - 1) % LEVEL_COST, offset % 2 == 1, pixels);
+      for (int bank = 0; bank < 8; bank++) begin
+        queue_fill(12'(8 * index + bank), {pixels[4 * bank + 3], pixels[4 * bank + 2],
+                                           pixels[4 * bank + 1], pixels[4 * bank]});
+      end
+      queue_fill(12'h800 + 12'(LANE_TABLE + index), {16'(dy), 8'(levels), 8'(index)});
+    end
+    load_program("tests/cases/lane_min.hex");
+
+    // The bench's own lane sums, which must give the planned lowest lane
+    for (int index = 0; index < LANE_CASES; index++) begin
+      offset = index % 8;
+      levels = int'(images.dmem_image[LANE_TABLE + index][15:8]);
+      lowest = 0;
+      for (int lane = 0; lane < me_pkg::LANES; lane++) begin
+        costs[lane] = images.row_cost(ZERO_ROW, 0, 0, lane)
+                    + levels * images.row_cost(LEVEL_ROW, 0, 0, lane)
+                    + images.row_cost(index, 2 * (offset % 2), offset, lane);
+        if (costs[lane] < costs[lowest]) lowest = lane;
+      end
+      if (lowest != lowest_lane[index] || 16'(costs[lowest]) != expected[index][31:16]) begin
+        fail($sformatf("lane case %0d: lowest cost %0d in lane %0d, planned %0d in lane %0d", index,
+                       costs[lowest], lowest, expected[index][31:16], lowest_lane[index]));
+      end
+    end
+
+    results_before = result_log.size();
+    reg_set(REG_PARAM0, LANE_CASES / 8);
+    reg_set(REG_CTRL, 1);
+    wait_results(results_before + LANE_CASES, 200 * LANE_CASES);
+    wait_halted(2000, "lane minimum cases");
+    if (result_log.size() != results_before + LANE_CASES) begin
+      fail($sformatf("lane minimum cases sent %0d words, expected %0d", result_log.size() - results_before,
+                     LANE_CASES));
+    end
+    for (int index = 0; index < LANE_CASES && results_before + index < result_log.size(); index++) begin
+      if (result_log[results_before + index].data !== expected[index]) begin
+        fail($sformatf("lane case %0d: %s, expected %s", index, vector_text(result_log[results_before + index].data),
+                       vector_text(expected[index])));
+      end
+    end
+  endtask
+
   task automatic test_tracker();
     start_bench();
     load_program("sw/search.hex");
     ready_mode    = READY_HIGH;
     compare_model = 1'b1;
     search_stream(6, 1'b1);
+    lane_minimum_cases();
   endtask
 
   // --------------------------------------------------------------------------
@@ -1543,6 +1688,23 @@ module innsbruck_me_tb;
     expect_reg(REG_BLOCKS, 0, "BLOCKS after a core reset");
     expect_reg(REG_STATUS, STATUS_EMPTY, "STATUS after a core reset");
     expect_reg(REG_CTRL, 0, "CTRL after a core reset");
+
+    // x1 to x9 sent before and after me.sad at every offset, me.vld naming
+    // each of them and me.out
+    images.random_window();
+    queue_window(0);
+    load_program("tests/cases/sad_regs.hex");
+    results_before = result_log.size();
+    reg_set(REG_CTRL, 1);
+    wait_halted(2000, "custom operations beside x registers");
+    if (result_log.size() != results_before + 19) begin
+      fail($sformatf("x register program sent %0d words, expected 19", result_log.size() - results_before));
+    end else begin
+      for (int index = 0; index < 9; index++) begin
+        check_word($sformatf("x%0d after me.sad, me.vld and me.out", index + 1),
+                   result_log[results_before + 10 + index].data, result_log[results_before + index].data);
+      end
+    end
   endtask
 
   // --------------------------------------------------------------------------
