@@ -47,7 +47,7 @@ REPAIR_INPUTS      = $(PLACE_DIR)/4_detail_place.odb flow/repair_place.tcl flow/
 PLACE_REPORT_INPUTS = $(PLACE_DIR)/5_place.odb $(FLOORPLAN_DIR)/regions.tcl flow/report_place.tcl \
                      flow/settings.tcl constraints/func.sdc constraints/common.tcl
 
-$(FLOORPLAN_DIR)/1_floorplan.sha256: pnr-force
+$(FLOORPLAN_DIR)/1_floorplan.sha256: $(PNR_NETLIST) pnr-force
 	$(call pnr_stamp,$(FLOORPLAN_INPUTS))
 
 $(FLOORPLAN_DIR)/2_power_grid.sha256: $(FLOORPLAN_DIR)/1_floorplan.odb pnr-force
