@@ -27,7 +27,7 @@ Figures come from commit `07d3aa1` and the runs named, which `runs/runs.csv` lis
 | Global-route overflow | 0 | 417 tracks | `pl-final` | open |
 | Testbench on RTL | every run passes | 8 of 8 | `signoff --only bench` | met |
 | Coverage | 90% lines and branches | passes | `signoff --only coverage` | met |
-| Mutants | 85% and 70% caught | passes, 2 survivors | `signoff --only mutants` | survivors open |
+| Mutants | 85% and 70% caught | 30 of 30 and 20 of 20 | `signoff --only mutants` | met |
 | Early sign-off on the placed DEF | lock, sdc, constrained, exceptions, taps | pass | `signoff --early` | met |
 | Scan shift through nine chains, memories kept | flushes, contents unchanged | pass | `make scan-shift` | met |
 | Control outputs known after reset from X | no unknown | pass on RTL and netlist | `make reset-x` | met |
