@@ -2,11 +2,7 @@
 # dump.S : data memory words to the result port
 # =============================================================================
 
-        .equ    OPCODE_CUSTOM0, 0x0B
-
-        .macro  me_out rs1
-        .insn   r OPCODE_CUSTOM0, 4, 0, zero, \rs1, zero
-        .endm
+        .include "custom_ops.inc"
 
 # PARAM0 is the first byte address, PARAM1 the word count
         .text

@@ -2,15 +2,7 @@
 # hammer.S : one data word and one reference row read every cycle
 # =============================================================================
 
-        .equ    OPCODE_CUSTOM0, 0x0B
-
-        .macro  me_sad offset, rs1, row, clear, commit, rs2
-        .insn   r OPCODE_CUSTOM0, 0, ((\commit) << 5) | ((\clear) << 4) | (\row), x\offset, \rs1, \rs2
-        .endm
-
-        .macro  me_out rs1
-        .insn   r OPCODE_CUSTOM0, 4, 0, zero, \rs1, zero
-        .endm
+        .include "custom_ops.inc"
 
 # PARAM0 passes over data memory word 300 and reference row 40. The
 # accumulators are never committed, so the tracker stays empty.

@@ -2,25 +2,7 @@
 # loadwatch.S : reports each change of data memory word 300
 # =============================================================================
 
-        .altmacro
-
-        .equ    OPCODE_CUSTOM0, 0x0B
-
-        .macro  me_vld_field field, rs1, imm
-        .insn   i OPCODE_CUSTOM0, 1, x\field, \rs1, \imm
-        .endm
-
-        .macro  me_vld vd, half, rs1, imm
-        me_vld_field %(2 * (\vd) + (\half)), \rs1, \imm
-        .endm
-
-        .macro  me_vget rd, vs, quarter
-        .insn   r OPCODE_CUSTOM0, 2, 0, \rd, x\vs, x\quarter
-        .endm
-
-        .macro  me_out rs1
-        .insn   r OPCODE_CUSTOM0, 4, 0, zero, \rs1, zero
-        .endm
+        .include "custom_ops.inc"
 
 # The word is read by a load, by me.vld port 1 and by me.vld port 0. Each
 # change is sent as a triple. PARAM0 is the last value, which ends the program.

@@ -2,11 +2,7 @@
 # poll_patch.S : polling loop left by a fill write into its branch
 # =============================================================================
 
-        .equ    OPCODE_CUSTOM0, 0x0B
-
-        .macro  me_out rs1
-        .insn   r OPCODE_CUSTOM0, 4, 0, zero, \rs1, zero
-        .endm
+        .include "custom_ops.inc"
 
 # Word 1 is the patch, word 2 the index of the branch it replaces and
 # word 3 the index of the load before it.

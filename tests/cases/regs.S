@@ -2,11 +2,7 @@
 # regs.S : register block loads and sub-word accesses
 # =============================================================================
 
-        .equ    OPCODE_CUSTOM0, 0x0B
-
-        .macro  me_out rs1
-        .insn   r OPCODE_CUSTOM0, 4, 0, zero, \rs1, zero
-        .endm
+        .include "custom_ops.inc"
 
         .text
         .globl  _start

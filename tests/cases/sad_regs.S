@@ -2,29 +2,7 @@
 # sad_regs.S : me.sad, me.vld and me.out leave x registers
 # =============================================================================
 
-        .altmacro
-
-        .equ    OPCODE_CUSTOM0, 0x0B
-
-        .macro  me_sad offset, rs1, row, clear, commit, rs2
-        .insn   r OPCODE_CUSTOM0, 0, ((\commit) << 5) | ((\clear) << 4) | (\row), x\offset, \rs1, \rs2
-        .endm
-
-        .macro  me_vld_field field, rs1, imm
-        .insn   i OPCODE_CUSTOM0, 1, x\field, \rs1, \imm
-        .endm
-
-        .macro  me_vld vd, half, rs1, imm
-        me_vld_field %(2 * (\vd) + (\half)), \rs1, \imm
-        .endm
-
-        .macro  me_best rd
-        .insn   r OPCODE_CUSTOM0, 3, 0, \rd, zero, zero
-        .endm
-
-        .macro  me_out rs1
-        .insn   r OPCODE_CUSTOM0, 4, 0, zero, \rs1, zero
-        .endm
+        .include "custom_ops.inc"
 
 # Registers an offset or a me.vld field can name
         .macro  send_named
