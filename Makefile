@@ -115,6 +115,7 @@ test: $(SW_HEX)
 # Layout
 # ----------------------------------------------------------------------------
 include tools/place.mk
+include tools/route.mk
 
 # ----------------------------------------------------------------------------
 # Equivalence
@@ -125,3 +126,20 @@ include tools/equiv.mk
 # Own simulations: scan shift and reset from unknown state
 # ----------------------------------------------------------------------------
 include tools/sim.mk
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# Every stage to GDS, the sign-off command and the project's own checks.
+# Each step runs even when an earlier one fails, and the target fails if any did.
+SIGNOFF_OUT ?= build/signoff/innsbruck_me
+
+.PHONY: signoff
+signoff: gds equiv
+	@status=0; \
+	$(SIGNOFF) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) check-floorplan ME_CHECK_DEF=$(abspath $(FINAL_DIR)/final.def) || status=1; \
+	$(MAKE) skew-report || status=1; \
+	$(MAKE) scan-shift || status=1; \
+	$(MAKE) reset-x || status=1; \
+	exit $$status

@@ -16,6 +16,16 @@ foreach {pattern sites} $place(padding) {
 report_scenes "at placement, ideal clocks"
 
 # ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+# Every switching port gets a buffer of its own, which later repairs keep
+set_opt_config -keep_port_buffers 1
+buffer_ports -inputs -outputs
+repair_held_nets -slew_margin $repair(slew_margin)
+detailed_placement
+
+# ----------------------------------------------------------------------------
 # Clock trees
 # ----------------------------------------------------------------------------
 

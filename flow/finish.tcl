@@ -42,7 +42,8 @@ write_verilog -remove_cells $physical_masters $final_dir/final.v
 # ----------------------------------------------------------------------------
 
 set report_file $final_dir/reports.txt
-set violations [detailed_route -check_only -output_drc $final_dir/drc.rpt]
+detailed_route -check_only -output_drc $final_dir/drc.rpt
+set violations [count_markers $final_dir/drc.rpt]
 set antennas   [check_antennas -report_file $final_dir/antenna.rpt]
 
 # ----------------------------------------------------------------------------
@@ -76,6 +77,7 @@ proc final_reports {} {
   }
   report_check_types -max_slew -max_capacitance -max_fanout -violators
   report_clock_latency -digits 3
+  report_design_area
   puts "Router violations: $violations"
   puts "Antenna violations: $antennas"
 }

@@ -43,7 +43,7 @@ report_scenes "at global route"
 # ----------------------------------------------------------------------------
 
 global_route -start_incremental
-repair_design
+repair_held_nets -slew_margin $repair(slew_margin)
 repair_timing -setup -setup_margin $repair(setup_margin) -max_passes $repair(passes)
 repair_timing -hold -hold_margin $repair(hold_margin) -max_buffer_percent $repair(hold_buffers)
 detailed_placement
@@ -67,8 +67,22 @@ write_stage $route_dir 7_global_route
 # ----------------------------------------------------------------------------
 
 detailed_route -output_drc $route(drc_report) -verbose 1
-set violations [detailed_route -check_only]
-puts "Router violations: $violations"
+
+# ----------------------------------------------------------------------------
+# Timing repair on extracted wires
+# ----------------------------------------------------------------------------
+
+repair_routed_timing -rounds $route(repair_rounds) \
+  -setup_margin $repair(setup_margin) -hold_margin $repair(hold_margin) \
+  -extract_args [list -ext_model_file [dict get $rc_rules slow]] \
+  -design_args [list -case_ports -slew_margin $repair(slew_margin)]
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+detailed_route -check_only -output_drc $route(drc_report)
+puts "Router violations: [count_markers $route(drc_report)]"
 puts "Antenna violations: [check_antennas]"
 
 write_stage $route_dir 8_route

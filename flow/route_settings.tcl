@@ -24,8 +24,9 @@ set mode_sdcs  [list func $project_dir/constraints/func.sdc \
                      shift $project_dir/constraints/shift.sdc]
 # Extraction rules of the kit for each corner, slow with max RC and fast
 # with min RC
-set rc_rules   [list slow $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre \
-                     fast $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre]
+set rc_dir     $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+set rc_rules   [list slow $rc_dir/rules.openrcx.sky130A.max.calibre \
+                     fast $rc_dir/rules.openrcx.sky130A.min.calibre]
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -33,8 +34,8 @@ set rc_rules   [list slow $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.open
 
 set cts(buffers)      {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set cts(root_buffer)  sky130_fd_sc_hd__clkbuf_16
-# Bounds the whole tree, so that every register stays within 1.25% of the
-# core period of the mean, under the 2% that port registers are allowed.
+# Skew aim of the tree builder, in ns. It keeps the builder from trading
+# skew for slack, though the built tree ends near 0.3 ns (CTS-0911).
 set cts(max_skew)     0.15
 set cts(cluster_size) 24
 set cts(cluster_span) 60
@@ -43,10 +44,13 @@ set cts(cluster_span) 60
 # Timing repair
 # ----------------------------------------------------------------------------
 
+# Percent of each slew limit kept in hand by repair_design, since sign-off's
+# extraction reads slews a few percent slower than the flow's
+set repair(slew_margin)  15
 set repair(setup_margin) 0.05
 set repair(hold_margin)  0.08
 set repair(passes)       5
-# Share of the placed area that hold buffers may take
+# Cap on the buffers of hold repair, in percent
 set repair(hold_buffers) 10
 
 # ----------------------------------------------------------------------------
@@ -58,6 +62,8 @@ set route(ratio_margin)  30
 # Antenna gate area given to every input pin of an SRAM, in um2
 set route(sram_gate_area) 0.06
 set route(drc_report)    $route_dir/drc.rpt
+# Rounds of repair on extracted wires after detailed routing
+set route(repair_rounds) 3
 
 # ----------------------------------------------------------------------------
 # Fill
@@ -112,12 +118,50 @@ proc read_built_constraints {} {
 }
 
 proc open_routing_stage {odb_file} {
-  global place platform_dir
+  global place platform_dir rc_rules
   read_db $odb_file
   read_scenes
   source $platform_dir/setRC.tcl
+  # Estimates follow the kit's slow extraction rules from here on
+  set_extraction_rules_file [dict get $rc_rules slow]
   set_routing_layers -signal $place(signal_layers) -clock $place(clock_layers)
   set_dont_use $place(dont_use)
+}
+
+# The timer gives nets under case analysis no slew, so repairs leave the
+# scan_en and test_mode trees alone. The mode pins are freed while
+# repair_design runs, and the constraints are read again after it.
+proc repair_held_nets {args} {
+  global mode_sdcs
+  foreach {mode sdc} $mode_sdcs {
+    set_mode $mode
+    unset_case_analysis [get_ports {scan_en test_mode}]
+  }
+  set_mode func
+  repair_design -case_ports {*}$args
+  foreach {mode sdc} $mode_sdcs {
+    read_sdc -mode $mode $sdc
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+      set_mode $mode
+      set_propagated_clock [all_clocks]
+    }
+  }
+  set_mode func
+}
+
+# Markers in a report of the router's checker
+proc count_markers {report} {
+  set count 0
+  if {[file exists $report]} {
+    set handle [open $report r]
+    while {[gets $handle line] >= 0} {
+      if {[string match "violation type:*" [string trim $line]]} {
+        incr count
+      }
+    }
+    close $handle
+  }
+  return $count
 }
 
 proc report_scenes {title} {

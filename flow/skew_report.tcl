@@ -21,25 +21,22 @@ if {[info exists ::env(ME_SKEW_LIMIT_PCT)]} {
 # ----------------------------------------------------------------------------
 
 if {![info exists port_skew_loaded]} {
-  set_thread_count $route(threads)
+  set stage_odb $final_dir/final.odb
   if {[info exists ::env(ME_SKEW_ODB)]} {
-    open_routing_stage $::env(ME_SKEW_ODB)
-    read_built_constraints
-    set_propagated_clock [all_clocks]
-    if {[llength [glob -nocomplain $final_dir/final_*.spef]] == 0 || $::env(ME_SKEW_ODB) ne "$final_dir/final.odb"} {
-      estimate_parasitics -placement
-    }
-  } else {
-    open_routing_stage $final_dir/final.odb
-    read_built_constraints
-    set_propagated_clock [all_clocks]
+    set stage_odb $::env(ME_SKEW_ODB)
   }
-  if {![info exists ::env(ME_SKEW_ODB)] || $::env(ME_SKEW_ODB) eq "$final_dir/final.odb"} {
+  set_thread_count $route(threads)
+  open_routing_stage $stage_odb
+  read_built_constraints
+  set_propagated_clock [all_clocks]
+  if {$stage_odb eq "$final_dir/final.odb"} {
     foreach {corner rules} $rc_rules {
       foreach {mode sdc} $mode_sdcs {
         read_spef -corner ${mode}_$corner $final_dir/final_$corner.spef
       }
     }
+  } else {
+    estimate_parasitics -placement
   }
 }
 
@@ -70,7 +67,6 @@ proc is_macro_pin {pin} {
 }
 
 # Clock pins of the registers and macros that ports reach or are reached from
-set ports    [get_ports $skew(ports)]
 set inputs   [get_ports -filter "direction == input" $skew(ports)]
 set outputs  [get_ports -filter "direction == output" $skew(ports)]
 set port_pins {}

@@ -32,3 +32,9 @@ pl-vrfpad_s11,2026-12-20,cfad662+flow,global route,0.25,0.00,0.42,934,,368066,19
 pl-halo_vrfpad,2026-12-20,cfad662+flow,global route,0.34,0.00,0.43,1413,,364643,19.33,pl-vrfpad with 20 um soft blockages before the memories' inner sides. rejected
 pl-halo_vrfpad_s11,2026-12-20,cfad662+flow,global route,0.31,0.00,0.29,796,,366026,19.33,pl-halo_vrfpad with seed 11. rejected
 pl-final,2026-12-20,cfad662+flow,global route,0.29,0.00,0.43,417,,367189,19.33,flow default (settings of pl-vrfpad). -0.19 ns before repair. 0.1% of the die over 100%. overflow not zero
+rt-wire_values,2026-12-20,03d44dd+flow,detailed route,-0.31,-3.95,0.04,0,0,,,placement of 17:46 without setup repair. estimates on the platform's wire values. global route read -1.99 ns and -1.44 after repair against -0.31 extracted. no repair on extracted wires. rejected
+rt-calibre_rules,2026-12-20,03d44dd+flow,final,0.06,0.00,0.08,0,0,,,same placement. estimates on the kit's max RC rules and repair on extracted wires. port registers within 1.70% at the slow corner
+rt-make_1,2026-12-20,c4edbae+flow,gds,0.28,0.00,0.08,0,0,411760,69.58,placement of 18:06 with setup repair. sign-off setup +0.399 and hold +0.066. electrical failed on 33 unbuffered ports and 15 scan_en pins at 0.88 ns
+rt-make_2,2026-12-20,c4edbae+flow,gds,0.57,0.00,0.12,0,0,423663,69.91,port buffers and scan_en repair with -case_ports. sign-off setup +0.677 and hold +0.087. scan_en pins still at 0.80 ns
+rt-make_3,2026-12-20,c4edbae+flow,gds,0.40,0.00,0.13,0,0,422844,69.89,15% slew margin. no change on scan_en (0.82 ns) because the timer gives nets under case analysis no slew. sign-off port skew 320 ps against 232 ps by the flow
+rt-make_4,2026-12-20,c4edbae+flow,gds,0.40,0.00,0.09,0,0,416967,69.72,case analysis lifted on scan_en and test_mode while repair_design runs. sign-off timing and layout groups pass: setup +0.564 and hold +0.089. port skew 229 ps by sign-off and 157 ps by the flow

@@ -20,11 +20,14 @@ name = "shift"
 sdc  = ["constraints/shift.sdc"]
 
 # Kit macros
+# Run-time LEF copies with antenna gate areas on the inputs, made by the flow
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef  = "build/innsbruck_me/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef  = "build/innsbruck_me/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 # Timing limits that the constraints set
 [timing]
