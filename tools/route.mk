@@ -1,0 +1,79 @@
+# ============================================================================
+# route.mk : clock tree, routing, finishing and GDS runs
+# ============================================================================
+
+ROUTE_THREADS ?= 6
+ROUTE_LAYOUT  := laypnr -no_init -no_splash -exit -threads $(ROUTE_THREADS)
+ROUTE_ENV      = ME_BUILD=$(abspath $(PNR_BUILD)) ME_NETLIST=$(abspath $(PNR_NETLIST)) \
+                 ME_THREADS=$(ROUTE_THREADS)
+
+CTS_DIR   := $(PNR_BUILD)/cts
+ROUTE_DIR := $(PNR_BUILD)/route
+FINAL_DIR := $(PNR_BUILD)/final
+
+PLATFORM_SKY130 := $(FLOW_HOME)/platforms/sky130hd
+SRAM_GDS        := $(SRAMS:%=$(SRAM_DIR)/gds/%.gds)
+GDS_LEFS        := $(PLATFORM_SKY130)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_SKY130)/lef/sky130_fd_sc_hd_merged.lef \
+                   $(SRAMS:%=$(SRAM_DIR)/lef/%.lef)
+GDS_CELLS       := $(CELL_DIR)/gds/sky130_fd_sc_hd.gds $(SRAM_GDS)
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+# As in place.mk, a stage reruns when the checksums of its inputs or its
+# command line change, never on a new date alone.
+define route_stamp
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@echo '$(2)' >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+ROUTE_COMMON  = flow/settings.tcl flow/route_settings.tcl constraints/func.sdc constraints/shift.sdc \
+                constraints/common.tcl
+CTS_INPUTS    = $(PLACE_DIR)/5_place.odb flow/cts.tcl $(ROUTE_COMMON)
+ROUTE_INPUTS  = $(CTS_DIR)/6_cts.odb flow/route.tcl $(ROUTE_COMMON)
+FINAL_INPUTS  = $(ROUTE_DIR)/8_route.odb flow/finish.tcl flow/skew_report.tcl $(ROUTE_COMMON)
+GDS_INPUTS    = $(FINAL_DIR)/final.def flow/gds.py $(PLATFORM_SKY130)/sky130hd.lyt $(GDS_LEFS) $(GDS_CELLS)
+
+$(CTS_DIR)/6_cts.sha256: $(PLACE_DIR)/5_place.odb pnr-force
+	$(call route_stamp,$(CTS_INPUTS),$(ROUTE_LAYOUT))
+
+$(ROUTE_DIR)/8_route.sha256: $(CTS_DIR)/6_cts.odb pnr-force
+	$(call route_stamp,$(ROUTE_INPUTS),$(ROUTE_LAYOUT))
+
+$(FINAL_DIR)/final.sha256: $(ROUTE_DIR)/8_route.odb pnr-force
+	$(call route_stamp,$(FINAL_INPUTS),$(ROUTE_LAYOUT))
+
+$(FINAL_DIR)/final_gds.sha256: $(FINAL_DIR)/final.odb pnr-force
+	$(call route_stamp,$(GDS_INPUTS),$(PYTHON_EXE))
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+$(CTS_DIR)/6_cts.odb: $(CTS_DIR)/6_cts.sha256
+	$(ROUTE_ENV) $(ROUTE_LAYOUT) -log $(@D)/6_cts.log flow/cts.tcl
+
+$(ROUTE_DIR)/8_route.odb: $(ROUTE_DIR)/8_route.sha256
+	$(ROUTE_ENV) $(ROUTE_LAYOUT) -log $(@D)/8_route.log flow/route.tcl
+
+$(FINAL_DIR)/final.odb: $(FINAL_DIR)/final.sha256
+	$(ROUTE_ENV) $(ROUTE_LAYOUT) -log $(@D)/final.log flow/finish.tcl
+
+$(FINAL_DIR)/final.def $(FINAL_DIR)/final.v: $(FINAL_DIR)/final.odb
+
+$(FINAL_DIR)/final.gds: $(FINAL_DIR)/final_gds.sha256
+	$(PYTHON_EXE) flow/gds.py --def $(FINAL_DIR)/final.def --top $(TOP) \
+	  --tech $(PLATFORM_SKY130)/sky130hd.lyt --lef $(GDS_LEFS) --gds $(GDS_CELLS) --out $@
+
+.PHONY: cts route final gds skew-report
+cts:   $(CTS_DIR)/6_cts.odb
+route: $(ROUTE_DIR)/8_route.odb
+final: $(FINAL_DIR)/final.odb
+gds:   $(FINAL_DIR)/final.gds
+
+# Port register skew on the final layout. SKEW_LIMIT_PCT replaces both
+# limits for a trial.
+skew-report: $(FINAL_DIR)/final.odb
+	$(ROUTE_ENV) $(if $(SKEW_LIMIT_PCT),ME_SKEW_LIMIT_PCT=$(SKEW_LIMIT_PCT)) \
+	  $(ROUTE_LAYOUT) -log $(FINAL_DIR)/skew_report.log flow/skew_report.tcl
