@@ -54,6 +54,7 @@ module me_regs (
   logic       write_ctrl;
   logic       write_param0;
   logic       write_param1;
+  logic       aligned;
 
   me_sync u_req_sync (
     .clk   (clk),
@@ -62,12 +63,14 @@ module me_regs (
     .q     (req_sync)
   );
 
-  assign access = req_sync & ~ack_level;
-  assign index  = cap_addr[7:2];
+  assign access  = req_sync & ~ack_level;
+  assign index   = cap_addr[7:2];
+  assign aligned = (cap_addr[1:0] == 2'd0);
 
-  assign write_ctrl   = access & cap_write & (index == 6'd0);
-  assign write_param0 = access & cap_write & (index == 6'd2);
-  assign write_param1 = access & cap_write & (index == 6'd3);
+  // Offsets that name no register, unaligned ones included, read 0
+  assign write_ctrl   = access & cap_write & aligned & (index == 6'd0);
+  assign write_param0 = access & cap_write & aligned & (index == 6'd2);
+  assign write_param1 = access & cap_write & aligned & (index == 6'd3);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -81,7 +84,7 @@ module me_regs (
 
   always_ff @(posedge clk) begin
     if (access & ~cap_write) begin
-      rdata_hold <= (index[5:3] == 3'd0) ? register_word[index[2:0]] : 32'd0;
+      rdata_hold <= (aligned & (index[5:3] == 3'd0)) ? register_word[index[2:0]] : 32'd0;
     end
   end
 
