@@ -785,6 +785,41 @@ module innsbruck_me_tb;
     check_word($sformatf("%s, register 0x%02h", what, addr), data, expected);
   endtask
 
+  // The model's STATUS counts every word it ever sent, so it is left out here
+  task automatic expect_reg_model(bit [7:0] addr, bit [31:0] expected, string what);
+    check_word($sformatf("%s, model register 0x%02h", what, addr), model.reg_read(addr), expected);
+    expect_reg(addr, expected, what);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Offsets outside the register table
+  // --------------------------------------------------------------------------
+  function automatic bit listed_offset(bit [7:0] offset);
+    return offset[1:0] == 2'b00 && offset <= REG_RING_DEPTH;
+  endfunction
+
+  // CTRL follows STATUS.RUNNING. After a failure the registers are written
+  // back, so that the next offset is judged on its own.
+  task automatic unlisted_write(bit [7:0] offset, bit [31:0] data, bit [31:0] status,
+                                bit [31:0] param0, bit [31:0] param1);
+    string what;
+    int    errors_before;
+
+    errors_before = error_count;
+    what          = $sformatf("after 0x%08h written to 0x%02h", data, offset);
+    reg_set(offset, data);
+    expect_reg_model(REG_CTRL, 32'(status[0]), {"CTRL ", what});
+    expect_reg(REG_STATUS, status, {"STATUS ", what});
+    expect_reg_model(REG_PARAM0, param0, {"PARAM0 ", what});
+    expect_reg_model(REG_PARAM1, param1, {"PARAM1 ", what});
+
+    if (error_count != errors_before) begin
+      reg_set(REG_PARAM0, param0);
+      reg_set(REG_PARAM1, param1);
+      reg_set(REG_CTRL, 32'(status[0]));
+    end
+  endtask
+
   // --------------------------------------------------------------------------
   // Resets
   // --------------------------------------------------------------------------
@@ -1592,11 +1627,14 @@ module innsbruck_me_tb;
   task automatic test_regmap();
     bit [31:0] patterns [$];
     bit [7:0]  read_only [$];
+    bit [7:0]  unlisted [$];
+    bit [7:0]  halted_offsets [$];
     int        results_before;
 
     start_bench();
-    patterns  = {32'hFFFF_FFFF, 32'hA5A5_A5A5, 32'h5A5A_5A5A, 32'h8000_0001, 32'h0123_4567, 32'h0000_0000};
-    read_only = {REG_STATUS, REG_BLOCKS, REG_RING_DEPTH, 8'h18, 8'h1C, 8'h20, 8'hFC};
+    patterns       = {32'hFFFF_FFFF, 32'hA5A5_A5A5, 32'h5A5A_5A5A, 32'h8000_0001, 32'h0123_4567, 32'h0000_0000};
+    read_only      = {REG_STATUS, REG_BLOCKS, REG_RING_DEPTH, 8'h18, 8'h1C, 8'h20, 8'hFC};
+    halted_offsets = {8'h01, 8'h02, 8'h03, 8'h09, 8'h0D};
 
     // Reset values
     expect_reg(REG_CTRL, 0, "reset value");
@@ -1628,6 +1666,39 @@ module innsbruck_me_tb;
     expect_reg(8'h20, 0, "unlisted offset after a write");
     expect_reg(REG_CTRL, 0, "CTRL after writes elsewhere");
     expect_reg(REG_PARAM1, 32'hFFFF_FFFF, "PARAM1 after writes elsewhere");
+
+    // Unaligned and unused offsets up to 0x1F read 0
+    for (int offset = 0; offset < 32; offset++) begin
+      if (!listed_offset(8'(offset))) unlisted.push_back(8'(offset));
+    end
+    load_program("tests/cases/poll_patch.hex");
+    reg_set(REG_PARAM0, 32'hA5A5_5A5A);
+    reg_set(REG_PARAM1, 32'h3C3C_C3C3);
+    foreach (unlisted[index]) begin
+      expect_reg_model(unlisted[index], 0, "unlisted offset, core halted");
+    end
+
+    // Writes there change nothing and never start the core. PARAM0 is held
+    // at 0 so that a core started by mistake keeps polling and shows RUNNING.
+    reg_set(REG_PARAM0, 0);
+    results_before = result_log.size();
+    foreach (unlisted[index]) begin
+      unlisted_write(unlisted[index], 32'hFFFF_FFFF, STATUS_EMPTY, 0, 32'h3C3C_C3C3);
+    end
+
+    // Same offsets while the core polls, with CTRL and STATUS non-zero. The
+    // data has RUN clear, so a write reaching CTRL would halt the core.
+    reg_set(REG_CTRL, 1);
+    expect_reg(REG_STATUS, STATUS_RUNNING | STATUS_EMPTY, "status while polling");
+    foreach (unlisted[index]) begin
+      expect_reg_model(unlisted[index], 0, "unlisted offset, core running");
+    end
+    foreach (unlisted[index]) begin
+      unlisted_write(unlisted[index], 32'hFFFF_FFFE, STATUS_RUNNING | STATUS_EMPTY, 0, 32'h3C3C_C3C3);
+    end
+    reg_set(REG_CTRL, 0);
+    expect_reg(REG_STATUS, STATUS_EMPTY, "status after the unlisted offsets");
+    check_word("result words during the unlisted offsets", 32'(result_log.size()), 32'(results_before));
 
     // RUN is bit 0 only
     load_program("tests/cases/poll_patch.hex");
@@ -1662,6 +1733,14 @@ module innsbruck_me_tb;
     expect_reg(REG_CTRL, 0, "CTRL after EBREAK");
     expect_reg(REG_BLOCKS, 32'(results_before), "blocks after the program");
     expect_reg(REG_PARAM0, 32'h1234_5678, "PARAM0 after program stores");
+
+    // Writes beside CTRL and the mailboxes leave the core halted
+    foreach (halted_offsets[index]) begin
+      unlisted_write(halted_offsets[index], 32'hFFFF_FFFF, STATUS_HALTED | STATUS_EMPTY,
+                     32'h1234_5678, 32'h9ABC_DEF0);
+    end
+    repeat (100) @(negedge clk);
+    check_word("result words after writes beside CTRL", 32'(result_log.size()), 32'(results_before));
 
     // HALTED clears when RUN is written 1, and BLOCKS keeps counting
     reg_set(REG_CTRL, 1);
