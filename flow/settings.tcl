@@ -221,9 +221,12 @@ set place(clock_layers)  met3-met4
 set route(adjustment) {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
 set route(iterations) 50
 
+# and2_0 beside a buffer broke npc.2 in the routed GDS, so repair may not
+# size down to it either.
 set place(dont_use) {
   sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8
   sky130_fd_sc_hd__lpflow_*
+  sky130_fd_sc_hd__and2_0
 }
 
 # ----------------------------------------------------------------------------
