@@ -19,7 +19,9 @@ read_lef {*}$lef
 
 # Power-domain, probe, delay and scan cells are left to layout. Flops with
 # an enable pin are barred too, so that scan needs only the plain scan flop.
+# and2_0 is barred because its implant broke npc.2 beside a buffer in the GDS.
 set_dont_use {
+  *__and2_0
   *__lpflow_*
   *__probe_p_*
   *__probec_p_*
