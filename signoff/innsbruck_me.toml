@@ -2,7 +2,7 @@
 # innsbruck_me.toml : sign-off configuration of the block
 # ============================================================================
 
-include = "signoff/innsbruck_me.limits.toml"
+include = ["signoff/innsbruck_me.limits.toml", "signoff/innsbruck_me.power.toml"]
 design  = "design.json"
 
 [files]
