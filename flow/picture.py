@@ -135,6 +135,9 @@ def main():
         shape = box(x, y, x + width, y + height)
         if "tapvpwrvgnd" in master:
             top.shapes(tap_layer).insert(shape)
+        elif re.search(r"__(fill|decap)_", master):
+            # Fill and decap cells of a finished layout are left out of the picture
+            continue
         elif master.startswith("sky130_sram"):
             top.shapes(macro_layer).insert(shape)
         else:

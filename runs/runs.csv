@@ -39,3 +39,4 @@ rt-make_2,2026-12-20,c4edbae+flow,gds,0.57,0.00,0.12,0,0,423663,69.91,port buffe
 rt-make_3,2026-12-20,c4edbae+flow,gds,0.40,0.00,0.13,0,0,422844,69.89,15% slew margin. no change on scan_en (0.82 ns) because the timer gives nets under case analysis no slew. sign-off port skew 320 ps against 232 ps by the flow
 rt-make_4,2026-12-20,c4edbae+flow,gds,0.40,0.00,0.09,0,0,416967,69.72,case analysis lifted on scan_en and test_mode while repair_design runs. sign-off timing and layout groups pass: setup +0.564 and hold +0.089. port skew 229 ps by sign-off and 157 ps by the flow
 so-1,2026-12-20,675cd93,sign-off,0.564,0.00,0.089,0,6,416967,19.24,whole sign-off: 27 passed. failed structure (reg_addr[1:0] unread) and drc (6 npc.2 at and2_0 beside buf_1)
+so-2,2026-12-20,6f45304,sign-off,0.373,0.00,0.122,0,0,413960,19.49,whole sign-off PASS (29 checks) and own checks pass. 46% utilization open
