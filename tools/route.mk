@@ -77,3 +77,12 @@ gds:   $(FINAL_DIR)/final.gds
 skew-report: $(FINAL_DIR)/final.odb
 	$(ROUTE_ENV) $(if $(SKEW_LIMIT_PCT),ME_SKEW_LIMIT_PCT=$(SKEW_LIMIT_PCT)) \
 	  $(ROUTE_LAYOUT) -log $(FINAL_DIR)/skew_report.log flow/skew_report.tcl
+
+# Picture of the finished layout for the README
+PICTURE_FINAL ?= runs/innsbruck_me_final.png
+PICTURE_TITLE ?= final
+
+.PHONY: picture-final
+picture-final: $(FINAL_DIR)/final.odb
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/picture.py --def $(FINAL_DIR)/final.def \
+	  --out $(PICTURE_FINAL) --title "$(PICTURE_TITLE)"
