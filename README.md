@@ -9,37 +9,49 @@ word per block leaves on the result port. The block holds ten SRAM macros
 (eight 256 x 32 reference banks, a 512 x 32 data memory and a 512 x 32
 instruction memory) and about 28,000 standard cells.
 
-![Placed layout](runs/innsbruck_me_place.png)
+![Finished layout](runs/innsbruck_me_final.png)
 
-The picture is the placed design of run `pl-final` (commit `07d3aa1`), coloured by module.
+The picture is the finished base layout of sign-off run `so-2` (commit
+`6f45304`), coloured by module, with fill cells left out.
 
 ## Targets and results
 
-The table compares the specification's targets with the measured results.
-Figures come from commit `07d3aa1` and the runs named, which `runs/runs.csv` lists.
+The table compares the specification's targets with the measured results of
+the base revision. Figures come from sign-off run `so-2` at commit `6f45304`
+(`runs/signoff-2.rst`) unless a row names another run. `runs/runs.csv` lists
+every run.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
+| Sign-off, all checks, both modes | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `so-2` | met |
 | Search of one block | at most 1,100 cycles | 678 cycles | bench `workload` | met |
-| Cell count | about 38,000 (ceiling 76,000) | 27,883 at ten lanes | `make synth` | lanes at the top of their range |
-| Starting utilization | 46% at 3:2 | 19.3% (die 2343 x 1562 um) | `pl-final` | open |
-| Placed setup slack, slow corner | no worse than -0.6 ns | +0.29 ns (hold +0.43 ns) | `pl-final` | met |
-| Global-route overflow | 0 | 417 tracks | `pl-final` | open |
-| Testbench on RTL | every run passes | 8 of 8 | `signoff --only bench` | met |
-| Coverage | 90% lines and branches | passes | `signoff --only coverage` | met |
-| Mutants | 85% and 70% caught | 30 of 30 and 20 of 20 | `signoff --only mutants` | met |
-| Early sign-off on the placed DEF | lock, sdc, constrained, exceptions, taps | pass | `signoff --early` | met |
-| Scan shift through nine chains, memories kept | flushes, contents unchanged | pass | `make scan-shift` | met |
-| Control outputs known after reset from X | no unknown | pass on RTL and netlist | `make reset-x` | met |
-| Placed netlist against RTL | proved equal | equal | `make equiv` | met |
-| Sign-off (all checks, both modes) | SIGNOFF PASS | not run yet | | open |
+| Core clock, setup at ss 1.60 V 100 C | 12.0 ns | +0.373 ns slack (func), +5.70 ns (shift) | `so-2` | met |
+| Hold at ss and ff | no violation | +0.122 ns worst (ff) | `so-2` | met |
+| Port registers near mean clock arrival | 2% of the period (3% with macros) | 176 ps, 1.47% | `so-2`, `make skew-report` | met |
+| Static IR drop per rail | 3% | 0.35% (fed at the strap ends) | `so-2` | met |
+| DRC, LVS, antennas, routing | clean | 0 markers, LVS pass | `so-2` | met |
+| Cell count | about 38,000 (ceiling 76,000) | 27,733 at ten lanes | `make synth` | lanes at the top of their range |
+| Starting utilization | 46% at 3:2 | 19.5% (die 2337 x 1558 um) | `so-2` | open |
+| Keep-out, pin sides, macro orientation, scan chains | as specified | as specified | `make check-floorplan` | met |
+| Testbench on RTL and netlists | every run passes | 8 of 8 on RTL, synthesized and final netlists | `so-2` | met |
+| Coverage | 90% lines and branches | 99.3% and 97.5% | `so-2` | met |
+| Mutants | 85% and 70% caught | 100% and 100% | `so-2` | met |
+| Netlist against RTL | proved equal | equal | `so-2`, `make equiv` | met |
+| Scan shift through nine chains, memories kept | flushes, contents unchanged | 5,752 flops, unchanged | `make scan-shift` | met |
+| Control outputs known after reset from X | no unknown | none on RTL and netlist | `make reset-x` | met |
 
 ## Status
 
-The RTL, the testbench, the constraints and the flow through global
-placement are in place, and the design is not signed off. Routing, the
-clock tree, GDS and the whole sign-off run are the next work. Open items
-stand in `signoff/pending` and `tb/pending` with their figures.
+The base revision is signed off: `make signoff` gave SIGNOFF PASS and the
+project's own checks passed. One target is open and stands in
+`signoff/pending`: the 46% starting utilization. The ten macros cover 2.1 mm2
+against 0.29 mm2 of cells, and the die that 46% gives cannot hold the plan's
+north row of four banks beside the keep-out. Three arrangements at 46%
+overflowed global routing (`runs/floorplan-trials.rst`), so the die is sized
+by the plan's 60% density of the datapath band instead
+(`runs/placement.rst`). The block has one level, so flat timing across a
+hierarchy does not apply. The change order (section 8 of the specification)
+is not built yet.
 
 ## Building and testing
 
@@ -48,7 +60,10 @@ The test command, which CI runs, is
     signoff run signoff/innsbruck_me.toml --only lock,design,bench,mutants --out build/signoff/bench
 
 The main make targets are `synth`, `floorplan`, `place`, `place-report`,
-`equiv`, `early`, `check-floorplan`, `picture`, `sw` and `sw-check`. Stages
+`cts`, `route`, `final`, `gds`, `equiv`, `early`, `check-floorplan`,
+`skew-report`, `scan-shift`, `reset-x`, `picture`, `picture-final`, `sw`,
+`sw-check` and `signoff`, which rebuilds everything to GDS and runs the
+sign-off command and the own checks. Stages
 run again only when the content of their inputs changes. `build/` holds all
 results and is never committed.
 
