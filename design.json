@@ -55,7 +55,9 @@
       "model/me_model_pkg.sv",
       "tb/innsbruck_me_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [
       "sw/search.hex",
       "tests/cases"

@@ -17,49 +17,7 @@ module scan_shift_tb;
   // --------------------------------------------------------------------------
   logic        clk  = 1'b0;
   logic        rclk = 1'b0;
-  logic        rst_n;
-  logic        rrst_n;
-  logic        fill_valid;
-  logic        fill_ready;
-  logic [11:0] fill_addr;
-  logic [31:0] fill_data;
-  logic        res_valid;
-  logic        res_ready;
-  logic [31:0] res_data;
-  logic        reg_req;
-  logic        reg_write;
-  logic [7:0]  reg_addr;
-  logic [31:0] reg_wdata;
-  logic        reg_ack;
-  logic [31:0] reg_rdata;
-  logic [8:0]  scan_in;
-  logic [8:0]  scan_out;
-  logic        scan_en;
-  logic        test_mode;
-
-  innsbruck_me dut (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .rclk       (rclk),
-    .rrst_n     (rrst_n),
-    .fill_valid (fill_valid),
-    .fill_ready (fill_ready),
-    .fill_addr  (fill_addr),
-    .fill_data  (fill_data),
-    .res_valid  (res_valid),
-    .res_ready  (res_ready),
-    .res_data   (res_data),
-    .reg_req    (reg_req),
-    .reg_write  (reg_write),
-    .reg_addr   (reg_addr),
-    .reg_wdata  (reg_wdata),
-    .reg_ack    (reg_ack),
-    .reg_rdata  (reg_rdata),
-    .scan_in    (scan_in),
-    .scan_out   (scan_out),
-    .scan_en    (scan_en),
-    .test_mode  (test_mode)
-  );
+  `include "innsbruck_me_ports.svh"
 
   // Quiet memory models
   defparam dut.\g_bank[0].u_bank.u_sram.u_macro .VERBOSE = 0;

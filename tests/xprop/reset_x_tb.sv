@@ -18,49 +18,23 @@ module reset_x_tb;
   // value from time 0.
   logic        clk  = 1'b0;
   logic        rclk = 1'b0;
-  logic        rst_n      = 1'b0;
-  logic        rrst_n     = 1'b0;
-  logic        fill_valid = 1'b0;
-  logic        fill_ready;
-  logic [11:0] fill_addr  = '0;
-  logic [31:0] fill_data  = '0;
-  logic        res_valid;
-  logic        res_ready  = 1'b1;
-  logic [31:0] res_data;
-  logic        reg_req    = 1'b0;
-  logic        reg_write  = 1'b0;
-  logic [7:0]  reg_addr   = '0;
-  logic [31:0] reg_wdata  = '0;
-  logic        reg_ack;
-  logic [31:0] reg_rdata;
-  logic [8:0]  scan_in    = '0;
-  logic [8:0]  scan_out;
-  logic        scan_en    = 1'b0;
-  logic        test_mode  = 1'b0;
+  `include "innsbruck_me_ports.svh"
 
-  innsbruck_me dut (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .rclk       (rclk),
-    .rrst_n     (rrst_n),
-    .fill_valid (fill_valid),
-    .fill_ready (fill_ready),
-    .fill_addr  (fill_addr),
-    .fill_data  (fill_data),
-    .res_valid  (res_valid),
-    .res_ready  (res_ready),
-    .res_data   (res_data),
-    .reg_req    (reg_req),
-    .reg_write  (reg_write),
-    .reg_addr   (reg_addr),
-    .reg_wdata  (reg_wdata),
-    .reg_ack    (reg_ack),
-    .reg_rdata  (reg_rdata),
-    .scan_in    (scan_in),
-    .scan_out   (scan_out),
-    .scan_en    (scan_en),
-    .test_mode  (test_mode)
-  );
+  initial begin
+    rst_n      = 1'b0;
+    rrst_n     = 1'b0;
+    fill_valid = 1'b0;
+    fill_addr  = '0;
+    fill_data  = '0;
+    res_ready  = 1'b1;
+    reg_req    = 1'b0;
+    reg_write  = 1'b0;
+    reg_addr   = '0;
+    reg_wdata  = '0;
+    scan_in    = '0;
+    scan_en    = 1'b0;
+    test_mode  = 1'b0;
+  end
 
   always #(CLK_PERIOD / 2.0)  clk  = ~clk;
   always #(RCLK_PERIOD / 2.0) rclk = ~rclk;
