@@ -10,7 +10,10 @@ SIM_SEED ?= 1
 SIM_MODELS = $(CELL_DIR)/verilog/primitives.v $(CELL_DIR)/verilog/sky130_fd_sc_hd.v \
              $(SRAMS:%=$(SRAM_DIR)/verilog/%.v)
 
-SIM_OPTIONS = -DFUNCTIONAL -DUNIT_DELAY=\#1 -nospecify --timescale 1ns/1ps --seed $(SIM_SEED)
+# Port signals and the instance, shared with the sign-off bench
+SIM_INCLUDES := tb/innsbruck_me_ports.svh
+
+SIM_OPTIONS = -I tb -DFUNCTIONAL -DUNIT_DELAY=\#1 -nospecify --timescale 1ns/1ps --seed $(SIM_SEED)
 
 # $(call run_bench,name,top,sources,plusargs,log) prints one PASS or FAIL
 # line. Only exit 0 with a PASS line as the last verdict passes.
@@ -40,7 +43,7 @@ SCAN_BENCH   := tests/scan/scan_shift_tb.sv
 SCAN_FLOPS = $(shell grep -cE '^ *sky130_fd_sc_hd__sdf[a-z]+_[0-9]+ ' $(SCAN_NETLIST))
 
 $(SIM_DIR)/scan_shift.sha256: $(SCAN_NETLIST) FORCE
-	$(call write_stamp,$(SCAN_NETLIST) $(SCAN_BENCH) tools/sim.mk $(SIM_MODELS),$(SIM_VERSION) $(SIM_OPTIONS))
+	$(call write_stamp,$(SCAN_NETLIST) $(SCAN_BENCH) $(SIM_INCLUDES) tools/sim.mk $(SIM_MODELS),$(SIM_VERSION) $(SIM_OPTIONS))
 
 $(SIM_DIR)/scan_shift.txt: $(SIM_DIR)/scan_shift.sha256
 	$(call run_bench,scan-shift $(notdir $(SCAN_NETLIST)),scan_shift_tb,$(SCAN_NETLIST) $(SCAN_BENCH),+flops=$(SCAN_FLOPS),$(SIM_DIR)/scan_shift.log)
@@ -55,7 +58,7 @@ scan-shift: $(SIM_DIR)/scan_shift.txt
 RESET_BENCH := tests/xprop/reset_x_tb.sv
 
 $(SIM_DIR)/reset_x_rtl.sha256: FORCE
-	$(call write_stamp,design.json $(RTL) $(RESET_BENCH) tools/sim.mk $(SIM_MODELS),$(SIM_VERSION) $(SIM_OPTIONS))
+	$(call write_stamp,design.json $(RTL) $(RESET_BENCH) $(SIM_INCLUDES) tools/sim.mk $(SIM_MODELS),$(SIM_VERSION) $(SIM_OPTIONS))
 
 $(SIM_DIR)/reset_x_rtl.txt: $(SIM_DIR)/reset_x_rtl.sha256
 	$(call run_bench,reset-x RTL,reset_x_tb,$(RTL) $(RESET_BENCH),,$(SIM_DIR)/reset_x_rtl.log)
