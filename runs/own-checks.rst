@@ -1,0 +1,53 @@
+.. ===========================================================================
+.. own-checks.rst : the project's own checks on bad inputs
+.. ===========================================================================
+
+===================================
+Innsbruck-ME own checks, bad inputs
+===================================
+
+1 Runs
+======
+
+Each check that the project writes was run once on an input broken on
+purpose, to show that it can fail. The broken inputs were made in scratch
+folders under ``build/`` and are not kept. The table below gives the input
+and what the check printed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 42
+
+   * - Check
+     - Bad input
+     - Result
+   * - ``make check-floorplan``
+     - placed DEF with a cell moved into the keep-out; bank 0 turned to MX;
+       ``res_data[5]`` moved to the north edge; a VDD strap and a met5
+       signal wire in the keep-out; one scan input left open
+     - exit 1 with one line per failure, such as the orientation and read
+       pin side of bank 0, and ``chain 2`` broken with 17 flops on no chain
+   * - ``make skew-report``
+     - the routed base with the limit set to 1.0%
+     - exit 1, clk port registers at 1.31% against 1%
+   * - ``make scan-shift``
+     - netlist copy with one flop's scan input tied low
+     - ``FAIL chain 1: scan_out[1] never repeats scan_in[1]``, and the chains
+       hold 5,041 of 5,750 flops
+   * - ``make scan-shift``
+     - bench copy that forces a data-memory write during the shift
+     - the chip-select watch and the memory comparison both failed
+   * - ``make reset-x``
+     - RTL copy with the reset removed from the flop of ``fill_ready``
+     - ``FAIL at 24000 (in reset): fill_ready x``, 13 failing samples
+   * - ``make equiv``
+     - placed netlist copy with the ``and2_1`` of
+       ``g_lane[1].u_lane._1101_`` changed to ``or2_1``
+     - exit 1, NOT-EQUIVALENT, first difference on ``res_data[18]``
+   * - ``make equiv``
+     - the same check with a two-second budget
+     - exit 2, INCONCLUSIVE, and make failed
+
+The floorplan check reads ``signoff/pending`` and prints a target listed
+there as OPEN instead of counting it. Without the row
+``floorplan_utilization`` it fails on the starting utilization.
