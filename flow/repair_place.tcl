@@ -37,4 +37,27 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns -max
 
+# ----------------------------------------------------------------------------
+# Supplies
+# ----------------------------------------------------------------------------
+
+# Every supply pin on its net, and each supply net in one piece
+set block [ord::get_db_block]
+set floating 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr floating
+    }
+  }
+}
+if {$floating > 0} {
+  error "$floating supply pins are on no net"
+}
+foreach net [list $pdn(power_net) $pdn(ground_net)] {
+  if {![check_power_grid -net $net]} {
+    error "supply net $net is not connected"
+  }
+}
+
 write_stage $place_dir 5_place

@@ -44,6 +44,9 @@ and what the check printed.
      - placed netlist copy with the ``and2_1`` of
        ``g_lane[1].u_lane._1101_`` changed to ``or2_1``
      - exit 1, NOT-EQUIVALENT, first difference on ``res_data[18]``
+   * - supply check of the placement stage (``flow/repair_place.tcl``)
+     - placed database with the VPWR and VPB pins of one cell disconnected
+     - ``Error: ... 2 supply pins are on no net``, exit 1
    * - ``make equiv``
      - the same check with a two-second budget
      - exit 2, INCONCLUSIVE, and make failed
