@@ -20,7 +20,7 @@ report_scenes "at placement, ideal clocks"
 # ----------------------------------------------------------------------------
 
 # Every switching port gets a buffer of its own, which later repairs keep
-set_opt_config -keep_port_buffers 1
+hook_keep_port_buffers
 buffer_ports -inputs -outputs
 repair_held_nets -slew_margin $repair(slew_margin)
 detailed_placement

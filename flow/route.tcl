@@ -72,10 +72,8 @@ detailed_route -output_drc $route(drc_report) -verbose 1
 # Timing repair on extracted wires
 # ----------------------------------------------------------------------------
 
-repair_routed_timing -rounds $route(repair_rounds) \
-  -setup_margin $repair(setup_margin) -hold_margin $repair(hold_margin) \
-  -extract_args [list -ext_model_file [dict get $rc_rules slow]] \
-  -design_args [list -case_ports -slew_margin $repair(slew_margin)]
+hook_repair_routed $route(repair_rounds) $repair(setup_margin) $repair(hold_margin) \
+  [dict get $rc_rules slow] $repair(slew_margin)
 
 # ----------------------------------------------------------------------------
 # Checks

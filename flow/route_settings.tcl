@@ -35,7 +35,7 @@ set rc_rules   [list slow $rc_dir/rules.openrcx.sky130A.max.calibre \
 set cts(buffers)      {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set cts(root_buffer)  sky130_fd_sc_hd__clkbuf_16
 # Skew aim of the tree builder, in ns. It keeps the builder from trading
-# skew for slack, though the built tree ends near 0.3 ns (CTS-0911).
+# skew for slack, though the built tree ends near 0.3 ns.
 set cts(max_skew)     0.15
 set cts(cluster_size) 24
 set cts(cluster_span) 60
@@ -117,13 +117,41 @@ proc read_built_constraints {} {
   }
 }
 
+# ----------------------------------------------------------------------------
+# Hooks
+# ----------------------------------------------------------------------------
+
+# Plain OpenROAD defaults. The make include names a file of the layout tool's
+# own commands in ME_LAYOUT_HOOKS, which replaces them.
+proc hook_keep_port_buffers {} {
+}
+
+proc hook_repair_design_held {args} {
+  repair_design {*}$args
+}
+
+proc hook_extraction_rules {rules} {
+}
+
+# Without the tool's repair on extracted wires, the routed design is
+# extracted and its timing only reported.
+proc hook_repair_routed {rounds setup_margin hold_margin rules slew_margin} {
+  extract_parasitics -ext_model_file $rules
+  report_worst_slack -max
+  report_worst_slack -min
+}
+
+if {[info exists ::env(ME_LAYOUT_HOOKS)]} {
+  source $::env(ME_LAYOUT_HOOKS)
+}
+
 proc open_routing_stage {odb_file} {
   global place platform_dir rc_rules
   read_db $odb_file
   read_scenes
   source $platform_dir/setRC.tcl
   # Estimates follow the kit's slow extraction rules from here on
-  set_extraction_rules_file [dict get $rc_rules slow]
+  hook_extraction_rules [dict get $rc_rules slow]
   set_routing_layers -signal $place(signal_layers) -clock $place(clock_layers)
   set_dont_use $place(dont_use)
 }
@@ -138,7 +166,7 @@ proc repair_held_nets {args} {
     unset_case_analysis [get_ports {scan_en test_mode}]
   }
   set_mode func
-  repair_design -case_ports {*}$args
+  hook_repair_design_held {*}$args
   foreach {mode sdc} $mode_sdcs {
     read_sdc -mode $mode $sdc
     if {[info exists ::clock_tree_built] && $::clock_tree_built} {

@@ -51,7 +51,7 @@ the overflow below 7,000, and met5 took most of the rest.
 The runs judged at global route are listed below. Slack is at the slow
 corner with ``constraints/func.sdc``, ideal clocks and placement parasitics.
 Overflow is the router's final total, and the last column is the share of
-the die above what detailed routing can fill (GRT-9011).
+the die above what detailed routing can fill, as the router reports it.
 
 =====================  =======  ========  =======  ========  ==========  ========
 Run                    WNS      TNS       Hold     Overflow  Cell area   Die above
@@ -80,10 +80,10 @@ met5    66,954      8,784       15
 Wire length fell from 3.64 m to 3.29 m. The region densities of the final
 run are 24.0% around the instruction memory, 69.8% in the datapath and 8.6%
 around the data memory, against 14.3%, 53.5% and 46.6% before. The router
-reports the rest as follows::
-
-  [INFO GRT-9010] 604 gcell edges exceed the adjusted capacity by 655 tracks; all have free tracks.
-  [INFO GRT-9011] Tightest area (510.6, 386.4) (538.2, 414.0) um: 110% of what detailed routing can fill; 0.5% of the die is above 100%.
+reports 604 gcell edges over the adjusted capacity by 655 tracks, all with
+free tracks, and the tightest area at (510.6, 386.4) to (538.2, 414.0) um at
+110% of what detailed routing can fill, with 0.5% of the die above 100%.
+The router's own lines are kept in ``tools/log_excerpts.rst``.
 
 The placement is legal (``check_placement``), ``flow/check_floorplan.tcl``
 fails only on the starting utilization (26.57% against 46%), and

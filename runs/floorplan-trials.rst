@@ -81,8 +81,8 @@ not checked.
 
 The figures of the three runs and of the plan's arrangement on a wider die
 (section 4) are given in the table below. Overflow is the global router's
-total congestion, and the share of the die above capacity is from its
-GRT-9011 line.
+total congestion, and the share of the die above capacity is the one it
+reports.
 
 ============  =============  ======  ======  ========  ========  =========  ============  ========
 Arrangement   Die (um)       Start   WNS     TNS       Overflow  Die above  Wire length   Datapath

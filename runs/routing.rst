@@ -125,17 +125,14 @@ items.
    fail slew/func/ss_100C_1v60: 15 pins over; worst u_vrf.g_entry[14].g_quarter[1].word[25]$_DFF_P_/SCE 0.8777 ns (at most 0.75)
    fail port_buffers: 33 ports meet logic with no buffer or pad between: fill_data[27], fill_valid, reg_addr[2], ...
 
-The clock stage now runs ``buffer_ports`` with ``-keep_port_buffers`` set,
-which cleared the port item from ``rt-make_2`` on (65 input and 76 output
-buffers). The slew item stayed through ``-case_ports`` and a 15% slew
+The clock stage now runs ``buffer_ports`` and keeps those buffers through
+later repairs (``hook_keep_port_buffers``), which cleared the port item from
+``rt-make_2`` on (65 input and 76 output buffers). The slew item stayed
+through a repair that also took nets under case analysis and a 15% slew
 margin. Its 15 pins hang on one net, driven by an ``inv_2`` over about
 130 um. scan_en and test_mode are held by case analysis in both modes, and
-the timer then gives the whole tree no slew at all.
-
-::
-
-   slew laypnr: 0.000000
-   slew after unset: 0.844882
+the timer then gives the whole tree no slew at all: the worst slew on that
+net read 0 ns under case analysis and 0.845 ns with it lifted.
 
 ``repair_held_nets`` therefore lifts the case analysis on the two mode
 pins while ``repair_design`` runs, and reads the constraints again after
@@ -150,11 +147,11 @@ extracted wires still sees no slew on these nets.
   of the clk period. Sign-off holds this design to 500 ps because it has
   macros, so the check passed, but the script's 2% limit does not foretell
   sign-off's reading. The tree is built with a 150 ps skew limit that the
-  builder reports it cannot keep (CTS-0911).
-* The timed global route lays some upper-layer wires off the tracks
-  (GRT-9013), about 38% of the wire in the end. The router's checker and
-  sign-off's routing check find nothing. An untimed global route with
-  ``-keep_to_tracks`` on the tree database had no overflow either (1,403
+  builder reports it cannot keep.
+* The timed global route lays some upper-layer wires off the tracks,
+  about 38% of the wire in the end. The router's checker and
+  sign-off's routing check find nothing. An untimed global route kept to
+  the tracks on the tree database had no overflow either (1,403
   tracks over the adjusted capacity, all on free tracks). The kit's DRC and
   LVS decks were not run on ``final.gds``.
 * ``flow/check_floorplan.tcl`` traces scan chains through buffers and

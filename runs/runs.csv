@@ -35,7 +35,7 @@ pl-final,2026-12-20,cfad662+flow,global route,0.29,0.00,0.43,417,,367189,19.33,f
 rt-wire_values,2026-12-20,03d44dd+flow,detailed route,-0.31,-3.95,0.04,0,0,,,placement of 17:46 without setup repair. estimates on the platform's wire values. global route read -1.99 ns and -1.44 after repair against -0.31 extracted. no repair on extracted wires. rejected
 rt-calibre_rules,2026-12-20,03d44dd+flow,final,0.06,0.00,0.08,0,0,,,same placement. estimates on the kit's max RC rules and repair on extracted wires. port registers within 1.70% at the slow corner
 rt-make_1,2026-12-20,c4edbae+flow,gds,0.28,0.00,0.08,0,0,411760,69.58,placement of 18:06 with setup repair. sign-off setup +0.399 and hold +0.066. electrical failed on 33 unbuffered ports and 15 scan_en pins at 0.88 ns
-rt-make_2,2026-12-20,c4edbae+flow,gds,0.57,0.00,0.12,0,0,423663,69.91,port buffers and scan_en repair with -case_ports. sign-off setup +0.677 and hold +0.087. scan_en pins still at 0.80 ns
+rt-make_2,2026-12-20,c4edbae+flow,gds,0.57,0.00,0.12,0,0,423663,69.91,port buffers and a scan_en repair that also takes nets under case analysis. sign-off setup +0.677 and hold +0.087. scan_en pins still at 0.80 ns
 rt-make_3,2026-12-20,c4edbae+flow,gds,0.40,0.00,0.13,0,0,422844,69.89,15% slew margin. no change on scan_en (0.82 ns) because the timer gives nets under case analysis no slew. sign-off port skew 320 ps against 232 ps by the flow
 rt-make_4,2026-12-20,c4edbae+flow,gds,0.40,0.00,0.09,0,0,416967,69.72,case analysis lifted on scan_en and test_mode while repair_design runs. sign-off timing and layout groups pass: setup +0.564 and hold +0.089. port skew 229 ps by sign-off and 157 ps by the flow
 so-1,2026-12-20,675cd93,sign-off,0.564,0.00,0.089,0,6,416967,19.24,whole sign-off: 27 passed. failed structure (reg_addr[1:0] unread) and drc (6 npc.2 at and2_0 beside buf_1)
