@@ -5,7 +5,7 @@
 ROUTE_THREADS ?= 6
 ROUTE_LAYOUT  := laypnr -no_init -no_splash -exit -threads $(ROUTE_THREADS)
 ROUTE_ENV      = ME_BUILD=$(abspath $(PNR_BUILD)) ME_NETLIST=$(abspath $(PNR_NETLIST)) \
-                 ME_THREADS=$(ROUTE_THREADS)
+                 ME_THREADS=$(ROUTE_THREADS) ME_LAYOUT_HOOKS=$(abspath tools/layout_hooks.tcl)
 
 CTS_DIR   := $(PNR_BUILD)/cts
 ROUTE_DIR := $(PNR_BUILD)/route
@@ -29,7 +29,7 @@ define route_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-ROUTE_COMMON  = flow/settings.tcl flow/route_settings.tcl constraints/func.sdc constraints/shift.sdc \
+ROUTE_COMMON  = tools/layout_hooks.tcl flow/settings.tcl flow/route_settings.tcl constraints/func.sdc constraints/shift.sdc \
                 constraints/common.tcl
 CTS_INPUTS    = $(PLACE_DIR)/5_place.odb flow/cts.tcl $(ROUTE_COMMON)
 ROUTE_INPUTS  = $(CTS_DIR)/6_cts.odb flow/route.tcl $(ROUTE_COMMON)

@@ -1,0 +1,30 @@
+# ============================================================================
+# layout_hooks.tcl : layout tool commands behind the flow's hooks
+# ============================================================================
+
+# The flow's scripts call these hooks and define plain OpenROAD defaults for
+# them in flow/route_settings.tcl. This file replaces the defaults with the
+# layout tool's own commands and options.
+
+# Port buffers stay through later repairs
+proc hook_keep_port_buffers {} {
+  set_opt_config -keep_port_buffers 1
+}
+
+# Repair that also sees nets held by case analysis
+proc hook_repair_design_held {args} {
+  repair_design -case_ports {*}$args
+}
+
+# Wire estimates from the kit's extraction rules
+proc hook_extraction_rules {rules} {
+  set_extraction_rules_file $rules
+}
+
+# Repair rounds on extracted wires after detailed routing
+proc hook_repair_routed {rounds setup_margin hold_margin rules slew_margin} {
+  repair_routed_timing -rounds $rounds \
+    -setup_margin $setup_margin -hold_margin $hold_margin \
+    -extract_args [list -ext_model_file $rules] \
+    -design_args [list -case_ports -slew_margin $slew_margin]
+}
