@@ -59,6 +59,12 @@ lines below show. The utilization target is printed as open because
     scan-shift final.v: PASS: 5752 flops in 9 chains, memories unchanged
     reset-x: PASS on the RTL and the synthesized netlist
 
+Commit ``4f27851`` later moved the router's own options behind hooks
+(``tools/layout_hooks.tcl``) and added a supply check to the placement
+stage. A rerun of the clock tree, routing and finish stages gave DEFs that
+are byte for byte the same as those of this run, so its verdict stands for
+the later scripts. The sign-off command itself was not run again.
+
 3 Not checked
 =============
 
