@@ -1,5 +1,5 @@
 # =============================================================================
-# hammer.S : one data word and one reference row read every cycle
+# hammer.S : one data word and reference row read each cycle
 # =============================================================================
 
         .include "custom_ops.inc"

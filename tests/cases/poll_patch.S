@@ -1,5 +1,5 @@
 # =============================================================================
-# poll_patch.S : polling loop left by a fill write into its branch
+# poll_patch.S : polling loop left by a fill into its branch
 # =============================================================================
 
         .include "custom_ops.inc"
