@@ -43,8 +43,8 @@ $(VIEWS)/%.lib: $(SRAM_DIR)/lib/%.lib
 	@mkdir -p $(@D)
 	sed '/max_transition *: *0\.04 *;/d' $< > $@
 
-.PHONY: views
-views: $(SRAM_LIBS)
+.PHONY: sram-views
+sram-views: $(SRAM_LIBS)
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -126,6 +126,7 @@ include tools/equiv.mk
 # Own simulations: scan shift and reset from unknown state
 # ----------------------------------------------------------------------------
 include tools/sim.mk
+include eco/eco.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off

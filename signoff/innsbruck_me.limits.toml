@@ -3,8 +3,9 @@
 kind = "block"
 kit  = "sky130hd"
 
-# Planned size is 38,000 cells; this ceiling is twice that estimate
-cells = 76000
+# Planned size is 28,000 cells at ten lanes, corrected from the estimate of
+# 38,000 by the first synthesis; this ceiling is twice the planned size
+cells = 56000
 
 [limits]
 ir_drop_pct = 3
@@ -95,3 +96,10 @@ load_ff = 20
 [[goal]]
 figure = "bench_search_cycles"
 max    = 1100
+
+# Outline at 46% starting utilization and 3:2: cells over the core less the
+# macros and the keep-out. 290,673 um2 of cells / 0.46 + 2,094,777 um2 of
+# macros + 40,000 um2 of keep-out = 2,766,675 um2 of core, plus the margin
+[[goal]]
+figure = "die_area_um2"
+max    = 2790000

@@ -23,7 +23,8 @@ every run.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| Sign-off, all checks, both modes | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `so-2` | met |
+| Sign-off, all checks, both modes | SIGNOFF PASS | SIGNOFF PASS, 29 checks, before the die-area goal was locked | `so-2` | open (die area) |
+| Die area | at most 2,790,000 um2 (46% at 3:2) | 3,641,046 um2 (2337 x 1558 um) | `so-2` | open |
 | Search of one block | at most 1,100 cycles | 678 cycles | bench `workload` | met |
 | Core clock, setup at ss 1.60 V 100 C | 12.0 ns | +0.373 ns slack (func), +5.70 ns (shift) | `so-2` | met |
 | Hold at ss and ff | no violation | +0.122 ns worst (ff) | `so-2` | met |
@@ -42,13 +43,14 @@ every run.
 
 ## Status
 
-The base revision is signed off: `make signoff` gave SIGNOFF PASS and the
-project's own checks passed. One target is open and stands in
-`signoff/pending`: the 46% starting utilization. The ten macros cover 2.1 mm2
-against 0.29 mm2 of cells, and the die that 46% gives cannot hold the plan's
-north row of four banks beside the keep-out. Three arrangements at 46%
-overflowed global routing (`runs/floorplan-trials.rst`), so the die is sized
-by the plan's 60% density of the datapath band instead
+The base revision is not signed off. Run `so-2` gave SIGNOFF PASS before
+the locked limits took the outline as a goal (`die_area_um2` at most
+2,790,000 um2). That goal now fails on the `so-2` die and stands in
+`signoff/pending`, with the 46% starting utilization. The ten macros cover
+2.1 mm2 against 0.29 mm2 of cells, and the die that 46% gives cannot hold
+the plan's north row of four banks beside the keep-out. Three arrangements
+at 46% overflowed global routing (`runs/floorplan-trials.rst`), so the die
+is sized by the plan's 60% density of the datapath band instead
 (`runs/placement.rst`). The block has one level, so flat timing across a
 hierarchy does not apply. The change order (section 8 of the specification)
 is not built yet.
@@ -57,7 +59,7 @@ is not built yet.
 
 The test command, which CI runs, is
 
-    signoff run signoff/innsbruck_me.toml --only lock,design,bench,mutants --out build/signoff/bench
+    signoff run signoff/innsbruck_me.toml --only lock,design,bench,mutants,coverage --out build/signoff/bench
 
 The main make targets are `synth`, `floorplan`, `place`, `place-report`,
 `cts`, `route`, `final`, `gds`, `equiv`, `early`, `check-floorplan`,
