@@ -169,11 +169,60 @@ Offset  Name        Access  Reset  Fields
 0x10    BLOCKS      RO      0      result words accepted on the result port since the core
                                    reset, modulo 2^32; a word counts one cycle after its
                                    transfer
-0x14    RING_DEPTH  RO      0      reserved for the change order; reads 0
+0x14    RING_DEPTH  RW      0      change order: bits 7:0 window depth of the reference
+                                   read row (section 4.4); the base revision reads 0 and
+                                   ignores writes
 ======  ==========  ======  =====  =========================================================
 
 The program reads the same registers with loads at byte address
 ``0x1000 + offset``. It cannot write them.
+
+4.4 Window depth
+----------------
+
+RING_DEPTH is added by the change order. In the base revision offset 0x14
+reads 0 and ignores writes.
+
+The register holds a row count ``D`` that turns the first ``D`` rows of the
+reference memory into a ring. ``me.sad`` forms ``s = (rs1 + row) mod 256`` as
+in the base revision and reads row ``s - D`` when ``s`` is not below ``D``,
+else row ``s``. The row is reduced at most once. With ``D`` at 0 every row is
+read unchanged, so 0 turns the wrap off. The legal depths are 0 and 32 to
+240, the program keeps ``rs1`` below ``D``, and the host writes RING_DEPTH
+only after it has read CTRL.RUN as 0 or STATUS.HALTED as 1. Under these
+rules the row read is ``(rs1 + row) mod D``. The fill collision rules of
+section 6 apply to the row that is read after the wrap.
+
+The outcome of every access and value is given below.
+
++--------------------------------------------+------------------------------------------------------------+
+| Case                                       | Outcome                                                    |
++============================================+============================================================+
+| Read at offset 0x14                        | bits 7:0 hold ``D``, bits 31:8 read 0                      |
++--------------------------------------------+------------------------------------------------------------+
+| Load from byte address 0x1014              | the same word as a read at offset 0x14                     |
++--------------------------------------------+------------------------------------------------------------+
+| Write at offset 0x14 while CTRL.RUN is 0   | bits 7:0 of the data are stored and bits 31:8 are ignored; |
+|                                            | every ``me.sad`` after RUN is next set uses the new depth  |
++--------------------------------------------+------------------------------------------------------------+
+| Write at offset 0x14 while CTRL.RUN is 1   | ignored, including the cycle in which EBREAK clears RUN;   |
+|                                            | the register and the running search are unchanged          |
++--------------------------------------------+------------------------------------------------------------+
+| Write at offsets 0x15 to 0x17, store to    | ignored, as for every unaligned offset and every store to  |
+| 0x1014                                     | the register block                                         |
++--------------------------------------------+------------------------------------------------------------+
+| ``D`` from 1 to 31 or from 241 to 255      | stored as written; the row read is ``s - D`` when ``s`` is |
+|                                            | not below ``D``, else ``s``, so with ``s`` at ``2D`` or    |
+|                                            | above the row read is still ``D`` or above                 |
++--------------------------------------------+------------------------------------------------------------+
+| ``rs1`` at or above ``D``                  | the same rule; ``s`` is formed modulo 256 before the wrap  |
++--------------------------------------------+------------------------------------------------------------+
+| ``D`` is 0                                 | row ``s``, as in the base revision                         |
++--------------------------------------------+------------------------------------------------------------+
+| Core reset (``rst_n``)                     | cleared to 0                                               |
++--------------------------------------------+------------------------------------------------------------+
+| Register-port reset (``rrst_n``)           | kept                                                       |
++--------------------------------------------+------------------------------------------------------------+
 
 5 Search program interface
 ==========================
@@ -197,6 +246,9 @@ address or resource.
 +==============================================+==============================================================+
 | Fill write and ``me.sad`` read, same row     | read first with the old row; write next cycle with priority; |
 |                                              | a read of that row in that cycle waits one cycle             |
++----------------------------------------------+--------------------------------------------------------------+
+| As above with RING_DEPTH not 0 (change       | as above, where the read's row is the row after the wrap of  |
+| order)                                       | section 4.4                                                  |
 +----------------------------------------------+--------------------------------------------------------------+
 | Fill write and fetch, same word              | as above, the fetch waits                                    |
 +----------------------------------------------+--------------------------------------------------------------+

@@ -328,6 +328,21 @@ written only while the core is halted. With these rules ``rs1 + row`` stays
 below 256 and one subtraction suffices. In the base revision word 0x14 reads
 0 and ignores writes.
 
+The wrap is placed in ``me_ref_addr`` on the output of the S1 address
+register. That output drives both the bank read address and the fill
+collision check, so the two always see the same row. The borrow of the
+subtraction selects the unreduced row, so a depth of 0 needs no test of its
+own. RING_DEPTH is eight flops in ``me_regs``, cleared to 0 by the core reset
+and kept through a register-port reset.
+
+Outside these rules the result is still defined. A value outside the legal
+set is stored as written, and the row read is then ``s - D`` when
+``s = (rs1 + row) mod 256`` is not below the depth ``D``, and ``s``
+otherwise. A write while CTRL.RUN is 1 is ignored. A search therefore reads
+every row at one depth, and the outcome does not depend on the cycle in
+which the write crosses from the register port.
+Section 4.4 of Innsbruck-ME interfaces gives the outcome of every access.
+
 9 Size and lane count
 =====================
 

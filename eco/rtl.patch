@@ -1,0 +1,131 @@
+diff -ruN a/rtl/innsbruck_me.sv b/rtl/innsbruck_me.sv
+--- a/rtl/innsbruck_me.sv
++++ b/rtl/innsbruck_me.sv
+@@ -76,6 +76,7 @@
+   logic [31:0] mmio_rdata;
+   logic [2:0]  res_level;
+   logic        res_accepted;
++  logic [7:0]  ring_depth;
+ 
+   me_regport u_regport (
+     .rclk       (rclk),
+@@ -109,7 +110,8 @@
+     .res_level    (res_level),
+     .res_accepted (res_accepted),
+     .mmio_index   (mmio_index),
+-    .mmio_rdata   (mmio_rdata)
++    .mmio_rdata   (mmio_rdata),
++    .ring_depth   (ring_depth)
+   );
+ 
+   // --------------------------------------------------------------------------
+@@ -319,6 +321,7 @@
+     .sad_dy     (sad_dy),
+     .ref_hold   (ref_hold),
+     .sad_hold   (sad_hold),
++    .ring_depth (ring_depth),
+     .s1_valid   (s1_valid),
+     .ref_rd_cs  (ref_rd_cs),
+     .ref_addr   (ref_addr),
+diff -ruN a/rtl/me_ref_addr.sv b/rtl/me_ref_addr.sv
+--- a/rtl/me_ref_addr.sv
++++ b/rtl/me_ref_addr.sv
+@@ -18,6 +18,9 @@
+   input  logic       ref_hold,
+   output logic       sad_hold,
+ 
++  // Window depth
++  input  logic [7:0] ring_depth,
++
+   // Reference read
+   output logic       s1_valid,
+   output logic       ref_rd_cs,
+@@ -74,6 +77,7 @@
+   logic       s1_valid_q;
+   logic       s1_load;
+   logic       s1_read;
++  logic [8:0] ring_difference;
+ 
+   // A halted pipeline does not read, also in the cycle where RUN falls
+   assign s1_valid  = s1_valid_q & run;
+@@ -83,11 +87,19 @@
+   assign s1_read   = s1_valid & ~ref_hold;
+   assign s1_load   = sad_issue & ~sad_hold;
+   assign ref_rd_cs = s1_read;
+-  assign ref_addr  = s1_addr;
+   assign s2_valid  = s2_valid_q;
+   assign busy      = s1_valid_q | s2_valid_q | s3_valid | s4_valid | s5_valid | s6_valid;
+ 
+   // --------------------------------------------------------------------------
++  // Window wrap
++  // --------------------------------------------------------------------------
++  // A row at or past the depth is read one depth lower. The banks and the
++  // fill collision check both take the wrapped row, and depth 0 passes the
++  // row through unchanged.
++  assign ring_difference = {1'b0, s1_addr} - {1'b0, ring_depth};
++  assign ref_addr        = ring_difference[8] ? s1_addr : ring_difference[7:0];
++
++  // --------------------------------------------------------------------------
+   // Valid flags
+   // --------------------------------------------------------------------------
+   always_ff @(posedge clk or negedge rst_n) begin
+diff -ruN a/rtl/me_regs.sv b/rtl/me_regs.sv
+--- a/rtl/me_regs.sv
++++ b/rtl/me_regs.sv
+@@ -23,7 +23,10 @@
+ 
+   // Core loads
+   input  logic [2:0]  mmio_index,
+-  output logic [31:0] mmio_rdata
++  output logic [31:0] mmio_rdata,
++
++  // Window depth
++  output logic [7:0]  ring_depth
+ );
+ 
+   // --------------------------------------------------------------------------
+@@ -43,6 +46,7 @@
+     register_word[2] = param0;
+     register_word[3] = param1;
+     register_word[4] = blocks;
++    register_word[5] = {24'd0, ring_depth};
+   end
+ 
+   // --------------------------------------------------------------------------
+@@ -54,6 +58,7 @@
+   logic       write_ctrl;
+   logic       write_param0;
+   logic       write_param1;
++  logic       write_ring;
+   logic       aligned;
+ 
+   me_sync u_req_sync (
+@@ -72,6 +77,10 @@
+   assign write_param0 = access & cap_write & aligned & (index == 6'd2);
+   assign write_param1 = access & cap_write & aligned & (index == 6'd3);
+ 
++  // RING_DEPTH is taken only while RUN is 0, so that a search never sees
++  // its depth change between two row reads
++  assign write_ring   = access & cap_write & aligned & (index == 6'd5) & ~run;
++
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+       ack_level <= 1'b0;
+@@ -122,6 +131,17 @@
+     end
+   end
+ 
++  // --------------------------------------------------------------------------
++  // Window depth
++  // --------------------------------------------------------------------------
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      ring_depth <= 8'd0;
++    end else if (write_ring) begin
++      ring_depth <= cap_wdata[7:0];
++    end
++  end
++
+   assign mmio_rdata = register_word[mmio_index];
+ 
+ endmodule
