@@ -33,15 +33,14 @@ SLOW_LIB := $(CELL_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 TECH_LEF := $(CELL_DIR)/techlef/sky130_fd_sc_hd__nom.tlef
 CELL_LEF := $(CELL_DIR)/lef/sky130_fd_sc_hd.lef
 
-# Run-time copies of the SRAM views without the 0.04 ns slew limit on the
-# address and mask pins, which no cell can meet. The constraints set the
-# limit that applies there.
+# Run-time copies of the SRAM views with the 0.04 ns slew limit on the
+# address and mask pins, which no cell can meet, raised to 0.75 ns.
 VIEWS     := $(BUILD)/views
 SRAM_LIBS := $(SRAMS:%=$(VIEWS)/%_TT_1p8V_25C.lib)
 
 $(VIEWS)/%.lib: $(SRAM_DIR)/lib/%.lib
 	@mkdir -p $(@D)
-	sed '/max_transition *: *0\.04 *;/d' $< > $@
+	sed 's/max_transition *: *0\.04 *;/max_transition : 0.75 ;/' $< > $@
 
 .PHONY: sram-views
 sram-views: $(SRAM_LIBS)

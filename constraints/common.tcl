@@ -12,9 +12,10 @@ set_load 0.020 [all_outputs]
 # ----------------------------------------------------------------------------
 # Design rules
 # ----------------------------------------------------------------------------
-# The SRAM address and mask pins carry a 0.04 ns slew limit that no cell
-# meets. They are held to this limit instead, half that of the cells.
-set_max_transition 0.75 [current_design]
+# The library's own limit. The SRAM address and mask pins carry a 0.04 ns
+# limit that no cell meets, so the flow reads a copy of their view that
+# holds them to 0.75 ns instead.
+set_max_transition 1.5 [current_design]
 
 # ----------------------------------------------------------------------------
 # Derates

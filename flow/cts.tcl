@@ -56,7 +56,7 @@ report_scenes "after the tree"
 # Timing repair
 # ----------------------------------------------------------------------------
 
-repair_timing -setup -setup_margin $repair(setup_margin) -max_passes $repair(passes)
+hook_repair_setup $repair(setup_margin) $repair(passes)
 repair_timing -hold -hold_margin $repair(hold_margin) -max_buffer_percent $repair(hold_buffers)
 detailed_placement
 check_placement -verbose

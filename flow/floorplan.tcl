@@ -29,12 +29,12 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
+# A netlist far smaller than the planned cell area is not the design, and a
+# floorplan sized for it would be wrong.
 if {$cell_area < 0.1 * $fp(planned_area)} {
-  puts "WARNING: netlist holds [format %.0f $cell_area] um2 of cells, sizing for the planned [format %.0f $fp(planned_area)] um2"
-  set sizing_area $fp(planned_area)
-} else {
-  set sizing_area $cell_area
+  error [format "netlist holds %.0f um2 of cells, under a tenth of the planned %.0f um2" $cell_area $fp(planned_area)]
 }
+set sizing_area $cell_area
 
 set ref_master_db [[ord::get_db] findMaster $ref_master]
 set mem_master_db [[ord::get_db] findMaster $mem_master]
@@ -225,6 +225,7 @@ foreach rule $fp(outline,$arrangement) {
     utilization  { set height [utilization_height] }
     fit          { set height [fit_height] }
     band_density { set height [band_density_height] }
+    height       { set height $fp(die_height) }
     default      { error "unknown outline rule $rule" }
   }
   puts [format "Floorplan: %-12s die %8.2f x %7.2f um" $rule [die_width_of $height] $height]
@@ -333,6 +334,30 @@ switch $arrangement {
                       [list $logic_x0 $bank7_y $bank7_x $band_y1]] \
       north_east [list [list $north_x1 $band_y1 $bank7_x $north_top] \
                        [list $bank7_x $bank7_top $keepout_x0 $north_top]]]
+  }
+  north_memory {
+    # The data memory heads the north row beside two banks, so only the
+    # instruction memory stands in the band. Banks 5 and 7 stand turned at
+    # the band's east end, back to back: bank 5 reads into the datapath and
+    # bank 7 into the east channel.
+    lappend placements {*}[macro_row {dmem bank1 bank3} $west_x $north_top top]
+    set band_y1 [expr {$north_top - $mem_h}]
+    set mem_y [expr {[top_on_grid [expr {($band_y0 + $band_y1 + $mem_h) / 2.0}] round] - $mem_h}]
+    set imem_x [snap_site $fp(band_channel) up]
+    lassign [macro_size bank5 $orient(bank5)] turned_w turned_h
+    set turned_y [expr {[top_on_grid [expr {($band_y0 + $band_y1 + $turned_h) / 2.0}] round] - $turned_h}]
+    set bank7_x [snap_site [expr {$core_x1 - $fp(outer_channel) - $turned_w}] down]
+    set bank5_x [snap_site [expr {$bank7_x - $fp(write_gap) - $turned_w}] down]
+    lappend placements [list imem $imem_x $mem_y] \
+      [list bank5 $bank5_x $turned_y] [list bank7 $bank7_x $turned_y]
+    set logic_x0 [expr {$imem_x + $mem_w}]
+    set logic_x1 $bank5_x
+    set north_x1 [expr {$west_x + [row_width {dmem bank1 bank3}]}]
+    set regions [list \
+      band_west [list [list $core_x0 $band_y0 $logic_x0 $band_y1]] \
+      datapath  [list [list $logic_x0 $band_y0 $logic_x1 $band_y1]] \
+      turned    [list [list $logic_x1 $band_y0 $core_x1 $band_y1]] \
+      north_east [list [list $north_x1 $band_y1 $keepout_x0 $north_top]]]
   }
   dmem_north -
   imem_north {

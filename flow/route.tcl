@@ -44,7 +44,7 @@ report_scenes "at global route"
 
 global_route -start_incremental
 repair_held_nets -slew_margin $repair(slew_margin)
-repair_timing -setup -setup_margin $repair(setup_margin) -max_passes $repair(passes)
+hook_repair_setup $repair(setup_margin) $repair(passes)
 repair_timing -hold -hold_margin $repair(hold_margin) -max_buffer_percent $repair(hold_buffers)
 detailed_placement
 global_route -end_incremental

@@ -133,6 +133,10 @@ proc hook_repair_design_held {args} {
 proc hook_extraction_rules {rules} {
 }
 
+proc hook_repair_setup {margin passes} {
+  repair_timing -setup -setup_margin $margin -max_passes $passes
+}
+
 # Without the tool's repair on extracted wires, the routed design is
 # extracted and its timing only reported.
 proc hook_repair_routed {rounds setup_margin hold_margin rules slew_margin} {

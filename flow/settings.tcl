@@ -57,8 +57,9 @@ set fp(band_density)    0.60
 # (gr-final) placed from 290,673 um2, or 1.30.
 set fp(placed_growth)   1.30
 set fp(core_margin)     {2.76 2.72}
-# Planned cell area, used only while the netlist holds no logic yet
-set fp(planned_area)    460000.0
+# Planned cell area of the first synthesis. A netlist under a tenth of it
+# is not the design and stops the floorplan.
+set fp(planned_area)    290000.0
 set fp(site)            unithd
 
 set fp(keepout_size)    200.0
@@ -116,6 +117,19 @@ set fp(macros,plan) {
   dmem   R0    north
 }
 set fp(macros,lowered_west) $fp(macros,plan)
+set fp(macros,north_memory) {
+  bank0  R0    north
+  bank2  MY    north
+  bank4  R0    north
+  bank6  MY    north
+  dmem   MX    south
+  bank1  R180  south
+  bank3  MX    south
+  bank5  R90   west
+  bank7  R270  east
+  imem   R0    north
+}
+set fp(outline,north_memory) utilization
 set fp(macros,dmem_north) {
   bank0  R0    north
   bank2  MY    north
@@ -234,7 +248,8 @@ set place(dont_use) {
 # ----------------------------------------------------------------------------
 
 # The SRAM views carry a 0.04 ns slew limit on address and mask pins that no
-# cell meets. Read a copy without it, so that repair works to the SDC's limit.
+# cell meets. Read a copy that holds them to 0.75 ns, half the cells' limit.
+# The Makefile writes the same copy for synthesis.
 proc sram_lib_copy {master} {
   global sram_dir build_dir
   set source $sram_dir/lib/${master}_TT_1p8V_25C.lib
@@ -244,9 +259,8 @@ proc sram_lib_copy {master} {
     set in  [open $source r]
     set out [open $copy w]
     while {[gets $in line] >= 0} {
-      if {![regexp {^\s*max_transition\s*:\s*0\.04\s*;} $line]} {
-        puts $out $line
-      }
+      regsub {max_transition *: *0\.04 *;} $line {max_transition : 0.75 ;} line
+      puts $out $line
     }
     close $in
     close $out

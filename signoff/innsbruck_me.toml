@@ -31,7 +31,7 @@ lef  = "build/innsbruck_me/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 # Timing limits that the constraints set
 [timing]
-max_slew_ns = 0.75
+max_slew_ns = 1.5
 
 # Functional ports while shifting, at their functional budgets
 [[timing.port]]
@@ -62,7 +62,7 @@ output_ns = [0.0, 3.0]
 # SRAM address and mask pins
 [[timing.macro_pin]]
 name   = ["*.u_macro/addr0*", "*.u_macro/addr1*", "*.u_macro/wmask0*"]
-reason = "The SRAM views limit these pins to 0.04 ns, the edge of their tables, which no cell can drive. The SDC holds them to 0.75 ns, and their setup tables are flat."
+reason = "The SRAM views limit these pins to 0.04 ns, the edge of their tables, which no cell can drive. The flow holds them to 0.75 ns and the SDC to the cells' 1.5 ns, and their setup tables are flat."
 
 # Raw resets
 [[crossing]]
