@@ -86,3 +86,14 @@ PICTURE_TITLE ?= final
 picture-final: $(FINAL_DIR)/final.odb
 	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/picture.py --def $(FINAL_DIR)/final.def \
 	  --out $(PICTURE_FINAL) --title "$(PICTURE_TITLE)"
+
+# Cell area by insertion kind at each saved stage
+GROWTH_STAGES := floorplan/1_floorplan floorplan/3_scan_insert place/4_global_stitched place/4_detail_place \
+                 place/5_place cts/6_cts route/8_route final/final
+
+.PHONY: growth-report
+growth-report: $(FINAL_DIR)/final.odb flow/report_growth.tcl
+	@for stage in $(GROWTH_STAGES); do \
+	  ME_BUILD=$(abspath $(PNR_BUILD)) ME_STAGE=$$stage laypnr -no_init -no_splash -exit -threads 1 \
+	    flow/report_growth.tcl 2>&1 | grep '^GROWTH' || exit 1; \
+	done | tee $(PNR_REPORTS)/growth.txt
