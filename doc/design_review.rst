@@ -19,15 +19,15 @@ run that covers it. Bench runs are named by their ``+test=`` argument.
 =====  ========  =================================================  ==============================================  ==========================================
 ID     Severity  Failing case                                       Fix or reason                                   Covered by
 =====  ========  =================================================  ==============================================  ==========================================
-DR-1   serious   A fill word meeting a read of its row lowered      Two-entry buffer at the fill pins;              bench ``collisions`` (back-pressure and
-                 ``fill_ready`` in the same cycle: 0.84 ns for a    ``fill_ready`` from its occupancy flop;         collisions); placed timing shows
+DR-1   serious   A fill word meeting a read of its row lowered      Two-entry buffer at the fill pins;              bench ``backpressure`` and ``collide``;
+                 ``fill_ready`` in the same cycle: 0.84 ns for a    ``fill_ready`` from its occupancy flop;         placed timing shows
                  1 mm round trip and a compare                      collision checks act on the buffer head         ``fill_ready`` driven by a flop
 DR-2   serious   A static block leaves best cost 0, so every        ``me.best`` restores 0xFFFF; lowest lane wins   bench ``tracker``
                  later block reports cost 0 at (0,0)                a tie within one commit
-DR-3   serious   Core reset during a register read cleared the      ``reg_ack`` and ``reg_rdata`` are ``rclk``      bench ``regport``
+DR-3   serious   Core reset during a register read cleared the      ``reg_ack`` and ``reg_rdata`` are ``rclk``      bench ``regreset``
                  read data while the host still sampled it          flops held until ``reg_req`` falls; core read
                                                                     data has no reset
-DR-4   serious   Reset spread across clock leaves tore SRAM         Only selects and valid flags reset; buffered    bench ``core_reset``
+DR-4   serious   Reset spread across clock leaves tore SRAM         Only selects and valid flags reset; buffered    bench ``reset``
                  writes and result words                            fill words are discarded by a core reset
 DR-5   serious   The change order compared the unwrapped row, so    The collision check compares the wrapped row    change-order bench case (not built yet)
                  a fill write met a read of ring row 2 unseen
@@ -41,7 +41,7 @@ DR-8   serious   The 46% outline cannot hold a north row of four    Outline from
                                                                     band density budgeted
 DR-9   minor     A per-pass vector base cost 7 cycles of loop       ``rs2`` carries ``dy`` only; the tracker forms  bench ``workload`` (``search_cycles``)
                  control per vertical offset                        ``dx``
-DR-10  minor     A polling loop deferred a program load forever     Reads select only when they read; a deferred    bench ``collisions`` (fill into
+DR-10  minor     A polling loop deferred a program load forever     Reads select only when they read; a deferred    bench ``collide`` (fill into
                                                                     write has priority next cycle                   instruction memory while polling)
 DR-11  minor     ``reg_rdata`` from core flops had no path on       As DR-3                                         sign-off ``constrained``
                  its clock
@@ -55,15 +55,15 @@ DR-14  minor     No room reserved for the change order beside the   ``me_regs`` 
 DR-15  minor     Straps cut by the keep-out reach no feed; macro    Feed points listed strap by strap; added macro  sign-off ``ir``
                  power is added to Liberty power                    power kept as a harsher assumption
 DR-16  minor     The data memory's read ports cannot face the VRF   R0, both words captured next to its pins        trial placement record in ``runs/``
-R2-1   serious   ``rst_n`` asserted asynchronously clears a chip    The core reset is synchronized on assertion     bench ``core_reset``; sign-off recovery
+R2-1   serious   ``rst_n`` asserted asynchronously clears a chip    The core reset is synchronized on assertion     bench ``reset``; sign-off recovery
                  select inside the macro's setup window             as well as release, so selects fall on a        and removal timing from the synchronizer
                                                                     ``clk`` edge
 R2-2   serious   Clearing RUN mid-search kept the aborted best      RUN at 0 holds the SAD pipeline and tracker     bench ``restart``
                  cost, so the next block reported its vector        empty with best cost 0xFFFF
-R2-3   serious   A write acknowledged by the core but not yet by    The request level drops when ``reg_ack``        bench ``regport``
+R2-3   serious   A write acknowledged by the core but not yet by    The request level drops when ``reg_ack``        bench ``regreset``
                  ``reg_ack`` was repeated after a core reset        rises; the host checks a write interrupted
                                                                     before ``reg_ack``
-R2-4   serious   A register-port reset cleared captured address     Captured fields are ``rclk`` flops without      bench ``regport``
+R2-4   serious   A register-port reset cleared captured address     Captured fields are ``rclk`` flops without      bench ``regreset``
                  and data while the core still used them            reset, loaded only when a request is taken
 P-1    serious   At power-up ``rst_n`` released before the          Power-up rule: both resets stay low together    reset simulation from unknown state
                  register port's reset has cleared its request      for three ``rclk`` cycles; a later reset of     (``make reset-x``) releases them together

@@ -124,3 +124,14 @@ The following were not reached or not checked:
 * Slack is from placement with ideal clocks and no timing repair. Hold and
   the shift mode were not looked at beyond the figures above.
 * The 46% outline remains a miss.
+
+Layer plan restored
+===================
+
+The runs above let met5 carry signals between its straps, against the
+specification's layer plan. From run ``pl-base`` (commit ``cfad662``) on,
+the flow keeps signals on met1 to met4 (``place(signal_layers)`` is
+``met1-met4``) and met5 carries only the power straps. The routed base of
+sign-off run ``so-2`` shows it: its route log gives 0 um of wire on met5
+(``Total wire length on LAYER met5 = 0 um``), and sign-off's ``routing``
+check with ``top_layer = "met4"`` passed.
