@@ -249,9 +249,9 @@ puts "Ports checked: $ports"
 # Macros
 # ----------------------------------------------------------------------------
 
-# Orientations as the arrangement sets them, and the read data pins (dout1)
-# of every macro on the side that the arrangement gives.
-foreach {macro macro_orient read_side} $fp(macros,$fp(arrangement)) {
+# Orientations as the settings give them, and the read data pins (dout1)
+# of every macro on the side that they give.
+foreach {macro macro_orient read_side} $fp(macros) {
   set want_orient($macro) $macro_orient
   set want_side($macro) $read_side
 }

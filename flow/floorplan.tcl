@@ -11,8 +11,6 @@ link_design $design_top
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
-set arrangement $fp(arrangement)
-puts "Floorplan: arrangement $arrangement"
 
 # ----------------------------------------------------------------------------
 # Cell and macro area from the netlist
@@ -138,7 +136,7 @@ proc row_width {macros} {
   return $width
 }
 
-foreach {macro macro_orient read_side} $fp(macros,$arrangement) {
+foreach {macro macro_orient read_side} $fp(macros) {
   set orient($macro) $macro_orient
 }
 
@@ -180,51 +178,15 @@ proc fit_height {} {
   return [expr {ceil($width / $a * 10.0) / 10.0}]
 }
 
-# Datapath of the plan's arrangement on a die, placed as the arrangement
-# below places the rows and the end memories
-proc datapath_area {height} {
-  global fp ref_h mem_w
-  set width     [die_width_of $height]
-  set south_top [top_on_grid [expr {$fp(outer_channel) + $ref_h}] up]
-  set north_top [top_on_grid [expr {$height - $fp(outer_channel)}] down]
-  set imem_x    [snap_site $fp(band_channel) up]
-  set dmem_x    [snap_site [expr {$width - $fp(band_channel) - $mem_w}] down]
-  set band      [expr {$north_top - $ref_h - $south_top}]
-  set span      [expr {$dmem_x - $imem_x - $mem_w}]
-  if {$band <= 0 || $span <= 0} {
-    return 0.0
-  }
-  return [expr {$band * $span}]
-}
-
-# Taps take one cell in every two tap distances of row, and count towards
-# the band density as the placement report measures it.
-proc band_density_height {} {
-  global fp place dbu sizing_area
-  set tap [[ord::get_db] findMaster $place(tap_master)]
-  set tap_share [expr {[$tap getWidth] / double($dbu) / (2.0 * $place(tap_distance))}]
-  set placed [expr {$sizing_area * $fp(placed_growth)}]
-  set needed [expr {$placed / ($fp(band_density) - $tap_share)}]
-  puts [format "Floorplan: %.0f um2 placed (x%.2f) and taps (%.2f%%) need %.0f um2 of datapath at %.0f%%" \
-    $placed $fp(placed_growth) [expr {100.0 * $tap_share}] $needed [expr {100.0 * $fp(band_density)}]]
-  for {set height 100.0} {$height < 10000.0} {set height [expr {$height + 0.1}]} {
-    if {[datapath_area $height] >= $needed} {
-      return [expr {round($height * 10.0) / 10.0}]
-    }
-  }
-  error "no die up to 10 mm holds the datapath"
-}
-
 # The floorplan's own core edge, for site snapping before the die exists
 set core_x0 $margin_x
 
 set die_height 0.0
 set binding ""
-foreach rule $fp(outline,$arrangement) {
+foreach rule $fp(outline) {
   switch $rule {
     utilization  { set height [utilization_height] }
     fit          { set height [fit_height] }
-    band_density { set height [band_density_height] }
     height       { set height $fp(die_height) }
     default      { error "unknown outline rule $rule" }
   }
@@ -236,9 +198,6 @@ foreach rule $fp(outline,$arrangement) {
 }
 set die_width [die_width_of $die_height]
 puts "Floorplan: the $binding rule sets the die"
-if {$arrangement eq "plan"} {
-  puts [format "Floorplan: datapath %.0f um2" [datapath_area $die_height]]
-}
 
 initialize_floorplan \
   -die_area  [list 0 0 $die_width $die_height] \
@@ -295,99 +254,18 @@ set west_x    [snap_site [expr {$core_x0 + $fp(west_channel)}] up]
 set placements [macro_row {bank0 bank2 bank4 bank6} $west_x $south_y bottom]
 set band_y0 $south_top
 
-switch $arrangement {
-  plan {
-    lappend placements {*}[macro_row {bank1 bank3 bank5 bank7} $west_x $north_top top]
-    set band_y1 [expr {$north_top - $ref_h}]
-    set mem_y [expr {[top_on_grid [expr {($band_y0 + $band_y1 + $mem_h) / 2.0}] round] - $mem_h}]
-    set imem_x [snap_site $fp(band_channel) up]
-    set dmem_x [snap_site [expr {$die_width - $fp(band_channel) - $mem_w}] down]
-    lappend placements [list imem $imem_x $mem_y] [list dmem $dmem_x $mem_y]
-    set logic_x0 [expr {$imem_x + $mem_w}]
-    set logic_x1 $dmem_x
-    set regions [list \
-      band_west [list [list $core_x0 $band_y0 $logic_x0 $band_y1]] \
-      datapath  [list [list $logic_x0 $band_y0 $logic_x1 $band_y1]] \
-      band_east [list [list $logic_x1 $band_y0 $core_x1 $band_y1]]]
-  }
-  lowered_west {
-    # Bank 7 drops below the keep-out, write port up into a channel along
-    # the keep-out's south edge. The data memory moves west beside the
-    # instruction memory, since the lowered bank leaves too little height
-    # for it at the band's east end.
-    lappend placements {*}[macro_row {bank1 bank3 bank5} $west_x $north_top top]
-    set bank7_top [top_on_grid [expr {$keepout_y0 - $fp(outer_channel)}] down]
-    set bank7_x [snap_site [expr {$core_x1 - $fp(outer_channel) - $ref_w}] down]
-    set bank7_y [expr {$bank7_top - $ref_h}]
-    lappend placements [list bank7 $bank7_x $bank7_y]
-    set band_y1 [expr {$north_top - $ref_h}]
-    set mem_y [expr {[top_on_grid [expr {($band_y0 + $band_y1 + $mem_h) / 2.0}] round] - $mem_h}]
-    set imem_x [snap_site $fp(band_channel) up]
-    set dmem_x [snap_site [expr {$imem_x + $mem_w + $fp(band_channel)}] up]
-    lappend placements [list imem $imem_x $mem_y] [list dmem $dmem_x $mem_y]
-    set logic_x0 [expr {$dmem_x + $mem_w}]
-    set logic_x1 $core_x1
-    set north_x1 [expr {$west_x + [row_width {bank1 bank3 bank5}]}]
-    set regions [list \
-      band_west [list [list $core_x0 $band_y0 $logic_x0 $band_y1]] \
-      datapath  [list [list $logic_x0 $band_y0 $core_x1 $bank7_y] \
-                      [list $logic_x0 $bank7_y $bank7_x $band_y1]] \
-      north_east [list [list $north_x1 $band_y1 $bank7_x $north_top] \
-                       [list $bank7_x $bank7_top $keepout_x0 $north_top]]]
-  }
-  north_memory {
-    # The data memory heads the north row beside two banks, so only the
-    # instruction memory stands in the band. Banks 5 and 7 stand turned at
-    # the band's east end, back to back: bank 5 reads into the datapath and
-    # bank 7 into the east channel.
-    lappend placements {*}[macro_row {dmem bank1 bank3} $west_x $north_top top]
-    set band_y1 [expr {$north_top - $mem_h}]
-    set mem_y [expr {[top_on_grid [expr {($band_y0 + $band_y1 + $mem_h) / 2.0}] round] - $mem_h}]
-    set imem_x [snap_site $fp(band_channel) up]
-    lassign [macro_size bank5 $orient(bank5)] turned_w turned_h
-    set turned_y [expr {[top_on_grid [expr {($band_y0 + $band_y1 + $turned_h) / 2.0}] round] - $turned_h}]
-    set bank7_x [snap_site [expr {$core_x1 - $fp(outer_channel) - $turned_w}] down]
-    set bank5_x [snap_site [expr {$bank7_x - $fp(write_gap) - $turned_w}] down]
-    lappend placements [list imem $imem_x $mem_y] \
-      [list bank5 $bank5_x $turned_y] [list bank7 $bank7_x $turned_y]
-    set logic_x0 [expr {$imem_x + $mem_w}]
-    set logic_x1 $bank5_x
-    set north_x1 [expr {$west_x + [row_width {dmem bank1 bank3}]}]
-    set regions [list \
-      band_west [list [list $core_x0 $band_y0 $logic_x0 $band_y1]] \
-      datapath  [list [list $logic_x0 $band_y0 $logic_x1 $band_y1]] \
-      turned    [list [list $logic_x1 $band_y0 $core_x1 $band_y1]] \
-      north_east [list [list $north_x1 $band_y1 $keepout_x0 $north_top]]]
-  }
-  dmem_north -
-  imem_north {
-    # One memory heads the north row. Banks 5 and 7 stand turned in the
-    # band, read ports facing the datapath between them, write ports facing
-    # the other memory and the east edge.
-    set north_mem [expr {$arrangement eq "dmem_north" ? "dmem" : "imem"}]
-    set band_mem  [expr {$arrangement eq "dmem_north" ? "imem" : "dmem"}]
-    lappend placements {*}[macro_row [list $north_mem bank1 bank3] $west_x $north_top top]
-    set band_y1 [expr {$north_top - $ref_h}]
-    set mem_band_y1 [expr {$north_top - $mem_h}]
-    set mem_y [expr {[top_on_grid [expr {($band_y0 + $mem_band_y1 + $mem_h) / 2.0}] round] - $mem_h}]
-    set mem_x [snap_site $fp(band_channel) up]
-    lassign [macro_size bank5 $orient(bank5)] turned_w turned_h
-    set turned_y [expr {[top_on_grid [expr {($band_y0 + $band_y1 + $turned_h) / 2.0}] round] - $turned_h}]
-    set bank5_x [snap_site [expr {$mem_x + $mem_w + $fp(band_channel)}] up]
-    set bank7_x [snap_site [expr {$core_x1 - $fp(outer_channel) - $turned_w}] down]
-    lappend placements [list $band_mem $mem_x $mem_y] \
-      [list bank5 $bank5_x $turned_y] [list bank7 $bank7_x $turned_y]
-    set logic_x0 [expr {$bank5_x + $turned_w}]
-    set logic_x1 $bank7_x
-    set north_x1 [expr {$west_x + [row_width [list $north_mem bank1 bank3]]}]
-    set regions [list \
-      band_west [list [list $core_x0 $band_y0 $bank5_x $band_y1]] \
-      turned    [list [list $bank5_x $band_y0 $logic_x0 $band_y1] \
-                      [list $logic_x1 $band_y0 $core_x1 $band_y1]] \
-      datapath  [list [list $logic_x0 $band_y0 $logic_x1 $band_y1]] \
-      north_east [list [list $north_x1 $band_y1 $keepout_x0 $north_top]]]
-  }
-}
+lappend placements {*}[macro_row {bank1 bank3 bank5 bank7} $west_x $north_top top]
+set band_y1 [expr {$north_top - $ref_h}]
+set mem_y [expr {[top_on_grid [expr {($band_y0 + $band_y1 + $mem_h) / 2.0}] round] - $mem_h}]
+set imem_x [snap_site $fp(band_channel) up]
+set dmem_x [snap_site [expr {$die_width - $fp(band_channel) - $mem_w}] down]
+lappend placements [list imem $imem_x $mem_y] [list dmem $dmem_x $mem_y]
+set logic_x0 [expr {$imem_x + $mem_w}]
+set logic_x1 $dmem_x
+set regions [list \
+  band_west [list [list $core_x0 $band_y0 $logic_x0 $band_y1]] \
+  datapath  [list [list $logic_x0 $band_y0 $logic_x1 $band_y1]] \
+  band_east [list [list $logic_x1 $band_y0 $core_x1 $band_y1]]]
 set regions [linsert $regions 0 \
   south [list [list $core_x0 $core_y0 $core_x1 $south_y]] \
   north [list [list $core_x0 $north_top $keepout_x0 $core_y1]]]
@@ -545,19 +423,17 @@ puts "Floorplan: [llength [lsort -unique $channels]] channel blockages"
 # through such a strip and gets its own cap. The caps are written for
 # place.tcl, since taps under a partial blockage fail the placement check.
 set density_caps {}
-if {$arrangement eq "plan"} {
-  set mem_top [expr {$mem_y + $mem_h}]
-  foreach {end x0 x1} [list west $core_x0 $logic_x0 east $logic_x1 $core_x1] {
-    lappend density_caps \
-      [list $x0 $band_y0 $x1 $mem_y]    [dict get $fp(strip_density) ${end}_low] \
-      [list $x0 $mem_top $x1 $band_y1] [dict get $fp(strip_density) ${end}_high]
-  }
-  set south_x1 [expr {$west_x + [row_width {bank0 bank2 bank4 bank6}]}]
-  set north_x1 [expr {$west_x + [row_width {bank1 bank3 bank5 bank7}]}]
+set mem_top [expr {$mem_y + $mem_h}]
+foreach {end x0 x1} [list west $core_x0 $logic_x0 east $logic_x1 $core_x1] {
   lappend density_caps \
-    [list $south_x1 $core_y0 $core_x1 $band_y0] [dict get $fp(pocket_density) south_east] \
-    [list $north_x1 $band_y1 $core_x1 $keepout_y0] [dict get $fp(pocket_density) north_east]
+    [list $x0 $band_y0 $x1 $mem_y]    [dict get $fp(strip_density) ${end}_low] \
+    [list $x0 $mem_top $x1 $band_y1] [dict get $fp(strip_density) ${end}_high]
 }
+set south_x1 [expr {$west_x + [row_width {bank0 bank2 bank4 bank6}]}]
+set north_x1 [expr {$west_x + [row_width {bank1 bank3 bank5 bank7}]}]
+lappend density_caps \
+  [list $south_x1 $core_y0 $core_x1 $band_y0] [dict get $fp(pocket_density) south_east] \
+  [list $north_x1 $band_y1 $core_x1 $keepout_y0] [dict get $fp(pocket_density) north_east]
 
 # ----------------------------------------------------------------------------
 # Low-density area

@@ -49,13 +49,17 @@ set sram_masters  [list $ref_master $mem_master]
 
 set fp(utilization)     0.46
 set fp(aspect)          1.5
-# Local density of placed cells and taps in the datapath, the band between
-# the end memories
-set fp(band_density)    0.60
-# Placed over synthesized cell area, for scan flops, buffers and sizing.
-# Measured on the plan's die: 379,257 um2 (fp-plan) and 377,374 um2
-# (gr-final) placed from 290,673 um2, or 1.30.
-set fp(placed_growth)   1.30
+# The die is the largest that the rules below ask for:
+#   utilization   cells at fp(utilization) of the free core (2040 x 1360 um)
+#   fit           the north row of four banks beside the keep-out (2207 x 1472 um)
+#   height        fp(die_height) at fp(aspect)
+# The height is the smallest die of the arrangement that routed with no
+# overflow and met timing with margin. The 46% die has less routing capacity
+# on met1 to met4 than the design needs. At 2207 um setup missed by 3.3 ns at
+# global route through detours, 2250 um closed by 73 ps only with rebuilt
+# logic cones, and 2280 um routed with +0.21 ns.
+set fp(outline)         {utilization fit height}
+set fp(die_height)      1520.0
 set fp(core_margin)     {2.76 2.72}
 # Planned cell area of the first synthesis. A netlist under a tenth of it
 # is not the design and stops the floorplan.
@@ -79,32 +83,13 @@ set fp(strip_density)   {west_low 35 west_high 35 east_low 10 east_high 10}
 set fp(pocket_density)  {south_east 10 north_east 1}
 
 # ----------------------------------------------------------------------------
-# Macro arrangements
+# Macros
 # ----------------------------------------------------------------------------
 
-# The arrangement is chosen here, or by ME_ARRANGEMENT for a trial run.
-#   plan          two rows of four banks, memories at the band's ends
-#   lowered_west  bank 7 below the keep-out, data memory beside the
-#                 instruction memory at the band's west end
-#   dmem_north    data memory at the west end of the north row, banks 5
-#                 and 7 turned in the band with their read ports facing it
-#   imem_north    as dmem_north with the two memories swapped
-set fp(arrangement) plan
-if {[info exists ::env(ME_ARRANGEMENT)]} {
-  set fp(arrangement) $::env(ME_ARRANGEMENT)
-}
-
-# The die is the largest of those that each listed rule asks for:
-#   utilization   cells at fp(utilization) of the free core
-#   fit           the north row of four banks beside the keep-out
-#   band_density  placed cells at fp(band_density) of the datapath
-set fp(outline,plan)         {utilization fit band_density}
-set fp(outline,lowered_west) utilization
-set fp(outline,dmem_north)   utilization
-set fp(outline,imem_north)   utilization
-
-# Orientation and the side of the read port (dout1) of each macro
-set fp(macros,plan) {
+# Orientation and the side of the read port (dout1) of each macro. The banks
+# stand in two rows of four with their read ports facing the band between
+# the rows, the memories at the band's ends.
+set fp(macros) {
   bank0  R0    north
   bank2  MY    north
   bank4  R0    north
@@ -115,47 +100,6 @@ set fp(macros,plan) {
   bank7  R180  south
   imem   R0    north
   dmem   R0    north
-}
-set fp(macros,lowered_west) $fp(macros,plan)
-set fp(macros,north_memory) {
-  bank0  R0    north
-  bank2  MY    north
-  bank4  R0    north
-  bank6  MY    north
-  dmem   MX    south
-  bank1  R180  south
-  bank3  MX    south
-  bank5  R90   west
-  bank7  R270  east
-  imem   R0    north
-}
-set fp(outline,north_memory) utilization
-set fp(macros,dmem_north) {
-  bank0  R0    north
-  bank2  MY    north
-  bank4  R0    north
-  bank6  MY    north
-  bank1  MX    south
-  bank3  R180  south
-  bank5  R270  east
-  bank7  R90   west
-  imem   R0    north
-  dmem   MX    south
-}
-set fp(macros,imem_north) {
-  bank0  R0    north
-  bank2  MY    north
-  bank4  R0    north
-  bank6  MY    north
-  bank1  MX    south
-  bank3  R180  south
-  bank5  R270  east
-  bank7  R90   west
-  imem   MX    south
-  dmem   R0    north
-}
-if {![info exists fp(macros,$fp(arrangement))]} {
-  error "unknown macro arrangement $fp(arrangement)"
 }
 
 set fp(west_pins)  {fill_* clk rst_n scan_in[0] scan_in[1] scan_in[2] scan_in[3]
