@@ -5,7 +5,6 @@
 PNR_BUILD   ?= build/innsbruck_me
 PNR_NETLIST ?= $(PNR_BUILD)/synth/netlist.v
 THREADS     ?= 8
-ARRANGEMENT ?=
 
 LAYOUT_CMD  := laypnr -no_init -no_splash -exit -threads $(THREADS)
 LAYOUT_READ := openroad -no_init -no_splash -exit -threads $(THREADS)
@@ -18,7 +17,7 @@ PNR_REPORTS   := $(PNR_BUILD)/reports
 ROUTE_OPTIONS := -keep_to_tracks
 
 PNR_ENV        = ME_BUILD=$(abspath $(PNR_BUILD)) ME_NETLIST=$(abspath $(PNR_NETLIST)) \
-                 ME_THREADS=$(THREADS) $(if $(ARRANGEMENT),ME_ARRANGEMENT=$(ARRANGEMENT)) \
+                 ME_THREADS=$(THREADS) \
                  ME_ROUTE_OPTIONS='$(ROUTE_OPTIONS)'
 
 # ----------------------------------------------------------------------------
@@ -30,7 +29,7 @@ PNR_ENV        = ME_BUILD=$(abspath $(PNR_BUILD)) ME_NETLIST=$(abspath $(PNR_NET
 define pnr_stamp
 	@mkdir -p $(@D)
 	@sha256sum $(1) > $@.new
-	@echo 'layout $(LAYOUT_CMD) arrangement=$(ARRANGEMENT) route=$(ROUTE_OPTIONS)' >> $@.new
+	@echo 'layout $(LAYOUT_CMD) route=$(ROUTE_OPTIONS)' >> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
