@@ -2,7 +2,7 @@
 # route.mk : clock tree, routing, finishing and GDS runs
 # ============================================================================
 
-ROUTE_THREADS ?= 6
+ROUTE_THREADS ?= 8
 ROUTE_LAYOUT  := laypnr -no_init -no_splash -exit -threads $(ROUTE_THREADS)
 ROUTE_ENV      = ME_BUILD=$(abspath $(PNR_BUILD)) ME_NETLIST=$(abspath $(PNR_NETLIST)) \
                  ME_THREADS=$(ROUTE_THREADS) ME_LAYOUT_HOOKS=$(abspath tools/layout_hooks.tcl)
