@@ -115,6 +115,7 @@ test: $(SW_HEX)
 # ----------------------------------------------------------------------------
 include tools/place.mk
 include tools/route.mk
+include tools/views.mk
 
 # ----------------------------------------------------------------------------
 # Equivalence
@@ -134,8 +135,14 @@ include eco/eco.mk
 # Each step runs even when an earlier one fails, and the target fails if any did.
 SIGNOFF_OUT ?= build/signoff/innsbruck_me
 
+# The committed feed points follow the power grid of the current die
+.PHONY: power-sources-update
+power-sources-update: $(PNR_REPORTS)/power_sources.toml
+	@cmp -s $< signoff/innsbruck_me.power.toml || \
+	  { cp $< signoff/innsbruck_me.power.toml; echo "signoff/innsbruck_me.power.toml updated from the power grid"; }
+
 .PHONY: signoff
-signoff: gds equiv
+signoff: gds equiv power-sources-update
 	@status=0; \
 	$(SIGNOFF) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) check-floorplan ME_CHECK_DEF=$(abspath $(FINAL_DIR)/final.def) || status=1; \

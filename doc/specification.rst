@@ -353,3 +353,69 @@ which the eight lanes took 7,260. Ten lanes gave 27,883 cells, the nearest
 count to the estimate that the range allows, so ``LANES`` is 10. No logic is
 added to reach a size. The aligner then selects ``LANES + 15`` = 25 pixels at
 offsets 0 to ``17 - LANES`` = 7.
+
+10 Floorplan
+============
+
+10.1 Arrangement
+----------------
+
+The eight reference banks stand in two rows of four, with their read ports
+facing the band between the rows. The south row is placed in R0 and MY and
+the north row in MX and R180, mirrored in pairs, so that each gap holds the
+pins of one port: 10 um between read-address edges and 15 um between
+write-address edges. Banks alternate between the rows from west to east, so
+pixels 0 to 31 run west to east and each aligner output draws on
+neighbouring banks. Channels of 25 um along the north and south edges carry
+the fill bus to the write ports.
+
+The instruction memory stands at the band's west end and the data memory at
+its east end, both in R0, 30 um from the die edge. The datapath fills the
+band between them: the capture flops along both rows, the aligner, the
+lanes, the VRF, the tracker and the core. A 40 x 40 um area in the middle of
+the datapath, beside ``me_ref_addr`` and ``me_regs``, is kept at low density
+for the change order.
+
+The 200 x 200 um keep-out at the north-east corner holds no cell, no signal
+wire and no strap. The fill and scan pins enter on the west edge within the
+band, the result pins on the east edge and the register pins on the south
+edge east of the south row. Power straps run on met4 (vertical, 27.14 um
+pitch) and met5 (horizontal, 27.2 um pitch), and met5 crosses the macros.
+Signals use met1 to met4.
+
+10.2 Outline
+------------
+
+The die is 2280 x 1520 um (3,465,600 um2), and the starting utilization is
+21.9%. The target outline of 46% at 3:2 is 2040 x 1360 um for the 286,602
+um2 of synthesized cells, and its free core, less the macros and the
+keep-out, is 622,272 um2. The macros obstruct met1 to met4 over their whole
+area and met5 carries only power, so every signal wire runs in that free
+core. The table below sets what the outlines offer against what the design
+needs, with the 2.80 m of wire of the routed base scaled by the die's side.
+
+====================================  ==============  ==============
+Figure                                46% outline     2280 x 1520 um
+====================================  ==============  ==============
+Free core (um2)                       622,272         1,305,690
+Cells after layout and taps           63% of it       31% of it
+met1 to met4 tracks less rails and    4.18 m          8.77 m
+straps
+Wire                                  2.51 m          2.80 m
+Wire over tracks                      60%             32%
+Global-route demand over capacity     117%            51%
+====================================  ==============  ==============
+
+Routing capacity limits the outline. Every layout that closed used under a
+third of its tracks, while the 46% die would need 60% and its global route
+asked 17% more than the layer capacity. No arrangement at that die helps.
+Two rows of macros hold at most seven of the ten beside the keep-out, so at
+least three stand in a band of about 510 um, which leaves the datapath 0.3
+mm2 or less for 0.4 mm2 of cells.
+
+The arrangement of section 10.1 needs a die at least 2207 um wide for the
+north row and the keep-out. At that width setup missed by 2.9 ns on the
+detours of the global route, at 2250 um sign-off found setup short by
+0.10 ns, and at 2280 um the layout routed with +0.21 ns. The die is
+therefore 2280 x 1520 um. The die-area goal of 2,790,000 um2 remains
+unmet by 24%.

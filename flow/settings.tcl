@@ -56,8 +56,8 @@ set fp(aspect)          1.5
 # The height is the smallest die of the arrangement that routed with no
 # overflow and met timing with margin. The 46% die has less routing capacity
 # on met1 to met4 than the design needs. At 2207 um setup missed by 3.3 ns at
-# global route through detours, 2250 um closed by 73 ps only with rebuilt
-# logic cones, and 2280 um routed with +0.21 ns.
+# global route through detours, 2250 um missed by 0.10 ns at sign-off, and
+# 2280 um routed with +0.21 ns.
 set fp(outline)         {utilization fit height}
 set fp(die_height)      1520.0
 set fp(core_margin)     {2.76 2.72}

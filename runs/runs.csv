@@ -40,3 +40,13 @@ rt-make_3,2026-12-20,c4edbae+flow,gds,0.40,0.00,0.13,0,0,422844,69.89,15% slew m
 rt-make_4,2026-12-20,c4edbae+flow,gds,0.40,0.00,0.09,0,0,416967,69.72,case analysis lifted on scan_en and test_mode while repair_design runs. sign-off timing and layout groups pass: setup +0.564 and hold +0.089. port skew 229 ps by sign-off and 157 ps by the flow
 so-1,2026-12-20,675cd93,sign-off,0.564,0.00,0.089,0,6,416967,19.24,whole sign-off: 27 passed. failed structure (reg_addr[1:0] unread) and drc (6 npc.2 at and2_0 beside buf_1)
 so-2,2026-12-20,6f45304,sign-off,0.373,0.00,0.122,0,0,413960,19.49,whole sign-off PASS (29 checks) and own checks pass. 46% utilization open
+ol-fit2207,2026-12-20,375de31+settings,global route,0.27,0.00,0.53,10725,,376776,26.38,plan's arrangement on the smallest die that holds it (2207.4 x 1471.6 um) with the flow of so-2. clock still one net. datapath 68.7%
+ol-fit2207_slew,2026-12-20,375de31+settings,global route,0.20,0.00,0.36,13133,,347418,26.38,as ol-fit2207 with the 0.75 ns slew limit only on the SRAM pins. datapath 63.6%
+ol-h1500_slew,2026-12-20,375de31+settings,global route,0.29,0.00,0.47,12287,,350125,23.70,2250 x 1500 um with the SRAM-pin slew limit. datapath 57.2%
+ol-h1520_slew,2026-12-20,375de31+settings,global route,0.27,0.00,0.43,4228,,345987,22.10,2280 x 1520 um with the SRAM-pin slew limit. datapath 55.5%
+ol-north_memory46,2026-12-20,375de31+settings,global route,0.31,0.00,0.30,138376,,352323,46.06,46% die (2040 x 1360 um). data memory and banks 1 and 3 in the north row. instruction memory and turned banks 5 and 7 in the band. capacity 363100 against demand 424685. datapath 86%
+rt-h1471.6,2026-12-20,375de31+settings,detailed route,-2.873,,0.061,0,1055,,26.20,2207 x 1472 um on the new netlist. no overflow after the tree but detours. stopped at detailed-route iteration 3 with 1055 markers
+rt-h1500,2026-12-20,375de31+settings,final,0.073,0.00,0.093,0,0,393619,23.54,2250 x 1500 um. -0.385 ns at global route. detailed route 8 minutes. -0.366 ns routed and +0.073 after repair on extracted wires
+rt-h1500_noremap,2026-12-20,375de31+settings,final,0.062,0.00,0.069,0,0,,23.54,as rt-h1500 without rebuilt logic cones. -1.168 ns at global route. sign-off slack check: setup -0.103 ns at ss on one endpoint
+rt-h1520,2026-12-20,375de31+settings,final,0.211,0.00,0.107,0,0,396893,21.95,2280 x 1520 um. +0.155 ns at global route. rebuilt logic cones 27815 um2
+rt-h1520_noremap,2026-12-20,375de31+settings,final,0.209,0.00,0.113,0,0,384051,21.95,as rt-h1520 without rebuilt logic cones. flow default from 156c154

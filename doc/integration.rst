@@ -1,0 +1,287 @@
+.. ===========================================================================
+.. integration.rst : notes for placing the block in a chip
+.. ===========================================================================
+
+================================
+Innsbruck-ME integration notes
+================================
+
+1 Design
+========
+
+Innsbruck-ME is delivered as a hard block of one flat level in sky130hd. It
+holds ten SRAM macros and 41,479 standard cells, taps, fill and decap aside,
+on a die of 2337.00 x 1558.00 um. Signals are routed on met1 to met4, and
+met5 carries only the supply straps. The block runs on two asynchronous
+clocks, ``clk`` for the core and ``rclk`` for the register port.
+
+Every figure in this document comes from the base layout of sign-off run
+so-2, built at commit ``6f45304``. The ports and registers are described in
+"Innsbruck-ME interfaces", and the clocks, resets and modes in section 2 of
+"Innsbruck-ME motion-estimation engine" (the specification).
+
+2 Pins
+======
+
+Signal pins lie on met3 on the west and east edges and on met2 on the south
+edge. The north edge holds supply straps only. The table below gives each
+port by edge, with the position of its pin centres along the edge, measured
+from the south-west corner of the die.
+
+==========  ====  =========  =====  =====  ================
+Port        Bits  Direction  Edge   Layer  Position (um)
+==========  ====  =========  =====  =====  ================
+scan_in     8     input      west   met3   434.2 to 445.1
+rst_n       1     input      west   met3   438.3
+fill_data   32    input      west   met3   528.0 to 575.6
+fill_valid  1     input      west   met3   543.0
+fill_ready  1     output     west   met3   544.3
+fill_addr   12    input      west   met3   559.3 to 589.2
+test_mode   1     input      west   met3   590.6
+clk         1     input      west   met3   704.8
+scan_out    8     output     west   met3   744.3 to 806.8
+scan_en     1     input      west   met3   944.2
+scan_out    1     output     south  met2   1987.9
+rrst_n      1     input      south  met2   1988.8
+reg_addr    8     input      south  met2   1989.7 to 2010.0
+reg_wdata   32    input      south  met2   1991.6 to 2047.7
+reg_req     1     input      south  met2   2007.2
+reg_ack     1     output     south  met2   2008.1
+reg_write   1     input      south  met2   2013.7
+reg_rdata   32    output     south  met2   2014.6 to 2058.7
+rclk        1     input      south  met2   2050.4
+scan_in     1     input      south  met2   2327.4
+res_valid   1     output     east   met3   378.4
+res_ready   1     input      east   met3   379.8
+res_data    32    output     east   met3   381.1 to 423.3
+==========  ====  =========  =====  =====  ================
+
+The bits on the south edge are ``scan_in[8]`` and ``scan_out[8]``, the ends
+of the chain on ``rclk``.
+
+3 Clocks
+========
+
+The periods and uncertainties of both clocks in both modes are given in
+section 2.1 of the specification. The table below gives the insertion delay
+from each clock pin to its sinks, with an ideal edge at the pin and without
+derates, on the extracted wires of each corner (maximum RC at
+``ss_100C_1v60``, minimum RC at ``ff_n40C_1v95``). The mean is taken over
+the midpoints of early and late arrival at each sink.
+
+=====  ============  ===============  =====  ========  =========  ========
+Clock  Corner        Sinks            Count  Min (ns)  Mean (ns)  Max (ns)
+=====  ============  ===============  =====  ========  =========  ========
+clk    ss_100C_1v60  flip-flops       5673   4.351     4.461      4.676
+clk    ss_100C_1v60  SRAM clock pins  20     4.260     4.459      4.620
+rclk   ss_100C_1v60  flip-flops       79     0.863     0.872      0.877
+clk    ff_n40C_1v95  flip-flops       5673   1.548     1.608      1.681
+clk    ff_n40C_1v95  SRAM clock pins  20     1.533     1.611      1.678
+rclk   ff_n40C_1v95  flip-flops       79     0.328     0.332      0.335
+=====  ============  ===============  =====  ========  =========  ========
+
+The block's input and output delays count from the mean clock arrival at its
+registers. A chip register that talks to the block therefore meets the
+budgets below only when its clock arrives with that mean insertion delay.
+The chip's clock tree must be balanced to it, or the difference must be
+taken from the budget. Every budget has a minimum of 0 ns, and the reset
+inputs are bounded to 12.0 ns without a hold check.
+
+=================================  =====  =================  ==================
+Ports                              Clock  Budget, func (ns)  Budget, shift (ns)
+=================================  =====  =================  ==================
+``fill_*``                         clk    5.4                5.4
+``res_*``                          clk    4.8                4.8
+``reg_*``                          rclk   20.0               20.0
+``scan_in``, ``scan_out`` 0 to 7   clk    3.0                10.0
+``scan_in``, ``scan_out`` 8        rclk   3.0                10.0
+=================================  =====  =================  ==================
+
+The timing models carry the insertion delay as clock tree arcs and must be
+timed with propagated clocks. With an ideal clock, OpenSTA reads the
+clock-to-output of ``res_data[0]`` at ``ss_100C_1v60`` as 1.91 ns instead
+of 6.58 ns. At a load of 20 fF that clock-to-output is 6.58 ns at
+``ss_100C_1v60``, 3.55 ns at ``tt_025C_1v80`` and 2.33 ns at
+``ff_n40C_1v95``.
+
+4 Resets and power-up
+=====================
+
+``rst_n`` resets the core domain and ``rrst_n`` the register-port domain.
+Each is taken through a two-flop synchronizer on its own clock for assertion
+and release, so a pin can be driven without regard to its clock. The rules
+below are those of section 2.2 of the specification.
+
+* Each reset pin must be held low for at least three cycles of its clock,
+  with the clock running.
+* At power-up both pins must stay low together until each has been low for
+  three cycles of ``rclk``, the slower clock. A later reset of one domain
+  alone needs no such care.
+* ``test_mode`` must change only while both reset pins are low.
+
+SRAM contents and the vector register file survive every reset. No port
+accepts a transfer while the logic behind it is in reset.
+
+5 Test mode and scan
+====================
+
+The block has nine scan chains, stitched after placement. While
+``test_mode`` is 1 every macro chip select is held inactive, so a scan
+session leaves the memories unchanged. The chains are listed below.
+
+======  =====  ==============  ===============  ======
+Chain   Clock  ``scan_in``     ``scan_out``     Flops
+======  =====  ==============  ===============  ======
+0 to 6  clk    west edge       west edge        709
+7       clk    west edge       west edge        710
+8       rclk   south edge      south edge       79
+======  =====  ==============  ===============  ======
+
+A test session follows section 2.3 of the specification, in the order
+below. Both clocks run at 25 MHz (40.0 ns) from the tester.
+
+1. Both reset pins are driven low.
+2. ``test_mode`` rises.
+3. Both reset pins are released. In test mode they drive the asynchronous
+   clears directly, and a low pin would hold those flops during the shift.
+4. Patterns are shifted with ``scan_en`` at 1 and captured with it at 0.
+5. Both reset pins are driven low again before ``test_mode`` falls.
+
+6 Power
+=======
+
+The block has one supply pair, ``VDD`` and ``VSS``, at 1.8 V nominal. The
+grid has met4 straps 1.6 um wide at a pitch of 27.14 um and met5 straps 1.6
+um wide at a pitch of 27.2 um. The straps that reach the die edge are its
+connection points, and they form the ``VDD`` and ``VSS`` pins of the
+abstract (1.6 x 1.6 um on met5, 1.6 x 0.3 um on met4). They are listed below.
+
+===  =====  =====  ======  ==============
+Net  Edge   Layer  Straps  Position (um)
+===  =====  =====  ======  ==============
+VDD  west   met5   57      29.9 to 1553.1
+VDD  south  met4   86      5.8 to 2312.7
+VDD  east   met5   49      29.9 to 1335.5
+VDD  north  met4   79      5.8 to 2122.7
+VSS  west   met5   57      16.3 to 1539.5
+VSS  south  met4   86      9.4 to 2316.3
+VSS  east   met5   50      16.3 to 1349.1
+VSS  north  met4   79      9.4 to 2126.3
+===  =====  =====  ======  ==============
+
+The static drop of 0.35% per rail found at sign-off assumes every one of
+these 271 ``VDD`` and 272 ``VSS`` strap ends is fed. That analysis adds 6 mW
+to each of the eight reference macros (256 x 32) and 3 mW to each of the two
+other macros (512 x 32), on top of the macros' own Liberty power. A chip
+that feeds fewer strap ends, or whose macro activity is higher, must repeat
+the drop analysis.
+
+7 Keep-out
+==========
+
+A keep-out of 200 x 200 um stands at the north-east corner of the die (x
+2137.0 to 2337.0 um, y 1358.0 to 1558.0 um). It holds no cell, wire, strap
+or pin of the block, and the straps of the east and north edges stop short
+of it. The abstract has no obstruction there on any layer, so the chip may
+route through it or place its own structures in it.
+
+8 Window depth
+==============
+
+The change order adds register RING_DEPTH at offset 0x14 (section 8 of the
+specification, section 4.4 of "Innsbruck-ME interfaces"). In the base
+revision it reads 0 and ignores writes.
+
+With a depth ``D`` in RING_DEPTH, the first ``D`` rows of the reference
+memory form a ring, and ``me.sad`` reads row ``(rs1 + row) mod D``. The
+fetch DMA then streams the search area through the ring, writing row ``f``
+of the frame into reference row ``f mod D``, that is at fill addresses
+``8 (f mod D)`` to ``8 (f mod D) + 7`` (section 2.2 of "Innsbruck-ME
+interfaces"). A fill write and a read of the same row after the wrap meet
+by the rules of section 6 of that document. Loaded blocks are still
+signalled to the program through PARAM0 (section 5 of that document). The
+host must keep these rules:
+
+* Legal depths are 0 (off) and 32 to 240.
+* RING_DEPTH is written only while the core is halted, after the host has
+  read CTRL.RUN as 0 or STATUS.HALTED as 1. A write while RUN is 1 is
+  ignored.
+* A core reset clears RING_DEPTH to 0.
+
+The views of the change-order revision are built from its own layout, and
+its pins, clocks and figures must be taken from those views.
+
+9 Views
+=======
+
+``make views`` packages the finished layout of ``build/innsbruck_me`` into
+``build/handoff/base``. ``make views REV=eco
+PNR_BUILD=build/innsbruck_me_eco`` packages the layout of another build
+folder into ``build/handoff/eco``. The views are built,
+never committed, and are rebuilt when the content of their inputs changes.
+``make views-figures`` prints the tables of sections 2, 3 and 6 again for
+the layout packaged, so this document can be refreshed when the die
+changes. The views of one revision are listed below.
+
+==============================  =============================================
+File                            Contents
+==============================  =============================================
+``innsbruck_me.gds``            Finished GDS, pin shapes also on the drawing
+                                layer
+``innsbruck_me.lef``            Abstract, class BLOCK, pins with antenna data,
+                                obstructions on every layer from nwell to met5
+                                outside the keep-out
+``innsbruck_me.v``              Netlist without supply pins (taps, fill and
+                                decap left out, antenna diodes kept)
+``innsbruck_me_pg.v``           Netlist with supply pins, every cell but fill
+``innsbruck_me_<corner>.lib``   Timing model of each corner, from the func
+                                mode
+``innsbruck_me_<corner>.spef``  Parasitics of each corner
+``innsbruck_me_func.sdc``       Constraints of the func mode, flat
+``innsbruck_me_shift.sdc``      Constraints of the shift mode, flat
+``check.txt``                   Figures of the checks below
+``figures.rst``                 Tables of this document
+==============================  =============================================
+
+The corners are ``ss_100C_1v60`` with maximum RC, ``ff_n40C_1v95`` with
+minimum RC and ``tt_025C_1v80`` with nominal RC. Each timing model is
+written in a session of its own, from constraints without the driving cell
+of the inputs, since a driving cell on the clock pin would count into every
+arc. The delivered constraints keep it. Their port delays name one register
+clock pin near the mean arrival as the reference.
+
+The views are checked before they are delivered. The abstract is read back
+and compared with the layout (size, every pin shape, the edge of every
+signal pin and the free keep-out). Each model is read into OpenSTA and its
+clock-to-output at ``res_data[0]`` is compared with flat timing, within 6
+ps on so-2. The netlist without supply pins is timed with each extraction
+and each mode's constraints. Every net of the extractions is found in it,
+and each of the 385 drivers without parasitics drives nothing. Most of them
+are the unused read data pins of the macros' read-write ports. The slack of
+that flat timing is given below in ns.
+
+============  ==========  =========  ===========  ==========
+Corner        Func setup  Func hold  Shift setup  Shift hold
+============  ==========  =========  ===========  ==========
+ss_100C_1v60  0.325       0.450      5.627        0.593
+tt_025C_1v80  3.137       0.218      8.765        0.259
+ff_n40C_1v95  3.975       0.127      9.868        0.131
+============  ==========  =========  ===========  ==========
+
+These figures use the layout tool's extraction. The sign-off command
+extracts on its own and found +0.373 ns of setup slack at ``ss_100C_1v60``
+and +0.122 ns of hold slack at ``ff_n40C_1v95`` in the func mode.
+
+10 Limits of the views
+======================
+
+The SRAM macros have a Liberty view at the typical corner only. The models
+and the flat timing use it at every corner, and the constraints derate the
+macros by 10% against 5% for the cells. Every figure that rests on SRAM
+timing is therefore an estimate. DRC and LVS at sign-off took the SRAMs as
+black boxes, and DRC ran without the density rules.
+
+The timing models carry no derates and leave out path exceptions with
+``-to`` or ``-through``, which here are the crossings between ``clk`` and
+``rclk`` inside the block. The chip applies its own derates to the models.
+The shift mode has constraints but no timing model.
