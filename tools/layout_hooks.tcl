@@ -28,9 +28,9 @@ proc hook_extraction_rules {rules} {
 }
 
 # Repair rounds on extracted wires after detailed routing
-proc hook_repair_routed {rounds setup_margin hold_margin rules slew_margin} {
+proc hook_repair_routed {rounds setup_margin hold_margin rules slew_margin cap_margin} {
   repair_routed_timing -rounds $rounds \
     -setup_margin $setup_margin -hold_margin $hold_margin \
     -extract_args [list -ext_model_file $rules] \
-    -design_args [list -case_ports -slew_margin $slew_margin]
+    -design_args [list -case_ports -slew_margin $slew_margin -cap_margin $cap_margin]
 }
