@@ -43,7 +43,7 @@ report_scenes "at global route"
 # ----------------------------------------------------------------------------
 
 global_route -start_incremental
-repair_held_nets -slew_margin $repair(slew_margin)
+repair_held_nets -slew_margin $repair(slew_margin) -cap_margin $repair(cap_margin)
 hook_repair_setup $repair(setup_margin) $repair(passes)
 repair_timing -hold -hold_margin $repair(hold_margin) -max_buffer_percent $repair(hold_buffers)
 detailed_placement
@@ -73,7 +73,7 @@ detailed_route -output_drc $route(drc_report) -verbose 1
 # ----------------------------------------------------------------------------
 
 hook_repair_routed $route(repair_rounds) $repair(setup_margin) $repair(hold_margin) \
-  [dict get $rc_rules slow] $repair(slew_margin)
+  [dict get $rc_rules slow] $repair(slew_margin) $repair(cap_margin)
 
 # ----------------------------------------------------------------------------
 # Checks

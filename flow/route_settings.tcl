@@ -47,6 +47,9 @@ set cts(cluster_span) 60
 # Percent of each slew limit kept in hand by repair_design, since sign-off's
 # extraction reads slews a few percent slower than the flow's
 set repair(slew_margin)  15
+# The same for capacitance: sign-off read 29.0 fF on an SRAM read-data pin
+# that the flow had kept under its 27.56 fF limit
+set repair(cap_margin)   10
 set repair(setup_margin) 0.05
 set repair(hold_margin)  0.08
 set repair(passes)       5
@@ -139,7 +142,7 @@ proc hook_repair_setup {margin passes} {
 
 # Without the tool's repair on extracted wires, the routed design is
 # extracted and its timing only reported.
-proc hook_repair_routed {rounds setup_margin hold_margin rules slew_margin} {
+proc hook_repair_routed {rounds setup_margin hold_margin rules slew_margin cap_margin} {
   extract_parasitics -ext_model_file $rules
   report_worst_slack -max
   report_worst_slack -min
