@@ -50,3 +50,4 @@ rt-h1500,2026-12-20,375de31+settings,final,0.073,0.00,0.093,0,0,393619,23.54,225
 rt-h1500_noremap,2026-12-20,375de31+settings,final,0.062,0.00,0.069,0,0,,23.54,as rt-h1500 without rebuilt logic cones. -1.168 ns at global route. sign-off slack check: setup -0.103 ns at ss on one endpoint
 rt-h1520,2026-12-20,375de31+settings,final,0.211,0.00,0.107,0,0,396893,21.95,2280 x 1520 um. +0.155 ns at global route. rebuilt logic cones 27815 um2
 rt-h1520_noremap,2026-12-20,375de31+settings,final,0.209,0.00,0.113,0,0,384051,21.95,as rt-h1520 without rebuilt logic cones. flow default from 156c154
+so-3,2026-12-20,37c20a3,sign-off,0.357,0.00,0.111,0,0,384051,21.94,whole sign-off: 26 passed. failed electrical (dout1[28] of bank 7 at 28.99 fF against 27.56) and ir (feed points of the old die). die-area goal open
