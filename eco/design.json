@@ -71,7 +71,11 @@
       "+test=backpressure",
       "+test=tracker",
       "+test=restart",
-      "+test=regmap"
+      "+test=regmap",
+      "+test=ring_rows",
+      "+test=ring_collide",
+      "+test=ring_regs",
+      "+test=ring_stream"
     ]
   },
   "spec": "doc/specification.rst",

@@ -4,7 +4,7 @@
 
 ECO_BUILD   := build/innsbruck_me_eco
 ECO_SRC     := $(ECO_BUILD)/src
-ECO_PATCHES := eco/rtl.patch
+ECO_PATCHES := eco/rtl.patch eco/model.patch eco/bench.patch
 
 # ----------------------------------------------------------------------------
 # Patched sources
