@@ -22,6 +22,7 @@ report_scenes "at placement, ideal clocks"
 # Every switching port gets a buffer of its own, which later repairs keep
 hook_keep_port_buffers
 buffer_ports -inputs -outputs
+buffer_macro_outputs $repair(macro_load_distance) $repair(macro_buffer)
 repair_held_nets -slew_margin $repair(slew_margin) -cap_margin $repair(cap_margin)
 detailed_placement
 

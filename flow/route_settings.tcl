@@ -50,6 +50,9 @@ set repair(slew_margin)  15
 # The same for capacitance: sign-off read 29.0 fF on an SRAM read-data pin
 # that the flow had kept under its 27.56 fF limit
 set repair(cap_margin)   10
+# Farthest load of an SRAM output pin without a buffer beside the pin, in um
+set repair(macro_load_distance) 40
+set repair(macro_buffer)        sky130_fd_sc_hd__buf_2
 set repair(setup_margin) 0.05
 set repair(hold_margin)  0.08
 set repair(passes)       5
@@ -182,6 +185,55 @@ proc repair_held_nets {args} {
     }
   }
   set_mode func
+}
+
+# SRAM read-data pins drive at most 27.56 fF. A load placed farther than
+# the given distance from its pin gets a buffer beside the pin, because
+# sign-off read 28.9 fF on such a net that the flow's repair left alone.
+proc buffer_macro_outputs {distance master_name} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $master_name]
+  set limit [expr {round($distance * $dbu)}]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || $net eq "" || ![$iterm isOutputSignal]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      set far 0
+      foreach load [$net getITerms] {
+        if {$load eq $iterm} {
+          continue
+        }
+        set box [[$load getInst] getBBox]
+        set load_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set load_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {abs($load_x - $pin_x) + abs($load_y - $pin_y) > $limit} {
+          set far 1
+        }
+      }
+      if {!$far} {
+        continue
+      }
+      set name macro_out_[incr count]
+      set buffer [odb::dbInst_create $block $master $name]
+      set pin_net [odb::dbNet_create $block ${name}_net]
+      $iterm disconnect
+      $iterm connect $pin_net
+      [$buffer findITerm A] connect $pin_net
+      [$buffer findITerm X] connect $net
+      $buffer setLocation $pin_x $pin_y
+      $buffer setPlacementStatus PLACED
+    }
+  }
+  global_connect
+  puts "Macro outputs: $count buffers beside their pins"
 }
 
 # Markers in a report of the router's checker
