@@ -29,10 +29,10 @@ DR-3   serious   Core reset during a register read cleared the      ``reg_ack`` 
                                                                     data has no reset
 DR-4   serious   Reset spread across clock leaves tore SRAM         Only selects and valid flags reset; buffered    bench ``reset``
                  writes and result words                            fill words are discarded by a core reset
-DR-5   serious   The change order compared the unwrapped row, so    The collision check compares the wrapped row    change-order bench case (not built yet)
+DR-5   serious   The change order compared the unwrapped row, so    The collision check compares the wrapped row    change-order bench ``ring_collide``
                  a fill write met a read of ring row 2 unseen
-DR-6   serious   Ring arithmetic lost the carry at depth 250        Legal depths 0 and 32 to 240, ``rs1`` below     change-order bench runs at depths 32 and
-                                                                    the depth, written only while halted            240 (not built yet)
+DR-6   serious   Ring arithmetic lost the carry at depth 250        Legal depths 0 and 32 to 240, ``rs1`` below     change-order bench ``ring_rows`` (depths
+                                                                    the depth, written only while halted            32 and 240 across the wrap)
 DR-7   serious   ``cells = 76000`` lets 114,000 cells pass the      Not adopted. The locked ceiling is twice the    first synthesis record in ``runs/``
                  size check                                         38,000-cell estimate; size is held by
                                                                     ``LANES``, chosen at the first synthesis
@@ -73,4 +73,34 @@ P-2    minor     Shifting with both resets low holds every flop     Scan session
                  with a clear, since test mode bypasses the         ``test_mode`` rises and asserts them again      scan-shift``)
                  synchronizers (found by the scan shift             before it falls
                  simulation)
+=====  ========  =================================================  ==============================================  ==========================================
+
+2 Change order
+==============
+
+The change order was reviewed before its RTL by a review that had only the
+requirements and the specification, and worked cases through them. Its
+findings are given below in the same form.
+
+=====  ========  =================================================  ==============================================  ==========================================
+ID     Severity  Failing case                                       Fix or reason                                   Covered by
+=====  ========  =================================================  ==============================================  ==========================================
+CO-1   serious   The subtract and select after ``s1_addr`` add      Not adopted. The wrap stays between             sign-off ``slack`` of the change-order
+                 about 2.4 to 3.6 ns to the bank address and to     ``me_ref_addr`` and the banks, where the        revision
+                 the collision compare, ``sad_hold`` and the core   change order places it; its paths are timed on
+                 stall, which had about 1.7 ns of routed slack      the routed revision
+CO-2   minor     The reset of RING_DEPTH was not stated; an         Cleared by the core reset, kept by the          change-order bench ``ring_regs``; reset
+                 unknown depth wraps every row of a base program    register-port reset                             simulation of the revision's netlist
+CO-3   minor     A depth written while a search runs mixes rows     Writes are ignored while CTRL.RUN is 1          change-order bench ``ring_regs``
+                 of two windows in one block
+CO-4   minor     No rule says which ring rows the DMA may write;    Interface states the DMA's rule: only rows the  change-order bench ``ring_stream`` (depth
+                 at depth 32 the next window lands on rows in use   running search does not read, so the next       60, next rows streamed during the search)
+                                                                    rows load during a search from depth 48
+CO-5   minor     ``rs1`` below the depth is stricter than the       Not adopted. The program wraps its base in      change-order bench ``ring_stream``
+                 hardware needs and costs loop cycles               software; the cost is measured                  (``search_cycles`` 747)
+CO-6   minor     Depths outside the legal set and ``rs1`` at or     Stored as written; one subtraction when the     change-order bench ``ring_regs`` and
+                 above the depth had no stated outcome              row is not below the depth                      ``ring_rows``
+CO-7   minor     The new flops' clock leaf and scan chain were      The change-order stage hangs them on the        change-order own check (``make
+                 not named; a gated leaf never clocks them          nearest ungated ``clk`` leaf and stitches them  eco-check``) and the revision's scan
+                                                                    into the nearest ``clk`` chain                  shift simulation
 =====  ========  =================================================  ==============================================  ==========================================

@@ -10,13 +10,13 @@ Innsbruck-ME integration notes
 ========
 
 Innsbruck-ME is delivered as a hard block of one flat level in sky130hd. It
-holds ten SRAM macros and 41,479 standard cells, taps, fill and decap aside,
-on a die of 2337.00 x 1558.00 um. Signals are routed on met1 to met4, and
+holds ten SRAM macros and 35,781 standard cells, taps, fill and decap aside,
+on a die of 2280.00 x 1520.00 um. Signals are routed on met1 to met4, and
 met5 carries only the supply straps. The block runs on two asynchronous
 clocks, ``clk`` for the core and ``rclk`` for the register port.
 
 Every figure in this document comes from the base layout of sign-off run
-so-2, built at commit ``6f45304``. The ports and registers are described in
+so-5, built at commit ``eab6447``. The ports and registers are described in
 "Innsbruck-ME interfaces", and the clocks, resets and modes in section 2 of
 "Innsbruck-ME motion-estimation engine" (the specification).
 
@@ -31,26 +31,26 @@ from the south-west corner of the die.
 ==========  ====  =========  =====  =====  ================
 Port        Bits  Direction  Edge   Layer  Position (um)
 ==========  ====  =========  =====  =====  ================
-scan_in     8     input      west   met3   434.2 to 445.1
-rst_n       1     input      west   met3   438.3
-fill_data   32    input      west   met3   528.0 to 575.6
-fill_valid  1     input      west   met3   543.0
-fill_ready  1     output     west   met3   544.3
-fill_addr   12    input      west   met3   559.3 to 589.2
-test_mode   1     input      west   met3   590.6
-clk         1     input      west   met3   704.8
-scan_out    8     output     west   met3   744.3 to 806.8
-scan_en     1     input      west   met3   944.2
+test_mode   1     input      west   met3   434.2
+scan_in     8     input      west   met3   435.5 to 1085.6
+rst_n       1     input      west   met3   498.1
+fill_data   32    input      west   met3   499.5 to 544.3
+fill_addr   12    input      west   met3   533.5 to 560.7
+fill_ready  1     output     west   met3   547.1
+fill_valid  1     input      west   met3   553.9
+clk         1     input      west   met3   676.3
+scan_out    8     output     west   met3   725.2 to 787.8
+scan_en     1     input      west   met3   1028.5
 scan_out    1     output     south  met2   1987.9
-rrst_n      1     input      south  met2   1988.8
-reg_addr    8     input      south  met2   1989.7 to 2010.0
-reg_wdata   32    input      south  met2   1991.6 to 2047.7
-reg_req     1     input      south  met2   2007.2
-reg_ack     1     output     south  met2   2008.1
-reg_write   1     input      south  met2   2013.7
+reg_addr    8     input      south  met2   1988.8 to 2000.8
+reg_wdata   32    input      south  met2   1990.7 to 2049.5
+reg_write   1     input      south  met2   2005.4
+rrst_n      1     input      south  met2   2007.2
+reg_req     1     input      south  met2   2010.0
+reg_ack     1     output     south  met2   2010.9
 reg_rdata   32    output     south  met2   2014.6 to 2058.7
-rclk        1     input      south  met2   2050.4
-scan_in     1     input      south  met2   2327.4
+rclk        1     input      south  met2   2048.6
+scan_in     1     input      south  met2   2270.3
 res_valid   1     output     east   met3   378.4
 res_ready   1     input      east   met3   379.8
 res_data    32    output     east   met3   381.1 to 423.3
@@ -72,12 +72,12 @@ the midpoints of early and late arrival at each sink.
 =====  ============  ===============  =====  ========  =========  ========
 Clock  Corner        Sinks            Count  Min (ns)  Mean (ns)  Max (ns)
 =====  ============  ===============  =====  ========  =========  ========
-clk    ss_100C_1v60  flip-flops       5673   4.351     4.461      4.676
-clk    ss_100C_1v60  SRAM clock pins  20     4.260     4.459      4.620
-rclk   ss_100C_1v60  flip-flops       79     0.863     0.872      0.877
-clk    ff_n40C_1v95  flip-flops       5673   1.548     1.608      1.681
-clk    ff_n40C_1v95  SRAM clock pins  20     1.533     1.611      1.678
-rclk   ff_n40C_1v95  flip-flops       79     0.328     0.332      0.335
+clk    ss_100C_1v60  flip-flops       5673   3.896     4.125      4.443
+clk    ss_100C_1v60  SRAM clock pins  20     4.047     4.147      4.354
+rclk   ss_100C_1v60  flip-flops       79     0.850     0.860      0.869
+clk    ff_n40C_1v95  flip-flops       5673   1.406     1.487      1.602
+clk    ff_n40C_1v95  SRAM clock pins  20     1.460     1.503      1.572
+rclk   ff_n40C_1v95  flip-flops       79     0.319     0.329      0.334
 =====  ============  ===============  =====  ========  =========  ========
 
 The block's input and output delays count from the mean clock arrival at its
@@ -98,11 +98,10 @@ Ports                              Clock  Budget, func (ns)  Budget, shift (ns)
 =================================  =====  =================  ==================
 
 The timing models carry the insertion delay as clock tree arcs and must be
-timed with propagated clocks. With an ideal clock, OpenSTA reads the
-clock-to-output of ``res_data[0]`` at ``ss_100C_1v60`` as 1.91 ns instead
-of 6.58 ns. At a load of 20 fF that clock-to-output is 6.58 ns at
-``ss_100C_1v60``, 3.55 ns at ``tt_025C_1v80`` and 2.33 ns at
-``ff_n40C_1v95``.
+timed with propagated clocks, since an ideal clock leaves the insertion
+delay out of every clock-to-output. At a load of 20 fF the clock-to-output
+of ``res_data[0]`` is 6.49 ns at ``ss_100C_1v60``, 3.48 ns at
+``tt_025C_1v80`` and 2.26 ns at ``ff_n40C_1v95``.
 
 4 Resets and power-up
 =====================
@@ -159,18 +158,18 @@ abstract (1.6 x 1.6 um on met5, 1.6 x 0.3 um on met4). They are listed below.
 ===  =====  =====  ======  ==============
 Net  Edge   Layer  Straps  Position (um)
 ===  =====  =====  ======  ==============
-VDD  west   met5   57      29.9 to 1553.1
-VDD  south  met4   86      5.8 to 2312.7
-VDD  east   met5   49      29.9 to 1335.5
-VDD  north  met4   79      5.8 to 2122.7
-VSS  west   met5   57      16.3 to 1539.5
-VSS  south  met4   86      9.4 to 2316.3
-VSS  east   met5   50      16.3 to 1349.1
-VSS  north  met4   79      9.4 to 2126.3
+VDD  west   met5   55      29.9 to 1498.7
+VDD  south  met4   84      5.8 to 2258.4
+VDD  east   met5   48      29.9 to 1308.3
+VDD  north  met4   77      5.8 to 2068.4
+VSS  west   met5   56      16.3 to 1512.3
+VSS  south  met4   84      9.4 to 2262.0
+VSS  east   met5   48      16.3 to 1294.7
+VSS  north  met4   77      9.4 to 2072.0
 ===  =====  =====  ======  ==============
 
-The static drop of 0.35% per rail found at sign-off assumes every one of
-these 271 ``VDD`` and 272 ``VSS`` strap ends is fed. That analysis adds 6 mW
+The static drop of 0.32% per rail found at sign-off assumes every one of
+these 264 ``VDD`` and 265 ``VSS`` strap ends is fed. That analysis adds 6 mW
 to each of the eight reference macros (256 x 32) and 3 mW to each of the two
 other macros (512 x 32), on top of the macros' own Liberty power. A chip
 that feeds fewer strap ends, or whose macro activity is higher, must repeat
@@ -180,7 +179,7 @@ the drop analysis.
 ==========
 
 A keep-out of 200 x 200 um stands at the north-east corner of the die (x
-2137.0 to 2337.0 um, y 1358.0 to 1558.0 um). It holds no cell, wire, strap
+2080.0 to 2280.0 um, y 1320.0 to 1520.0 um). It holds no cell, wire, strap
 or pin of the block, and the straps of the east and north edges stop short
 of it. The abstract has no obstruction there on any layer, so the chip may
 route through it or place its own structures in it.
@@ -254,23 +253,23 @@ The views are checked before they are delivered. The abstract is read back
 and compared with the layout (size, every pin shape, the edge of every
 signal pin and the free keep-out). Each model is read into OpenSTA and its
 clock-to-output at ``res_data[0]`` is compared with flat timing, within 6
-ps on so-2. The netlist without supply pins is timed with each extraction
+ps on so-5. The netlist without supply pins is timed with each extraction
 and each mode's constraints. Every net of the extractions is found in it,
-and each of the 385 drivers without parasitics drives nothing. Most of them
+and each of the 389 drivers without parasitics drives nothing. Most of them
 are the unused read data pins of the macros' read-write ports. The slack of
 that flat timing is given below in ns.
 
 ============  ==========  =========  ===========  ==========
 Corner        Func setup  Func hold  Shift setup  Shift hold
 ============  ==========  =========  ===========  ==========
-ss_100C_1v60  0.325       0.450      5.627        0.593
-tt_025C_1v80  3.137       0.218      8.765        0.259
-ff_n40C_1v95  3.975       0.127      9.868        0.131
+ss_100C_1v60  0.164       0.448      3.819        0.448
+tt_025C_1v80  3.422       0.194      7.569        0.194
+ff_n40C_1v95  4.107       0.105      9.149        0.105
 ============  ==========  =========  ===========  ==========
 
 These figures use the layout tool's extraction. The sign-off command
-extracts on its own and found +0.373 ns of setup slack at ``ss_100C_1v60``
-and +0.122 ns of hold slack at ``ff_n40C_1v95`` in the func mode.
+extracts on its own and found +0.212 ns of setup slack at ``ss_100C_1v60``
+and +0.096 ns of hold slack at ``ff_n40C_1v95`` in the func mode.
 
 10 Limits of the views
 ======================

@@ -224,6 +224,16 @@ The outcome of every access and value is given below.
 | Register-port reset (``rrst_n``)           | kept                                                       |
 +--------------------------------------------+------------------------------------------------------------+
 
+In ring mode the fetch DMA writes frame row ``f`` of the search area into
+ring row ``f mod D``, at fill addresses ``8 (f mod D)`` to
+``8 (f mod D) + 7``. It must write only rows that the running search does
+not read. While a block is searched in the 32 rows of its window, the DMA
+can therefore stream up to ``D - 32`` further rows, so a depth of 48 or more
+lets it load the next block's sixteen new rows during the search. At a depth
+of 32 the next rows can be written only after ``me.best``. A fill write into
+a row that the search reads breaks no port rule, but the search then reads
+whichever data the collision rules of section 6 give.
+
 5 Search program interface
 ==========================
 

@@ -343,6 +343,13 @@ every row at one depth, and the outcome does not depend on the cycle in
 which the write crosses from the register port.
 Section 4.4 of Innsbruck-ME interfaces gives the outcome of every access.
 
+In ring mode the search program keeps its window base below the depth by
+subtracting the depth in software at each vertical step, and the fetch DMA
+writes only rows that the running search does not read. The testbench's
+ring-mode workload (twelve blocks at a depth of 60, with the next sixteen
+rows streamed during each search) measures 747 cycles between result words
+against 678 in the base revision, within the limit of 1,100.
+
 9 Size and lane count
 =====================
 

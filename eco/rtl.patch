@@ -1,3 +1,6 @@
+# ============================================================================
+# rtl.patch : window depth register and read-row wrap
+# ============================================================================
 diff -ruN a/rtl/innsbruck_me.sv b/rtl/innsbruck_me.sv
 --- a/rtl/innsbruck_me.sv
 +++ b/rtl/innsbruck_me.sv

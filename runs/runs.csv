@@ -51,3 +51,5 @@ rt-h1500_noremap,2026-12-20,375de31+settings,final,0.062,0.00,0.069,0,0,,23.54,a
 rt-h1520,2026-12-20,375de31+settings,final,0.211,0.00,0.107,0,0,396893,21.95,2280 x 1520 um. +0.155 ns at global route. rebuilt logic cones 27815 um2
 rt-h1520_noremap,2026-12-20,375de31+settings,final,0.209,0.00,0.113,0,0,384051,21.95,as rt-h1520 without rebuilt logic cones. flow default from 156c154
 so-3,2026-12-20,37c20a3,sign-off,0.357,0.00,0.111,0,0,384051,21.94,whole sign-off: 26 passed. failed electrical (dout1[28] of bank 7 at 28.99 fF against 27.56) and ir (feed points of the old die). die-area goal open
+so-4,2026-12-20,81d971f,sign-off,0.491,0.00,0.085,0,0,386580,21.94,whole sign-off: 27 passed. electrical failed on the same read-data pin of bank 7 (28.86 fF against 27.56): the flow's repair did not see it. die-area goal open
+so-5,2026-12-20,eab6447,sign-off,0.212,0.00,0.096,0,0,387906,21.94,whole sign-off OPEN: 28 passed and only the die-area goal open (pending). own checks pass once the floorplan check follows delay buffers

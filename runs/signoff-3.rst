@@ -38,9 +38,9 @@ does slew. Repair now keeps 10% of each capacitance limit in hand (commit
 
     error drop/VDD: power.sources: ['met4', 1009.94, 1557.2] lies on no wire of VDD
 
-The feed points were generated again from the new grid (250 on each rail),
-and ``make signoff`` now refreshes the committed file from the grid before
-it runs the command (commit ``a6c36bb``).
+The feed points were generated again from the new grid (264 on VDD and 265
+on VSS), and ``make signoff`` now refreshes the committed file from the grid
+before it runs the command (commit ``a6c36bb``).
 
 3 Figures
 =========
