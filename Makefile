@@ -127,12 +127,15 @@ include tools/equiv.mk
 # ----------------------------------------------------------------------------
 include tools/sim.mk
 include eco/eco.mk
+include tools/eco.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# Every stage to GDS, the sign-off command and the project's own checks.
-# Each step runs even when an earlier one fails, and the target fails if any did.
+# Both revisions: every stage to GDS, the sign-off command and the project's
+# own checks, the base first and then the change order on its routed
+# database. Each step runs even when an earlier one fails, and the target
+# fails if any did.
 SIGNOFF_OUT ?= build/signoff/innsbruck_me
 
 # The committed feed points follow the power grid of the current die
@@ -141,12 +144,18 @@ power-sources-update: $(PNR_REPORTS)/power_sources.toml
 	@cmp -s $< signoff/innsbruck_me.power.toml || \
 	  { cp $< signoff/innsbruck_me.power.toml; echo "signoff/innsbruck_me.power.toml updated from the power grid"; }
 
-.PHONY: signoff
-signoff: gds equiv power-sources-update
+.PHONY: signoff signoff-base
+signoff-base: gds equiv power-sources-update
 	@status=0; \
 	$(SIGNOFF) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) check-floorplan ME_CHECK_DEF=$(abspath $(FINAL_DIR)/final.def) || status=1; \
 	$(MAKE) skew-report || status=1; \
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) reset-x || status=1; \
+	exit $$status
+
+signoff:
+	@status=0; \
+	$(MAKE) signoff-base || status=1; \
+	$(MAKE) eco-signoff ECO_SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)' || status=1; \
 	exit $$status

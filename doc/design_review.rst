@@ -85,10 +85,10 @@ findings are given below in the same form.
 =====  ========  =================================================  ==============================================  ==========================================
 ID     Severity  Failing case                                       Fix or reason                                   Covered by
 =====  ========  =================================================  ==============================================  ==========================================
-CO-1   serious   The subtract and select after ``s1_addr`` add      Not adopted. The wrap stays between             sign-off ``slack`` of the change-order
-                 about 2.4 to 3.6 ns to the bank address and to     ``me_ref_addr`` and the banks, where the        revision
-                 the collision compare, ``sad_hold`` and the core   change order places it; its paths are timed on
-                 stall, which had about 1.7 ns of routed slack      the routed revision
+CO-1   serious   The subtract and select after ``s1_addr`` add      Adopted after the first change-order layout     sign-off ``slack`` of the change-order
+                 about 2.4 to 3.6 ns to the bank address and to     missed setup by 23 ps on that path: the wrap    revision
+                 the collision compare, ``sad_hold`` and the core   moved to the input of the S1 row register in
+                 stall, which had about 1.7 ns of routed slack      ``me_ref_addr``, whose issue path has slack
 CO-2   minor     The reset of RING_DEPTH was not stated; an         Cleared by the core reset, kept by the          change-order bench ``ring_regs``; reset
                  unknown depth wraps every row of a base program    register-port reset                             simulation of the revision's netlist
 CO-3   minor     A depth written while a search runs mixes rows     Writes are ignored while CTRL.RUN is 1          change-order bench ``ring_regs``

@@ -321,16 +321,20 @@ eight blocks while the fill port loads the next window and block.
 The change order adds a programmable window depth in register RING_DEPTH
 (offset 0x14, 8 bits). While it is non-zero, the reference read row wraps
 modulo the depth: ``rs1 + row`` is reduced by the depth when it is not below
-it. The compare, subtract and select stand between ``me_ref_addr`` and the
+it. The compare, subtract and select stand in ``me_ref_addr`` ahead of the
 banks. The fill collision check compares the wrapped row. Legal depths are 0
 (off) and 32 to 240, ``rs1`` must stay below the depth, and RING_DEPTH is
 written only while the core is halted. With these rules ``rs1 + row`` stays
 below 256 and one subtraction suffices. In the base revision word 0x14 reads
 0 and ignores writes.
 
-The wrap is placed in ``me_ref_addr`` on the output of the S1 address
-register. That output drives both the bank read address and the fill
-collision check, so the two always see the same row. The borrow of the
+The wrap is placed in ``me_ref_addr`` at the input of the S1 address
+register, so the register holds the wrapped row. Its output drives both the
+bank read address and the fill collision check, so the two always see the
+same row, and neither path gains logic. On the output of the register the
+wrap had left the change-order layout 23 ps short of setup on the path
+through the collision check and the core's stall, while the issue path
+into the register has slack to spare. The borrow of the
 subtraction selects the unreduced row, so a depth of 0 needs no test of its
 own. RING_DEPTH is eight flops in ``me_regs``, cleared to 0 by the core reset
 and kept through a register-port reset.

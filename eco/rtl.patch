@@ -1,7 +1,6 @@
 # ============================================================================
 # rtl.patch : window depth register and read-row wrap
 # ============================================================================
-diff -ruN a/rtl/innsbruck_me.sv b/rtl/innsbruck_me.sv
 --- a/rtl/innsbruck_me.sv
 +++ b/rtl/innsbruck_me.sv
 @@ -76,6 +76,7 @@
@@ -30,7 +29,6 @@ diff -ruN a/rtl/innsbruck_me.sv b/rtl/innsbruck_me.sv
      .s1_valid   (s1_valid),
      .ref_rd_cs  (ref_rd_cs),
      .ref_addr   (ref_addr),
-diff -ruN a/rtl/me_ref_addr.sv b/rtl/me_ref_addr.sv
 --- a/rtl/me_ref_addr.sv
 +++ b/rtl/me_ref_addr.sv
 @@ -18,6 +18,9 @@
@@ -43,36 +41,41 @@ diff -ruN a/rtl/me_ref_addr.sv b/rtl/me_ref_addr.sv
    // Reference read
    output logic       s1_valid,
    output logic       ref_rd_cs,
-@@ -74,6 +77,7 @@
+@@ -74,6 +77,8 @@
    logic       s1_valid_q;
    logic       s1_load;
    logic       s1_read;
 +  logic [8:0] ring_difference;
++  logic [7:0] sad_row_wrapped;
  
    // A halted pipeline does not read, also in the cycle where RUN falls
    assign s1_valid  = s1_valid_q & run;
-@@ -83,11 +87,19 @@
-   assign s1_read   = s1_valid & ~ref_hold;
-   assign s1_load   = sad_issue & ~sad_hold;
-   assign ref_rd_cs = s1_read;
--  assign ref_addr  = s1_addr;
-   assign s2_valid  = s2_valid_q;
+@@ -88,6 +93,16 @@
    assign busy      = s1_valid_q | s2_valid_q | s3_valid | s4_valid | s5_valid | s6_valid;
  
    // --------------------------------------------------------------------------
 +  // Window wrap
 +  // --------------------------------------------------------------------------
-+  // A row at or past the depth is read one depth lower. The banks and the
-+  // fill collision check both take the wrapped row, and depth 0 passes the
-+  // row through unchanged.
-+  assign ring_difference = {1'b0, s1_addr} - {1'b0, ring_depth};
-+  assign ref_addr        = ring_difference[8] ? s1_addr : ring_difference[7:0];
++  // A row at or past the depth is read one depth lower. The row is wrapped
++  // before the S1 register, where the issue path has slack, so that the
++  // bank address and the fill collision check both see a registered row.
++  // Depth 0 passes the row through unchanged.
++  assign ring_difference = {1'b0, sad_addr} - {1'b0, ring_depth};
++  assign sad_row_wrapped = ring_difference[8] ? sad_addr : ring_difference[7:0];
 +
 +  // --------------------------------------------------------------------------
    // Valid flags
    // --------------------------------------------------------------------------
    always_ff @(posedge clk or negedge rst_n) begin
-diff -ruN a/rtl/me_regs.sv b/rtl/me_regs.sv
+@@ -122,7 +137,7 @@
+   // --------------------------------------------------------------------------
+   always_ff @(posedge clk) begin
+     if (s1_load) begin
+-      s1_addr   <= sad_addr;
++      s1_addr   <= sad_row_wrapped;
+       s1_offset <= sad_offset;
+       s1_row    <= sad_row;
+       s1_clear  <= sad_clear;
 --- a/rtl/me_regs.sv
 +++ b/rtl/me_regs.sv
 @@ -23,7 +23,10 @@
