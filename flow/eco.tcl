@@ -566,11 +566,18 @@ detailed_route -output_drc $eco_dir/drc.rpt -verbose 1
 hook_repair_routed $route(repair_rounds) $eco(setup_margin) $repair(hold_margin) \
   [dict get $rc_rules slow] $repair(slew_margin) $repair(cap_margin)
 
+# The router moves neighbours of the changed nets too, and a moved wire can
+# break an antenna rule that the held nets would keep (sign-off found one
+# VRF net at a ratio of 440 against 400). The holds are lifted for a last
+# antenna repair and route.
+unset_dont_touch [get_nets *]
+unset_dont_touch [get_cells *]
+repair_antennas $route(diode) -ratio_margin $route(ratio_margin)
+detailed_route -output_drc $eco_dir/drc.rpt -verbose 1
+
 detailed_route -check_only -output_drc $eco_dir/drc.rpt
 puts $log "Router violations: [count_markers $eco_dir/drc.rpt]"
 puts $log "Antenna violations: [check_antennas]"
 
 close $log
-unset_dont_touch [get_nets *]
-unset_dont_touch [get_cells *]
 write_stage $route_dir 8_route
