@@ -196,8 +196,11 @@ memory form a ring, and ``me.sad`` reads row ``(rs1 + row) mod D``. The
 fetch DMA then streams the search area through the ring, writing row ``f``
 of the frame into reference row ``f mod D``, that is at fill addresses
 ``8 (f mod D)`` to ``8 (f mod D) + 7`` (section 2.2 of "Innsbruck-ME
-interfaces"). A fill write and a read of the same row after the wrap meet
-by the rules of section 6 of that document. Loaded blocks are still
+interfaces"). It must write only rows that the running search does not
+read, so a depth of 48 or more lets it load the next block's sixteen rows
+during a search (section 4.4 of that document). A fill write and a read of
+the same row after the wrap meet by the rules of section 6 of that
+document. Loaded blocks are still
 signalled to the program through PARAM0 (section 5 of that document). The
 host must keep these rules:
 

@@ -50,6 +50,25 @@ and what the check printed.
    * - ``make equiv``
      - the same check with a two-second budget
      - exit 2, INCONCLUSIVE, and make failed
+   * - ``make eco-check``
+     - change-order DEF copy with the clock pin of ``u_regs.ring_depth[3]``
+       moved to a net of its own (``make eco-check-bad``)
+     - fails with ``clock net eco_moved_clock is not a net of the base``,
+       which ``eco-check-bad`` reports as the failure it must see
+   * - ``make eco-equiv``
+     - the base's final netlist against the changed RTL
+     - exit 1, NOT-EQUIVALENT
+   * - ``make views``
+     - views damaged one at a time: a LEF of the wrong size, a pin on the
+       wrong edge, a missing met4 obstruction and one in the keep-out, a
+       fast model copied from the slow one, an SDC with an unknown port,
+       a SPEF without a loaded net, a netlist cell off ``VDD`` and a cut
+       GDS
+     - each reported by the view checks, and the target failed
+
+The floorplan check also failed once on a good layout, run ``so-5``: it
+traced chains only through buffers, inverters and delay gates, while hold
+repair had put delay buffers on scan paths. It now follows those too.
 
 The floorplan check reads ``signoff/pending`` and prints a target listed
 there as OPEN instead of counting it. Without the row

@@ -53,3 +53,5 @@ rt-h1520_noremap,2026-12-20,375de31+settings,final,0.209,0.00,0.113,0,0,384051,2
 so-3,2026-12-20,37c20a3,sign-off,0.357,0.00,0.111,0,0,384051,21.94,whole sign-off: 26 passed. failed electrical (dout1[28] of bank 7 at 28.99 fF against 27.56) and ir (feed points of the old die). die-area goal open
 so-4,2026-12-20,81d971f,sign-off,0.491,0.00,0.085,0,0,386580,21.94,whole sign-off: 27 passed. electrical failed on the same read-data pin of bank 7 (28.86 fF against 27.56): the flow's repair did not see it. die-area goal open
 so-5,2026-12-20,eab6447,sign-off,0.212,0.00,0.096,0,0,387906,21.94,whole sign-off OPEN: 28 passed and only the die-area goal open (pending). own checks pass once the floorplan check follows delay buffers
+rel-1,2026-12-21,ac690ed,sign-off,0.212,0.00,0.096,0,0,387906,21.94,release run of the base from a clean checkout: SIGNOFF OPEN with 27 passed and the die-area goal open (lock not compared in the clone). figures equal to so-5. release bars: FAIL on goals alone
+rel-1-eco,2026-12-21,ac690ed,sign-off,0.053,0.00,0.095,0,0,389955,21.94,release run of the change order on the base's routed database: SIGNOFF OPEN with 28 passed and the die-area goal open. 249 cells added and 18 moved. release bars: FAIL on goals and on record before its row was committed

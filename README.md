@@ -8,57 +8,80 @@ block. A tracker keeps the lowest cost and its motion vector, and one result
 word per block leaves on the result port. The block holds ten SRAM macros
 (eight 256 x 32 reference banks, a 512 x 32 data memory and a 512 x 32
 instruction memory) and about 27,500 standard cells on a 2280 x 1520 um die.
+Two revisions are delivered: the base, and the change order, which adds a
+programmable window depth (RING_DEPTH) so that the fetch DMA can stream
+reference rows into a ring.
 
 ![Finished layout](runs/innsbruck_me_final.png)
 
-The picture is the finished base layout of sign-off run `so-5` (commit
-`eab6447`), coloured by module, with fill cells left out.
+The picture is the finished base layout of release run `rel-1` (commit
+`ac690ed`), coloured by module, with fill cells left out.
+
+## Release 1.0
+
+Release 1.0 is commit `ac690ed`. `make signoff SIGNOFF_FLAGS=--record` from
+a clean checkout rebuilt both revisions from the RTL to GDS and ran the
+sign-off command and the own checks on each (run `rel-1`,
+`runs/release-1.0.rst`). Neither revision is signed off: each passed every
+check of the command and every own check, and each has one open item, the
+die-area goal. `signoff run --release`, which allows nothing open, fails
+both on that goal alone.
 
 ## Targets and results
 
 The table compares the specification's targets with the measured results of
-the base revision. Figures come from sign-off run `so-5` at commit `eab6447`
-(`runs/signoff-5.rst`) unless a row names another run. `runs/runs.csv` lists
-every run.
+both revisions in run `rel-1`. `runs/runs.csv` lists every run.
 
-| Target | Specification | Measured | Run | Status |
+| Target | Specification | Base | Change order | Status |
 |---|---|---|---|---|
-| Sign-off, all checks, both modes | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, the die-area goal is open | `so-5` | open (die area) |
-| Die area | at most 2,790,000 um2 (46% at 3:2) | 3,465,600 um2 (2280 x 1520 um), 24% over | `so-5` | open |
-| Starting utilization | 46% at 3:2 | 21.9% | `so-5` | open |
-| Search of one block | at most 1,100 cycles | 678 cycles | bench `workload` | met |
-| Core clock, setup at ss 1.60 V 100 C | 12.0 ns | +0.212 ns slack (func), +3.97 ns (shift) | `so-5` | met |
-| Hold at ss and ff | no violation | +0.096 ns worst (ff) | `so-5` | met |
-| Port registers near mean clock arrival | 2% of the period (3% with macros) | 230 ps, 1.9% | `so-5`, `make skew-report` | met |
-| Static IR drop per rail | 3% | 0.32% (fed at the strap ends) | `so-5` | met |
-| DRC, LVS, antennas, routing | clean | 0 markers, LVS pass | `so-5` | met |
-| Cell count | about 38,000 (ceiling 56,000 at 28,000 planned) | 27,512 at ten lanes | `so-5` | lanes at the top of their range |
-| Keep-out, pin sides, macro orientation, scan chains | as specified | as specified | `make check-floorplan` | met |
-| Testbench on RTL and netlists | every run passes | 8 of 8 on RTL, synthesized and final netlists | `so-5` | met |
-| Coverage | 90% lines and branches | 99.3% and 97.5% | `so-5` | met |
-| Mutants | 85% and 70% caught | 100% and 100% | `so-5` | met |
-| Netlist against RTL | proved equal | equal | `so-5`, `make equiv` | met |
-| Scan shift through nine chains, memories kept | flushes, contents unchanged | 5,752 flops, unchanged | `make scan-shift` | met |
-| Control outputs known after reset from X | no unknown | none on RTL and netlist | `make reset-x` | met |
+| Sign-off, all checks, both modes | SIGNOFF PASS | OPEN: 27 passed, die-area goal open | OPEN: 28 passed, die-area goal open | open (die area) |
+| Die area | at most 2,790,000 um2 (46% at 3:2) | 3,465,600 um2 (2280 x 1520 um), 24% over | the base's, frozen | open |
+| Starting utilization | 46% at 3:2 | 21.9% | the base's | open |
+| Search of one block | at most 1,100 cycles | 678 cycles (bench `workload`) | 678 at depth 0, 747 in ring mode at depth 60 (bench `ring_stream`) | met |
+| Core clock, setup at ss 1.60 V 100 C | 12.0 ns | +0.212 ns (func), +3.97 ns (shift) | +0.053 ns (func), +1.48 ns (shift) | met |
+| Hold at ss and ff | no violation | +0.096 ns worst (ff) | +0.095 ns worst (ff) | met |
+| Port registers near mean clock arrival | 2% of the period (3% with macros) | 230 ps, 1.9% | 261 ps, 2.2% (within the 3% with macros) | met |
+| Static IR drop per rail | 3% | 0.32% | 0.32% | met |
+| DRC, LVS, antennas, routing | clean | 0 markers, LVS pass | 0 markers, LVS pass | met |
+| Cell count | about 38,000 (ceiling 56,000 at 28,000 planned) | 27,512 synthesized at ten lanes | 27,896 synthesized | lanes at the top of their range |
+| Change order: cells added or moved | at most 400 | | 249 added and 18 moved (267) | met |
+| Change order: new flops on existing clock leaves and chains | as specified | | 8 flops on base leaves, in chain segment, no new clock buffer (`make eco-check`) | met |
+| Netlist against RTL | proved equal | equal (`make equiv`) | equal to the changed RTL (`make eco-equiv`) | met |
+| Testbench on RTL and netlists | every run passes | 8 of 8 | 12 of 12 | met |
+| Coverage | 90% lines and branches | 99.3% and 97.5% | 99.5% and 98.4% | met |
+| Mutants | 85% and 70% caught | 100% and 100% | 100% and 100% | met |
+| Keep-out, pin sides, macro orientation, scan chains | as specified | as specified (`make check-floorplan`) | macros, pins and outline frozen | met |
+| Scan shift through nine chains, memories kept | flushes, contents unchanged | 5,752 flops | 5,760 flops | met |
+| Control outputs known after reset from X | no unknown | none | none | met |
 
 ## Status
 
-The base revision is not signed off. Its last whole run, `so-5`, passed
-every check of the sign-off command and every own check, and only the
-die-area goal is open. Routing capacity on met1 to met4 outside the macros
-limits the outline: the macros obstruct those layers over 2.1 mm2, and at
-the 46% outline the wire would need 60% of the remaining tracks, where
-every layout that closed used under a third. The plan's arrangement needs a
-die 2207 um wide; there setup missed by 2.9 ns on global-route detours,
-2250 um missed by 0.10 ns at sign-off, and 2280 um closed. The attempts
-and the derivation are in `runs/outline.rst` and section 10 of the
-specification, and both open items stand in `signoff/pending`. The block
-has one level, so flat timing across a hierarchy does not apply.
+Both revisions are built and checked, and neither is signed off, because
+the die-area goal stays open. Routing capacity on met1 to met4 outside the
+macros limits the outline: the macros obstruct those layers over 2.1 mm2,
+and at the 46% outline the wire would need 60% of the remaining tracks,
+where every layout that closed used under a third. The plan's arrangement
+needs a die 2207 um wide; there setup missed by 2.9 ns on global-route
+detours, 2250 um missed by 0.10 ns at sign-off, and 2280 um closed. The
+attempts and the derivation are in `runs/outline.rst` and section 10 of the
+specification, and the open items stand in `signoff/pending`. The change
+order is laid out on the base's routed database, whose outline it may not
+change. The block has one level, so flat timing across a hierarchy does not
+apply.
 
-The change order (section 8 of the specification) has its RTL, model and
-testbench as patches in `eco/`, and its layout stage is being written. The
-changed RTL passes all twelve runs of its bench, with 747 cycles per block
-in ring mode.
+Known weaknesses, found by the bench, the reviews or by reading:
+
+* A STATUS read while EBREAK drains can show neither RUNNING nor HALTED;
+  the interface does not state that transient.
+* A RING_DEPTH write in the exact cycle that EBREAK clears RUN is not
+  checked by the bench, which cannot find that cycle from the ports.
+* The change order's search of one block at a depth of 32 must wait for
+  `me.best` before the next rows load, which the bench does not measure.
+* Synthesis results depend on its thread count, and its content stamp does
+  not record the count, so a netlist made by hand with other threads is not
+  rebuilt by make.
+* The change order's edit list is found by simulation of the two netlists;
+  the equivalence proof, not the edit list, establishes it.
 
 ## Building and testing
 
@@ -69,11 +92,13 @@ The test command, which CI runs, is
 The main make targets are `synth`, `floorplan`, `place`, `place-report`,
 `cts`, `route`, `final`, `gds`, `equiv`, `early`, `check-floorplan`,
 `skew-report`, `growth-report`, `scan-shift`, `reset-x`, `picture`,
-`picture-final`, `sw`, `sw-check`, `views` (the hand-off views), `eco-src`
-and `eco-synth` (the change order's sources and netlist) and `signoff`,
-which rebuilds everything to GDS and runs the sign-off command and the own
-checks. Stages run again only when the content of their inputs changes.
-`build/` holds all results and is never committed.
+`picture-final`, `sw`, `sw-check`, `views` (the hand-off views), the
+change order's `eco-src`, `eco-synth`, `eco-gds`, `eco-equiv`, `eco-check`,
+`eco-timing` and `eco-signoff`, and `signoff`, which rebuilds both
+revisions to GDS and runs the sign-off command and the own checks on each.
+`make views REV=eco PNR_BUILD=build/innsbruck_me_eco` builds the change
+order's views. Stages run again only when the content of their inputs
+changes. `build/` holds all results and is never committed.
 
 The project needs these tools on the machine:
 
@@ -93,9 +118,10 @@ The project needs these tools on the machine:
 * [doc/interface.rst](doc/interface.rst): ports, registers and the outcome
   of every request that can meet another
 * [doc/integration.rst](doc/integration.rst): pins, clocks, resets, test,
-  power, keep-out and the hand-off views
+  power, keep-out, ring mode and the hand-off views
 * [doc/design_review.rst](doc/design_review.rst): findings against the plan
   and the change order, and the test or run that covers each
+* [eco/](eco/): the change order's RTL, model and testbench patches
 * [runs/](runs/): the table of runs and a record of each run that decided
   something
 
