@@ -82,6 +82,10 @@ Known weaknesses, found by the bench, the reviews or by reading:
   rebuilt by make.
 * The change order's edit list is found by simulation of the two netlists;
   the equivalence proof, not the edit list, establishes it.
+* The placement does not hold `me_regs` beside `me_ref_addr`, as the plan
+  asks: it lies about 900 um from the low-density area, so the change
+  order's register read gates stand beside `me_regs` and only its wrap,
+  decode and flops use the area.
 
 ## Building and testing
 
