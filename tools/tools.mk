@@ -9,11 +9,15 @@ THREADS ?= 4
 # ----------------------------------------------------------------------------
 SYNTH_VERSION = $(shell gatesyn --version 2>&1)
 
+# The netlist depends on the thread count, so it is pinned and stamped
+SYNTH_THREADS ?= 8
+
 SYNTH_OPTIONS = -top $(TOP) -out $(SYNTH_DIR) -sdc $(SYNTH_SDC) \
-                -liberty "$(SYNTH_LIBS)" -lef "$(SYNTH_LEFS)" -rtl "$(RTL)"
+                -liberty "$(SYNTH_LIBS)" -lef "$(SYNTH_LEFS)" -rtl "$(RTL)" \
+                -threads $(SYNTH_THREADS)
 
 SYNTHESIZE = gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl \
-             $(SYNTH_OPTIONS) -threads $(THREADS)
+             $(SYNTH_OPTIONS)
 
 # ----------------------------------------------------------------------------
 # Layout
