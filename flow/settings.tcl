@@ -58,6 +58,7 @@ set fp(aspect)          1.5
 # on met1 to met4 than the design needs. At 2207 um setup missed by 3.3 ns at
 # global route through detours, 2250 um missed by 0.10 ns at sign-off, and
 # 2280 um routed with +0.21 ns.
+set fp(arrangement)     plan
 set fp(outline)         {utilization fit height}
 set fp(die_height)      1520.0
 set fp(core_margin)     {2.76 2.72}
@@ -72,6 +73,8 @@ set fp(west_channel)    25.0
 set fp(band_channel)    30.0
 set fp(read_gap)        10.0
 set fp(write_gap)       15.0
+set fp(mixed_gap)       25.0
+set fp(turned_gap)      40.0
 set fp(channel_width)   35.0
 set fp(grid_pitch)      6.9
 set fp(grid_offset)     0.8
