@@ -275,14 +275,13 @@ switch $fp(arrangement) {
     # band. Banks 3, 5 and 7 stand turned in the band, bank 3 at its west
     # end and banks 5 and 7 at its east end, with channels above and below
     # for the read ports of the macros they stand over.
-    set north_row {bank1 imem dmem}
     set x $west_x
-    foreach macro $north_row {
+    foreach macro $fp(north_row) gap [concat $fp(north_gaps) 0] {
       lassign [macro_size $macro $orient($macro)] w h
       lappend placements [list $macro $x [expr {[top_on_grid $north_top down] - $h}]]
-      set x [snap_site [expr {$x + $w + $fp(mixed_gap)}] up]
+      set north_x1 [expr {$x + $w}]
+      set x [snap_site [expr {$north_x1 + $gap}] up]
     }
-    set north_x1 [expr {$x - $fp(mixed_gap)}]
     set band_y1 [expr {[top_on_grid $north_top down] - $mem_h}]
     lassign [macro_size bank3 $orient(bank3)] turned_w turned_h
     set turned_y [expr {[top_on_grid [expr {($band_y0 + $band_y1 + $turned_h) / 2.0}] round] - $turned_h}]

@@ -73,8 +73,10 @@ set fp(west_channel)    25.0
 set fp(band_channel)    30.0
 set fp(read_gap)        10.0
 set fp(write_gap)       15.0
-set fp(mixed_gap)       25.0
 set fp(turned_gap)      40.0
+# North row of the memories-north arrangement, west to east, and its gaps
+set fp(north_row)       {bank1 imem dmem}
+set fp(north_gaps)      {25.0 25.0}
 set fp(channel_width)   35.0
 set fp(grid_pitch)      6.9
 set fp(grid_offset)     0.8
