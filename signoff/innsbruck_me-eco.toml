@@ -100,12 +100,15 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "The chains are stitched after placement, and the RTL ties scan_out low."
 
-# Frozen base layout. The macros are placed FIXED in the base and keep
-# their places. The frozen check has no kind for macros alone, since
-# placement also counts the swept and resized cells.
+# Frozen base layout. Signal wires stop at met4, so via4 and met5 hold
+# only the power grid and are compared whole. The frozen check has no kind
+# for macros alone or for the lower grid layers, which signal wires share,
+# so the change order's own check compares the macros and every special
+# wire of the grid with the base.
 [frozen]
 start  = "$base/final/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["via4", "met5"]
 except = ["u_regs.ring_depth*"]
 reason = "The eight RING_DEPTH flops are new sinks of existing clock leaf nets. No clock buffer is added or moved."
 
