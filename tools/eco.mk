@@ -97,84 +97,83 @@ eco-timing: $(ECO_FINAL_DIR)/final.odb
 # ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
-# As equiv.mk does for the base: the reference from the patched sources
-# without scan_out, and the final netlist without the chain ends. There the
-# port buffers drive scan_out, and their outputs are left open.
-ECO_REF_OPTIONS = --top $(TOP) $(addprefix --lib ,$(ECO_LIBS)) --remove-port scan_out
-ECO_LIBERTY     = $(subst $(space),$(comma)$(space),$(patsubst %,'%',$(realpath $(ECO_LIBS))))
+# As for the base, with the change order's sources and the final netlist.
+# There the port buffers drive scan_out, so their outputs are left open too.
+ECO_EQUIV_DESIGN    = eco/design.json
+ECO_EQUIV_SOURCES   = $(ECO_RTL)
+ECO_EQUIV_LIBS      = $(ECO_LIBS)
+ECO_EQUIV_NETLIST   = $(ECO_FINAL_DIR)/final.v
+ECO_EQUIV_NEEDS     =
+ECO_EQUIV_NET_EDITS = -e 's/\.\([A-Z_]*\)(scan_out\[[0-9]*\])/.\1()/g'
+ECO_EQUIV_LABEL     = eco-equiv: final.v against the changed RTL
 
-$(ECO_EQUIV_DIR)/ref.sha256: FORCE
-	$(call write_stamp,eco/design.json $(ECO_RTL) $(ECO_LIBS),$(SYNTH_VERSION) $(ECO_REF_OPTIONS))
-
-$(ECO_EQUIV_DIR)/in/ref.v: $(ECO_EQUIV_DIR)/ref.sha256
-	@mkdir -p $(@D)
-	@gatesyn ref $(ECO_REF_OPTIONS) --findings $(ECO_EQUIV_DIR)/ref.findings -o $@ $(ECO_RTL) \
-	  > $(ECO_EQUIV_DIR)/ref.log 2>&1 || { tail -n 20 $(ECO_EQUIV_DIR)/ref.log; exit 1; }
-
-$(ECO_EQUIV_DIR)/in/ref.v.boxes: $(ECO_EQUIV_DIR)/in/ref.v
-
-$(ECO_EQUIV_DIR)/in/net.v: $(ECO_FINAL_DIR)/final.v
-	@mkdir -p $(@D)
-	@sed -z -e 's/,\n *scan_out);/);/' \
-	        -e 's/\n *scan_out,\n/\n/' \
-	        -e 's/\n *output \[[0-9]*:0\] scan_out;//' \
-	        -e 's/\n *assign scan_out\[[^\n]*;//g' \
-	        -e 's/\.\([A-Z_]*\)(scan_out\[[0-9]*\])/.\1()/g' $< > $@.new
-	@! grep -q scan_out $@.new || { echo "scan_out is still in $@.new"; exit 1; }
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-$(ECO_EQUIV_DIR)/job.yaml: tools/equiv.yaml.in FORCE
-	@mkdir -p $(@D)
-	@sed -e 's|@TOP@|$(TOP)|' -e "s|@LIBERTY@|$(ECO_LIBERTY)|" \
-	     -e 's|@THREADS@|$(EQUIV_THREADS)|' -e 's|@BUDGET@|$(EQUIV_BUDGET)|' $< > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-# Only exit 0 passes
-$(ECO_EQUIV_DIR)/result.txt: $(ECO_EQUIV_DIR)/job.yaml $(ECO_EQUIV_DIR)/in/ref.v $(ECO_EQUIV_DIR)/in/ref.v.boxes \
-                             $(ECO_EQUIV_DIR)/in/net.v
-	@cd "$$(realpath $(ECO_EQUIV_DIR))" || exit 1; \
-	rm -f result.txt; \
-	start=$$(date +%s); \
-	rc=0; \
-	$(EQUIV) --config job.yaml > eqcheck.out 2>&1 || rc=$$?; \
-	verdict=$$(grep -o 'Verdict: [A-Z-]*' eqcheck.out | tail -n 1); \
-	verdict=$${verdict#Verdict: }; \
-	line="eco-equiv: final.v against the changed RTL $${verdict:-gave no verdict} (exit $$rc) in $$(( $$(date +%s) - start )) s"; \
-	if [ $$rc -ne 0 ]; then \
-	  echo "$$line"; \
-	  grep -E 'diagnosis|Verdict|ERROR' eqcheck.out | sed 's/^.*\[eqcheck\] //' | cut -c1-300; \
-	  echo "log in $(ECO_EQUIV_DIR)/eqcheck.out"; \
-	  exit 1; \
-	fi; \
-	echo "$$line" > result.txt
+$(eval $(call equiv_rules,ECO_EQUIV))
 
 .PHONY: eco-equiv
 eco-equiv: $(ECO_EQUIV_DIR)/result.txt
 	@cat $<
 
 # ----------------------------------------------------------------------------
-# Own check: new flops on existing clock leaves and in a scan chain
+# Own checks: new flops, macros and power grid
 # ----------------------------------------------------------------------------
 # ECO_CHECK_DEF names another DEF, such as a damaged copy
-ECO_CHECK_DEF   ?= $(ECO_FINAL_DIR)/final.def
-ECO_CHECK_FLOPS := u_regs.ring_depth*
-ECO_CHECK_COUNT := 8
+ECO_CHECK_DEF    ?= $(ECO_FINAL_DIR)/final.def
+ECO_CHECK_FLOPS  := u_regs.ring_depth*
+ECO_CHECK_COUNT  := 8
+ECO_CHECK_MACROS := sky130_sram_*
+ECO_MACRO_COUNT  := 10
 
-.PHONY: eco-check eco-check-bad
+ECO_CHECK_CLOCK  = python3 tests/eco/check_clock_scan.py --def $(ECO_CHECK_DEF) --base $(BASE_BUILD)/final/final.def \
+                   --flops '$(ECO_CHECK_FLOPS)' --count $(ECO_CHECK_COUNT)
+ECO_CHECK_FROZEN = python3 tests/eco/check_frozen.py --def $(ECO_CHECK_DEF) --base $(BASE_BUILD)/final/final.def \
+                   --macros '$(ECO_CHECK_MACROS)' --count $(ECO_MACRO_COUNT)
+
+.PHONY: eco-check eco-check-clock eco-check-frozen eco-check-bad eco-frozen-bad
 eco-check: $(ECO_CHECK_DEF)
-	@python3 tests/eco/check_clock_scan.py --def $(ECO_CHECK_DEF) --base $(BASE_BUILD)/final/final.def \
-	  --flops '$(ECO_CHECK_FLOPS)' --count $(ECO_CHECK_COUNT)
+	@status=0; \
+	$(ECO_CHECK_CLOCK) || status=1; \
+	$(ECO_CHECK_FROZEN) || status=1; \
+	exit $$status
+
+eco-check-clock: $(ECO_CHECK_DEF)
+	@$(ECO_CHECK_CLOCK)
+
+eco-check-frozen: $(ECO_CHECK_DEF)
+	@$(ECO_CHECK_FROZEN)
 
 # A copy of the DEF with one new flop's clock pin on a net of its own must fail
-eco-check-bad: $(ECO_FINAL_DIR)/final.def
+eco-check-bad: $(ECO_FINAL_DIR)/final.def eco-frozen-bad
 	@mkdir -p $(ECO_CHECK_DIR)
 	@python3 tests/eco/move_clock_pin.py --def $< --flop 'u_regs.ring_depth\[3\]$$_DFFE_PP0P_' \
 	  --out $(ECO_CHECK_DIR)/bad_clock.def
-	@if $(MAKE) --no-print-directory eco-check ECO_CHECK_DEF=$(ECO_CHECK_DIR)/bad_clock.def; then \
+	@if $(MAKE) --no-print-directory eco-check-clock ECO_CHECK_DEF=$(ECO_CHECK_DIR)/bad_clock.def; then \
 	  echo "eco-check-bad: FAIL, the check passed a flop on a clock net of its own"; exit 1; \
 	else \
 	  echo "eco-check-bad: PASS, the check failed as it must"; \
 	fi
+
+# Copies with one macro moved by 10 um and with one VDD strap on met4 cut
+# 10 um short must each fail, on that damage and not on another fault.
+# $(call eco_frozen_fails,COPY,PATTERN) runs the check on COPY and looks for
+# PATTERN among its lines.
+define eco_frozen_fails
+if $(MAKE) --no-print-directory eco-check-frozen ECO_CHECK_DEF=$(1) > $(1).log 2>&1; then \
+  echo "eco-frozen-bad: FAIL, the check passed $(1)"; exit 1; \
+elif ! grep -q '$(2)' $(1).log; then \
+  cat $(1).log; echo "eco-frozen-bad: FAIL, the check failed on $(1) for another reason"; exit 1; \
+fi; \
+grep '^FAIL' $(1).log; \
+echo "eco-frozen-bad: PASS, the check failed on $(1) as it must"
+endef
+
+eco-frozen-bad: $(ECO_FINAL_DIR)/final.def
+	@mkdir -p $(ECO_CHECK_DIR)
+	@python3 tests/eco/damage_frozen.py --def $< --move-macro 'g_bank\[0\].u_bank.u_sram.u_macro' --by 10000 \
+	  --out $(ECO_CHECK_DIR)/bad_macro.def
+	@$(call eco_frozen_fails,$(ECO_CHECK_DIR)/bad_macro.def,^FAIL: g_bank\[0\]\.u_bank\.u_sram\.u_macro: FIXED)
+	@python3 tests/eco/damage_frozen.py --def $< --cut-strap VDD --by 10000 \
+	  --out $(ECO_CHECK_DIR)/bad_strap.def
+	@$(call eco_frozen_fails,$(ECO_CHECK_DIR)/bad_strap.def,^FAIL: VDD: base shapes missing 1,)
 
 # ----------------------------------------------------------------------------
 # Scan shift and reset from X on the change order
