@@ -177,6 +177,30 @@ Offset  Name        Access  Reset  Fields
 The program reads the same registers with loads at byte address
 ``0x1000 + offset``. It cannot write them.
 
+The core domain performs each register access in one core cycle. A read
+returns the register as it stands in that cycle, and a write takes effect
+at the end of it. While an EBREAK drains, STATUS shows neither RUNNING nor
+HALTED for two core cycles, and CTRL.RUN still reads 1 in both. The table
+below gives the bits in each cycle, counted from the cycle in which EBREAK
+is in EX.
+
+=========================  ========  =======  ======
+Core cycle                 CTRL.RUN  RUNNING  HALTED
+=========================  ========  =======  ======
+0, EBREAK in EX            1         1        0
+1, EBREAK in MEM           1         0        0
+2, EBREAK in WB            1         0        0
+3 and later                0         0        1
+=========================  ========  =======  ======
+
+By cycle 1 every instruction before the EBREAK has made its stores and
+result-FIFO pushes, and no later instruction executes. A host that has set
+RUN and then reads RUNNING and HALTED both as 0 can therefore conclude
+that the program has ended. Its next read of STATUS shows HALTED as 1,
+because an access lasts far longer than two core cycles. Both bits also
+read 0 after a core reset and after the host has stopped a running program
+by clearing RUN.
+
 4.4 Window depth
 ----------------
 
@@ -193,6 +217,13 @@ only after it has read CTRL.RUN as 0 or STATUS.HALTED as 1. Under these
 rules the row read is ``(rs1 + row) mod D``. The fill collision rules of
 section 6 apply to the row that is read after the wrap.
 
+A write is stored exactly when a read of CTRL performed in the same core
+cycle would return RUN as 0. A write performed in cycle 2 of the EBREAK
+table in section 4.3, in which EBREAK clears RUN, is therefore ignored,
+and one performed in cycle 3 or later is stored. The host cannot tell from
+the port in which core cycle its write is performed, because the request
+crosses from ``rclk``, so it waits for one of the two reads named above.
+
 The outcome of every access and value is given below.
 
 +--------------------------------------------+------------------------------------------------------------+
@@ -205,8 +236,9 @@ The outcome of every access and value is given below.
 | Write at offset 0x14 while CTRL.RUN is 0   | bits 7:0 of the data are stored and bits 31:8 are ignored; |
 |                                            | every ``me.sad`` after RUN is next set uses the new depth  |
 +--------------------------------------------+------------------------------------------------------------+
-| Write at offset 0x14 while CTRL.RUN is 1   | ignored, including the cycle in which EBREAK clears RUN;   |
-|                                            | the register and the running search are unchanged          |
+| Write at offset 0x14 while CTRL.RUN is 1   | ignored, also in the cycle in which EBREAK clears RUN      |
+|                                            | (cycle 2 in section 4.3). The register and the running     |
+|                                            | search are unchanged                                       |
 +--------------------------------------------+------------------------------------------------------------+
 | Write at offsets 0x15 to 0x17, store to    | ignored, as for every unaligned offset and every store to  |
 | 0x1014                                     | the register block                                         |

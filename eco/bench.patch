@@ -92,19 +92,32 @@
    function automatic void queue_block(int slot);
      for (int index = 0; index < 64; index++) begin
        queue_fill(12'h800 + 12'(64 * slot + index), images.block_word(index));
-@@ -903,8 +962,9 @@
+@@ -903,17 +962,22 @@
    // --------------------------------------------------------------------------
  
    // Block n uses window n mod 8 and data half n mod 2. The data for block
 -  // n + 1 is sent while block n is searched, then PARAM0 is raised.
 -  task automatic search_stream(int blocks, bit tracker_cases);
 +  // n + 1 is sent while block n is searched, then PARAM0 is raised. With a
-+  // ring depth, block n uses frame rows 16 n to 16 n + 31 in the ring.
-+  task automatic search_stream(int blocks, bit tracker_cases, int depth = 0);
++  // ring depth, block n uses frame rows 16 n to 16 n + 31 in the ring. A
++  // ring of fewer than 48 rows cannot hold the next sixteen rows beside the
++  // window being searched, so they are sent after that block's result word.
++  task automatic search_stream(int blocks, bit tracker_cases, int depth = 0, string figure = "search_cycles");
      bit [31:0] expected [$];
      bit [31:0] word;
      int        ties;
-@@ -921,16 +981,28 @@
+     int        dy;
+     int        dx;
+     bit        fixed;
++    bit        rows_after_result;
+     int        interval;
+     int        longest;
+ 
++    rows_after_result = depth != 0 && depth < 48;
+     for (int block = 0; block < blocks; block++) begin
+       if (block > 1) begin
+         wait_results(block - 1, 4 * SEARCH_LIMIT);
+@@ -921,16 +985,34 @@
        if (tracker_cases) begin
          images.tracker_block(block, dy, dx, fixed);
        end else begin
@@ -120,12 +133,19 @@
          images.plant_block(dy, dx, fixed ? 0 : random_range(5, 40));
        end
 -      queue_window(block % 8);
-+      if (depth != 0) begin
+-      queue_block(block % 2);
++      if (rows_after_result && block > 0) begin
++        queue_block(block % 2);
++        fill_drain();
++        wait_results(block, 4 * SEARCH_LIMIT);
 +        queue_ring_window(block, depth);
++      end else if (depth != 0) begin
++        queue_ring_window(block, depth);
++        queue_block(block % 2);
 +      end else begin
 +        queue_window(block % 8);
++        queue_block(block % 2);
 +      end
-       queue_block(block % 2);
        fill_drain();
 -      word = images.expected_best(block % 8, block % 2, ties);
 +      if (depth != 0) begin
@@ -136,7 +156,19 @@
        expected.push_back(word);
        if (fixed) begin
          check_word($sformatf("exact match of block %0d", block), word, {16'h0, 8'(dy), 8'(dx)});
-@@ -1591,7 +1663,7 @@
+@@ -968,9 +1050,9 @@
+       if (interval > longest) longest = interval;
+     end
+     if (!tracker_cases) begin
+-      $display("FIGURE search_cycles %0d", longest);
++      $display("FIGURE %s %0d", figure, longest);
+       if (longest > SEARCH_LIMIT) begin
+-        fail($sformatf("%0d cycles between result words, limit %0d", longest, SEARCH_LIMIT));
++        fail($sformatf("%s: %0d cycles between result words, limit %0d", figure, longest, SEARCH_LIMIT));
+       end
+     end
+     expect_reg(REG_STATUS, STATUS_HALTED | STATUS_EMPTY, "status after the last block");
+@@ -1591,7 +1673,7 @@
  
      start_bench();
      patterns       = {32'hFFFF_FFFF, 32'hA5A5_A5A5, 32'h5A5A_5A5A, 32'h8000_0001, 32'h0123_4567, 32'h0000_0000};
@@ -145,7 +177,7 @@
      halted_offsets = {8'h01, 8'h02, 8'h03, 8'h09, 8'h0D};
  
      // Reset values
-@@ -1619,7 +1691,7 @@
+@@ -1619,7 +1701,7 @@
      end
      expect_reg(REG_STATUS, STATUS_EMPTY, "STATUS after a write");
      expect_reg(REG_BLOCKS, 0, "BLOCKS after a write");
@@ -154,7 +186,7 @@
      expect_reg(8'h18, 0, "unused offset after a write");
      expect_reg(8'h20, 0, "unlisted offset after a write");
      expect_reg(REG_CTRL, 0, "CTRL after writes elsewhere");
-@@ -1902,6 +1974,371 @@
+@@ -1902,6 +1984,452 @@
    endtask
  
    // --------------------------------------------------------------------------
@@ -163,6 +195,7 @@
 +  localparam int RING_LIST     = 256;
 +  localparam int STREAM_DEPTH  = 60;
 +  localparam int STREAM_BLOCKS = 12;
++  localparam int SHORT_DEPTH   = 32;
 +  localparam int RING_GROUPS   = 48;
 +
 +  function automatic int ring_row(int sum, int depth);
@@ -378,47 +411,131 @@
 +  // Test: ring depth register
 +  // --------------------------------------------------------------------------
 +
-+  // Depth write raised some rclk cycles after RUN is set, against a program
-+  // that halts after a fixed delay. RUN read as 1 after the write means the
-+  // write met RUN at 1 and was ignored. Otherwise it met RUN at 1 or the
-+  // halt's cycle and was ignored, or came later and was stored.
-+  task automatic ring_write_near_halt(int wait_cycles, inout int ignored, inout int stored, inout int either);
-+    bit [31:0] ctrl;
++  localparam int PAIR_RCLK  = 12;
++  localparam int HALT_STEPS = 21;
++  localparam int HALT_SIDE  = 8;
++
++  // RUN is written, and a second access is raised exactly PAIR_RCLK rclk
++  // cycles later. 600 ns is 50 core periods, so the second access reaches
++  // the core exactly 50 cycles after RUN rises, whatever the phase of the
++  // clocks. Both must take the same number of rclk cycles to their
++  // acknowledge, or one was not taken at the first edge after its request.
++  task automatic access_after_run(bit write, bit [7:0] addr, bit [31:0] wdata, output bit [31:0] rdata);
++    int run_latency;
++    int access_latency;
++
++    run_latency    = -1;
++    access_latency = -1;
++    rdata          = '0;
++    repeat (4) @(negedge rclk);
++    raise_request(1'b1, REG_CTRL, 32'h1);
++    model.reg_write(REG_CTRL, 32'h1);
++    for (int edges = 1; edges <= PAIR_RCLK + ACK_LIMIT; edges++) begin
++      @(negedge rclk);
++      if (edges == PAIR_RCLK) begin
++        if (reg_req !== 1'b0 || reg_ack !== 1'b0) begin
++          fail("the RUN write had not ended when the timed access was due");
++        end
++        raise_request(write, addr, wdata);
++      end else if (reg_req === 1'b1 && reg_ack === 1'b1) begin
++        if (edges < PAIR_RCLK) begin
++          run_latency = edges;
++        end else begin
++          access_latency = edges - PAIR_RCLK;
++          rdata          = reg_rdata;
++        end
++        reg_req = 1'b0;
++      end else if (edges > PAIR_RCLK && reg_req === 1'b0 && reg_ack === 1'b0) begin
++        break;
++      end
++    end
++    if (access_latency < 0 || access_latency != run_latency) begin
++      fail($sformatf("access to 0x%02h acknowledged after %0d rclk cycles, the RUN write after %0d", addr,
++                     access_latency, run_latency));
++    end
++  endtask
++
++  // Each step skips one more no-op before EBREAK, so the timed access falls
++  // one core cycle later against the halt. CTRL read at every step finds the
++  // cycle in which EBREAK clears RUN, the last one that reads RUN as 1. The
++  // interface then fixes STATUS and the outcome of a RING_DEPTH write at
++  // every step around it.
++  task automatic accesses_across_halt();
++    bit [31:0] run_seen [HALT_STEPS];
++    bit [31:0] status_seen [HALT_STEPS];
++    bit [31:0] expected;
 +    bit [31:0] seen;
++    int        boundary;
 +    int        old_depth;
 +    int        new_depth;
++    int        ignored;
++    int        stored;
 +
-+    old_depth = 32 + wait_cycles;
-+    new_depth = 200 - wait_cycles;
-+    ring_depth_set(old_depth);
-+    reg_set(REG_PARAM0, 12);
-+    reg_set(REG_CTRL, 1);
-+    repeat (wait_cycles) @(negedge rclk);
-+    reg_set(REG_RING_DEPTH, 32'h5A5A_5A00 | 32'(new_depth));
-+    reg_get(REG_CTRL, ctrl);
-+    wait_halted(2000, $sformatf("write %0d rclk cycles after RUN", wait_cycles));
-+    reg_get(REG_RING_DEPTH, seen);
-+    if (ctrl[0]) begin
-+      check_word($sformatf("RING_DEPTH written while RUN was 1, %0d rclk cycles after it", wait_cycles), seen,
-+                 32'(old_depth));
-+      ignored++;
-+    end else if (seen == 32'(new_depth)) begin
-+      stored++;
-+    end else if (seen == 32'(old_depth)) begin
-+      either++;
-+    end else begin
-+      fail($sformatf("RING_DEPTH 0x%08h after a write near the halt, neither %0d nor %0d", seen, old_depth,
-+                     new_depth));
++    load_program("tests/cases/ring_halt.hex");
++    for (int step = 0; step < HALT_STEPS; step++) begin
++      reg_set(REG_PARAM0, 32'(4 * step));
++      access_after_run(1'b0, REG_CTRL, '0, run_seen[step]);
++      wait_halted(1000, $sformatf("CTRL read at step %0d", step));
++      access_after_run(1'b0, REG_STATUS, '0, status_seen[step]);
++      wait_halted(1000, $sformatf("STATUS read at step %0d", step));
 +    end
-+    model.reg_write(REG_RING_DEPTH, seen);
++
++    boundary = -1;
++    for (int step = 0; step < HALT_STEPS; step++) begin
++      if (run_seen[step] == 32'h1) begin
++        boundary = step;
++      end
++    end
++    if (boundary < HALT_SIDE || boundary >= HALT_STEPS - HALT_SIDE) begin
++      fail($sformatf("RUN last read as 1 at step %0d, not %0d steps inside the sweep", boundary, HALT_SIDE));
++      return;
++    end
++
++    // The two cycles after EBREAK leaves EX show neither bit, and RUN is
++    // still 1 in both
++    for (int step = 0; step < HALT_STEPS; step++) begin
++      check_word($sformatf("CTRL at step %0d, %0d cycles from the clear of RUN", step, step - boundary),
++                 run_seen[step], (step <= boundary) ? 32'h1 : 32'h0);
++      if (step < boundary - 1) begin
++        expected = STATUS_RUNNING | STATUS_EMPTY;
++      end else if (step <= boundary) begin
++        expected = STATUS_EMPTY;
++      end else begin
++        expected = STATUS_HALTED | STATUS_EMPTY;
++      end
++      check_word($sformatf("STATUS at step %0d, %0d cycles from the clear of RUN", step, step - boundary),
++                 status_seen[step], expected);
++    end
++
++    // RING_DEPTH writes at the same steps
++    ignored = 0;
++    stored  = 0;
++    for (int step = 0; step < HALT_STEPS; step++) begin
++      old_depth = 40 + step;
++      new_depth = 200 - step;
++      ring_depth_set(old_depth);
++      reg_set(REG_PARAM0, 32'(4 * step));
++      access_after_run(1'b1, REG_RING_DEPTH, 32'h5A5A_5A00 | 32'(new_depth), seen);
++      wait_halted(1000, $sformatf("RING_DEPTH write at step %0d", step));
++      reg_get(REG_RING_DEPTH, seen);
++      expected = (step <= boundary) ? 32'(old_depth) : 32'(new_depth);
++      check_word($sformatf("RING_DEPTH written at step %0d, %0d cycles from the clear of RUN", step,
++                           step - boundary), seen, expected);
++      if (step <= boundary) begin
++        ignored++;
++      end else begin
++        stored++;
++      end
++      model.reg_write(REG_RING_DEPTH, expected);
++    end
++    $display("accesses across the halt: RUN cleared at step %0d of 0 to %0d, neither RUNNING nor HALTED at %0d and %0d",
++             boundary, HALT_STEPS - 1, boundary - 1, boundary);
++    $display("RING_DEPTH writes across the halt: %0d ignored, %0d stored", ignored, stored);
 +  endtask
 +
 +  task automatic test_ring_regs();
 +    bit [31:0] values [$];
 +    int        results_before;
-+    int        ignored;
-+    int        stored;
-+    int        either;
 +
 +    start_bench();
 +    ready_mode    = READY_HIGH;
@@ -469,19 +586,8 @@
 +    end
 +    expect_reg_model(REG_RING_DEPTH, 32'h3C, "RING_DEPTH after the run");
 +
-+    // Writes across the halt
-+    ignored = 0;
-+    stored  = 0;
-+    either  = 0;
-+    for (int wait_cycles = 0; wait_cycles <= 16; wait_cycles++) begin
-+      ring_write_near_halt(wait_cycles, ignored, stored, either);
-+    end
-+    $display("writes near the halt: %0d ignored while running, %0d stored, %0d ignored at the halt", ignored,
-+             stored, either);
-+    if (ignored == 0 || stored == 0) begin
-+      fail($sformatf("writes near the halt did not cross it: %0d ignored while running, %0d stored", ignored,
-+                     stored));
-+    end
++    // Reads and writes in every core cycle around the halt
++    accesses_across_halt();
 +
 +    // Rows at depths outside the legal set and with bases at or above the
 +    // depth, reduced once. Last, a depth written while the search runs.
@@ -520,13 +626,20 @@
 +    compare_model    = 1'b1;
 +    fill_gap_percent = 10;
 +    search_stream(STREAM_BLOCKS, 1'b0, STREAM_DEPTH);
++
++    // Smallest legal depth, new rows only after each result word
++    pulse_core_reset(4);
++    wait_core_reset_end();
++    result_log.delete();
++    ring_depth_set(SHORT_DEPTH);
++    search_stream(STREAM_BLOCKS, 1'b0, SHORT_DEPTH, $sformatf("ring_search_cycles_%0d", SHORT_DEPTH));
 +  endtask
 +
 +  // --------------------------------------------------------------------------
    // Run
    // --------------------------------------------------------------------------
    initial begin : watchdog
-@@ -1962,6 +2399,10 @@
+@@ -1962,6 +2490,10 @@
        "tracker":      test_tracker();
        "restart":      test_restart();
        "regmap":       test_regmap();
