@@ -21,7 +21,7 @@ SW_HEX     := $(SW_SOURCES:.S=.hex)
 sw: $(SW_HEX)
 
 # Linked at address 0, one little-endian word a line for $readmemh
-$(SW_HEX): %.hex: %.S sw/custom_ops.inc rtl/me_pkg.sv
+$(SW_HEX): %.hex: %.S sw/custom_ops.inc sw/search_steps.inc rtl/me_pkg.sv
 	@mkdir -p $(dir $(SW_BUILD)/$*)
 	$(RISCV_AS) $(RISCV_ARCH) -I sw --defsym LANES=$(LANES) -o $(SW_BUILD)/$*.o $<
 	$(RISCV_LD) -m elf32lriscv -Ttext=0 -e 0 -o $(SW_BUILD)/$*.elf $(SW_BUILD)/$*.o

@@ -3,31 +3,9 @@
 # =============================================================================
 
         .include "custom_ops.inc"
+        .include "search_steps.inc"
 
-# -----------------------------------------------------------------------------
-# Search steps
-# -----------------------------------------------------------------------------
-
-# Rows 0 to 15 of the block into vector registers 0 to 15
-        .macro  load_block base
-        .set    row, 0
-        .rept   16
-        me_vld  row, 0, \base, 16 * row
-        me_vld  row, 1, \base, 16 * row + 8
-        .set    row, row + 1
-        .endr
-        .endm
-
-# Sixteen rows at one byte offset, committed with dy after row 15
-        .macro  sad_pass offset
-        me_sad  \offset, a0, 0, 1, 0, zero
-        .set    row, 1
-        .rept   14
-        me_sad  \offset, a0, row, 0, 0, zero
-        .set    row, row + 1
-        .endr
-        me_sad  \offset, a0, 15, 0, 1, a1
-        .endm
+        .equ    REG_RING_DEPTH, 0x14
 
 # Ring row reduced by the depth in s2 when it is not below it
         .macro  ring_wrap reg
@@ -36,14 +14,6 @@
         and     t3, t3, s2
         sub     \reg, \reg, t3
         .endm
-
-# -----------------------------------------------------------------------------
-# Program
-# -----------------------------------------------------------------------------
-
-        .equ    REG_PARAM0,     0x08
-        .equ    REG_PARAM1,     0x0C
-        .equ    REG_RING_DEPTH, 0x14
 
 # Block n has its window in frame rows 16n to 16n + 31, and frame row f
 # lies in ring row f mod RING_DEPTH. The current block is in data half
@@ -69,18 +39,7 @@ wait_block:
         mv      a0, s3
         li      a1, -8
 dy_loop:
-        .if     LANES == 10
-        sad_pass 0
-        sad_pass 7
-        .elseif LANES == 8
-        sad_pass 0
-        sad_pass 8
-        sad_pass 9
-        .else
-        sad_pass 0
-        sad_pass 6
-        sad_pass 11
-        .endif
+        sad_passes
         addi    a0, a0, 1
         ring_wrap a0
         addi    a1, a1, 1
@@ -90,11 +49,4 @@ dy_loop:
         addi    s3, s3, 16
         ring_wrap s3
 
-# Report, then stop after block PARAM1 - 1 when PARAM1 is set
-        lw      t2, REG_PARAM1(s1)
-        addi    s0, s0, 1
-        me_best a3
-        me_out  a3
-        beqz    t2, wait_block
-        bltu    s0, t2, wait_block
-        ebreak
+        report_block wait_block
