@@ -484,6 +484,36 @@ create_blockage -soft \
   -region [list $sparse_x $sparse_y [expr {$sparse_x + $fp(sparse_size)}] [expr {$sparse_y + $fp(sparse_size)}]]
 
 # ----------------------------------------------------------------------------
+# Register block
+# ----------------------------------------------------------------------------
+
+# The register block stands around the low-density area, in the middle of
+# the band. Left to the placer it went to the pocket east of the south row,
+# beside the register pins, and the core's load path then crossed the data
+# memory twice to merge register values with the memory's read data.
+set regs_half [expr {$fp(regs_region_size) / 2.0}]
+set regs_center_x [expr {$sparse_x + $fp(sparse_size) / 2.0}]
+set regs_center_y [expr {$sparse_y + $fp(sparse_size) / 2.0}]
+set regs_region [odb::dbRegion_create $block regs_region]
+$regs_region setRegionType INCLUSIVE
+odb::dbBox_create $regs_region \
+  [expr {round(($regs_center_x - $regs_half) * $dbu)}] [expr {round(($regs_center_y - $regs_half) * $dbu)}] \
+  [expr {round(($regs_center_x + $regs_half) * $dbu)}] [expr {round(($regs_center_y + $regs_half) * $dbu)}]
+set regs_group [odb::dbGroup_create $regs_region regs_group]
+set regs_count 0
+foreach inst [$block getInsts] {
+  if {[string match $fp(regs_instances) [$inst getName]]} {
+    $regs_group addInst $inst
+    incr regs_count
+  }
+}
+if {$regs_count == 0} {
+  error "no instance matches $fp(regs_instances)"
+}
+puts [format "Floorplan: %d register-block cells in a %.0f um square around %.1f %.1f" \
+  $regs_count $fp(regs_region_size) $regs_center_x $regs_center_y]
+
+# ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
 

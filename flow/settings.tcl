@@ -82,6 +82,9 @@ set fp(grid_pitch)      6.9
 set fp(grid_offset)     0.8
 set fp(row_min_width)   16.0
 set fp(sparse_size)     40.0
+# Square around the low-density area that holds the register block
+set fp(regs_region_size) 160.0
+set fp(regs_instances)  u_regs.*
 # Density caps in percent during global placement (0 for none) for the
 # strips beside the end memories and the pockets east of the macro rows
 set fp(strip_density)   {west_low 35 west_high 35 east_low 10 east_high 10}
