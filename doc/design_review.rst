@@ -33,9 +33,10 @@ DR-5   serious   The change order compared the unwrapped row, so    The collisio
                  a fill write met a read of ring row 2 unseen
 DR-6   serious   Ring arithmetic lost the carry at depth 250        Legal depths 0 and 32 to 240, ``rs1`` below     change-order bench ``ring_rows`` (depths
                                                                     the depth, written only while halted            32 and 240 across the wrap)
-DR-7   serious   ``cells = 76000`` lets 114,000 cells pass the      Not adopted. The locked ceiling is twice the    first synthesis record in ``runs/``
-                 size check                                         38,000-cell estimate; size is held by
-                                                                    ``LANES``, chosen at the first synthesis
+DR-7   serious   ``cells = 76000`` lets 114,000 cells pass the      Not adopted. The locked ceiling, since set to   first synthesis record in ``runs/``;
+                 size check                                         56,000, is twice the planned 28,000 cells;      sign-off ``size`` (27,522 cells)
+                                                                    size is held by ``LANES``, chosen at the
+                                                                    first synthesis
 DR-8   serious   The 46% outline cannot hold a north row of four    Outline from the 46% rule, paired gaps,         trial floorplan record in ``runs/``
                  macros with the keep-out                           east north macro lowered below the keep-out,
                                                                     band density budgeted
@@ -50,8 +51,10 @@ DR-12  minor     Crossings not in the limits                        Not adopted.
                                                                     configuration
 DR-13  minor     Chip selects shifted in during scan could write    Selects held off while ``test_mode`` is 1;      scan shift simulation (``make
                  a row when ``test_mode`` falls                     ``test_mode`` changes only in reset             scan-shift``)
-DR-14  minor     No room reserved for the change order beside the   ``me_regs`` beside ``me_ref_addr`` with a       change-order run (not built yet)
-                 read address                                       low-density region
+DR-14  minor     No room reserved for the change order beside the   A 40 x 40 um low-density area in the middle of  change-order runs ``rel-1-eco`` (249 cells
+                 read address                                       the datapath beside ``me_ref_addr``; the        added, 18 moved) and release 1.1
+                                                                    placer puts ``me_regs`` about 900 um away, so
+                                                                    the new register read gates stand beside it
 DR-15  minor     Straps cut by the keep-out reach no feed; macro    Feed points listed strap by strap; added macro  sign-off ``ir``
                  power is added to Liberty power                    power kept as a harsher assumption
 DR-16  minor     The data memory's read ports cannot face the VRF   R0, both words captured next to its pins        trial placement record in ``runs/``
@@ -103,4 +106,51 @@ CO-6   minor     Depths outside the legal set and ``rs1`` at or     Stored as wr
 CO-7   minor     The new flops' clock leaf and scan chain were      The change-order stage hangs them on the        change-order own check (``make
                  not named; a gated leaf never clocks them          nearest ungated ``clk`` leaf and stitches them  eco-check``) and the revision's scan
                                                                     into the nearest ``clk`` chain                  shift simulation
+=====  ========  =================================================  ==============================================  ==========================================
+
+3 Memories-north arrangement
+============================
+
+Release 1.1 looked for a smaller die. The arrangement with the smallest
+derived die, the memories in the north row with three banks turned in the
+band (specification section 10.4), changes the plan's floorplan, so it was
+reviewed before layout by a review that had only the requirements and the
+specification. Its findings are given below in the same form. The
+arrangement was rejected, and the plan's arrangement was stepped down
+instead (specification section 10.3).
+
+=====  ========  =================================================  ==============================================  ==========================================
+ID     Severity  Failing case                                       Fix or reason                                   Covered by
+=====  ========  =================================================  ==============================================  ==========================================
+FP-1   serious   A turned bank's met3 ring sides lie under its      Not built; the arrangement was rejected         not laid out
+                 own met4 obstruction, so the stacked vias to met5
+                 that the grid needs are dropped or illegal
+FP-2   serious   Loads use the data memory's port 1, whose read     Specification section 10.4 corrected; the       global route of ``s11_q1485`` and
+                 data lies on the north edge, 1.2 to 1.6 mm of      second trial put the data memory west of the    ``s11_q2_1485``
+                 wire from the datapath in the north row; the       instruction memory with a 40 um gap
+                 section said port 0
+FP-3   serious   The channel above banks 5 and 7 carries the data   Derivation counts a port channel for each       ``flow/derive_outline.py`` (2295 um);
+                 memory's first port, its second port's data and    facing port: the die grows to 2295 x 1530 um,   global route of ``s11_q1485`` (751 nets
+                 bank 7's read data: at least 108 nets on 97 met3   larger than the plan's                          across 378 tracks) and ``s11_q2_1485``
+                 tracks; bank 7 reads into bank 5's write port                                                      (667 across 372)
+                 across 40 um
+FP-4   minor     The die rests on the density bound alone; the      The step runs of the plan's arrangement set     step runs ``s11_p*`` in ``runs/``
+                 track share at 2228 um lies between dies that      the die, not the derivation
+                 closed and that did not
+FP-5   minor     Bank 3 holds pixels 12 to 15 at the block's west   Not built                                       not laid out
+                 edge, which spreads one aligner output's inputs
+                 over 939 um
+FP-6   minor     The instruction memory's fetch address pins 7     Not built                                       not laid out
+                 and 8 lie on its north face, 510 um beyond the
+                 datapath
+FP-7   minor     Pin access on turned banks' met4 pins is not       Not built                                       not laid out
+                 shown
+FP-8   minor     The memories stand 28.7 um from the north edge,    Not built                                       not laid out
+                 against the 30 um rule
+FP-9   minor     Section 10.4 did not name ``me_regs`` beside the   Not built; the plan's arrangement keeps the     change-order run of release 1.1
+                 change order's area                                area of section 10.1
+FP-10  minor     The utilization target of 46% is missed (24.8%)    Unchanged cause (section 10.2); listed as       sign-off pending list
+                                                                    pending
+FP-11  minor     Pin edges of the clocks, resets and test pins are  Stated in the interface; the arrangement was    not laid out
+                 not stated in section 10.4                         rejected
 =====  ========  =================================================  ==============================================  ==========================================

@@ -430,3 +430,67 @@ detours of the global route, at 2250 um sign-off found setup short by
 0.10 ns, and at 2280 um the layout routed with +0.21 ns. The die is
 therefore 2280 x 1520 um. The die-area goal of 2,790,000 um2 remains
 unmet by 24%.
+
+10.3 Arrangements and their smallest die
+----------------------------------------
+
+Each arrangement's smallest 3:2 die follows from two bounds. The first is
+geometric: the macros (bank 479.78 x 397.5 um, memory 683.1 x 416.54 um)
+with their gaps and channels (25 um outer channels, 10 um read gaps, 15 um
+write gaps, 30 um from a memory to the die edge, 25 um between macros whose
+facing sides carry different ports, 40 um between two turned banks) and the
+keep-out must fit. The second is the datapath block, the band's free
+rectangle that holds the lanes, the aligner, the VRF, the tracker and the
+core. The 2280 x 1520 um layout held those cells in an 853.3 x 665.1 um
+block at 54.5% and closed with +0.21 ns, while 57.0% on the 2250 um die
+missed sign-off by 0.10 ns and 63.3% on the 2207 um die did not route. The
+block must therefore hold 309,300 um2 of cells at 55% or less. A port that
+faces another macro across the band needs a channel of 60 um for its wires
+and capture flops.
+
+The table below gives both bounds for each arrangement and the die that
+meets both, as derived by ``flow/derive_outline.py`` on steps of 0.5 um.
+
+==================  ===============  ==================  ==============  ==========
+Arrangement         Fits from (um)   Datapath at 55%     Die (um)        Area (mm2)
+                                     from (um)
+==================  ===============  ==================  ==============  ==========
+Plan                2207.0           2274.5              2274 x 1516     3.449
+Memories beside     2207.0           2275.0              2275 x 1517     3.450
+the core
+Bank 7 lowered      2015.0           2357.5              2358 x 1572     3.705
+Bank 7 turned       1985.0           2367.5              2368 x 1578     3.737
+Memories north      2295.0           2295.0              2295 x 1530     3.511
+==================  ===============  ==================  ==============  ==========
+
+The plan's arrangement is bound by its datapath block, not by the north row,
+because both memories stand in the band and take 1,426 um of its width.
+Moving both memories beside the core at the band's west end leaves that
+width as it is. Lowering or turning bank 7 below the keep-out frees the
+north row, but the bank then takes the band's east end and pushes the data
+memory west, so the datapath block shrinks by more than the die gains.
+Taking the memories out of the band widens the datapath block, since three
+turned banks (397.5 um wide each) take their place, but the turned banks
+then stand over the south row and under the memories, and the band must
+hold a turned bank with three port channels (section 10.4). No arrangement
+derives a smaller die than the plan's, whose bound is its datapath block.
+
+10.4 Memories-north arrangement
+-------------------------------
+
+The memories-north arrangement puts bank 1, the instruction memory (MX) and
+the data memory in the north row beside the keep-out, and turns banks 3
+(R270), 5 and 7 (R90) in the band, bank 3 at its west end and banks 5 and 7
+at its east end. It widens the datapath block to 938.8 x 611.6 um on a
+2228.1 x 1485.4 um die, but it does not close, for three reasons. The data
+memory's port 1, which serves loads and the second word of ``me.vld``, has
+its read data on the memory's north edge and so faces the die edge in the
+north row. The turned banks at the east end stand under a memory and over
+the south row, so the channel above them carries the data memory's first
+port, its second port's data and bank 7's read data, and bank 7 reads into
+bank 5's write port. A turned bank's supply ring would have to reach met5
+through its own met4 obstruction. Counting a 60 um channel for each port
+that faces another macro makes the die 2295 x 1530 um, larger than the
+plan's. The trial runs confirmed the east end as the bound: global routing
+overflowed there with either memory in the east slot (751 and 667 nets
+across about 375 tracks). The arrangement was therefore rejected.

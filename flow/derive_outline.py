@@ -13,7 +13,6 @@ OUTER_CHANNEL = 25.0
 EDGE_CHANNEL = 30.0
 READ_GAP = 10.0
 WRITE_GAP = 15.0
-TURNED_GAP = 40.0
 GRID_PITCH = 6.9
 GRID_OFFSET = 0.8
 ASPECT = 1.5
@@ -178,14 +177,16 @@ def memories_north(width):
         layout.problems.append("north row reaches the keep-out")
     band_y0, band_y1 = south_top, imem[1]
     turned = (BANK[1], BANK[0])
-    # Turned banks stand between two port channels, over the south row's
-    # read ports and under the memories' or bank 1's read ports
-    if band_y1 - band_y0 < turned[1] + 2 * PORT_CHANNEL:
+    # Turned banks stand between port channels: one below for the south
+    # row's read ports, and two above at the east end, where the channel
+    # carries the data memory's first port and bank 7's read data
+    if band_y1 - band_y0 < turned[1] + 3 * PORT_CHANNEL:
         layout.problems.append("band too low for a turned bank and its channels")
     bank_y = centred(layout, band_y0, band_y1, turned[1])
     bank3 = layout.place("bank3", west, bank_y, turned)
     bank7 = layout.place("bank7", layout.core[2] - OUTER_CHANNEL - turned[0], bank_y, turned)
-    bank5 = layout.place("bank5", bank7[0] - TURNED_GAP - turned[0], bank_y, turned)
+    # Bank 7's read port faces bank 5's write port across a port channel
+    bank5 = layout.place("bank5", bank7[0] - PORT_CHANNEL - turned[0], bank_y, turned)
     layout.datapath = (bank3[2] + READ_GAP, band_y0, bank5[0] - READ_GAP, band_y1)
     return layout
 

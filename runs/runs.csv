@@ -55,3 +55,9 @@ so-4,2026-12-20,81d971f,sign-off,0.491,0.00,0.085,0,0,386580,21.94,whole sign-of
 so-5,2026-12-20,eab6447,sign-off,0.212,0.00,0.096,0,0,387906,21.94,whole sign-off OPEN: 28 passed and only the die-area goal open (pending). own checks pass once the floorplan check follows delay buffers
 rel-1,2026-12-21,ac690ed,sign-off,0.212,0.00,0.096,0,0,387906,21.94,release run of the base from a clean checkout: SIGNOFF OPEN with 27 passed and the die-area goal open (lock not compared in the clone). figures equal to so-5. release bars: FAIL on goals alone
 rel-1-eco,2026-12-21,ac690ed,sign-off,0.053,0.00,0.095,0,0,389955,21.94,release run of the change order on the base's routed database: SIGNOFF OPEN with 28 passed and the die-area goal open. 249 cells added and 18 moved. release bars: FAIL on goals and on record before its row was committed
+s11_q1485,2026-12-21,d6f8f92+settings,global route,,,,"15,522 tracks over 115%",,,24.82,memories-north arrangement (bank 1 and both memories in the north row; banks 3 5 7 turned in the band) on 2228.1 x 1485.4 um. 751 nets across the east end (bank 5 bank 7 data memory) against 378 tracks. core pulled east of the data memory. rejected
+s11_q2_1485,2026-12-21,002c454+settings,global route,,,,"14,648 tracks over 115%",,,24.82,as s11_q1485 with the data memory west of the instruction memory (MY) and a 40 um gap. 667 nets across the east end against 372 tracks. rejected
+s11_p1510,2026-12-21,002c454+settings,gds,0.073,0.00,0.082,0,0,409023,22.67,plan's arrangement on 2265 x 1510 um. -0.089 ns after repair at global route with no overflow. sign-off timing setup +0.110 hold +0.078; whole sign-off in the table of signoff runs
+s11_p1500,2026-12-21,ca5f1ba+settings,final,0.106,0.00,0.095,"8,938 over adjusted capacity, 1 edge over",0,412000,23.54,plan's arrangement on 2250 x 1500 um. -1.848 ns after repair at global route. sign-off timing setup +0.016 (lane adder chain) hold +0.088
+s11_p1495.5,2026-12-21,002c454+settings,final,0.060,0.00,0.066,"10,992 over adjusted capacity",0,417611,23.98,plan's arrangement on 2243.25 x 1495.5 um. -1.604 ns after repair at global route. sign-off timing setup -0.061 (aligner to lane 2) and port skew 0.879 ns on a chain-end lane register. fails
+s11_p1488.6,2026-12-21,002c454+settings,final,0.137,0.00,0.092,"8,780 over adjusted capacity, 2 edges over",0,409848,24.54,plan's arrangement on 2232.9 x 1488.6 um. -1.762 ns after repair at global route. sign-off timing setup +0.238 hold -0.012 (fill_data[8] to the fill buffer). fails
