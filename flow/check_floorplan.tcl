@@ -310,6 +310,46 @@ if {$macros != 10} {
 }
 
 # ----------------------------------------------------------------------------
+# Register block
+# ----------------------------------------------------------------------------
+
+# The register block stands in its square around the low-density area.
+set regs_region [$block findRegion regs_region]
+if {$regs_region eq "NULL"} {
+  fail "no region regs_region"
+} else {
+  set boxes [$regs_region getBoundaries]
+  if {[llength $boxes] != 1} {
+    fail "regs_region has [llength $boxes] boxes, not one"
+  } else {
+    set box [lindex $boxes 0]
+    set regs_inside 0
+    set regs_outside 0
+    foreach inst [$block getInsts] {
+      if {![string match $fp(regs_instances) [$inst getName]]} {
+        continue
+      }
+      set cell [$inst getBBox]
+      if {[$cell xMin] < [$box xMin] || [$cell yMin] < [$box yMin] \
+          || [$cell xMax] > [$box xMax] || [$cell yMax] > [$box yMax]} {
+        incr regs_outside
+        if {$regs_outside <= 3} {
+          fail "[$inst getName] at [um [$cell xMin]] [um [$cell yMin]] lies outside regs_region"
+        }
+      } else {
+        incr regs_inside
+      }
+    }
+    if {$regs_inside + $regs_outside == 0} {
+      fail "no instance matches $fp(regs_instances)"
+    } elseif {$regs_outside > 3} {
+      fail "$regs_outside register-block cells in all lie outside regs_region"
+    }
+    puts "Register block: $regs_inside cells inside regs_region, $regs_outside outside"
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
 
