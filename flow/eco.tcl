@@ -505,6 +505,7 @@ foreach inst $new_insts {
   dict set new_names [$inst getName] 1
 }
 global_route -start_incremental
+hook_repair_room
 repair_design -slew_margin $repair(slew_margin) -cap_margin $repair(cap_margin)
 hook_repair_setup $eco(setup_margin) $repair(passes)
 repair_timing -hold -hold_margin $repair(hold_margin)

@@ -143,6 +143,10 @@ proc hook_repair_setup {margin passes} {
   repair_timing -setup -setup_margin $margin -max_passes $passes
 }
 
+# Repair on a routed layout, where cell area counts for little
+proc hook_repair_room {} {
+}
+
 # Without the tool's repair on extracted wires, the routed design is
 # extracted and its timing only reported.
 proc hook_repair_routed {rounds setup_margin hold_margin rules slew_margin cap_margin} {
