@@ -37,9 +37,11 @@ DR-7   serious   ``cells = 76000`` lets 114,000 cells pass the      Not adopted.
                  size check                                         56,000, is twice the planned 28,000 cells;      sign-off ``size`` (27,522 cells)
                                                                     size is held by ``LANES``, chosen at the
                                                                     first synthesis
-DR-8   serious   The 46% outline cannot hold a north row of four    Outline from the 46% rule, paired gaps,         trial floorplan record in ``runs/``
-                 macros with the keep-out                           east north macro lowered below the keep-out,
-                                                                    band density budgeted
+DR-8   serious   The 46% outline cannot hold a north row of four    Adopted as a miss. The plan's arrangement with  outline and die-step records in ``runs/``;
+                 macros with the keep-out                           paired gaps stands on the smallest die that     die-area goal in the sign-off pending list
+                                                                    closed; a lowered or turned bank 7 and the
+                                                                    memories-north arrangement derive larger dies
+                                                                    (specification section 10.3)
 DR-9   minor     A per-pass vector base cost 7 cycles of loop       ``rs2`` carries ``dy`` only; the tracker forms  bench ``workload`` (``search_cycles``)
                  control per vertical offset                        ``dx``
 DR-10  minor     A polling loop deferred a program load forever     Reads select only when they read; a deferred    bench ``collide`` (fill into
