@@ -47,6 +47,10 @@ set cts(cluster_span) 60
 # Percent of each slew limit kept in hand by repair_design, since sign-off's
 # extraction reads slews a few percent slower than the flow's
 set repair(slew_margin)  15
+# On extracted wires after detailed routing. Sign-off read 1.502 ns on a
+# 1.5 mm two-pin net round the data memory (2265 um die, run s11_r1510)
+# that the flow's extraction had kept under 1.275 ns.
+set repair(routed_slew_margin) 20
 # The same for capacitance: sign-off read 29.0 fF on an SRAM read-data pin
 # that the flow had kept under its 27.56 fF limit
 set repair(cap_margin)   10
