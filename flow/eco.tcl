@@ -505,7 +505,6 @@ foreach inst $new_insts {
   dict set new_names [$inst getName] 1
 }
 global_route -start_incremental
-hook_repair_room
 repair_design -slew_margin $repair(slew_margin) -cap_margin $repair(cap_margin)
 hook_repair_setup $eco(setup_margin) $repair(passes)
 repair_timing -hold -hold_margin $repair(hold_margin)
@@ -565,7 +564,7 @@ check_placement -verbose
 detailed_route -output_drc $eco_dir/drc.rpt -verbose 1
 
 hook_repair_routed $route(repair_rounds) $eco(setup_margin) $repair(hold_margin) \
-  [dict get $rc_rules slow] $repair(routed_slew_margin) $repair(cap_margin)
+  [dict get $rc_rules slow] $repair(slew_margin) $repair(cap_margin)
 
 # The router moves neighbours of the changed nets too, and a moved wire can
 # break an antenna rule that the held nets would keep (sign-off found one

@@ -254,52 +254,18 @@ set west_x    [snap_site [expr {$core_x0 + $fp(west_channel)}] up]
 set placements [macro_row {bank0 bank2 bank4 bank6} $west_x $south_y bottom]
 set band_y0 $south_top
 
-switch $fp(arrangement) {
-  plan {
-    lappend placements {*}[macro_row {bank1 bank3 bank5 bank7} $west_x $north_top top]
-    set band_y1 [expr {$north_top - $ref_h}]
-    set mem_y [expr {[top_on_grid [expr {($band_y0 + $band_y1 + $mem_h) / 2.0}] round] - $mem_h}]
-    set imem_x [snap_site $fp(band_channel) up]
-    set dmem_x [snap_site [expr {$die_width - $fp(band_channel) - $mem_w}] down]
-    lappend placements [list imem $imem_x $mem_y] [list dmem $dmem_x $mem_y]
-    set logic_x0 [expr {$imem_x + $mem_w}]
-    set logic_x1 $dmem_x
-    set regions [list \
-      band_west [list [list $core_x0 $band_y0 $logic_x0 $band_y1]] \
-      datapath  [list [list $logic_x0 $band_y0 $logic_x1 $band_y1]] \
-      band_east [list [list $logic_x1 $band_y0 $core_x1 $band_y1]]]
-    set north_x1 [expr {$west_x + [row_width {bank1 bank3 bank5 bank7}]}]
-  }
-  memories_north {
-    # Bank 1 and both memories form the north row, read ports facing the
-    # band. Banks 3, 5 and 7 stand turned in the band, bank 3 at its west
-    # end and banks 5 and 7 at its east end, with channels above and below
-    # for the read ports of the macros they stand over.
-    set x $west_x
-    foreach macro $fp(north_row) gap [concat $fp(north_gaps) 0] {
-      lassign [macro_size $macro $orient($macro)] w h
-      lappend placements [list $macro $x [expr {[top_on_grid $north_top down] - $h}]]
-      set north_x1 [expr {$x + $w}]
-      set x [snap_site [expr {$north_x1 + $gap}] up]
-    }
-    set band_y1 [expr {[top_on_grid $north_top down] - $mem_h}]
-    lassign [macro_size bank3 $orient(bank3)] turned_w turned_h
-    set turned_y [expr {[top_on_grid [expr {($band_y0 + $band_y1 + $turned_h) / 2.0}] round] - $turned_h}]
-    set bank7_x [snap_site [expr {$core_x1 - $fp(outer_channel) - $turned_w}] down]
-    set bank5_x [snap_site [expr {$bank7_x - $fp(turned_gap) - $turned_w}] down]
-    lappend placements [list bank3 $west_x $turned_y] [list bank5 $bank5_x $turned_y] \
-      [list bank7 $bank7_x $turned_y]
-    set logic_x0 [expr {$west_x + $turned_w}]
-    set logic_x1 $bank5_x
-    set regions [list \
-      band_west [list [list $core_x0 $band_y0 $logic_x0 $band_y1]] \
-      datapath  [list [list $logic_x0 $band_y0 $logic_x1 $band_y1]] \
-      band_east [list [list $logic_x1 $band_y0 $core_x1 $band_y1]]]
-  }
-  default {
-    error "unknown arrangement $fp(arrangement)"
-  }
-}
+lappend placements {*}[macro_row {bank1 bank3 bank5 bank7} $west_x $north_top top]
+set band_y1 [expr {$north_top - $ref_h}]
+set mem_y [expr {[top_on_grid [expr {($band_y0 + $band_y1 + $mem_h) / 2.0}] round] - $mem_h}]
+set imem_x [snap_site $fp(band_channel) up]
+set dmem_x [snap_site [expr {$die_width - $fp(band_channel) - $mem_w}] down]
+lappend placements [list imem $imem_x $mem_y] [list dmem $dmem_x $mem_y]
+set logic_x0 [expr {$imem_x + $mem_w}]
+set logic_x1 $dmem_x
+set regions [list \
+  band_west [list [list $core_x0 $band_y0 $logic_x0 $band_y1]] \
+  datapath  [list [list $logic_x0 $band_y0 $logic_x1 $band_y1]] \
+  band_east [list [list $logic_x1 $band_y0 $core_x1 $band_y1]]]
 set regions [linsert $regions 0 \
   south [list [list $core_x0 $core_y0 $core_x1 $south_y]] \
   north [list [list $core_x0 $north_top $keepout_x0 $core_y1]]]
@@ -457,15 +423,14 @@ puts "Floorplan: [llength [lsort -unique $channels]] channel blockages"
 # through such a strip and gets its own cap. The caps are written for
 # place.tcl, since taps under a partial blockage fail the placement check.
 set density_caps {}
-if {$fp(arrangement) eq "plan"} {
-  set mem_top [expr {$mem_y + $mem_h}]
-  foreach {end x0 x1} [list west $core_x0 $logic_x0 east $logic_x1 $core_x1] {
-    lappend density_caps \
-      [list $x0 $band_y0 $x1 $mem_y]    [dict get $fp(strip_density) ${end}_low] \
-      [list $x0 $mem_top $x1 $band_y1] [dict get $fp(strip_density) ${end}_high]
-  }
+set mem_top [expr {$mem_y + $mem_h}]
+foreach {end x0 x1} [list west $core_x0 $logic_x0 east $logic_x1 $core_x1] {
+  lappend density_caps \
+    [list $x0 $band_y0 $x1 $mem_y]    [dict get $fp(strip_density) ${end}_low] \
+    [list $x0 $mem_top $x1 $band_y1] [dict get $fp(strip_density) ${end}_high]
 }
 set south_x1 [expr {$west_x + [row_width {bank0 bank2 bank4 bank6}]}]
+set north_x1 [expr {$west_x + [row_width {bank1 bank3 bank5 bank7}]}]
 lappend density_caps \
   [list $south_x1 $core_y0 $core_x1 $band_y0] [dict get $fp(pocket_density) south_east] \
   [list $north_x1 $band_y1 $core_x1 $keepout_y0] [dict get $fp(pocket_density) north_east]
@@ -484,55 +449,16 @@ create_blockage -soft \
   -region [list $sparse_x $sparse_y [expr {$sparse_x + $fp(sparse_size)}] [expr {$sparse_y + $fp(sparse_size)}]]
 
 # ----------------------------------------------------------------------------
-# Register block
-# ----------------------------------------------------------------------------
-
-# The register block stands around the low-density area, in the middle of
-# the band. Left to the placer it went to the pocket east of the south row,
-# beside the register pins, and the core's load path then crossed the data
-# memory twice to merge register values with the memory's read data.
-set regs_half [expr {$fp(regs_region_size) / 2.0}]
-set regs_center_x [expr {$sparse_x + $fp(sparse_size) / 2.0}]
-set regs_center_y [expr {$sparse_y + $fp(sparse_size) / 2.0}]
-set regs_region [odb::dbRegion_create $block regs_region]
-$regs_region setRegionType INCLUSIVE
-odb::dbBox_create $regs_region \
-  [expr {round(($regs_center_x - $regs_half) * $dbu)}] [expr {round(($regs_center_y - $regs_half) * $dbu)}] \
-  [expr {round(($regs_center_x + $regs_half) * $dbu)}] [expr {round(($regs_center_y + $regs_half) * $dbu)}]
-set regs_group [odb::dbGroup_create $regs_region regs_group]
-set regs_count 0
-foreach inst [$block getInsts] {
-  if {[string match $fp(regs_instances) [$inst getName]]} {
-    $regs_group addInst $inst
-    incr regs_count
-  }
-}
-if {$regs_count == 0} {
-  error "no instance matches $fp(regs_instances)"
-}
-puts [format "Floorplan: %d register-block cells in a %.0f um square around %.1f %.1f" \
-  $regs_count $fp(regs_region_size) $regs_center_x $regs_center_y]
-
-# ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
 
 # Pins face the band, clear of the reference rows. Each group takes a span
 # of its edge: the whole band, the band's strip below or above the end
 # memories, or the pocket east of the south row.
-# The band's west and east ends hold a memory or a turned bank, which
-# leaves a strip below and above it
-if {$fp(arrangement) eq "plan"} {
-  set end_y0 $mem_y
-  set end_y1 [expr {$mem_y + $mem_h}]
-} else {
-  set end_y0 $turned_y
-  set end_y1 [expr {$turned_y + $turned_h}]
-}
 set pin_spans [dict create \
   band      [list [expr {$band_y0 + 5.0}] [expr {$band_y1 - 5.0}]] \
-  band_low  [list [expr {$band_y0 + 5.0}] [expr {$end_y0 - 5.0}]] \
-  band_high [list [expr {$end_y1 + 5.0}] [expr {$band_y1 - 5.0}]] \
+  band_low  [list [expr {$band_y0 + 5.0}] [expr {$mem_y - 5.0}]] \
+  band_high [list [expr {$mem_y + $mem_h + 5.0}] [expr {$band_y1 - 5.0}]] \
   pocket    [list [expr {$south_y + 5.0}] [expr {$band_y0 - 5.0}]]]
 # On the south edge the only span is the pocket east of the south row.
 set south_row_x1 [expr {$west_x + [row_width {bank0 bank2 bank4 bank6}]}]

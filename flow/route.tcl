@@ -73,7 +73,7 @@ detailed_route -output_drc $route(drc_report) -verbose 1
 # ----------------------------------------------------------------------------
 
 hook_repair_routed $route(repair_rounds) $repair(setup_margin) $repair(hold_margin) \
-  [dict get $rc_rules slow] $repair(routed_slew_margin) $repair(cap_margin)
+  [dict get $rc_rules slow] $repair(slew_margin) $repair(cap_margin)
 
 # ----------------------------------------------------------------------------
 # Checks

@@ -58,7 +58,6 @@ set fp(aspect)          1.5
 # on met1 to met4 than the design needs. At 2207 um setup missed by 3.3 ns at
 # global route through detours, 2250 um missed by 0.10 ns at sign-off, and
 # 2280 um routed with +0.21 ns.
-set fp(arrangement)     plan
 set fp(outline)         {utilization fit height}
 set fp(die_height)      1520.0
 set fp(core_margin)     {2.76 2.72}
@@ -73,18 +72,11 @@ set fp(west_channel)    25.0
 set fp(band_channel)    30.0
 set fp(read_gap)        10.0
 set fp(write_gap)       15.0
-set fp(turned_gap)      40.0
-# North row of the memories-north arrangement, west to east, and its gaps
-set fp(north_row)       {bank1 imem dmem}
-set fp(north_gaps)      {25.0 25.0}
 set fp(channel_width)   35.0
 set fp(grid_pitch)      6.9
 set fp(grid_offset)     0.8
 set fp(row_min_width)   16.0
 set fp(sparse_size)     40.0
-# Square around the low-density area that holds the register block
-set fp(regs_region_size) 160.0
-set fp(regs_instances)  u_regs.*
 # Density caps in percent during global placement (0 for none) for the
 # strips beside the end memories and the pockets east of the macro rows
 set fp(strip_density)   {west_low 35 west_high 35 east_low 10 east_high 10}
