@@ -352,7 +352,9 @@ subtracting the depth in software at each vertical step, and the fetch DMA
 writes only rows that the running search does not read. The testbench's
 ring-mode workload (twelve blocks at a depth of 60, with the next sixteen
 rows streamed during each search) measures 747 cycles between result words
-against 678 in the base revision, within the limit of 1,100.
+against 678 in the base revision, within the limit of 1,100. At the
+smallest legal depth, 32, the next block's sixteen rows can load only after
+``me.best``, and twelve more blocks measure 906 cycles.
 
 9 Size and lane count
 =====================
@@ -431,6 +433,15 @@ detours of the global route, at 2250 um sign-off found setup short by
 therefore 2280 x 1520 um. The die-area goal of 2,790,000 um2 remains
 unmet by 24%.
 
+Release 1.1 stepped the arrangement again from 2207.4 um to 2265 um with
+the released flow. Every step routed and met the flow's timing, but only
+2265 um routed globally with no overflow, and sign-off's margins were gone
+below it. The base passed every sign-off check on the 2265 um die, but the
+change order, replayed on it unchanged, missed setup by 0.39 ns on the
+data memory's second port through the register read gates, because the
+register block then stood in the pocket east of the south row. The die
+therefore stays at 2280 x 1520 um for both revisions.
+
 10.3 Arrangements and their smallest die
 ----------------------------------------
 
@@ -474,6 +485,8 @@ turned banks (397.5 um wide each) take their place, but the turned banks
 then stand over the south row and under the memories, and the band must
 hold a turned bank with three port channels (section 10.4). No arrangement
 derives a smaller die than the plan's, whose bound is its datapath block.
+The derivation ranks the arrangements, and the die itself is set by runs
+(section 10.2).
 
 10.4 Memories-north arrangement
 -------------------------------

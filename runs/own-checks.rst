@@ -55,6 +55,24 @@ and what the check printed.
        moved to a net of its own (``make eco-check-bad``)
      - fails with ``clock net eco_moved_clock is not a net of the base``,
        which ``eco-check-bad`` reports as the failure it must see
+   * - ``make eco-check`` (frozen layout)
+     - change-order DEF copies with bank 0 moved 10 um east and with one
+       VDD met4 strap shortened by 10 um (``make eco-frozen-bad``, run by
+       ``eco-check-bad``); in scratch copies also a missing SPECIALNETS
+       section, a wrong count, an unknown option, a changed width or via
+       and a turned macro
+     - ``FAIL: g_bank[0].u_bank.u_sram.u_macro: FIXED ( 38060 31100 ) N, in
+       the base FIXED ( 28060 31100 ) N`` and ``FAIL: VDD: base shapes
+       missing 1``; each scratch copy failed too
+   * - change-order bench ``ring_regs`` (halt sweep)
+     - bench copies that let the RING_DEPTH write through in the cycle in
+       which EBREAK clears RUN, and that read RUNNING as RUN
+     - ``RING_DEPTH written at step 10, 0 cycles from the clear of RUN``,
+       and ``STATUS at step 9`` and ``step 10``
+   * - change-order bench ``ring_stream`` (depth 32)
+     - limit of the depth-32 figure set to 900 cycles
+     - ``ring_search_cycles_32: 906 cycles between result words, limit
+       900``
    * - ``make eco-equiv``
      - the base's final netlist against the changed RTL
      - exit 1, NOT-EQUIVALENT

@@ -61,3 +61,13 @@ s11_p1510,2026-12-21,002c454+settings,gds,0.073,0.00,0.082,0,0,409023,22.67,plan
 s11_p1500,2026-12-21,ca5f1ba+settings,final,0.106,0.00,0.095,"8,938 over adjusted capacity, 1 edge over",0,412000,23.54,plan's arrangement on 2250 x 1500 um. -1.848 ns after repair at global route. sign-off timing setup +0.016 (lane adder chain) hold +0.088
 s11_p1495.5,2026-12-21,002c454+settings,final,0.060,0.00,0.066,"10,992 over adjusted capacity",0,417611,23.98,plan's arrangement on 2243.25 x 1495.5 um. -1.604 ns after repair at global route. sign-off timing setup -0.061 (aligner to lane 2) and port skew 0.879 ns on a chain-end lane register. fails
 s11_p1488.6,2026-12-21,002c454+settings,final,0.137,0.00,0.092,"8,780 over adjusted capacity, 2 edges over",0,409848,24.54,plan's arrangement on 2232.9 x 1488.6 um. -1.762 ns after repair at global route. sign-off timing setup +0.238 hold -0.012 (fill_data[8] to the fill buffer). fails
+s11_p1481.7,2026-12-21,002c454+settings,final,0.133,0.00,0.097,"8,619 over adjusted capacity",0,404850,25.27,plan's arrangement on 2222.55 x 1481.7 um. -0.603 ns after repair at global route. sign-off timing not run
+s11_p1471.6,2026-12-21,002c454+settings,final,0.063,0.00,0.076,"10,397 over adjusted capacity, 2 edges over",0,405397,26.20,plan's arrangement on the smallest die that holds it (2207.4 x 1471.6 um). -1.595 ns after repair at global route. sign-off timing not run
+s11_p1510_eco,2026-12-21,002c454+settings,final,-0.391,-0.54,0.082,0,0,,22.67,change order replayed on s11_p1510: data memory port 1 to u_core.wb_memory[6] through the register read gates. fails
+s11_p1510_eco2,2026-12-21,96b5da3,final,-0.313,,0.082,0,0,,22.67,as s11_p1510_eco with the routed repair priced for room. fails
+s11_p1500_eco,2026-12-21,002c454+settings,final,-0.215,,0.096,0,0,,23.54,change order replayed on s11_p1500: same path. fails
+s11_p1488.6_eco,2026-12-21,002c454+settings,final,-0.934,,0.096,0,0,,24.54,change order replayed on s11_p1488.6: same path. fails
+s11_r1500,2026-12-21,ca52c55+settings,global route,-0.619,,0.082,"13,007 over adjusted capacity, 78 edges over",,,23.54,register block drawn to the middle of the band on 2250 x 1500 um. global route failed during repair (GRT-0232)
+s11_r1510,2026-12-21,ca52c55+settings,final,0.062,0.00,0.086,0,0,409434,22.67,register block drawn to the middle of the band on 2265 x 1510 um. sign-off timing: slack and clocks pass. slew 1.502 ns against 1.5 on a 1.5 mm net round the data memory
+s11_r1510_eco2,2026-12-21,96b5da3,final,-0.117,,0.086,0,0,,22.67,change order replayed on s11_r1510: 137 new cells in the area. flow -0.117 ns on scan_out[7] against a moved reference. sign-off slack passes. the base's slew miss remains (1.525 ns)
+s11_r2_1510,2026-12-21,63fbbe0+settings,gds,0.062,0.00,0.086,0,0,409434,22.67,as s11_r1510 with a 20% routed slew margin. the routed repair mends only broken limits, so the net round the data memory kept 1.502 ns at sign-off (electrical fails). slack passes
