@@ -310,56 +310,6 @@ if {$macros != 10} {
 }
 
 # ----------------------------------------------------------------------------
-# Register block
-# ----------------------------------------------------------------------------
-
-# The register block stands in the middle of the band. Its region draws it
-# there without holding every cell, so the check takes the centre of its
-# cells and the share inside the region.
-set regs_region [$block findRegion regs_region]
-if {$regs_region eq "NULL"} {
-  fail "no region regs_region"
-} elseif {[llength [$regs_region getBoundaries]] != 1} {
-  fail "regs_region has [llength [$regs_region getBoundaries]] boxes, not one"
-} else {
-  set box [lindex [$regs_region getBoundaries] 0]
-  set box_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
-  set box_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
-  set regs_inside 0
-  set regs_total 0
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach inst [$block getInsts] {
-    if {![string match $fp(regs_instances) [$inst getName]]} {
-      continue
-    }
-    set cell [$inst getBBox]
-    set x [expr {([$cell xMin] + [$cell xMax]) / 2.0}]
-    set y [expr {([$cell yMin] + [$cell yMax]) / 2.0}]
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-    incr regs_total
-    if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
-      incr regs_inside
-    }
-  }
-  if {$regs_total == 0} {
-    fail "no instance matches $fp(regs_instances)"
-  } else {
-    set offset [expr {hypot($sum_x / $regs_total - $box_x, $sum_y / $regs_total - $box_y)}]
-    set share [expr {100.0 * $regs_inside / $regs_total}]
-    puts [format "Register block: %d cells, %.0f%% inside regs_region, centre %s um from its middle" \
-      $regs_total $share [um $offset]]
-    if {$offset > $fp(regs_region_size) * $dbu} {
-      fail "the register block's centre lies [um $offset] um from the middle of regs_region"
-    }
-    if {$share < 50.0} {
-      fail [format "only %.0f%% of the register block lies inside regs_region" $share]
-    }
-  }
-}
-
-# ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
 

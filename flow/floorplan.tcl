@@ -325,14 +325,10 @@ foreach layer_name {met1 met2 met3 met4 met5} {
   odb::dbObstruction_create $block $layer $kx0 $ky0 $kx1 $ky1
 }
 
-# Rows under the keep-out and a halo around it are cut back to the halo's
-# west edge. A cell placed against the keep-out's edge left the router one
-# met1 spacing marker against the obstruction there.
-set halo_dbu [expr {round($fp(keepout_halo) * $dbu)}]
-set rows_x1 [expr {$kx0 - $halo_dbu}]
+# Rows under the keep-out are cut back to its west edge.
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMax] <= $ky0 - $halo_dbu || [$box xMax] <= $rows_x1} {
+  if {[$box yMax] <= $ky0 || [$box xMax] <= $kx0} {
     continue
   }
   set site     [$row getSite]
@@ -340,7 +336,7 @@ foreach row [$block getRows] {
   set origin   [$row getOrigin]
   set row_orient [$row getOrient]
   set spacing  [$row getSpacing]
-  set sites    [expr {($rows_x1 - [lindex $origin 0]) / $spacing}]
+  set sites    [expr {($kx0 - [lindex $origin 0]) / $spacing}]
   odb::dbRow_destroy $row
   if {$sites > 0} {
     odb::dbRow_create $block $name $site [lindex $origin 0] [lindex $origin 1] \
@@ -451,37 +447,6 @@ set sparse_x [expr {($logic_x0 + $logic_x1 - $fp(sparse_size)) / 2.0}]
 set sparse_y [expr {($band_y0 + $band_y1 - $fp(sparse_size)) / 2.0}]
 create_blockage -soft \
   -region [list $sparse_x $sparse_y [expr {$sparse_x + $fp(sparse_size)}] [expr {$sparse_y + $fp(sparse_size)}]]
-
-# ----------------------------------------------------------------------------
-# Register block
-# ----------------------------------------------------------------------------
-
-# An inclusive region around the low-density area draws the register block
-# to the middle of the band. Left to the placer it went to the pocket east of
-# the south row, beside the register pins, and the core's load path then
-# crossed the data memory twice to merge register values with the memory's
-# read data. The placer keeps about two thirds of its cells in the region.
-set regs_half [expr {$fp(regs_region_size) / 2.0}]
-set regs_center_x [expr {$sparse_x + $fp(sparse_size) / 2.0}]
-set regs_center_y [expr {$sparse_y + $fp(sparse_size) / 2.0}]
-set regs_region [odb::dbRegion_create $block regs_region]
-$regs_region setRegionType INCLUSIVE
-odb::dbBox_create $regs_region \
-  [expr {round(($regs_center_x - $regs_half) * $dbu)}] [expr {round(($regs_center_y - $regs_half) * $dbu)}] \
-  [expr {round(($regs_center_x + $regs_half) * $dbu)}] [expr {round(($regs_center_y + $regs_half) * $dbu)}]
-set regs_group [odb::dbGroup_create $regs_region regs_group]
-set regs_count 0
-foreach inst [$block getInsts] {
-  if {[string match $fp(regs_instances) [$inst getName]]} {
-    $regs_group addInst $inst
-    incr regs_count
-  }
-}
-if {$regs_count == 0} {
-  error "no instance matches $fp(regs_instances)"
-}
-puts [format "Floorplan: %d register-block cells in a %.0f um square around %.1f %.1f" \
-  $regs_count $fp(regs_region_size) $regs_center_x $regs_center_y]
 
 # ----------------------------------------------------------------------------
 # Pins

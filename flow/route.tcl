@@ -72,17 +72,8 @@ detailed_route -output_drc $route(drc_report) -verbose 1
 # Timing repair on extracted wires
 # ----------------------------------------------------------------------------
 
-# The routed repair mends only limits that are broken, so the slew limit
-# is lowered by the routed margin while it runs, and restored after.
-set_max_transition [expr {$repair(design_slew) * (100 - $repair(routed_slew_margin)) / 100.0}] [current_design]
 hook_repair_routed $route(repair_rounds) $repair(setup_margin) $repair(hold_margin) \
-  [dict get $rc_rules slow] 0 $repair(cap_margin)
-set_max_transition $repair(design_slew) [current_design]
-
-# The repair rounds can leave antenna violations on rerouted nets, so a
-# last antenna repair and route follow
-repair_antennas $route(diode) -ratio_margin $route(ratio_margin)
-detailed_route -output_drc $route(drc_report) -verbose 1
+  [dict get $rc_rules slow] $repair(slew_margin) $repair(cap_margin)
 
 # ----------------------------------------------------------------------------
 # Checks

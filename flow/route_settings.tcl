@@ -47,14 +47,6 @@ set cts(cluster_span) 60
 # Percent of each slew limit kept in hand by repair_design, since sign-off's
 # extraction reads slews a few percent slower than the flow's
 set repair(slew_margin)  15
-# On extracted wires after detailed routing, applied by lowering the limit
-# while the routed repair runs, since that repair acts only on broken
-# limits. Sign-off read 1.502 ns on a 1.5 mm two-pin net round the data
-# memory (2265 um die, run s11_r1510), which the flow's extraction put at
-# 1.36 ns and so left alone.
-set repair(routed_slew_margin) 20
-# The design's slew limit, as the constraints set it
-set repair(design_slew) 1.5
 # The same for capacitance: sign-off read 29.0 fF on an SRAM read-data pin
 # that the flow had kept under its 27.56 fF limit
 set repair(cap_margin)   10
@@ -149,10 +141,6 @@ proc hook_extraction_rules {rules} {
 
 proc hook_repair_setup {margin passes} {
   repair_timing -setup -setup_margin $margin -max_passes $passes
-}
-
-# Repair on a routed layout, where cell area counts for little
-proc hook_repair_room {} {
 }
 
 # Without the tool's repair on extracted wires, the routed design is

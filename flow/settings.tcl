@@ -54,12 +54,12 @@ set fp(aspect)          1.5
 #   fit           the north row of four banks beside the keep-out (2207 x 1472 um)
 #   height        fp(die_height) at fp(aspect)
 # The height is the smallest die of the arrangement that routed with no
-# overflow and met timing with margin on both revisions. The 46% die has
-# less routing capacity on met1 to met4 than the design needs. From 2207 to
-# 2250 um global routing overflowed and sign-off's margins were gone, and
-# 2265 um closed the base with +0.11 ns.
+# overflow and met timing with margin. The 46% die has less routing capacity
+# on met1 to met4 than the design needs. At 2207 um setup missed by 3.3 ns at
+# global route through detours, 2250 um missed by 0.10 ns at sign-off, and
+# 2280 um routed with +0.21 ns.
 set fp(outline)         {utilization fit height}
-set fp(die_height)      1510.0
+set fp(die_height)      1520.0
 set fp(core_margin)     {2.76 2.72}
 # Planned cell area of the first synthesis. A netlist under a tenth of it
 # is not the design and stops the floorplan.
@@ -67,7 +67,6 @@ set fp(planned_area)    290000.0
 set fp(site)            unithd
 
 set fp(keepout_size)    200.0
-set fp(keepout_halo)    2.0
 set fp(outer_channel)   25.0
 set fp(west_channel)    25.0
 set fp(band_channel)    30.0
@@ -78,9 +77,6 @@ set fp(grid_pitch)      6.9
 set fp(grid_offset)     0.8
 set fp(row_min_width)   16.0
 set fp(sparse_size)     40.0
-# Square around the low-density area that holds the register block
-set fp(regs_region_size) 160.0
-set fp(regs_instances)  u_regs.*
 # Density caps in percent during global placement (0 for none) for the
 # strips beside the end memories and the pockets east of the macro rows
 set fp(strip_density)   {west_low 35 west_high 35 east_low 10 east_high 10}

@@ -34,10 +34,3 @@ proc hook_repair_routed {rounds setup_margin hold_margin rules slew_margin cap_m
     -extract_args [list -ext_model_file $rules] \
     -design_args [list -case_ports -slew_margin $slew_margin -cap_margin $cap_margin]
 }
-
-# Sizing and buffering priced for a core with room: 20% of area for 1% of
-# the period, against the default 1.2%. On the change order the routed
-# repair otherwise declined every step on a scan port path 0.11 ns short.
-proc hook_repair_room {} {
-  set_opt_config -area_per_period 20
-}
