@@ -386,8 +386,10 @@ The instruction memory stands at the band's west end and the data memory at
 its east end, both in R0, 30 um from the die edge. The datapath fills the
 band between them: the capture flops along both rows, the aligner, the
 lanes, the VRF, the tracker and the core. A 40 x 40 um area in the middle of
-the datapath, beside ``me_ref_addr`` and ``me_regs``, is kept at low density
-for the change order.
+the datapath, beside ``me_ref_addr``, is kept at low density for the change
+order. The placer puts ``me_regs`` in the pocket east of the south row,
+beside the register pins, about 900 um from that area, and not beside
+``me_ref_addr`` as the plan asks.
 
 The 200 x 200 um keep-out at the north-east corner holds no cell, no signal
 wire and no strap. The fill and scan pins enter on the west edge within the
@@ -439,8 +441,10 @@ the released flow. Every step routed and met the flow's timing, but only
 below it. The base passed every sign-off check on the 2265 um die, but the
 change order, replayed on it unchanged, missed setup by 0.39 ns on the
 data memory's second port through the register read gates, because the
-register block then stood in the pocket east of the south row. The die
-therefore stays at 2280 x 1520 um for both revisions.
+register block then stood in the pocket east of the south row. With the
+register block drawn to the middle of the band, the change order's wrap
+into ``me_ref_addr`` missed instead, by 84 ps. The die therefore stays at
+2280 x 1520 um for both revisions.
 
 10.3 Arrangements and their smallest die
 ----------------------------------------

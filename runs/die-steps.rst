@@ -119,40 +119,74 @@ confirm it. Both revisions failed sign-off's slew limit on one net, a
 The flow's extraction gives that pin 1.36 ns, inside the limit but outside
 the 15% margin. The routed repair calls its design repair only where a
 limit is broken, so no margin reaches it: a 20% margin (``s11_r2_1510``)
-left the net as it was. Closing it needs a stage that repairs near-limit
-nets on the routed database, which this release does not have.
+left the net as it was. Lowering the slew limit itself by 20% while the
+routed repair runs (``s11_r3_1510``) mended it: sign-off timing then passed
+on the base (setup +0.152 ns, hold +0.056 ns, every slew within its limit)
+and slack and slews passed on the replayed change order (+0.085 ns in the
+flow, 137 cells in its area). That layout, however, left one met1 spacing
+marker, a core net against the keep-out's obstruction above a cell placed
+against the keep-out's edge, and three antenna violations, on the base and
+on the change order alike::
+
+    violation type: Metal Spacing
+        srcs: net:u_core._05494_ obstruction:
+        bbox = (2064.9150, 1342.3750) - (2065.0000, 1342.6050) on Layer met1
+
+Its whole sign-off was stopped once the flow reported them. The next run
+(``s11_r4_1510``) kept the rows 2 um clear of the keep-out and added a last
+antenna repair and route after the routed repair. The base then routed
+with no marker and no antenna violation and met sign-off timing and slews
+(+0.375 ns in the flow), but the change order replayed on it missed
+sign-off setup on its own wrap path, the path of review finding CO-1::
+
+    fail setup/func/ss_100C_1v60: -0.084285 ns (at least 0),
+    u_core.mem_rd[3]$_DFFE_PP_/Q to u_ref_addr.s1_addr[5]$_DFFE_PP_/D;
+    1 of 12095 endpoints miss
+
+The base's placement decides where ``me_ref_addr`` and the core's issue
+stage stand, and with it the slack that the change order's wrap finds.
 
 5 Result
 ========
 
-No die below the released one closed on both revisions with the flow as
-released. The base alone closed at 2265 um (whole sign-off, die-area goal
-aside) and met sign-off timing by 16 ps at 2250 um, but the change order,
-whose script may not change, misses setup on every smaller base through the
-register read path, and the trial that moved ``me_regs`` to fix it met a
-slew limit that the flow cannot yet repair. The flow therefore keeps the
-plan's arrangement on the 2280 x 1520 um die. The trial scripts (the
-memories-north arrangement of ``d6f8f92`` and ``002c454``, and ``ca52c55``
-to ``e1197ff``) were withdrawn in ``2ceceec`` and ``647116c``. The next steps are a repair stage for near-limit nets on the
-routed database and the register block's region, on the 2265 um die.
+No die below the released one closed on both revisions within this
+release. The base alone closed at 2265 um (whole sign-off, die-area goal
+aside) and met sign-off timing by 16 ps at 2250 um. What bound the die is
+the change order, whose script may not change: on every smaller base it
+missed setup, first through the register read path while ``me_regs`` stood
+in the south-east pocket, and, once ``me_regs`` was drawn to the middle of
+the band, on its wrap into ``me_ref_addr`` by 84 ps. The flow therefore
+keeps the plan's arrangement on the 2280 x 1520 um die for release 1.1, and
+the trial scripts are withdrawn: the memories-north arrangement of
+``d6f8f92`` and ``002c454`` and ``ca52c55`` to ``e1197ff`` in ``2ceceec``
+and ``647116c``, and the last trial (``ea6c238``, ``8b753ab``) in
+``3be76ba``. A smaller die needs the change order's wrap and register read
+paths given slack in the base, for example by placing ``me_ref_addr``,
+``me_regs`` and the core's issue stage together, before the change order is
+replayed.
 
-The table below sets the released die against the best step.
+The table below sets the released die against the best steps.
 
-=========================  ====================  ========================
-Figure                     Released (``rel-1``)  ``s11_p1510``
-=========================  ====================  ========================
-Die (um)                   2280 x 1520           2265 x 1510
-Die area (um2)             3,465,600             3,420,150 (-1.3%)
-Base sign-off              28 passed             28 passed
-Base setup, hold (ns)      +0.212, +0.096        +0.110, +0.078
-Change order setup (ns)    +0.053                -0.391 (flow)
-=========================  ====================  ========================
+=========================  ====================  ==================  ==================  ==================
+Figure                     Released (``rel-1``)  ``s11_p1510``       ``s11_r3_1510``     ``s11_r4_1510``
+=========================  ====================  ==================  ==================  ==================
+Die (um)                   2280 x 1520           2265 x 1510         2265 x 1510         2265 x 1510
+Die area (um2)             3,465,600             3,420,150 (-1.3%)   3,420,150 (-1.3%)   3,420,150 (-1.3%)
+Base sign-off              28 passed             28 passed           timing and slews    timing and slews
+                                                                     pass; 1 marker, 3   pass; no marker
+                                                                     antennas
+Base setup, hold (ns)      +0.212, +0.096        +0.110, +0.078      +0.152, +0.056      +0.375, +0.068
+                                                                                         (flow)
+Change order setup (ns)    +0.053                -0.391 (flow)       sign-off slack      -0.084 (sign-off)
+                                                                     passes
+=========================  ====================  ==================  ==================  ==================
 
 6 Not checked
 =============
 
 The steps below 2250 um had sign-off timing only where the table says, and
-the two smallest had none. The memories-north arrangement was not taken
+the two smallest had none. Runs ``s11_r3_1510`` and ``s11_r4_1510`` had no whole sign-off, and
+the change order's clock checks on ``s11_r3_1510`` did not finish. The memories-north arrangement was not taken
 past global routing, so its power hook-up, pin access and DRC were not
 checked (design review FP-1 and FP-7). Heights between the grid steps were
 not run. The change order's sign-off was run on no smaller base but

@@ -71,3 +71,7 @@ s11_r1500,2026-12-21,ca52c55+settings,global route,-0.619,,0.082,"13,007 over ad
 s11_r1510,2026-12-21,ca52c55+settings,final,0.062,0.00,0.086,0,0,409434,22.67,register block drawn to the middle of the band on 2265 x 1510 um. sign-off timing: slack and clocks pass. slew 1.502 ns against 1.5 on a 1.5 mm net round the data memory
 s11_r1510_eco2,2026-12-21,96b5da3,final,-0.117,,0.086,0,0,,22.67,change order replayed on s11_r1510: 137 new cells in the area. flow -0.117 ns on scan_out[7] against a moved reference. sign-off slack passes. the base's slew miss remains (1.525 ns)
 s11_r2_1510,2026-12-21,63fbbe0+settings,gds,0.062,0.00,0.086,0,0,409434,22.67,as s11_r1510 with a 20% routed slew margin. the routed repair mends only broken limits, so the net round the data memory kept 1.502 ns at sign-off (electrical fails). slack passes
+s11_r3_1510,2026-12-21,ea6c238+settings,gds,0.087,0.00,0.086,0,1,409922,22.67,as s11_r1510 with the slew limit lowered by 20% while the routed repair runs (ea6c238 without its halo and last antenna pass). sign-off timing: setup +0.152 hold +0.056 and every slew within limit. the flow left 1 met1 spacing marker at the keep-out edge and 3 antenna violations. whole sign-off stopped
+s11_r3_1510_eco,2026-12-21,ea6c238+settings,gds,0.085,0.00,0.086,0,1,,22.67,change order replayed on s11_r3_1510: 137 cells in its area. sign-off slack and slews pass. the base's marker and antennas remain
+s11_r4_1510,2026-12-21,ea6c238+settings,gds,0.375,0.00,0.068,0,0,416948,22.67,as s11_r3_1510 with rows 2 um clear of the keep-out and a last antenna repair and route: no marker and no antenna violation. sign-off slack and slews pass
+s11_r4_1510_eco,2026-12-21,ea6c238+settings,gds,-0.275,,0.068,0,0,,22.67,change order replayed on s11_r4_1510: sign-off setup -0.084 ns on u_core.mem_rd[3] to u_ref_addr.s1_addr[5] (the wrap path of review finding CO-1). fails
