@@ -40,7 +40,8 @@ band's east end, where banks 5 and 7 stand turned under a memory::
     counts 378 tracks across it, so the route can't finish.
 
 In ``s11_q1485`` the core was drawn east of the data memory, next to the
-keep-out, by the data memory's second port. With the data memory moved west
+keep-out, by the data memory's second port (picture
+``memories_north_place.png``, drawn from that run's placed DEF). With the data memory moved west
 of the instruction memory (``s11_q2_1485``) 667 nets met 372 tracks. With a
 60 um channel for each port that faces another macro, the arrangement
 derives 2295 um, larger than the plan's. It was rejected.
@@ -51,27 +52,33 @@ derives 2295 um, larger than the plan's. It was rejected.
 The plan's arrangement was then taken from the smallest die that holds it
 (2207.4 um, 3.248 mm2) to 2265 um. Heights were chosen on the 6.9 um grid
 of the SRAMs' top edges, since the north row snaps down to it and a height
-between two grid steps adds only width. The figures are given below. Global
-route is after the tree and repair; "over" counts the tracks above the
-adjusted capacity.
+between two grid steps adds only width. The figures are given below.
+Global-route setup is after the tree and repair. Overflow is the router's
+congestion report, the tracks above the adjusted capacity summed by
+direction (met1 and met3 carry the horizontal tracks, met2 and met4 the
+vertical); the router does not break it down by layer. "Edges short" counts
+gcell edges with more wires than free tracks. Cell area is after the finish
+stage, taps included. A picture of each finished step is in ``steps/``,
+drawn from its final DEF.
 
-===============  ==============  =======  =============  ============  ===========  ========================
-Run              Die (um)        Start    Global route   Over          Flow slack   Sign-off timing
-                                 util.    setup (ns)     (tracks)      (ns)
-===============  ==============  =======  =============  ============  ===========  ========================
-``s11_p1471.6``  2207.4 x 1471.6 26.2%    -1.595         10,397        +0.063       not run
-``s11_p1481.7``  2222.6 x 1481.7 25.3%    -0.603         8,619         +0.133       not run
-``s11_p1488.6``  2232.9 x 1488.6 24.5%    -1.762         8,780         +0.137       hold -0.012 ns
-``s11_p1495.5``  2243.3 x 1495.5 24.0%    -1.604         10,992        +0.060       setup -0.061 ns, port
-                                                                                    skew 0.879 ns
-``s11_p1500``    2250 x 1500     23.5%    -1.848         8,938         +0.106       setup +0.016 ns
-``s11_p1510``    2265 x 1510     22.7%    -0.089         0             +0.073       every check but the
-                                                                                    die-area goal
-===============  ==============  =======  =============  ============  ===========  ========================
+===============  ==============  =======  ========  =============  =============  =======  ===========  ========================
+Run              Die (um)        Start    Cells     Global route   Overflow       Edges    Flow slack   Sign-off timing
+                                 util.    (um2)     setup (ns)     H / V          short    (ns)
+===============  ==============  =======  ========  =============  =============  =======  ===========  ========================
+``s11_p1471.6``  2207.4 x 1471.6 26.2%    405,397   -1.595         8,361 / 6,199  2        +0.063       not run
+``s11_p1481.7``  2222.6 x 1481.7 25.3%    404,850   -0.603         5,460 / 4,170  0        +0.133       not run
+``s11_p1488.6``  2232.9 x 1488.6 24.5%    409,848   -1.762         5,947 / 4,057  2        +0.137       hold -0.012 ns
+``s11_p1495.5``  2243.3 x 1495.5 24.0%    417,611   -1.604         8,215 / 4,100  0        +0.060       setup -0.061 ns, port
+                                                                                                        skew 0.879 ns
+``s11_p1500``    2250 x 1500     23.5%    412,000   -1.848         6,919 / 3,118  1        +0.106       setup +0.016 ns
+``s11_p1510``    2265 x 1510     22.7%    409,023   -0.089         4,910 / 1,597  0        +0.073       every check but the
+                                                                                                        die-area goal
+===============  ==============  =======  ========  =============  =============  =======  ===========  ========================
 
 Every step routed with no marker and met timing in the flow after repair
-on extracted wires, but only the 2265 um die reached detailed routing
-with no overflow and timing nearly met at global route. Below it, sign-off
+on extracted wires, but only the 2265 um die reached detailed routing with
+the least overflow, no edge short of free tracks and timing nearly met at
+global route; the release 1.0 layout on 2280 um had 7,099 tracks over. Below it, sign-off
 found the margins gone: one lane's adder chain 16 ps from the limit at
 2250 um, the aligner to lane 2 61 ps short at 2243 um and a fill input
 12 ps short of hold at 2233 um. The whole sign-off of ``s11_p1510`` passed

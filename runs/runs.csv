@@ -55,14 +55,14 @@ so-4,2026-12-20,81d971f,sign-off,0.491,0.00,0.085,0,0,386580,21.94,whole sign-of
 so-5,2026-12-20,eab6447,sign-off,0.212,0.00,0.096,0,0,387906,21.94,whole sign-off OPEN: 28 passed and only the die-area goal open (pending). own checks pass once the floorplan check follows delay buffers
 rel-1,2026-12-21,ac690ed,sign-off,0.212,0.00,0.096,0,0,387906,21.94,release run of the base from a clean checkout: SIGNOFF OPEN with 27 passed and the die-area goal open (lock not compared in the clone). figures equal to so-5. release bars: FAIL on goals alone
 rel-1-eco,2026-12-21,ac690ed,sign-off,0.053,0.00,0.095,0,0,389955,21.94,release run of the change order on the base's routed database: SIGNOFF OPEN with 28 passed and the die-area goal open. 249 cells added and 18 moved. release bars: FAIL on goals and on record before its row was committed
-s11_q1485,2026-12-21,d6f8f92+settings,global route,,,,"15,522 tracks over 115%",,,24.82,memories-north arrangement (bank 1 and both memories in the north row; banks 3 5 7 turned in the band) on 2228.1 x 1485.4 um. 751 nets across the east end (bank 5 bank 7 data memory) against 378 tracks. core pulled east of the data memory. rejected
-s11_q2_1485,2026-12-21,002c454+settings,global route,,,,"14,648 tracks over 115%",,,24.82,as s11_q1485 with the data memory west of the instruction memory (MY) and a 40 um gap. 667 nets across the east end against 372 tracks. rejected
-s11_p1510,2026-12-21,002c454+settings,gds,0.073,0.00,0.082,0,0,409023,22.67,plan's arrangement on 2265 x 1510 um. -0.089 ns after repair at global route with no overflow. sign-off timing setup +0.110 hold +0.078; whole sign-off in the table of signoff runs
-s11_p1500,2026-12-21,ca5f1ba+settings,final,0.106,0.00,0.095,"8,938 over adjusted capacity, 1 edge over",0,412000,23.54,plan's arrangement on 2250 x 1500 um. -1.848 ns after repair at global route. sign-off timing setup +0.016 (lane adder chain) hold +0.088
-s11_p1495.5,2026-12-21,002c454+settings,final,0.060,0.00,0.066,"10,992 over adjusted capacity",0,417611,23.98,plan's arrangement on 2243.25 x 1495.5 um. -1.604 ns after repair at global route. sign-off timing setup -0.061 (aligner to lane 2) and port skew 0.879 ns on a chain-end lane register. fails
-s11_p1488.6,2026-12-21,002c454+settings,final,0.137,0.00,0.092,"8,780 over adjusted capacity, 2 edges over",0,409848,24.54,plan's arrangement on 2232.9 x 1488.6 um. -1.762 ns after repair at global route. sign-off timing setup +0.238 hold -0.012 (fill_data[8] to the fill buffer). fails
-s11_p1481.7,2026-12-21,002c454+settings,final,0.133,0.00,0.097,"8,619 over adjusted capacity",0,404850,25.27,plan's arrangement on 2222.55 x 1481.7 um. -0.603 ns after repair at global route. sign-off timing not run
-s11_p1471.6,2026-12-21,002c454+settings,final,0.063,0.00,0.076,"10,397 over adjusted capacity, 2 edges over",0,405397,26.20,plan's arrangement on the smallest die that holds it (2207.4 x 1471.6 um). -1.595 ns after repair at global route. sign-off timing not run
+s11_q1485,2026-12-21,d6f8f92+settings,global route,,,,"17,538 / 6,586 over adjusted capacity (H / V), global route failed",,,24.82,memories-north arrangement (bank 1 and both memories in the north row; banks 3 5 7 turned in the band) on 2228.1 x 1485.4 um. 751 nets across the east end (bank 5 bank 7 data memory) against 378 tracks. core pulled east of the data memory. rejected
+s11_q2_1485,2026-12-21,002c454+settings,global route,,,,"13,585 / 8,667 over adjusted capacity (H / V), global route failed",,,24.82,as s11_q1485 with the data memory west of the instruction memory (MY) and a 40 um gap. 667 nets across the east end against 372 tracks. rejected
+s11_p1510,2026-12-21,002c454+settings,gds,0.073,0.00,0.082,"4,910 / 1,597 over adjusted capacity (H / V), 0 edges short",0,409023,22.67,plan's arrangement on 2265 x 1510 um. -0.089 ns after repair at global route with no overflow. sign-off timing setup +0.110 hold +0.078; whole sign-off in the table of signoff runs
+s11_p1500,2026-12-21,ca5f1ba+settings,final,0.106,0.00,0.095,"6,919 / 3,118 over adjusted capacity (H / V), 1 edge short",0,412000,23.54,plan's arrangement on 2250 x 1500 um. -1.848 ns after repair at global route. sign-off timing setup +0.016 (lane adder chain) hold +0.088
+s11_p1495.5,2026-12-21,002c454+settings,final,0.060,0.00,0.066,"8,215 / 4,100 over adjusted capacity (H / V), 0 edges short",0,417611,23.98,plan's arrangement on 2243.25 x 1495.5 um. -1.604 ns after repair at global route. sign-off timing setup -0.061 (aligner to lane 2) and port skew 0.879 ns on a chain-end lane register. fails
+s11_p1488.6,2026-12-21,002c454+settings,final,0.137,0.00,0.092,"5,947 / 4,057 over adjusted capacity (H / V), 2 edges short",0,409848,24.54,plan's arrangement on 2232.9 x 1488.6 um. -1.762 ns after repair at global route. sign-off timing setup +0.238 hold -0.012 (fill_data[8] to the fill buffer). fails
+s11_p1481.7,2026-12-21,002c454+settings,final,0.133,0.00,0.097,"5,460 / 4,170 over adjusted capacity (H / V), 0 edges short",0,404850,25.27,plan's arrangement on 2222.55 x 1481.7 um. -0.603 ns after repair at global route. sign-off timing not run
+s11_p1471.6,2026-12-21,002c454+settings,final,0.063,0.00,0.076,"8,361 / 6,199 over adjusted capacity (H / V), 2 edges short",0,405397,26.20,plan's arrangement on the smallest die that holds it (2207.4 x 1471.6 um). -1.595 ns after repair at global route. sign-off timing not run
 s11_p1510_eco,2026-12-21,002c454+settings,final,-0.391,-0.54,0.082,0,0,,22.67,change order replayed on s11_p1510: data memory port 1 to u_core.wb_memory[6] through the register read gates. fails
 s11_p1510_eco2,2026-12-21,96b5da3,final,-0.313,,0.082,0,0,,22.67,as s11_p1510_eco with the routed repair priced for room. fails
 s11_p1500_eco,2026-12-21,002c454+settings,final,-0.215,,0.096,0,0,,23.54,change order replayed on s11_p1500: same path. fails
