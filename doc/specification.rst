@@ -453,12 +453,12 @@ Each arrangement's smallest 3:2 die follows from two bounds. The first is
 geometric: the macros (bank 479.78 x 397.5 um, memory 683.1 x 416.54 um)
 with their gaps and channels (25 um outer channels, 10 um read gaps, 15 um
 write gaps, 30 um from a memory to the die edge, 25 um between macros whose
-facing sides carry different ports, 40 um between two turned banks) and the
-keep-out must fit. The second is the datapath block, the band's free
+facing sides carry different ports) and the keep-out must fit. The second is the datapath block, the band's free
 rectangle that holds the lanes, the aligner, the VRF, the tracker and the
 core. The 2280 x 1520 um layout held those cells in an 853.3 x 665.1 um
-block at 54.5% and closed with +0.21 ns, while 57.0% on the 2250 um die
-missed sign-off by 0.10 ns and 63.3% on the 2207 um die did not route. The
+block at 54.5% and closed with +0.21 ns, while in release 1.0 57.0% on the
+2250 um die missed sign-off by 0.10 ns and 63.3% on the 2207 um die did not
+route. The
 block must therefore hold 309,300 um2 of cells at 55% or less. A port that
 faces another macro across the band needs a channel of 60 um for its wires
 and capture flops.

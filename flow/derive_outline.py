@@ -13,6 +13,7 @@ OUTER_CHANNEL = 25.0
 EDGE_CHANNEL = 30.0
 READ_GAP = 10.0
 WRITE_GAP = 15.0
+MIXED_GAP = 25.0
 GRID_PITCH = 6.9
 GRID_OFFSET = 0.8
 ASPECT = 1.5
@@ -171,8 +172,8 @@ def memories_north(width):
                (READ_GAP, WRITE_GAP, READ_GAP))
     north_top = top_on_grid(layout.height - OUTER_CHANNEL, "down")
     bank1 = layout.place("bank1", west, north_top - BANK[1], BANK)
-    imem = layout.place("imem", bank1[2] + WRITE_GAP, north_top - MEMORY[1], MEMORY)
-    dmem = layout.place("dmem", imem[2] + WRITE_GAP, north_top - MEMORY[1], MEMORY)
+    imem = layout.place("imem", bank1[2] + MIXED_GAP, north_top - MEMORY[1], MEMORY)
+    dmem = layout.place("dmem", imem[2] + MIXED_GAP, north_top - MEMORY[1], MEMORY)
     if dmem[2] + OUTER_CHANNEL > layout.keepout[0]:
         layout.problems.append("north row reaches the keep-out")
     band_y0, band_y1 = south_top, imem[1]
