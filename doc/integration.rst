@@ -15,8 +15,9 @@ on a die of 2280.00 x 1520.00 um. Signals are routed on met1 to met4, and
 met5 carries only the supply straps. The block runs on two asynchronous
 clocks, ``clk`` for the core and ``rclk`` for the register port.
 
-Every figure in this document comes from the base layout of sign-off run
-so-5, built at commit ``eab6447``. The ports and registers are described in
+Every figure in this document comes from the base layout of release run
+rel-2, built at commit ``66edf1c``, whose DEF equals that of sign-off run
+so-5 and release run rel-1 byte for byte. The ports and registers are described in
 "Innsbruck-ME interfaces", and the clocks, resets and modes in section 2 of
 "Innsbruck-ME motion-estimation engine" (the specification).
 
@@ -256,7 +257,7 @@ The views are checked before they are delivered. The abstract is read back
 and compared with the layout (size, every pin shape, the edge of every
 signal pin and the free keep-out). Each model is read into OpenSTA and its
 clock-to-output at ``res_data[0]`` is compared with flat timing, within 6
-ps on so-5. The netlist without supply pins is timed with each extraction
+ps on rel-2. The netlist without supply pins is timed with each extraction
 and each mode's constraints. Every net of the extractions is found in it,
 and each of the 389 drivers without parasitics drives nothing. Most of them
 are the unused read data pins of the macros' read-write ports. The slack of

@@ -75,3 +75,5 @@ s11_r3_1510,2026-12-21,ea6c238+settings,gds,0.087,0.00,0.086,0,1,409922,22.67,as
 s11_r3_1510_eco,2026-12-21,ea6c238+settings,gds,0.085,0.00,0.086,0,1,,22.67,change order replayed on s11_r3_1510: 137 cells in its area. sign-off slack and slews pass. the base's marker and antennas remain
 s11_r4_1510,2026-12-21,ea6c238+settings,gds,0.375,0.00,0.068,0,0,416948,22.67,as s11_r3_1510 with rows 2 um clear of the keep-out and a last antenna repair and route: no marker and no antenna violation. sign-off slack and slews pass
 s11_r4_1510_eco,2026-12-21,ea6c238+settings,gds,-0.275,,0.068,0,0,,22.67,change order replayed on s11_r4_1510: sign-off setup -0.084 ns on u_core.mem_rd[3] to u_ref_addr.s1_addr[5] (the wrap path of review finding CO-1). fails
+rel-2,2026-12-21,66edf1c,sign-off,0.212,0.00,0.096,0,0,387906,21.94,release 1.1 run of the base from a clean checkout of one commit: SIGNOFF OPEN with 27 passed and the die-area goal open (lock not compared in the clone). DEF equal to rel-1 and so-5. release bars: FAIL on goals alone
+rel-2-eco,2026-12-21,66edf1c,sign-off,0.053,0.00,0.095,0,0,389955,21.94,release 1.1 run of the change order: SIGNOFF OPEN with 28 passed and the die-area goal open. 249 cells added and 18 moved. ring mode at depth 32 measured (906 cycles)

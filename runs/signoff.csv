@@ -13,6 +13,7 @@ innsbruck_me,setup_slack_ns,0.211863
 innsbruck_me,synth_cells,27512
 innsbruck_me,timed_endpoints,24956
 innsbruck_me,wire_length_um,2.81805e+06
+innsbruck_me-eco,bench_ring_search_cycles_32,906
 innsbruck_me-eco,bench_search_cycles,678
 innsbruck_me-eco,cell_area_um2,389955
 innsbruck_me-eco,core_area_um2,3.43938e+06
