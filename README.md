@@ -95,8 +95,8 @@ Known weaknesses, found by the bench, the reviews or by reading:
 * The placement does not hold `me_regs` beside `me_ref_addr`, as the plan
   asks: it lies in the pocket east of the south row, about 900 um from the
   low-density area, so the change order's register read gates stand beside
-  it and only its wrap, decode and flops use the area. This is also what
-  keeps the change order from a smaller die.
+  it and only its wrap, decode and flops use the area. That register read
+  path and the wrap are what keep the change order from a smaller die.
 * The routed repair acts only on broken slew limits, so a net the flow
   reads just inside the limit can exceed it at sign-off; on the released
   die every slew passes.
