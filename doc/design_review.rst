@@ -142,7 +142,7 @@ FP-4   minor     The die rests on the density bound alone; the      The step run
 FP-5   minor     Bank 3 holds pixels 12 to 15 at the block's west   Not built                                       not laid out
                  edge, which spreads one aligner output's inputs
                  over 939 um
-FP-6   minor     The instruction memory's fetch address pins 7     Not built                                       not laid out
+FP-6   minor     The instruction memory's fetch address pins 7      Not built                                       not laid out
                  and 8 lie on its north face, 510 um beyond the
                  datapath
 FP-7   minor     Pin access on turned banks' met4 pins is not       Not built                                       not laid out
@@ -155,4 +155,95 @@ FP-10  minor     The utilization target of 46% is missed (24.8%)    Unchanged ca
                                                                     pending
 FP-11  minor     Pin edges of the clocks, resets and test pins are  Stated in the interface; the arrangement was    not laid out
                  not stated in section 10.4                         rejected
+=====  ========  =================================================  ==============================================  ==========================================
+
+4 Spare cells and STATUS fix
+============================
+
+The spare cells (specification section 10.5) and the STATUS fix (section
+8.1) change the base layout and the register block of both revisions. They
+were reviewed before layout by a review that had only the statement of
+work, the specification and Innsbruck-ME interfaces, and worked cases
+through them. Its findings are given below in the same form.
+
+=====  ========  =================================================  ==============================================  ==========================================
+ID     Severity  Failing case                                       Fix or reason                                   Covered by
+=====  ========  =================================================  ==============================================  ==========================================
+SC-1   serious   The host clears RUN in mid-search, so no EBREAK    RUNNING reads RUN and not HALTED, so a host     bench ``status`` on both fixed revisions
+                 sets HALTED. A RUNNING held until HALTED rises     write that clears RUN drops it in the next      (halt sweep, RUN cleared while ``me.out``
+                 then stays 1, and a host that polls for it to      core cycle, as in the released revisions        stalls, reset of each domain)
+                 fall waits forever
+SC-2   serious   The locked bench cannot carry the new STATUS. It   The fix has its own patch of the RTL, the       the fix's bench patch on both revisions
+                 cannot be changed, and the change order's bench    model, the interface table and the bench,       (bench ``status``, and the change order's
+                 expects RUNNING to fall while EBREAK drains        applied to copies of both revisions, after the  halt sweep brought to the fixed table)
+                                                                    change order's patch in its revision
+SC-3   serious   Clusters that serve ``me_ref_addr`` would stand    No cluster in the change order's area, a pin    ``make check-floorplan``, and
+                 in the 40 x 40 um area kept for the change order,  gap, a channel, a read strip or the aligner's   ``check-floorplan-bad`` with one cluster
+                 or on the read bus and the aligner's fan-out. Its  fan-out, and 5 um kept from each                moved into the change order's area; the
+                 wrap into ``me_ref_addr`` already misses setup on  (specification section 10.5)                    change order replayed on the base with
+                 the 2265 um die                                                                                    spares (``make eco-check``, goal of 400
+                                                                                                                    cells)
+SC-4   serious   Spare flops with a tied clock leave 228 data,      The spare flop is clocked from ``clk`` as a     the flow's unconstrained-endpoint check in
+                 scan-data and scan-enable pins (three on each of   leaf of its tree, and clusters are inserted     CI; sign-off ``constrained`` on the base
+                 76 flops) without a clock, so they are             before global placement, so every timed         with spares
+                 unconstrained endpoints                            netlist holds them
+SC-5   minor     A change that uses a spare flop and connects only  The change also connects the flop's reset as    chain check of the scan shift simulation
+                 its data and clock leaves a state bit without      SC-10 gives it and splices the flop into the    (``make scan-shift``), which counts every
+                 reset and outside every chain, and the chain       nearest ``clk`` chain                           clocked flop outside the spares against
+                 flush still passes                                                                                 the flushed chain lengths
+SC-6   serious   The datapath block held its cells at 54.5% and     Not adopted. The 41 clusters in the block add   global route overflow and sign-off
+                 must stay at 55% or less (specification section    4,977 um2 (0.9 points), but carry only tie      ``slack`` and ``routing`` on the base with
+                 10.3). At 121 um2 a cluster, 24 clusters take the  wires a few microns long, while the bound       spares; cluster count by region in
+                 853.3 x 665.1 um block past that bound. The 150    stands for the routing demand of logic. The     ``make check-floorplan``
+                 um grid alone puts about 25 there, before the      layout with them is judged by global route and
+                 finer grids of ``me_core``, ``me_ref_addr`` and    sign-off
+                 ``me_tracker``
+SC-7   serious   A host write of CTRL performed in cycle 2 of a     Interface section 4.3 states the outcome of a   bench ``status`` on both fixed revisions,
+                 halt, as EBREAK leaves WB, has no stated outcome.  CTRL write in each cycle of a halt. RUN and     with CTRL written 1 and 0 in each halt
+                 If the write's RUN and the EBREAK's HALTED both    HALTED are never 1 together, which RUN and not  cycle from 0 to 3
+                 take effect, the program restarts with HALTED at   HALTED relies on
+                 1, and the fixed RUNNING reads 0 while it runs
+SC-8   minor     Repair after the clusters are placed treats them   Spare gates, tie cells and tie nets are marked  ``make check-floorplan`` (13 cells and one
+                 as logic. Buffer removal deletes each spare        don't-touch when they are inserted, so no       tie cell in each cluster of the placed
+                 ``buf_4`` (tied input, open output), and           repair removes, resizes or splits them. The     base)
+                 tie-fanout repair gives each of the 25 pins on a   spare flop is left free, because the tree
+                 cluster's low tie its own tie cell, about 1,900    builder must hang it on a leaf
+                 cells outside the spare count
+SC-9   minor     A cluster row of about 29 um spans a tap           Clusters are placed after tap and end-cap       sign-off ``placement`` on the base with
+                 position. Fixed spares placed before the taps      insertion, on free sites between the taps       spares
+                 leave that stretch of row without a tap, or a tap
+                 on top of a spare
+SC-10  minor     A fix that needs a flop ahead of a bank pin, such  A used spare flop takes the fixed RTL's reset:  sign-off ``equiv`` on each fixed revision,
+                 as an address bit, and gives the spare flop the    the core reset for a select, a valid flag or a  which compares each register's reset;
+                 core reset clears it in mid-access, against the    state bit, and the cluster's high tie           ``make reset-x`` on each revision
+                 rule of DR-4 that only selects and valid flags     otherwise
+                 reset
+SC-11  minor     The chain check leaves out flops named             The check takes a spare flop as unused only     ``make scan-shift`` on each revision, seen
+                 ``spare_*``. A used spare flop keeps its name, so  while its output drives nothing, and counts     to fail once on a spare flop whose output
+                 one left outside every chain (SC-5) passes unseen  every other flop                                is connected and which no chain passes
+                                                                                                                    through
+SC-12  minor     The netlist with spares holds 76 flops and 836     Spares drive nothing, so they are proved        sign-off ``equiv`` and ``rtl`` on the base
+                 gates with no counterpart in the RTL or the        unobservable and are listed nowhere. A used     with spares; the equivalence proof of each
+                 synthesized netlist, and the proofs compare        spare is proved as part of the logic it drives  fixed revision
+                 register by register. A proof that needs every
+                 register matched fails on the spare flops
+SC-13  minor     A host written for the fixed table takes RUNNING   Not adopted. A host that reads STATUS again     not covered (host software)
+                 0 with HALTED 0 as a host stop. On a part of       after RUNNING falls sees HALTED on every
+                 release 1.1 it reads that during the drain and     release, because an access lasts far longer
+                 reports a stop for a program that ended, and no    than the drain (interface section 4.3)
+                 register shows the release
+SC-14  minor     A fix that reruns the flow's finishing steps       The fix edits only connections and wires of     sign-off ``frozen`` (base layers and
+                 removes and inserts fill and decap cells around    the routed database, and every cell, fill       placement) on each fixed revision
+                 the rewired cells, which changes the layers below  included, keeps its place
+                 metal
+SC-15  minor     Every spare flop is on ``clk``. A change to the    Not adopted. The ``rclk`` side holds only the   not covered
+                 register port's ``rclk`` logic near the register   handshake, which is not among the likely
+                 pins finds no spare flop on its clock, and moving  changes of specification section 10.5
+                 a spare's clock pin to an ``rclk`` leaf changes
+                 the frozen tree
+SC-16  minor     The finer grid follows the module boxes of the     No change. The 150 um grid keeps a cluster      the edit-list script's own check (its stop
+                 released layout, but fixed clusters change the     within about 110 um of most cells, and an edit  when no spare within reach holds a cell)
+                 placement. ``me_regs``, which the placer put in    stops where none is within reach
+                 the pocket east of the south row without a
+                 region, can move off its finer grid
 =====  ========  =================================================  ==============================================  ==========================================

@@ -179,27 +179,50 @@ The program reads the same registers with loads at byte address
 
 The core domain performs each register access in one core cycle. A read
 returns the register as it stands in that cycle, and a write takes effect
-at the end of it. While an EBREAK drains, STATUS shows neither RUNNING nor
-HALTED for two core cycles, and CTRL.RUN still reads 1 in both. The table
-below gives the bits in each cycle, counted from the cycle in which EBREAK
-is in EX.
+at the end of it.
 
-=========================  ========  =======  ======
-Core cycle                 CTRL.RUN  RUNNING  HALTED
-=========================  ========  =======  ======
-0, EBREAK in EX            1         1        0
-1, EBREAK in MEM           1         0        0
-2, EBREAK in WB            1         0        0
-3 and later                0         0        1
-=========================  ========  =======  ======
+RUNNING differs between the revisions. With the STATUS fix, which both
+revisions of release 1.2 carry as a metal-only change, RUNNING reads 1 in
+every core cycle in which RUN is 1 and HALTED is 0. Without it (the base
+and the change order as released in 1.1), RUNNING also falls while an
+EBREAK drains, so STATUS shows neither RUNNING nor HALTED for two core
+cycles. The table below gives the bits in each cycle of a halt, counted from
+the cycle in which EBREAK is in EX.
+
+=========================  ========  =================  ================  ======
+Core cycle                 CTRL.RUN  RUNNING, with fix  RUNNING, without  HALTED
+=========================  ========  =================  ================  ======
+0, EBREAK in EX            1         1                  1                 0
+1, EBREAK in MEM           1         1                  0                 0
+2, EBREAK in WB            1         1                  0                 0
+3 and later                0         0                  0                 1
+=========================  ========  =================  ================  ======
 
 By cycle 1 every instruction before the EBREAK has made its stores and
-result-FIFO pushes, and no later instruction executes. A host that has set
-RUN and then reads RUNNING and HALTED both as 0 can therefore conclude
-that the program has ended. Its next read of STATUS shows HALTED as 1,
-because an access lasts far longer than two core cycles. Both bits also
-read 0 after a core reset and after the host has stopped a running program
-by clearing RUN.
+result-FIFO pushes, and no later instruction executes. With the fix, a host
+that has set RUN sees RUNNING until the cycle in which HALTED rises, and the
+two bits never read 0 together between the start and the halt. Without it,
+a host that reads both bits as 0 after setting RUN can conclude that the
+program has ended, and its next read of STATUS shows HALTED as 1, because
+an access lasts far longer than two core cycles.
+
+A host write of CTRL performed in cycle 2 is ignored, because EBREAK
+clears RUN and sets HALTED in that cycle, so RUN and HALTED are never 1
+together. A write of 0 in cycle 0 or 1 stops the core before the EBREAK
+completes, and HALTED stays 0. A write of 1 while RUN is 1 changes nothing,
+so in cycle 0 or 1 it leaves the halt to complete.
+
+A host write that clears RUN also clears RUNNING from the next core cycle
+on, in every revision, and leaves HALTED as it was. Both bits read 0 after
+a core reset and after the host has stopped a running program. A register
+port reset changes neither bit.
+
+When the host clears RUN while the core is stalled on ``me.out`` because
+the result FIFO is full, the stalled ``me.out`` is discarded and pushes no
+word. The words already in the FIFO stay there and leave on the result port
+as ``res_ready`` allows. Until then STATUS reads RUNNING 0, HALTED 0,
+RESULTS_EMPTY 0 and the FIFO level, and BLOCKS counts each word as it
+leaves. A later write of 1 to RUN does not empty the FIFO.
 
 4.4 Window depth
 ----------------

@@ -356,6 +356,26 @@ against 678 in the base revision, within the limit of 1,100. At the
 smallest legal depth, 32, the next block's sixteen rows can load only after
 ``me.best``, and twelve more blocks measure 906 cycles.
 
+8.1 STATUS fix
+--------------
+
+The STATUS fix is the first metal-only change, made on both revisions from
+release 1.2. In the released revisions RUNNING is the core's own run state,
+which falls when EBREAK leaves EX, while the register block clears RUN and
+sets HALTED two core cycles later, when EBREAK leaves WB. For those two
+cycles STATUS reads neither RUNNING nor HALTED. The fix takes RUNNING from
+the register block itself, as RUN and not HALTED, so RUNNING holds until
+HALTED rises and falls in the same cycle as RUN after a host write. The
+core's run-state output is then unused and is removed. Section 4.3 of
+Innsbruck-ME interfaces gives STATUS in each cycle of a halt for both forms.
+
+The fix changes one bit of the register read word, which feeds the register
+port's read data and the core's load path. It is made on each revision's
+routed database from spare cells (section 10.5), with no cell added, moved
+or resized. The netlists of the fixed RTL and the routed layout give the
+edit list, and the equivalence checker proves the patched netlist equal to
+the fixed RTL.
+
 9 Size and lane count
 =====================
 
@@ -511,3 +531,56 @@ that faces another macro makes the die 2295 x 1530 um, larger than the
 plan's. The trial runs confirmed the east end as the bound: global routing
 overflowed there with either memory in the east slot (751 and 667 nets
 across about 375 tracks). The arrangement was therefore rejected.
+
+10.5 Spare cells
+----------------
+
+Spare cells let a late logic change be made in metal alone. They stand in
+clusters, each of which can rebuild a small piece of control or decode
+logic, a comparison or a select. The table below gives one cluster. Gates
+have drive 2, so that a spare can drive a rewired net across its
+neighbourhood, and the buffer has drive 4 for a longer net.
+
+==============  ==========  =====  ==========================================
+Kind            Cell        Count  Serves
+==============  ==========  =====  ==========================================
+Inverter        inv_2       2      polarity of any rewired signal
+NAND2, NOR2     nand2_2,    2, 2   decode, enables, AND and OR terms
+                nor2_2
+AOI21, OAI21    a21oi_2,    1, 1   a gated term with an override
+                o21ai_2
+MUX2            mux2_2      1      select, hold or bypass of a register input
+XOR2            xor2_2      1      equality and bit compare
+Buffer          buf_4       1      a long or heavily loaded rewired net
+Scan flop       sdfrtp_2    1      a new state bit with the core reset
+Tie cell        conb_1      1      the constants of the cluster
+==============  ==========  =====  ==========================================
+
+The logic most likely to change is the core's control and the register
+block's decode, the address and compare logic ahead of the reference banks,
+the result FIFO's control, the tracker and the fill path. Their modules are
+``me_core``, ``me_regs``, ``me_result``, ``me_ref_addr``, ``me_tracker`` and
+``me_fill``. A grid of one cluster per 150 x 150 um covers the standard-cell
+area, and a finer grid of about 100 um covers the box that holds the middle
+80% of each such module's flops in the released layout. A grid point that
+falls on a macro or a kept area moves to the nearest clear footprint within
+75 um or is dropped, and a point within 50 um of an earlier cluster is
+dropped. A cluster takes up to four rows of about 29 um.
+
+No cluster stands in a macro's pin gap or in any other channel of section
+10.1, in the 60 um strips along the read edges of both bank rows where the
+256-bit read bus and its capture flops lie, in the aligner's output fan-out
+(730 to 1160 um by 720 to 830 um), or in the low-density area kept for the
+change order. Each keeps 5 um from these areas, so the clusters that serve
+``me_ref_addr``, ``me_tracker`` and ``me_result`` stand just beside the
+read strip and the low-density area.
+
+The clusters are placed as fixed cells at the floorplan stage, before global
+placement, so every netlist that sign-off and the tests read holds them.
+Each spare input is tied through the cluster's tie cell, the flop's reset to
+its high output and every other input to its low output. Outputs are open.
+The spare flop is clocked from the core clock, so the clock tree hangs it on
+a nearby leaf, and it has a timed data pin like any other. Spares are named
+``spare_*``, belong to no scan chain and are counted apart from the
+synthesized cells. On the 2280 x 1520 um die the plan gives 76 clusters of
+13 cells, 988 cells and 9,224 um2, 3.2% of the synthesized cell area.
