@@ -17,6 +17,7 @@ import klayout.lay as lay
 # The first match wins. Cells without a module prefix are repair buffers and
 # tie cells added at the top level.
 GROUPS = [
+    ("spare cells",      r"^spare_",                       0x000000),
     ("lanes",            r"^g_lane",                       0xD7301F),
     ("aligner",          r"^u_align\.",                    0xF28E2B),
     ("vector registers", r"^u_vrf\.",                      0x2E8B3C),

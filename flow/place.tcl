@@ -5,7 +5,7 @@
 source [file join [file dirname [file normalize [info script]]] settings.tcl]
 
 set_thread_count $place(threads)
-open_stage $floorplan_dir/3_scan_insert.odb
+open_stage $floorplan_dir/3_spares.odb
 
 # conb_1 beside some cells breaks npc.2
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

@@ -12,16 +12,17 @@ set dbu   [$block getDbUnitsPerMicron]
 # ----------------------------------------------------------------------------
 
 # Follow a clock pin back through buffers, inverters and clock gates to a
-# port. Returns {port inverted}, or {} where the clock comes from logic.
+# port. Returns {port inverted gated}, or {} where the clock comes from logic.
 proc clock_source {net} {
   set inverted 0
+  set gated 0
   for {set depth 0} {$depth < 64} {incr depth} {
     if {$net eq "NULL" || $net eq ""} {
       return {}
     }
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "INPUT"} {
-        return [list [$bterm getName] $inverted]
+        return [list [$bterm getName] $inverted $gated]
       }
     }
     set driver {}
@@ -38,6 +39,7 @@ proc clock_source {net} {
     set master [[$inst getMaster] getName]
     if {[regexp {__(s?dlclkp|dlclkp)_} $master]} {
       set net [[$inst findITerm CLK] getNet]
+      set gated 1
     } elseif {[regexp {__(clk)?inv_} $master]} {
       set net [[$inst findITerm A] getNet]
       set inverted [expr {!$inverted}]
@@ -50,10 +52,14 @@ proc clock_source {net} {
   return {}
 }
 
+# Spare flops stay out of the chains
 set flops {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master findMTerm SCD] eq "NULL" || [$master findMTerm SCE] eq "NULL"} {
+    continue
+  }
+  if {[string match spare_* [$inst getName]]} {
     continue
   }
   set clock_pin [$inst findITerm CLK]
@@ -66,10 +72,10 @@ foreach inst [$block getInsts] {
   if {$source eq ""} {
     error "no clock port found behind [$inst getName]"
   }
-  lassign $source port inverted
+  lassign $source port inverted gated
   set falling [expr {$falling ^ $inverted}]
   lassign [$inst getLocation] x y
-  lappend domain($port) [list $inst $x $y $falling]
+  lappend domain($port) [list $inst $x $y $falling $gated]
 }
 
 foreach port [array names domain] {
@@ -131,6 +137,28 @@ proc arrange_chain {members} {
   }
   if {[sync_first_stage [lindex [lindex $chain end] 0]]} {
     error "every flop of a chain is a synchronizer first stage"
+  }
+
+  # The ends are port registers of scan_in and scan_out. Behind a clock
+  # gate their subtree can arrive over 0.3 ns after the mean, so the flop
+  # outside a gate nearest to each end in chain order takes its place.
+  set lead [llength $falling]
+  if {$lead == 0 && [lindex $chain 0 4]} {
+    for {set i 1} {$i < [llength $chain]} {incr i} {
+      if {![lindex $chain $i 4]} {
+        set chain [linsert [lreplace $chain $i $i] 0 [lindex $chain $i]]
+        break
+      }
+    }
+  }
+  if {[lindex $chain end 4]} {
+    for {set i [expr {[llength $chain] - 2}]} {$i > 0} {incr i -1} {
+      set flop [lindex $chain $i]
+      if {![lindex $flop 4] && ![lindex $flop 3] && ![sync_first_stage [lindex $flop 0]]} {
+        set chain [concat [lreplace $chain $i $i] [list $flop]]
+        break
+      }
+    }
   }
   return $chain
 }

@@ -148,6 +148,48 @@ set scan(rclk_chain)  8
 set scan(sync_first)  {*stage1*}
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Cluster contents: kind, cell, count. Gates are of drive 2.
+set spare(cells) {
+  inv    sky130_fd_sc_hd__inv_2     2
+  nand2  sky130_fd_sc_hd__nand2_2   2
+  nor2   sky130_fd_sc_hd__nor2_2    2
+  aoi21  sky130_fd_sc_hd__a21oi_2   1
+  oai21  sky130_fd_sc_hd__o21ai_2   1
+  mux2   sky130_fd_sc_hd__mux2_2    1
+  xor2   sky130_fd_sc_hd__xor2_2    1
+  buf    sky130_fd_sc_hd__buf_4     1
+  dff    sky130_fd_sc_hd__sdfrtp_2  1
+}
+set spare(tie)          sky130_fd_sc_hd__conb_1
+set spare(clock_port)   clk
+# One cluster per grid square of standard-cell area, and a finer grid over
+# the boxes of the modules most likely to change
+set spare(grid_pitch)   150.0
+set spare(module_pitch) 100.0
+set spare(merge)        50.0
+set spare(search)       75.0
+# Flop boxes (10th to 90th percentile) of the modules in the layout of
+# release 1.1, in um: module, instance pattern, x0 y0 x1 y1
+set spare(modules) {
+  me_core     u_core.*      998  465 1498  900
+  me_regs     u_regs.*     1979  234 2210  503
+  me_result   u_result.*   1488  452 1619  528
+  me_ref_addr u_ref_addr.*  750  435 1293  672
+  me_tracker  u_tracker.*   731  468  853  522
+  me_fill     u_fill.*       30  500  478  533
+}
+# Kept clear beyond the soft blockages of the floorplan (macro pin gaps and
+# the low-density area): the strips of the reference read buses along both
+# bank rows, and the aligner's output fan-out, in um from the band's edges
+# and as a box. Clusters keep spare(clearance) from every such area.
+set spare(read_strip)   60.0
+set spare(align_box)    {730 720 1160 830}
+set spare(clearance)    5.0
+
+# ----------------------------------------------------------------------------
 # Placement and routing layers
 # ----------------------------------------------------------------------------
 
