@@ -39,7 +39,8 @@ pnr-force:
 FLOORPLAN_INPUTS   = $(PNR_NETLIST) flow/floorplan.tcl flow/settings.tcl
 POWER_GRID_INPUTS  = $(FLOORPLAN_DIR)/1_floorplan.odb flow/power_grid.tcl flow/settings.tcl
 SCAN_INPUTS        = $(FLOORPLAN_DIR)/2_power_grid.odb flow/scan_insert.tcl flow/settings.tcl
-PLACE_INPUTS       = $(FLOORPLAN_DIR)/3_scan_insert.odb $(FLOORPLAN_DIR)/regions.tcl flow/place.tcl flow/scan_stitch.tcl \
+SPARES_INPUTS      = $(FLOORPLAN_DIR)/3_scan_insert.odb flow/spares.tcl flow/settings.tcl
+PLACE_INPUTS       = $(FLOORPLAN_DIR)/3_spares.odb $(FLOORPLAN_DIR)/regions.tcl flow/place.tcl flow/scan_stitch.tcl \
                      flow/settings.tcl constraints/func.sdc constraints/common.tcl
 REPAIR_INPUTS      = $(PLACE_DIR)/4_detail_place.odb flow/repair_place.tcl flow/settings.tcl \
                      constraints/func.sdc constraints/common.tcl
@@ -55,7 +56,10 @@ $(FLOORPLAN_DIR)/2_power_grid.sha256: $(FLOORPLAN_DIR)/1_floorplan.odb pnr-force
 $(FLOORPLAN_DIR)/3_scan_insert.sha256: $(FLOORPLAN_DIR)/2_power_grid.odb pnr-force
 	$(call pnr_stamp,$(SCAN_INPUTS))
 
-$(PLACE_DIR)/4_detail_place.sha256: $(FLOORPLAN_DIR)/3_scan_insert.odb pnr-force
+$(FLOORPLAN_DIR)/3_spares.sha256: $(FLOORPLAN_DIR)/3_scan_insert.odb pnr-force
+	$(call pnr_stamp,$(SPARES_INPUTS))
+
+$(PLACE_DIR)/4_detail_place.sha256: $(FLOORPLAN_DIR)/3_spares.odb pnr-force
 	$(call pnr_stamp,$(PLACE_INPUTS))
 
 $(PLACE_DIR)/5_place.sha256: $(PLACE_DIR)/4_detail_place.odb pnr-force
@@ -78,6 +82,9 @@ $(FLOORPLAN_DIR)/2_power_grid.odb: $(FLOORPLAN_DIR)/2_power_grid.sha256
 $(FLOORPLAN_DIR)/3_scan_insert.odb: $(FLOORPLAN_DIR)/3_scan_insert.sha256
 	$(PNR_ENV) $(LAYOUT_CMD) -log $(@D)/3_scan_insert.log flow/scan_insert.tcl
 
+$(FLOORPLAN_DIR)/3_spares.odb: $(FLOORPLAN_DIR)/3_spares.sha256
+	$(PNR_ENV) $(LAYOUT_CMD) -log $(@D)/3_spares.log flow/spares.tcl
+
 $(PLACE_DIR)/4_detail_place.odb: $(PLACE_DIR)/4_detail_place.sha256
 	$(PNR_ENV) $(LAYOUT_CMD) -log $(@D)/4_detail_place.log flow/place.tcl
 
@@ -95,7 +102,7 @@ $(PNR_REPORTS)/power_sources.toml: $(FLOORPLAN_DIR)/2_power_grid.odb flow/power_
 	$(PNR_ENV) $(LAYOUT_CMD) -log $(PNR_REPORTS)/power_sources.log flow/power_sources.tcl
 
 .PHONY: floorplan place place-report power-sources check-floorplan
-floorplan: $(FLOORPLAN_DIR)/3_scan_insert.odb
+floorplan: $(FLOORPLAN_DIR)/3_spares.odb
 place: $(PLACE_DIR)/5_place.odb
 place-report: $(PNR_REPORTS)/place.log
 power-sources: $(PNR_REPORTS)/power_sources.toml

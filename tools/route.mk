@@ -88,7 +88,7 @@ picture-final: $(FINAL_DIR)/final.odb
 	  --out $(PICTURE_FINAL) --title "$(PICTURE_TITLE)"
 
 # Cell area by insertion kind at each saved stage
-GROWTH_STAGES := floorplan/1_floorplan floorplan/3_scan_insert place/4_global_stitched place/4_detail_place \
+GROWTH_STAGES := floorplan/1_floorplan floorplan/3_scan_insert floorplan/3_spares place/4_global_stitched place/4_detail_place \
                  place/5_place cts/6_cts route/8_route final/final
 
 .PHONY: growth-report

@@ -39,11 +39,12 @@ endef
 SCAN_NETLIST ?= $(firstword $(wildcard $(BUILD)/final/final.v) $(BUILD)/place/5_place.v)
 SCAN_BENCH   := tests/scan/scan_shift_tb.sv
 
-# The bench checks the flushed lengths against the count of scan flops
-SCAN_FLOPS = $(shell grep -cE '^ *sky130_fd_sc_hd__sdf[a-z]+_[0-9]+ ' $(SCAN_NETLIST))
+# The bench checks the flushed lengths against the count of every flop but
+# the unused spares, so a flop left out of the chains fails it
+SCAN_FLOPS = $(shell python3 tests/scan/count_flops.py $(SCAN_NETLIST))
 
 $(SIM_DIR)/scan_shift.sha256: $(SCAN_NETLIST) FORCE
-	$(call write_stamp,$(SCAN_NETLIST) $(SCAN_BENCH) $(SIM_INCLUDES) tools/sim.mk $(SIM_MODELS),$(SIM_VERSION) $(SIM_OPTIONS))
+	$(call write_stamp,$(SCAN_NETLIST) $(SCAN_BENCH) $(SIM_INCLUDES) tools/sim.mk tests/scan/count_flops.py $(SIM_MODELS),$(SIM_VERSION) $(SIM_OPTIONS))
 
 $(SIM_DIR)/scan_shift.txt: $(SIM_DIR)/scan_shift.sha256
 	$(call run_bench,scan-shift $(notdir $(SCAN_NETLIST)),scan_shift_tb,$(SCAN_NETLIST) $(SCAN_BENCH),+flops=$(SCAN_FLOPS),$(SIM_DIR)/scan_shift.log)
@@ -51,6 +52,23 @@ $(SIM_DIR)/scan_shift.txt: $(SIM_DIR)/scan_shift.sha256
 .PHONY: scan-shift
 scan-shift: $(SIM_DIR)/scan_shift.txt
 	@cat $<
+
+# A copy of the netlist in which one spare flop drives a net, as a used spare
+# left out of the chains would, must fail the shift
+SCAN_BAD_DIR := $(SIM_DIR)/scan_bad
+
+.PHONY: scan-shift-bad
+scan-shift-bad: $(SCAN_NETLIST)
+	@mkdir -p $(SCAN_BAD_DIR)
+	@sed 's/ spare_0_dff_0 (/ spare_0_dff_0 (.Q(spare_0_used),/' $(SCAN_NETLIST) > $(SCAN_BAD_DIR)/used_spare.v
+	@grep -q 'spare_0_used' $(SCAN_BAD_DIR)/used_spare.v || { echo "scan-shift-bad: FAIL, no spare flop to use"; exit 1; }
+	@if $(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(SCAN_BAD_DIR)/used_spare.v SIM_DIR=$(SCAN_BAD_DIR) \
+	      > $(SCAN_BAD_DIR)/run.log 2>&1; then \
+	  echo "scan-shift-bad: FAIL, the shift passed a used spare flop outside the chains"; exit 1; \
+	else \
+	  grep -m1 'scan-shift' $(SCAN_BAD_DIR)/run.log; \
+	  echo "scan-shift-bad: PASS, the shift failed as it must"; \
+	fi
 
 # ----------------------------------------------------------------------------
 # Reset from X
