@@ -2,103 +2,20 @@
 # innsbruck_me-eco.toml : sign-off configuration of the change order
 # ============================================================================
 
-include = ["signoff/innsbruck_me.limits.toml", "signoff/innsbruck_me.power.toml"]
+include = ["signoff/innsbruck_me.limits.toml", "signoff/innsbruck_me.power.toml",
+           "signoff/innsbruck_me.common.toml"]
 name    = "innsbruck_me-eco"
 design  = "eco/design.json"
 
-# Layout folder of the base revision that the change order starts from
+# Layout folder of the change order, and of the base it starts from
 [vars]
-base = "build/innsbruck_me"
+build = "build/innsbruck_me_eco"
+base  = "build/innsbruck_me"
 
 [files]
-synth = "build/innsbruck_me_eco/synth/netlist.v"
-def   = "build/innsbruck_me_eco/final/final.def"
-gds   = "build/innsbruck_me_eco/final/final.gds"
-
-# Modes
-[[mode]]
-name = "func"
-sdc  = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/shift.sdc"]
-
-# Kit macros
-# Run-time LEF copies with antenna gate areas on the inputs, made by the flow
-[[macro]]
-name = "sky130_sram_1kbyte_1rw1r_32x256_8"
-lef  = "build/innsbruck_me_eco/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
-
-[[macro]]
-name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef  = "build/innsbruck_me_eco/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
-
-# Timing limits that the constraints set
-[timing]
-max_slew_ns = 1.5
-
-# Functional ports while shifting, at their functional budgets
-[[timing.port]]
-name      = "fill_*"
-modes     = ["shift"]
-input_ns  = [0.0, 5.4]
-output_ns = [0.0, 5.4]
-
-[[timing.port]]
-name      = "res_*"
-modes     = ["shift"]
-input_ns  = [0.0, 4.8]
-output_ns = [0.0, 4.8]
-
-[[timing.port]]
-name      = "reg_*"
-modes     = ["shift"]
-input_ns  = [0.0, 20.0]
-output_ns = [0.0, 20.0]
-
-# Scan ports in functional mode, a quarter of the core period outside
-[[timing.port]]
-name      = "scan_*"
-modes     = ["func"]
-input_ns  = [0.0, 3.0]
-output_ns = [0.0, 3.0]
-
-# SRAM address and mask pins
-[[timing.macro_pin]]
-name   = ["*.u_macro/addr0*", "*.u_macro/addr1*", "*.u_macro/wmask0*"]
-reason = "The SRAM views limit these pins to 0.04 ns, the edge of their tables, which no cell can drive. The flow holds them to 0.75 ns and the SDC to the cells' 1.5 ns, and their setup tables are flat."
-
-# Raw resets
-[[crossing]]
-scheme = "reset"
-from   = ["rst_n", "rrst_n"]
-modes  = ["func"]
-reason = "Each reset pin enters a two-flop synchronizer on its own clock (u_core_reset, u_reg_reset)."
-
-[[crossing]]
-scheme = "other"
-from   = ["rst_n", "rrst_n"]
-modes  = ["shift"]
-reason = "In test mode the synchronizers are bypassed and the pins drive the clears directly. The tester must hold both resets high while the chains shift."
-
-# Register port handshake
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_regport.req_level*", "u_regs.ack_level*"]
-reason = "Four-phase request and acknowledge levels, each taken through a two-flop me_sync on the receiving clock."
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_regport.cap_*", "u_regs.rdata_hold*"]
-reason = "The captured request is held until the next request and is read only after req_level has crossed. The read data is held while ack_level is 1 and is taken only after it has crossed."
-
-# Scan chains
-[[inserted]]
-hold   = { scan_en = 0, test_mode = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "The chains are stitched after placement, and the RTL ties scan_out low."
+synth = "$build/synth/netlist.v"
+def   = "$build/final/final.def"
+gds   = "$build/final/final.gds"
 
 # Frozen base layout. Signal wires stop at met4, so via4 and met5 hold
 # only the power grid and are compared whole. The frozen check has no kind
