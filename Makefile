@@ -127,6 +127,8 @@ include tools/equiv.mk
 # ----------------------------------------------------------------------------
 include tools/sim.mk
 include eco/eco.mk
+include eco/metal.mk
+include tools/status.mk
 include tools/eco.mk
 
 # ----------------------------------------------------------------------------
