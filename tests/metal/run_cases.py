@@ -1,0 +1,136 @@
+# ============================================================================
+# run_cases.py : spare-cell edit lists on small netlists
+# ============================================================================
+
+import argparse
+import json
+import os
+import subprocess
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+CASES_DIR = os.path.join(os.path.dirname(HERE), "cases")
+SCRIPT = os.path.join(HERE, "..", "..", "flow", "metal_patch.py")
+
+
+def run(case, out, options, liberty):
+    folder = os.path.join(CASES_DIR, "metal_" + case)
+    command = [sys.executable, SCRIPT, "--base", os.path.join(folder, "base.v"),
+               "--base-def", os.path.join(folder, "base.def"), "--new", os.path.join(folder, "new.v"),
+               "--liberty", liberty, "--words", "2", "--out", out, "--log", out + ".log"] + options
+    result = subprocess.run(command, capture_output=True, text=True, timeout=300)
+    return result.returncode, result.stdout + result.stderr
+
+
+def load(path):
+    if not os.path.exists(path):
+        return None
+    with open(path) as handle:
+        return json.load(handle)
+
+
+# ----------------------------------------------------------------------------
+# Expectations
+# ----------------------------------------------------------------------------
+
+
+def flop_edits(code, text, edits):
+    """New register on the spare flop of the near cluster, in the chain."""
+    faults = []
+    if code != 0 or edits is None:
+        return ["exit %d, no edit list" % code]
+    cells = {cell["inst"]: cell for cell in edits["cells"]}
+    flop = cells.get("spare_0_dff_0")
+    if flop is None:
+        return ["spare_0_dff_0 not used: %s" % sorted(cells)]
+    connect = flop["connect"]
+    expected = {"RESET_B": "rst_n", "SCE": "scan_en", "SCD": "q1"}
+    for pin, net in expected.items():
+        if connect.get(pin) != net:
+            faults.append("flop %s on %s, not %s" % (pin, connect.get(pin), net))
+    q = connect.get("Q")
+    rewires = {(item["inst"], item["pin"]): item for item in edits["rewire"]}
+    if rewires.get(("f2", "SCD"), {}).get("to") != q or rewires[("f2", "SCD")]["from"] != "q1":
+        faults.append("f2/SCD not moved from q1 to the spare's Q")
+    if rewires.get(("g3", "B"), {}).get("to") != q:
+        faults.append("g3/B not moved to the spare's Q")
+    d_driver = [cell for cell in edits["cells"] if connect.get("D") in
+                [net for pin, net in cell["connect"].items() if pin in ("X", "Y")]]
+    if len(d_driver) != 1 or not d_driver[0]["inst"].startswith("spare_0_"):
+        faults.append("D of the flop not driven by one spare of cluster 0")
+    if any(not name.startswith("spare_0_") for name in cells):
+        faults.append("spares outside the near cluster: %s" % sorted(cells))
+    if not all(net.startswith("metal_") for net in edits["new_nets"]):
+        faults.append("new net names %s" % edits["new_nets"])
+    for net in ("q1", "rst_n", "scan_en", q):
+        if net not in edits["changed_nets"]:
+            faults.append("%s missing from changed_nets" % net)
+    if "scan chain scan_in: 4 flops, 3 before, spares spare_0_dff_0" not in text:
+        faults.append("chain not reported with the spare")
+    return faults
+
+
+def gate_edits(code, text, edits):
+    """A two-cell implementation on cluster 0."""
+    if code != 0 or edits is None:
+        return ["exit %d, no edit list" % code]
+    faults = []
+    kinds = sorted(edits["summary"]["kinds"])
+    if len(kinds) != 2 or len(edits["cells"]) != 2:
+        faults.append("%d spare cells, not 2: %s" % (len(edits["cells"]), kinds))
+    if any(not cell["inst"].startswith("spare_0_") for cell in edits["cells"]):
+        faults.append("spares outside cluster 0")
+    if [(item["inst"], item["pin"], item["from"]) for item in edits["rewire"]] != [("g2", "A", "n1")]:
+        faults.append("rewires %s" % edits["rewire"])
+    return faults
+
+
+def fails_with(message):
+    def expectation(code, text, edits):
+        faults = []
+        if code == 0:
+            faults.append("exit 0")
+        if edits is not None:
+            faults.append("edit list written")
+        if message not in text:
+            faults.append("no line with '%s'" % message)
+        return faults
+    return expectation
+
+
+CASES = [
+    ("flop", "flop", [], flop_edits),
+    ("flop-drop-logic", "flop", ["--drop-rewire", "0", "--rounds", "1"],
+     fails_with("the patched base differs from the new netlist")),
+    ("flop-drop-chain", "flop", ["--drop-rewire", "1", "--rounds", "1"],
+     fails_with("scan chain fault: scan_in")),
+    ("gates", "gates", [], gate_edits),
+    ("gates-reach", "gates", ["--reach", "20"], fails_with("beyond the reach of 20.0 um")),
+    ("gates-one-cell", "gates", ["--max-cells", "1"], fails_with("no substitution point")),
+]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--liberty", required=True)
+    parser.add_argument("--out", required=True, help="folder for edit lists and logs")
+    args = parser.parse_args()
+    os.makedirs(args.out, exist_ok=True)
+    passed = 0
+    failed = 0
+    for name, case, options, expectation in CASES:
+        out = os.path.join(args.out, name + ".json")
+        code, text = run(case, out, options, args.liberty)
+        faults = expectation(code, text, load(out))
+        if faults:
+            failed += 1
+            print("FAIL %s: %s" % (name, "; ".join(faults)))
+        else:
+            passed += 1
+            print("PASS %s" % name)
+    print("%d passed, %d failed" % (passed, failed))
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()
