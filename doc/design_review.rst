@@ -200,7 +200,7 @@ SC-6   serious   The datapath block held its cells at 54.5% and     Not adopted.
                  ``me_tracker``
 SC-7   serious   A host write of CTRL performed in cycle 2 of a     Interface section 4.3 states the outcome of a   bench ``status`` on both fixed revisions,
                  halt, as EBREAK leaves WB, has no stated outcome.  CTRL write in each cycle of a halt. RUN and     with CTRL written 1 and 0 in each halt
-                 If the write's RUN and the EBREAK's HALTED both    HALTED are never 1 together, which RUN and not  cycle from 0 to 3
+                 If the write's RUN and the EBREAK's HALTED both    HALTED are never 1 together, which RUN and not  cycle from -6 to 7
                  take effect, the program restarts with HALTED at   HALTED relies on
                  1, and the fixed RUNNING reads 0 while it runs
 SC-8   minor     Repair after the clusters are placed treats them   Spare gates, tie cells and tie nets are marked  ``make check-floorplan`` (13 cells and one

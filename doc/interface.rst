@@ -208,9 +208,11 @@ an access lasts far longer than two core cycles.
 
 A host write of CTRL performed in cycle 2 is ignored, because EBREAK
 clears RUN and sets HALTED in that cycle, so RUN and HALTED are never 1
-together. A write of 0 in cycle 0 or 1 stops the core before the EBREAK
-completes, and HALTED stays 0. A write of 1 while RUN is 1 changes nothing,
-so in cycle 0 or 1 it leaves the halt to complete.
+together. A write of 0 in cycle 0 or earlier stops the core before the
+EBREAK leaves EX, and HALTED stays 0. A write of 0 in cycle 1 clears RUN,
+but the EBREAK has passed into WB and still completes, so STATUS reads
+neither bit in cycle 2 and HALTED from cycle 3. A write of 1 while RUN is 1
+changes nothing, so in cycle 0 or 1 it leaves the halt to complete.
 
 A host write that clears RUN also clears RUNNING from the next core cycle
 on, in every revision, and leaves HALTED as it was. Both bits read 0 after

@@ -3,59 +3,94 @@
 # ============================================================================
 --- a/tb/innsbruck_me_tb.sv
 +++ b/tb/innsbruck_me_tb.sv
-@@ -1904,2 +1904,228 @@
+@@ -1904,2 +1904,335 @@
    // --------------------------------------------------------------------------
 +  // Test: status
 +  // --------------------------------------------------------------------------
-+  localparam int STATUS_GAP_RCLK = 12;
-+  localparam int STATUS_STEPS    = 14;
-+  localparam int STATUS_MARGIN   = 4;
++  localparam int STATUS_GAP_RCLK   = 12;
++  localparam int STATUS_AFTER_RCLK = 6;
++  localparam int STATUS_STEPS      = 14;
++  localparam int STATUS_MARGIN     = 4;
++  localparam int STATUS_SETTLE     = 100;
 +
-+  // RUN is written 1 and a read is raised STATUS_GAP_RCLK rclk cycles after
-+  // the write. 600 ns is 50 core periods, so the read is performed a fixed
-+  // number of core cycles after the start whatever the phase of the clocks.
-+  // Both acknowledges must take equally long, or a request waited.
-+  task automatic read_after_run(bit [7:0] addr, output bit [31:0] rdata);
-+    int latency [2];
-+    int access;
++  typedef struct {
++    bit        write;
++    bit [7:0]  addr;
++    bit [31:0] wdata;
++    int        due;
++    int        latency;
++    bit [31:0] rdata;
++  } timed_access_t;
++
++  // RUN is written 1 at rclk edge 0 and each later access is raised at its
++  // own edge. 600 ns is 50 core periods and 300 ns is 25, so an access
++  // raised 12 or 6 edges after another is performed exactly 50 or 25 core
++  // cycles after it, whatever the phase of the clocks. Every access must
++  // be acknowledged after as many edges as the start, or a request waited.
++  // The model sees only the start, because it has no cycle timing and each
++  // start clears it.
++  task automatic timed_accesses(ref timed_access_t accesses [$]);
++    int start_latency;
++    int next;
++    int last;
 +    bit reached;
 +
-+    latency = '{-1, -1};
-+    access  = 0;
-+    rdata   = '0;
++    foreach (accesses[index]) begin
++      accesses[index].latency = -1;
++      accesses[index].rdata   = '0;
++    end
++    start_latency = -1;
++    next          = 0;
++    last          = accesses.size() - 1;
 +    repeat (4) @(negedge rclk);
 +    raise_request(1'b1, REG_CTRL, 32'h1);
 +    model.reg_write(REG_CTRL, 32'h1);
-+    for (int edges = 1; edges < STATUS_GAP_RCLK + ACK_LIMIT && latency[1] < 0; edges++) begin
++
++    for (int edges = 1; edges < accesses[last].due + ACK_LIMIT && accesses[last].latency < 0; edges++) begin
 +      @(negedge rclk);
 +      if (reg_req === 1'b1 && reg_ack === 1'b1) begin
-+        latency[access] = edges - access * STATUS_GAP_RCLK;
-+        rdata           = reg_rdata;
-+        reg_req         = 1'b0;
-+      end else if (edges == STATUS_GAP_RCLK) begin
-+        if (reg_ack !== 1'b0) begin
-+          fail("the write of RUN had not ended when the timed read was due");
++        if (next == 0) begin
++          start_latency = edges;
++        end else begin
++          accesses[next - 1].latency = edges - accesses[next - 1].due;
++          accesses[next - 1].rdata   = reg_rdata;
 +        end
-+        raise_request(1'b0, addr, '0);
-+        access = 1;
++        reg_req = 1'b0;
++      end
++      if (next <= last && edges == accesses[next].due) begin
++        if (reg_req !== 1'b0 || reg_ack !== 1'b0) begin
++          fail($sformatf("access to 0x%02h due at edge %0d while the one before had not ended", accesses[next].addr,
++                         accesses[next].due));
++        end
++        raise_request(accesses[next].write, accesses[next].addr, accesses[next].wdata);
++        next++;
 +      end
 +    end
 +    @(negedge rclk);
-+    wait_ack(1'b0, ACK_LIMIT, "end of a timed read", reached);
-+    if (latency[1] < 0 || latency[1] != latency[0]) begin
-+      fail($sformatf("read of 0x%02h acknowledged after %0d rclk cycles, the write of RUN after %0d", addr,
-+                     latency[1], latency[0]));
++    wait_ack(1'b0, ACK_LIMIT, "end of a timed access", reached);
++
++    foreach (accesses[index]) begin
++      if (accesses[index].latency < 0 || accesses[index].latency != start_latency) begin
++        fail($sformatf("access to 0x%02h acknowledged after %0d rclk cycles, the start after %0d",
++                       accesses[index].addr, accesses[index].latency, start_latency));
++      end
 +    end
++  endtask
++
++  task automatic read_after_run(bit [7:0] addr, output bit [31:0] rdata);
++    timed_access_t accesses [$];
++    accesses = '{'{write: 1'b0, addr: addr, wdata: '0, due: STATUS_GAP_RCLK, latency: -1, rdata: '0}};
++    timed_accesses(accesses);
++    rdata = accesses[0].rdata;
 +  endtask
 +
 +  // Each step skips one more no-op, so the read lands one core cycle later
 +  // against the halt. The last step that reads RUN as 1 is cycle 2 of the
 +  // halt table, and cycles -2 to 3 must lie inside the sweep.
-+  task automatic status_across_halt();
++  task automatic status_across_halt(output int boundary);
 +    bit [31:0] run_seen [STATUS_STEPS];
 +    bit [31:0] status_seen [STATUS_STEPS];
 +    bit [31:0] expected;
-+    int        boundary;
 +    int        halt_cycle;
 +
 +    load_program("tests/cases/status_halt.hex");
@@ -74,6 +109,7 @@
 +    if (boundary < STATUS_MARGIN || boundary > STATUS_STEPS - 2) begin
 +      fail($sformatf("RUN last read as 1 at step %0d, outside steps %0d to %0d", boundary, STATUS_MARGIN,
 +                     STATUS_STEPS - 2));
++      boundary = -1;
 +      return;
 +    end
 +
@@ -86,6 +122,72 @@
 +    end
 +    $display("STATUS across the halt: cycles %0d to %0d read, RUN last 1 at step %0d", 2 - boundary,
 +             STATUS_STEPS + 1 - boundary, boundary);
++  endtask
++
++  // A write of CTRL is raised where the halt sweep raised its read, so it
++  // is performed in the same cycle of the halt, and CTRL or STATUS is read
++  // 25 core cycles after it. That is the earliest read the port allows at a
++  // fixed distance. A start in cycle 3 or later runs the program again, and
++  // its EBREAK is then at least 39 core cycles away, so the read finds it
++  // running. The registers are read again once every run has ended.
++  task automatic ctrl_across_halt(int boundary);
++    timed_access_t accesses [$];
++    bit [7:0]      reads [2];
++    bit [31:0]     soon [2];
++    bit [31:0]     late [2];
++    string         outcome;
++    string         what;
++    int            halt_cycle;
++    int            stopped;
++    int            halted;
++    int            restarted;
++
++    stopped   = 0;
++    halted    = 0;
++    restarted = 0;
++    reads     = '{REG_CTRL, REG_STATUS};
++    for (int step = 0; step < STATUS_STEPS; step++) begin
++      halt_cycle = step - boundary + 2;
++      reg_set(REG_PARAM0, 32'(4 * step));
++      for (int value = 0; value <= 1; value++) begin
++        // Outcome of the write by the cycle in which it is performed. A
++        // write of 0 in cycle 1 takes effect after the EBREAK has passed
++        // into WB, which does not look at RUN, so HALTED rises in cycle 3
++        // as after any halt.
++        if (value == 1 && halt_cycle >= 3) begin
++          outcome = "started again";
++          soon    = '{32'h1, STATUS_RUNNING | STATUS_EMPTY};
++          late    = '{32'h0, STATUS_HALTED | STATUS_EMPTY};
++          restarted++;
++        end else if (value == 0 && halt_cycle <= 0) begin
++          outcome = "stopped";
++          soon    = '{32'h0, STATUS_EMPTY};
++          late    = '{32'h0, STATUS_EMPTY};
++          stopped++;
++        end else begin
++          outcome = "halted";
++          soon    = '{32'h0, STATUS_HALTED | STATUS_EMPTY};
++          late    = '{32'h0, STATUS_HALTED | STATUS_EMPTY};
++          halted++;
++        end
++
++        foreach (reads[index]) begin
++          what     = $sformatf("%0d written in cycle %0d of the halt (%s)", value, halt_cycle, outcome);
++          accesses = '{'{write: 1'b1, addr: REG_CTRL, wdata: 32'(value), due: STATUS_GAP_RCLK, latency: -1,
++                         rdata: '0},
++                       '{write: 1'b0, addr: reads[index], wdata: '0,
++                         due: STATUS_GAP_RCLK + STATUS_AFTER_RCLK, latency: -1, rdata: '0}};
++          timed_accesses(accesses);
++          check_word($sformatf("%s right after %s", index == 0 ? "CTRL" : "STATUS", what), accesses[1].rdata,
++                     soon[index]);
++          repeat (STATUS_SETTLE) @(negedge clk);
++          expect_reg(REG_CTRL, late[0], {"CTRL once settled after ", what});
++          expect_reg(REG_STATUS, late[1], {"STATUS once settled after ", what});
++        end
++      end
++    end
++    $display("CTRL writes across the halt: cycles %0d to %0d, %0d stopped, %0d halted, %0d started again",
++             2 - boundary, STATUS_STEPS + 1 - boundary, stopped, halted, restarted);
 +  endtask
 +
 +  // One word taken off the result port
@@ -196,11 +298,16 @@
 +  endtask
 +
 +  task automatic test_status();
++    int boundary;
++
 +    start_bench();
 +    compare_model    = 1'b0;
 +    fill_gap_percent = 0;
 +    status_clear_stalled();
-+    status_across_halt();
++    status_across_halt(boundary);
++    if (boundary >= 0) begin
++      ctrl_across_halt(boundary);
++    end
 +
 +    // Each reset alone with the core stalled on me.out
 +    load_program("tests/cases/status_out.hex");
@@ -232,11 +339,11 @@
 +
 +  // --------------------------------------------------------------------------
    // Run
-@@ -1963,2 +2189,3 @@
+@@ -1963,2 +2296,3 @@
        "restart":      test_restart();
 +      "status":       test_status();
        "regmap":       test_regmap();
-@@ -1966,4 +2193,9 @@
+@@ -1966,4 +2300,9 @@
      endcase
  
 +    // +status adds the status test to another one in the same run

@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 # ============================================================================
-# mutate.py : STATUS bit 0 mutants of me_regs.sv
+# mutate.py : STATUS and CTRL mutants of me_regs.sv
 # ============================================================================
-"""Writes a copy of me_regs.sv with the fixed STATUS word changed.
+"""Writes a copy of me_regs.sv with the fixed STATUS word or the CTRL
+update changed.
 
 usage: mutate.py NAME SOURCE DESTINATION
        mutate.py --list
@@ -27,6 +28,18 @@ MUTANTS = {
     "run_only":       {"bit0": "run"},
 }
 
+HALT_TEST = "      if (halt_ebreak) begin"
+RUN_CLEAR = """        if (cap_wdata[0]) begin
+          halted <= 1'b0;
+        end"""
+
+# halt_needs_run keeps HALTED at 0 after a write of 0 in cycle 1 of a halt
+CONTROL_MUTANTS = {
+    "write_over_ebreak": (HALT_TEST, "      if (halt_ebreak && !write_ctrl) begin"),
+    "halt_needs_run":    (HALT_TEST, "      if (halt_ebreak && run) begin"),
+    "stop_sets_halted":  (RUN_CLEAR, "        halted <= ~cap_wdata[0];"),
+}
+
 
 def mutant_line(name):
     fields = {"bit0": "run & ~halted", "bit1": "halted", "bit3": "1'b0"}
@@ -36,9 +49,9 @@ def mutant_line(name):
 
 def main(arguments):
     if arguments == ["--list"]:
-        print(" ".join(MUTANTS))
+        print(" ".join(list(MUTANTS) + list(CONTROL_MUTANTS)))
         return 0
-    if len(arguments) != 3 or arguments[0] not in MUTANTS:
+    if len(arguments) != 3 or arguments[0] not in MUTANTS and arguments[0] not in CONTROL_MUTANTS:
         sys.stderr.write(__doc__)
         return 2
     name, source, destination = arguments
@@ -49,7 +62,15 @@ def main(arguments):
     if count != 1:
         sys.stderr.write(f"{source}: fixed STATUS word found {count} times\n")
         return 1
-    mutated = text.replace(FIXED, mutant_line(name))
+    if name in MUTANTS:
+        mutated = text.replace(FIXED, mutant_line(name))
+    else:
+        original, replacement = CONTROL_MUTANTS[name]
+        count = text.count(original)
+        if count != 1:
+            sys.stderr.write(f"{source}: line of {name} found {count} times\n")
+            return 1
+        mutated = text.replace(original, replacement)
     if mutated == text:
         sys.stderr.write(f"{name}: mutant is the fixed line\n")
         return 1
