@@ -76,9 +76,10 @@ status-netlist: $(METAL_BUILD)/src/applied $(STATUS_NETLIST)
 # ----------------------------------------------------------------------------
 # Mutants
 # ----------------------------------------------------------------------------
-# Each mutant changes STATUS bit 0 in a copy of the fixed base, and the
-# status test must fail on it. The unfixed mutants are the frozen RTL and
-# the change order without the fix, each with the bench patch alone.
+# Each mutant changes STATUS bit 0, or how a write of CTRL meets an
+# EBREAK, in a copy of the fixed base, and the status test must fail on it.
+# The unfixed mutants are the frozen RTL and the change order without the
+# fix, each with the bench patch alone.
 # run_only equals the fix in every reachable state, because RUN and HALTED
 # are never 1 together, so its result is printed and not counted.
 STATUS_MUTANTS    = $(shell python3 tests/status/mutate.py --list) unfixed unfixed_eco
