@@ -526,12 +526,21 @@ class Design:
 # ----------------------------------------------------------------------------
 
 
+def unused_spare(design, instance, cell):
+    """A spare cell whose outputs drive nothing, which no synthesized netlist has."""
+    if not instance.name.startswith("spare_"):
+        return False
+    return not any(design.loads.get(instance.pins.get(pin)) for pin in cell.outputs())
+
+
 def compared_pins(design, skip_ports):
     """Data pins of registers, clock gates and macros, and output ports."""
     points = {}
     for instance in design.netlist.instances.values():
         cell = design.cells[instance.master]
         kind = design.kinds[instance.name]
+        if unused_spare(design, instance, cell):
+            continue
         if kind == "state":
             if cell.clock_gate:
                 pins = set(cell.inputs()) - cell.clock_pins
