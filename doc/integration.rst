@@ -137,6 +137,10 @@ Chain   Clock  ``scan_in``     ``scan_out``     Flops
 8       rclk   south edge      south edge       79
 ======  =====  ==============  ===============  ======
 
+The 76 spare flops (section 11) are in no chain. Their data, scan-data
+and scan-enable pins are tied low and their resets high, so they hold 0
+through a test session.
+
 A test session follows section 2.3 of the specification, in the order
 below. Both clocks run at 25 MHz (40.0 ns) from the tester.
 
@@ -288,3 +292,38 @@ The timing models carry no derates and leave out path exceptions with
 ``-to`` or ``-through``, which here are the crossings between ``clk`` and
 ``rclk`` inside the block. The chip applies its own derates to the models.
 The shift mode has constraints but no timing model.
+
+11 Spare cells and metal-only changes
+=====================================
+
+From release 1.2 every revision holds 76 clusters of spare cells, 988
+cells and 9,224 um2, placed as fixed cells before placement (section 10.5
+of the specification). They are counted apart from the synthesized cells.
+A cluster holds two inverters, two NAND2, two NOR2, an AOI21, an OAI21, a
+MUX2, an XOR2 (all of drive 2), a buffer of drive 4, a scan flop with reset
+and a tie cell. Unused spares have their inputs on the cluster's tie cell
+and their outputs open. They draw leakage only, and the spare flops add
+clock load on the leaves of ``clk``.
+
+A late logic change is made on the routed database of a revision, by
+rewiring spare cells and the nets they serve on met1 to met4. Every cell,
+the fill, the clock tree, via4 and met5 stay as they are, so the change
+needs new masks for metal and vias only. The first such change is the
+STATUS fix (section 4.3 of "Innsbruck-ME interfaces"), which release 1.2
+delivers on both revisions, so that four revisions exist. Each has its own
+layout, netlist and views, and a chip takes the views of the revision it
+builds.
+
+The views of each revision are built from its own layout folder, as the
+table below gives.
+
+========================  ==================================  ==================
+Revision                  Layout folder                       ``REV``
+========================  ==================================  ==================
+Base                      ``build/innsbruck_me``              ``base``
+Change order              ``build/innsbruck_me_eco``          ``eco``
+Base, STATUS fix          ``build/innsbruck_me_metal``        ``metal``
+Change order, STATUS fix  ``build/innsbruck_me_eco_metal``    ``eco-metal``
+========================  ==================================  ==================
+
+``make views REV=name PNR_BUILD=folder`` packages one of them.

@@ -1,5 +1,5 @@
 # ============================================================================
-# check_floorplan.tcl : floorplan, keep-out, pins, macros and scan chains
+# check_floorplan.tcl : floorplan, keep-out, pins, macros, scan and spares
 # ============================================================================
 
 # Reads the placed (or routed) DEF and the floorplan DEF, prints one line per
@@ -342,11 +342,47 @@ proc clock_port {inst} {
   return ""
 }
 
+# A spare is unused while its outputs drive nothing and its inputs sit on
+# the cluster's tie nets, a flop's clock apart.
+proc spare_unused {inst cluster} {
+  global scan
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {[$mterm getIoType] eq "OUTPUT"} {
+      if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+        return 0
+      }
+      continue
+    }
+    if {$net eq "NULL"} {
+      return 0
+    }
+    if {[$net getName] in [list spare_${cluster}_lo spare_${cluster}_hi]} {
+      continue
+    }
+    if {[$mterm getName] eq "CLK" && \
+        ([$net getSigType] eq "CLOCK" || [clock_port $inst] in [list $scan(clk_port) $scan(rclk_port)])} {
+      continue
+    }
+    return 0
+  }
+  return 1
+}
+
+# An unused spare flop is in no chain, and one taken into use must be.
 set scan_flops {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
-    lappend scan_flops [$inst getName]
+  if {[[$inst getMaster] findMTerm SCD] eq "NULL"} {
+    continue
   }
+  if {[regexp {^spare_(\d+)_} [$inst getName] -> cluster] && [spare_unused $inst $cluster]} {
+    continue
+  }
+  lappend scan_flops [$inst getName]
 }
 
 set on_chain {}
@@ -434,9 +470,375 @@ for {set index 0} {$index <= $scan(rclk_chain)} {incr index} {
     incr chains_checked
   }
 }
-set left_out [expr {[llength $scan_flops] - [llength [lsort -unique $on_chain]]}]
+set chained [lsort -unique $on_chain]
+set left_out 0
+foreach name $scan_flops {
+  if {[lsearch -sorted -exact $chained $name] < 0} {
+    incr left_out
+  }
+}
 if {$left_out > 0} {
   fail "$left_out scan flops are on no chain"
+}
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+proc to_dbu {value} {
+  global dbu
+  return [expr {round($value * $dbu)}]
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc box_um {box} {
+  return [join [lmap value $box {um $value}] " "]
+}
+
+set spare_kinds {}
+foreach {kind cell count} $spare(cells) {
+  set kind_of($cell) $kind
+  set kind_count($kind) $count
+  lappend spare_kinds $kind
+}
+
+set spare_area 0.0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match spare_* $name]} {
+    continue
+  }
+  if {![regexp {^spare_(\d+)_} $name -> cluster]} {
+    fail "spare cell $name belongs to no cluster"
+    continue
+  }
+  lappend members($cluster) $inst
+  set master [$inst getMaster]
+  set spare_area [expr {$spare_area + [$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
+}
+set clusters [lsort -integer [array names members]]
+if {[llength $clusters] == 0} {
+  fail "no spare cells in $layout_def"
+}
+
+# Cluster contents and placement status
+
+foreach cluster $clusters {
+  set have [dict create]
+  set loose {}
+  foreach inst $members($cluster) {
+    set master_name [[$inst getMaster] getName]
+    if {[info exists kind_of($master_name)]} {
+      dict incr have $kind_of($master_name)
+    } elseif {$master_name eq $spare(tie)} {
+      dict incr have tie
+    }
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+      lappend loose "[$inst getName] [$inst getPlacementStatus]"
+    }
+  }
+  foreach kind $spare_kinds {
+    set found [expr {[dict exists $have $kind] ? [dict get $have $kind] : 0}]
+    if {$found < $kind_count($kind)} {
+      fail "spare_$cluster: holds $found of $kind_count($kind) $kind cells"
+    }
+  }
+  if {![dict exists $have tie]} {
+    fail "spare_$cluster: no tie cell"
+  }
+  if {[llength $loose] > 0} {
+    fail "spare_$cluster: [llength $loose] cells not FIXED ([join $loose {, }])"
+  }
+}
+
+# By region
+
+set regions_file $floorplan_dir/regions.tcl
+set regions {}
+if {[file exists $regions_file]} {
+  source $regions_file
+} else {
+  fail "no region file $regions_file"
+}
+
+proc region_of {point} {
+  global regions
+  lassign $point x y
+  set x [um $x]
+  set y [um $y]
+  foreach {name rects} $regions {
+    foreach rect $rects {
+      lassign $rect x0 y0 x1 y1
+      if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+        return $name
+      }
+    }
+  }
+  return other
+}
+
+set region_names [concat [dict keys $regions] other]
+foreach name $region_names {
+  set region_clusters($name) 0
+  set region_cells($name) 0
+  set region_area($name) 0.0
+}
+foreach cluster $clusters {
+  set x0 inf
+  set y0 inf
+  set x1 -inf
+  set y1 -inf
+  foreach inst $members($cluster) {
+    set box [$inst getBBox]
+    set x0 [expr {min($x0, [$box xMin])}]
+    set y0 [expr {min($y0, [$box yMin])}]
+    set x1 [expr {max($x1, [$box xMax])}]
+    set y1 [expr {max($y1, [$box yMax])}]
+    set name [region_of [centre $inst]]
+    incr region_cells($name)
+    set master [$inst getMaster]
+    set region_area($name) [expr {$region_area($name) + [$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
+  }
+  incr region_clusters([region_of [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]])
+}
+puts "Spare cells by region:"
+puts [format "  %-10s %8s %6s %9s" region clusters cells "area um2"]
+set spare_cells 0
+foreach name $region_names {
+  puts [format "  %-10s %8d %6d %9.0f" $name $region_clusters($name) $region_cells($name) $region_area($name)]
+  incr spare_cells $region_cells($name)
+}
+puts [format "  %-10s %8d %6d %9.0f" total [llength $clusters] $spare_cells $spare_area]
+puts [format "Spare cells: %d cells, %.0f um2, %.2f%% of the %.0f um2 of synthesized cells" \
+  $spare_cells $spare_area [expr {100.0 * $spare_area / $cell_area}] $cell_area]
+
+# Areas kept clear
+
+# Gaps under fp(channel_width) beside each macro, to its neighbour, the
+# keep-out or the core edge, as the floorplan derives its soft blockages
+set macro_boxes {}
+set bank_boxes {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  lappend macro_boxes $rect
+  set name [$inst getName]
+  if {[regexp {g_bank\\?\[(\d+)\\?\]} $name -> bank]} {
+    lappend bank_boxes $want_side(bank$bank) $rect
+  } elseif {[string match *u_imem* $name]} {
+    set imem_box $rect
+  } elseif {[string match *u_dmem* $name]} {
+    set dmem_box $rect
+  }
+}
+set channel_limit [to_dbu $fp(channel_width)]
+set clear_areas {}
+foreach rect $macro_boxes {
+  lassign $rect x0 y0 x1 y1
+  set nearest [dict create \
+    west  [list [$core xMin] $x0] east  [list $x1 [$core xMax]] \
+    south [list [$core yMin] $y0] north [list $y1 [$core yMax]]]
+  foreach other [concat $macro_boxes [list $keepout]] {
+    lassign $other ox0 oy0 ox1 oy1
+    if {$other eq $rect} {
+      continue
+    }
+    if {$oy0 < $y1 && $y0 < $oy1} {
+      if {$ox1 <= $x0 && $ox1 > [lindex [dict get $nearest west] 0]} {
+        dict set nearest west [list $ox1 $x0]
+      }
+      if {$ox0 >= $x1 && $ox0 < [lindex [dict get $nearest east] 1]} {
+        dict set nearest east [list $x1 $ox0]
+      }
+    }
+    if {$ox0 < $x1 && $x0 < $ox1} {
+      if {$oy1 <= $y0 && $oy1 > [lindex [dict get $nearest south] 0]} {
+        dict set nearest south [list $oy1 $y0]
+      }
+      if {$oy0 >= $y1 && $oy0 < [lindex [dict get $nearest north] 1]} {
+        dict set nearest north [list $y1 $oy0]
+      }
+    }
+  }
+  dict for {side span} $nearest {
+    lassign $span from to
+    if {$to - $from <= [to_dbu 0.1] || $to - $from >= $channel_limit} {
+      continue
+    }
+    if {$side in {west east}} {
+      lappend clear_areas [list "pin gap" $from $y0 $to $y1]
+    } else {
+      lappend clear_areas [list "pin gap" $x0 $from $x1 $to]
+    }
+  }
+}
+set clear_areas [lsort -unique $clear_areas]
+set gap_count [llength $clear_areas]
+
+# Low-density area in the middle of the datapath, between the end memories
+# and the two bank rows
+set south_edge -inf
+set north_edge inf
+set strip_spans [dict create]
+foreach {side rect} $bank_boxes {
+  lassign $rect x0 y0 x1 y1
+  if {$side eq "north"} {
+    set south_edge [expr {max($south_edge, $y1)}]
+  } else {
+    set north_edge [expr {min($north_edge, $y0)}]
+  }
+  if {[dict exists $strip_spans $side]} {
+    lassign [dict get $strip_spans $side] sx0 sx1 sy
+    set x0 [expr {min($x0, $sx0)}]
+    set x1 [expr {max($x1, $sx1)}]
+  }
+  dict set strip_spans $side [list $x0 $x1 [expr {$side eq "north" ? $south_edge : $north_edge}]]
+}
+if {[info exists imem_box] && [info exists dmem_box] && [llength $bank_boxes] > 0} {
+  set sparse_size [to_dbu $fp(sparse_size)]
+  set sparse_x [expr {([lindex $imem_box 2] + [lindex $dmem_box 0] - $sparse_size) / 2}]
+  set sparse_y [expr {($south_edge + $north_edge - $sparse_size) / 2}]
+  set sparse [list $sparse_x $sparse_y [expr {$sparse_x + $sparse_size}] [expr {$sparse_y + $sparse_size}]]
+  lappend clear_areas [list "low-density area" {*}$sparse]
+} else {
+  fail "the low-density area cannot be placed without both memories and the banks"
+  set sparse {}
+}
+
+# Read bus strips over the span of each bank row, beside its read edge
+set strip [to_dbu $spare(read_strip)]
+dict for {side span} $strip_spans {
+  lassign $span x0 x1 edge
+  if {$side eq "north"} {
+    lappend clear_areas [list "read-bus strip" $x0 $edge $x1 [expr {$edge + $strip}]]
+  } else {
+    lappend clear_areas [list "read-bus strip" $x0 [expr {$edge - $strip}] $x1 $edge]
+  }
+}
+lappend clear_areas [list "aligner fan-out box" {*}[lmap value $spare(align_box) {to_dbu $value}]]
+
+# Soft blockages of the DEF that the rules above do not give are kept clear
+# too, and the count of those that they do give is printed as a cross-check.
+set soft_matched 0
+set soft_other 0
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    continue
+  }
+  set box [$blockage getBBox]
+  set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  set known 0
+  foreach area $clear_areas {
+    if {[lrange $area 1 end] eq $rect} {
+      set known 1
+    }
+  }
+  if {$known} {
+    incr soft_matched
+  } else {
+    lappend clear_areas [list "soft blockage" {*}$rect]
+    incr soft_other
+  }
+}
+set sparse_text [expr {$sparse eq "" ? "none" : "([box_um $sparse])"}]
+puts [format "Spare clear areas: %d pin gaps, low-density area %s, %d read-bus strips, aligner fan-out box" \
+  $gap_count $sparse_text [dict size $strip_spans]]
+puts [format "  %d other soft blockages, %.1f um clearance, %d soft blockages of the DEF match the rules" \
+  $soft_other $spare(clearance) $soft_matched]
+
+set margin [to_dbu $spare(clearance)]
+foreach cluster $clusters {
+  set hits [dict create]
+  foreach inst $members($cluster) {
+    set box [$inst getBBox]
+    foreach area $clear_areas {
+      lassign $area label x0 y0 x1 y1
+      if {[overlaps [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+            [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]]} {
+        dict lappend hits [list $label $x0 $y0 $x1 $y1] [$inst getName]
+      }
+    }
+  }
+  dict for {area names} $hits {
+    fail "spare_$cluster: [llength $names] cells within $spare(clearance) um of the [lindex $area 0] ([box_um [lrange $area 1 end]])"
+  }
+}
+
+# Distance from module flops to unused spares
+
+foreach kind $spare_kinds {
+  set free_spares($kind) {}
+}
+set used_spares 0
+foreach cluster $clusters {
+  foreach inst $members($cluster) {
+    set master_name [[$inst getMaster] getName]
+    if {![info exists kind_of($master_name)]} {
+      continue
+    }
+    if {[spare_unused $inst $cluster]} {
+      lappend free_spares($kind_of($master_name)) {*}[centre $inst]
+    } else {
+      incr used_spares
+    }
+  }
+}
+
+proc farthest_flop {flops points} {
+  set worst 0
+  foreach {fx fy} $flops {
+    set best inf
+    foreach {x y} $points {
+      set distance [expr {abs($x - $fx) + abs($y - $fy)}]
+      if {$distance < $best} {
+        set best $distance
+      }
+    }
+    if {$best > $worst} {
+      set worst $best
+    }
+  }
+  return $worst
+}
+
+foreach {module pattern x0 y0 x1 y1} $spare(modules) {
+  set module_flops($module) {}
+}
+foreach inst [$block getInsts] {
+  if {![regexp {__(s|e|se)?df} [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach {module pattern x0 y0 x1 y1} $spare(modules) {
+    if {[string match $pattern [$inst getName]]} {
+      lappend module_flops($module) {*}[centre $inst]
+    }
+  }
+}
+
+puts "Spare distance, the largest from a module's flops to the nearest unused spare of each kind (um, Manhattan, $used_spares spares in use):"
+puts [format "  %-12s %6s[string repeat { %6s} [llength $spare_kinds]]" module flops {*}$spare_kinds]
+foreach {module pattern x0 y0 x1 y1} $spare(modules) {
+  set flop_count [expr {[llength $module_flops($module)] / 2}]
+  if {$flop_count == 0} {
+    fail "no flops match $pattern for $module"
+    continue
+  }
+  set row [format "  %-12s %6d" $module $flop_count]
+  foreach kind $spare_kinds {
+    if {[llength $free_spares($kind)] == 0} {
+      append row [format " %6s" -]
+    } else {
+      append row [format " %6.0f" [um [farthest_flop $module_flops($module) $free_spares($kind)]]]
+    }
+  }
+  puts $row
 }
 
 # ----------------------------------------------------------------------------
