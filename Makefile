@@ -114,6 +114,7 @@ test: $(SW_HEX)
 # Layout
 # ----------------------------------------------------------------------------
 include tools/place.mk
+include tools/spares.mk
 include tools/route.mk
 include tools/views.mk
 

@@ -1,0 +1,28 @@
+# ============================================================================
+# spares.mk : spare cell check on a damaged layout copy
+# ============================================================================
+
+SPARES_CHECK_DEF   ?= $(PLACE_DIR)/5_place.def
+SPARES_CHECK_DIR   ?= $(PNR_BUILD)/check
+SPARES_BAD_CLUSTER ?= spare_0
+SPARSE_SIZE        := $(shell sed -n 's/^set fp(sparse_size) *//p' flow/settings.tcl)
+
+# A copy of the DEF with one whole cluster moved into the low-density area
+# must fail, on that cluster and on nothing else.
+SPARES_BAD_DEF = $(SPARES_CHECK_DIR)/bad_spares.def
+
+.PHONY: check-floorplan-bad
+check-floorplan-bad: $(SPARES_CHECK_DEF)
+	@mkdir -p $(SPARES_CHECK_DIR)
+	@python3 tests/spares/move_cluster.py --def $< --cluster $(SPARES_BAD_CLUSTER) \
+	  --area-size $(SPARSE_SIZE) --out $(SPARES_BAD_DEF)
+	@if $(PNR_ENV) ME_CHECK_DEF=$(abspath $(SPARES_BAD_DEF)) $(LAYOUT_READ) flow/check_floorplan.tcl \
+	    > $(SPARES_BAD_DEF).log 2>&1; then \
+	  echo "check-floorplan-bad: FAIL, the check passed $(SPARES_BAD_DEF)"; exit 1; \
+	elif ! grep -q '^FAIL: $(SPARES_BAD_CLUSTER): .* low-density area' $(SPARES_BAD_DEF).log; then \
+	  cat $(SPARES_BAD_DEF).log; echo "check-floorplan-bad: FAIL, the check missed the cluster in the low-density area"; exit 1; \
+	elif grep '^FAIL' $(SPARES_BAD_DEF).log | grep -qv '^FAIL: $(SPARES_BAD_CLUSTER): '; then \
+	  grep '^FAIL' $(SPARES_BAD_DEF).log; echo "check-floorplan-bad: FAIL, the check failed on $(SPARES_BAD_DEF) for another reason"; exit 1; \
+	fi; \
+	grep '^FAIL' $(SPARES_BAD_DEF).log; \
+	echo "check-floorplan-bad: PASS, the check failed on $(SPARES_BAD_DEF) as it must"
