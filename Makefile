@@ -131,6 +131,7 @@ include eco/eco.mk
 include eco/metal.mk
 include tools/status.mk
 include tools/eco.mk
+include tools/metal.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -152,13 +153,41 @@ signoff-base: gds equiv power-sources-update
 	@status=0; \
 	$(SIGNOFF) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) check-floorplan ME_CHECK_DEF=$(abspath $(FINAL_DIR)/final.def) || status=1; \
+	$(MAKE) check-floorplan-bad || status=1; \
 	$(MAKE) skew-report || status=1; \
 	$(MAKE) scan-shift || status=1; \
+	$(MAKE) scan-shift-bad || status=1; \
 	$(MAKE) reset-x || status=1; \
 	exit $$status
 
+# The STATUS fix on each revision: the fixed revision's layout, its
+# sign-off configuration and the own checks of a metal-only change
+define metal_signoff
+.PHONY: $(1)-signoff
+$(1)-signoff: $$($(2)_OUT)/final/final.gds $(1)-equiv
+	@status=0; \
+	signoff run signoff/innsbruck_me-$(1).toml -D build=$$($(2)_OUT) -D base=$$($(2)_BASE) \
+	  --out build/signoff/innsbruck_me-$(1) $$(METAL_SIGNOFF_FLAGS) || status=1; \
+	$$(MAKE) --no-print-directory $(1)-check || status=1; \
+	$$(MAKE) --no-print-directory $(1)-check-bad || status=1; \
+	$$(MAKE) --no-print-directory $(1)-scan-shift || status=1; \
+	$$(MAKE) --no-print-directory $(1)-reset-x || status=1; \
+	$$(MAKE) --no-print-directory $(1)-record > $$($(2)_OUT)/final/record.txt || status=1; \
+	exit $$$$status
+endef
+$(eval $(call metal_signoff,metal,METAL))
+$(eval $(call metal_signoff,eco-metal,ECO_METAL))
+
+# The base first, then the change order and the base's fix side by side,
+# then the change order's fix. SIGNOFF_CORES shares the cores between the
+# runs that go side by side.
+SIGNOFF_CORES ?= 7
+
 signoff:
 	@status=0; \
-	$(MAKE) signoff-base || status=1; \
-	$(MAKE) eco-signoff ECO_SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)' || status=1; \
+	$(MAKE) signoff-base SIGNOFF_FLAGS='$(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES)' || status=1; \
+	$(MAKE) -k -j2 eco-signoff metal-signoff \
+	  ECO_SIGNOFF_FLAGS='$(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES)' \
+	  METAL_SIGNOFF_FLAGS='$(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES)' || status=1; \
+	$(MAKE) eco-metal-signoff METAL_SIGNOFF_FLAGS='$(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES)' || status=1; \
 	exit $$status
