@@ -396,6 +396,8 @@ class MetalPatch:
         self.position = {name: index for index, name in enumerate(base.sequence)}
         self.wire = 0.0
         self.cell_count = 0
+        self.partial = False
+        self.net_offset = 0
         self.find_spares()
 
     # ------------------------------------------------------------------
@@ -537,7 +539,8 @@ class MetalPatch:
         affected = set(key for key in sinks if key in self.points)
         for net in changed:
             affected.update(self.key_at_net.get(net, []))
-        if not all(key in affected for key in self.differing):
+        covered = [key for key in self.differing if key in affected]
+        if not covered or (not self.partial and len(covered) < len(self.differing)):
             return None
         ok = []
         saved = {}
@@ -558,7 +561,7 @@ class MetalPatch:
         if (ok[0] | ok[1]) != base.ones:
             return None
         care = ok[0] ^ ok[1]
-        return ok[1] & care, care, changed
+        return ok[1] & care, care, changed, len(covered)
 
     def candidates(self):
         """Sink sets to try: every functional load of a net in the fan-in
@@ -737,16 +740,25 @@ class MetalPatch:
         # One substitution point
         results = []
         if self.differing:
-            rejected = {"cone": 0, None: 0}
-            feasible = []
-            for net, sinks in self.candidates():
-                outcome = self.trial(sinks)
-                if not isinstance(outcome, tuple):
-                    rejected[outcome] += 1
-                    continue
-                feasible.append((net, sinks) + outcome)
-            self.log("sink sets that fix every changed endpoint %d (%d not fitting, %d cones too large)" %
-                     (len(feasible), rejected[None], rejected["cone"]))
+            candidates = self.candidates()
+            for partial in (False, True):
+                self.partial = partial
+                rejected = {"cone": 0, None: 0}
+                feasible = []
+                for net, sinks in candidates:
+                    outcome = self.trial(sinks)
+                    if not isinstance(outcome, tuple):
+                        rejected[outcome] += 1
+                        continue
+                    feasible.append((net, sinks) + outcome)
+                self.log("sink sets that fix %s changed endpoint %d (%d not fitting, %d cones too large)" %
+                         ("some" if partial else "every", len(feasible), rejected[None], rejected["cone"]))
+                if feasible or self.args.max_points < 2:
+                    break
+            # With several points, each takes as many endpoints as one can
+            if feasible:
+                most_covered = max(item[-1] for item in feasible)
+                feasible = [item[:-1] for item in feasible if item[-1] == most_covered]
             best = None
             for most in range(1, self.args.max_cells + 1):
                 for net, sinks, value, care, changed in feasible:
@@ -934,7 +946,7 @@ class MetalPatch:
 
     def new_net(self):
         self.net_count += 1
-        return "metal_%d" % self.net_count
+        return "metal_%d" % (self.net_offset + self.net_count)
 
     def constant_net(self, level):
         if self.abstract:
@@ -1116,6 +1128,24 @@ class MetalPatch:
 # ----------------------------------------------------------------------------
 
 
+def combined(points, base, log):
+    """The edits of successive substitution points as one patch of the
+    original base."""
+    patch = points[-1]
+    first = points[0]
+    patch.base = base
+    patch.edits_cells = [cell for item in points for cell in item.edits_cells]
+    patch.edits_rewires = [rewire for item in points for rewire in item.edits_rewires]
+    patch.new_nets = [net for item in points for net in item.new_nets]
+    patch.kinds_used = [kind for item in points for kind in item.kinds_used]
+    patch.alias = {key: value for item in points for key, value in item.alias.items()}
+    patch.differing = first.differing
+    patch.all_points = [item.point for item in points]
+    log("")
+    log("%d substitution points" % len(points))
+    return patch
+
+
 def check(patch, design, eco, patterns, constants, log):
     """Compared points of the patched base against the new netlist on the
     patterns. Returns the number that differ, and the bit positions."""
@@ -1177,6 +1207,8 @@ def main():
     parser.add_argument("--max-cells", type=int, default=2, choices=(1, 2))
     parser.add_argument("--min-cells", type=int, default=0, choices=(0, 1, 2),
                         help="1 or 2 leaves out rewires to existing nets alone")
+    parser.add_argument("--max-points", type=int, default=3,
+                        help="substitution points, each fixing the endpoints that it can")
     parser.add_argument("--buffer-beyond", type=float, default=150.0,
                         help="um of new wire beyond which a rewire takes a spare cell")
     parser.add_argument("--cone-limit", type=int, default=4000)
@@ -1220,6 +1252,7 @@ def main():
 
     patterns = Words(args.words, 1)
     eco = Design(eco_netlist, cells)
+    min_cells = args.min_cells
     for attempt in range(1, args.rounds + 1):
         base = Design(read_verilog(args.base), cells)
         base.simulate(patterns, constants)
@@ -1227,24 +1260,51 @@ def main():
         eco.simulate(patterns, constants)
         log("")
         log("round %d on %d patterns" % (attempt, patterns.width))
-        patch = MetalPatch(args, cells, base, eco, places, ports, log)
-        try:
-            patch.analyse()
-            # A rewire that would hang a long new wire on an existing driver
-            # takes a spare instead, which drives it from near its sinks
-            if patch.cell_count == 0 and not patch.registers and patch.wire > args.buffer_beyond \
-                    and not patch.abstract:
-                log("new wire of about %.0f um is beyond %.0f um: a spare cell drives it" %
-                    (patch.wire, args.buffer_beyond))
-                args.min_cells = 1
-                patch = MetalPatch(args, cells, base, eco, places, ports, log)
+
+        # Points one after another, each on the base as the earlier ones
+        # left it, until no endpoint differs
+        current = base
+        points = []
+        for index in range(args.max_points):
+            args.min_cells = min_cells
+            patch = MetalPatch(args, cells, current, eco, places, ports, log)
+            patch.net_offset = sum(item.net_count for item in points)
+            try:
                 patch.analyse()
-        except SystemExit as stop:
-            log("stopped: %s" % stop)
-            finish(1)
-        if patch.abstract and patch.kinds_used:
-            log("no spare cells in the base: mapped to kinds only")
-        patch.edits()
+                # A rewire that would hang a long new wire on an existing
+                # driver takes a spare instead, which drives it from near
+                # its sinks
+                if patch.cell_count == 0 and not patch.registers and patch.wire > args.buffer_beyond \
+                        and not patch.abstract:
+                    log("new wire of about %.0f um is beyond %.0f um: a spare cell drives it" %
+                        (patch.wire, args.buffer_beyond))
+                    args.min_cells = 1
+                    offset = patch.net_offset
+                    patch = MetalPatch(args, cells, current, eco, places, ports, log)
+                    patch.net_offset = offset
+                    patch.analyse()
+            except SystemExit as stop:
+                log("stopped: %s" % stop)
+                finish(1)
+            if patch.abstract and patch.kinds_used:
+                log("no spare cells in the base: mapped to kinds only")
+            patch.edits()
+            points.append(patch)
+            # New registers go by other names in the patched base, so the
+            # fix then has one point and the check below judges it
+            if patch.registers:
+                break
+            current = Design(patch.patched(), cells)
+            current.simulate(patterns, constants)
+            current.forced = {}
+            remaining = MetalPatch(args, cells, current, eco, places, ports, lambda text: None)
+            remaining.compare()
+            if not remaining.differing:
+                break
+            if index + 1 < args.max_points:
+                log("")
+                log("%d endpoints still differ: next substitution point" % len(remaining.differing))
+        patch = combined(points, base, log) if len(points) > 1 else points[0]
         patched = Design(patch.patched(), cells)
         failures = 0
         for check_round in range(args.rounds):
@@ -1269,25 +1329,28 @@ def main():
         finish(1)
 
     # Report
+    def names(entry):
+        if entry[0] == "const":
+            return entry[1]
+        if entry[0] == "q":
+            return "new register %s" % entry[1]
+        return entry[1]
+
     log("")
-    net, sinks = patch.point
-    if net is not None:
+    for item in points:
+        net, sinks = item.point
+        if net is None:
+            continue
         log("substitution point %s, %d of %d functional loads rewired" %
-            (net, len(sinks), len(patch.functional_loads(net))))
+            (net, len(sinks), len(item.functional_loads(net))))
         for name, pin in sinks:
             log("  %s/%s" % (name, pin))
-
-        def names(entry):
-            if entry[0] == "const":
-                return entry[1]
-            if entry[0] == "q":
-                return "new register %s" % entry[1]
-            return entry[1]
-
-        if patch.implementation and patch.implementation[0][0] == "source":
-            log("new function: the existing net %s" % names(patch.implementation[0][1]))
+        if item.implementation and item.implementation[0][0] == "source":
+            log("new function: the existing net %s" % names(item.implementation[0][1]))
         else:
-            log("new function: %s" % describe(patch.implementation, names))
+            log("new function: %s" % describe(item.implementation, names))
+    net, sinks = points[0].point
+    sinks = [sink for item in points for sink in item.point[1]]
     for cell in patch.edits_cells:
         place = places.get(cell["inst"])
         where = ""
@@ -1321,13 +1384,13 @@ def main():
         "base": args.base,
         "new": args.new,
         "changed_endpoints": ["%s/%s" % (key[0] or "port", key[1]) for key in patch.differing],
-        "substitution_point": net,
+        "substitution_points": [item.point[0] for item in points],
         "rewired_sinks": len(sinks),
         "spare_cells": len(patch.edits_cells),
         "kinds": patch.kinds_used,
         "mapped_to": "kinds" if patch.abstract else "instances",
-        "cluster": None if patch.cluster is None else "spare_%d" % patch.cluster,
-        "distance_um": None if patch.distance is None else round(patch.distance, 2),
+        "clusters": [None if item.cluster is None else "spare_%d" % item.cluster for item in points],
+        "distances_um": [None if item.distance is None else round(item.distance, 2) for item in points],
         "reach_um": args.reach,
         "patterns_checked": args.rounds * patterns.WORD * args.words,
         "seconds": round(time.time() - started, 1),
