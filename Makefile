@@ -106,6 +106,11 @@ sw-check:
 	$(MAKE) -B sw
 	git diff --exit-code -- $(SW_HEX)
 
+# Edit lists of metal-only changes on small netlists, three of which must fail
+.PHONY: metal-cases
+metal-cases:
+	python3 tests/metal/run_cases.py --liberty $(SLOW_LIB) --out build/metal-cases
+
 .PHONY: test
 test: $(SW_HEX)
 	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
