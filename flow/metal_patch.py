@@ -691,6 +691,17 @@ class MetalPatch:
     # ------------------------------------------------------------------
     # Choice
     # ------------------------------------------------------------------
+    def weak_driver(self, net):
+        """A net whose driver has drive 1 or less takes no new load directly:
+        in the change order a rewire onto an a21oi_1 routed 236 um and
+        broke its slew and capacitance limits at sign-off."""
+        source = self.base.driver.get(net)
+        if not source or not source[0]:
+            return False
+        master = self.base.netlist.instances[source[0]].master
+        strength = re.search(r"_(\d+)$", master)
+        return bool(strength) and int(strength.group(1)) <= 1
+
     def implementations(self, value, care, window, avoid, most):
         """Implementations with the fewest cells, up to most cells."""
         least = self.args.min_cells
@@ -708,7 +719,7 @@ class MetalPatch:
                     continue
                 if (signature ^ value) & care == 0:
                     chosen = self.root(nets, avoid)
-                    if chosen:
+                    if chosen and not self.weak_driver(chosen):
                         matches.append([("source", ("net", chosen, signature))])
             if matches:
                 return 0, matches[:8]
