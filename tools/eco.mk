@@ -99,11 +99,13 @@ eco-timing: $(ECO_FINAL_DIR)/final.odb
 # ----------------------------------------------------------------------------
 # As for the base, with the change order's sources and the final netlist.
 # There the port buffers drive scan_out, so their outputs are left open too.
+# The stamp waits for synthesis, which makes the patched sources and the
+# run-time SRAM views that a parallel make would otherwise read too early.
 ECO_EQUIV_DESIGN    = eco/design.json
 ECO_EQUIV_SOURCES   = $(ECO_RTL)
 ECO_EQUIV_LIBS      = $(ECO_LIBS)
 ECO_EQUIV_NETLIST   = $(ECO_FINAL_DIR)/final.v
-ECO_EQUIV_NEEDS     =
+ECO_EQUIV_NEEDS     = eco-synth
 ECO_EQUIV_NET_EDITS = -e 's/\.\([A-Z_]*\)(scan_out\[[0-9]*\])/.\1()/g'
 ECO_EQUIV_LABEL     = eco-equiv: final.v against the changed RTL
 
