@@ -70,10 +70,15 @@ s11_p1488.6_eco,2026-12-21,002c454+settings,final,-0.934,,0.096,0,0,,24.54,chang
 s11_r1500,2026-12-21,ca52c55+settings,global route,-0.619,,0.082,"13,007 over adjusted capacity, 78 edges over",,,23.54,register block drawn to the middle of the band on 2250 x 1500 um. global route failed during repair (GRT-0232)
 s11_r1510,2026-12-21,ca52c55+settings,final,0.062,0.00,0.086,0,0,409434,22.67,register block drawn to the middle of the band on 2265 x 1510 um. sign-off timing: slack and clocks pass. slew 1.502 ns against 1.5 on a 1.5 mm net round the data memory
 s11_r1510_eco2,2026-12-21,96b5da3,final,-0.117,,0.086,0,0,,22.67,change order replayed on s11_r1510: 137 new cells in the area. flow -0.117 ns on scan_out[7] against a moved reference. sign-off slack passes. the base's slew miss remains (1.525 ns)
-s11_r2_1510,2026-12-21,63fbbe0+settings,gds,0.062,0.00,0.086,0,0,409434,22.67,as s11_r1510 with a 20% routed slew margin. the routed repair mends only broken limits, so the net round the data memory kept 1.502 ns at sign-off (electrical fails). slack passes
+s11_r2_1510,2026-12-21,63fbbe0+settings,gds,0.062,0.00,0.086,0,0,409434,22.67,"as s11_r1510 with a 20% routed slew margin. the routed repair mends only broken limits, so the net round the data memory kept 1.502 ns at sign-off (electrical fails). slack passes"
 s11_r3_1510,2026-12-21,ea6c238+settings,gds,0.087,0.00,0.086,0,1,409922,22.67,as s11_r1510 with the slew limit lowered by 20% while the routed repair runs (ea6c238 without its halo and last antenna pass). sign-off timing: setup +0.152 hold +0.056 and every slew within limit. the flow left 1 met1 spacing marker at the keep-out edge and 3 antenna violations. whole sign-off stopped
 s11_r3_1510_eco,2026-12-21,ea6c238+settings,gds,0.085,0.00,0.086,0,1,,22.67,change order replayed on s11_r3_1510: 137 cells in its area. sign-off slack and slews pass. the base's marker and antennas remain
 s11_r4_1510,2026-12-21,ea6c238+settings,gds,0.375,0.00,0.068,0,0,416948,22.67,as s11_r3_1510 with rows 2 um clear of the keep-out and a last antenna repair and route: no marker and no antenna violation. sign-off slack and slews pass
 s11_r4_1510_eco,2026-12-21,ea6c238+settings,gds,-0.275,,0.068,0,0,,22.67,change order replayed on s11_r4_1510: sign-off setup -0.084 ns on u_core.mem_rd[3] to u_ref_addr.s1_addr[5] (the wrap path of review finding CO-1). fails
 rel-2,2026-12-21,66edf1c,sign-off,0.212,0.00,0.096,0,0,387906,21.94,release 1.1 run of the base from a clean checkout of one commit: SIGNOFF OPEN with 27 passed and the die-area goal open (lock not compared in the clone). DEF equal to rel-1 and so-5. release bars: FAIL on goals alone
 rel-2-eco,2026-12-21,66edf1c,sign-off,0.053,0.00,0.095,0,0,389955,21.94,release 1.1 run of the change order: SIGNOFF OPEN with 28 passed and the die-area goal open. 249 cells added and 18 moved. ring mode at depth 32 measured (906 cycles)
+rel-3-try,2026-12-21,9a40f46,sign-off,0.230,0.00,0.082,"4,712 over adjusted capacity after global-route repair, 0 edges short",0,399210,21.94,first release 1.2 run from a clean checkout: base and base's fix gave the figures of rel-3; the change order's sign-off never ran (its equivalence stamp hashed the patched sources before they existed while the base's fix built beside it). stopped. fixed in 40ccce6
+rel-3,2026-12-21,40ccce6,sign-off,0.230,0.00,0.082,"4,712 over adjusted capacity after global-route repair, 0 edges short",0,399210,21.94,release 1.2 run of the base with 76 spare clusters (988 cells) from a clean checkout of one commit: SIGNOFF OPEN with 27 passed and the die-area goal open (lock not compared in the clone). rel-2 for comparison: 3 483 tracks over
+rel-3-eco,2026-12-21,40ccce6,sign-off,0.229,0.00,0.085,"47 over adjusted capacity, 0 edges short",0,401105,21.94,release 1.2 run of the change order replayed on the base with spares: SIGNOFF OPEN with 28 passed and the die-area goal open. 224 cells added and 13 moved
+rel-3-metal,2026-12-21,40ccce6,sign-off,0.230,0.00,0.082,,0,399210,21.94,release 1.2 run of the base with the metal-only STATUS fix: SIGNOFF OPEN with 28 passed and the die-area goal open. 1 spare inverter and 1 rewire; 4 nets rerouted; no cell added moved or resized
+rel-3-eco-metal,2026-12-21,40ccce6,sign-off,0.229,0.00,0.085,,0,401105,21.94,release 1.2 run of the change order with the metal-only STATUS fix: SIGNOFF OPEN with 28 passed and the die-area goal open. 1 spare inverter and 2 rewires; 5 nets rerouted; no cell added moved or resized
