@@ -247,3 +247,23 @@ SC-16  minor     The finer grid follows the module boxes of the     No change. T
                  the pocket east of the south row without a
                  region, can move off its finer grid
 =====  ========  =================================================  ==============================================  ==========================================
+
+Release run ``rel-3`` (commit ``40ccce6``, ``runs/release-1.2.rst``) ran
+the covering runs named in the table and each passed: the bench's
+``status`` run on both fixed revisions, on the RTL and the netlists (SC-1,
+SC-2, SC-7); ``make check-floorplan`` and ``check-floorplan-bad``, and the
+change order's replay with 237 cells added or moved and ``make eco-check``
+(SC-3, SC-8); sign-off ``constrained``, ``slack``, ``routing`` and
+``placement`` on the base with spares (SC-4, SC-6, SC-9); ``make
+scan-shift`` on all four revisions and ``scan-shift-bad`` (SC-5, SC-11);
+sign-off ``equiv`` and ``rtl`` on the base and ``equiv`` on each fixed
+revision, and ``make reset-x`` on each revision (SC-10, SC-12); sign-off
+``frozen`` on each fixed revision (SC-14). The early sign-off of CI checks
+``constrained`` on the placed base (SC-4), and ``make metal-cases`` in CI
+runs the edit-list script's stop beyond its reach (SC-16). Neither fix used
+a spare flop, so the reset and chain place of a used spare flop (SC-5,
+SC-10) have run only on the small cases of ``make metal-cases`` and on the
+damaged copy of ``scan-shift-bad``. SC-6 stays as judged: global route
+after repair left 4,712 tracks over the adjusted capacity with no edge
+short of free tracks, and the datapath block's 41 clusters passed sign-off.
+SC-13 and SC-15 are not covered.

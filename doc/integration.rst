@@ -10,14 +10,13 @@ Innsbruck-ME integration notes
 ========
 
 Innsbruck-ME is delivered as a hard block of one flat level in sky130hd. It
-holds ten SRAM macros and 35,781 standard cells, taps, fill and decap aside,
-on a die of 2280.00 x 1520.00 um. Signals are routed on met1 to met4, and
+holds ten SRAM macros and 38,139 standard cells, 988 of them spare cells,
+taps, fill and decap aside, on a die of 2280.00 x 1520.00 um. Signals are routed on met1 to met4, and
 met5 carries only the supply straps. The block runs on two asynchronous
 clocks, ``clk`` for the core and ``rclk`` for the register port.
 
 Every figure in this document comes from the base layout of release run
-rel-2, built at commit ``66edf1c``, whose DEF equals that of sign-off run
-so-5 and release run rel-1 byte for byte. The ports and registers are described in
+rel-3, built at commit ``40ccce6``, unless a revision is named. The ports and registers are described in
 "Innsbruck-ME interfaces", and the clocks, resets and modes in section 2 of
 "Innsbruck-ME motion-estimation engine" (the specification).
 
@@ -73,12 +72,12 @@ the midpoints of early and late arrival at each sink.
 =====  ============  ===============  =====  ========  =========  ========
 Clock  Corner        Sinks            Count  Min (ns)  Mean (ns)  Max (ns)
 =====  ============  ===============  =====  ========  =========  ========
-clk    ss_100C_1v60  flip-flops       5673   3.896     4.125      4.443
-clk    ss_100C_1v60  SRAM clock pins  20     4.047     4.147      4.354
-rclk   ss_100C_1v60  flip-flops       79     0.850     0.860      0.869
-clk    ff_n40C_1v95  flip-flops       5673   1.406     1.487      1.602
-clk    ff_n40C_1v95  SRAM clock pins  20     1.460     1.503      1.572
-rclk   ff_n40C_1v95  flip-flops       79     0.319     0.329      0.334
+clk    ss_100C_1v60  flip-flops       5749   4.235     4.396      4.744
+clk    ss_100C_1v60  SRAM clock pins  20     4.307     4.390      4.513
+rclk   ss_100C_1v60  flip-flops       79     0.832     0.844      0.855
+clk    ff_n40C_1v95  flip-flops       5749   1.532     1.597      1.692
+clk    ff_n40C_1v95  SRAM clock pins  20     1.569     1.602      1.631
+rclk   ff_n40C_1v95  flip-flops       79     0.316     0.322      0.326
 =====  ============  ===============  =====  ========  =========  ========
 
 The block's input and output delays count from the mean clock arrival at its
@@ -101,8 +100,9 @@ Ports                              Clock  Budget, func (ns)  Budget, shift (ns)
 The timing models carry the insertion delay as clock tree arcs and must be
 timed with propagated clocks, since an ideal clock leaves the insertion
 delay out of every clock-to-output. At a load of 20 fF the clock-to-output
-of ``res_data[0]`` is 6.49 ns at ``ss_100C_1v60``, 3.48 ns at
-``tt_025C_1v80`` and 2.26 ns at ``ff_n40C_1v95``.
+of ``res_data[0]`` is 6.15 ns at ``ss_100C_1v60``, 3.34 ns at
+``tt_025C_1v80`` and 2.20 ns at ``ff_n40C_1v95``. The 5,749 flip-flops on
+``clk`` include the 76 spare flops.
 
 4 Resets and power-up
 =====================
@@ -172,6 +172,30 @@ VSS  south  met4   84      9.4 to 2262.0
 VSS  east   met5   48      16.3 to 1294.7
 VSS  north  met4   77      9.4 to 2072.0
 ===  =====  =====  ======  ==============
+
+The power of each revision was measured by sign-off in release run
+``rel-3`` on the testbench's ``workload`` run (twelve blocks searched in
+117,120 ns, with the activity of every net taken from that run without cell
+delays), in functional mode at the typical corner (tt, 1.80 V, 25 C), with
+the layout's extracted parasitics. The table below splits it as sign-off
+does: macros are the ten SRAMs, the clock network is the cells of the
+clock trees with their clock gates, registers are the flip-flops, and
+other logic is every other cell.
+
+========================  =========  =======  =========  =========  =====
+Revision                  Macros     Clock    Registers  Other      Total
+                          (mW)       (mW)     (mW)       logic      (mW)
+                                                         (mW)
+========================  =========  =======  =========  =========  =====
+Base                      89.04      11.16    16.45      18.25      134.90
+Change order              89.04      11.20    16.48      18.34      135.07
+Base, STATUS fix          89.04      11.16    16.45      18.25      134.90
+Change order, STATUS fix  89.04      11.20    16.48      18.34      135.07
+========================  =========  =======  =========  =========  =====
+
+Leakage is 0.11 mW of each total. A chip whose workload keeps the lanes
+busier, or reads the memories more often, must repeat the analysis with
+its own activity.
 
 The static drop of 0.32% per rail found at sign-off assumes every one of
 these 264 ``VDD`` and 265 ``VSS`` strap ends is fed. That analysis adds 6 mW
@@ -261,23 +285,24 @@ The views are checked before they are delivered. The abstract is read back
 and compared with the layout (size, every pin shape, the edge of every
 signal pin and the free keep-out). Each model is read into OpenSTA and its
 clock-to-output at ``res_data[0]`` is compared with flat timing, within 6
-ps on rel-2. The netlist without supply pins is timed with each extraction
+ps on rel-3. The netlist without supply pins is timed with each extraction
 and each mode's constraints. Every net of the extractions is found in it,
-and each of the 389 drivers without parasitics drives nothing. Most of them
-are the unused read data pins of the macros' read-write ports. The slack of
+and each of the 1,308 drivers without parasitics drives nothing. Most of
+them are the open outputs of the spare cells and the unused read data pins
+of the macros' read-write ports. The slack of
 that flat timing is given below in ns.
 
 ============  ==========  =========  ===========  ==========
 Corner        Func setup  Func hold  Shift setup  Shift hold
 ============  ==========  =========  ===========  ==========
-ss_100C_1v60  0.164       0.448      3.819        0.448
-tt_025C_1v80  3.422       0.194      7.569        0.194
-ff_n40C_1v95  4.107       0.105      9.149        0.105
+ss_100C_1v60  0.128       0.391      4.460        0.511
+tt_025C_1v80  2.968       0.185      8.096        0.204
+ff_n40C_1v95  3.884       0.086      9.469        0.086
 ============  ==========  =========  ===========  ==========
 
 These figures use the layout tool's extraction. The sign-off command
-extracts on its own and found +0.212 ns of setup slack at ``ss_100C_1v60``
-and +0.096 ns of hold slack at ``ff_n40C_1v95`` in the func mode.
+extracts on its own and found +0.230 ns of setup slack at ``ss_100C_1v60``
+and +0.082 ns of hold slack at ``ff_n40C_1v95`` in the func mode.
 
 10 Limits of the views
 ======================

@@ -7,15 +7,18 @@ feeds ten SAD lanes that compare it with one row of the current 16 x 16
 block. A tracker keeps the lowest cost and its motion vector, and one result
 word per block leaves on the result port. The block holds ten SRAM macros
 (eight 256 x 32 reference banks, a 512 x 32 data memory and a 512 x 32
-instruction memory) and about 27,500 standard cells on a 2280 x 1520 um die.
-Two revisions are delivered: the base, and the change order, which adds a
-programmable window depth (RING_DEPTH) so that the fetch DMA can stream
-reference rows into a ring.
+instruction memory) and about 27,500 standard cells on a 2280 x 1520 um die,
+with 76 clusters of spare cells for late metal-only changes. Four revisions
+are delivered: the base; the change order, which adds a programmable window
+depth (RING_DEPTH) so that the fetch DMA can stream reference rows into a
+ring; and each of the two with the STATUS fix, a metal-only change after
+which STATUS reads RUNNING until HALTED rises.
 
 ![Finished layout](runs/innsbruck_me_final.png)
 
-The picture is the finished base layout of release run `rel-2` (commit
-`66edf1c`), coloured by module, with fill cells left out.
+The picture is the finished base layout of release run `rel-3` (commit
+`40ccce6`), coloured by module, with the spare cells in black and fill cells
+left out.
 
 ## Releases
 
@@ -23,46 +26,51 @@ The picture is the finished base layout of release run `rel-2` (commit
 |---|---|---|---|---|
 | 1.0 | `ac690ed` | 2280 x 1520 um | `rel-1` ([runs/release-1.0.rst](runs/release-1.0.rst)) | both revisions OPEN, die-area goal open |
 | 1.1 | `66edf1c` | 2280 x 1520 um | `rel-2` ([runs/release-1.1.rst](runs/release-1.1.rst)) | both revisions OPEN, die-area goal open |
+| 1.2 | `40ccce6` | 2280 x 1520 um | `rel-3` ([runs/release-1.2.rst](runs/release-1.2.rst)) | all four revisions OPEN, die-area goal open |
 
 Each release ran `make signoff SIGNOFF_FLAGS=--record` from a clean checkout
-of one commit, which rebuilt both revisions from the RTL to GDS and ran the
+of one commit, which rebuilt every revision from the RTL to GDS and ran the
 sign-off command and the own checks on each, then `signoff run --release`
-and `make views` on both. Neither revision is signed off: each passes every
+and `make views` on each. No revision is signed off: each passes every
 check of the command and every own check, and each has one open item, the
 die-area goal. Release 1.1 searched for a smaller die and fixed the findings
-on release 1.0; the die stays, for the reasons given under Status.
+on release 1.0; the die stays, for the reasons given under Status. Release
+1.2 added the spare cells to the base, rebuilt both revisions on it, and made
+the STATUS fix on each by metal alone.
 
 ## Targets and results
 
 The table compares the specification's targets with the measured results of
-both revisions in run `rel-2`. `runs/runs.csv` lists every run.
+the four revisions in release run `rel-3` (commit `40ccce6`). The columns
+are the base (B), the change order (C), and each with the STATUS fix (B+F,
+C+F). `runs/runs.csv` lists every run.
 
-| Target | Specification | Base | Change order | Status |
-|---|---|---|---|---|
-| Sign-off, all checks, both modes | SIGNOFF PASS | OPEN: 27 passed, die-area goal open | OPEN: 28 passed, die-area goal open | open (die area) |
-| Die area | at most 2,790,000 um2 (46% at 3:2) | 3,465,600 um2 (2280 x 1520 um), 24% over | the base's, frozen | open |
-| Starting utilization | 46% at 3:2 | 21.9% | the base's | open |
-| Search of one block | at most 1,100 cycles | 678 cycles (bench `workload`) | 678 at depth 0; in ring mode 747 at depth 60 and 906 at depth 32 (bench `ring_stream`) | met |
-| Core clock, setup at ss 1.60 V 100 C | 12.0 ns | +0.212 ns (func), +3.97 ns (shift) | +0.053 ns (func), +1.48 ns (shift) | met |
-| Hold at ss and ff | no violation | +0.096 ns worst (ff) | +0.095 ns worst (ff) | met |
-| Port registers near mean clock arrival | 2% of the period (3% with macros) | 230 ps, 1.9% | 261 ps, 2.2% (within the 3% with macros) | met |
-| Static IR drop per rail | 3% | 0.32% | 0.32% | met |
-| DRC, LVS, antennas, routing | clean | 0 markers, LVS pass | 0 markers, LVS pass | met |
-| Cell count | about 38,000 (ceiling 56,000 at 28,000 planned) | 27,512 synthesized at ten lanes | 27,896 synthesized | lanes at the top of their range |
-| Change order: cells added or moved | at most 400 | | 249 added and 18 moved (267) | met |
-| Change order: new flops on existing clock leaves and chains | as specified | | 8 flops on base leaves, in a chain segment, no new clock buffer (`make eco-check`) | met |
-| Change order: macros and power grid unchanged | frozen | | via4 and met5 frozen (sign-off); every macro and special wire as in the base (`make eco-check`) | met |
-| Netlist against RTL | proved equal | equal (`make equiv`) | equal to the changed RTL (`make eco-equiv`) | met |
-| Testbench on RTL and netlists | every run passes | 8 of 8 | 12 of 12 | met |
-| Coverage | 90% lines and branches | 99.3% and 97.5% | 99.5% and 98.4% | met |
-| Mutants | 85% and 70% caught | 100% and 100% | 100% and 100% | met |
-| Keep-out, pin sides, macro orientation, scan chains | as specified | as specified (`make check-floorplan`) | macros, pins and outline frozen | met |
-| Scan shift through nine chains, memories kept | flushes, contents unchanged | 5,752 flops | 5,760 flops | met |
-| Control outputs known after reset from X | no unknown | none | none | met |
+| Target | Specification | B | C | B+F | C+F | Status |
+|---|---|---|---|---|---|---|
+| Sign-off, all checks, both modes | SIGNOFF PASS | OPEN: 27 passed | OPEN: 28 passed | OPEN: 28 passed | OPEN: 28 passed | open (die area) |
+| Die area | at most 2,790,000 um2 (46% at 3:2) | 3,465,600 um2 (2280 x 1520 um), 24% over | B's, frozen | B's, frozen | C's, frozen | open |
+| Starting utilization | 46% at 3:2 | 21.9% | B's | B's | C's | open |
+| Search of one block | at most 1,100 cycles | 678 cycles (bench `workload`) | 678 at depth 0; 747 at depth 60 and 906 at depth 32 in ring mode | 678 | as C | met |
+| Core clock, setup at ss 1.60 V 100 C | 12.0 ns | +0.230 ns (func), +4.44 ns (shift) | +0.229, +1.67 | +0.230, +4.44 | +0.229, +1.66 | met |
+| Hold at ss and ff | no violation | +0.082 ns worst (ff) | +0.085 | +0.082 | +0.085 | met |
+| Port registers near mean clock arrival | 2% of the period (3% with macros) | 133 ps, 1.1% | 131 ps | 133 ps | 131 ps | met |
+| Static IR drop per rail | 3% | 0.32% | 0.32% | 0.32% | 0.32% | met |
+| DRC, LVS, antennas, routing | clean | 0 markers, LVS pass | same | same | same | met |
+| Cell count | about 38,000 (ceiling 56,000 at 28,000 planned) | 27,512 synthesized at ten lanes, and 988 spare cells (9,224 um2, 3.2% of the synthesized area) apart | 27,896 synthesized | B's cells | C's cells | lanes at the top of their range |
+| Change order: cells added or moved | at most 400 | | 224 added and 13 moved (237) | | | met |
+| Change order: new flops on clock leaves and chains, macros and grid frozen | as specified | | 8 flops on base leaves, in a chain; every macro and special wire as in B (`make eco-check`) | | | met |
+| STATUS fix: metal only | no cell added, moved or resized; via4, met5, fill and clock tree frozen | | | 0 cells changed, 4 nets rerouted, 1 spare inverter used | 0 cells changed, 5 nets rerouted, 1 spare inverter used | met |
+| Netlist against RTL | proved equal | equal (`make equiv`) | equal to the changed RTL | equal to the fixed RTL | equal to the fixed changed RTL | met |
+| Testbench on RTL and netlists | every run passes | 8 of 8 | 12 of 12 | 9 of 9 (with `status`) | 12 of 12 (with `status`) | met |
+| Coverage | 90% lines and branches | 99.3% and 97.5% | 99.5% and 98.4% | 99.3% and 97.5% | 99.5% and 98.4% | met |
+| Mutants | 85% and 70% caught | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% | met |
+| Keep-out, pin sides, macro orientation, scan chains, spares | as specified | as specified (`make check-floorplan`) | macros, pins and outline frozen | frozen | frozen | met |
+| Scan shift through nine chains, memories kept | flushes, contents unchanged | 5,752 flops | 5,760 flops | 5,752 flops | 5,760 flops | met |
+| Control outputs known after reset from X | no unknown | none | none | none | none | met |
 
 ## Status
 
-Both revisions are built and checked, and neither is signed off, because
+All four revisions are built and checked, and none is signed off, because
 the die-area goal stays open. Routing capacity on met1 to met4 outside the
 macros limits the outline: the macros obstruct those layers over 2.1 mm2,
 and at the 46% outline the wire would need 60% of the remaining tracks. The
@@ -78,31 +86,54 @@ change order, replayed unchanged, missed setup through its register read
 gates on every smaller base. With `me_regs` drawn to the middle of the band
 the register read path closed, but the change order's wrap into
 `me_ref_addr` then missed sign-off setup by 84 ps, so the die stays at
-2280 x 1520 um for this release. A smaller die needs the base to give the
-change order's paths slack, by placing `me_ref_addr`, `me_regs` and the
-core's issue stage together. The open items stand in
-`signoff/pending`. The change order is laid out on the base's routed
-database, whose outline it may not change. The block has one level, so flat
-timing across a hierarchy does not apply.
+2280 x 1520 um. A smaller die needs the base to give the change order's
+paths slack, by placing `me_ref_addr`, `me_regs` and the core's issue stage
+together. The open items stand in `signoff/pending`. The change order and
+the fixes are laid out on the routed database of their start, whose outline
+they may not change. The block has one level, so flat timing across a
+hierarchy does not apply.
+
+Release 1.2 placed 76 clusters of spare cells in the base (specification
+section 10.5): 988 cells and 9,224 um2, counted apart from the 27,512
+synthesized cells. With them the base met sign-off setup by 0.230 ns
+against 0.212 in release 1.1, and the change order, replayed unchanged but
+for a nine-line filter in its edit-list script that leaves unused spare
+cells out of the compared points, by 0.229 ns against 0.053, with 237
+cells added or moved. The STATUS fix was then made on both revisions from
+one spare inverter and one or two rewires each, routed alone with every
+other net held (`runs/status-fix.rst`). The design review of both, made
+before layout, is section 4 of `doc/design_review.rst`.
 
 Known weaknesses, found by the bench, the reviews or by reading:
 
-* STATUS shows neither RUNNING nor HALTED for two core cycles while EBREAK
-  drains. The interface states it, and the change order's bench checks it;
-  the base bench is locked and does not.
-* The change order's edit list is found by simulation of the two netlists;
-  the equivalence proof, not the edit list, establishes it.
+* The base and the change order without the fix still show neither
+  RUNNING nor HALTED for two core cycles while EBREAK drains, as the
+  interface states. The locked base bench cannot check that; the change
+  order's bench and the fix's `status` test do.
+* The edit lists of the change order and of the fix are found by random
+  simulation of two netlists; the equivalence proof of each routed netlist,
+  not the edit list, establishes it. The fix's script takes at most three
+  substitution points of at most two spare cells each, and stops on a new
+  register that sets to 1 or sits behind a clock gate. Its spare-flop path
+  has run only on small netlists (`make metal-cases`).
+* The finer grid of spare clusters follows the module boxes of release
+  1.1's placement; the datapath block holds 41 clusters (0.9 points of its
+  density), which the review (SC-6) asked to thin, and which sign-off
+  passed. No spare flop sits on `rclk` (SC-15).
+* The status test cannot time a register read one core cycle after a host
+  write; the earliest timed read is 25 core cycles after it.
 * The placement does not hold `me_regs` beside `me_ref_addr`, as the plan
   asks: it lies in the pocket east of the south row, about 900 um from the
   low-density area, so the change order's register read gates stand beside
-  it and only its wrap, decode and flops use the area. That register read
-  path and the wrap are what keep the change order from a smaller die.
+  it and only its wrap, decode and flops use the area.
 * The routed repair acts only on broken slew limits, so a net the flow
   reads just inside the limit can exceed it at sign-off; on the released
   die every slew passes.
-* `duplicates` still reports repeated shapes inside the frozen RTL, the
-  locked testbench and the own test benches; the two pairs named at release
-  1.0 are folded.
+* `duplicates` reports repeated shapes inside the frozen RTL, the locked
+  testbench and the own test benches, and three new pairs: the floorplan
+  check repeats the floorplan's pin-gap rule, the fix's timing step repeats
+  the change order's, and the fix's edit-list script repeats parts of the
+  change order's main loop.
 
 ## Building and testing
 
@@ -117,10 +148,16 @@ The main make targets are `synth`, `floorplan`, `place`, `place-report`,
 change order's `eco-src`, `eco-synth`, `eco-gds`, `eco-equiv`, `eco-check`
 (new flops on base clock leaves and chains, macros and power grid as in the
 base), `eco-check-bad` (the same check on damaged copies, which must fail),
-`eco-timing` and `eco-signoff`, and `signoff`, which rebuilds both
-revisions to GDS and runs the sign-off command and the own checks on each.
+`eco-timing` and `eco-signoff`, the fix's `metal-src`, `metal-synth`,
+`metal-edits`, `metal-gds`, `metal-equiv`, `metal-check` (held nets, fill,
+macros and grid against the start), `metal-check-bad`, `metal-timing`,
+`metal-signoff` and the same with `eco-metal-` for the change order,
+`status-bench`, `status-mutants`, `metal-cases`, `check-floorplan-bad` and
+`scan-shift-bad`, and `signoff`, which rebuilds all four revisions to GDS
+and runs the sign-off command and the own checks on each.
 `make views REV=eco PNR_BUILD=build/innsbruck_me_eco` builds the change
-order's views. Stages run again only when the content of their inputs
+order's views, and `REV=metal` and `REV=eco-metal` with their folders those
+of the fixed revisions. Stages run again only when the content of their inputs
 changes. `build/` holds all results and is never committed.
 
 The project needs these tools on the machine:
@@ -144,7 +181,8 @@ The project needs these tools on the machine:
   power, keep-out, ring mode and the hand-off views
 * [doc/design_review.rst](doc/design_review.rst): findings against the plan
   and the change order, and the test or run that covers each
-* [eco/](eco/): the change order's RTL, model and testbench patches
+* [eco/](eco/): the change order's RTL, model and testbench patches, and
+  the STATUS fix's RTL and testbench patches
 * [runs/](runs/): the table of runs and a record of each run that decided
   something
 
