@@ -50,9 +50,11 @@ A word is transferred at a rising edge of ``clk`` where ``fill_valid`` and
 ``fill_ready`` are both 1. The DMA holds ``fill_addr`` and ``fill_data``
 stable while ``fill_valid`` is 1 and ``fill_ready`` is 0. The block takes
 each word into a two-entry buffer beside the pins. ``fill_ready`` is driven
-by a flop that is 1 while the buffer holds at most one word, so it falls in
-the cycle after the buffer fills. It is 0 during a core reset and rises at
-the first edge after the reset ends. At most one buffered word is written to
+by a flop that is loaded at every edge with whether the buffer then holds
+at most one word. It falls at the edge at which the buffer fills, so no word
+is taken without room, and rises at the edge at which a word leaves a full
+buffer. It is 0 during a core reset and rises at the first edge after the
+reset ends. At most one buffered word is written to
 memory per cycle, so the port sustains one word per cycle unless a memory
 defers the write.
 

@@ -256,9 +256,10 @@ Stage  Module             Work
 =====  =================  =========================================================
 S0     ``me_core`` (EX)   row address ``rs1 + row``, registered in
                           ``me_ref_addr``
-S1     ``me_ref_addr``    address to all eight banks, latched at the rising edge
+S1     ``me_ref_addr``    address to the seven banks that hold the row's pixels,
+                          latched at the rising edge
 S2     ``me_ref_bank``    read, data after the falling edge, captured beside each
-                          bank
+                          bank that was read
 S3     ``me_align``,      256-bit bus to the aligner, 25 pixels selected by offset
        ``me_vrf``         and registered; current row read from VRF port 0 and
                           registered
@@ -584,3 +585,133 @@ a nearby leaf, and it has a timed data pin like any other. Spares are named
 ``spare_*``, belong to no scan chain and are counted apart from the
 synthesized cells. On the 2280 x 1520 um die the plan gives 76 clusters of
 13 cells, 988 cells and 9,224 um2, 3.2% of the synthesized cell area.
+
+11 Power
+========
+
+11.1 Workload power of release 1.2
+----------------------------------
+
+Power is judged on the testbench's ``workload`` run at the typical corner
+(tt, 1.80 V, 25 C), with the activity of the routed netlist and its
+extracted parasitics. The table below splits the figure of release 1.2 (run
+``rel-3``, base revision) by kind. The macro line holds the 54 mW that the
+limits add for the drop analysis (6 mW per reference bank and 3 mW per
+other macro) and about 35 mW from the macros' own Liberty views.
+
+====================  ==========  ===========================================
+Part                  Power (mW)  Content
+====================  ==========  ===========================================
+Macros                89.04       54.00 fixed, 35.04 from the Liberty views
+Clock network         11.16       buffers and inverters of both clock trees,
+                                  and the 44 clock gates of the vector
+                                  register file
+Registers             16.45       about 5,750 flops, 2,048 of them in the
+                                  vector register file
+Other logic           18.25       lanes, aligner, core and the rest
+Total                 134.90
+====================  ==========  ===========================================
+
+The macros' Liberty views charge the clock pin of each port for every
+clock edge, whether the port is selected or not, and the same energy for a
+read, a write and an idle cycle. A port that is clocked only when selected
+therefore saves its clock energy in every idle cycle. The table below gives
+each port kind with the fraction of the workload in which it is selected.
+
+==========================  =====  ============================  ===========  ========
+Macro port                  Ports  Use                           Selected     Power
+                                                                 (workload)   (mW)
+==========================  =====  ============================  ===========  ========
+Reference bank, port 0      8      fill writes                   3.9%         12.8
+Reference bank, port 1      8      ``me.sad`` row reads          66.9%        12.8
+Data memory, port 0         1      stores, ``me.vld``, fill      17.0%        2.3
+Data memory, port 1         1      loads, ``me.vld``             3.9%         2.3
+Instruction memory, port 0  1      fill writes                   5.2%         2.3
+Instruction memory, port 1  1      fetch                         82.9%        2.3
+==========================  =====  ============================  ===========  ========
+
+Registers and their clock leaves draw power in every cycle, also when
+they hold. Outside the vector register file no register group was gated in
+release 1.2, so a register with an enable held its value through a
+recirculating multiplexer. The groups of eight or more flops with a common
+load condition are listed below with their power in release 1.2 (flops
+only, without their share of the clock network).
+
+=============================  =====  ==========  ==================================
+Group                          Flops  Power (mW)  Loads when
+=============================  =====  ==========  ==================================
+Core register file             992    3.29        the register is written
+Lane pair sums (S4)            720    3.98        S4 is valid
+Reference bank capture (S2)    256    1.48        the bank was read in S1
+Aligner output (S3)            200    1.16        S3 is valid
+Lane accumulators (S6)         160    0.90        S6 is valid
+VRF read data (S3)             128    0.74        S3 is valid
+Lane row sums (S5)             120    0.68        S5 is valid
+Fill buffer entries            88     0.33        a word is taken into the entry
+Result FIFO entries            96     0.32        a word is queued in the entry
+Result output register         32     0.11        the port is empty or taken
+Tracker best cost and vector   28     0.10        cleared, or a lower cost arrives
+Tracker minimum                30     0.10        a commit row leaves S6
+Tracker commit fields          10     0.03        a commit row is in S6
+=============================  =====  ==========  ==================================
+
+11.2 Clock gating
+-----------------
+
+Every clock gate is an ``me_clock_gate``, a latch-based integrated gate
+(``sdlclkp``) whose latch is open while the clock is low, so the enable
+must settle before the rising edge at the gate. Its test enable is
+``scan_en``, so every gated flop shifts in scan mode.
+
+Each macro port has its own gate. Its enable is the port's chip select, so
+the port's clock pin rises in exactly the cycles in which the port is
+accessed. A port whose clock is stopped keeps its read data, and no capture
+flop relies on it. The reference banks are read only where the row's
+pixels lie. At an offset from 0 to 3 the 25 pixels lie in banks 0 to 6, and
+at 4 to 7 in banks 1 to 7, so seven of eight banks are read. An illegal
+offset (above 7) selects no pixel and reads no bank. Each bank's capture
+register is clocked in the cycle after its own read. Held reads keep their
+select where the pipeline re-reads: a fetch or load that a deferred fill
+write holds is read again in the next cycle with its select asserted.
+
+The register groups of section 11.1 each get a gate whose enable is the
+group's load condition, one gate per register of the core register file,
+per stage of each lane, per fill and result entry, and per tracker stage.
+The register block (``me_regs``), the S1 to S6 sideband (``me_ref_addr``),
+the register port, the core's pipeline registers and the synchronizers stay
+on free-running leaves. So do every spare flop and any flop that a later
+change adds, since a metal-only change cannot reach a gate's enable.
+
+The flops that drive a gate's enable or a macro's chip select are cleared,
+where they have a reset, only by the synchronized core reset. The reset's
+assertion is then synchronous to ``clk`` and cannot cut a pulse on a macro
+clock.
+
+11.3 Savings
+------------
+
+The table below gives the saving estimated from release 1.2's activity
+for each measure, in order of size. A port's saving is its clock energy in
+the cycles in which it is not selected. A register group saves its clock
+pin energy in the cycles in which it does not load, and a part of the
+clock leaves that drive it. The measured figures are given in the run
+record of release 1.3. All macro figures rest on typical-only Liberty views
+and are estimates.
+
+====================================  ===============
+Measure                               Estimate (mW)
+====================================  ===============
+Reference bank write ports            12.3
+Reference bank read ports             5.3
+Data memory, both ports               4.1
+Instruction memory, both ports        2.6
+Core register file and its leaves     about 4
+Lanes, aligner, capture, VRF read     about 3
+Tracker, result and fill entries      about 0.5
+Total                                 about 32
+====================================  ===============
+
+The read-port figure counts the whole workload. Within one search (678
+cycles, 544 with a row read) the seven-bank read alone saves about 3.8 mW.
+The target is at most 118.0 mW of workload power at the typical corner,
+12.5% below release 1.2, on every revision.
