@@ -1,6 +1,3 @@
-# ============================================================================
-# rtl.patch : window depth register and read-row wrap
-# ============================================================================
 --- a/rtl/innsbruck_me.sv
 +++ b/rtl/innsbruck_me.sv
 @@ -76,6 +76,7 @@
@@ -21,17 +18,17 @@
    );
  
    // --------------------------------------------------------------------------
-@@ -319,6 +321,7 @@
-     .sad_dy     (sad_dy),
-     .ref_hold   (ref_hold),
-     .sad_hold   (sad_hold),
-+    .ring_depth (ring_depth),
-     .s1_valid   (s1_valid),
-     .ref_rd_cs  (ref_rd_cs),
-     .ref_addr   (ref_addr),
+@@ -325,6 +327,7 @@
+     .sad_dy      (sad_dy),
+     .ref_hold    (ref_hold),
+     .sad_hold    (sad_hold),
++    .ring_depth  (ring_depth),
+     .s1_valid    (s1_valid),
+     .ref_rd_cs   (ref_rd_cs),
+     .ref_addr    (ref_addr),
 --- a/rtl/me_ref_addr.sv
 +++ b/rtl/me_ref_addr.sv
-@@ -18,6 +18,9 @@
+@@ -20,6 +20,9 @@
    input  logic       ref_hold,
    output logic       sad_hold,
  
@@ -40,18 +37,18 @@
 +
    // Reference read
    output logic       s1_valid,
-   output logic       ref_rd_cs,
-@@ -74,6 +77,8 @@
-   logic       s1_valid_q;
-   logic       s1_load;
+   output logic [7:0] ref_rd_cs,
+@@ -78,6 +81,8 @@
    logic       s1_read;
+   logic [7:0] s1_banks;
+   logic [7:0] s2_banks;
 +  logic [8:0] ring_difference;
 +  logic [7:0] sad_row_wrapped;
  
    // A halted pipeline does not read, also in the cycle where RUN falls
    assign s1_valid  = s1_valid_q & run;
-@@ -88,6 +93,16 @@
-   assign busy      = s1_valid_q | s2_valid_q | s3_valid | s4_valid | s5_valid | s6_valid;
+@@ -112,6 +117,16 @@
+   assign ref_capture = {8{s2_valid_q}} & s2_banks;
  
    // --------------------------------------------------------------------------
 +  // Window wrap
@@ -67,7 +64,7 @@
    // Valid flags
    // --------------------------------------------------------------------------
    always_ff @(posedge clk or negedge rst_n) begin
-@@ -122,7 +137,7 @@
+@@ -146,7 +161,7 @@
    // --------------------------------------------------------------------------
    always_ff @(posedge clk) begin
      if (s1_load) begin

@@ -16,8 +16,8 @@
      .res_level    (res_level),
      .res_accepted (res_accepted),
      .mmio_index   (mmio_index),
-@@ -161,7 +159,6 @@
-     .rst_n         (core_rst_n),
+@@ -162,7 +160,6 @@
+     .scan_en       (scan_en),
      .run           (run),
      .halt_ebreak   (halt_ebreak),
 -    .running       (running),
@@ -26,7 +26,7 @@
      .imem_rdata    (imem_rdata),
 --- a/rtl/me_core.sv
 +++ b/rtl/me_core.sv
-@@ -11,7 +11,6 @@
+@@ -12,7 +12,6 @@
    // Control
    input  logic        run,
    output logic        halt_ebreak,
@@ -34,7 +34,7 @@
  
    // Instruction memory
    output logic        imem_cs,
-@@ -203,8 +202,6 @@
+@@ -204,8 +203,6 @@
      end
    end
  

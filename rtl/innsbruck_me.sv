@@ -159,6 +159,7 @@ module innsbruck_me
   me_core u_core (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .run           (run),
     .halt_ebreak   (halt_ebreak),
     .running       (running),
@@ -227,6 +228,7 @@ module innsbruck_me
   me_fill u_fill (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .fill_valid      (fill_valid),
     .fill_ready      (fill_ready),
     .fill_addr       (fill_addr),
@@ -266,6 +268,7 @@ module innsbruck_me
   me_sram_512x32 u_imem (
     .clk       (clk),
     .test_mode (test_mode),
+    .scan_en   (scan_en),
     .cs0       (imem_wr_cs),
     .we0       (1'b1),
     .addr0     (wr_row),
@@ -280,6 +283,7 @@ module innsbruck_me
   me_sram_512x32 u_dmem (
     .clk       (clk),
     .test_mode (test_mode),
+    .scan_en   (scan_en),
     .cs0       (dmem0_cs),
     .we0       (dmem0_we),
     .addr0     (dmem0_addr),
@@ -294,11 +298,13 @@ module innsbruck_me
   // --------------------------------------------------------------------------
   // SAD issue pipeline and reference memory
   // --------------------------------------------------------------------------
-  logic         ref_rd_cs;
-  logic         s2_valid;
+  logic [7:0]   ref_rd_cs;
+  logic [7:0]   ref_capture;
   logic         s3_valid;
   logic [3:0]   s3_row;
   logic [4:0]   s3_offset;
+  logic         s4_valid;
+  logic         s5_valid;
   logic         s6_valid;
   logic         s6_clear;
   logic         s6_commit;
@@ -307,43 +313,46 @@ module innsbruck_me
   logic [255:0] ref_row;
 
   me_ref_addr u_ref_addr (
-    .clk        (clk),
-    .rst_n      (core_rst_n),
-    .run        (run),
-    .sad_issue  (sad_issue),
-    .sad_addr   (sad_addr),
-    .sad_offset (sad_offset),
-    .sad_row    (sad_row),
-    .sad_clear  (sad_clear),
-    .sad_commit (sad_commit),
-    .sad_dy     (sad_dy),
-    .ref_hold   (ref_hold),
-    .sad_hold   (sad_hold),
-    .s1_valid   (s1_valid),
-    .ref_rd_cs  (ref_rd_cs),
-    .ref_addr   (ref_addr),
-    .s2_valid   (s2_valid),
-    .s3_valid   (s3_valid),
-    .s3_row     (s3_row),
-    .s3_offset  (s3_offset),
-    .s6_valid   (s6_valid),
-    .s6_clear   (s6_clear),
-    .s6_commit  (s6_commit),
-    .s6_dy      (s6_dy),
-    .s6_offset  (s6_offset),
-    .busy       (sad_busy)
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .run         (run),
+    .sad_issue   (sad_issue),
+    .sad_addr    (sad_addr),
+    .sad_offset  (sad_offset),
+    .sad_row     (sad_row),
+    .sad_clear   (sad_clear),
+    .sad_commit  (sad_commit),
+    .sad_dy      (sad_dy),
+    .ref_hold    (ref_hold),
+    .sad_hold    (sad_hold),
+    .s1_valid    (s1_valid),
+    .ref_rd_cs   (ref_rd_cs),
+    .ref_addr    (ref_addr),
+    .ref_capture (ref_capture),
+    .s3_valid    (s3_valid),
+    .s3_row      (s3_row),
+    .s3_offset   (s3_offset),
+    .s4_valid    (s4_valid),
+    .s5_valid    (s5_valid),
+    .s6_valid    (s6_valid),
+    .s6_clear    (s6_clear),
+    .s6_commit   (s6_commit),
+    .s6_dy       (s6_dy),
+    .s6_offset   (s6_offset),
+    .busy        (sad_busy)
   );
 
   for (genvar bank = 0; bank < 8; bank++) begin : g_bank
     me_ref_bank u_bank (
       .clk       (clk),
       .test_mode (test_mode),
+      .scan_en   (scan_en),
       .wr_cs     (ref_wr_cs[bank]),
       .wr_row    (wr_row[7:0]),
       .wr_data   (wr_data),
-      .rd_cs     (ref_rd_cs),
+      .rd_cs     (ref_rd_cs[bank]),
       .rd_row    (ref_addr),
-      .capture   (s2_valid),
+      .capture   (ref_capture[bank]),
       .rd_data   (ref_row[32*bank +: 32])
     );
   end
@@ -357,6 +366,8 @@ module innsbruck_me
 
   me_align u_align (
     .clk     (clk),
+    .scan_en (scan_en),
+    .valid   (s3_valid),
     .row     (ref_row),
     .offset  (s3_offset),
     .aligned (aligned)
@@ -385,8 +396,11 @@ module innsbruck_me
     me_sad_lane u_lane (
       .clk        (clk),
       .rst_n      (core_rst_n),
+      .scan_en    (scan_en),
       .ref_pixels (aligned[8*lane +: 128]),
       .cur_pixels (cur_row),
+      .s4_valid   (s4_valid),
+      .s5_valid   (s5_valid),
       .s6_valid   (s6_valid),
       .s6_clear   (s6_clear),
       .acc        (lane_acc[16*lane +: 16])
@@ -396,6 +410,7 @@ module innsbruck_me
   me_tracker u_tracker (
     .clk       (clk),
     .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
     .run       (run),
     .lane_acc  (lane_acc),
     .s6_valid  (s6_valid),
@@ -413,6 +428,7 @@ module innsbruck_me
   me_result u_result (
     .clk       (clk),
     .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
     .push      (res_push),
     .push_data (res_push_data),
     .full      (res_full),

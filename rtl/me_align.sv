@@ -6,6 +6,8 @@ module me_align
   import me_pkg::*;
 (
   input  logic                clk,
+  input  logic                scan_en,
+  input  logic                valid,
   input  logic [255:0]        row,
   input  logic [4:0]          offset,
   output logic [8*PIXELS-1:0] aligned
@@ -31,7 +33,17 @@ module me_align
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Output register, clocked for valid rows only
+  logic gclk;
+
+  me_clock_gate u_gate (
+    .clk     (clk),
+    .enable  (valid),
+    .scan_en (scan_en),
+    .gclk    (gclk)
+  );
+
+  always_ff @(posedge gclk) begin
     aligned <= window;
   end
 

@@ -7,6 +7,7 @@ module me_core
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // Control
   input  logic        run,
@@ -256,6 +257,7 @@ module me_core
 
   me_core_regfile u_regfile (
     .clk          (clk),
+    .scan_en      (scan_en),
     .read_index1  (id_rs1),
     .read_data1   (id_rs1_value),
     .read_index2  (id_rs2),

@@ -4,6 +4,7 @@
 
 module me_core_regfile (
   input  logic        clk,
+  input  logic        scan_en,
 
   // Read ports
   input  logic [4:0]  read_index1,
@@ -19,10 +20,25 @@ module me_core_regfile (
 
   logic [31:0] registers [32];
 
-  always_ff @(posedge clk) begin
-    if (write_enable && write_index != 5'd0) begin
-      registers[write_index] <= write_data;
+  // Storage, one clock gate per register
+  assign registers[0] = '0;
+
+  for (genvar index = 1; index < 32; index++) begin : g_register
+    logic        gclk;
+    logic [31:0] value;
+
+    me_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (write_enable && write_index == 5'(index)),
+      .scan_en (scan_en),
+      .gclk    (gclk)
+    );
+
+    always_ff @(posedge gclk) begin
+      value <= write_data;
     end
+
+    assign registers[index] = value;
   end
 
   // A register written in the same cycle reads its new value

@@ -5,6 +5,7 @@
 module me_fill (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // Fill port
   input  logic        fill_valid,
@@ -62,15 +63,25 @@ module me_fill (
   assign push = fill_valid & fill_ready;
 
   // Pins go straight into the free entry
-  always_ff @(posedge clk) begin
-    if (push & ~write_slot) begin
-      entry_addr[0] <= fill_addr;
-      entry_data[0] <= fill_data;
+  for (genvar entry = 0; entry < 2; entry++) begin : g_entry
+    logic        gclk;
+    logic [11:0] addr;
+    logic [31:0] data;
+
+    me_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (push & (write_slot == 1'(entry))),
+      .scan_en (scan_en),
+      .gclk    (gclk)
+    );
+
+    always_ff @(posedge gclk) begin
+      addr <= fill_addr;
+      data <= fill_data;
     end
-    if (push & write_slot) begin
-      entry_addr[1] <= fill_addr;
-      entry_data[1] <= fill_data;
-    end
+
+    assign entry_addr[entry] = addr;
+    assign entry_data[entry] = data;
   end
 
   always_comb begin

@@ -2,7 +2,9 @@
 // me_ref_addr.sv : SAD issue sideband pipeline, stages S1 to S6
 // ============================================================================
 
-module me_ref_addr (
+module me_ref_addr
+  import me_pkg::*;
+(
   input  logic       clk,
   input  logic       rst_n,
   input  logic       run,
@@ -20,9 +22,9 @@ module me_ref_addr (
 
   // Reference read
   output logic       s1_valid,
-  output logic       ref_rd_cs,
+  output logic [7:0] ref_rd_cs,
   output logic [7:0] ref_addr,
-  output logic       s2_valid,
+  output logic [7:0] ref_capture,
 
   // Aligner and vector register file
   output logic       s3_valid,
@@ -30,6 +32,8 @@ module me_ref_addr (
   output logic [4:0] s3_offset,
 
   // Lanes and tracker
+  output logic       s4_valid,
+  output logic       s5_valid,
   output logic       s6_valid,
   output logic       s6_clear,
   output logic       s6_commit,
@@ -59,13 +63,11 @@ module me_ref_addr (
   logic       s3_commit;
   logic [4:0] s3_dy;
 
-  logic       s4_valid;
   logic       s4_clear;
   logic       s4_commit;
   logic [4:0] s4_dy;
   logic [4:0] s4_offset;
 
-  logic       s5_valid;
   logic       s5_clear;
   logic       s5_commit;
   logic [4:0] s5_dy;
@@ -74,6 +76,8 @@ module me_ref_addr (
   logic       s1_valid_q;
   logic       s1_load;
   logic       s1_read;
+  logic [7:0] s1_banks;
+  logic [7:0] s2_banks;
 
   // A halted pipeline does not read, also in the cycle where RUN falls
   assign s1_valid  = s1_valid_q & run;
@@ -82,10 +86,30 @@ module me_ref_addr (
   assign sad_hold  = s1_valid & ref_hold;
   assign s1_read   = s1_valid & ~ref_hold;
   assign s1_load   = sad_issue & ~sad_hold;
-  assign ref_rd_cs = s1_read;
   assign ref_addr  = s1_addr;
-  assign s2_valid  = s2_valid_q;
   assign busy      = s1_valid_q | s2_valid_q | s3_valid | s4_valid | s5_valid | s6_valid;
+
+  // --------------------------------------------------------------------------
+  // Bank selects
+  // --------------------------------------------------------------------------
+  // A read touches only the banks that hold its PIXELS pixels, seven of
+  // eight at ten lanes, and each bank's capture follows its own read one
+  // cycle later. An offset above MAX_OFFSET selects no pixel and reads no
+  // bank.
+  function automatic logic [7:0] banks_of(input logic [4:0] offset);
+    logic [7:0] banks;
+    for (int bank = 0; bank < 8; bank++) begin
+      banks[bank] = (offset <= 5'(MAX_OFFSET))
+                  & (6'(offset) <= 6'(4 * bank + 3))
+                  & (6'(offset) + 6'(PIXELS - 1) >= 6'(4 * bank));
+    end
+    return banks;
+  endfunction
+
+  assign s1_banks    = banks_of(s1_offset);
+  assign s2_banks    = banks_of(s2_offset);
+  assign ref_rd_cs   = {8{s1_read}} & s1_banks;
+  assign ref_capture = {8{s2_valid_q}} & s2_banks;
 
   // --------------------------------------------------------------------------
   // Valid flags

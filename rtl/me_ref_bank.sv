@@ -5,6 +5,7 @@
 module me_ref_bank (
   input  logic        clk,
   input  logic        test_mode,
+  input  logic        scan_en,
 
   // Fill write
   input  logic        wr_cs,
@@ -24,6 +25,7 @@ module me_ref_bank (
   me_sram_256x32 u_sram (
     .clk       (clk),
     .test_mode (test_mode),
+    .scan_en   (scan_en),
     .cs0       (wr_cs),
     .we0       (1'b1),
     .addr0     (wr_row),
@@ -36,10 +38,19 @@ module me_ref_bank (
   );
 
   // Capture beside the macro
-  always_ff @(posedge clk) begin
-    if (capture) begin
-      rd_data <= macro_rdata;
-    end
+  // The capture is clocked only after a read of this bank, since a bank
+  // that was not read holds stale data.
+  logic capture_clk;
+
+  me_clock_gate u_capture_gate (
+    .clk     (clk),
+    .enable  (capture),
+    .scan_en (scan_en),
+    .gclk    (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    rd_data <= macro_rdata;
   end
 
 endmodule

@@ -5,6 +5,7 @@
 module me_result (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // From me.out
   input  logic        push,
@@ -90,19 +91,35 @@ module me_result (
     endcase
   end
 
-  always_ff @(posedge clk) begin
-    if (queue_push & (queue_write == 2'd0)) begin
-      queue_data[0] <= push_data;
+  for (genvar entry = 0; entry < 3; entry++) begin : g_entry
+    logic        gclk;
+    logic [31:0] data;
+
+    me_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (queue_push & (queue_write == 2'(entry))),
+      .scan_en (scan_en),
+      .gclk    (gclk)
+    );
+
+    always_ff @(posedge gclk) begin
+      data <= push_data;
     end
-    if (queue_push & (queue_write == 2'd1)) begin
-      queue_data[1] <= push_data;
-    end
-    if (queue_push & (queue_write == 2'd2)) begin
-      queue_data[2] <= push_data;
-    end
-    if (~res_valid | res_ready) begin
-      res_data <= (res_valid & ~queue_empty) ? queue_head : push_data;
-    end
+
+    assign queue_data[entry] = data;
+  end
+
+  logic output_clk;
+
+  me_clock_gate u_output_gate (
+    .clk     (clk),
+    .enable  (~res_valid | res_ready),
+    .scan_en (scan_en),
+    .gclk    (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    res_data <= (res_valid & ~queue_empty) ? queue_head : push_data;
   end
 
 endmodule

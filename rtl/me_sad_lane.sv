@@ -5,8 +5,11 @@
 module me_sad_lane (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic [127:0] ref_pixels,
   input  logic [127:0] cur_pixels,
+  input  logic         s4_valid,
+  input  logic         s5_valid,
   input  logic         s6_valid,
   input  logic         s6_clear,
   output logic [15:0]  acc
@@ -19,6 +22,33 @@ module me_sad_lane (
   logic [10:0] octet_sum  [2];
   logic [11:0] row_sum;
   logic [11:0] row_sum_q;
+  logic        s4_clk;
+  logic        s5_clk;
+  logic        s6_clk;
+
+  // --------------------------------------------------------------------------
+  // Stage clocks
+  // --------------------------------------------------------------------------
+  me_clock_gate u_gate_s4 (
+    .clk     (clk),
+    .enable  (s4_valid),
+    .scan_en (scan_en),
+    .gclk    (s4_clk)
+  );
+
+  me_clock_gate u_gate_s5 (
+    .clk     (clk),
+    .enable  (s5_valid),
+    .scan_en (scan_en),
+    .gclk    (s5_clk)
+  );
+
+  me_clock_gate u_gate_s6 (
+    .clk     (clk),
+    .enable  (s6_valid),
+    .scan_en (scan_en),
+    .gclk    (s6_clk)
+  );
 
   // --------------------------------------------------------------------------
   // S4: absolute differences and first adder level
@@ -39,7 +69,7 @@ module me_sad_lane (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge s4_clk) begin
     pair_sum_q <= pair_sum;
   end
 
@@ -56,7 +86,7 @@ module me_sad_lane (
     row_sum = {1'b0, octet_sum[0]} + {1'b0, octet_sum[1]};
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge s5_clk) begin
     row_sum_q <= row_sum;
   end
 
@@ -64,15 +94,13 @@ module me_sad_lane (
   // S6: accumulate
   // --------------------------------------------------------------------------
   // Sixteen rows of at most 4,080 stay below 65,536, so the sum never wraps.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge s6_clk or negedge rst_n) begin
     if (!rst_n) begin
       acc <= '0;
-    end else if (s6_valid) begin
-      if (s6_clear) begin
-        acc <= {4'b0, row_sum_q};
-      end else begin
-        acc <= acc + {4'b0, row_sum_q};
-      end
+    end else if (s6_clear) begin
+      acc <= {4'b0, row_sum_q};
+    end else begin
+      acc <= acc + {4'b0, row_sum_q};
     end
   end
 

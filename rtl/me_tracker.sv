@@ -7,6 +7,7 @@ module me_tracker
 (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
   input  logic                run,
   input  logic [16*LANES-1:0] lane_acc,
   input  logic                s6_valid,
@@ -61,11 +62,18 @@ module me_tracker
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (s6_valid & s6_commit) begin
-      commit_dy     <= s6_dy;
-      commit_offset <= s6_offset;
-    end
+  logic commit_clk;
+
+  me_clock_gate u_commit_gate (
+    .clk     (clk),
+    .enable  (s6_valid & s6_commit),
+    .scan_en (scan_en),
+    .gclk    (commit_clk)
+  );
+
+  always_ff @(posedge commit_clk) begin
+    commit_dy     <= s6_dy;
+    commit_offset <= s6_offset;
   end
 
   // --------------------------------------------------------------------------
@@ -113,13 +121,20 @@ module me_tracker
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (commit_valid) begin
-      min_cost   <= node_cost[LEVELS][0];
-      min_lane   <= node_lane[LEVELS][0];
-      min_dy     <= commit_dy;
-      min_offset <= commit_offset;
-    end
+  logic min_clk;
+
+  me_clock_gate u_min_gate (
+    .clk     (clk),
+    .enable  (commit_valid),
+    .scan_en (scan_en),
+    .gclk    (min_clk)
+  );
+
+  always_ff @(posedge min_clk) begin
+    min_cost   <= node_cost[LEVELS][0];
+    min_lane   <= node_lane[LEVELS][0];
+    min_dy     <= commit_dy;
+    min_offset <= commit_offset;
   end
 
   // --------------------------------------------------------------------------
@@ -128,16 +143,28 @@ module me_tracker
   assign candidate_dx = DX_BITS'(min_offset) + DX_BITS'(min_lane) - DX_BITS'(8);
   assign better       = min_valid & (min_cost < best_cost);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic best_clear;
+  logic best_clk;
+
+  assign best_clear = !run || best_take;
+
+  me_clock_gate u_best_gate (
+    .clk     (clk),
+    .enable  (best_clear || better),
+    .scan_en (scan_en),
+    .gclk    (best_clk)
+  );
+
+  always_ff @(posedge best_clk or negedge rst_n) begin
     if (!rst_n) begin
       best_cost <= COST_NONE;
       best_dx   <= '0;
       best_dy   <= '0;
-    end else if (!run || best_take) begin
+    end else if (best_clear) begin
       best_cost <= COST_NONE;
       best_dx   <= '0;
       best_dy   <= '0;
-    end else if (better) begin
+    end else begin
       best_cost <= min_cost;
       best_dx   <= candidate_dx;
       best_dy   <= min_dy;

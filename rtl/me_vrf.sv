@@ -64,10 +64,17 @@ module me_vrf (
   // --------------------------------------------------------------------------
   assign read_entry = entries[raddr0];
 
-  always_ff @(posedge clk) begin
-    if (rvalid0) begin
-      rdata0 <= read_entry;
-    end
+  logic read_clk;
+
+  me_clock_gate u_read_gate (
+    .clk     (clk),
+    .enable  (rvalid0),
+    .scan_en (scan_en),
+    .gclk    (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    rdata0 <= read_entry;
   end
 
   // --------------------------------------------------------------------------
