@@ -267,3 +267,113 @@ damaged copy of ``scan-shift-bad``. SC-6 stays as judged: global route
 after repair left 4,712 tracks over the adjusted capacity with no edge
 short of free tracks, and the datapath block's 41 clusters passed sign-off.
 SC-13 and SC-15 are not covered.
+
+5 Power plan
+============
+
+Release 1.3 adds clock gating to both revisions (specification section 11).
+Every macro port is clocked only when its chip select is asserted, a row
+read takes seven of the eight reference banks, and the register groups of
+the core, the lanes, the tracker and the fill and result paths get gates of
+their own. The plan was reviewed before layout from the statement of work
+and the specification alone, with Innsbruck-ME interfaces counted as part of
+the specification, and cases were worked through it. Its findings are given
+below in the same form.
+
+=====  ========  =================================================  ==============================================  ==========================================
+ID     Severity  Failing case                                       Fix or reason                                   Covered by
+=====  ========  =================================================  ==============================================  ==========================================
+PR-1   serious   Data memory port 0 is held by the 32 ``me.vld``    ``fill_ready`` is loaded from the occupancy     directed bench run that holds data memory
+                 of a block load while the DMA sends data memory    after the edge, so it falls at the edge at      port 0 with stores while the DMA sends
+                 words back to back. Words A and B fill the buffer  which the buffer fills, and an entry gate       words back to back, every accepted word
+                 at two edges. Had ``fill_ready`` fallen in the     opens only for a free entry. Interface section  checked in memory
+                 cycle after the buffer fills, as interface         2.1 now states it
+                 section 2.1 first read, it would still be 1 at
+                 the third edge, so word C would be taken with no
+                 room and one of the three never written
+PR-2   serious   A core reset begins in phase 2 of a register       A request is taken only while both ``reg_ack``  bench ``regreset`` with a core reset begun
+                 write, and the host holds ``reg_req`` for four     and the synchronized acknowledge are 0. A core  in each phase of a write and ``reg_req``
+                 ``rclk`` cycles after ``reg_ack``. The cleared     reset in each phase then gives the outcome of   held up to eight ``rclk`` cycles after
+                 acknowledge reaches the ``rclk`` side as 0 while   interface section 4.2, and a write whose        ``reg_ack``, the outcome checked against
+                 ``reg_req`` is still 1, which interface section    ``reg_ack`` had risen when the reset began is   interface section 4.2
+                 4.1 lets the block take as a new request, so the   never performed again
+                 write is performed again after the reset, against
+                 the outcome of section 4.2
+PR-3   serious   A flop that drives a macro gate's enable or a      Such flops are cleared only by the              a flow query that finds no flop on the net
+                 chip select is cleared from the net of the         synchronized core reset (specification section  of the ``rst_n`` pin, seen to fail once on
+                 ``rst_n`` pin. The pin falls just before a rising  11.2). The bypass of test mode reaches them     a netlist with one such flop, and bench
+                 edge with the enable at 1, inside the setup        only while every select is held off             ``reset`` in mid-traffic during fill
+                 window of the gate's latch, so the macro clock                                                     writes with the contents of all banks
+                 gives a runt pulse, and the select changes inside                                                  compared afterwards
+                 the macro's setup window as in R2-1
+PR-4   minor     Section 11.3 gives the read ports 5.3 mW from the  Section 11.3 gives 3.8 mW for the read ports    the table by macro port in the run record
+                 workload's 66.9% and calls 3.8 mW the saving of    in sustained search beside 5.3 mW for the       of release 1.3
+                 the seven-bank read alone in a search. In          workload, and 1.3 mW (1.1 over the workload)
+                 back-to-back searches each bank is read in 7/8 of  for the seven-bank read
+                 the 544 row reads of a 678-cycle search (70.2% of
+                 cycles), so the read ports save 12.8 x 0.298 =
+                 3.8 mW in all, not 5, and the seven-bank read
+                 alone 1.3 mW
+PR-5   minor     The change order's area stands among the lanes,    The eight RING_DEPTH flops and every spare      ``make eco-check``, which reports each new
+                 the aligner and the capture flops, whose leaves    flop join only ungated ``clk`` leaves. The      flop's leaf as ungated, and the
+                 are gated from release 1.3. A RING_DEPTH flop      leaves of ``me_regs`` and ``me_ref_addr`` stay  change-order bench runs ``ring_regs``,
+                 hung on the nearest of them, such as the aligner   ungated, so an ungated leaf stands beside the   ``ring_rows``, ``ring_collide`` and
+                 output's leaf enabled by S3 valid, gets no edge    change order's area                             ``ring_stream``
+                 while the core is halted, the only time a depth
+                 write is stored, so the depth stays 0
+PR-6   serious   The fetch address comes combinationally from the   The enable of each macro gate is timed as a     sign-off ``slack`` on both revisions, with
+                 next program counter (section 4.1), and a load's   gating setup check at the gate in every mode    the gating checks of the fetch and load
+                 address and select are set at the end of EX,       and corner, and the paths of the fetch and      gates listed in the run record
+                 since the macro latches them at the edge that      load gates are reported. If they fall short,
+                 starts MEM. A read is dropped while the pipeline   the fetch gate takes a registered term (core
+                 stalls or a deferred write takes its row (section  not halted) and gives up at most 0.4 mW, while
+                 3.1), so both gates' enables pass through the      the select stays on the macro pin
+                 core stall and the collision compare, a path once
+                 23 ps short in a change-order layout (section 8).
+                 The enable must now reach the gate, whose clock
+                 arrives earlier than the macro pin's by the delay
+                 of the gate
+PR-7   serious   The capture flops of the data and instruction      Each macro gate stands beside the macro's       sign-off ``slack`` (setup at ss on each
+                 memories belong to no gated group of section       clock pin, and the tree balances each gated     memory's read data, hold at ff at each
+                 11.1, so they stay on free-running leaves while    macro clock pin with the flops that capture     macro input), and a table in the run
+                 each port's clock passes a gate. Unless the tree   its read data and launch its inputs. The        record of each gated macro pin's latency
+                 adds the gate's delay to their leaves, read data   reference banks and their capture registers     against those flops
+                 launched after the falling edge loses that delay   each pass one gate and stay matched
+                 from its half cycle, on the path of data memory
+                 port 1 that missed by 0.39 ns on the 2265 um die
+                 (section 10.2). At ff the same delay adds to hold
+                 at each macro input launched from an ungated
+                 leaf, such as the S1 row register at the read
+                 address of each bank
+PR-8   minor     Section 11.2 and R2-1 rest on the synchronous      The paths from the core reset synchronizer      a timing report of those paths at ss on
+                 assertion of the core reset. The clear reaches a   through the clear pins to each gate enable and  both revisions
+                 select or enable flop a reset-tree delay after     chip select are reported at ss with those arcs
+                 the edge, and the flop's output must settle at     enabled. Failing that, these flops take the
+                 the gate and the macro before the next rising      reset through their data input
+                 edge. Recovery and removal time only the release,
+                 and a timer follows no path through a clear pin
+                 unless told to, so nothing shows that margin
+                 across the die
+PR-9   minor     A fetch or load held by a deferred fill write      Section 3.1 states the exception of section     bench ``collide`` with fill writes into a
+                 stalls its reader in the cycle of the write, and   11.2. The held read's select for the next       word that a polling loop fetches and into
+                 the select of its repeated read must be set in     cycle is set although its reader stalls, and    one that it loads, on the netlist with a
+                 that same cycle. Section 3.1 says a stalled        the capture beside each memory loads only       memory model whose read data turns unknown
+                 pipeline does not read, so, followed literally,    after a performed read, as the bank capture     while its clock is stopped
+                 the port's clock stays stopped and the capture     does
+                 takes what the port still holds, the old row from
+                 the read that went first, against interface
+                 section 6
+PR-10  minor     A late fix to the tracker, one of the likely       Section 11.2 lets a metal-only change rewire a  ``make metal-cases`` with a case that
+                 changes of section 10.5, changes when the best     gate's enable through spare gates, timed by     rewires the enable of the tracker's
+                 cost loads. With the gate in place the group has   the gating check at the gate. New flops stay    best-cost gate, and sign-off ``slack`` on
+                 no load multiplexer, so its load condition is the  on ungated leaves because no cluster holds a    that case
+                 gate's enable alone, which section 11.2 says a     clock gate
+                 metal-only change cannot reach. The same holds
+                 for the fill and result entries and for the chip
+                 selects
+PR-11  minor     ``me.sad`` at offset 9, which its 5-bit field can  Section 5 states what the lanes add and commit  directed bench run with ``me.sad`` at
+                 hold. Section 11.2 lets it read no bank and        at offsets 8 to 31, and the reference model     offsets 8, 9 and 31, lane sums and the
+                 select no pixel, but neither document says what    follows it                                      best word compared with the model
+                 the lanes then add and commit, so the reference
+                 model and the bench cannot check it
+=====  ========  =================================================  ==============================================  ==========================================

@@ -118,8 +118,9 @@ The register port uses a four-phase handshake on ``rclk``:
 
 The host raises ``reg_req`` again only after ``reg_ack`` is 0. An access
 takes about ten ``rclk`` cycles. The block takes a new request only while
-its synchronized copy of the core's acknowledge is 0, so a stale
-acknowledge from before either reset is never taken for a new one. The
+``reg_ack`` and its synchronized copy of the core's acknowledge are both 0,
+so a stale acknowledge from before either reset is never taken for a new
+one. The
 request's fields are captured in ``rclk`` flops without reset when the
 request is taken and are held until the next request is taken.
 

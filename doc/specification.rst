@@ -146,8 +146,10 @@ different ports. The outcome is fixed:
   which waits in the fill buffer. A deferred write keeps its priority until
   it is performed.
 
-Reads assert their chip select only when they read, and a stalled or halted
-pipeline does not read. These rules hold for the reference memory against
+Reads assert their chip select only when they read, and a halted pipeline
+does not read. A read that a deferred write holds is dropped in that cycle
+and asserted again in the next, while its reader stalls. A fill write whose
+row meets a read is deferred also when the read skips the write's bank. These rules hold for the reference memory against
 ``me.sad``, for the data memory against loads and ``me.vld`` and for the
 instruction memory against fetch. A fill word that is accepted is written
 exactly once unless a core reset discards it.
@@ -660,16 +662,23 @@ Tracker commit fields          10     0.03        a commit row is in S6
 
 Every clock gate is an ``me_clock_gate``, a latch-based integrated gate
 (``sdlclkp``) whose latch is open while the clock is low, so the enable
-must settle before the rising edge at the gate. Its test enable is
-``scan_en``, so every gated flop shifts in scan mode.
+must settle before the rising edge at the gate. Each enable is timed as a
+gating check at its gate. The fetch and load selects are combinational
+through the core's stall and the collision compare, and the gate's clock
+arrives earlier than the macro's clock pin by the gate's delay, so these
+are the tightest enables. The test enable is ``scan_en``, so every gate is
+open while the chains shift.
 
 Each macro port has its own gate. Its enable is the port's chip select, so
-the port's clock pin rises in exactly the cycles in which the port is
-accessed. A port whose clock is stopped keeps its read data, and no capture
-flop relies on it. The reference banks are read only where the row's
+in functional mode the port's clock pin rises in exactly the cycles in
+which the port is accessed. The macro's model keeps a stopped port's read
+data, but no flop relies on it: each capture beside a memory loads only in
+the cycle after a performed read. The reference banks are read only where the row's
 pixels lie. At an offset from 0 to 3 the 25 pixels lie in banks 0 to 6, and
 at 4 to 7 in banks 1 to 7, so seven of eight banks are read. An illegal
-offset (above 7) selects no pixel and reads no bank. Each bank's capture
+offset (8 to 31) selects no pixel and reads no bank. The aligner then gives
+zero pixels, as before, so each lane adds the sum of the current row's
+pixels, and a commit row is committed as usual. Each bank's capture
 register is clocked in the cycle after its own read. Held reads keep their
 select where the pipeline re-reads: a fetch or load that a deferred fill
 write holds is read again in the next cycle with its select asserted.
@@ -680,12 +689,15 @@ per stage of each lane, per fill and result entry, and per tracker stage.
 The register block (``me_regs``), the S1 to S6 sideband (``me_ref_addr``),
 the register port, the core's pipeline registers and the synchronizers stay
 on free-running leaves. So do every spare flop and any flop that a later
-change adds, since a metal-only change cannot reach a gate's enable.
+change adds, since no spare cluster holds a clock gate. A metal-only change
+may still rewire a gate's enable through spare gates, where the gating
+check at the gate then times it.
 
 The flops that drive a gate's enable or a macro's chip select are cleared,
 where they have a reset, only by the synchronized core reset. The reset's
-assertion is then synchronous to ``clk`` and cannot cut a pulse on a macro
-clock.
+assertion is then synchronous to ``clk``, so an enable falls only after a
+rising edge and cannot cut a pulse on a macro clock, provided that the
+clear reaches each enable before the next edge.
 
 11.3 Savings
 ------------
@@ -711,7 +723,9 @@ Tracker, result and fill entries      about 0.5
 Total                                 about 32
 ====================================  ===============
 
-The read-port figure counts the whole workload. Within one search (678
-cycles, 544 with a row read) the seven-bank read alone saves about 3.8 mW.
+The read-port figure counts the whole workload, in which a read port is
+selected in 66.9% of cycles. In sustained search (544 row reads in 678
+cycles) the read ports save about 3.8 mW, 1.3 mW of it from the seven-bank
+read.
 The target is at most 118.0 mW of workload power at the typical corner,
 12.5% below release 1.2, on every revision.
