@@ -135,6 +135,7 @@ include tools/sim.mk
 include eco/eco.mk
 include eco/metal.mk
 include tools/status.mk
+include tools/power_tests.mk
 include tools/eco.mk
 include tools/metal.mk
 
@@ -152,6 +153,17 @@ SIGNOFF_OUT ?= build/signoff/innsbruck_me
 power-sources-update: $(PNR_REPORTS)/power_sources.toml
 	@cmp -s $< signoff/innsbruck_me.power.toml || \
 	  { cp $< signoff/innsbruck_me.power.toml; echo "signoff/innsbruck_me.power.toml updated from the power grid"; }
+
+# Workload power of a finished layout by part. POWER_BEFORE and its netlist
+# name a run before a change, to print both side by side.
+POWER_SIGNOFF ?= $(SIGNOFF_OUT)
+POWER_NETLIST ?= $(BUILD)/final/final.v
+POWER_OUT     ?= build/power-report/$(notdir $(POWER_SIGNOFF)).txt
+
+.PHONY: power-report
+power-report:
+	python3 flow/power_breakdown.py $(POWER_SIGNOFF) --netlist $(POWER_NETLIST) --out $(POWER_OUT) \
+	  $(if $(POWER_BEFORE),--compare $(POWER_BEFORE) --compare-netlist $(POWER_BEFORE_NETLIST))
 
 .PHONY: signoff signoff-base
 signoff-base: gds equiv power-sources-update

@@ -606,7 +606,7 @@ Part                  Power (mW)  Content
 ====================  ==========  ===========================================
 Macros                89.04       54.00 fixed, 35.04 from the Liberty views
 Clock network         11.16       buffers and inverters of both clock trees,
-                                  and the 44 clock gates of the vector
+                                  and the 64 clock gates of the vector
                                   register file
 Registers             16.45       about 5,750 flops, 2,048 of them in the
                                   vector register file

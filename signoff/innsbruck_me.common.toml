@@ -88,3 +88,8 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "The chains are stitched after placement, and the RTL ties scan_out low."
+
+# Workload power at the typical corner, 12.5% below release 1.2's 134.90 mW
+[[goal]]
+figure = "power_mw"
+max    = 118.0

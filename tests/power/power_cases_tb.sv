@@ -1,0 +1,744 @@
+// ============================================================================
+// power_cases_tb.sv : fill, register and reset cases of release 1.3
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module power_cases_tb;
+
+  localparam int ACK_LIMIT    = 40;
+  localparam int ERROR_LIMIT  = 30;
+  localparam int REPORT_LIMIT = 6;
+
+  localparam bit [7:0] REG_CTRL   = 8'h00;
+  localparam bit [7:0] REG_STATUS = 8'h04;
+  localparam bit [7:0] REG_PARAM0 = 8'h08;
+  localparam bit [7:0] REG_PARAM1 = 8'h0C;
+
+  // --------------------------------------------------------------------------
+  // Clocks
+  // --------------------------------------------------------------------------
+  real  clk_period;
+  logic clk;
+  logic rclk;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", clk_period)) begin
+      clk_period = 12.0;
+    end
+    clk = 1'b0;
+    forever begin
+      #(clk_period / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  initial begin
+    rclk = 1'b0;
+    #7.3;
+    forever begin
+      #25.0;
+      rclk = ~rclk;
+    end
+  end
+
+  `include "innsbruck_me_ports.svh"
+
+  // --------------------------------------------------------------------------
+  // Reporting
+  // --------------------------------------------------------------------------
+  string       test_name;
+  int          error_count;
+  int          checks;
+  int          repeats_after_ack;
+  int unsigned cycle;
+
+  function automatic void fail(string text);
+    error_count++;
+    $display("BENCH FAIL: %s (%0t, cycle %0d)", text, $time, cycle);
+    if (error_count >= ERROR_LIMIT) begin
+      $display("BENCH FAIL: %0d errors, run stopped", error_count);
+      $finish;
+    end
+  endfunction
+
+  function automatic void check_word(string what, bit [31:0] seen, bit [31:0] expected);
+    checks++;
+    if (seen !== expected) begin
+      fail($sformatf("%s: 0x%08h, expected 0x%08h", what, seen, expected));
+    end
+  endfunction
+
+  bit [31:0] random_state;
+
+  function automatic bit [31:0] random_word();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Core reset tracking
+  // --------------------------------------------------------------------------
+  // The domain is cleared by the third edge after the pin falls and takes
+  // part again from the third edge after it rises
+  int unsigned low_edges;
+  int unsigned high_edges;
+  bit          domain_live;
+
+  // Port levels ahead of each rising edge, with the domain state before it
+  bit        sampled_valid;
+  bit        sampled_ready;
+  bit        sampled_live;
+  bit [11:0] sampled_addr;
+  bit [31:0] sampled_data;
+  bit        fill_accepted;
+
+  always @(posedge clk) begin
+    cycle++;
+    sampled_valid = fill_valid === 1'b1;
+    sampled_ready = fill_ready === 1'b1;
+    sampled_live  = domain_live;
+    sampled_addr  = fill_addr;
+    sampled_data  = fill_data;
+    if (sampled_valid && sampled_ready) begin
+      fill_accepted = 1'b1;
+    end
+    if (rst_n === 1'b0) begin
+      low_edges++;
+      high_edges = 0;
+    end else begin
+      high_edges++;
+      low_edges = 0;
+    end
+    domain_live = (rst_n === 1'b1 && high_edges >= 3);
+  end
+
+  task automatic pulse_core_reset(int low_cycles);
+    rst_n = 1'b0;
+    repeat (low_cycles) @(posedge clk);
+    #(clk_period / 4.0);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic wait_domain_live();
+    while (!domain_live) @(negedge clk);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Fill port
+  // --------------------------------------------------------------------------
+  typedef struct {
+    bit [11:0]   addr;
+    bit [31:0]   data;
+    int unsigned cycle;
+  } fill_word_t;
+
+  fill_word_t fill_queue [$];
+  fill_word_t fill_ledger [$];
+  fill_word_t fill_discarded [$];
+  int         fill_gap_percent;
+  int         fill_accept_count;
+  int         fill_write_count;
+  int         fill_full_cycles;
+  int         fill_ready_errors;
+
+  // Words are offered at the falling edge and taken at the rising edge
+  initial begin : fill_driver
+    fill_word_t word;
+    fill_valid = 1'b0;
+    fill_addr  = '0;
+    fill_data  = '0;
+    forever begin
+      @(negedge clk);
+      if (fill_accepted) begin
+        fill_valid    = 1'b0;
+        fill_accepted = 1'b0;
+      end
+      if (!fill_valid && fill_queue.size() > 0 && int'(random_word() % 100) >= fill_gap_percent) begin
+        word       = fill_queue.pop_front();
+        fill_addr  = word.addr;
+        fill_data  = word.data;
+        fill_valid = 1'b1;
+      end
+    end
+  end
+
+  function automatic void queue_fill(bit [11:0] addr, bit [31:0] data);
+    fill_word_t word;
+    word.addr  = addr;
+    word.data  = data;
+    word.cycle = 0;
+    fill_queue.push_back(word);
+  endfunction
+
+  // Judged just after the falling edge, once the ledger has taken the edge
+  task automatic fill_drain();
+    int unsigned start;
+    start = cycle;
+    do begin
+      @(negedge clk);
+      #1;
+      if (cycle - start > 20000) begin
+        fail("fill words not written within 20000 cycles");
+        return;
+      end
+    end while (fill_queue.size() > 0 || fill_valid || fill_ledger.size() > 0);
+    repeat (2) @(negedge clk);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Memory writes
+  // --------------------------------------------------------------------------
+  // Every port 0 write is taken at the rising edge of the port's own clock,
+  // as the macro takes it, and named by its fill address. Core stores go
+  // to data memory words 256 and above, which no case fills.
+  bit [11:0] write_addr [$];
+  bit [31:0] write_data [$];
+
+  function automatic void record_write(bit [11:0] addr, bit [31:0] data);
+    write_addr.push_back(addr);
+    write_data.push_back(data);
+  endfunction
+
+  for (genvar bank = 0; bank < 8; bank++) begin : g_bank_write
+    always @(posedge dut.g_bank[bank].u_bank.u_sram.u_macro.clk0) begin
+      if (dut.g_bank[bank].u_bank.u_sram.u_macro.csb0 === 1'b0
+          && dut.g_bank[bank].u_bank.u_sram.u_macro.web0 === 1'b0) begin
+        record_write({1'b0, dut.g_bank[bank].u_bank.u_sram.u_macro.addr0, 3'(bank)},
+                     dut.g_bank[bank].u_bank.u_sram.u_macro.din0);
+      end
+    end
+  end
+
+  always @(posedge dut.u_dmem.u_macro.clk0) begin
+    if (dut.u_dmem.u_macro.csb0 === 1'b0 && dut.u_dmem.u_macro.web0 === 1'b0
+        && dut.u_dmem.u_macro.addr0 < 9'd256) begin
+      if (dut.u_dmem.u_macro.wmask0 !== 4'hF) begin
+        fail($sformatf("fill write to data word %0d with mask %b", dut.u_dmem.u_macro.addr0,
+                       dut.u_dmem.u_macro.wmask0));
+      end
+      record_write({3'b100, dut.u_dmem.u_macro.addr0}, dut.u_dmem.u_macro.din0);
+    end
+  end
+
+  always @(posedge dut.u_imem.u_macro.clk0) begin
+    if (dut.u_imem.u_macro.csb0 === 1'b0 && dut.u_imem.u_macro.web0 === 1'b0) begin
+      record_write({3'b101, dut.u_imem.u_macro.addr0}, dut.u_imem.u_macro.din0);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Fill ledger
+  // --------------------------------------------------------------------------
+  // Judged at the falling edge for the rising edge before it. The words
+  // held before the edge are those accepted and not yet written, and
+  // fill_ready must be 1 exactly while they are at most one. Writes must
+  // follow the accepted words in order, each once. The words still held
+  // when the domain is cleared by a core reset are discarded.
+  always @(negedge clk) begin
+    int         held;
+    fill_word_t word;
+    held = fill_ledger.size();
+
+    if (sampled_live && sampled_ready != (held <= 1)) begin
+      fill_ready_errors++;
+      if (fill_ready_errors <= REPORT_LIMIT) begin
+        fail($sformatf("fill_ready %0d with %0d words held", sampled_ready, held));
+      end
+    end
+    if (sampled_valid && sampled_ready && held >= 2) begin
+      fail($sformatf("fill word 0x%03h taken with %0d words held", sampled_addr, held));
+    end
+    if (held >= 2) fill_full_cycles++;
+
+    while (write_addr.size() > 0) begin
+      fill_write_count++;
+      if (fill_ledger.size() == 0) begin
+        fail($sformatf("write of 0x%08h to 0x%03h with no word accepted", write_data[0], write_addr[0]));
+      end else begin
+        word = fill_ledger.pop_front();
+        if (word.addr != write_addr[0] || word.data != write_data[0]) begin
+          fail($sformatf("write of 0x%08h to 0x%03h, the next accepted word is 0x%08h to 0x%03h",
+                         write_data[0], write_addr[0], word.data, word.addr));
+        end
+      end
+      void'(write_addr.pop_front());
+      void'(write_data.pop_front());
+    end
+
+    if (sampled_valid && sampled_ready) begin
+      word.addr  = sampled_addr;
+      word.data  = sampled_data;
+      word.cycle = cycle;
+      fill_ledger.push_back(word);
+      fill_accept_count++;
+    end
+
+    if (low_edges == 3) begin
+      while (fill_ledger.size() > 0) begin
+        fill_discarded.push_back(fill_ledger.pop_front());
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Register port
+  // --------------------------------------------------------------------------
+  task automatic wait_ack(bit level, string what, output bit reached);
+    int waited;
+    waited  = 0;
+    reached = 1'b1;
+    while (reg_ack !== level) begin
+      @(negedge rclk);
+      waited++;
+      if (waited > ACK_LIMIT) begin
+        fail($sformatf("reg_ack did not reach %0d within %0d rclk cycles (%s)", level, ACK_LIMIT, what));
+        reached = 1'b0;
+        return;
+      end
+    end
+  endtask
+
+  task automatic reg_access(bit write, bit [7:0] addr, bit [31:0] wdata, output bit [31:0] rdata);
+    bit reached;
+    @(negedge rclk);
+    wait_ack(1'b0, "before a request", reached);
+    reg_write = write;
+    reg_addr  = addr;
+    reg_wdata = wdata;
+    reg_req   = 1'b1;
+    @(negedge rclk);
+    wait_ack(1'b1, $sformatf("access to 0x%02h", addr), reached);
+    rdata   = reg_rdata;
+    reg_req = 1'b0;
+    @(negedge rclk);
+    wait_ack(1'b0, $sformatf("end of access to 0x%02h", addr), reached);
+  endtask
+
+  task automatic reg_set(bit [7:0] addr, bit [31:0] data);
+    bit [31:0] unused;
+    reg_access(1'b1, addr, data, unused);
+  endtask
+
+  task automatic expect_reg(bit [7:0] addr, bit [31:0] expected, string what);
+    bit [31:0] data;
+    reg_access(1'b0, addr, '0, data);
+    check_word($sformatf("%s, register 0x%02h", what, addr), data, expected);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Start and programs
+  // --------------------------------------------------------------------------
+  bit [31:0] program_image [512];
+
+  task automatic start_bench();
+    scan_in   = '0;
+    scan_en   = 1'b0;
+    test_mode = 1'b0;
+    reg_req   = 1'b0;
+    reg_write = 1'b0;
+    reg_addr  = '0;
+    reg_wdata = '0;
+    res_ready = 1'b1;
+    rst_n     = 1'b0;
+    rrst_n    = 1'b0;
+    repeat (5) @(posedge rclk);
+    @(negedge rclk);
+    rrst_n = 1'b1;
+    @(negedge clk);
+    #1;
+    rst_n = 1'b1;
+    repeat (3) @(posedge rclk);
+    wait_domain_live();
+  endtask
+
+  task automatic load_program(string path);
+    foreach (program_image[index]) program_image[index] = '0;
+    $readmemh(path, program_image);
+    foreach (program_image[index]) begin
+      queue_fill(12'hA00 + 12'(index), program_image[index]);
+    end
+    fill_drain();
+  endtask
+
+  task automatic wait_halted(int limit_cycles, string what);
+    bit [31:0]   status;
+    int unsigned start;
+    start = cycle;
+    forever begin
+      reg_access(1'b0, REG_STATUS, '0, status);
+      if (status[1]) break;
+      if (cycle - start > limit_cycles) begin
+        fail($sformatf("core not halted after %0d cycles (%s)", limit_cycles, what));
+        return;
+      end
+    end
+  endtask
+
+  // Result words, as the dump program sends them
+  bit [31:0] result_words [$];
+
+  always @(posedge clk) begin
+    if (res_valid === 1'b1 && res_ready === 1'b1) begin
+      result_words.push_back(res_data);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Test: fill buffer behind a busy data memory port 0
+  // --------------------------------------------------------------------------
+  task automatic test_fill_busy();
+    bit [31:0] words [128];
+    int        full_before;
+
+    start_bench();
+    for (int index = 0; index < 128; index++) begin
+      queue_fill(12'h800 + 12'(index), 32'h0);
+    end
+    load_program("tests/cases/port0_busy.hex");
+    reg_set(REG_PARAM0, 6);
+    reg_set(REG_CTRL, 1);
+    repeat (20) @(negedge clk);
+
+    // Two rounds over words 0 to 127, back to back, while port 0 is busy
+    full_before = fill_full_cycles;
+    for (int round = 0; round < 2; round++) begin
+      for (int index = 0; index < 128; index++) begin
+        words[index] = random_word();
+        queue_fill(12'h800 + 12'(index), words[index]);
+      end
+    end
+    fill_drain();
+    $display("fill buffer full in %0d cycles, %0d words accepted, %0d written",
+             fill_full_cycles - full_before, fill_accept_count, fill_write_count);
+    if (fill_full_cycles == full_before) begin
+      fail("the fill buffer never filled behind port 0");
+    end
+    wait_halted(4000, "port 0 busy program");
+
+    // Words read back through the core
+    load_program("tests/cases/dump.hex");
+    result_words.delete();
+    reg_set(REG_PARAM0, 0);
+    reg_set(REG_PARAM1, 128);
+    reg_set(REG_CTRL, 1);
+    wait_halted(4000, "dump of the filled words");
+    check_word("dumped word count", 32'(result_words.size()), 128);
+    for (int index = 0; index < 128 && index < result_words.size(); index++) begin
+      check_word($sformatf("data word %0d", index), result_words[index], words[index]);
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test: core reset in each phase of a register write
+  // --------------------------------------------------------------------------
+  // Port events of one case, in ns
+  real request_time;
+  real ack_rise_time;
+  real request_drop_time;
+  real ack_fall_time;
+  real reset_fall_time;
+  real live_time;
+
+  int  phase_counts [6];
+  bit  case_watch;
+
+  always @(posedge reg_ack) begin
+    if (case_watch && ack_rise_time < 0.0) ack_rise_time = $realtime;
+  end
+
+  always @(negedge reg_ack) begin
+    if (case_watch && ack_rise_time >= 0.0 && ack_fall_time < 0.0) ack_fall_time = $realtime;
+  end
+
+  // Reset at delay_ns from the rising request, negative for a reset that
+  // starts first. The host drops the request drop_cycles rclk cycles after
+  // reg_ack rises.
+  task automatic register_reset_case(real delay_ns, int drop_cycles, bit [31:0] value);
+    bit [31:0] seen;
+    bit        reached;
+    int        phase;
+    bit        held_back;
+    bit        ack_before_live;
+    string     what;
+
+    reg_set(REG_PARAM0, 32'h0F0F_0F0F);
+    reg_set(REG_PARAM1, 32'h7777_0000);
+    @(negedge rclk);
+    request_time      = -1.0;
+    ack_rise_time     = -1.0;
+    request_drop_time = -1.0;
+    ack_fall_time     = -1.0;
+    reset_fall_time   = -1.0;
+    live_time         = -1.0;
+    phase             = 0;
+    case_watch        = 1'b1;
+
+    fork
+      begin : reset_side
+        if (delay_ns > 0.0) #(delay_ns);
+        reset_fall_time = $realtime;
+        if (reg_req === 1'b1 && reg_ack !== 1'b1) begin
+          phase = 1;
+        end else if (reg_req === 1'b1) begin
+          phase = 2;
+        end else if (reg_ack === 1'b1) begin
+          phase = 3;
+        end else if (ack_fall_time >= 0.0) begin
+          phase = 4;
+        end else begin
+          phase = 0;
+        end
+        pulse_core_reset(4);
+        wait_domain_live();
+        live_time = $realtime;
+      end
+      begin : host_side
+        if (delay_ns < 0.0) #(-delay_ns);
+        request_time = $realtime;
+        reg_write    = 1'b1;
+        reg_addr     = REG_PARAM0;
+        reg_wdata    = value;
+        reg_req      = 1'b1;
+        @(negedge rclk);
+        wait_ack(1'b1, "write cut by a core reset", reached);
+        repeat (drop_cycles) begin
+          @(negedge rclk);
+          if (reg_ack !== 1'b1) fail("reg_ack fell while reg_req was 1");
+        end
+        reg_req           = 1'b0;
+        request_drop_time = $realtime;
+        @(negedge rclk);
+        wait_ack(1'b0, "end of a write cut by a core reset", reached);
+      end
+    join
+    case_watch = 1'b0;
+
+    // Read back once the handshake and the reset are over
+    wait_domain_live();
+    repeat (4) @(negedge rclk);
+    reg_access(1'b0, REG_PARAM0, '0, seen);
+
+    // The request crosses at the first rclk edge, 25 ns after it rises, and
+    // two core edges later, so a reset that starts within 10 ns of it
+    // clears the domain first
+    held_back       = delay_ns <= 10.0;
+    ack_before_live = ack_rise_time < live_time;
+    phase_counts[phase]++;
+    what = $sformatf("core reset %0.1f ns after a PARAM0 write (phase %0d, reg_ack rose %0.1f ns after the request)",
+                     delay_ns, phase, ack_rise_time - request_time);
+
+    // A write acknowledged before the reset began stays cleared. One that
+    // the core performed before a reset that began in phase 1 may be lost
+    // or performed again, also after reg_ack has risen (interface section
+    // 4.2); such repeats are counted.
+    if (phase >= 2) begin
+      check_word({what, ", acknowledged write"}, seen, 32'h0);
+    end else if (held_back) begin
+      check_word({what, ", write held back"}, seen, value);
+      if (ack_before_live) fail({what, ": reg_ack rose before the domain left the reset"});
+    end else if (seen !== value && seen !== 32'h0) begin
+      fail($sformatf("%s: PARAM0 0x%08h, expected 0 or 0x%08h", what, seen, value));
+    end else if (ack_before_live && seen === value) begin
+      repeats_after_ack++;
+      $display("%s: performed again after reg_ack rose, as phase 1 allows", what);
+    end
+    checks++;
+
+    // No acknowledged write is performed later
+    repeat (20) @(negedge clk);
+    expect_reg(REG_PARAM0, seen, {what, ", PARAM0 later"});
+    expect_reg(REG_PARAM1, 32'h0, {what, ", PARAM1"});
+    expect_reg(REG_CTRL, 32'h0, {what, ", CTRL"});
+  endtask
+
+  // reg_ack holds while the request stays up, also through a reset
+  always @(negedge rclk) begin
+    if (case_watch && reg_req === 1'b1 && ack_rise_time >= 0.0 && ack_fall_time < 0.0
+        && reg_ack !== 1'b1) begin
+      fail("reg_ack fell while reg_req was 1");
+    end
+  end
+
+  task automatic test_reg_reset();
+    int case_count;
+    start_bench();
+    case_count = 0;
+    for (real delay = -40.0; delay <= 480.0; delay += 4.0) begin
+      register_reset_case(delay, case_count % 3, 32'hC000_0001 + 32'(case_count << 8));
+      case_count++;
+    end
+    $display("register write cases: %0d, phases at the reset: idle %0d, 1 %0d, 2 %0d, 3 %0d, 4 %0d",
+             case_count, phase_counts[0], phase_counts[1], phase_counts[2], phase_counts[3], phase_counts[4]);
+    $display("phase 1 writes performed again after reg_ack rose: %0d", repeats_after_ack);
+    for (int phase = 1; phase <= 4; phase++) begin
+      if (phase_counts[phase] == 0) fail($sformatf("no case reset the core in phase %0d", phase));
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test: core reset during reference fill
+  // --------------------------------------------------------------------------
+  bit [31:0] reference_old [256];
+  bit [31:0] reference_new [256];
+  bit [31:0] reference_seen [256];
+  event      reference_peek;
+  event      reference_peeked;
+
+  // Rows 0 to 31 of each bank, as the macro holds them
+  for (genvar bank = 0; bank < 8; bank++) begin : g_bank_peek
+    always @(reference_peek) begin
+      for (int row = 0; row < 32; row++) begin
+        reference_seen[8 * row + bank] = dut.g_bank[bank].u_bank.u_sram.u_macro.mem[row];
+      end
+    end
+  end
+
+  task automatic peek_reference();
+    ->reference_peek;
+    #1;
+  endtask
+
+  task automatic test_ref_reset();
+    int unsigned  reset_edge;
+    int           written;
+    int           discarded;
+    int           total_discarded;
+    bit [255:0]   was_discarded;
+
+    start_bench();
+    load_program("tests/cases/ref_reads.hex");
+    for (int index = 0; index < 256; index++) begin
+      reference_new[index] = random_word();
+      queue_fill(12'(index), reference_new[index]);
+    end
+    fill_drain();
+    total_discarded = 0;
+
+    for (int trial = 0; trial < 16; trial++) begin
+      reference_old = reference_new;
+      for (int index = 0; index < 256; index++) begin
+        reference_new[index] = random_word();
+      end
+
+      // me.sad on rows 0 to 31 while the new rows stream in
+      reg_set(REG_PARAM0, 200);
+      reg_set(REG_CTRL, 1);
+      repeat (10) @(negedge clk);
+      fill_discarded.delete();
+      for (int index = 0; index < 256; index++) begin
+        queue_fill(12'(index), reference_new[index]);
+      end
+      repeat (40 + 7 * trial) @(negedge clk);
+
+      // Every other reset waits for a full buffer, so that a deferred word
+      // and the one behind it are both in flight
+      if (trial % 2 == 1) begin
+        do @(negedge clk); while (fill_ledger.size() < 2 && fill_queue.size() > 0);
+        repeat (trial / 4) @(negedge clk);
+      end
+      #1;
+      reset_edge = cycle + 1;
+      pulse_core_reset(3 + trial % 3);
+      wait_domain_live();
+      fill_drain();
+
+      // Accepted words are in memory once, discarded ones are not
+      peek_reference();
+      was_discarded = '0;
+      foreach (fill_discarded[index]) was_discarded[fill_discarded[index].addr[7:0]] = 1'b1;
+      written   = 0;
+      discarded = 0;
+      for (int index = 0; index < 256; index++) begin
+        if (was_discarded[index]) begin
+          discarded++;
+          check_word($sformatf("trial %0d, discarded word 0x%03h", trial, index), reference_seen[index],
+                     reference_old[index]);
+        end else begin
+          written++;
+          check_word($sformatf("trial %0d, word 0x%03h", trial, index), reference_seen[index],
+                     reference_new[index]);
+        end
+      end
+
+      // A word is in memory three cycles after its transfer, and the domain
+      // is cleared after the second edge of the reset. The DMA sends the
+      // discarded words again.
+      foreach (fill_discarded[index]) begin
+        if (fill_discarded[index].cycle + 2 <= reset_edge) begin
+          fail($sformatf("trial %0d: word 0x%03h taken at cycle %0d, reset at %0d, was not written",
+                         trial, fill_discarded[index].addr, fill_discarded[index].cycle, reset_edge));
+        end
+        queue_fill(fill_discarded[index].addr, fill_discarded[index].data);
+      end
+      fill_drain();
+      peek_reference();
+      for (int index = 0; index < 256; index++) begin
+        check_word($sformatf("trial %0d, word 0x%03h after the words were sent again", trial, index),
+                   reference_seen[index], reference_new[index]);
+      end
+      total_discarded += discarded;
+      $display("reference reset trial %0d: reset at cycle %0d, %0d words written, %0d discarded and sent again",
+               trial, reset_edge, written, discarded);
+    end
+    if (total_discarded == 0) begin
+      fail("no reset discarded a buffered word");
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run
+  // --------------------------------------------------------------------------
+  initial begin : watchdog
+    #(3000.0 * 1000.0);
+    $display("BENCH FAIL: watchdog after 3000 us");
+    $finish;
+  end
+
+  initial begin : run
+    error_count       = 0;
+    checks            = 0;
+    cycle             = 0;
+    low_edges         = 0;
+    high_edges        = 0;
+    domain_live       = 1'b0;
+    random_state      = 32'h2545_F491;
+    fill_accepted     = 1'b0;
+    fill_gap_percent  = 0;
+    fill_accept_count = 0;
+    fill_write_count  = 0;
+    fill_full_cycles  = 0;
+    fill_ready_errors = 0;
+    ack_rise_time     = -1.0;
+    ack_fall_time     = -1.0;
+    case_watch        = 1'b0;
+    foreach (phase_counts[index]) phase_counts[index] = 0;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "fill_busy";
+    end
+    $display("test %s, clk %0.2f ns", test_name, clk_period);
+
+    case (test_name)
+      "fill_busy": test_fill_busy();
+      "reg_reset": test_reg_reset();
+      "ref_reset": test_ref_reset();
+      default:     fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    repeat (10) @(negedge clk);
+    $display("checked %0d values, %0d fill words accepted, %0d written", checks, fill_accept_count,
+             fill_write_count);
+    if (fill_ready_errors > 0) begin
+      $display("BENCH FAIL: fill_ready wrong in %0d cycles", fill_ready_errors);
+    end
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", error_count);
+    end
+    $finish;
+  end
+
+endmodule
