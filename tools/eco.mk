@@ -122,15 +122,16 @@ eco-equiv: $(ECO_EQUIV_DIR)/result.txt
 ECO_CHECK_DEF    ?= $(ECO_FINAL_DIR)/final.def
 ECO_CHECK_FLOPS  := u_regs.ring_depth*
 ECO_CHECK_COUNT  := 8
+ECO_CHECK_SPARES := spare_*
 ECO_CHECK_MACROS := sky130_sram_*
 ECO_MACRO_COUNT  := 10
 
 ECO_CHECK_CLOCK  = python3 tests/eco/check_clock_scan.py --def $(ECO_CHECK_DEF) --base $(BASE_BUILD)/final/final.def \
-                   --flops '$(ECO_CHECK_FLOPS)' --count $(ECO_CHECK_COUNT)
+                   --flops '$(ECO_CHECK_FLOPS)' --count $(ECO_CHECK_COUNT) --spares '$(ECO_CHECK_SPARES)'
 ECO_CHECK_FROZEN = python3 tests/eco/check_frozen.py --def $(ECO_CHECK_DEF) --base $(BASE_BUILD)/final/final.def \
                    --macros '$(ECO_CHECK_MACROS)' --count $(ECO_MACRO_COUNT)
 
-.PHONY: eco-check eco-check-clock eco-check-frozen eco-check-bad eco-frozen-bad
+.PHONY: eco-check eco-check-clock eco-check-frozen eco-check-bad eco-check-gated-bad eco-frozen-bad
 eco-check: $(ECO_CHECK_DEF)
 	@status=0; \
 	$(ECO_CHECK_CLOCK) || status=1; \
@@ -153,6 +154,22 @@ eco-check-bad: $(ECO_FINAL_DIR)/final.def eco-frozen-bad
 	else \
 	  echo "eco-check-bad: PASS, the check failed as it must"; \
 	fi
+
+# A copy with one new flop moved onto the output of a clock gate must fail
+# on that flop's gated leaf alone
+eco-check-gated-bad: $(ECO_FINAL_DIR)/final.def
+	@mkdir -p $(ECO_CHECK_DIR)
+	@python3 tests/eco/gate_clock_pin.py --def $< --flop 'u_regs.ring_depth\[3\]$$_DFFE_PP0P_' \
+	  --out $(ECO_CHECK_DIR)/bad_gated_clock.def
+	@if $(MAKE) --no-print-directory eco-check-clock ECO_CHECK_DEF=$(ECO_CHECK_DIR)/bad_gated_clock.def \
+	    > $(ECO_CHECK_DIR)/bad_gated_clock.log 2>&1; then \
+	  echo "eco-check-gated-bad: FAIL, the check passed a flop on a gated leaf"; exit 1; \
+	elif ! grep -q '^FAIL: u_regs.ring_depth\[3\].*: clock leaf .* is gated by ' $(ECO_CHECK_DIR)/bad_gated_clock.log || \
+	     grep '^FAIL' $(ECO_CHECK_DIR)/bad_gated_clock.log | grep -qv '^FAIL: u_regs.ring_depth\[3\]'; then \
+	  cat $(ECO_CHECK_DIR)/bad_gated_clock.log; echo "eco-check-gated-bad: FAIL, the check did not fail on the gated leaf alone"; exit 1; \
+	fi; \
+	grep '^FAIL' $(ECO_CHECK_DIR)/bad_gated_clock.log; \
+	echo "eco-check-gated-bad: PASS, the check failed as it must"
 
 # Copies with one macro moved by 10 um and with one VDD strap on met4 cut
 # 10 um short must each fail, on that damage and not on another fault.

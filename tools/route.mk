@@ -97,3 +97,31 @@ growth-report: $(FINAL_DIR)/final.odb flow/report_growth.tcl
 	  ME_BUILD=$(abspath $(PNR_BUILD)) ME_STAGE=$$stage laypnr -no_init -no_splash -exit -threads 1 \
 	    flow/report_growth.tcl 2>&1 | grep '^GROWTH' || exit 1; \
 	done | tee $(PNR_REPORTS)/growth.txt
+
+# Flops behind the macro selects and the enables of the macro clock gates,
+# none of them reset straight from rst_n. A copy of the DEF with one such
+# flop's reset moved onto the rst_n net must fail, on that flop alone.
+SELECT_CHECK_DEF ?= $(FINAL_DIR)/final.def
+SELECT_CHECK_DIR ?= $(PNR_BUILD)/check
+SELECT_BAD_DEF    = $(SELECT_CHECK_DIR)/bad_select_reset.def
+
+.PHONY: check-select-reset check-select-reset-bad
+check-select-reset: $(SELECT_CHECK_DEF)
+	$(PNR_ENV) ME_CHECK_DEF=$(abspath $<) $(LAYOUT_READ) flow/check_select_reset.tcl
+
+check-select-reset-bad: $(SELECT_CHECK_DEF)
+	@mkdir -p $(SELECT_CHECK_DIR)
+	@$(PNR_ENV) ME_CHECK_DEF=$(abspath $<) ME_SELECT_REPORT=$(abspath $(SELECT_CHECK_DIR)/select_flops.txt) \
+	  $(LAYOUT_READ) flow/check_select_reset.tcl > $(SELECT_CHECK_DIR)/select_flops.log 2>&1 \
+	  || { tail -n 20 $(SELECT_CHECK_DIR)/select_flops.log; echo "check-select-reset-bad: the layout itself fails"; exit 1; }
+	@python3 tests/reset/reset_from_pin.py --def $< --flops $(SELECT_CHECK_DIR)/select_flops.txt --port rst_n \
+	  --out $(SELECT_BAD_DEF)
+	@if $(PNR_ENV) ME_CHECK_DEF=$(abspath $(SELECT_BAD_DEF)) ME_SELECT_REPORT=$(abspath $(SELECT_BAD_DEF)).txt \
+	    $(LAYOUT_READ) flow/check_select_reset.tcl > $(SELECT_BAD_DEF).log 2>&1; then \
+	  echo "check-select-reset-bad: FAIL, the check passed $(SELECT_BAD_DEF)"; exit 1; \
+	elif [ "$$(grep -c '^FAIL: .* is on rst_n, the net of the rst_n pin' $(SELECT_BAD_DEF).log)" != 1 ] || \
+	     [ "$$(grep -c '^FAIL' $(SELECT_BAD_DEF).log)" != 1 ]; then \
+	  cat $(SELECT_BAD_DEF).log; echo "check-select-reset-bad: FAIL, the check did not fail on the moved flop alone"; exit 1; \
+	fi; \
+	grep -E '^(FAIL|Select fan-in)' $(SELECT_BAD_DEF).log; \
+	echo "check-select-reset-bad: PASS, the check failed on $(SELECT_BAD_DEF) as it must"

@@ -1,5 +1,5 @@
 # ============================================================================
-# spares.mk : spare cell check on a damaged layout copy
+# spares.mk : spare cell checks on damaged layout copies
 # ============================================================================
 
 SPARES_CHECK_DEF   ?= $(PLACE_DIR)/5_place.def
@@ -26,3 +26,23 @@ check-floorplan-bad: $(SPARES_CHECK_DEF)
 	fi; \
 	grep '^FAIL' $(SPARES_BAD_DEF).log; \
 	echo "check-floorplan-bad: PASS, the check failed on $(SPARES_BAD_DEF) as it must"
+
+# A copy of the DEF with one register-port spare flop moved onto the output
+# of a clock gate must fail, on that flop alone.
+SPARES_BAD_FLOP    ?= spare_rclk_dff_0
+SPARES_GATED_DEF    = $(SPARES_CHECK_DIR)/bad_spare_clock.def
+
+.PHONY: check-floorplan-gated-bad
+check-floorplan-gated-bad: $(SPARES_CHECK_DEF)
+	@mkdir -p $(SPARES_CHECK_DIR)
+	@python3 tests/eco/gate_clock_pin.py --def $< --flop $(SPARES_BAD_FLOP) --out $(SPARES_GATED_DEF)
+	@if $(PNR_ENV) ME_CHECK_DEF=$(abspath $(SPARES_GATED_DEF)) $(LAYOUT_READ) flow/check_floorplan.tcl \
+	    > $(SPARES_GATED_DEF).log 2>&1; then \
+	  echo "check-floorplan-gated-bad: FAIL, the check passed $(SPARES_GATED_DEF)"; exit 1; \
+	elif ! grep -q '^FAIL: spare flop $(SPARES_BAD_FLOP) sits on a gated clock leaf' $(SPARES_GATED_DEF).log; then \
+	  cat $(SPARES_GATED_DEF).log; echo "check-floorplan-gated-bad: FAIL, the check missed the gated spare flop"; exit 1; \
+	elif grep '^FAIL' $(SPARES_GATED_DEF).log | grep -qv '^FAIL: spare flop $(SPARES_BAD_FLOP) '; then \
+	  grep '^FAIL' $(SPARES_GATED_DEF).log; echo "check-floorplan-gated-bad: FAIL, the check failed on $(SPARES_GATED_DEF) for another reason"; exit 1; \
+	fi; \
+	grep '^FAIL' $(SPARES_GATED_DEF).log; \
+	echo "check-floorplan-gated-bad: PASS, the check failed on $(SPARES_GATED_DEF) as it must"
