@@ -379,7 +379,7 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] findMTerm SCD] eq "NULL"} {
     continue
   }
-  if {[regexp {^spare_(\d+)_} [$inst getName] -> cluster] && [spare_unused $inst $cluster]} {
+  if {[regexp {^spare_([0-9a-z]+)_} [$inst getName] -> cluster] && [spare_unused $inst $cluster]} {
     continue
   }
   lappend scan_flops [$inst getName]
@@ -512,7 +512,9 @@ foreach inst [$block getInsts] {
   if {![string match spare_* $name]} {
     continue
   }
-  if {![regexp {^spare_(\d+)_} $name -> cluster]} {
+  if {[string match $spare(port_prefix)_* $name]} {
+    set cluster [string range $spare(port_prefix) [string length spare_] end]
+  } elseif {![regexp {^spare_(\d+)_} $name -> cluster]} {
     fail "spare cell $name belongs to no cluster"
     continue
   }
@@ -520,14 +522,16 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set spare_area [expr {$spare_area + [$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
 }
-set clusters [lsort -integer [array names members]]
-if {[llength $clusters] == 0} {
-  fail "no spare cells in $layout_def"
+set clusters [lsort -dictionary [array names members]]
+set grid_clusters [lsort -integer [lsearch -all -inline -regexp $clusters {^\d+$}]]
+set port_group [string range $spare(port_prefix) [string length spare_] end]
+if {[llength $grid_clusters] == 0} {
+  fail "no spare clusters in $layout_def"
 }
 
 # Cluster contents and placement status
 
-foreach cluster $clusters {
+foreach cluster $grid_clusters {
   set have [dict create]
   set loose {}
   foreach inst $members($cluster) {
@@ -777,7 +781,7 @@ foreach kind $spare_kinds {
   set free_spares($kind) {}
 }
 set used_spares 0
-foreach cluster $clusters {
+foreach cluster $grid_clusters {
   foreach inst $members($cluster) {
     set master_name [[$inst getMaster] getName]
     if {![info exists kind_of($master_name)]} {
@@ -839,6 +843,115 @@ foreach {module pattern x0 y0 x1 y1} $spare(modules) {
     }
   }
   puts $row
+}
+
+# Register-port flops
+
+set port_kinds [dict create]
+foreach {kind cell count} $spare(port_cells) {
+  dict set port_kinds $cell [list $kind $count]
+}
+set port_flops {}
+if {![info exists members($port_group)]} {
+  fail "$spare(port_prefix): no register-port spares"
+} else {
+  set have [dict create]
+  foreach inst $members($port_group) {
+    set master_name [[$inst getMaster] getName]
+    if {[dict exists $port_kinds $master_name]} {
+      dict incr have $master_name
+      lappend port_flops $inst
+    } elseif {$master_name eq $spare(tie)} {
+      dict incr have tie
+    } else {
+      fail "$spare(port_prefix): [$inst getName] is a $master_name"
+    }
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+      fail "$spare(port_prefix): [$inst getName] is [$inst getPlacementStatus], not FIXED"
+    }
+  }
+  dict for {cell entry} $port_kinds {
+    lassign $entry kind count
+    set found [expr {[dict exists $have $cell] ? [dict get $have $cell] : 0}]
+    if {$found != $count} {
+      fail "$spare(port_prefix): holds $found of $count $kind cells"
+    }
+  }
+  if {![dict exists $have tie]} {
+    fail "$spare(port_prefix): no tie cell"
+  }
+}
+
+# Clock leaves of the spare flops
+
+# Follows a clock pin back to its port. Returns the port, the clock gates on
+# the way and the cell that ended the trace where it met other logic.
+proc clock_leaf {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  set gates {}
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list [$bterm getName] $gates ""]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return [list "" $gates "no driver on [$net getName]"]
+    }
+    set master [[$driver getMaster] getName]
+    if {[regexp {__s?dlclkp_} $master]} {
+      lappend gates [$driver getName]
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[regexp {__(clk)?(buf|inv)_|__clkdlybuf} $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      return [list "" $gates "[$driver getName] ($master)"]
+    }
+  }
+  return [list "" $gates "no port"]
+}
+
+set leaf_count [dict create]
+foreach cluster $clusters {
+  set want_clock [expr {$cluster eq $port_group ? $spare(port_clock) : $spare(clock_port)}]
+  foreach inst $members($cluster) {
+    if {[$inst findITerm CLK] eq "NULL"} {
+      continue
+    }
+    lassign [clock_leaf $inst] port gates stop
+    set leaf [[[$inst findITerm CLK] getNet] getName]
+    if {[llength $gates] > 0} {
+      fail "spare flop [$inst getName] sits on a gated clock leaf $leaf behind [join $gates {, }]"
+    } elseif {$stop ne ""} {
+      fail "spare flop [$inst getName]: the clock on $leaf comes from $stop"
+    } elseif {$port ne $want_clock} {
+      fail "spare flop [$inst getName] is clocked from $port, not $want_clock"
+    } else {
+      dict incr leaf_count $port
+    }
+  }
+}
+puts "Spare flops on ungated clock leaves: [join [lmap {port count} $leaf_count {format "%d on %s" $count $port}] {, }]"
+
+set regport_flops {}
+foreach inst [$block getInsts] {
+  if {[string match $spare(port_logic) [$inst getName]] && [regexp {__(s|e|se)?df} [[$inst getMaster] getName]]} {
+    lappend regport_flops {*}[centre $inst]
+  }
+}
+puts "Register-port spares ([expr {[llength $regport_flops] / 2}] flops of $spare(port_logic)):"
+puts [format "  %-20s %-26s %9s %9s %-24s %s" flop cell x_um y_um "clock leaf" "nearest flop um"]
+foreach inst $port_flops {
+  lassign [centre $inst] x y
+  set nearest [expr {[llength $regport_flops] > 0 ? [format %.0f [um [farthest_flop [list $x $y] $regport_flops]]] : "-"}]
+  puts [format "  %-20s %-26s %9s %9s %-24s %s" [$inst getName] [[$inst getMaster] getName] [um $x] [um $y] \
+    [[[$inst findITerm CLK] getNet] getName] $nearest]
 }
 
 # ----------------------------------------------------------------------------

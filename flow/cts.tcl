@@ -30,8 +30,10 @@ detailed_placement
 # Clock trees
 # ----------------------------------------------------------------------------
 
-# One tree for each clock. Flops, the register file's clock gates and the
-# SRAM clock pins are sinks of the same tree.
+# One tree for each clock. Flops and clock gates are sinks of the same
+# tree. The flops behind a gate get a subtree of its output, and a gate in
+# front of an SRAM port drives the clock pin alone. Gated branches are
+# balanced against the rest only coarsely.
 clock_tree_synthesis \
   -buf_list $cts(buffers) \
   -root_buf $cts(root_buffer) \

@@ -165,6 +165,12 @@ set spare(cells) {
 }
 set spare(tie)          sky130_fd_sc_hd__conb_1
 set spare(clock_port)   clk
+# Two flops on the register-port clock beside the pins of its logic, named
+# with the prefix below and tied through a tie cell of their own
+set spare(port_cells)   {dff sky130_fd_sc_hd__sdfrtp_2 2}
+set spare(port_clock)   rclk
+set spare(port_logic)   u_regport.*
+set spare(port_prefix)  spare_rclk
 # One cluster per grid square of standard-cell area, and a finer grid over
 # the boxes of the modules most likely to change
 set spare(grid_pitch)   150.0
@@ -208,6 +214,10 @@ set place(global_options) {}
 # Setup repair after legalization, bounded in passes
 set place(setup_margin)  0.0
 set place(repair_passes) 5
+# Clock gate cells, placed by query before legalization. A macro port gate
+# stands this far outside the macro edge that holds the clock pin it drives.
+set place(clock_gate_cells) {sky130_fd_sc_hd__sdlclkp_* sky130_fd_sc_hd__dlclkp_*}
+set place(gate_pin_gap)     1.0
 # Sites kept free on each side of the cells of a pattern. The vector
 # register file packed to 70% in tiles beside the data memory and held most
 # of the global-route overflow, so its cells get one site each side.

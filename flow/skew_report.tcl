@@ -66,14 +66,34 @@ proc is_macro_pin {pin} {
   return [get_property [get_cells -of_objects $pin] is_macro]
 }
 
+proc is_clock_gate {cell} {
+  global place
+  set master [get_property $cell ref_name]
+  foreach pattern $place(clock_gate_cells) {
+    if {[string match $pattern $master]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Clock pins of the registers and macros that ports reach or are reached from
 set inputs   [get_ports -filter "direction == input" $skew(ports)]
 set outputs  [get_ports -filter "direction == output" $skew(ports)]
+# A clock gate whose enable comes from a port is no register. Its clock pin
+# stands ahead of the flops it drives, and its enable is timed by the gating
+# check, so it is listed apart.
 set port_pins {}
+set gate_pins {}
 foreach pin [get_fanout -from $inputs -endpoints_only] {
   if {[sta::Pin_is_top_level_port $pin]} continue
-  foreach clock_pin [get_pins -of_objects [get_cells -of_objects $pin] -filter "is_clock"] {
-    dict set port_pins [get_full_name $clock_pin] $clock_pin
+  set cell [get_cells -of_objects $pin]
+  foreach clock_pin [get_pins -of_objects $cell -filter "is_clock"] {
+    if {[is_clock_gate $cell]} {
+      dict set gate_pins [get_full_name $clock_pin] $clock_pin
+    } else {
+      dict set port_pins [get_full_name $clock_pin] $clock_pin
+    }
   }
 }
 foreach pin [get_fanin -to $outputs -startpoints_only] {
@@ -137,6 +157,23 @@ foreach scene_object [sta::scenes] {
     }
     puts [format "%-11s %-5s %8.2f %8.3f %8.3f %8.3f %6d %8.1f %7.2f %7.2f  %s%s" \
       $scene $name $period $low $mean $high $members $skew_ps $worst $worst_limit $worst_pin $verdict]
+
+    # Gates on port paths, against the same mean
+    dict for {label pin} $gate_pins {
+      set arrival [clock_arrival $pin $name $scene]
+      if {$arrival eq ""} continue
+      lappend gate_lines [format "%-11s %-5s %8.3f %8.1f  %s" $scene $name $arrival \
+        [expr {($arrival - $mean) * 1000.0}] $label]
+    }
+  }
+}
+
+if {[info exists gate_lines]} {
+  puts ""
+  puts "Clock gates with enables from ports, timed by the gating check"
+  puts [format "%-11s %-5s %8s %8s  %s" scene clock clock_ns from_mean_ps gate]
+  foreach line $gate_lines {
+    puts $line
   }
 }
 

@@ -165,8 +165,9 @@ proc snap {x y} {
 }
 
 # Nearest footprint to a point, whose area is clear and whose rows exist
-proc find_site {x y} {
-  global spare span footprint_h cluster_rows row_height
+proc find_site {x y span cluster_rows} {
+  global spare row_height
+  set footprint_h [expr {$cluster_rows * $row_height}]
   set step  [dbu 5.0]
   set limit [dbu $spare(search)]
   set best {}
@@ -224,43 +225,16 @@ for {set x [expr {[$core xMin] + $pitch / 2}]} {$x < [$core xMax]} {incr x $pitc
 # Clusters
 # ----------------------------------------------------------------------------
 
-set clock_net [[$block findBTerm $spare(clock_port)] getNet]
-if {$clock_net eq "NULL"} {
-  error "clock port $spare(clock_port) has no net"
-}
+# Cells of one cluster along its rows, past taps and earlier clusters. Every
+# input is tied low, a flop's reset high and its clock on the given net.
+proc place_cluster {prefix cells x0 y0 span cluster_rows clock_net} {
+  global block row_height site_width used row_orient
+  set hi [odb::dbNet_create $block ${prefix}_hi]
+  set lo [odb::dbNet_create $block ${prefix}_lo]
 
-set placed {}
-set dropped 0
-set cluster 0
-set merge [dbu $spare(merge)]
-foreach target $targets {
-  lassign $target tx ty serves
-  set site [find_site $tx $ty]
-  if {$site eq ""} {
-    incr dropped
-    puts [format "Spares: no clear site within %.0f um of %.1f %.1f (%s)" $spare(search) [um $tx] [um $ty] $serves]
-    continue
-  }
-  lassign $site x0 y0
-  set near 0
-  foreach other $placed {
-    lassign $other ox oy
-    if {hypot($ox - $x0, $oy - $y0) < $merge} {
-      set near 1
-    }
-  }
-  if {$near} {
-    continue
-  }
-  lappend placed [list $x0 $y0 $serves]
-
-  set hi [odb::dbNet_create $block spare_${cluster}_hi]
-  set lo [odb::dbNet_create $block spare_${cluster}_lo]
-
-  # Cells along the rows, past taps and earlier clusters
   set row 0
   set x $x0
-  foreach {name master} $cluster_cells {
+  foreach {name master} $cells {
     set width [$master getWidth]
     set pad [expr {$name eq "tie" ? $site_width : 0}]
     while {1} {
@@ -269,7 +243,7 @@ foreach target $targets {
         incr row
         set x $x0
         if {$row >= $cluster_rows} {
-          error "cluster $cluster at [um $x0] [um $y0] is full"
+          error "cluster $prefix at [um $x0] [um $y0] is full"
         }
         continue
       }
@@ -278,14 +252,13 @@ foreach target $targets {
       }
       incr x $site_width
     }
-    set inst [odb::dbInst_create $block $master spare_${cluster}_$name]
+    set inst [odb::dbInst_create $block $master ${prefix}_$name]
     $inst setOrient $row_orient($y)
     $inst setLocation [expr {$x + $pad}] $y
     $inst setPlacementStatus FIRM
     lappend used($y) [list $x [expr {$x + $width + 2 * $pad}]]
     set x [expr {$x + $width + 2 * $pad}]
 
-    # Inputs low, a flop's reset high and its clock on the core clock
     foreach iterm [$inst getITerms] {
       set mterm [$iterm getMTerm]
       set pin [$mterm getName]
@@ -314,8 +287,105 @@ foreach target $targets {
   }
   $hi setDoNotTouch 1
   $lo setDoNotTouch 1
+}
+
+set clock_net [[$block findBTerm $spare(clock_port)] getNet]
+if {$clock_net eq "NULL"} {
+  error "clock port $spare(clock_port) has no net"
+}
+
+set placed {}
+set dropped 0
+set cluster 0
+set merge [dbu $spare(merge)]
+foreach target $targets {
+  lassign $target tx ty serves
+  set site [find_site $tx $ty $span $cluster_rows]
+  if {$site eq ""} {
+    incr dropped
+    puts [format "Spares: no clear site within %.0f um of %.1f %.1f (%s)" $spare(search) [um $tx] [um $ty] $serves]
+    continue
+  }
+  lassign $site x0 y0
+  set near 0
+  foreach other $placed {
+    lassign $other ox oy
+    if {hypot($ox - $x0, $oy - $y0) < $merge} {
+      set near 1
+    }
+  }
+  if {$near} {
+    continue
+  }
+  lappend placed [list $x0 $y0 $serves]
+  place_cluster spare_$cluster $cluster_cells $x0 $y0 $span $cluster_rows $clock_net
   incr cluster
 }
+
+# ----------------------------------------------------------------------------
+# Register-port spare flops
+# ----------------------------------------------------------------------------
+
+# The clusters hold core-clock flops only. Two more flops on the register
+# port's clock stand beside the pins that reach the register-port logic.
+set port_clock [[$block findBTerm $spare(port_clock)] getNet]
+if {$port_clock eq "NULL"} {
+  error "clock port $spare(port_clock) has no net"
+}
+set pin_x 0.0
+set pin_y 0.0
+set port_pins 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set reaches 0
+  foreach iterm [$net getITerms] {
+    if {[string match $spare(port_logic) [[$iterm getInst] getName]]} {
+      set reaches 1
+    }
+  }
+  if {!$reaches} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    set box [$bpin getBBox]
+    set pin_x [expr {$pin_x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set pin_y [expr {$pin_y + ([$box yMin] + [$box yMax]) / 2.0}]
+    incr port_pins
+  }
+}
+if {$port_pins == 0} {
+  error "no port reaches $spare(port_logic)"
+}
+
+set port_cells {}
+set port_width 0
+foreach {kind cell count} $spare(port_cells) {
+  set master [$db findMaster $cell]
+  for {set index 0} {$index < $count} {incr index} {
+    lappend port_cells ${kind}_$index $master
+    incr port_width [$master getWidth]
+  }
+}
+lappend port_cells tie $tie_master
+incr port_width [expr {[$tie_master getWidth] + 2 * $site_width}]
+# Twice the cells' width in each row, because a flop does not fit between
+# two taps 14 um apart once a third of the row is taken
+set port_rows 2
+set port_span [expr {int(ceil(2.0 * $port_width / $port_rows / double($site_width))) * $site_width}]
+
+set pin_x [expr {round($pin_x / $port_pins)}]
+set pin_y [expr {round($pin_y / $port_pins)}]
+set site [find_site $pin_x $pin_y $port_span $port_rows]
+if {$site eq ""} {
+  error [format "no clear site within %.0f um of the register-port pins at %.1f %.1f" $spare(search) [um $pin_x] [um $pin_y]]
+}
+lassign $site port_x0 port_y0
+place_cluster $spare(port_prefix) $port_cells $port_x0 $port_y0 $port_span $port_rows $port_clock
+puts [format "Spares: %s, %d flops on %s at %.1f %.1f, beside %d pins of %s" $spare(port_prefix) \
+  [expr {[llength $port_cells] / 2 - 1}] $spare(port_clock) [um $port_x0] [um $port_y0] $port_pins $spare(port_logic)]
 
 global_connect
 
@@ -343,6 +413,7 @@ foreach cluster_place $placed {
   puts $out [format "spare_%d %.2f %.2f %s" $cluster [um $x0] [um $y0] $serves]
   incr cluster
 }
+puts $out [format "%s %.2f %.2f %s" $spare(port_prefix) [um $port_x0] [um $port_y0] $spare(port_clock)]
 close $out
 
 write_stage $floorplan_dir 3_spares

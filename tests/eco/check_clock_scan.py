@@ -1,5 +1,5 @@
 # ============================================================================
-# check_clock_scan.py : new flops on old clock leaves and in chains
+# check_clock_scan.py : new and spare flops on ungated clock leaves
 # ============================================================================
 
 import argparse
@@ -10,6 +10,7 @@ import sys
 SCAN_FLOP = re.compile(r"__s(e)?df[a-z]+_\d+$")
 BUFFER = re.compile(r"__(buf|clkbuf|bufbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$")
 INVERTER = re.compile(r"__(inv|clkinv|bufinv)_\d+$")
+CLOCK_GATE = re.compile(r"__s?dlclkp_\d+$")
 
 
 def repeater(master):
@@ -162,12 +163,53 @@ def enable_port(layout, net):
     return None
 
 
+def clock_leaf(layout, net):
+    """Port behind a clock net, the clock gates on the way, and what ended
+    the trace if it met other logic."""
+    gates = []
+    for _ in range(128):
+        for name, direction in layout.ports.get(net, []):
+            if direction == "INPUT":
+                return name, gates, None
+        source = layout.driver(net)
+        if source is None:
+            return None, gates, "no driver on %s" % net
+        master = layout.components.get(source[0], "")
+        if CLOCK_GATE.search(master):
+            gates.append(source[0])
+            net = layout.net_of.get((source[0], "CLK"))
+        elif repeater(master):
+            net = layout.net_of.get((source[0], "A"))
+        else:
+            return None, gates, "%s (%s)" % (source[0], master)
+        if net is None:
+            return None, gates, "an open input of %s" % source[0]
+    return None, gates, "no port"
+
+
+def check_leaf(layout, flop, errors):
+    """One line on the flop's clock leaf, or an error where it is gated."""
+    net = layout.net_of.get((flop, "CLK"))
+    if net is None:
+        errors.append("%s: clock pin on no net" % flop)
+        return None
+    port, gates, stop = clock_leaf(layout, net)
+    if gates:
+        errors.append("%s: clock leaf %s is gated by %s" % (flop, net, " ".join(gates)))
+    elif stop:
+        errors.append("%s: clock on %s comes from %s" % (flop, net, stop))
+    else:
+        return "%s: clock leaf %s ungated from %s" % (flop, net, port)
+    return None
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--base", required=True, help="DEF of the base layout")
     parser.add_argument("--flops", required=True, help="name pattern of the new flops")
     parser.add_argument("--count", type=int, required=True)
+    parser.add_argument("--spares", help="name pattern of the spare cells, whose flops need ungated leaves")
     args = parser.parse_args()
 
     layout = Layout(args.def_file)
@@ -206,16 +248,32 @@ def main():
         enable = layout.net_of.get((flop, "SCE"))
         if enable is None or enable_port(layout, enable) != "scan_en":
             errors.append("%s: scan enable does not come from scan_en" % flop)
+        leaf = check_leaf(layout, flop, errors)
         if len(errors) == before:
             print("%s: %s on %s (driven by %s), in a chain" % (flop, master, net, source[0]))
+            print(leaf)
 
-    print("%d new flops, %d clock buffers (base %d), %d flops in chains" %
-          (len(flops), len(buffers), len(base_buffers), len(chained)))
+    spares = []
+    if args.spares:
+        spares = sorted(name for name in layout.components
+                        if fnmatch.fnmatchcase(name, args.spares) and SCAN_FLOP.search(layout.components[name]))
+        if not spares:
+            errors.append("no spare flops match %s" % args.spares)
+    ungated = 0
+    for flop in spares:
+        leaf = check_leaf(layout, flop, errors)
+        if leaf:
+            print(leaf)
+            ungated += 1
+
+    print("%d new flops, %d clock buffers (base %d), %d flops in chains, %d of %d spare flops on ungated leaves" %
+          (len(flops), len(buffers), len(base_buffers), len(chained), ungated, len(spares)))
     for error in errors:
         print("FAIL: " + error)
     if errors:
         sys.exit(1)
-    print("PASS: every new flop sits on a base clock leaf and in a scan chain")
+    print("PASS: every new flop sits on an ungated base clock leaf and in a scan chain%s" %
+          (", every spare flop on an ungated leaf" if spares else ""))
 
 
 if __name__ == "__main__":
