@@ -19,9 +19,9 @@ POWER_INTENT_BENCH = model/me_model_pkg.sv tb/innsbruck_me_tb.sv tests/power/pow
 POWER_CASE_BENCH   = tests/power/power_cases_tb.sv
 POWER_PROGRAMS     = sw/search.hex $(wildcard tests/cases/*.hex)
 
-# Runs of the locked bench, the workload first, and the three cases
+# Runs of the locked bench, the workload first, and the directed cases
 POWER_TESTS = workload reset regreset collide backpressure tracker restart regmap
-POWER_CASES = fill_busy reg_reset ref_reset
+POWER_CASES = fill_busy reg_reset ref_reset illegal_offset held_read
 
 # Release 1.2, whose macros are clocked on every cycle
 POWER_OLD_COMMIT ?= 40ccce6
