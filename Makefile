@@ -171,10 +171,17 @@ signoff-base: gds equiv power-sources-update
 	$(SIGNOFF) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) check-floorplan ME_CHECK_DEF=$(abspath $(FINAL_DIR)/final.def) || status=1; \
 	$(MAKE) check-floorplan-bad || status=1; \
+	$(MAKE) check-floorplan-gated-bad || status=1; \
+	$(MAKE) check-select-reset || status=1; \
+	$(MAKE) check-select-reset-bad || status=1; \
 	$(MAKE) skew-report || status=1; \
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) scan-shift-bad || status=1; \
 	$(MAKE) reset-x || status=1; \
+	$(MAKE) power-intent pr-tests || status=1; \
+	$(MAKE) power-intent-bad || status=1; \
+	$(MAKE) power-mutants || status=1; \
+	$(MAKE) power-report || status=1; \
 	exit $$status
 
 # The STATUS fix on each revision: the fixed revision's layout, its
@@ -189,6 +196,9 @@ $(1)-signoff: $$($(2)_OUT)/final/final.gds $(1)-equiv
 	$$(MAKE) --no-print-directory $(1)-check-bad || status=1; \
 	$$(MAKE) --no-print-directory $(1)-scan-shift || status=1; \
 	$$(MAKE) --no-print-directory $(1)-reset-x || status=1; \
+	$$(MAKE) --no-print-directory check-select-reset SELECT_CHECK_DEF=$$($(2)_OUT)/final/final.def || status=1; \
+	$$(MAKE) --no-print-directory power-report POWER_SIGNOFF=build/signoff/innsbruck_me-$(1) \
+	  POWER_NETLIST=$$($(2)_OUT)/final/final.v || status=1; \
 	$$(MAKE) --no-print-directory $(1)-record > $$($(2)_OUT)/final/record.txt || status=1; \
 	exit $$$$status
 endef

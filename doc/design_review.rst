@@ -371,9 +371,9 @@ PR-10  minor     A late fix to the tracker, one of the likely       Section 11.2
                  metal-only change cannot reach. The same holds
                  for the fill and result entries and for the chip
                  selects
-PR-11  minor     ``me.sad`` at offset 9, which its 5-bit field can  Section 5 states what the lanes add and commit  directed bench run with ``me.sad`` at
-                 hold. Section 11.2 lets it read no bank and        at offsets 8 to 31, and the reference model     offsets 8, 9 and 31, lane sums and the
-                 select no pixel, but neither document says what    follows it                                      best word compared with the model
-                 the lanes then add and commit, so the reference
+PR-11  minor     ``me.sad`` at offset 9, which its 5-bit field can  Section 11.2 states what the lanes add and      directed run ``illegal_offset`` with
+                 hold. Section 11.2 lets it read no bank and        commit at offsets 8 to 31. The reference model  ``me.sad`` at offsets 8, 9 and 31, lane
+                 select no pixel, but neither document says what    stops on such an offset and is not changed, so  sums and best words compared with the
+                 the lanes then add and commit, so the reference    the run computes its own expected sums          bench's sums from section 11.2
                  model and the bench cannot check it
 =====  ========  =================================================  ==============================================  ==========================================

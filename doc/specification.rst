@@ -672,8 +672,11 @@ open while the chains shift.
 Each macro port has its own gate. Its enable is the port's chip select, so
 in functional mode the port's clock pin rises in exactly the cycles in
 which the port is accessed. The macro's model keeps a stopped port's read
-data, but no flop relies on it: each capture beside a memory loads only in
-the cycle after a performed read. The reference banks are read only where the row's
+data, but no valid data is taken from it. A bank's capture register loads
+only in the cycle after that bank's read, and the fetch and load paths mark
+their data valid only in the cycle after a performed read. The fetch queue
+and decode registers still take the read bus on a decode advance without an
+arriving word, with their valid flags at 0. The reference banks are read only where the row's
 pixels lie. At an offset from 0 to 3 the 25 pixels lie in banks 0 to 6, and
 at 4 to 7 in banks 1 to 7, so seven of eight banks are read. An illegal
 offset (8 to 31) selects no pixel and reads no bank. The aligner then gives

@@ -1,5 +1,5 @@
 // ============================================================================
-// power_cases_tb.sv : fill, register and reset cases of release 1.3
+// power_cases_tb.sv : fill, register, reset and read cases of release 1.3
 // ============================================================================
 
 `timescale 1ns/1ps
@@ -143,6 +143,7 @@ module power_cases_tb;
   int         fill_write_count;
   int         fill_full_cycles;
   int         fill_ready_errors;
+  int         fill_latency_limit;
 
   // Words are offered at the falling edge and taken at the rising edge
   initial begin : fill_driver
@@ -262,6 +263,9 @@ module power_cases_tb;
         if (word.addr != write_addr[0] || word.data != write_data[0]) begin
           fail($sformatf("write of 0x%08h to 0x%03h, the next accepted word is 0x%08h to 0x%03h",
                          write_data[0], write_addr[0], word.data, word.addr));
+        end
+        if (fill_latency_limit > 0 && cycle - word.cycle > fill_latency_limit) begin
+          fail($sformatf("word 0x%03h written %0d cycles after its transfer", word.addr, cycle - word.cycle));
         end
       end
       void'(write_addr.pop_front());
@@ -689,6 +693,579 @@ module power_cases_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Memory port watch
+  // --------------------------------------------------------------------------
+  // Port clock edges are gathered between falling edges and judged at the
+  // falling edge after them, against the requests sampled at the falling
+  // edge before. A read is held when a write to its word is performed at
+  // the same edge. Every word written to the instruction and data memories
+  // is kept in a shadow, and each captured read must return its shadow word.
+  typedef struct {
+    bit [8:0]  addr;
+    bit [31:0] data;
+    bit [3:0]  mask;
+  } port_write_t;
+
+  bit          port_watch;
+  logic [31:0] imem_shadow [512];
+  logic [31:0] dmem_shadow [512];
+
+  // Edges of one window
+  bit          imem_read_edge;
+  bit [8:0]    imem_read_addr;
+  bit          dmem_read_edge;
+  bit [8:0]    dmem_read_addr;
+  bit          vld_read_edge;
+  bit [8:0]    vld_read_addr;
+  port_write_t imem_writes [$];
+  port_write_t dmem_writes [$];
+  bit [7:0]    bank_read_edges;
+  bit [7:0]    bank_capture_edges;
+
+  // Requests of the window before
+  bit          fetch_request;
+  bit [8:0]    fetch_addr;
+  bit          fetch_hold_seen;
+  bit          fetch_again;
+  bit          load_request;
+  bit [8:0]    load_addr;
+  bit          load_hold_seen;
+  bit          load_again;
+  bit [7:0]    banks_expected;
+  bit [7:0]    banks_read_before;
+
+  // Captures due at the next rising edge
+  bit          fetch_data_due;
+  logic [31:0] fetch_data_expected;
+  bit          load_data_due;
+  logic [31:0] load_data_expected;
+  bit          vld_data_due;
+  logic [31:0] vld_data_expected;
+
+  // Totals
+  int          held_fetches;
+  int          held_loads;
+  int          fetches_superseded;
+  int          stale_fetch_loads;
+  int          captures_checked;
+  int          legal_reads;
+  int          illegal_reads;
+
+  always @(posedge dut.u_imem.u_macro.clk1) begin
+    if (dut.u_imem.u_macro.csb1 === 1'b0) begin
+      imem_read_edge = 1'b1;
+      imem_read_addr = dut.u_imem.u_macro.addr1;
+    end else if (port_watch) begin
+      fail("instruction memory port 1 clocked with its select off");
+    end
+  end
+
+  always @(posedge dut.u_dmem.u_macro.clk1) begin
+    if (dut.u_dmem.u_macro.csb1 === 1'b0) begin
+      dmem_read_edge = 1'b1;
+      dmem_read_addr = dut.u_dmem.u_macro.addr1;
+    end else if (port_watch) begin
+      fail("data memory port 1 clocked with its select off");
+    end
+  end
+
+  always @(posedge dut.u_imem.u_macro.clk0) begin
+    port_write_t write;
+    if (dut.u_imem.u_macro.csb0 === 1'b0 && dut.u_imem.u_macro.web0 === 1'b0) begin
+      write.addr = dut.u_imem.u_macro.addr0;
+      write.data = dut.u_imem.u_macro.din0;
+      write.mask = 4'hF;
+      imem_writes.push_back(write);
+    end
+  end
+
+  always @(posedge dut.u_dmem.u_macro.clk0) begin
+    port_write_t write;
+    if (dut.u_dmem.u_macro.csb0 === 1'b0 && dut.u_dmem.u_macro.web0 === 1'b0) begin
+      write.addr = dut.u_dmem.u_macro.addr0;
+      write.data = dut.u_dmem.u_macro.din0;
+      write.mask = dut.u_dmem.u_macro.wmask0;
+      dmem_writes.push_back(write);
+    end else if (dut.u_dmem.u_macro.csb0 === 1'b0) begin
+      vld_read_edge = 1'b1;
+      vld_read_addr = dut.u_dmem.u_macro.addr0;
+    end
+  end
+
+  for (genvar bank = 0; bank < 8; bank++) begin : g_bank_watch
+    always @(posedge dut.g_bank[bank].u_bank.u_sram.u_macro.clk1) begin
+      bank_read_edges[bank] = 1'b1;
+      if (port_watch && dut.g_bank[bank].u_bank.u_sram.u_macro.csb1 !== 1'b0) begin
+        fail($sformatf("bank %0d port 1 clocked with its select off", bank));
+      end
+    end
+
+    always @(posedge dut.g_bank[bank].u_bank.capture_clk) begin
+      bank_capture_edges[bank] = 1'b1;
+    end
+  end
+
+  // Banks that hold the 25 pixels of a row read at each offset
+  function automatic bit [7:0] offset_banks(bit [4:0] offset);
+    if (offset <= 5'd3) return 8'h7F;
+    if (offset <= 5'd7) return 8'hFE;
+    return 8'h00;
+  endfunction
+
+  function automatic void check_capture(string what, logic [31:0] seen, logic [31:0] expected);
+    captures_checked++;
+    checks++;
+    if (seen !== expected) begin
+      fail($sformatf("%s captured 0x%08h, the word read holds 0x%08h", what, seen, expected));
+    end
+  endfunction
+
+  always @(negedge clk) begin
+    bit fetch_held;
+    bit load_held;
+    bit arriving;
+    bit load_capture;
+    bit vld_capture;
+    bit exempt;
+
+    if (port_watch) begin
+      // Reference banks, read where the row's pixels lie and captured after
+      if (bank_read_edges != banks_expected) begin
+        fail($sformatf("bank port 1 clocks %b, the read in S1 takes banks %b", bank_read_edges,
+                       banks_expected));
+      end
+      if (bank_capture_edges != banks_read_before) begin
+        fail($sformatf("bank captures clocked %b after reads of banks %b", bank_capture_edges,
+                       banks_read_before));
+      end
+
+      // Fetch, held by a fill write to its word at the same edge
+      fetch_held = 1'b0;
+      foreach (imem_writes[index]) begin
+        if (imem_writes[index].addr == fetch_addr) fetch_held = fetch_request;
+      end
+      if (fetch_held != fetch_hold_seen) begin
+        fail($sformatf("fetch of word %0d: hold %0d, a fill write to the word at the edge %0d", fetch_addr,
+                       fetch_hold_seen, fetch_held));
+      end
+      if (fetch_held) begin
+        held_fetches++;
+        if (fetch_again) fail($sformatf("fetch of word %0d held again", fetch_addr));
+        if (imem_read_edge) fail($sformatf("held fetch of word %0d read beside its fill write", fetch_addr));
+      end else if (fetch_request && !(imem_read_edge && imem_read_addr == fetch_addr)) begin
+        fail($sformatf("fetch of word %0d not read", fetch_addr));
+      end else if (!fetch_request && imem_read_edge) begin
+        fail($sformatf("instruction word %0d read with no fetch", imem_read_addr));
+      end
+
+      // Only a performed read is captured
+      arriving = dut.u_core.u_fetch.arriving === 1'b1;
+      if (arriving != imem_read_edge) begin
+        fail($sformatf("fetch capture %0d after an instruction memory read %0d", arriving, imem_read_edge));
+      end
+      fetch_data_due      = arriving && imem_read_edge;
+      fetch_data_expected = imem_shadow[imem_read_addr];
+      if (dut.u_core.decode_advance === 1'b1 && !arriving) stale_fetch_loads++;
+
+      // Load on port 1, held like the fetch
+      load_held = 1'b0;
+      foreach (dmem_writes[index]) begin
+        if (dmem_writes[index].addr == load_addr) load_held = load_request;
+      end
+      if (load_held != load_hold_seen) begin
+        fail($sformatf("load of word %0d: hold %0d, a write to the word at the edge %0d", load_addr,
+                       load_hold_seen, load_held));
+      end
+      if (load_held) begin
+        held_loads++;
+        if (load_again) fail($sformatf("load of word %0d held again", load_addr));
+        if (dmem_read_edge) fail($sformatf("held load of word %0d read beside its fill write", load_addr));
+      end else if (load_request && !(dmem_read_edge && dmem_read_addr == load_addr)) begin
+        fail($sformatf("load of word %0d not read", load_addr));
+      end else if (!load_request && dmem_read_edge) begin
+        fail($sformatf("data word %0d read on port 1 with no load", dmem_read_addr));
+      end
+
+      load_capture = dut.u_core.mem_valid === 1'b1 && dut.u_core.mem_from_dmem === 1'b1
+                     && (dut.u_core.mem_is_load === 1'b1 || dut.u_core.mem_is_vld === 1'b1);
+      vld_capture  = dut.u_core.mem_valid === 1'b1 && dut.u_core.mem_is_vld === 1'b1;
+      if (load_capture != dmem_read_edge) begin
+        fail($sformatf("load capture %0d after a data memory port 1 read %0d", load_capture, dmem_read_edge));
+      end
+      if (vld_capture != vld_read_edge) begin
+        fail($sformatf("me.vld capture %0d after a data memory port 0 read %0d", vld_capture, vld_read_edge));
+      end
+      load_data_due      = load_capture && dmem_read_edge;
+      load_data_expected = dmem_shadow[dmem_read_addr];
+      vld_data_due       = vld_capture && vld_read_edge;
+      vld_data_expected  = dmem_shadow[vld_read_addr];
+
+      // Written words, after the reads of the same edge
+      foreach (imem_writes[index]) imem_shadow[imem_writes[index].addr] = imem_writes[index].data;
+      foreach (dmem_writes[index]) begin
+        for (int lane = 0; lane < 4; lane++) begin
+          if (dmem_writes[index].mask[lane]) begin
+            dmem_shadow[dmem_writes[index].addr][8*lane +: 8] = dmem_writes[index].data[8*lane +: 8];
+          end
+        end
+      end
+
+      // A held fetch is asked again in the next cycle, unless a branch,
+      // a halt or a stop of the core has replaced it
+      fetch_again = 1'b0;
+      if (fetch_held) begin
+        exempt = dut.u_core.redirect === 1'b1 || dut.u_core.halted === 1'b1
+                 || dut.u_core.ebreak_in_execute === 1'b1 || dut.run !== 1'b1;
+        if (exempt) begin
+          fetches_superseded++;
+        end else if (dut.u_core.imem_cs !== 1'b1 || dut.u_core.imem_addr !== fetch_addr) begin
+          fail($sformatf("held fetch of word %0d not asked again in the next cycle", fetch_addr));
+        end else begin
+          fetch_again = 1'b1;
+        end
+      end
+
+      // A held load stays in EX and asks again
+      load_again = 1'b0;
+      if (load_held) begin
+        if (dut.run !== 1'b1) begin
+          // Cleared RUN discards the load
+        end else if (dut.u_core.dmem1_cs !== 1'b1 || dut.u_core.dmem1_addr !== load_addr) begin
+          fail($sformatf("held load of word %0d not asked again in the next cycle", load_addr));
+        end else begin
+          load_again = 1'b1;
+        end
+      end
+    end
+
+    // Requests for the next edge
+    fetch_request     = dut.u_core.imem_cs === 1'b1;
+    fetch_addr        = dut.u_core.imem_addr;
+    fetch_hold_seen   = fetch_request && dut.fetch_hold === 1'b1;
+    load_request      = dut.u_core.dmem1_cs === 1'b1;
+    load_addr         = dut.u_core.dmem1_addr;
+    load_hold_seen    = load_request && dut.dmem_hold === 1'b1;
+    banks_read_before = bank_read_edges;
+    banks_expected    = '0;
+    if (dut.u_ref_addr.s1_read === 1'b1) begin
+      banks_expected = offset_banks(dut.u_ref_addr.s1_offset);
+      if (banks_expected == '0) begin
+        illegal_reads++;
+      end else begin
+        legal_reads++;
+      end
+    end
+
+    imem_read_edge     = 1'b0;
+    dmem_read_edge     = 1'b0;
+    vld_read_edge      = 1'b0;
+    bank_read_edges    = '0;
+    bank_capture_edges = '0;
+    imem_writes.delete();
+    dmem_writes.delete();
+  end
+
+  // Read data is compared just before the edge that captures it
+  always @(posedge clk) begin
+    if (port_watch) begin
+      if (fetch_data_due) check_capture("fetch", dut.imem_rdata, fetch_data_expected);
+      if (load_data_due) check_capture("load", dut.dmem1_rdata, load_data_expected);
+      if (vld_data_due) check_capture("me.vld port 0", dut.dmem0_rdata, vld_data_expected);
+    end
+    fetch_data_due = 1'b0;
+    load_data_due  = 1'b0;
+    vld_data_due   = 1'b0;
+  end
+
+  // --------------------------------------------------------------------------
+  // Test: me.sad at illegal offsets
+  // --------------------------------------------------------------------------
+  typedef bit [15:0] lane_sums_t [me_pkg::LANES];
+
+  typedef struct {
+    int unsigned offset;
+    int unsigned base;
+    int unsigned row;
+    bit          clear;
+    bit          commit;
+    int          dy;
+  } sad_op_t;
+
+  sad_op_t    sad_ops [$];
+  int         sad_group_ends [$];
+  lane_sums_t lane_seen [$];
+  lane_sums_t lane_expected [$];
+  bit         lane_pending;
+  bit [31:0]  reference_words [512];
+  bit [31:0]  block_words [64];
+
+  // Lane accumulators after each row that leaves S6
+  always @(negedge clk) begin
+    lane_sums_t sums;
+    if (lane_pending) begin
+      for (int lane = 0; lane < me_pkg::LANES; lane++) begin
+        sums[lane] = dut.lane_acc[16*lane +: 16];
+      end
+      lane_seen.push_back(sums);
+    end
+    lane_pending = dut.u_ref_addr.s6_valid === 1'b1;
+  end
+
+  function automatic void add_sad(int unsigned offset, int unsigned base, int unsigned row, bit clear,
+                                  bit commit, int dy);
+    sad_op_t op;
+    op.offset = offset;
+    op.base   = base;
+    op.row    = row;
+    op.clear  = clear;
+    op.commit = commit;
+    op.dy     = dy;
+    sad_ops.push_back(op);
+  endfunction
+
+  // The operations of sad_illegal.S, in program order
+  function automatic void build_sad_program();
+    int unsigned pass_offsets [4] = '{0, 31, 7, 8};
+    int          pass_dy [4]      = '{0, 3, -8, 8};
+    int unsigned pair_offsets [14] = '{0, 8, 1, 9, 2, 31, 3, 8, 4, 9, 5, 31, 6, 7};
+    int          pair_dy [8]      = '{1, -2, 3, 0, -8, 8, -5, 5};
+    int unsigned first;
+
+    sad_ops.delete();
+    sad_group_ends.delete();
+    for (int row = 0; row < 4; row++) add_sad(9, 0, row, row == 0, row == 3, 1);
+    sad_group_ends.push_back(sad_ops.size());
+
+    add_sad(3, 0, 0, 1, 0, 0);
+    add_sad(8, 0, 1, 0, 0, 0);
+    add_sad(31, 0, 2, 0, 0, 0);
+    add_sad(5, 0, 3, 0, 1, -2);
+    add_sad(9, 0, 4, 0, 0, 0);
+    add_sad(9, 0, 5, 0, 1, -5);
+    sad_group_ends.push_back(sad_ops.size());
+
+    foreach (pass_offsets[pass]) begin
+      first = (pass_offsets[pass] == 8) ? 12 : 8;
+      for (int row = 0; row < 4; row++) begin
+        add_sad(pass_offsets[pass], 0, first + row, row == 0, row == 3, pass_dy[pass]);
+      end
+    end
+    sad_group_ends.push_back(sad_ops.size());
+
+    foreach (pair_offsets[pair]) begin
+      add_sad(pair_offsets[pair], 40, pair % 16, 1, 0, 0);
+      add_sad(pair_offsets[pair], 40, (pair + 1) % 16, 0, 1, pair_dy[pair % 8]);
+    end
+    sad_group_ends.push_back(sad_ops.size());
+  endfunction
+
+  // Section 5 of the specification, with the aligner's zero pixels at an
+  // offset above 7
+  function automatic bit [7:0] current_pixel(int unsigned row, int unsigned pixel);
+    return block_words[4 * row + pixel / 4][8 * (pixel % 4) +: 8];
+  endfunction
+
+  function automatic bit [7:0] reference_pixel(int unsigned row, int unsigned offset, int unsigned pixel);
+    if (offset > 7) return 8'h00;
+    return reference_words[8 * (row % 256) + (offset + pixel) / 4][8 * ((offset + pixel) % 4) +: 8];
+  endfunction
+
+  task automatic test_illegal_offset();
+    lane_sums_t  expected;
+    bit [15:0]   row_sum;
+    bit [7:0]    current;
+    bit [7:0]    candidate;
+    bit [15:0]   best_cost;
+    bit [7:0]    best_dy;
+    bit [7:0]    best_dx;
+    bit [15:0]   lowest;
+    int          lowest_lane;
+    bit [31:0]   best_words [$];
+    int          illegal_ops;
+    int          group;
+
+    start_bench();
+    port_watch = 1'b1;
+
+    // Rows 0 to 63, and a current block whose rows 8 to 15 are dark so
+    // that commits at illegal offsets can win
+    for (int index = 0; index < 512; index++) begin
+      reference_words[index] = random_word();
+      queue_fill(12'(index), reference_words[index]);
+    end
+    for (int index = 0; index < 64; index++) begin
+      block_words[index] = random_word();
+      if (index >= 32) block_words[index] &= 32'h0F0F_0F0F;
+      queue_fill(12'h800 + 12'(index), block_words[index]);
+    end
+    load_program("tests/cases/sad_illegal.hex");
+
+    // Expected sums and best words
+    build_sad_program();
+    best_cost   = 16'hFFFF;
+    best_dy     = '0;
+    best_dx     = '0;
+    illegal_ops = 0;
+    group       = 0;
+    foreach (sad_ops[index]) begin
+      if (sad_ops[index].offset > 7) illegal_ops++;
+      for (int lane = 0; lane < me_pkg::LANES; lane++) begin
+        row_sum = '0;
+        for (int pixel = 0; pixel < 16; pixel++) begin
+          current   = current_pixel(sad_ops[index].row, pixel);
+          candidate = reference_pixel(sad_ops[index].base + sad_ops[index].row, sad_ops[index].offset,
+                                      lane + pixel);
+          row_sum  += (current > candidate) ? current - candidate : candidate - current;
+        end
+        expected[lane] = sad_ops[index].clear ? row_sum : expected[lane] + row_sum;
+      end
+
+      lane_expected.push_back(expected);
+      if (sad_ops[index].commit) begin
+        lowest      = expected[0];
+        lowest_lane = 0;
+        for (int lane = 1; lane < me_pkg::LANES; lane++) begin
+          if (expected[lane] < lowest) begin
+            lowest      = expected[lane];
+            lowest_lane = lane;
+          end
+        end
+        if (lowest < best_cost) begin
+          best_cost = lowest;
+          best_dy   = 8'(sad_ops[index].dy);
+          best_dx   = 8'(int'(sad_ops[index].offset) - 8 + lowest_lane);
+        end
+      end
+      if (index + 1 == sad_group_ends[group]) begin
+        best_words.push_back({best_cost, best_dy, best_dx});
+        best_cost = 16'hFFFF;
+        best_dy   = '0;
+        best_dx   = '0;
+        group++;
+      end
+    end
+
+    lane_seen.delete();
+    result_words.delete();
+    legal_reads   = 0;
+    illegal_reads = 0;
+    reg_set(REG_CTRL, 1);
+    wait_halted(4000, "me.sad at illegal offsets");
+    repeat (10) @(negedge clk);
+
+    check_word("rows through the lanes", 32'(lane_seen.size()), 32'(sad_ops.size()));
+    for (int index = 0; index < sad_ops.size() && index < lane_seen.size(); index++) begin
+      for (int lane = 0; lane < me_pkg::LANES; lane++) begin
+        check_word($sformatf("row %0d (offset %0d, row %0d%s%s), lane %0d sum", index, sad_ops[index].offset,
+                             sad_ops[index].base + sad_ops[index].row, sad_ops[index].clear ? ", clear" : "",
+                             sad_ops[index].commit ? ", commit" : "", lane),
+                   32'(lane_seen[index][lane]), 32'(lane_expected[index][lane]));
+      end
+    end
+    check_word("best word count", 32'(result_words.size()), 32'(best_words.size()));
+    foreach (best_words[index]) begin
+      if (index < result_words.size()) begin
+        check_word($sformatf("best word of group %0d", index), result_words[index], best_words[index]);
+      end
+    end
+    check_word("reads at an illegal offset", 32'(illegal_reads), 32'(illegal_ops));
+    check_word("reads at a legal offset", 32'(legal_reads), 32'(sad_ops.size() - illegal_ops));
+    $display("me.sad rows: %0d, %0d at illegal offsets; best words %p", sad_ops.size(), illegal_ops, best_words);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test: fetches and loads held by fill writes
+  // --------------------------------------------------------------------------
+  // held_poll.S reads data word 0 twice in a row and fetches its patched
+  // word twice in a row, so a fill write deferred by the first read holds
+  // the second
+  localparam int        PATCH_WORD  = 5;
+  localparam int        HELD_STEPS  = 100;
+  localparam bit [31:0] DATA_FINAL  = 32'h8000_0000 | (HELD_STEPS + 1);
+
+  function automatic bit [31:0] patch_instruction(int unsigned value);
+    return {12'(value), 5'd0, 3'b000, 5'd6, 7'b0010011};
+  endfunction
+
+  task automatic test_held_read();
+    int          last_data;
+    int          last_patch;
+    int          seen;
+    int          passes;
+    int          data_values;
+    int          patch_values;
+    bit [31:0]   word;
+
+    start_bench();
+    port_watch = 1'b1;
+    queue_fill(12'h800, 32'h0);
+    load_program("tests/cases/held_poll.hex");
+    check_word("held_poll.hex, patched word", program_image[PATCH_WORD], patch_instruction(0));
+
+    fill_latency_limit = 3;
+    result_words.delete();
+    held_fetches = 0;
+    held_loads   = 0;
+    reg_set(REG_CTRL, 1);
+    repeat (30) @(negedge clk);
+
+    // One word at a time, at random phases of the loop
+    for (int step = 1; step <= HELD_STEPS; step++) begin
+      repeat (4 + random_word() % 20) @(negedge clk);
+      queue_fill(12'h800, 32'(step));
+      repeat (4 + random_word() % 20) @(negedge clk);
+      queue_fill(12'hA00 + 12'(PATCH_WORD), patch_instruction(step));
+    end
+    fill_drain();
+    repeat (40) @(negedge clk);
+    queue_fill(12'h800, DATA_FINAL);
+    fill_drain();
+    wait_halted(4000, "polling loop");
+    repeat (10) @(negedge clk);
+
+    // Each pass sends both loads and the immediate, and the values follow
+    // the order of the writes
+    passes       = result_words.size() / 3;
+    last_data    = 0;
+    last_patch   = 0;
+    data_values  = 0;
+    patch_values = 0;
+    check_word("result words, a multiple of three", 32'(result_words.size() % 3), 0);
+    for (int index = 0; index < 3 * passes; index++) begin
+      word = result_words[index];
+      if (index % 3 == 2) begin
+        seen = int'(word);
+        if (seen < last_patch || seen > HELD_STEPS) begin
+          fail($sformatf("pass %0d saw immediate %0d after %0d", index / 3, seen, last_patch));
+        end
+        if (seen != last_patch) patch_values++;
+        last_patch = seen;
+      end else begin
+        seen = (word == DATA_FINAL) ? HELD_STEPS + 1 : int'(word);
+        if (seen < last_data || seen > HELD_STEPS + 1) begin
+          fail($sformatf("pass %0d saw data word 0x%08h after %0d", index / 3, word, last_data));
+        end
+        if (seen == HELD_STEPS + 1 && index != 3 * passes - 2 && index != 3 * passes - 3) begin
+          fail($sformatf("pass %0d saw the last data word and went on", index / 3));
+        end
+        if (seen != last_data) data_values++;
+        last_data = seen;
+      end
+      checks++;
+    end
+    check_word("data word at the last pass", 32'(last_data), 32'(HELD_STEPS + 1));
+    check_word("immediate at the last pass", 32'(last_patch), 32'(HELD_STEPS));
+
+    $display("polling passes %0d, data values seen %0d, immediates seen %0d", passes, data_values, patch_values);
+    $display("held fetches %0d (%0d replaced by a branch or halt), held loads %0d, reads captured %0d",
+             held_fetches, fetches_superseded, held_loads, captures_checked);
+    $display("fetch data flops loaded with no read before: %0d edges, each with the entry left invalid",
+             stale_fetch_loads);
+    if (held_fetches == 0) fail("no fetch was held by a fill write");
+    if (held_loads == 0) fail("no load was held by a fill write");
+  endtask
+
+  // --------------------------------------------------------------------------
   // Run
   // --------------------------------------------------------------------------
   initial begin : watchdog
@@ -711,6 +1288,8 @@ module power_cases_tb;
     fill_write_count  = 0;
     fill_full_cycles  = 0;
     fill_ready_errors = 0;
+    fill_latency_limit = 0;
+    port_watch        = 1'b0;
     ack_rise_time     = -1.0;
     ack_fall_time     = -1.0;
     case_watch        = 1'b0;
@@ -724,6 +1303,8 @@ module power_cases_tb;
       "fill_busy": test_fill_busy();
       "reg_reset": test_reg_reset();
       "ref_reset": test_ref_reset();
+      "illegal_offset": test_illegal_offset();
+      "held_read": test_held_read();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
 
