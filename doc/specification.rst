@@ -588,6 +588,13 @@ a nearby leaf, and it has a timed data pin like any other. Spares are named
 synthesized cells. On the 2280 x 1520 um die the plan gives 76 clusters of
 13 cells, 988 cells and 9,224 um2, 3.2% of the synthesized cell area.
 
+Two more spare flops (``sdfrtp_2``) stand beside the register-port logic at
+the south edge, with a tie cell of their own, and are clocked from
+``rclk``, since the clusters hold none on that clock. They are named
+``spare_rclk_*``. Every spare flop hangs on a free-running leaf of its
+clock, never behind a clock gate (section 11.2), and the floorplan check
+holds that.
+
 11 Power
 ========
 
