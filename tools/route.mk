@@ -125,3 +125,9 @@ check-select-reset-bad: $(SELECT_CHECK_DEF)
 	fi; \
 	grep -E '^(FAIL|Select fan-in)' $(SELECT_BAD_DEF).log; \
 	echo "check-select-reset-bad: PASS, the check failed on $(SELECT_BAD_DEF) as it must"
+
+# Gated macro clocks against the register mean, and the worst paths into and
+# out of the macros and into the gate enables
+.PHONY: clock-budget
+clock-budget: $(FINAL_DIR)/final.odb
+	$(ROUTE_ENV) $(ROUTE_LAYOUT) -log $(FINAL_DIR)/clock_budget.log flow/clock_budget.tcl
