@@ -713,29 +713,85 @@ clear reaches each enable before the next edge.
 ------------
 
 The table below gives the saving estimated from release 1.2's activity
-for each measure, in order of size. A port's saving is its clock energy in
-the cycles in which it is not selected. A register group saves its clock
-pin energy in the cycles in which it does not load, and a part of the
-clock leaves that drive it. The measured figures are given in the run
-record of release 1.3. All macro figures rest on typical-only Liberty views
-and are estimates.
+for each measure, in order of size, beside the saving measured in release
+run ``rel-4`` on the base. A port's saving is its clock energy in the
+cycles in which it is not selected. A register group saves its clock pin
+energy in the cycles in which it does not load, less the clock buffers
+and gates that its subtree adds. All macro figures rest on typical-only
+Liberty views and are estimates.
 
-====================================  ===============
-Measure                               Estimate (mW)
-====================================  ===============
-Reference bank write ports            12.3
-Reference bank read ports             5.3
-Data memory, both ports               4.1
-Instruction memory, both ports        2.6
-Core register file and its leaves     about 4
-Lanes, aligner, capture, VRF read     about 3
-Tracker, result and fill entries      about 0.5
-Total                                 about 32
-====================================  ===============
+====================================  =============  =============
+Measure                               Estimate (mW)  Measured (mW)
+====================================  =============  =============
+Reference bank write ports            12.3           12.3
+Reference bank read ports             5.3            5.3
+Data memory, both ports               4.1            4.1
+Instruction memory, both ports        2.6            2.6
+Core register file and its leaves     about 4        3.9
+Lanes, aligner, capture, VRF read     about 3        1.0
+Tracker, result and fill entries      about 0.5      0.6
+Clock trunk and repair buffers                       3.8
+Other parts, net                                     -0.4
+Total                                 about 32       33.2
+====================================  =============  =============
+
+The lanes save less than estimated, because their stage registers are
+valid in most workload cycles and their gated subtrees add 1.6 mW of clock
+buffers and gates. The clock trunk and the buffers that repair inserts
+shrink, with fewer free-running sinks and fewer hold multiplexers. The measured figures come from the breakdown
+of sign-off's per-instance power (``make power-report``). The other parts
+are the lanes' logic (0.7 mW more) and the clock leaves of the register
+block and the top level, less the logic of the banks, the VRF and the fill
+buffer, where recirculating multiplexers were removed.
 
 The read-port figure counts the whole workload, in which a read port is
-selected in 66.9% of cycles. In sustained search (544 row reads in 678
-cycles) the read ports save about 3.8 mW, 1.3 mW of it from the seven-bank
-read.
-The target is at most 118.0 mW of workload power at the typical corner,
-12.5% below release 1.2, on every revision.
+selected in 66.9% of cycles. Banks 1 to 6 hold pixels at every offset, so
+only banks 0 and 7 are read less often (33.4% of cycles). In sustained
+search (544 row reads in 678 cycles) the read ports save about 3.8 mW, 1.3
+mW of it from the seven-bank read. The target is at most 118.0 mW of
+workload power at the typical corner, 12.5% below release 1.2, on every
+revision.
+
+11.4 Clock tree with the gates
+------------------------------
+
+Each macro gate stands beside the clock pin it drives, so a macro clock pin
+lies one gate delay below the leaf that feeds the gate, and the tree
+builder balances the gate against the free leaves of the registers. Three
+paths bound that balance:
+
+* Read data leaves the macro after the falling edge at its clock pin and is
+  captured at the next rising edge beside the macro. A macro clock pin that
+  is late against its capture registers takes its lateness from the half
+  period that the read data has.
+* The macro's inputs are launched by registers near the mean arrival. A
+  late macro clock pin adds its lateness to the hold that those inputs need
+  at the fast corner.
+* A gate latches its enable at its own clock pin, one gate delay ahead of
+  the macro's clock pin, so a chip select has that much less time as a gate
+  enable than as a macro input.
+
+The table below gives these figures for the base of release run ``rel-4``
+(``make clock-budget``). The macro clock pins stay within 3% of the period
+of the register mean, the limit for macros on port paths, and every path
+keeps its margin.
+
+==================================================  ================  ================
+Figure                                              ss_100C_1v60      ff_n40C_1v95
+==================================================  ================  ================
+Mean clock arrival at the registers                 4.315 ns          1.542 ns
+Macro clock pins from that mean                     -136 to +248 ps   -52 to +77 ps
+Worst setup slack of macro read data                +1.366 ns
+Worst setup slack at a macro input                  +0.689 ns
+Worst hold slack at a macro input                                     +0.191 ns
+Worst setup slack of a gate enable                  +0.641 ns
+Worst hold slack of a gate enable                                     +0.543 ns
+==================================================  ================  ================
+
+The worst gate enable is the fetch select of the instruction memory's
+port 1, as expected. The gates of the fill entries and of the result FIFO
+take their enables from the fill and result ports. Their clock pins stand
+0.84 to 1.25 ns ahead of the register mean at the slow corner, ahead of the
+flops they drive, and their enables are timed by the gating check. They
+are no registers, so the port-register skew limit is not applied to them,
+and the skew report lists them apart.
