@@ -13,9 +13,13 @@ POWER_MODELS = $(CELL_DIR)/verilog/primitives.v $(CELL_DIR)/verilog/sky130_fd_sc
                $(SRAMS:%=$(SRAM_DIR)/verilog/%.v)
 
 POWER_OPTIONS = -DFUNCTIONAL -DUNIT_DELAY=\#1 -nospecify --timescale 1ns/1ps \
-                --seed $(POWER_SEED) --threads 2 -I tb
+                --seed $(POWER_SEED) --threads 2 -I $(POWER_BENCH_DIR)/tb
 
-POWER_INTENT_BENCH = model/me_model_pkg.sv tb/innsbruck_me_tb.sv tests/power/power_intent_tb.sv
+# Folder of the testbench and model that the monitor wraps: the locked ones,
+# or a revision's patched copies
+POWER_BENCH_DIR ?= .
+POWER_INTENT_BENCH = $(POWER_BENCH_DIR)/model/me_model_pkg.sv $(POWER_BENCH_DIR)/tb/innsbruck_me_tb.sv \
+                     tests/power/power_intent_tb.sv
 POWER_CASE_BENCH   = tests/power/power_cases_tb.sv
 POWER_PROGRAMS     = sw/search.hex $(wildcard tests/cases/*.hex)
 
