@@ -17,6 +17,11 @@ set eco(area_reach) 400.0
 # into the core's stall ended 0.05 ns short after extraction when the repair
 # aimed at the flow's own margin.
 set eco(setup_margin) 0.15
+# Leaf buffers that can take new flops. On the gated base the clkbuf_4
+# leaves beside the low-density area drive their own few flops, and two
+# more flops 50 um away took one of them to 159 ps of clock slew at the
+# typical corner, against sign-off's 150 ps.
+set eco(leaf_buffers) {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 
 set_thread_count $route(threads)
 open_routing_stage $base_dir/final/final.odb
@@ -350,7 +355,9 @@ foreach inst $new_insts {
 # ----------------------------------------------------------------------------
 
 # Each new flop joins the nearest leaf net of its clock, a net of flop
-# clock pins driven by a clock buffer that leads back to the clock port.
+# clock pins driven by one of the strong leaf buffers of eco(leaf_buffers)
+# that leads back to the clock port through buffers alone, never through a
+# clock gate.
 set leaves {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
@@ -365,7 +372,7 @@ foreach net [$block getNets] {
       incr sinks
     }
   }
-  if {$driver eq "" || $sinks == 0 || ![regexp {__clkbuf_} [[$driver getMaster] getName]]} {
+  if {$driver eq "" || $sinks == 0 || [[$driver getMaster] getName] ni $eco(leaf_buffers)} {
     continue
   }
   set port [clock_port $net]
