@@ -93,3 +93,13 @@ reason = "The chains are stitched after placement, and the RTL ties scan_out low
 [[goal]]
 figure = "power_mw"
 max    = 118.0
+
+# Directed cases of release 1.3, judged at the ports alone, since the
+# mutants check simulates a flattened copy of the design
+[[extra_bench]]
+top      = "power_cases_tb"
+files    = ["tests/power/power_cases_tb.sv"]
+inc      = ["tb"]
+defines  = ["PORTS_ONLY"]
+plusargs = ["+test=reg_walk", "+test=fill_stalls", "+test=held_read", "+test=illegal_offset",
+            "+test=fill_busy", "+test=reg_reset"]

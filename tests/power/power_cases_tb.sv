@@ -187,6 +187,11 @@ module power_cases_tb;
       end
     end while (fill_queue.size() > 0 || fill_valid || fill_ledger.size() > 0);
     repeat (2) @(negedge clk);
+`ifdef PORTS_ONLY
+    // The writes are not seen, so the last word is given the three cycles
+    // after its transfer that the interface allows
+    repeat (2) @(negedge clk);
+`endif
   endtask
 
   // --------------------------------------------------------------------------
@@ -203,6 +208,9 @@ module power_cases_tb;
     write_data.push_back(data);
   endfunction
 
+  // A PORTS_ONLY build, which the sign-off checks run on a flattened copy
+  // of the design, leaves out this and every other probe inside it
+`ifndef PORTS_ONLY
   for (genvar bank = 0; bank < 8; bank++) begin : g_bank_write
     always @(posedge dut.g_bank[bank].u_bank.u_sram.u_macro.clk0) begin
       if (dut.g_bank[bank].u_bank.u_sram.u_macro.csb0 === 1'b0
@@ -229,6 +237,7 @@ module power_cases_tb;
       record_write({3'b101, dut.u_imem.u_macro.addr0}, dut.u_imem.u_macro.din0);
     end
   end
+`endif
 
   // --------------------------------------------------------------------------
   // Fill ledger
@@ -238,6 +247,14 @@ module power_cases_tb;
   // fill_ready must be 1 exactly while they are at most one. Writes must
   // follow the accepted words in order, each once. The words still held
   // when the domain is cleared by a core reset are discarded.
+`ifdef PORTS_ONLY
+  // Without the memory pins only the port is judged, and a full buffer is
+  // seen as fill_ready at 0
+  always @(negedge clk) begin
+    if (sampled_live && !sampled_ready) fill_full_cycles++;
+    if (sampled_valid && sampled_ready) fill_accept_count++;
+  end
+`else
   always @(negedge clk) begin
     int         held;
     fill_word_t word;
@@ -286,6 +303,7 @@ module power_cases_tb;
       end
     end
   end
+`endif
 
   // --------------------------------------------------------------------------
   // Register port
@@ -381,12 +399,14 @@ module power_cases_tb;
     end
   endtask
 
-  // Result words, as the dump program sends them
+  // Result words, as the dump program sends them, and their arrival
   bit [31:0] result_words [$];
+  realtime   result_times [$];
 
   always @(posedge clk) begin
     if (res_valid === 1'b1 && res_ready === 1'b1) begin
       result_words.push_back(res_data);
+      result_times.push_back($realtime);
     end
   end
 
@@ -415,8 +435,13 @@ module power_cases_tb;
       end
     end
     fill_drain();
+`ifdef PORTS_ONLY
+    $display("fill buffer full in %0d cycles, %0d words accepted", fill_full_cycles - full_before,
+             fill_accept_count);
+`else
     $display("fill buffer full in %0d cycles, %0d words accepted, %0d written",
              fill_full_cycles - full_before, fill_accept_count, fill_write_count);
+`endif
     if (fill_full_cycles == full_before) begin
       fail("the fill buffer never filled behind port 0");
     end
@@ -592,6 +617,7 @@ module power_cases_tb;
   event      reference_peeked;
 
   // Rows 0 to 31 of each bank, as the macro holds them
+`ifndef PORTS_ONLY
   for (genvar bank = 0; bank < 8; bank++) begin : g_bank_peek
     always @(reference_peek) begin
       for (int row = 0; row < 32; row++) begin
@@ -599,6 +625,7 @@ module power_cases_tb;
       end
     end
   end
+`endif
 
   task automatic peek_reference();
     ->reference_peek;
@@ -751,6 +778,7 @@ module power_cases_tb;
   int          legal_reads;
   int          illegal_reads;
 
+`ifndef PORTS_ONLY
   always @(posedge dut.u_imem.u_macro.clk1) begin
     if (dut.u_imem.u_macro.csb1 === 1'b0) begin
       imem_read_edge = 1'b1;
@@ -976,6 +1004,7 @@ module power_cases_tb;
     load_data_due  = 1'b0;
     vld_data_due   = 1'b0;
   end
+`endif
 
   // --------------------------------------------------------------------------
   // Test: me.sad at illegal offsets
@@ -1000,6 +1029,7 @@ module power_cases_tb;
   bit [31:0]  block_words [64];
 
   // Lane accumulators after each row that leaves S6
+`ifndef PORTS_ONLY
   always @(negedge clk) begin
     lane_sums_t sums;
     if (lane_pending) begin
@@ -1010,6 +1040,7 @@ module power_cases_tb;
     end
     lane_pending = dut.u_ref_addr.s6_valid === 1'b1;
   end
+`endif
 
   function automatic void add_sad(int unsigned offset, int unsigned base, int unsigned row, bit clear,
                                   bit commit, int dy);
@@ -1153,6 +1184,7 @@ module power_cases_tb;
     wait_halted(4000, "me.sad at illegal offsets");
     repeat (10) @(negedge clk);
 
+`ifndef PORTS_ONLY
     check_word("rows through the lanes", 32'(lane_seen.size()), 32'(sad_ops.size()));
     for (int index = 0; index < sad_ops.size() && index < lane_seen.size(); index++) begin
       for (int lane = 0; lane < me_pkg::LANES; lane++) begin
@@ -1162,14 +1194,17 @@ module power_cases_tb;
                    32'(lane_seen[index][lane]), 32'(lane_expected[index][lane]));
       end
     end
+`endif
     check_word("best word count", 32'(result_words.size()), 32'(best_words.size()));
     foreach (best_words[index]) begin
       if (index < result_words.size()) begin
         check_word($sformatf("best word of group %0d", index), result_words[index], best_words[index]);
       end
     end
+`ifndef PORTS_ONLY
     check_word("reads at an illegal offset", 32'(illegal_reads), 32'(illegal_ops));
     check_word("reads at a legal offset", 32'(legal_reads), 32'(sad_ops.size() - illegal_ops));
+`endif
     $display("me.sad rows: %0d, %0d at illegal offsets; best words %p", sad_ops.size(), illegal_ops, best_words);
   endtask
 
@@ -1257,12 +1292,162 @@ module power_cases_tb;
     check_word("immediate at the last pass", 32'(last_patch), 32'(HELD_STEPS));
 
     $display("polling passes %0d, data values seen %0d, immediates seen %0d", passes, data_values, patch_values);
+`ifndef PORTS_ONLY
     $display("held fetches %0d (%0d replaced by a branch or halt), held loads %0d, reads captured %0d",
              held_fetches, fetches_superseded, held_loads, captures_checked);
     $display("fetch data flops loaded with no read before: %0d edges, each with the entry left invalid",
              stale_fetch_loads);
     if (held_fetches == 0) fail("no fetch was held by a fill write");
     if (held_loads == 0) fail("no load was held by a fill write");
+`endif
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test: registers x1 to x31
+  // --------------------------------------------------------------------------
+  // reg_walk.S sends the pattern of each register and then its complement
+  localparam bit [31:0] WALK_BASE = 32'h5A0F_C3A5;
+  localparam bit [31:0] WALK_STEP = 32'h9E37_79B9;
+
+  task automatic test_reg_walk();
+    bit [31:0] value;
+    int        index;
+
+    start_bench();
+    port_watch = 1'b1;
+    load_program("tests/cases/reg_walk.hex");
+    result_words.delete();
+    reg_set(REG_CTRL, 1);
+    wait_halted(2000, "register walk");
+    repeat (10) @(negedge clk);
+
+    check_word("result word count", 32'(result_words.size()), 62);
+    for (int round = 0; round < 2; round++) begin
+      for (int number = 1; number < 32; number++) begin
+        value = WALK_BASE + 32'(number) * WALK_STEP;
+        if (round == 1) value = ~value;
+        index = 31 * round + number - 1;
+        if (index < result_words.size()) begin
+          check_word($sformatf("x%0d, %s", number, round == 0 ? "pattern" : "complement"),
+                     result_words[index], value);
+        end
+      end
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test: stall cycles of fill writes
+  // --------------------------------------------------------------------------
+  // fill_stalls.S sends marker A before its run of 48 me.sad on one row,
+  // marker B before its run of 48 straight-line instructions and marker C
+  // after them. Both runs issue one instruction a cycle, so without stalls
+  // the markers arrive 49 cycles apart. A fill word to the row that me.sad
+  // reads is deferred by one read and holds the next, so it costs exactly
+  // one cycle. Words to other rows and to instruction words that are not
+  // fetched cost none. Passes 0 and 1 have no fill traffic.
+  localparam int STALL_PASSES = 5;
+  localparam int STALL_ROW    = 40;
+  localparam int RUN_CYCLES   = 49;
+
+  function automatic bit [11:0] reference_address(int unsigned row, int unsigned bank);
+    return 12'(8 * row + bank);
+  endfunction
+
+  // A marker that the bench acts on must not have passed before it looks
+  task automatic wait_results(int count, bit live, string what);
+    int unsigned start;
+    start = cycle;
+    while (result_words.size() < count) begin
+      @(negedge clk);
+      if (cycle - start > 2000) begin
+        fail($sformatf("no %s within 2000 cycles", what));
+        return;
+      end
+    end
+    if (live && result_words.size() > count) fail($sformatf("%s passed before the bench saw it", what));
+  endtask
+
+  function automatic int marker_gap(int first);
+    if (first + 1 >= result_times.size()) return -1;
+    return $rtoi((result_times[first + 1] - result_times[first]) / clk_period + 0.5);
+  endfunction
+
+  task automatic check_gap(string what, int seen, int expected);
+    checks++;
+    if (seen != expected) fail($sformatf("%s: %0d cycles, expected %0d", what, seen, expected));
+  endtask
+
+  task automatic test_fill_stalls();
+    int sad_stalls [STALL_PASSES] = '{0, 0, 2, 0, 2};
+
+    start_bench();
+    port_watch = 1'b1;
+    for (int row = STALL_ROW - 1; row <= STALL_ROW + 1; row++) begin
+      for (int bank = 0; bank < 8; bank++) queue_fill(reference_address(row, bank), random_word());
+    end
+    load_program("tests/cases/fill_stalls.hex");
+    reg_set(REG_PARAM0, STALL_PASSES);
+    reg_set(REG_PARAM1, STALL_ROW);
+    result_words.delete();
+    result_times.delete();
+    reg_set(REG_CTRL, 1);
+
+    for (int pass = 0; pass < STALL_PASSES; pass++) begin
+      // During the me.sad run
+      wait_results(3 * pass + 1, pass >= 2, $sformatf("marker A of pass %0d", pass));
+      case (pass)
+        2: begin
+          // One word in a bank that offset 0 reads, one in bank 7, which it skips
+          queue_fill(reference_address(STALL_ROW, 2), random_word());
+          repeat (12) @(negedge clk);
+          queue_fill(reference_address(STALL_ROW, 7), random_word());
+        end
+        3: begin
+          queue_fill(reference_address(STALL_ROW + 1, 3), random_word());
+          repeat (12) @(negedge clk);
+          queue_fill(reference_address(STALL_ROW - 1, 0), random_word());
+        end
+        4: begin
+          // Back to back, so the second is deferred by the read that the
+          // first one held
+          queue_fill(reference_address(STALL_ROW, 5), random_word());
+          queue_fill(reference_address(STALL_ROW, 6), random_word());
+        end
+        default: ;
+      endcase
+
+      // During the straight-line run
+      wait_results(3 * pass + 2, pass >= 2, $sformatf("marker B of pass %0d", pass));
+      case (pass)
+        2: begin
+          queue_fill(12'hA00 + 12'd480, random_word());
+          repeat (12) @(negedge clk);
+          queue_fill(12'hA00 + 12'd481, random_word());
+        end
+        3: begin
+          queue_fill(12'h800 + 12'd16, random_word());
+          repeat (12) @(negedge clk);
+          queue_fill(reference_address(STALL_ROW, 4), random_word());
+        end
+        4: begin
+          queue_fill(12'hA00 + 12'd482, random_word());
+          queue_fill(12'hA00 + 12'd483, random_word());
+        end
+        default: ;
+      endcase
+    end
+    wait_results(3 * STALL_PASSES, 1'b0, "marker C of the last pass");
+    wait_halted(2000, "fill stall passes");
+    fill_drain();
+
+    check_word("result word count", 32'(result_words.size()), 32'(3 * STALL_PASSES));
+    for (int pass = 0; pass < STALL_PASSES; pass++) begin
+      check_gap($sformatf("pass %0d, marker A to B across the me.sad run with %0d stalling fill words", pass,
+                          sad_stalls[pass]), marker_gap(3 * pass), RUN_CYCLES + sad_stalls[pass]);
+      check_gap($sformatf("pass %0d, marker B to C across the straight-line run", pass),
+                marker_gap(3 * pass + 1), RUN_CYCLES);
+    end
+    $display("fill stall passes %0d, marker gaps checked %0d", STALL_PASSES, 2 * STALL_PASSES);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1302,15 +1487,25 @@ module power_cases_tb;
     case (test_name)
       "fill_busy": test_fill_busy();
       "reg_reset": test_reg_reset();
+`ifdef PORTS_ONLY
+      "ref_reset": fail("ref_reset reads the banks inside the design, which this build leaves out");
+`else
       "ref_reset": test_ref_reset();
+`endif
       "illegal_offset": test_illegal_offset();
       "held_read": test_held_read();
+      "reg_walk": test_reg_walk();
+      "fill_stalls": test_fill_stalls();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
 
     repeat (10) @(negedge clk);
+`ifdef PORTS_ONLY
+    $display("checked %0d values, %0d fill words accepted", checks, fill_accept_count);
+`else
     $display("checked %0d values, %0d fill words accepted, %0d written", checks, fill_accept_count,
              fill_write_count);
+`endif
     if (fill_ready_errors > 0) begin
       $display("BENCH FAIL: fill_ready wrong in %0d cycles", fill_ready_errors);
     end
