@@ -17,11 +17,11 @@ set eco(area_reach) 400.0
 # into the core's stall ended 0.05 ns short after extraction when the repair
 # aimed at the flow's own margin.
 set eco(setup_margin) 0.15
-# Leaf buffers that can take new flops. On the gated base the clkbuf_4
-# leaves beside the low-density area drive their own few flops, and two
-# more flops 50 um away took one of them to 159 ps of clock slew at the
-# typical corner, against sign-off's 150 ps.
-set eco(leaf_buffers) {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+# Clock slew bound of a leaf that takes a new flop, in ns. On the gated base
+# a clkbuf_4 leaf with two more flops 50 um away was estimated at 0.223 ns
+# and read 159 ps at sign-off's typical corner, against its limit of 150.
+# This bound keeps about 25 ps of that limit in hand.
+set eco(leaf_slew) 0.18
 
 set_thread_count $route(threads)
 open_routing_stage $base_dir/final/final.odb
@@ -355,9 +355,20 @@ foreach inst $new_insts {
 # ----------------------------------------------------------------------------
 
 # Each new flop joins the nearest leaf net of its clock, a net of flop
-# clock pins driven by one of the strong leaf buffers of eco(leaf_buffers)
-# that leads back to the clock port through buffers alone, never through a
-# clock gate.
+# clock pins driven by a clock buffer that leads back to the clock port
+# through buffers alone, never through a clock gate. A leaf is taken only
+# if its clock pins stay within eco(leaf_slew), by the placement estimate at
+# the slow corner.
+proc leaf_slew {net} {
+  set worst 0.0
+  foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
+set slew_bound $eco(leaf_slew)
+
 set leaves {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
@@ -372,7 +383,7 @@ foreach net [$block getNets] {
       incr sinks
     }
   }
-  if {$driver eq "" || $sinks == 0 || [[$driver getMaster] getName] ni $eco(leaf_buffers)} {
+  if {$driver eq "" || $sinks == 0 || ![regexp {__clkbuf_} [[$driver getMaster] getName]]} {
     continue
   }
   set port [clock_port $net]
@@ -382,24 +393,31 @@ foreach net [$block getNets] {
 }
 foreach flop $new_flops {
   lassign $flop inst clock_pin clock_port
-  set best {}
+  set candidates {}
   foreach leaf $leaves {
     lassign $leaf net port center
-    if {$port ne $clock_port} {
-      continue
-    }
-    set gap [distance $center [center_of $inst]]
-    if {$best eq "" || $gap < [lindex $best 1]} {
-      set best [list $net $gap]
+    if {$port eq $clock_port} {
+      lappend candidates [list $net [distance $center [center_of $inst]]]
     }
   }
-  if {$best eq ""} {
-    error "no clock leaf of $clock_port for [$inst getName]"
+  set chosen {}
+  foreach candidate [lsort -integer -index 1 $candidates] {
+    set leaf [lindex $candidate 0]
+    [$inst findITerm $clock_pin] connect $leaf
+    estimate_parasitics -placement
+    set slew [leaf_slew $leaf]
+    if {$slew <= $slew_bound} {
+      set chosen $leaf
+      break
+    }
+    puts $log [format "Clock: [$inst getName] not on [$leaf getName], %.3f ns" $slew]
+    [$inst findITerm $clock_pin] disconnect
   }
-  set leaf [lindex $best 0]
-  [$inst findITerm $clock_pin] connect $leaf
-  lappend touched $leaf
-  puts $log "Clock: [$inst getName] on [$leaf getName]"
+  if {$chosen eq ""} {
+    error "no clock leaf of $clock_port for [$inst getName] within $slew_bound ns"
+  }
+  lappend touched $chosen
+  puts $log [format "Clock: [$inst getName] on [$chosen getName], %.3f ns" $slew]
 }
 
 # ----------------------------------------------------------------------------
