@@ -707,7 +707,11 @@ The flops that drive a gate's enable or a macro's chip select are cleared,
 where they have a reset, only by the synchronized core reset. The reset's
 assertion is then synchronous to ``clk``, so an enable falls only after a
 rising edge and cannot cut a pulse on a macro clock, provided that the
-clear reaches each enable before the next edge.
+clear reaches each enable before the next edge. The clock budget report
+times these paths through the clear pins (section 11.4). At the slow corner
+they take up to 1.09 ns more than a cycle through the core's fetch logic to
+the instruction memory's select and gate enable, as the selects did by up
+to 2.81 ns in release 1.2, so this proviso is not met and stays open.
 
 11.3 Savings
 ------------
@@ -786,10 +790,14 @@ Worst setup slack at a macro input                  +0.689 ns
 Worst hold slack at a macro input                                     +0.191 ns
 Worst setup slack of a gate enable                  +0.641 ns
 Worst hold slack of a gate enable                                     +0.543 ns
+Core reset assertion to a gate enable, setup        -1.079 ns
+Core reset assertion to a macro chip select, setup  -1.086 ns
 ==================================================  ================  ================
 
 The worst gate enable is the fetch select of the instruction memory's
-port 1, as expected. The gates of the fill entries and of the result FIFO
+port 1, as expected. The last two lines time the core reset's assertion
+from its synchronizer through the clear pins, which sign-off does not time,
+and they miss (section 11.2). The gates of the fill entries and of the result FIFO
 take their enables from the fill and result ports. Their clock pins stand
 0.84 to 1.25 ns ahead of the register mean at the slow corner, ahead of the
 flops they drive, and their enables are timed by the gating check. They
