@@ -80,6 +80,16 @@ clk    ff_n40C_1v95  SRAM clock pins  20     1.569     1.602      1.631
 rclk   ff_n40C_1v95  flip-flops       79     0.316     0.322      0.326
 =====  ============  ===============  =====  ========  =========  ========
 
+The ten SRAMs are clocked through 20 clock gates inside the block, one per
+port, and about 4,900 flops through 144 more. The chip sees none of these
+gated clocks at a pin: the timing models carry their delays in the arcs of
+the ports, and ``clk`` and ``rclk`` are the only clocks that the chip
+defines. The SRAM clock pins of the table stand behind their gates. The
+gates of the fill entries and of the result FIFO latch their enables from
+``fill_valid`` and ``res_ready`` about 1.2 and 0.9 ns before the register
+mean at the slow corner, and the models' setup arcs of those inputs include
+that.
+
 The block's input and output delays count from the mean clock arrival at its
 registers. A chip register that talks to the block therefore meets the
 budgets below only when its clock arrives with that mean insertion delay.

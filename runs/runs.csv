@@ -82,3 +82,11 @@ rel-3,2026-12-21,40ccce6,sign-off,0.230,0.00,0.082,"4,712 over adjusted capacity
 rel-3-eco,2026-12-21,40ccce6,sign-off,0.229,0.00,0.085,"47 over adjusted capacity, 0 edges short",0,401105,21.94,release 1.2 run of the change order replayed on the base with spares: SIGNOFF OPEN with 28 passed and the die-area goal open. 224 cells added and 13 moved
 rel-3-metal,2026-12-21,40ccce6,sign-off,0.230,0.00,0.082,,0,399210,21.94,release 1.2 run of the base with the metal-only STATUS fix: SIGNOFF OPEN with 28 passed and the die-area goal open. 1 spare inverter and 1 rewire; 4 nets rerouted; no cell added moved or resized
 rel-3-eco-metal,2026-12-21,40ccce6,sign-off,0.229,0.00,0.085,,0,401105,21.94,release 1.2 run of the change order with the metal-only STATUS fix: SIGNOFF OPEN with 28 passed and the die-area goal open. 1 spare inverter and 2 rewires; 5 nets rerouted; no cell added moved or resized
+cg-base-1,2026-12-21,919298d+flow,route,0.251,0.00,0.119,,0,,21.94,first layout of the gated RTL (164 clock gates) while the flow's gate placement was being written; equivalence of the placed netlist passed; port-register skew report failed at 1246 ps because it counted the fill gates' clock pins as port registers
+cg-signoff-1,2026-12-21,919298d+flow,sign-off,,,,,,,,sign-off of cg-base-1 started while a change-order build rebuilt the same base folder under it; its layout figures are not counted. The RTL checks passed (bench 678 cycles; mutants; coverage) and the workload power read 101.2 mW
+flow-cg,2026-12-21,919298d+flow,route,0.295,0.00,0.094,"829 over adjusted capacity after global-route repair on 737 edges",0,,21.94,gated base with the gates placed by query (20 macro gates within 6.4 um of their clock pins) and two spare flops on rclk; 4 threads in a scratch folder; wire 2 597 839 um against 2 920 477 of rel-3; skew report failed on six port-path gates (fixed in a573278 by listing gates apart)
+rel-4,2026-12-21,1b58561,sign-off,0.378,0.00,0.099,"829 over adjusted capacity after global-route repair on 737 edges",0,374385,21.94,first release 1.3 run from a clean checkout: base SIGNOFF OPEN with 27 passed (die area open; power 101.71 mW) and the base's fix OPEN with 28 passed; the change order FAILED clocks (159 ps of clock slew at tt against 150 on a clkbuf_4 leaf that took two RING_DEPTH flops) and its power checks ran the locked bench whose regmap run reads RING_DEPTH as 0. stopped before the change order's fix
+eco-leaf-1,2026-12-21,016d58c,sign-off,0.375,0.00,0.100,,,,21.94,change order on the rel-4 base with new flops on clkbuf_8 and clkbuf_16 leaves only: all eight on one clkbuf_8 leaf of twelve flops; clocks failed at 170 ps at tt (--only clocks slack electrical)
+eco-leaf-2,2026-12-21,016d58c+edit,edit list,,,,,,,,new flops on clkbuf_16 leaves only: no such leaf drives flops; stopped in the edit-list step
+eco-leaf-3,2026-12-21,016d58c+edit,edit list,,,,,,,,leaf taken if its estimated slew stays within the base tree's slowest clock pin (0.234 ns at ss): the same two flops on the clkbuf_4 leaf as rel-4; stopped
+eco-leaf-4,2026-12-21,8dc6258,sign-off,0.375,0.00,0.100,,,,21.94,leaf taken if its estimated slew stays within 0.18 ns at ss: eight flops on three leaves; clocks slack and electrical passed (--only)

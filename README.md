@@ -7,8 +7,11 @@ feeds ten SAD lanes that compare it with one row of the current 16 x 16
 block. A tracker keeps the lowest cost and its motion vector, and one result
 word per block leaves on the result port. The block holds ten SRAM macros
 (eight 256 x 32 reference banks, a 512 x 32 data memory and a 512 x 32
-instruction memory) and about 27,500 standard cells on a 2280 x 1520 um die,
-with 76 clusters of spare cells for late metal-only changes. Four revisions
+instruction memory) and about 25,300 standard cells on a 2280 x 1520 um die,
+with 76 clusters of spare cells for late metal-only changes. Each SRAM port
+and each register group with a common load condition is clocked through
+its own clock gate, 164 gates in all, so that the workload draws 101.7 mW
+at the typical corner, 25% below release 1.2. Four revisions
 are delivered: the base; the change order, which adds a programmable window
 depth (RING_DEPTH) so that the fetch DMA can stream reference rows into a
 ring; and each of the two with the STATUS fix, a metal-only change after
@@ -104,6 +107,24 @@ one spare inverter and one or two rewires each, routed alone with every
 other net held (`runs/status-fix.rst`). The design review of both, made
 before layout, is section 4 of `doc/design_review.rst`.
 
+Release 1.3 recovers power at the same function, die, macros, pins and
+grid (specification section 11, `runs/release-1.3.rst`). Release 1.2's
+workload power of 134.90 mW came mostly from the ten macros, whose Liberty
+views charge each port's clock pin for every edge, and from about 3,700
+flops that held by recirculation. Each of the 20 macro ports now has a
+clock gate whose enable is its chip select, a reference read clocks only
+the seven banks that hold its pixels, and 80 gates clock the core's
+register file, the lanes' stage registers, the aligner, the VRF read data,
+the bank captures, the tracker and the result and fill entries only when
+they load. Every gate takes `scan_en` as its test enable. The base draws
+101.71 mW (macros 64.74, clock network 10.46, registers 9.90, other logic
+16.62), against the goal of at most 118.0 mW. The macro figures rest on
+typical-only views and are estimates. The search stays at 678 cycles, and
+the base gained setup margin (+0.378 ns against +0.230). The power plan was
+reviewed before layout (section 5 of `doc/design_review.rst`, PR-1 to
+PR-11), and the base gained two spare flops on `rclk` beside the register
+port.
+
 Known weaknesses, found by the bench, the reviews or by reading:
 
 * The base and the change order without the fix still show neither
@@ -119,7 +140,8 @@ Known weaknesses, found by the bench, the reviews or by reading:
 * The finer grid of spare clusters follows the module boxes of release
   1.1's placement; the datapath block holds 41 clusters (0.9 points of its
   density), which the review (SC-6) asked to thin, and which sign-off
-  passed. No spare flop sits on `rclk` (SC-15).
+  passed. The two spare flops on `rclk` are not used by the edit-list
+  script, which knows only the clusters.
 * The status test cannot time a register read one core cycle after a host
   write; the earliest timed read is 25 core cycles after it.
 * The placement does not hold `me_regs` beside `me_ref_addr`, as the plan
@@ -129,11 +151,39 @@ Known weaknesses, found by the bench, the reviews or by reading:
 * The routed repair acts only on broken slew limits, so a net the flow
   reads just inside the limit can exceed it at sign-off; on the released
   die every slew passes.
+* A core reset that begins in phase 1 of a register write, after the core
+  has performed it, can let the write be performed again after `reg_ack`
+  has risen (2 of 131 cases of the `reg_reset` run). The interface's table
+  allows a repeat in that phase, and a write acknowledged before the reset
+  began is never repeated, but a host cannot tell the repeat from the
+  acknowledge it saw.
+* The gates of the fill entries and of the result FIFO take their enables
+  from the ports. Their clock pins stand 0.84 to 1.25 ns ahead of the
+  register mean; sign-off's gating check times them, and the skew report
+  lists them apart from the port registers, whose worst stands at 2.00% of
+  the period, the limit.
+* The result output register's gate is open in 9,734 of 9,736 workload
+  cycles and saves almost nothing. The fetch queue and decode registers
+  take the instruction read bus on a decode advance without an arriving
+  word, with their valid flags at 0.
+* The clock-gating monitor, the directed cases and the stuck-enable mutants
+  run on the RTL only; on the netlists the gates are covered by sign-off's
+  gate-level runs of the bench and by the equivalence proofs. The reference
+  model stops on an illegal offset, so `illegal_offset` computes its own
+  expected sums. `ref_reset` never met a core reset with two fill words
+  buffered.
+* The review's PR-8 (a timing report of the core reset's assertion through
+  the clear pins to each enable) and PR-10 (an edit-list case that rewires
+  a gate's enable) have no covering run. Its note on leaving test mode
+  (both resets low for three cycles of each clock before `test_mode`
+  falls) is not yet in the specification.
 * `duplicates` reports repeated shapes inside the frozen RTL, the locked
-  testbench and the own test benches, and three new pairs: the floorplan
-  check repeats the floorplan's pin-gap rule, the fix's timing step repeats
-  the change order's, and the fix's edit-list script repeats parts of the
-  change order's main loop.
+  testbench and the own test benches, and new pairs: the floorplan check
+  repeats the floorplan's pin-gap rule and the gate placement's query, the
+  fix's timing step repeats the change order's, the fix's edit-list script
+  repeats parts of the change order's main loop, the two SRAM wrappers
+  share their gates, and the directed-case bench repeats the locked
+  bench's port tasks.
 
 ## Building and testing
 
@@ -153,8 +203,18 @@ base), `eco-check-bad` (the same check on damaged copies, which must fail),
 macros and grid against the start), `metal-check-bad`, `metal-timing`,
 `metal-signoff` and the same with `eco-metal-` for the change order,
 `status-bench`, `status-mutants`, `metal-cases`, `check-floorplan-bad` and
-`scan-shift-bad`, and `signoff`, which rebuilds all four revisions to GDS
-and runs the sign-off command and the own checks on each.
+`scan-shift-bad`, the clock-gating checks `power-intent` (each macro port
+clocked in exactly the cycles of its chip select, seven banks a read, each
+gated group clocked only when it loads, on every run of the locked bench),
+`power-intent-bad` (the same on release 1.2, which must fail), `pr-tests`
+(the directed cases of the power review), `power-mutants` (stuck gate
+enables, which must be caught), `check-select-reset` and its `-bad` copy
+(no flop behind a macro select or gate enable reset from `rst_n`),
+`check-floorplan-gated-bad` and `eco-check-gated-bad` (a spare or new flop
+on a gated leaf must fail), `power-report` (sign-off's power by macro port,
+clock branch, register group and module) and `clock-budget` (macro clock
+pins against the register mean), and `signoff`, which rebuilds all four
+revisions to GDS and runs the sign-off command and the own checks on each.
 `make views REV=eco PNR_BUILD=build/innsbruck_me_eco` builds the change
 order's views, and `REV=metal` and `REV=eco-metal` with their folders those
 of the fixed revisions. Stages run again only when the content of their inputs
@@ -174,13 +234,15 @@ The project needs these tools on the machine:
 ## Documents
 
 * [doc/specification.rst](doc/specification.rst): the block, pipeline,
-  custom operations, memories, throughput, change order and floorplan
+  custom operations, memories, throughput, change order, floorplan and
+  power
 * [doc/interface.rst](doc/interface.rst): ports, registers and the outcome
   of every request that can meet another
 * [doc/integration.rst](doc/integration.rst): pins, clocks, resets, test,
   power, keep-out, ring mode and the hand-off views
-* [doc/design_review.rst](doc/design_review.rst): findings against the plan
-  and the change order, and the test or run that covers each
+* [doc/design_review.rst](doc/design_review.rst): findings against the plan,
+  the change order, the spare cells and the power plan, and the test or run
+  that covers each
 * [eco/](eco/): the change order's RTL, model and testbench patches, and
   the STATUS fix's RTL and testbench patches
 * [runs/](runs/): the table of runs and a record of each run that decided
