@@ -184,7 +184,7 @@ VSS  north  met4   77      9.4 to 2072.0
 ===  =====  =====  ======  ==============
 
 The power of each revision was measured by sign-off in release run
-``rel-3`` on the testbench's ``workload`` run (twelve blocks searched in
+``rel-5`` on the testbench's ``workload`` run (twelve blocks searched in
 117,120 ns, with the activity of every net taken from that run without cell
 delays), in functional mode at the typical corner (tt, 1.80 V, 25 C), with
 the layout's extracted parasitics. The table below splits it as sign-off
@@ -197,15 +197,20 @@ Revision                  Macros     Clock    Registers  Other      Total
                           (mW)       (mW)     (mW)       logic      (mW)
                                                          (mW)
 ========================  =========  =======  =========  =========  =====
-Base                      89.04      11.16    16.45      18.25      134.90
-Change order              89.04      11.20    16.48      18.34      135.07
-Base, STATUS fix          89.04      11.16    16.45      18.25      134.90
-Change order, STATUS fix  89.04      11.20    16.48      18.34      135.07
+Base                      64.74      10.46    9.90       16.62      101.71
+Change order              64.74      10.51    9.94       16.75      101.93
+Base, STATUS fix          64.74      10.46    9.90       16.62      101.71
+Change order, STATUS fix  64.74      10.51    9.94       16.75      101.93
 ========================  =========  =======  =========  =========  =====
 
-Leakage is 0.11 mW of each total. A chip whose workload keeps the lanes
-busier, or reads the memories more often, must repeat the analysis with
-its own activity.
+Leakage is 0.11 mW of each total. Each macro port is clocked only in the
+cycles in which it is selected, so the macros' share follows the activity:
+in this workload a reference bank's write port is selected in 3.9% of
+cycles, its read port in 66.9% (banks 1 to 6) or 33.4% (banks 0 and 7),
+the data memory's ports in 17.0% and 3.9% and the instruction memory's in
+5.2% and 82.9%. The macro figures rest on typical-only Liberty views and
+are estimates. A chip whose workload keeps the lanes busier, or reads the
+memories more often, must repeat the analysis with its own activity.
 
 The static drop of 0.32% per rail found at sign-off assumes every one of
 these 264 ``VDD`` and 265 ``VSS`` strap ends is fed. That analysis adds 6 mW

@@ -718,7 +718,7 @@ to 2.81 ns in release 1.2, so this proviso is not met and stays open.
 
 The table below gives the saving estimated from release 1.2's activity
 for each measure, in order of size, beside the saving measured in release
-run ``rel-4`` on the base. A port's saving is its clock energy in the
+run ``rel-5`` on the base. A port's saving is its clock energy in the
 cycles in which it is not selected. A register group saves its clock pin
 energy in the cycles in which it does not load, less the clock buffers
 and gates that its subtree adds. All macro figures rest on typical-only
@@ -775,7 +775,7 @@ paths bound that balance:
   the macro's clock pin, so a chip select has that much less time as a gate
   enable than as a macro input.
 
-The table below gives these figures for the base of release run ``rel-4``
+The table below gives these figures for the base of release run ``rel-5``
 (``make clock-budget``). The macro clock pins stay within 3% of the period
 of the register mean, the limit for macros on port paths, and every path
 keeps its margin.

@@ -90,3 +90,7 @@ eco-leaf-1,2026-12-21,016d58c,sign-off,0.375,0.00,0.100,,,,21.94,change order on
 eco-leaf-2,2026-12-21,016d58c+edit,edit list,,,,,,,,new flops on clkbuf_16 leaves only: no such leaf drives flops; stopped in the edit-list step
 eco-leaf-3,2026-12-21,016d58c+edit,edit list,,,,,,,,leaf taken if its estimated slew stays within the base tree's slowest clock pin (0.234 ns at ss): the same two flops on the clkbuf_4 leaf as rel-4; stopped
 eco-leaf-4,2026-12-21,8dc6258,sign-off,0.375,0.00,0.100,,,,21.94,leaf taken if its estimated slew stays within 0.18 ns at ss: eight flops on three leaves; clocks slack and electrical passed (--only)
+rel-5,2026-12-21,8dc6258,sign-off,0.378,0.00,0.099,"829 over adjusted capacity after global-route repair on 737 edges",0,374385,21.94,release 1.3 run of the gated base (164 clock gates) from a clean checkout of one commit: SIGNOFF OPEN with 27 passed and the die-area goal open (lock not compared in the clone); workload power 101.71 mW against 134.90 in rel-3; figures of rel-4's base to the last digit
+rel-5-eco,2026-12-21,8dc6258,sign-off,0.375,0.00,0.100,,0,376326,21.94,release 1.3 run of the change order replayed on the gated base: SIGNOFF OPEN with 28 passed and the die-area goal open. 257 cells added and 16 moved; the eight RING_DEPTH flops on three ungated leaves within the 0.18 ns slew bound; 101.93 mW
+rel-5-metal,2026-12-21,8dc6258,sign-off,0.378,0.00,0.099,,0,374385,21.94,release 1.3 run of the gated base with the metal-only STATUS fix: SIGNOFF OPEN with 28 passed and the die-area goal open. 1 spare inverter (spare_16_inv_0) and 1 rewire; 4 nets rerouted; no cell added moved or resized
+rel-5-eco-metal,2026-12-21,8dc6258,sign-off,0.375,0.00,0.097,,0,376326,21.94,release 1.3 run of the change order with the metal-only STATUS fix: SIGNOFF OPEN with 28 passed and the die-area goal open. 1 spare buffer (spare_8_buf_0) and 2 rewires; 4 nets rerouted; no cell added moved or resized

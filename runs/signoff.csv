@@ -1,62 +1,62 @@
 name,figure,value
 innsbruck_me,bench_search_cycles,678
-innsbruck_me,cell_area_um2,399210
+innsbruck_me,cell_area_um2,374385
 innsbruck_me,core_area_um2,3.43938e+06
 innsbruck_me,die_area_um2,3.4656e+06
 innsbruck_me,excepted_endpoints,1208
 innsbruck_me,exceptions,10
-innsbruck_me,hold_slack_ns,0.082322
+innsbruck_me,hold_slack_ns,0.099224
 innsbruck_me,max_delays_ns,12
 innsbruck_me,period_ns,12
-innsbruck_me,power_mw,134.898
-innsbruck_me,setup_slack_ns,0.230454
-innsbruck_me,synth_cells,27512
-innsbruck_me,timed_endpoints,24956
-innsbruck_me,wire_length_um,2.92048e+06
+innsbruck_me,power_mw,101.711
+innsbruck_me,setup_slack_ns,0.377476
+innsbruck_me,synth_cells,25302
+innsbruck_me,timed_endpoints,25156
+innsbruck_me,wire_length_um,2.59784e+06
 innsbruck_me-eco,bench_ring_search_cycles_32,906
 innsbruck_me-eco,bench_search_cycles,678
-innsbruck_me-eco,cell_area_um2,401105
+innsbruck_me-eco,cell_area_um2,376326
 innsbruck_me-eco,core_area_um2,3.43938e+06
 innsbruck_me-eco,die_area_um2,3.4656e+06
-innsbruck_me-eco,eco_cells_added_moved,237
+innsbruck_me-eco,eco_cells_added_moved,273
 innsbruck_me-eco,excepted_endpoints,1256
 innsbruck_me-eco,exceptions,10
-innsbruck_me-eco,hold_slack_ns,0.085489
+innsbruck_me-eco,hold_slack_ns,0.10016
 innsbruck_me-eco,max_delays_ns,12
 innsbruck_me-eco,period_ns,12
-innsbruck_me-eco,power_mw,135.067
-innsbruck_me-eco,setup_slack_ns,0.228573
-innsbruck_me-eco,synth_cells,27896
-innsbruck_me-eco,timed_endpoints,25004
-innsbruck_me-eco,wire_length_um,2.98858e+06
+innsbruck_me-eco,power_mw,101.932
+innsbruck_me-eco,setup_slack_ns,0.374932
+innsbruck_me-eco,synth_cells,25245
+innsbruck_me-eco,timed_endpoints,25204
+innsbruck_me-eco,wire_length_um,2.66115e+06
 innsbruck_me-eco-metal,bench_ring_search_cycles_32,906
 innsbruck_me-eco-metal,bench_search_cycles,678
-innsbruck_me-eco-metal,cell_area_um2,401105
+innsbruck_me-eco-metal,cell_area_um2,376326
 innsbruck_me-eco-metal,core_area_um2,3.43938e+06
 innsbruck_me-eco-metal,die_area_um2,3.4656e+06
 innsbruck_me-eco-metal,excepted_endpoints,1256
 innsbruck_me-eco-metal,exceptions,10
-innsbruck_me-eco-metal,hold_slack_ns,0.085489
+innsbruck_me-eco-metal,hold_slack_ns,0.097283
 innsbruck_me-eco-metal,max_delays_ns,12
 innsbruck_me-eco-metal,metal_cells_changed,0
 innsbruck_me-eco-metal,period_ns,12
-innsbruck_me-eco-metal,power_mw,135.066
-innsbruck_me-eco-metal,setup_slack_ns,0.228573
-innsbruck_me-eco-metal,synth_cells,27737
-innsbruck_me-eco-metal,timed_endpoints,25004
-innsbruck_me-eco-metal,wire_length_um,2.98733e+06
+innsbruck_me-eco-metal,power_mw,101.933
+innsbruck_me-eco-metal,setup_slack_ns,0.374932
+innsbruck_me-eco-metal,synth_cells,25372
+innsbruck_me-eco-metal,timed_endpoints,25204
+innsbruck_me-eco-metal,wire_length_um,2.66168e+06
 innsbruck_me-metal,bench_search_cycles,678
-innsbruck_me-metal,cell_area_um2,399210
+innsbruck_me-metal,cell_area_um2,374385
 innsbruck_me-metal,core_area_um2,3.43938e+06
 innsbruck_me-metal,die_area_um2,3.4656e+06
 innsbruck_me-metal,excepted_endpoints,1208
 innsbruck_me-metal,exceptions,10
-innsbruck_me-metal,hold_slack_ns,0.082322
+innsbruck_me-metal,hold_slack_ns,0.099224
 innsbruck_me-metal,max_delays_ns,12
 innsbruck_me-metal,metal_cells_changed,0
 innsbruck_me-metal,period_ns,12
-innsbruck_me-metal,power_mw,134.898
-innsbruck_me-metal,setup_slack_ns,0.230454
-innsbruck_me-metal,synth_cells,28378
-innsbruck_me-metal,timed_endpoints,24956
-innsbruck_me-metal,wire_length_um,2.91978e+06
+innsbruck_me-metal,power_mw,101.711
+innsbruck_me-metal,setup_slack_ns,0.377476
+innsbruck_me-metal,synth_cells,25391
+innsbruck_me-metal,timed_endpoints,25156
+innsbruck_me-metal,wire_length_um,2.59787e+06

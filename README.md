@@ -19,8 +19,8 @@ which STATUS reads RUNNING until HALTED rises.
 
 ![Finished layout](runs/innsbruck_me_final.png)
 
-The picture is the finished base layout of release run `rel-3` (commit
-`40ccce6`), coloured by module, with the spare cells in black and fill cells
+The picture is the finished base layout of release run `rel-5` (commit
+`8dc6258`), coloured by module, with the spare cells in black and fill cells
 left out.
 
 ## Releases
@@ -30,21 +30,24 @@ left out.
 | 1.0 | `ac690ed` | 2280 x 1520 um | `rel-1` ([runs/release-1.0.rst](runs/release-1.0.rst)) | both revisions OPEN, die-area goal open |
 | 1.1 | `66edf1c` | 2280 x 1520 um | `rel-2` ([runs/release-1.1.rst](runs/release-1.1.rst)) | both revisions OPEN, die-area goal open |
 | 1.2 | `40ccce6` | 2280 x 1520 um | `rel-3` ([runs/release-1.2.rst](runs/release-1.2.rst)) | all four revisions OPEN, die-area goal open |
+| 1.3 | `8dc6258` | 2280 x 1520 um | `rel-5` ([runs/release-1.3.rst](runs/release-1.3.rst)) | all four revisions OPEN, die-area goal open; power 101.71 mW against at most 118.0 |
 
 Each release ran `make signoff SIGNOFF_FLAGS=--record` from a clean checkout
 of one commit, which rebuilt every revision from the RTL to GDS and ran the
 sign-off command and the own checks on each, then `signoff run --release`
 and `make views` on each. No revision is signed off: each passes every
-check of the command and every own check, and each has one open item, the
-die-area goal. Release 1.1 searched for a smaller die and fixed the findings
+check of the command and every own check that `make signoff` runs, and the
+die-area goal stays open. Release 1.3 also lists the timing of the core
+reset's assertion as open, from the clock budget report. Release 1.1 searched for a smaller die and fixed the findings
 on release 1.0; the die stays, for the reasons given under Status. Release
 1.2 added the spare cells to the base, rebuilt both revisions on it, and made
-the STATUS fix on each by metal alone.
+the STATUS fix on each by metal alone. Release 1.3 gated the clocks of the
+macro ports and register groups for power, and rebuilt all four revisions.
 
 ## Targets and results
 
 The table compares the specification's targets with the measured results of
-the four revisions in release run `rel-3` (commit `40ccce6`). The columns
+the four revisions in release run `rel-5` (commit `8dc6258`). The columns
 are the base (B), the change order (C), and each with the STATUS fix (B+F,
 C+F). `runs/runs.csv` lists every run.
 
@@ -53,23 +56,27 @@ C+F). `runs/runs.csv` lists every run.
 | Sign-off, all checks, both modes | SIGNOFF PASS | OPEN: 27 passed | OPEN: 28 passed | OPEN: 28 passed | OPEN: 28 passed | open (die area) |
 | Die area | at most 2,790,000 um2 (46% at 3:2) | 3,465,600 um2 (2280 x 1520 um), 24% over | B's, frozen | B's, frozen | C's, frozen | open |
 | Starting utilization | 46% at 3:2 | 21.9% | B's | B's | C's | open |
+| Workload power at the typical corner | at most 118.0 mW (release 1.2: 134.90) | 101.71 mW (macros 64.74, clock 10.46, registers 9.90, other 16.62); estimate, macros typical-only | 101.93 mW | 101.71 mW | 101.93 mW | met |
+| Clock gates | each macro port and each register group of eight or more flops with a common enable | 164: 20 on macro ports, 80 on register groups, 64 in the VRF | B's | B's | C's | met |
 | Search of one block | at most 1,100 cycles | 678 cycles (bench `workload`) | 678 at depth 0; 747 at depth 60 and 906 at depth 32 in ring mode | 678 | as C | met |
-| Core clock, setup at ss 1.60 V 100 C | 12.0 ns | +0.230 ns (func), +4.44 ns (shift) | +0.229, +1.67 | +0.230, +4.44 | +0.229, +1.66 | met |
-| Hold at ss and ff | no violation | +0.082 ns worst (ff) | +0.085 | +0.082 | +0.085 | met |
-| Port registers near mean clock arrival | 2% of the period (3% with macros) | 133 ps, 1.1% | 131 ps | 133 ps | 131 ps | met |
-| Static IR drop per rail | 3% | 0.32% | 0.32% | 0.32% | 0.32% | met |
+| Core clock, setup at ss 1.60 V 100 C | 12.0 ns | +0.378 ns (func), +2.65 ns (shift) | +0.375, +1.44 | +0.378, +2.65 | +0.375, +1.43 | met |
+| Hold at ss and ff | no violation | +0.099 ns worst (ff) | +0.100 | +0.099 | +0.097 | met |
+| Port registers near mean clock arrival | 2% of the period (3% with macros) | 240 ps, 2.00% (own report; gates on port paths listed apart); 252 ps by sign-off, within its 300 ps | 256 ps by sign-off | B's | 256 ps by sign-off | met, at the limit |
+| Static IR drop per rail | 3% | 0.26% | 0.27% | 0.26% | 0.27% | met |
 | DRC, LVS, antennas, routing | clean | 0 markers, LVS pass | same | same | same | met |
-| Cell count | about 38,000 (ceiling 56,000 at 28,000 planned) | 27,512 synthesized at ten lanes, and 988 spare cells (9,224 um2, 3.2% of the synthesized area) apart | 27,896 synthesized | B's cells | C's cells | lanes at the top of their range |
-| Change order: cells added or moved | at most 400 | | 224 added and 13 moved (237) | | | met |
-| Change order: new flops on clock leaves and chains, macros and grid frozen | as specified | | 8 flops on base leaves, in a chain; every macro and special wire as in B (`make eco-check`) | | | met |
-| STATUS fix: metal only | no cell added, moved or resized; via4, met5, fill and clock tree frozen | | | 0 cells changed, 4 nets rerouted, 1 spare inverter used | 0 cells changed, 5 nets rerouted, 1 spare inverter used | met |
+| Cell count | about 38,000 (ceiling 56,000 at 28,000 planned) | 25,302 synthesized at ten lanes, and 991 spare cells apart | 25,245 synthesized | B's cells | C's cells | lanes at the top of their range |
+| Change order: cells added or moved | at most 400 | | 257 added and 16 moved (273) | | | met |
+| Change order: new flops on clock leaves and chains, macros and grid frozen | as specified | | 8 flops on ungated base leaves, in a chain; every macro and special wire as in B (`make eco-check`) | | | met |
+| STATUS fix: metal only | no cell added, moved or resized; via4, met5, fill and clock tree frozen | | | 0 cells changed, 4 nets rerouted, 1 spare inverter used | 0 cells changed, 4 nets rerouted, 1 spare buffer used | met |
 | Netlist against RTL | proved equal | equal (`make equiv`) | equal to the changed RTL | equal to the fixed RTL | equal to the fixed changed RTL | met |
-| Testbench on RTL and netlists | every run passes | 8 of 8 | 12 of 12 | 9 of 9 (with `status`) | 12 of 12 (with `status`) | met |
-| Coverage | 90% lines and branches | 99.3% and 97.5% | 99.5% and 98.4% | 99.3% and 97.5% | 99.5% and 98.4% | met |
-| Mutants | 85% and 70% caught | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% | met |
-| Keep-out, pin sides, macro orientation, scan chains, spares | as specified | as specified (`make check-floorplan`) | macros, pins and outline frozen | frozen | frozen | met |
+| Testbench on RTL and netlists | every run passes | 8 of 8, and 6 directed cases on the RTL | 12 of 12, and the 6 cases | 9 of 9 (with `status`), and the 6 cases | 12 of 12 (with `status`), and the 6 cases | met |
+| Coverage | 90% lines and branches | 99.3% and 97.3% | 99.5% and 98.2% | 99.3% and 97.3% | 99.5% and 98.2% | met |
+| Mutants | 85% and 70% caught | 100% and 100% (90% and 100% by the locked bench alone) | 100% and 100% | 100% and 100% | 100% and 100% | met |
+| Clock gating as intended | each macro port clocked exactly in the cycles of its select, seven banks a read, each group only when it loads | 8 of 8 runs (`make power-intent`), 43 of 43 stuck enables caught | 8 of 8 runs | B's RTL | C's RTL | met |
+| Keep-out, pin sides, macro orientation, scan chains, spares | as specified | as specified, every spare flop on an ungated leaf (`make check-floorplan`) | macros, pins and outline frozen | frozen | frozen | met |
 | Scan shift through nine chains, memories kept | flushes, contents unchanged | 5,752 flops | 5,760 flops | 5,752 flops | 5,760 flops | met |
 | Control outputs known after reset from X | no unknown | none | none | none | none | met |
+| Core reset assertion timed through the clear pins | before the next edge | 1.09 ns late at ss (`make clock-budget`) | 1.22 ns late | not run | not run | open |
 
 ## Status
 
@@ -123,7 +130,16 @@ typical-only views and are estimates. The search stays at 678 cycles, and
 the base gained setup margin (+0.378 ns against +0.230). The power plan was
 reviewed before layout (section 5 of `doc/design_review.rst`, PR-1 to
 PR-11), and the base gained two spare flops on `rclk` beside the register
-port.
+port. The change order replayed on the gated base with 273 cells added or
+moved. Its script now hangs each new flop on the nearest free clock leaf
+that stays within 0.18 ns of estimated slew, since the nearest one, a
+small leaf beside the change order's area, broke sign-off's clock slew
+limit in the first release run. The STATUS fix took one spare inverter on
+the base and one spare buffer on the change order (`runs/status-fix.rst`).
+The design review's PR-8 found that the core reset's assertion, timed
+through the clear pins, reaches the instruction memory's select and gate
+enables 1.09 ns after the next edge at the slow corner (2.81 ns in release
+1.2); this stays open.
 
 Known weaknesses, found by the bench, the reviews or by reading:
 
