@@ -61,7 +61,7 @@ C+F). `runs/runs.csv` lists every run.
 | Search of one block | at most 1,100 cycles | 678 cycles (bench `workload`) | 678 at depth 0; 747 at depth 60 and 906 at depth 32 in ring mode | 678 | as C | met |
 | Core clock, setup at ss 1.60 V 100 C | 12.0 ns | +0.378 ns (func), +2.65 ns (shift) | +0.375, +1.44 | +0.378, +2.65 | +0.375, +1.43 | met |
 | Hold at ss and ff | no violation | +0.099 ns worst (ff) | +0.100 | +0.099 | +0.097 | met |
-| Port registers near mean clock arrival | 2% of the period (3% with macros) | 240 ps, 2.00% (own report; gates on port paths listed apart); 252 ps by sign-off, within its 300 ps | 256 ps by sign-off | B's | 256 ps by sign-off | met, at the limit |
+| Port registers near mean clock arrival | 2% of the period (3% with macros) | 240 ps, 2.00% (own report; gates on port paths listed apart); 252 ps by sign-off, within its 300 ps | 243 ps, 2.02% by the own report, 3 ps over; 256 ps by sign-off | B's | C's layout, 256 ps by sign-off | B at the limit; C 3 ps over the own limit |
 | Static IR drop per rail | 3% | 0.26% | 0.27% | 0.26% | 0.27% | met |
 | DRC, LVS, antennas, routing | clean | 0 markers, LVS pass | same | same | same | met |
 | Cell count | about 38,000 (ceiling 56,000 at 28,000 planned) | 25,302 synthesized at ten lanes, and 991 spare cells apart | 25,245 synthesized | B's cells | C's cells | lanes at the top of their range |
@@ -177,7 +177,10 @@ Known weaknesses, found by the bench, the reviews or by reading:
   from the ports. Their clock pins stand 0.84 to 1.25 ns ahead of the
   register mean; sign-off's gating check times them, and the skew report
   lists them apart from the port registers, whose worst stands at 2.00% of
-  the period, the limit.
+  the period on the base, the limit, and at 2.02% on the change order, 3 ps
+  over it (`u_ref_addr.s6_clear`, on a free leaf ahead of the mean that the
+  gated subtrees moved later). Sign-off's own port-skew check, with its
+  300 ps, passes on all four.
 * The result output register's gate is open in 9,734 of 9,736 workload
   cycles and saves almost nothing. The fetch queue and decode registers
   take the instruction read bus on a decode advance without an arriving
