@@ -377,3 +377,24 @@ PR-11  minor     ``me.sad`` at offset 9, which its 5-bit field can  Section 11.2
                  the lanes then add and commit, so the reference    the run computes its own expected sums          bench's sums from section 11.2
                  model and the bench cannot check it
 =====  ========  =================================================  ==============================================  ==========================================
+
+Release run ``rel-5`` (commit ``8dc6258``, ``runs/release-1.3.rst``) ran
+the covering runs named in the table. The directed cases ``fill_busy``
+(PR-1), ``reg_reset`` (PR-2, 131 reset times over every phase of a write),
+``ref_reset`` (PR-3), ``held_read`` (PR-9) and ``illegal_offset`` (PR-11)
+passed in the simulator on the RTL, and the first, second, fourth and fifth
+also as an extra bench of the sign-off command. ``make check-select-reset``
+found none of the 305 flops and latches behind the selects and enables
+reset from ``rst_n``, and its damaged copy failed as it must (PR-3). The
+power breakdown gave the read ports 5.3 mW over the workload (PR-4).
+``make eco-check`` reported each new flop's leaf and every spare flop's
+leaf as ungated, its damaged copy failed as it must, and the change order's
+bench ran ``ring_regs``, ``ring_rows``, ``ring_collide`` and
+``ring_stream`` (PR-5). Sign-off ``slack`` passed on every revision with
+the gating checks, the worst enable keeping +0.641 ns (PR-6), and the clock
+budget report put the macro clock pins within -136 to +248 ps of the
+register mean with +1.366 ns on the read data and +0.191 ns of hold at the
+macro inputs (PR-7). The same report timed the core reset's assertion
+through the clear pins and found it 1.09 ns late at the slow corner on the
+base and 1.22 ns on the change order, so PR-8 stays open in
+``signoff/pending``. PR-10 has no covering run.

@@ -16,7 +16,7 @@ met5 carries only the supply straps. The block runs on two asynchronous
 clocks, ``clk`` for the core and ``rclk`` for the register port.
 
 Every figure in this document comes from the base layout of release run
-rel-3, built at commit ``40ccce6``, unless a revision is named. The ports and registers are described in
+rel-5, built at commit ``8dc6258``, unless a revision is named. The ports and registers are described in
 "Innsbruck-ME interfaces", and the clocks, resets and modes in section 2 of
 "Innsbruck-ME motion-estimation engine" (the specification).
 
@@ -72,12 +72,12 @@ the midpoints of early and late arrival at each sink.
 =====  ============  ===============  =====  ========  =========  ========
 Clock  Corner        Sinks            Count  Min (ns)  Mean (ns)  Max (ns)
 =====  ============  ===============  =====  ========  =========  ========
-clk    ss_100C_1v60  flip-flops       5749   4.235     4.396      4.744
-clk    ss_100C_1v60  SRAM clock pins  20     4.307     4.390      4.513
-rclk   ss_100C_1v60  flip-flops       79     0.832     0.844      0.855
-clk    ff_n40C_1v95  flip-flops       5749   1.532     1.597      1.692
-clk    ff_n40C_1v95  SRAM clock pins  20     1.569     1.602      1.631
-rclk   ff_n40C_1v95  flip-flops       79     0.316     0.322      0.326
+clk    ss_100C_1v60  flip-flops       5749   3.551     3.803      3.966
+clk    ss_100C_1v60  SRAM clock pins  20     3.667     3.848      4.050
+rclk   ss_100C_1v60  flip-flops       81     0.903     0.914      0.925
+clk    ff_n40C_1v95  flip-flops       5749   1.288     1.369      1.450
+clk    ff_n40C_1v95  SRAM clock pins  20     1.317     1.377      1.445
+rclk   ff_n40C_1v95  flip-flops       81     0.343     0.349      0.353
 =====  ============  ===============  =====  ========  =========  ========
 
 The ten SRAMs are clocked through 20 clock gates inside the block, one per
@@ -110,9 +110,11 @@ Ports                              Clock  Budget, func (ns)  Budget, shift (ns)
 The timing models carry the insertion delay as clock tree arcs and must be
 timed with propagated clocks, since an ideal clock leaves the insertion
 delay out of every clock-to-output. At a load of 20 fF the clock-to-output
-of ``res_data[0]`` is 6.15 ns at ``ss_100C_1v60``, 3.34 ns at
-``tt_025C_1v80`` and 2.20 ns at ``ff_n40C_1v95``. The 5,749 flip-flops on
-``clk`` include the 76 spare flops.
+of ``res_data[0]`` is 5.62 ns at ``ss_100C_1v60``, 3.02 ns at
+``tt_025C_1v80`` and 1.99 ns at ``ff_n40C_1v95``. The 5,749 flip-flops on
+``clk`` include the 76 spare flops, and the 81 on ``rclk`` the two spare
+flops beside the register port. The figures are those of the base in
+release run ``rel-5``.
 
 4 Resets and power-up
 =====================
@@ -299,10 +301,10 @@ clock pin near the mean arrival as the reference.
 The views are checked before they are delivered. The abstract is read back
 and compared with the layout (size, every pin shape, the edge of every
 signal pin and the free keep-out). Each model is read into OpenSTA and its
-clock-to-output at ``res_data[0]`` is compared with flat timing, within 6
-ps on rel-3. The netlist without supply pins is timed with each extraction
+clock-to-output at ``res_data[0]`` is compared with flat timing, within 9
+ps on rel-5. The netlist without supply pins is timed with each extraction
 and each mode's constraints. Every net of the extractions is found in it,
-and each of the 1,308 drivers without parasitics drives nothing. Most of
+and each of the 1,315 drivers without parasitics drives nothing. Most of
 them are the open outputs of the spare cells and the unused read data pins
 of the macros' read-write ports. The slack of
 that flat timing is given below in ns.
@@ -310,9 +312,9 @@ that flat timing is given below in ns.
 ============  ==========  =========  ===========  ==========
 Corner        Func setup  Func hold  Shift setup  Shift hold
 ============  ==========  =========  ===========  ==========
-ss_100C_1v60  0.128       0.391      4.460        0.511
-tt_025C_1v80  2.968       0.185      8.096        0.204
-ff_n40C_1v95  3.884       0.086      9.469        0.086
+ss_100C_1v60  0.295       0.399      2.514        0.424
+tt_025C_1v80  3.324       0.185      7.180        0.185
+ff_n40C_1v95  4.082       0.096      9.030        0.096
 ============  ==========  =========  ===========  ==========
 
 These figures use the layout tool's extraction. The sign-off command
