@@ -81,7 +81,10 @@ C+F). `runs/runs.csv` lists every run.
 ## Status
 
 All four revisions are built and checked, and none is signed off, because
-the die-area goal stays open. Routing capacity on met1 to met4 outside the
+the die-area goal stays open. Two items of the own reports stay open as
+well, both in `signoff/pending`: the timing of the core reset's assertion
+through the clear pins, and the change order's port-register skew, 3 ps
+over its limit by the own report. Routing capacity on met1 to met4 outside the
 macros limits the outline: the macros obstruct those layers over 2.1 mm2,
 and at the 46% outline the wire would need 60% of the remaining tracks. The
 plan's arrangement, with both memories in the band, derives the smallest
