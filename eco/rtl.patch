@@ -1,6 +1,6 @@
 --- a/rtl/innsbruck_me.sv
 +++ b/rtl/innsbruck_me.sv
-@@ -76,6 +76,7 @@
+@@ -86,6 +86,7 @@
    logic [31:0] mmio_rdata;
    logic [2:0]  res_level;
    logic        res_accepted;
@@ -8,7 +8,7 @@
  
    me_regport u_regport (
      .rclk       (rclk),
-@@ -109,7 +110,8 @@
+@@ -119,7 +120,8 @@
      .res_level    (res_level),
      .res_accepted (res_accepted),
      .mmio_index   (mmio_index),
@@ -18,7 +18,7 @@
    );
  
    // --------------------------------------------------------------------------
-@@ -325,6 +327,7 @@
+@@ -336,6 +338,7 @@
      .sad_dy      (sad_dy),
      .ref_hold    (ref_hold),
      .sad_hold    (sad_hold),
@@ -63,7 +63,7 @@
 +  // --------------------------------------------------------------------------
    // Valid flags
    // --------------------------------------------------------------------------
-   always_ff @(posedge clk or negedge rst_n) begin
+   always_ff @(posedge clk) begin
 @@ -146,7 +161,7 @@
    // --------------------------------------------------------------------------
    always_ff @(posedge clk) begin
@@ -111,7 +111,7 @@
 +  // its depth change between two row reads
 +  assign write_ring   = access & cap_write & aligned & (index == 6'd5) & ~run;
 +
-   always_ff @(posedge clk or negedge rst_n) begin
+   always_ff @(posedge clk) begin
      if (!rst_n) begin
        ack_level <= 1'b0;
 @@ -122,6 +131,17 @@
@@ -121,7 +121,7 @@
 +  // --------------------------------------------------------------------------
 +  // Window depth
 +  // --------------------------------------------------------------------------
-+  always_ff @(posedge clk or negedge rst_n) begin
++  always_ff @(posedge clk) begin
 +    if (!rst_n) begin
 +      ring_depth <= 8'd0;
 +    end else if (write_ring) begin

@@ -1,6 +1,6 @@
 --- a/rtl/innsbruck_me.sv
 +++ b/rtl/innsbruck_me.sv
-@@ -71,7 +71,6 @@
+@@ -81,7 +81,6 @@
    logic [31:0] regs_rdata;
    logic        run;
    logic        halt_ebreak;
@@ -8,7 +8,7 @@
    logic [2:0]  mmio_index;
    logic [31:0] mmio_rdata;
    logic [2:0]  res_level;
-@@ -105,7 +104,6 @@
+@@ -115,7 +114,6 @@
      .rdata_hold   (regs_rdata),
      .run          (run),
      .halt_ebreak  (halt_ebreak),
@@ -16,7 +16,7 @@
      .res_level    (res_level),
      .res_accepted (res_accepted),
      .mmio_index   (mmio_index),
-@@ -162,7 +160,6 @@
+@@ -172,7 +170,6 @@
      .scan_en       (scan_en),
      .run           (run),
      .halt_ebreak   (halt_ebreak),

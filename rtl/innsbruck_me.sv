@@ -40,21 +40,31 @@ module innsbruck_me
   // --------------------------------------------------------------------------
   // Resets
   // --------------------------------------------------------------------------
+  // The core domain takes its reset through the flops' data inputs, so
+  // that every path from the synchronizer to a macro pin, a gate enable or
+  // a port is timed. The fill and result handshakes take it one edge
+  // earlier. The register-port domain keeps its clears.
   logic core_rst_n;
+  logic core_port_rst_n;
   logic reg_rst_n;
+  logic reg_rst_n_early_unused;
 
-  me_reset_sync u_core_reset (
-    .clk       (clk),
-    .rst_n_in  (rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (core_rst_n)
+  me_reset_sync #(
+    .THIRD_STAGE (1'b1)
+  ) u_core_reset (
+    .clk         (clk),
+    .rst_n_in    (rst_n),
+    .test_mode   (test_mode),
+    .rst_n_out   (core_rst_n),
+    .rst_n_early (core_port_rst_n)
   );
 
   me_reset_sync u_reg_reset (
-    .clk       (rclk),
-    .rst_n_in  (rrst_n),
-    .test_mode (test_mode),
-    .rst_n_out (reg_rst_n)
+    .clk         (rclk),
+    .rst_n_in    (rrst_n),
+    .test_mode   (test_mode),
+    .rst_n_out   (reg_rst_n),
+    .rst_n_early (reg_rst_n_early_unused)
   );
 
   // Chains are stitched after synthesis
@@ -228,6 +238,7 @@ module innsbruck_me
   me_fill u_fill (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .port_rst_n      (core_port_rst_n),
     .scan_en         (scan_en),
     .fill_valid      (fill_valid),
     .fill_ready      (fill_ready),
@@ -426,8 +437,9 @@ module innsbruck_me
   // Result port
   // --------------------------------------------------------------------------
   me_result u_result (
-    .clk       (clk),
-    .rst_n     (core_rst_n),
+    .clk        (clk),
+    .rst_n      (core_rst_n),
+    .port_rst_n (core_port_rst_n),
     .scan_en   (scan_en),
     .push      (res_push),
     .push_data (res_push_data),

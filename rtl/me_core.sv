@@ -194,7 +194,7 @@ module me_core
   assign ebreak_in_execute = ex_valid && ex_is_ebreak;
 
   // Nothing younger than an EBREAK leaves EX
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       halted <= 1'b0;
     end else if (!run) begin
@@ -289,7 +289,7 @@ module me_core
   // --------------------------------------------------------------------------
   // ID/EX register
   // --------------------------------------------------------------------------
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       ex_valid <= 1'b0;
     end else if (!run) begin
@@ -472,7 +472,7 @@ module me_core
   // --------------------------------------------------------------------------
   // EX/MEM register
   // --------------------------------------------------------------------------
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       mem_valid <= 1'b0;
     end else begin
@@ -505,7 +505,7 @@ module me_core
   // --------------------------------------------------------------------------
   // MEM/WB register
   // --------------------------------------------------------------------------
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       wb_valid <= 1'b0;
     end else begin

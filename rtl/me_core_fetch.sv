@@ -55,7 +55,7 @@ module me_core_fetch (
   // A held read was not performed and is presented again
   assign performed = imem_cs && !fetch_hold;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       fetch_pc <= '0;
       arriving <= 1'b0;
@@ -75,7 +75,7 @@ module me_core_fetch (
   // --------------------------------------------------------------------------
   // Queue and decode register
   // --------------------------------------------------------------------------
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       decode_valid <= 1'b0;
       queue_valid  <= '0;

@@ -5,6 +5,7 @@
 module me_fill (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_rst_n,
   input  logic        scan_en,
 
   // Fill port
@@ -94,16 +95,14 @@ module me_fill (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       entry_valid   <= 2'b00;
       write_slot    <= 1'b0;
       read_slot     <= 1'b0;
-      fill_ready    <= 1'b0;
       head_priority <= 1'b0;
     end else begin
       entry_valid <= entry_valid_next;
-      fill_ready  <= ~(entry_valid_next[0] & entry_valid_next[1]);
       if (push) begin
         write_slot <= ~write_slot;
       end
@@ -113,6 +112,16 @@ module me_fill (
       end else if (defer) begin
         head_priority <= 1'b1;
       end
+    end
+  end
+
+  // fill_ready takes the reset one edge ahead of the buffer, so that no
+  // word is taken at the edge at which the buffer clears.
+  always_ff @(posedge clk) begin
+    if (!port_rst_n) begin
+      fill_ready <= 1'b0;
+    end else begin
+      fill_ready <= ~(entry_valid_next[0] & entry_valid_next[1]);
     end
   end
 

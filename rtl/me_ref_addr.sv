@@ -114,7 +114,7 @@ module me_ref_addr
   // --------------------------------------------------------------------------
   // Valid flags
   // --------------------------------------------------------------------------
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       s1_valid_q <= 1'b0;
       s2_valid_q <= 1'b0;

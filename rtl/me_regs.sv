@@ -72,7 +72,7 @@ module me_regs (
   assign write_param0 = access & cap_write & aligned & (index == 6'd2);
   assign write_param1 = access & cap_write & aligned & (index == 6'd3);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       ack_level <= 1'b0;
     end else if (access) begin
@@ -93,7 +93,7 @@ module me_regs (
   // --------------------------------------------------------------------------
   // EBREAK wins over a host write of RUN in the same cycle, so RUN and HALTED
   // agree with the halted core and the host can start it again.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       run    <= 1'b0;
       halted <= 1'b0;

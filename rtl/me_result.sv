@@ -5,6 +5,7 @@
 module me_result (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_rst_n,
   input  logic        scan_en,
 
   // From me.out
@@ -51,9 +52,21 @@ module me_result (
   // --------------------------------------------------------------------------
   // State
   // --------------------------------------------------------------------------
-  always_ff @(posedge clk or negedge rst_n) begin
+  // res_valid takes the reset one edge ahead of the queue, so that no word
+  // leaves at the edge at which the queue clears. It stays on an ungated
+  // flop to fall at any edge.
+  always_ff @(posedge clk) begin
+    if (!port_rst_n) begin
+      res_valid <= 1'b0;
+    end else if (take) begin
+      res_valid <= ~queue_empty | store;
+    end else begin
+      res_valid <= res_valid | store;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
-      res_valid   <= 1'b0;
       level       <= 3'd0;
       full        <= 1'b0;
       accepted    <= 1'b0;
@@ -61,11 +74,9 @@ module me_result (
       queue_write <= 2'd0;
     end else begin
       if (take) begin
-        res_valid <= ~queue_empty | store;
-        level     <= level_up - 3'd1;
+        level <= level_up - 3'd1;
       end else begin
-        res_valid <= res_valid | store;
-        level     <= level_up;
+        level <= level_up;
       end
       full     <= ~take & (level[2] | ((level == 3'd3) & store));
       accepted <= take;

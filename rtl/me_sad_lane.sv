@@ -43,9 +43,10 @@ module me_sad_lane (
     .gclk    (s5_clk)
   );
 
+  // The reset goes through the data inputs, so the gate opens for it
   me_clock_gate u_gate_s6 (
     .clk     (clk),
-    .enable  (s6_valid),
+    .enable  (s6_valid | ~rst_n),
     .scan_en (scan_en),
     .gclk    (s6_clk)
   );
@@ -94,7 +95,7 @@ module me_sad_lane (
   // S6: accumulate
   // --------------------------------------------------------------------------
   // Sixteen rows of at most 4,080 stay below 65,536, so the sum never wraps.
-  always_ff @(posedge s6_clk or negedge rst_n) begin
+  always_ff @(posedge s6_clk) begin
     if (!rst_n) begin
       acc <= '0;
     end else if (s6_clear) begin

@@ -54,7 +54,7 @@ module me_tracker
   // --------------------------------------------------------------------------
   // Commit capture, end of cycle 6
   // --------------------------------------------------------------------------
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       commit_valid <= 1'b0;
     end else begin
@@ -113,7 +113,7 @@ module me_tracker
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       min_valid <= 1'b0;
     end else begin
@@ -148,14 +148,15 @@ module me_tracker
 
   assign best_clear = !run || best_take;
 
+  // The reset goes through the data inputs, so the gate opens for it
   me_clock_gate u_best_gate (
     .clk     (clk),
-    .enable  (best_clear || better),
+    .enable  (best_clear || better || !rst_n),
     .scan_en (scan_en),
     .gclk    (best_clk)
   );
 
-  always_ff @(posedge best_clk or negedge rst_n) begin
+  always_ff @(posedge best_clk) begin
     if (!rst_n) begin
       best_cost <= COST_NONE;
       best_dx   <= '0;
