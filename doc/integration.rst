@@ -120,19 +120,23 @@ release run ``rel-5``.
 =====================
 
 ``rst_n`` resets the core domain and ``rrst_n`` the register-port domain.
-Each is taken through a two-flop synchronizer on its own clock for assertion
-and release, so a pin can be driven without regard to its clock. The rules
-below are those of section 2.2 of the specification.
+Each is taken through a synchronizer on its own clock for assertion and
+release, so a pin can be driven without regard to its clock. The core
+domain takes its reset synchronously, at the fourth ``clk`` edge at which
+``rst_n`` is sampled low, and ``fill_ready`` and ``res_valid`` fall one edge
+earlier. Section 7 of the interfaces gives each edge. The rules below are
+those of section 2.2 of the specification.
 
 * Each reset pin must be held low for at least three cycles of its clock,
   with the clock running.
 * At power-up both pins must stay low together until each has been low for
   three cycles of ``rclk``, the slower clock. A later reset of one domain
   alone needs no such care.
-* ``test_mode`` must change only while both reset pins are low.
+* ``test_mode`` must change only while both reset pins are low, as section
+  5 gives.
 
 SRAM contents and the vector register file survive every reset. No port
-accepts a transfer while the logic behind it is in reset.
+takes a transfer after the edge at which the logic behind it is reset.
 
 5 Test mode and scan
 ====================
@@ -156,12 +160,17 @@ through a test session.
 A test session follows section 2.3 of the specification, in the order
 below. Both clocks run at 25 MHz (40.0 ns) from the tester.
 
-1. Both reset pins are driven low.
+1. Both reset pins are driven low for three cycles of each clock, with
+   ``test_mode`` and ``scan_en`` at 0.
 2. ``test_mode`` rises.
-3. Both reset pins are released. In test mode they drive the asynchronous
-   clears directly, and a low pin would hold those flops during the shift.
+3. Both reset pins are released. In test mode they drive the clears of the
+   register port and of the request synchronizer directly, and a low pin
+   would hold those flops during the shift.
 4. Patterns are shifted with ``scan_en`` at 1 and captured with it at 0.
-5. Both reset pins are driven low again before ``test_mode`` falls.
+5. Both reset pins are driven low, with ``scan_en`` at 0, for three cycles
+   of each clock. A select flop that held a shifted 1 is then cleared, and
+   the synchronizers hold the reset.
+6. ``test_mode`` falls, and the resets may be released.
 
 6 Power
 =======

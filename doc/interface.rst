@@ -53,8 +53,8 @@ each word into a two-entry buffer beside the pins. ``fill_ready`` is driven
 by a flop that is loaded at every edge with whether the buffer then holds
 at most one word. It falls at the edge at which the buffer fills, so no word
 is taken without room, and rises at the edge at which a word leaves a full
-buffer. It is 0 during a core reset and rises at the first edge after the
-reset ends. At most one buffered word is written to
+buffer. It is 0 during a core reset, from one edge before the buffer is
+cleared, as section 7 gives. At most one buffered word is written to
 memory per cycle, so the port sustains one word per cycle unless a memory
 defers the write.
 
@@ -94,7 +94,8 @@ A word is transferred at a rising edge of ``clk`` where ``res_valid`` and
 ``res_ready`` are both 1. ``res_valid`` and ``res_data`` come from flops.
 ``res_data`` is held while ``res_valid`` is 1 and ``res_ready`` is 0. Words
 leave in the order that ``me.out`` pushed them. ``res_valid`` is 0 during a
-core reset, and words in the FIFO are lost. With ``res_ready`` held at 0 the
+core reset, from one edge before the FIFO is cleared (section 7), and words
+in the FIFO are lost. With ``res_ready`` held at 0 the
 FIFO fills after four words and ``me.out`` then stalls the core.
 
 The search program sends the best word of each block (section 5 of the
@@ -342,3 +343,47 @@ address or resource.
 +----------------------------------------------+--------------------------------------------------------------+
 | Register access and a core reset             | see section 4.2                                              |
 +----------------------------------------------+--------------------------------------------------------------+
+
+7 Core reset at the ports
+=========================
+
+The core synchronizer takes ``rst_n`` at each rising edge of ``clk``. The
+table below counts edges from the first at which ``rst_n`` is sampled low
+(edge 1) and gives what the ports and the memories do at each.
+
+==========  ===========================================================================
+Edge        At the ports and memories
+==========  ===========================================================================
+1 and 2     normal operation. Transfers, fetches, loads, stores, reference reads and
+            fill writes go on.
+3           normal operation. ``fill_ready`` and ``res_valid`` are loaded with 0, so a
+            transfer at edge 3 is the last one. A fill word taken at edge 3 is held
+            in the buffer and can still be written at edge 4. A result word taken at
+            edge 3 has left the FIFO.
+4           the rest of the core domain takes its reset. A memory access whose select
+            was set before edge 4 is performed whole at edge 4, and a write either
+            completes whole there or was never started. From edge 4 every chip select
+            is inactive and the fill buffer and the result FIFO are empty.
+5 and on    no access and no transfer while ``rst_n`` stays low.
+==========  ===========================================================================
+
+Memory contents and the vector register file are never changed by the reset
+itself. Words in the fill buffer at edge 4 are lost. The port gives no
+completion signal, and PARAM0 is cleared by the reset, so after a core reset
+the DMA sends again every word of the load that was under way. After ``rst_n`` rises, counted the
+same way from the first edge at which it is sampled high, ``fill_ready``
+rises at edge 3 and a word offered then is taken at edge 4, the first edge
+at which the buffer runs again. The core starts only when the host sets
+RUN.
+
+8 Test sessions
+===============
+
+``test_mode`` changes only in reset. To enter test mode both ``rst_n`` and
+``rrst_n`` are held low for three cycles of ``clk`` and of ``rclk`` with
+``test_mode`` and ``scan_en`` at 0, and ``test_mode`` then rises. To leave
+it both resets are held low with ``scan_en`` at 0 for three cycles of each
+clock, and ``test_mode`` then falls. The resets may be released once
+``test_mode`` is 0. Leaving with ``scan_en`` at 1 is not allowed, because a
+chip-select flop that holds a shifted 1 then writes its memory when
+``test_mode`` falls.

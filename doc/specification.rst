@@ -49,15 +49,56 @@ Register-port clock    rclk   50.0 ns       40.0 ns        1.5 / 0.05 ns
 ----------
 
 ``rst_n`` resets the core domain and ``rrst_n`` the register-port domain.
-Each is taken through a two-flop synchronizer on its own clock, for assertion
-as well as release, so the domain's flops are cleared two clock edges after
-the pin falls and released two edges after it rises. The reset pin must be
-held low for at least three cycles of its clock, with the clock running.
-Assertion is synchronous because an asynchronous clear of a chip-select flop
-could change the select inside a macro's setup window and damage a row.
+Each pin is taken through a synchronizer on its own clock, for assertion as
+well as release, and must be held low for at least three cycles of its
+clock with the clock running.
 
-In test mode the synchronizer is bypassed and the pin drives the clears
-directly. ``test_mode`` changes only while both reset pins are low.
+The core domain takes its reset through the flops' data inputs. Every core
+flop that has a reset value loads it at each rising edge while the
+synchronized reset is asserted, so every path from the synchronizer to a
+macro input, a clock gate enable or an output port starts and ends at a
+clock edge and is timed like any other path. An asynchronous clear would
+reach those points a reset-tree delay after the edge, through paths that
+static timing does not follow, and could change a chip select or a gate
+enable inside a macro's or a latch's setup window. The only core flops that
+keep a clear are the two of the register-request synchronizer, which reach
+no macro pin, gate enable or port within a cycle.
+
+The core synchronizer has three stages. The third drives the reset of the
+core, and the second drives the reset of the two handshake outputs,
+``fill_ready`` and ``res_valid``, so that each is 0 by the edge at which the
+buffer behind it is cleared. A word is therefore never taken at an edge at
+which its buffer is being reset. The latency of each part is given in the
+table below, counted in ``clk`` edges from the first edge at which ``rst_n``
+is sampled low (edge 1), and likewise for the release.
+
+==============================  ==================  ====================
+Part                            Reset from edge     Normal again at edge
+==============================  ==================  ====================
+``fill_ready``, ``res_valid``   3                   3
+Rest of the core domain         4                   4
+Register-port domain            2 (clear)           3
+==============================  ==================  ====================
+
+The clock gates of the lane accumulators and of the tracker's best cost
+pass the clock while the reset is asserted, because their flops clear only
+when clocked. Their enables take the synchronized reset as a term of their
+own, which is timed at the gate like the rest of the enable. Every other
+gated group holds data without a reset value, and its gate stays closed in
+reset.
+
+The register-port domain keeps a two-stage synchronizer and asynchronous
+clears, released synchronously. Its flops drive the register port and the
+request level only, and they reach no macro.
+
+In test mode both synchronizers are bypassed and each pin drives its
+domain's resets directly.
+
+The synchronized core reset is a data net with a fanout of about 330 flops
+and two gate enables across the die. Its budget is the cycle less the
+synchronizer's clock-to-output, the reset gate in front of each flop and
+that flop's setup, about 10 ns at the slow corner. It is buffered by the
+timing repair of the flow like any other net.
 
 At power-up both reset pins must stay low together until each has been low
 for three cycles of the slower clock (``rclk``). Released earlier, the core
@@ -94,8 +135,10 @@ listed in the table below.
 Flops that drive macro pins and output ports are reset only where they carry
 a chip select or a valid flag, which clears to inactive. Address, data and
 mask flops have no reset. A reset therefore either lets a memory write or a
-result word complete whole or stops it whole. No port accepts a transfer
-while the logic behind it is in reset.
+result word complete whole or stops it whole. Up to edge 3 the core runs on,
+and a macro access set up before edge 4 is performed at that edge. From
+edge 4 every chip select is inactive. No port takes a transfer at edge 4 or
+later while the reset lasts.
 
 2.3 Modes
 ---------
@@ -105,11 +148,19 @@ The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and
 macro chip select is held inactive while ``test_mode`` is 1, so scan shift
 leaves the memories unchanged.
 
-A test session starts with both reset pins low. ``test_mode`` rises, and the
-resets are then released, because in test mode they drive the asynchronous
-clears directly and would hold those flops during the shift. Patterns are
-shifted with ``scan_en`` at 1 and captured with it at 0. The session ends
-with both resets low again before ``test_mode`` falls.
+A test session is entered and left in reset. On entry both reset pins are
+held low for three cycles of each clock in ``func`` mode (``scan_en`` at 0)
+before ``test_mode`` rises, so the synchronizers hold reset when the bypass
+takes over. The resets are then released, because in test mode they drive
+the clears of the register port and of the request synchronizer directly
+and would hold those flops during the shift. Patterns are shifted with ``scan_en`` at 1 and captured with it at 0.
+
+On exit both reset pins are held low, with ``scan_en`` at 0, for three
+cycles of each clock before ``test_mode`` falls. With ``scan_en`` at 1 every
+flop takes its scan input, so a synchronous reset does nothing, and a select
+flop left at a shifted 1 would write its macro when ``test_mode`` falls. The
+three cycles also fill the synchronizers with the reset, so it stays
+asserted when the bypass ends.
 
 3 Memories
 ==========
@@ -703,79 +754,16 @@ change adds, since no spare cluster holds a clock gate. A metal-only change
 may still rewire a gate's enable through spare gates, where the gating
 check at the gate then times it.
 
-The flops that drive a gate's enable or a macro's chip select are cleared,
-where they have a reset, only by the synchronized core reset. The reset's
-assertion is then synchronous to ``clk``, so an enable falls only after a
-rising edge and cannot cut a pulse on a macro clock, provided that the
-clear reaches each enable before the next edge. The clock budget report
-times these paths through the clear pins (section 11.4). At the slow corner
-they take up to 1.09 ns more than a cycle through the core's fetch logic to
-the instruction memory's select and gate enable, as the selects did by up
-to 2.81 ns in release 1.2, so this proviso is not met and stays open.
+The flops that drive a gate's enable or a macro's chip select take the
+synchronized core reset through their data inputs (section 2.2), so an
+enable changes only a clock-to-output and a logic delay after a rising edge
+and cannot cut a pulse on a macro clock. The reset assertion check times
+every path from the synchronizer to each macro input, gate enable and
+output port, setup at the slow corner and hold at the fast one, on every
+revision (``make check-reset-timing``). In release 1.3 the clears reached
+the instruction memory's select and gate enable up to 1.09 ns more than a
+cycle after the edge at the slow corner, and 2.81 ns in release 1.2.
 
-11.3 Savings
-------------
-
-The table below gives the saving estimated from release 1.2's activity
-for each measure, in order of size, beside the saving measured in release
-run ``rel-5`` on the base. A port's saving is its clock energy in the
-cycles in which it is not selected. A register group saves its clock pin
-energy in the cycles in which it does not load, less the clock buffers
-and gates that its subtree adds. All macro figures rest on typical-only
-Liberty views and are estimates.
-
-====================================  =============  =============
-Measure                               Estimate (mW)  Measured (mW)
-====================================  =============  =============
-Reference bank write ports            12.3           12.3
-Reference bank read ports             5.3            5.3
-Data memory, both ports               4.1            4.1
-Instruction memory, both ports        2.6            2.6
-Core register file and its leaves     about 4        3.9
-Lanes, aligner, capture, VRF read     about 3        1.0
-Tracker, result and fill entries      about 0.5      0.6
-Clock trunk and repair buffers                       3.8
-Other parts, net                                     -0.4
-Total                                 about 32       33.2
-====================================  =============  =============
-
-The lanes save less than estimated, because their stage registers are
-valid in most workload cycles and their gated subtrees add 1.6 mW of clock
-buffers and gates. The clock trunk and the buffers that repair inserts
-shrink, with fewer free-running sinks and fewer hold multiplexers. The measured figures come from the breakdown
-of sign-off's per-instance power (``make power-report``). The other parts
-are the lanes' logic (0.7 mW more) and the clock leaves of the register
-block and the top level, less the logic of the banks, the VRF and the fill
-buffer, where recirculating multiplexers were removed.
-
-The read-port figure counts the whole workload, in which a read port is
-selected in 66.9% of cycles. Banks 1 to 6 hold pixels at every offset, so
-only banks 0 and 7 are read less often (33.4% of cycles). In sustained
-search (544 row reads in 678 cycles) the read ports save about 3.8 mW, 1.3
-mW of it from the seven-bank read. The target is at most 118.0 mW of
-workload power at the typical corner, 12.5% below release 1.2, on every
-revision.
-
-11.4 Clock tree with the gates
-------------------------------
-
-Each macro gate stands beside the clock pin it drives, so a macro clock pin
-lies one gate delay below the leaf that feeds the gate, and the tree
-builder balances the gate against the free leaves of the registers. Three
-paths bound that balance:
-
-* Read data leaves the macro after the falling edge at its clock pin and is
-  captured at the next rising edge beside the macro. A macro clock pin that
-  is late against its capture registers takes its lateness from the half
-  period that the read data has.
-* The macro's inputs are launched by registers near the mean arrival. A
-  late macro clock pin adds its lateness to the hold that those inputs need
-  at the fast corner.
-* A gate latches its enable at its own clock pin, one gate delay ahead of
-  the macro's clock pin, so a chip select has that much less time as a gate
-  enable than as a macro input.
-
-The table below gives these figures for the base of release run ``rel-5``
 (``make clock-budget``). The macro clock pins stay within 3% of the period
 of the register mean, the limit for macros on port paths, and every path
 keeps its margin.
