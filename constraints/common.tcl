@@ -61,9 +61,10 @@ port_budget rclk 20.0 reg_*
 # ----------------------------------------------------------------------------
 # Asynchronous inputs
 # ----------------------------------------------------------------------------
-# The raw resets have no clock. Each enters a two-flop synchronizer on its
-# own clock, or drives the clears directly in test mode, and is bounded to
-# one core period with no hold check.
+# The raw resets have no clock. Each enters a synchronizer on its own clock
+# (three flops for rst_n, two for rrst_n), or drives its domain's resets
+# directly in test mode, and is bounded to one core period with no hold
+# check.
 set_max_delay 12.0 -ignore_clock_latency -from [get_ports {rst_n rrst_n}]
 set_false_path -hold                     -from [get_ports {rst_n rrst_n}]
 

@@ -17,7 +17,7 @@ set_clock_uncertainty -hold  0.05 [get_clocks rclk]
 # Mode pins
 # ----------------------------------------------------------------------------
 # Shift selects the scan inputs of every flop, opens the clock gates and
-# lets the reset pins drive the clears directly.
+# lets the reset pins drive the resets directly.
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 

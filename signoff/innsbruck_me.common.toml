@@ -63,13 +63,13 @@ reason = "The SRAM views limit these pins to 0.04 ns, the edge of their tables, 
 scheme = "reset"
 from   = ["rst_n", "rrst_n"]
 modes  = ["func"]
-reason = "Each reset pin enters a two-flop synchronizer on its own clock (u_core_reset, u_reg_reset)."
+reason = "Each reset pin enters a synchronizer on its own clock: three flops for the core (u_core_reset), two for the register port (u_reg_reset)."
 
 [[crossing]]
 scheme = "other"
 from   = ["rst_n", "rrst_n"]
 modes  = ["shift"]
-reason = "In test mode the synchronizers are bypassed and the pins drive the clears directly. The tester must hold both resets high while the chains shift."
+reason = "In test mode the synchronizers are bypassed and the pins drive the resets directly. The tester must hold both resets high while the chains shift."
 
 # Register port handshake
 [[crossing]]
