@@ -29,6 +29,18 @@ module me_reset_sync #(
     stage2 <= stage1;
   end
 
+  // Scan drives the resets directly. The pin enters the bypass through a
+  // cell of its own, held at 0 in functional mode, so that synthesis cannot
+  // merge the pin into the reset logic, where it would reach flops other
+  // than the first stage.
+  logic bypass;
+
+  sky130_fd_sc_hd__and2_1 u_bypass (
+    .A (test_mode),
+    .B (rst_n_in),
+    .X (bypass)
+  );
+
   if (THIRD_STAGE) begin : g_third
     logic stage3;
 
@@ -36,14 +48,13 @@ module me_reset_sync #(
       stage3 <= stage2;
     end
 
-    assign last = stage3;
-    assign rst_n_early = test_mode ? rst_n_in : stage2;
+    assign last        = stage3;
+    assign rst_n_early = bypass | (~test_mode & stage2);
   end else begin : g_two
-    assign last = stage2;
+    assign last        = stage2;
     assign rst_n_early = 1'b1;
   end
 
-  // Scan drives the resets directly
-  assign rst_n_out = test_mode ? rst_n_in : last;
+  assign rst_n_out = bypass | (~test_mode & last);
 
 endmodule
