@@ -100,7 +100,8 @@ growth-report: $(FINAL_DIR)/final.odb flow/report_growth.tcl
 
 # Flops behind the macro selects and the enables of the macro clock gates,
 # none of them reset straight from rst_n. A copy of the DEF with one such
-# flop's reset moved onto the rst_n net must fail, on that flop alone.
+# flop's reset moved onto the rst_n net must fail, on that flop alone. Where
+# none has a reset pin, the copy gives one its twin with a clear on rst_n.
 SELECT_CHECK_DEF ?= $(FINAL_DIR)/final.def
 SELECT_CHECK_DIR ?= $(PNR_BUILD)/check
 SELECT_BAD_DEF    = $(SELECT_CHECK_DIR)/bad_select_reset.def
