@@ -138,6 +138,7 @@ include tools/status.mk
 include tools/power_tests.mk
 include tools/eco.mk
 include tools/metal.mk
+include tools/reset_check.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -174,6 +175,8 @@ signoff-base: gds equiv power-sources-update
 	$(MAKE) check-floorplan-gated-bad || status=1; \
 	$(MAKE) check-select-reset || status=1; \
 	$(MAKE) check-select-reset-bad || status=1; \
+	$(MAKE) check-reset-timing || status=1; \
+	$(MAKE) check-reset-timing-bad || status=1; \
 	$(MAKE) skew-report || status=1; \
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) scan-shift-bad || status=1; \
@@ -197,6 +200,7 @@ $(1)-signoff: $$($(2)_OUT)/final/final.gds $(1)-equiv
 	$$(MAKE) --no-print-directory $(1)-scan-shift || status=1; \
 	$$(MAKE) --no-print-directory $(1)-reset-x || status=1; \
 	$$(MAKE) --no-print-directory check-select-reset SELECT_CHECK_DEF=$$($(2)_OUT)/final/final.def || status=1; \
+	$$(MAKE) --no-print-directory check-reset-timing RESET_CHECK_DIR=$$($(2)_OUT)/final || status=1; \
 	$$(MAKE) --no-print-directory power-report POWER_SIGNOFF=build/signoff/innsbruck_me-$(1) \
 	  POWER_NETLIST=$$($(2)_OUT)/final/final.v || status=1; \
 	$$(MAKE) --no-print-directory $(1)-record > $$($(2)_OUT)/final/record.txt || status=1; \

@@ -104,19 +104,4 @@ foreach {kind scene delay query} [list \
   puts [format "  %-52s %-10s %8.3f  %s" $kind $scene $slack $endpoint]
 }
 
-# The core reset is asserted at a clk edge by its synchronizer, and its
-# clears then change the selects and gate enables through logic. The timer
-# follows no path through a clear pin unless told to, so these paths are
-# reported apart, from the synchronizer's last stage.
-set sta_preset_clear_arcs_enabled 1
-set reset_start [get_pins -of_objects [get_cells u_core_reset.stage2*] -filter "name == CLK"]
-set macro_selects [get_pins -of_objects $macros -filter "name =~ csb*"]
-puts ""
-puts "Core reset assertion through the clear pins, setup (ns)"
-foreach {kind query} [list \
-    "to clock gate enables" [list -to $gate_enables] \
-    "to macro chip selects" [list -to $macro_selects]] {
-  lassign [worst_path func_slow max -from $reset_start {*}$query] slack endpoint
-  puts [format "  %-52s %-10s %8.3f  %s" $kind func_slow $slack $endpoint]
-}
-set sta_preset_clear_arcs_enabled 0
+# The core reset's assertion is timed by check_reset_timing.tcl
