@@ -117,7 +117,10 @@ The register port uses a four-phase handshake on ``rclk``:
 3. The host drops ``reg_req``.
 4. The block drops ``reg_ack``.
 
-The host raises ``reg_req`` again only after ``reg_ack`` is 0. An access
+The host raises ``reg_req`` again only after ``reg_ack`` is 0. The request
+level that crosses to the core falls at the ``rclk`` edge at which
+``reg_ack`` rises, so a core reset while ``reg_ack`` is 1 finds no request
+pending when it ends. An access
 takes about ten ``rclk`` cycles. The block takes a new request only while
 ``reg_ack`` and its synchronized copy of the core's acknowledge are both 0,
 so a stale acknowledge from before either reset is never taken for a new

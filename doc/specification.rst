@@ -80,12 +80,14 @@ Rest of the core domain         4                   4
 Register-port domain            2 (clear)           3
 ==============================  ==================  ====================
 
-The clock gates of the lane accumulators and of the tracker's best cost
-pass the clock while the reset is asserted, because their flops clear only
-when clocked. Their enables take the synchronized reset as a term of their
-own, which is timed at the gate like the rest of the enable. Every other
-gated group holds data without a reset value, and its gate stays closed in
-reset.
+Eleven clock gates, one for each lane's accumulator and one for the
+tracker's best cost, pass the clock while the reset is asserted, because
+their flops clear only when clocked. Each enable takes the synchronized
+reset as a term of its own, which is timed at the gate like the rest of the
+enable. Every other gated group holds data without a reset value, so its
+gate needs no reset term. The result FIFO's output register is one of them:
+``res_valid`` stands on an ungated flop, and the gate, enabled when the port
+is empty or its word is taken, serves the data flops alone.
 
 The register-port domain keeps a two-stage synchronizer and asynchronous
 clears, released synchronously. Its flops drive the register port and the
@@ -95,7 +97,7 @@ In test mode both synchronizers are bypassed and each pin drives its
 domain's resets directly.
 
 The synchronized core reset is a data net with a fanout of about 330 flops
-and two gate enables across the die. Its budget is the cycle less the
+and eleven gate enables across the die. Its budget is the cycle less the
 synchronizer's clock-to-output, the reset gate in front of each flop and
 that flop's setup, about 10 ns at the slow corner. It is buffered by the
 timing repair of the flow like any other net.
@@ -606,7 +608,7 @@ AOI21, OAI21    a21oi_2,    1, 1   a gated term with an override
 MUX2            mux2_2      1      select, hold or bypass of a register input
 XOR2            xor2_2      1      equality and bit compare
 Buffer          buf_4       1      a long or heavily loaded rewired net
-Scan flop       sdfrtp_2    1      a new state bit with the core reset
+Scan flop       sdfrtp_2    1      a new state bit
 Tie cell        conb_1      1      the constants of the cluster
 ==============  ==========  =====  ==========================================
 
@@ -633,6 +635,11 @@ The clusters are placed as fixed cells at the floorplan stage, before global
 placement, so every netlist that sign-off and the tests read holds them.
 Each spare input is tied through the cluster's tie cell, the flop's reset to
 its high output and every other input to its low output. Outputs are open.
+A spare flop that a later change puts in the fan-in of a macro input, a
+gate enable or a port handshake keeps its clear tied high and takes the
+synchronized core reset through its data input, by a spare gate of the same
+cluster or within reach of it (section 2.2). The edit script stops where no
+such gate is within reach.
 The spare flop is clocked from the core clock, so the clock tree hangs it on
 a nearby leaf, and it has a timed data pin like any other. Spares are named
 ``spare_*``, belong to no scan chain and are counted apart from the
