@@ -193,6 +193,50 @@ $(eval $(call metal_revision,metal,METAL))
 $(eval $(call metal_revision,eco-metal,ECO_METAL))
 
 # ----------------------------------------------------------------------------
+# Gate enable trial
+# ----------------------------------------------------------------------------
+# A scratch revision of a finished base whose one edit takes the enable of
+# TRIAL_GATE through a spare nor2 and inverter of the nearest cluster, the
+# second input on its low tie, so the logic stays the base's. Sign-off's
+# slack check then times the gating check at the gate through the new
+# wiring. The base is only read, and never rebuilt from here.
+TRIAL_GATE       ?= u_tracker.u_best_gate.u_cell
+GATE_TRIAL_BASE  ?= build/innsbruck_me
+GATE_TRIAL_OUT   ?= build/innsbruck_me_gate_trial
+GATE_TRIAL_BUILD  = $(GATE_TRIAL_BASE)
+GATE_TRIAL_RTL    = $(RTL)
+GATE_TRIAL_BASE_FINAL =
+GATE_TRIAL_EDIT_LIST  = $(GATE_TRIAL_OUT)/trial/edits.json
+
+$(eval $(call metal_revision,gate-trial,GATE_TRIAL))
+
+$(GATE_TRIAL_OUT)/trial/inputs.sha256: $(SRAM_LIBS) FORCE
+	$(call write_stamp,$(GATE_TRIAL_BASE)/final/final.v $(GATE_TRIAL_BASE)/final/final.def \
+	  flow/metal_trial.py flow/metal_patch.py flow/eco_patch.py $(METAL_LIBS),$(TRIAL_GATE))
+
+$(GATE_TRIAL_EDIT_LIST): $(GATE_TRIAL_OUT)/trial/inputs.sha256
+	python3 flow/metal_trial.py --base $(GATE_TRIAL_BASE)/final/final.v \
+	  --base-def $(GATE_TRIAL_BASE)/final/final.def --liberty $(METAL_LIBS) --gate $(TRIAL_GATE) --out $@
+
+$(GATE_TRIAL_OUT)/metal/edits.sha256: $(GATE_TRIAL_EDIT_LIST)
+
+# Sign-off's slack check on the trial, then its rows for the gate's enable
+# in each mode and corner, of which there must be some
+GATE_TRIAL_SIGNOFF = build/signoff/gate-trial
+
+.PHONY: gate-trial-slack
+gate-trial-slack: $(GATE_TRIAL_OUT)/final/final.odb
+	@status=0; \
+	signoff run signoff/innsbruck_me.toml -D build=$(GATE_TRIAL_OUT) --only slack \
+	  -j $(METAL_THREADS) --out $(GATE_TRIAL_SIGNOFF) || status=1; \
+	awk -F'\t' -v pin='$(TRIAL_GATE)/GATE' \
+	  '$$1 == "slack" && $$6 == pin { count = split(FILENAME, part, "/"); rows++; \
+	     printf "%-22s %-6s %10.3f ns from %s\n", part[count - 2] "/" part[count - 1], $$3, $$5, $$7 } \
+	   END { if (!rows) { print "FAIL: no slack row for " pin; exit 1 } }' \
+	  $(GATE_TRIAL_SIGNOFF)/timing/*/*/sta.tsv || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
 # As for the change order: final.v against the fixed RTL, with the scan_out
