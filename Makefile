@@ -106,7 +106,7 @@ sw-check:
 	$(MAKE) -B sw
 	git diff --exit-code -- $(SW_HEX)
 
-# Edit lists of metal-only changes on small netlists, three of which must fail
+# Edit lists of metal-only changes on small netlists, five of which must stop
 .PHONY: metal-cases
 metal-cases:
 	python3 tests/metal/run_cases.py --liberty $(SLOW_LIB) --out build/metal-cases

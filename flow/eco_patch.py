@@ -19,6 +19,7 @@ class Cell:
         self.direction = {}
         self.function = {}
         self.clock_pins = set()
+        self.enable_pins = set()
         self.state_pins = set()
         self.sequential = False
         self.clock_gate = False
@@ -87,6 +88,8 @@ def attribute_group(cell, stack, cell_depth, key, value):
             cell.function[argument] = value
         elif key == "clock" and value == "true":
             cell.clock_pins.add(argument)
+        elif key == "clock_gate_enable_pin" and value == "true":
+            cell.enable_pins.add(argument)
     elif depth == cell_depth + 1 and group in ("ff", "latch", "statetable"):
         if key in ("clocked_on", "enable", "clocked_on_also"):
             cell.clock_pins.update(re.findall(r"[A-Za-z_]\w*", value))

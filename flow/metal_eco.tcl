@@ -149,6 +149,10 @@ proc apply_edits {} {
         error "$name/$pin is not on a tie net of its cluster"
       }
       set net [find_net $net_name]
+      # A tied reset that stays on its tie keeps its wire
+      if {$old eq $net} {
+        continue
+      }
       move_pin $iterm $net
       lappend touched $old $net
     }

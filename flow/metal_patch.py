@@ -3,6 +3,7 @@
 # ============================================================================
 
 import argparse
+import fnmatch
 import itertools
 import json
 import math
@@ -702,9 +703,10 @@ class MetalPatch:
         strength = re.search(r"_(\d+)$", master)
         return bool(strength) and int(strength.group(1)) <= 1
 
-    def implementations(self, value, care, window, avoid, most):
-        """Implementations with the fewest cells, up to most cells."""
-        least = self.args.min_cells
+    def implementations(self, value, care, window, avoid, most, least=None):
+        """Implementations with the fewest cells, from least up to most cells."""
+        if least is None:
+            least = self.args.min_cells
         ones = self.base.ones
         if least < 1:
             for entry in window:
@@ -816,14 +818,66 @@ class MetalPatch:
         if domain is None or domain[2]:
             raise SystemExit("clock of new register %s is not traced to a port" % name)
         value = eco.value.get(instance.pins.get("D"), 0)
-        window = self.window(self.support([instance.pins.get("D")]) or support, [], set())
-        count, found = self.implementations(value, base.ones, window, set(), self.args.max_cells)
-        if not found:
-            raise SystemExit("no implementation of D of new register %s" % name)
         reset = instance.pins.get("RESET_B")
+        endpoints = self.reset_endpoints(name) if reset else []
+        eco_nets = self.support([instance.pins.get("D")]) or support
+        local = []
+
+        # Reset in the data path, from the reset net whose driver is
+        # nearest the drivers of D's inputs. D itself may already stand in
+        # the base, where the gate takes it.
+        if endpoints:
+            eco_nets = [instance.pins.get("D")] + eco_nets
+            nets = [net for net in self.by_signature.get(eco.value.get(reset), []) if not is_spare(net)]
+            if not nets:
+                raise SystemExit("new register %s reaches %s, and its reset %s has no net in the base" %
+                                 (name, endpoints[0], reset))
+            anchors = [self.net_place(self.root(self.by_signature.get(eco.value.get(net), [])) or "")
+                       for net in eco_nets]
+            anchors = [point for point in anchors if point]
+            reset_net = self.root(nets)
+            if anchors:
+                middle = (sum(point[0] for point in anchors) / len(anchors),
+                          sum(point[1] for point in anchors) / len(anchors))
+                placed = [(math.hypot(point[0] - middle[0], point[1] - middle[1]), net)
+                          for net, point in ((net, self.net_place(net)) for net in nets) if point]
+                if placed:
+                    reset_net = min(placed)[1]
+            value &= eco.value.get(reset)
+            local = [reset_net]
+            self.log("new register %s reaches %s%s: RESET_B tied high, reset %s into D" %
+                     (name, endpoints[0], " and %d more" % (len(endpoints) - 1) if len(endpoints) > 1 else "",
+                      reset_net))
+        window = self.window(eco_nets, local, set())
+        least = 1 if endpoints else self.args.min_cells
+        count, found = self.implementations(value, base.ones, window, set(), self.args.max_cells, least)
+        if not found:
+            raise SystemExit("no implementation of D of new register %s%s" %
+                             (name, " with its reset in a spare gate" if endpoints else ""))
         self.log("new register %s (%s), clock %s, D by %d cells" % (name, instance.master, domain[0], count))
         return {"name": name, "domain": domain, "d": found, "d_cells": count,
-                "reset": eco.value.get(reset) if reset else None}
+                "reset": eco.value.get(reset) if reset else None,
+                "eco_reset": reset, "endpoints": endpoints}
+
+    def reset_endpoints(self, name):
+        """Macro inputs, gate enables and output ports that a register of
+        the new netlist reaches through combinational cells."""
+        eco = self.eco
+        ports = defaultdict(list)
+        for port, net in eco.output_ports.items():
+            if not any(fnmatch.fnmatchcase(port, pattern) for pattern in self.args.skip_ports):
+                ports[net].append(port)
+        instance = eco.netlist.instances[name]
+        found = []
+        for net in sorted(eco.fanout_nets([net for pin, net in outputs_of(eco, instance)])):
+            found += ["port %s" % port for port in ports.get(net, [])]
+            for load, pin in eco.loads.get(net, []):
+                cell = eco.cells[eco.netlist.instances[load].master]
+                if eco.kinds[load] == "macro" and pin_base(pin) not in cell.clock_pins:
+                    found.append("%s/%s" % (load, pin))
+                elif cell.clock_gate and pin in cell.enable_pins:
+                    found.append("%s/%s" % (load, pin))
+        return sorted(set(found))
 
     # ------------------------------------------------------------------
     # Spare instances
@@ -833,63 +887,81 @@ class MetalPatch:
         picked = None
         nearest = None
         self.reach_message = "no spare cluster holds the cells of any implementation"
-        for count, rewires, net, sinks, cells, care in options:
-            d_choices = [register["d"][0] for register in self.registers]
-            kinds = [gate.kind for gate, assignment in cells if gate != "source"]
-            if cells and cells[0][0] == "source" and cells[0][1][0] == "const":
-                kinds.append("tie")
-            for register, d_cells in zip(self.registers, d_choices):
-                kinds += [gate.kind for gate, assignment in d_cells if gate != "source"]
-                kinds.append("dff")
-            pins = [self.places.get(name) for name, pin in sinks]
-            for gate, assignment in cells:
-                if gate == "source":
-                    if assignment[0] == "net":
-                        pins.append(self.net_place(assignment[1]))
-                    continue
-                for entry in assignment.values():
-                    if entry[0] == "net":
-                        pins.append(self.net_place(entry[1]))
-            for d_cells in d_choices:
-                for gate, assignment in d_cells:
-                    entries = [assignment] if gate == "source" else assignment.values()
-                    for entry in entries:
+        # The first implementation of each register's D, then the others
+        # while no cluster within reach holds the cells
+        firsts = [register["d"][0] for register in self.registers]
+        others = itertools.product(*[register["d"][:8] for register in self.registers])
+        alternatives = [firsts] + [list(combo) for combo in itertools.islice(others, 1, 64)]
+        for d_choices in alternatives:
+            for count, rewires, net, sinks, cells, care in options:
+                kinds = [gate.kind for gate, assignment in cells if gate != "source"]
+                if cells and cells[0][0] == "source" and cells[0][1][0] == "const":
+                    kinds.append("tie")
+                for register, d_cells in zip(self.registers, d_choices):
+                    kinds += [gate.kind for gate, assignment in d_cells if gate != "source"]
+                    kinds.append("dff")
+                pins = [self.places.get(name) for name, pin in sinks]
+                for gate, assignment in cells:
+                    if gate == "source":
+                        if assignment[0] == "net":
+                            pins.append(self.net_place(assignment[1]))
+                        continue
+                    for entry in assignment.values():
                         if entry[0] == "net":
                             pins.append(self.net_place(entry[1]))
-            known = [point for point in pins if point]
-            centroid = None
-            if known:
-                centroid = (sum(point[0] for point in known) / len(known),
-                            sum(point[1] for point in known) / len(known))
-            cluster, distance, hub = self.nearest_cluster(kinds, centroid)
+                for d_cells in d_choices:
+                    for gate, assignment in d_cells:
+                        entries = [assignment] if gate == "source" else assignment.values()
+                        for entry in entries:
+                            if entry[0] == "net":
+                                pins.append(self.net_place(entry[1]))
+                known = [point for point in pins if point]
+                centroid = None
+                if known:
+                    centroid = (sum(point[0] for point in known) / len(known),
+                                sum(point[1] for point in known) / len(known))
+                cluster, distance, hub = self.nearest_cluster(kinds, centroid)
 
-            # New wire: a star from the spares, or from the existing driver,
-            # to every pin
-            wire = 0.0
-            if len(known) == len(pins) and known:
-                hub = hub or centroid
-                if cells and cells[0][0] == "source" and cells[0][1][0] == "net" and count == 0:
-                    hub = self.net_place(cells[0][1][1]) or centroid
-                wire = sum(abs(point[0] - hub[0]) + abs(point[1] - hub[1]) for point in known)
+                # New wire: a star from the spares, or from the existing driver,
+                # to every pin
+                wire = 0.0
+                if len(known) == len(pins) and known:
+                    hub = hub or centroid
+                    if cells and cells[0][0] == "source" and cells[0][1][0] == "net" and count == 0:
+                        hub = self.net_place(cells[0][1][1]) or centroid
+                    wire = sum(abs(point[0] - hub[0]) + abs(point[1] - hub[1]) for point in known)
 
-            # Each step of a kind's rank, and each tied input, weighs as
-            # 25 um of wire, so that a plain kind wins within a cluster
-            plainness = sum(KIND_RANK.get(kind, 5) for kind in kinds)
-            for gate, assignment in cells:
-                if gate != "source":
-                    plainness += sum(1 for entry in assignment.values() if entry[0] == "const")
-            key = (count, wire + 25.0 * plainness, rewires,
-                   distance if distance is not None else 0.0, wire)
-            if not self.abstract and kinds:
-                if cluster is None:
-                    continue
-                if distance > self.args.reach:
-                    if nearest is None or distance < nearest[1]:
-                        nearest = (cluster, distance, kinds)
-                    continue
-            if picked is None or key < picked[0]:
-                picked = (key, net, sinks, cells, kinds, centroid, cluster, distance, d_choices, care)
+                # Each step of a kind's rank, and each tied input, weighs as
+                # 25 um of wire, so that a plain kind wins within a cluster
+                plainness = sum(KIND_RANK.get(kind, 5) for kind in kinds)
+                for gate, assignment in cells:
+                    if gate != "source":
+                        plainness += sum(1 for entry in assignment.values() if entry[0] == "const")
+                key = (count, wire + 25.0 * plainness, rewires,
+                       distance if distance is not None else 0.0, wire)
+                if not self.abstract and kinds:
+                    if cluster is None:
+                        continue
+                    if distance > self.args.reach:
+                        if nearest is None or distance < nearest[1]:
+                            nearest = (cluster, distance, kinds)
+                        continue
+                if picked is None or key < picked[0]:
+                    picked = (key, net, sinks, cells, kinds, centroid, cluster, distance, d_choices, care)
+            if picked is not None:
+                break
         if picked is None:
+            synchronous = [register for register in self.registers if register["endpoints"]]
+            if synchronous and not self.abstract:
+                register = synchronous[0]
+                beyond = ""
+                if nearest is not None:
+                    beyond = "; nearest cluster holding %s is spare_%d at %.1f um" % (
+                        " ".join(nearest[2]), nearest[0], nearest[1])
+                raise SystemExit("new register %s reaches %s, so its reset goes into D through a spare gate, "
+                                 "and no spare cluster within the reach of %.1f um holds that gate with the "
+                                 "other cells of the edit%s" %
+                                 (register["name"], register["endpoints"][0], self.args.reach, beyond))
             if nearest is not None:
                 raise SystemExit("nearest cluster holding %s is spare_%d at %.1f um from the pins, "
                                  "beyond the reach of %.1f um" %
@@ -1027,8 +1099,12 @@ class MetalPatch:
             connect["CLK"] = base.netlist.instances[flops[0][1]].pins["CLK"]
             connect["RESET_B"] = "1'b1"
 
-        # Reset from the nearest flop whose reset matches
-        if register["reset"] is not None:
+        # Reset from the nearest flop whose reset matches, or tied off where
+        # D takes it
+        if register["endpoints"]:
+            connect["RESET_B"] = self.constant_net(1)
+            self.log("  RESET_B of %s on %s, its reset in D" % (name, connect["RESET_B"]))
+        elif register["reset"] is not None:
             for distance, other in flops:
                 net = base.netlist.instances[other].pins.get("RESET_B")
                 if net and base.value.get(net) == register["reset"]:
@@ -1165,6 +1241,8 @@ def check(patch, design, eco, patterns, constants, log):
     ours = compared_pins(design, patch.args.skip_ports)
     theirs = functional_points(eco, patch.args.skip_ports)
     names = patch.register_names
+    synchronous = {register["name"]: register["eco_reset"] for register in patch.registers
+                   if register["endpoints"]}
     wrong = []
     positions = 0
     for key, net in sorted(theirs.items()):
@@ -1172,7 +1250,13 @@ def check(patch, design, eco, patterns, constants, log):
         if mine not in ours:
             wrong.append((key, "missing"))
             continue
-        difference = design.pin_value(*mine) ^ eco.value.get(net, 0)
+        wanted = eco.value.get(net, 0)
+        # A register whose reset went into D holds its clear high
+        if key[0] in synchronous and key[1] == "RESET_B":
+            wanted = eco.ones
+        elif key[0] in synchronous and key[1] == "D":
+            wanted &= eco.value.get(synchronous[key[0]], 0)
+        difference = design.pin_value(*mine) ^ wanted
         if difference:
             wrong.append((key, "differs in %d patterns" % bin(difference).count("1")))
             positions |= difference
@@ -1403,6 +1487,7 @@ def main():
         "clusters": [None if item.cluster is None else "spare_%d" % item.cluster for item in points],
         "distances_um": [None if item.distance is None else round(item.distance, 2) for item in points],
         "reach_um": args.reach,
+        "reset_in_d": [register["name"] for register in patch.registers if register["endpoints"]],
         "patterns_checked": args.rounds * patterns.WORD * args.words,
         "seconds": round(time.time() - started, 1),
     }

@@ -154,8 +154,12 @@ Known weaknesses, found by the bench, the reviews or by reading:
   simulation of two netlists; the equivalence proof of each routed netlist,
   not the edit list, establishes it. The fix's script takes at most three
   substitution points of at most two spare cells each, and stops on a new
-  register that sets to 1 or sits behind a clock gate. Its spare-flop path
-  has run only on small netlists (`make metal-cases`).
+  register that sets to 1 or sits behind a clock gate. A new register with
+  a reset whose output reaches a macro input, a gate enable or an output
+  port gets its spare flop's clear tied high and the reset in front of D
+  through a spare gate of the same cluster, and the script stops where no
+  cluster within its reach holds one. Its spare-flop path has run only on
+  small netlists (`make metal-cases`).
 * The finer grid of spare clusters follows the module boxes of release
   1.1's placement; the datapath block holds 41 clusters (0.9 points of its
   density), which the review (SC-6) asked to thin, and which sign-off
@@ -224,6 +228,8 @@ base), `eco-check-bad` (the same check on damaged copies, which must fail),
 `metal-edits`, `metal-gds`, `metal-equiv`, `metal-check` (held nets, fill,
 macros and grid against the start), `metal-check-bad`, `metal-timing`,
 `metal-signoff` and the same with `eco-metal-` for the change order,
+`gate-trial-slack` (the best-cost gate's enable through two spares on a
+finished base, and sign-off's slack at the gate),
 `status-bench`, `status-mutants`, `metal-cases`, `check-floorplan-bad` and
 `scan-shift-bad`, the clock-gating checks `power-intent` (each macro port
 clocked in exactly the cycles of its chip select, seven banks a read, each
