@@ -185,6 +185,7 @@ signoff-base: gds equiv power-sources-update
 	$(MAKE) power-intent-bad || status=1; \
 	$(MAKE) power-mutants || status=1; \
 	$(MAKE) power-report || status=1; \
+	$(MAKE) gate-trial-slack || status=1; \
 	exit $$status
 
 # The STATUS fix on each revision: the fixed revision's layout, its
