@@ -45,11 +45,13 @@ passed=0; \
 if [ $$rc -eq 0 ] && [ "$$verdict" = "BENCH PASS" ] && ! grep -q '^BENCH FAIL' $(4); then passed=1; fi
 endef
 
-# $(call power_summary,LOG) prints the monitors' totals of one run
+# $(call power_summary,LOG) sets the monitors' totals of one run
 define power_summary
 cycles=$$(sed -n 's/^power intent: \([0-9]*\) cycles checked/\1/p' $(1)); \
 reads=$$(sed -n 's/^power intent: reference reads \([0-9]*\) checked.*/\1/p' $(1)); \
-wrong=$$(awk '/^power intent: (port|gate) / { total += $$NF } END { print total + 0 }' $(1))
+resets=$$(sed -n 's/^power intent: reset cycles \([0-9]*\) checked.*/\1/p' $(1)); \
+wrong=$$(awk '/^power intent: (port|gate) / { total += $$NF } END { print total + 0 }' $(1)); \
+port_wrong=$$(awk '/^power intent: port / { total += $$NF } END { print total + 0 }' $(1))
 endef
 
 # ----------------------------------------------------------------------------
@@ -62,7 +64,7 @@ $(POWER_DIR)/intent/%.txt: $(POWER_INTENT_BENCH) $(POWER_PROGRAMS) FORCE
 	@$(call power_sim,power_intent_tb,$(call power_rtl,$(POWER_RTL_DIR)) $(POWER_INTENT_BENCH),+test=$*,$(@:.txt=.log)); \
 	$(call power_summary,$(@:.txt=.log)); \
 	if [ $$passed -eq 1 ]; then \
-	  echo "power-intent $*: PASS, $$cycles cycles, $$reads reference reads, 0 wrong pulses" > $@; \
+	  echo "power-intent $*: PASS, $$cycles cycles, $$resets in reset, $$reads reference reads, 0 wrong pulses" > $@; \
 	else \
 	  echo "power-intent $*: FAIL, exit $$rc, $$verdict, $${wrong:-no} wrong pulses, log in $(@:.txt=.log)"; \
 	  grep -m 8 'power intent: ERROR' $(@:.txt=.log); \
@@ -76,7 +78,8 @@ power-intent: $(POWER_TESTS:%=$(POWER_DIR)/intent/%.txt)
 	  > $(POWER_DIR)/intent/workload_pulses.txt
 	@echo "power-intent: PASS on $(words $(POWER_TESTS)) runs, pulses of the workload in $(POWER_DIR)/intent/workload_pulses.txt"
 
-# The macro port checks alone on release 1.2 must fail
+# The macro port checks alone on release 1.2 must fail, on wrong pulses at
+# the ports
 POWER_OLD_DIR := $(POWER_DIR)/release-1.2
 
 .PHONY: power-intent-bad
@@ -85,10 +88,10 @@ power-intent-bad: $(POWER_INTENT_BENCH)
 	@git archive $(POWER_OLD_COMMIT) rtl | tar -x -C $(POWER_OLD_DIR)
 	@$(call power_sim,power_intent_tb,$(call power_rtl,$(POWER_OLD_DIR)/rtl) $(POWER_INTENT_BENCH),+test=workload,$(POWER_OLD_DIR)/workload.log,-DPOWER_PORTS_ONLY); \
 	$(call power_summary,$(POWER_OLD_DIR)/workload.log); \
-	if [ $$passed -eq 1 ] || [ -z "$$cycles" ]; then \
-	  echo "power-intent-bad: FAIL, the port checks did not fail on release 1.2 ($$verdict)"; exit 1; \
+	if [ $$passed -eq 1 ] || [ -z "$$cycles" ] || [ $$port_wrong -eq 0 ]; then \
+	  echo "power-intent-bad: FAIL, the port checks did not fail on release 1.2 ($$verdict, $$port_wrong wrong pulses at the ports)"; exit 1; \
 	fi; \
-	echo "power-intent-bad: PASS, release 1.2 failed with $$wrong wrong pulses in $$cycles cycles ($$verdict)"
+	echo "power-intent-bad: PASS, release 1.2 failed with $$port_wrong wrong pulses at the ports in $$cycles cycles ($$verdict)"
 
 # ----------------------------------------------------------------------------
 # Fill, register and reset cases

@@ -70,6 +70,26 @@ scan-shift-bad: $(SCAN_NETLIST)
 	  echo "scan-shift-bad: PASS, the shift failed as it must"; \
 	fi
 
+# Leaving test mode with scan_en at 1 keeps every flop on its scan input,
+# so the reset clears no select, and a select flop left at a shifted 1
+# writes its macro once test_mode falls. The shift must fail on that write.
+SCAN_EXIT_BAD_DIR := $(SIM_DIR)/scan_exit_bad
+
+.PHONY: scan-shift-exit-bad
+scan-shift-exit-bad: $(SCAN_NETLIST)
+	@mkdir -p $(SCAN_EXIT_BAD_DIR)
+	@rc=0; \
+	$(SIMULATE) $(SIM_OPTIONS) $(SIM_MODELS) $(SCAN_NETLIST) $(SCAN_BENCH) --top scan_shift_tb \
+	  +flops=$(SCAN_FLOPS) +exit_scan_en=1 > $(SCAN_EXIT_BAD_DIR)/scan_shift.log 2>&1 || rc=$$?; \
+	verdict=$$(grep -oE '(PASS|FAIL):.*' $(SCAN_EXIT_BAD_DIR)/scan_shift.log | tail -n 1); \
+	written=$$(sed -n 's/^FAIL exit: \([0-9]*\) macro port edges.*/\1/p' $(SCAN_EXIT_BAD_DIR)/scan_shift.log); \
+	if [ $$rc -eq 0 ] || [ "$${verdict%%:*}" != FAIL ] || [ -z "$$written" ]; then \
+	  echo "scan-shift-exit-bad: FAIL, leaving test mode with scan_en at 1 wrote no macro (exit $$rc, $${verdict:-no verdict}), log in $(SCAN_EXIT_BAD_DIR)/scan_shift.log"; \
+	  exit 1; \
+	fi; \
+	grep -m 3 'written during the test mode exit' $(SCAN_EXIT_BAD_DIR)/scan_shift.log; \
+	echo "scan-shift-exit-bad: PASS, the exit with scan_en at 1 wrote macros at $$written port edges and failed as it must"
+
 # ----------------------------------------------------------------------------
 # Reset from X
 # ----------------------------------------------------------------------------
