@@ -136,6 +136,7 @@ include eco/eco.mk
 include eco/metal.mk
 include tools/status.mk
 include tools/power_tests.mk
+include tools/reset_tests.mk
 include tools/eco.mk
 include tools/metal.mk
 include tools/reset_check.mk
@@ -180,8 +181,11 @@ signoff-base: gds equiv power-sources-update
 	$(MAKE) skew-report || status=1; \
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) scan-shift-bad || status=1; \
+	$(MAKE) scan-shift-exit-bad || status=1; \
 	$(MAKE) reset-x || status=1; \
 	$(MAKE) power-intent pr-tests || status=1; \
+	$(MAKE) reset-tests || status=1; \
+	$(MAKE) reset-mutants || status=1; \
 	$(MAKE) power-intent-bad || status=1; \
 	$(MAKE) power-mutants || status=1; \
 	$(MAKE) power-report || status=1; \

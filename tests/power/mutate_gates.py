@@ -45,8 +45,8 @@ GATES = {
 # Bad inputs of the fill, register and reset cases: file, text, new text
 # and the case run that must fail
 CASES = {
-    "fill_ready_late": ("me_fill.sv", "fill_ready  <= ~(entry_valid_next[0] & entry_valid_next[1]);",
-                        "fill_ready  <= ~(entry_valid[0] & entry_valid[1]);", "fill_busy"),
+    "fill_ready_late": ("me_fill.sv", "fill_ready <= ~(entry_valid_next[0] & entry_valid_next[1]);",
+                        "fill_ready <= ~(entry_valid[0] & entry_valid[1]);", "fill_busy"),
     "param0_kept":     ("me_regs.sv", "param0 <= 32'd0;", "param0 <= param0;", "reg_reset"),
     "fill_kept":       ("me_fill.sv", "entry_valid   <= 2'b00;",
                         "entry_valid   <= (^entry_valid === 1'bx) ? 2'b00 : entry_valid;", "ref_reset"),

@@ -81,10 +81,12 @@ module power_cases_tb;
   // --------------------------------------------------------------------------
   // Core reset tracking
   // --------------------------------------------------------------------------
-  // The domain is cleared by the third edge after the pin falls and takes
-  // part again from the third edge after it rises
+  // The buffers are cleared at the fourth edge from the one at which the
+  // pin is first sampled low, also when the pin has risen by then, and the
+  // domain takes part again from the third edge after it rises
   int unsigned low_edges;
   int unsigned high_edges;
+  int unsigned reset_edges;
   bit          domain_live;
 
   // Port levels ahead of each rising edge, with the domain state before it
@@ -111,6 +113,11 @@ module power_cases_tb;
     end else begin
       high_edges++;
       low_edges = 0;
+    end
+    if (low_edges == 1) begin
+      reset_edges = 1;
+    end else if (reset_edges > 0 && reset_edges < 8) begin
+      reset_edges++;
     end
     domain_live = (rst_n === 1'b1 && high_edges >= 3);
   end
@@ -297,7 +304,7 @@ module power_cases_tb;
       fill_accept_count++;
     end
 
-    if (low_edges == 3) begin
+    if (reset_edges == 4) begin
       while (fill_ledger.size() > 0) begin
         fill_discarded.push_back(fill_ledger.pop_front());
       end
@@ -694,11 +701,12 @@ module power_cases_tb;
         end
       end
 
-      // A word is in memory three cycles after its transfer, and the domain
-      // is cleared after the second edge of the reset. The DMA sends the
-      // discarded words again.
+      // A word is in memory three cycles after its transfer, and a write
+      // is still performed at the fourth edge of the reset, so only words
+      // taken after its first edge can be lost. The DMA sends the discarded
+      // words again.
       foreach (fill_discarded[index]) begin
-        if (fill_discarded[index].cycle + 2 <= reset_edge) begin
+        if (fill_discarded[index].cycle <= reset_edge) begin
           fail($sformatf("trial %0d: word 0x%03h taken at cycle %0d, reset at %0d, was not written",
                          trial, fill_discarded[index].addr, fill_discarded[index].cycle, reset_edge));
         end
@@ -1464,6 +1472,7 @@ module power_cases_tb;
     checks            = 0;
     cycle             = 0;
     low_edges         = 0;
+    reset_edges       = 0;
     high_edges        = 0;
     domain_live       = 1'b0;
     random_state      = 32'h2545_F491;

@@ -6,12 +6,17 @@
 
 `define DESIGN tb.dut
 
+// The locked bench unless another one is named
+`ifndef POWER_WRAPPED_BENCH
+`define POWER_WRAPPED_BENCH innsbruck_me_tb
+`endif
+
 module power_intent_tb;
 
   import me_pkg::*;
 
-  // The locked bench runs unchanged and picks its test from +test
-  innsbruck_me_tb tb ();
+  // The bench runs unchanged and picks its test from +test
+  `POWER_WRAPPED_BENCH tb ();
 
   // --------------------------------------------------------------------------
   // Monitors
@@ -57,14 +62,27 @@ module power_intent_tb;
   int unsigned read_checks;
   int unsigned read_errors;
   int unsigned gate_errors;
+  int unsigned reset_cycles;
+  int unsigned reset_errors;
 
-  assign clk = tb.clk;
+  // Groups that load in reset, and the result output register, which
+  // loads whenever its port is empty
+  bit          monitor_reset_open [MONITORS];
 
-  // Checked from the first release of the core reset to the end of the run
+  logic core_reset;
+
+  assign clk        = tb.clk;
+  assign core_reset = `DESIGN.core_rst_n === 1'b0;
+
+  // Checked from the edge after the one at which the first core reset took
+  // effect, when every enable is known, to the end of the run. The flag is
+  // set after the falling edge so that the pulses of that edge go unjudged.
   initial begin
     live = 1'b0;
-    wait (`DESIGN.core_rst_n === 1'b1);
+    wait (core_reset);
+    @(posedge clk);
     @(negedge clk);
+    #1;
     live = 1'b1;
   end
 
@@ -137,9 +155,12 @@ module power_intent_tb;
   // Reference reads
   // --------------------------------------------------------------------------
   // An operation seen in S3 read its row two edges earlier. Reads are held
-  // for two cycles and judged when their operation reaches S3.
-  logic [7:0] read_history [3];
-  logic       run_history  [3];
+  // for two cycles and judged when their operation reaches S3. A read
+  // performed at an edge at which the core reset is in effect, or at the
+  // edge before, is performed whole while the reset empties its stages.
+  logic [7:0] read_history  [3];
+  logic       run_history   [3];
+  logic       reset_history [3];
 
   always @(posedge clk) begin
     logic [7:0] expected;
@@ -149,6 +170,9 @@ module power_intent_tb;
     run_history[2]  = run_history[1];
     run_history[1]  = run_history[0];
     run_history[0]  = (run === 1'b1);
+    reset_history[2] = reset_history[1];
+    reset_history[1] = reset_history[0];
+    reset_history[0] = core_reset;
     if (live) begin
       if (s3_valid === 1'b1) begin
         read_checks++;
@@ -160,7 +184,7 @@ module power_intent_tb;
                      s3_offset, read_history[2], expected, $time);
           end
         end
-      end else if (read_history[2] != 8'h00 && run_history[1]) begin
+      end else if (read_history[2] != 8'h00 && run_history[1] && !reset_history[1] && !reset_history[2]) begin
         read_errors++;
         if (read_errors <= REPORT_LIMIT) begin
           $display("power intent: ERROR, banks %08b read with no operation behind them (%0t)",
@@ -239,15 +263,16 @@ module power_intent_tb;
     end
   end
 
-  // The best cost is restored while halted and by me.best, and replaced by
-  // a strictly lower minimum
+  // The best cost is restored while halted, by me.best and by the reset,
+  // and replaced by a strictly lower minimum
   assign monitor_clock[COMMIT]  = `DESIGN.u_tracker.u_commit_gate.gclk;
   assign monitor_want[COMMIT]   = commit_row;
   assign monitor_clock[MINIMUM] = `DESIGN.u_tracker.u_min_gate.gclk;
   assign monitor_want[MINIMUM]  = commit_stage;
   assign monitor_clock[BEST]    = `DESIGN.u_tracker.u_best_gate.gclk;
   assign monitor_want[BEST]     = `DESIGN.u_tracker.run !== 1'b1 || `DESIGN.u_tracker.best_take === 1'b1
-                               || (minimum_stage && `DESIGN.u_tracker.min_cost < `DESIGN.u_tracker.best_cost);
+                               || (minimum_stage && `DESIGN.u_tracker.min_cost < `DESIGN.u_tracker.best_cost)
+                               || core_reset;
 
   // S3 loads the aligner and the current row
   assign monitor_clock[ALIGN]    = `DESIGN.u_align.u_gate.gclk;
@@ -255,11 +280,12 @@ module power_intent_tb;
   assign monitor_clock[VRF_READ] = `DESIGN.u_vrf.u_read_gate.gclk;
   assign monitor_want[VRF_READ]  = s3_valid === 1'b1;
 
-  // A capture register loads in the cycle after its own bank was read
+  // A capture register loads in the cycle after its own bank was read,
+  // unless the core reset took effect at the read
   logic [7:0] bank_read_before;
 
   always @(posedge clk) begin
-    bank_read_before <= bank_read;
+    bank_read_before <= core_reset ? 8'h00 : bank_read;
   end
 
   for (genvar bank = 0; bank < 8; bank++) begin : g_capture
@@ -273,7 +299,7 @@ module power_intent_tb;
     assign monitor_clock[LANE + 3 * lane + 1] = `DESIGN.g_lane[lane].u_lane.u_gate_s5.gclk;
     assign monitor_want[LANE + 3 * lane + 1]  = s5_valid === 1'b1;
     assign monitor_clock[LANE + 3 * lane + 2] = `DESIGN.g_lane[lane].u_lane.u_gate_s6.gclk;
-    assign monitor_want[LANE + 3 * lane + 2]  = s6_valid === 1'b1;
+    assign monitor_want[LANE + 3 * lane + 2]  = s6_valid === 1'b1 || core_reset;
   end
 
   // A register is clocked only when the write port names it
@@ -306,6 +332,11 @@ module power_intent_tb;
     for (int index = 1; index < 32; index++) begin
       monitor_name[REGISTER + index - 1] = $sformatf("u_core.u_regfile.g_register[%0d].u_gate", index);
     end
+    monitor_reset_open[OUTPUT] = 1'b1;
+    monitor_reset_open[BEST]   = 1'b1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      monitor_reset_open[LANE + 3 * lane + 2] = 1'b1;
+    end
   end
 `endif
 
@@ -322,17 +353,30 @@ module power_intent_tb;
     end
   end
 
+  // The reset state is taken at the same edge, and whether the edge before
+  // was in reset too
+  logic reset_due;
+  logic reset_held_due;
+  logic fill_ready_due;
+  logic res_valid_due;
+
   always @(posedge clk) begin
     for (int index = 0; index < MONITORS; index++) begin
       monitor_due[index] <= monitor_want[index];
     end
+    reset_held_due <= core_reset && reset_due === 1'b1;
+    reset_due      <= core_reset;
+    fill_ready_due <= tb.fill_ready;
+    res_valid_due  <= tb.res_valid;
   end
 
   initial begin
-    live_cycles = 0;
-    read_checks = 0;
-    read_errors = 0;
-    gate_errors = 0;
+    live_cycles  = 0;
+    read_checks  = 0;
+    read_errors  = 0;
+    gate_errors  = 0;
+    reset_cycles = 0;
+    reset_errors = 0;
     for (int index = 0; index < MONITORS; index++) begin
       monitor_seen[index]     = 0;
       monitor_pulses[index]   = 0;
@@ -363,6 +407,34 @@ module power_intent_tb;
   end
 
   // --------------------------------------------------------------------------
+  // Reset in effect
+  // --------------------------------------------------------------------------
+  // At every edge at which the synchronized core reset is 0 the fill and
+  // result ports offer no transfer. From the edge after the first such
+  // edge no macro port is selected and every group without a reset value
+  // keeps its gate closed. The selects and enables seen at the first edge
+  // were set before the reset took effect, and that edge performs them.
+  function automatic void reset_error(string text);
+    reset_errors++;
+    if (reset_errors <= REPORT_LIMIT) begin
+      $display("power intent: ERROR, in reset, %s (%0t)", text, $time);
+    end
+  endfunction
+
+  always @(negedge clk) begin
+    if (live && reset_due === 1'b1) begin
+      reset_cycles++;
+      for (int index = 0; index < MONITORS; index++) begin
+        if (reset_held_due && monitor_due[index] && !monitor_reset_open[index]) begin
+          reset_error($sformatf("%s %s", monitor_name[index], index < PORTS ? "selected" : "enabled"));
+        end
+      end
+      if (fill_ready_due !== 1'b0) reset_error($sformatf("fill_ready %b", fill_ready_due));
+      if (res_valid_due !== 1'b0) reset_error($sformatf("res_valid %b", res_valid_due));
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Report
   // --------------------------------------------------------------------------
   final begin
@@ -374,14 +446,16 @@ module power_intent_tb;
                monitor_expected[index], monitor_wrong[index]);
     end
     $display("power intent: reference reads %0d checked, %0d wrong", read_checks, read_errors);
-    // The workload must read the reference, other runs need not
-    passed = live_cycles > 0 && (read_checks > 0 || tb.test_name != "workload")
-          && gate_errors == 0 && read_errors == 0 && tb.error_count == 0;
+    $display("power intent: reset cycles %0d checked, %0d wrong", reset_cycles, reset_errors);
+    // The workload must read the reference, other runs need not. Every run
+    // starts in reset.
+    passed = live_cycles > 0 && reset_cycles > 0 && (read_checks > 0 || tb.test_name != "workload")
+          && gate_errors == 0 && read_errors == 0 && reset_errors == 0 && tb.error_count == 0;
     if (passed) begin
       $display("BENCH PASS");
     end else begin
-      $display("BENCH FAIL: power intent, %0d clock errors, %0d read errors, %0d bench errors",
-               gate_errors, read_errors, tb.error_count);
+      $display("BENCH FAIL: power intent, %0d clock errors, %0d read errors, %0d reset errors, %0d bench errors",
+               gate_errors, read_errors, reset_errors, tb.error_count);
     end
   end
 

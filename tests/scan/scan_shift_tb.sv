@@ -1,5 +1,5 @@
 // ============================================================================
-// scan_shift_tb.sv : scan chain flush and memory retention, netlist
+// scan_shift_tb.sv : scan chain flush, test mode exit and memories, netlist
 // ============================================================================
 
 `timescale 1ns/1ps
@@ -137,6 +137,56 @@ module scan_shift_tb;
   end
 
   // --------------------------------------------------------------------------
+  // Macro writes from the exit on
+  // --------------------------------------------------------------------------
+  // A macro writes at the falling edge of its port 0 clock when the select
+  // and write enable it took at the rising edge are 0. Either one unknown
+  // counts as a write.
+  bit exit_watch = 1'b0;
+  int exit_writes = 0;
+
+  task automatic check_write(string macro, logic csb, logic web, logic [8:0] addr);
+    if (exit_watch && csb !== 1'b1 && web !== 1'b1) begin
+      if (exit_writes < 5) begin
+        $display("FAIL at %0t: %s written during the test mode exit, csb0 %b web0 %b addr0 %h",
+                 $time, macro, csb, web, addr);
+      end
+      exit_writes++;
+    end
+  endtask
+
+  always @(negedge dut.\g_bank[0].u_bank.u_sram.u_macro .clk0)
+    check_write("bank 0", dut.\g_bank[0].u_bank.u_sram.u_macro .csb0_reg,
+                dut.\g_bank[0].u_bank.u_sram.u_macro .web0_reg, dut.\g_bank[0].u_bank.u_sram.u_macro .addr0_reg);
+  always @(negedge dut.\g_bank[1].u_bank.u_sram.u_macro .clk0)
+    check_write("bank 1", dut.\g_bank[1].u_bank.u_sram.u_macro .csb0_reg,
+                dut.\g_bank[1].u_bank.u_sram.u_macro .web0_reg, dut.\g_bank[1].u_bank.u_sram.u_macro .addr0_reg);
+  always @(negedge dut.\g_bank[2].u_bank.u_sram.u_macro .clk0)
+    check_write("bank 2", dut.\g_bank[2].u_bank.u_sram.u_macro .csb0_reg,
+                dut.\g_bank[2].u_bank.u_sram.u_macro .web0_reg, dut.\g_bank[2].u_bank.u_sram.u_macro .addr0_reg);
+  always @(negedge dut.\g_bank[3].u_bank.u_sram.u_macro .clk0)
+    check_write("bank 3", dut.\g_bank[3].u_bank.u_sram.u_macro .csb0_reg,
+                dut.\g_bank[3].u_bank.u_sram.u_macro .web0_reg, dut.\g_bank[3].u_bank.u_sram.u_macro .addr0_reg);
+  always @(negedge dut.\g_bank[4].u_bank.u_sram.u_macro .clk0)
+    check_write("bank 4", dut.\g_bank[4].u_bank.u_sram.u_macro .csb0_reg,
+                dut.\g_bank[4].u_bank.u_sram.u_macro .web0_reg, dut.\g_bank[4].u_bank.u_sram.u_macro .addr0_reg);
+  always @(negedge dut.\g_bank[5].u_bank.u_sram.u_macro .clk0)
+    check_write("bank 5", dut.\g_bank[5].u_bank.u_sram.u_macro .csb0_reg,
+                dut.\g_bank[5].u_bank.u_sram.u_macro .web0_reg, dut.\g_bank[5].u_bank.u_sram.u_macro .addr0_reg);
+  always @(negedge dut.\g_bank[6].u_bank.u_sram.u_macro .clk0)
+    check_write("bank 6", dut.\g_bank[6].u_bank.u_sram.u_macro .csb0_reg,
+                dut.\g_bank[6].u_bank.u_sram.u_macro .web0_reg, dut.\g_bank[6].u_bank.u_sram.u_macro .addr0_reg);
+  always @(negedge dut.\g_bank[7].u_bank.u_sram.u_macro .clk0)
+    check_write("bank 7", dut.\g_bank[7].u_bank.u_sram.u_macro .csb0_reg,
+                dut.\g_bank[7].u_bank.u_sram.u_macro .web0_reg, dut.\g_bank[7].u_bank.u_sram.u_macro .addr0_reg);
+  always @(negedge dut.\u_dmem.u_macro .clk0)
+    check_write("data memory", dut.\u_dmem.u_macro .csb0_reg,
+                dut.\u_dmem.u_macro .web0_reg, dut.\u_dmem.u_macro .addr0_reg);
+  always @(negedge dut.\u_imem.u_macro .clk0)
+    check_write("instruction memory", dut.\u_imem.u_macro .csb0_reg,
+                dut.\u_imem.u_macro .web0_reg, dut.\u_imem.u_macro .addr0_reg);
+
+  // --------------------------------------------------------------------------
   // Functional fill
   // --------------------------------------------------------------------------
   // Called at a falling edge, returns at the falling edge after the transfer
@@ -226,9 +276,15 @@ module scan_shift_tb;
   int expected_flops;
   int total_length;
 
+  // 1 leaves test mode with scan_en held at 1, which the exit forbids
+  bit exit_scan_en;
+
   initial begin
     if (!$value$plusargs("flops=%d", expected_flops)) begin
       $fatal(1, "FAIL: +flops=N (scan flops in the netlist) is missing");
+    end
+    if (!$value$plusargs("exit_scan_en=%d", exit_scan_en)) begin
+      exit_scan_en = 1'b0;
     end
 
     fill_valid = 1'b0;
@@ -280,21 +336,30 @@ module scan_shift_tb;
       shift_rclk_chain();
     join
 
-    // Two capture cycles, then leave test mode in reset
+    // Two capture cycles, then leave test mode in reset: both resets low
+    // with scan_en at 0 for three cycles of each clock, then test_mode
+    // falls, and the resets rise after a few functional cycles
     @(negedge clk);
     scan_en = 1'b0;
     repeat (2) @(posedge clk);
     @(negedge clk);
-    rst_n  = 1'b0;
-    rrst_n = 1'b0;
-    repeat (3) @(posedge clk);
+    exit_watch = 1'b1;
+    rst_n      = 1'b0;
+    rrst_n     = 1'b0;
+    scan_en    = exit_scan_en;
+    fork
+      repeat (3) @(posedge clk);
+      repeat (3) @(posedge rclk);
+    join
+    @(negedge clk);
     test_mode = 1'b0;
     clk_half  = 6.0;
     rclk_half = 25.0;
     repeat (5) @(posedge rclk);
     @(negedge clk);
-    rst_n  = 1'b1;
-    rrst_n = 1'b1;
+    scan_en = 1'b0;
+    rst_n   = 1'b1;
+    rrst_n  = 1'b1;
     repeat (20) @(posedge clk);
 
     // Chains
@@ -328,9 +393,14 @@ module scan_shift_tb;
       $display("FAIL: %0d clock edges with a macro selected in test mode", select_faults);
       errors++;
     end
+    if (exit_writes != 0) begin
+      $display("FAIL exit: %0d macro port edges with a write from the test mode exit on", exit_writes);
+      errors++;
+    end
 
     if (errors == 0) begin
-      $display("PASS: %0d flops in %0d chains, memories unchanged", total_length, CHAINS);
+      $display("PASS: %0d flops in %0d chains, memories unchanged, no macro written from the exit on",
+               total_length, CHAINS);
     end else begin
       $error("FAIL: %0d checks failed", errors);
     end

@@ -95,10 +95,11 @@ module reset_x_tb;
   // --------------------------------------------------------------------------
   // Sampling
   // --------------------------------------------------------------------------
-  // The synchronizers take two edges, so the outputs are checked at every
-  // falling edge from the one after the second rising edge.
+  // The core's handshake flops take the reset at the third rising edge and
+  // the register port's clears follow the second, so each domain's outputs
+  // are checked at every falling edge from the one after that edge.
   initial begin
-    repeat (2) @(posedge clk);
+    repeat (3) @(posedge clk);
     while (!released) begin
       @(negedge clk);
       check_core(released ? "after reset" : "in reset", !released);

@@ -236,7 +236,12 @@ clocked in exactly the cycles of its chip select, seven banks a read, each
 gated group clocked only when it loads, on every run of the locked bench),
 `power-intent-bad` (the same on release 1.2, which must fail), `pr-tests`
 (the directed cases of the power review), `power-mutants` (stuck gate
-enables, which must be caught), `check-select-reset` and its `-bad` copy
+enables, which must be caught), `reset-tests` (core resets at every edge of
+a fill stream and of a result run, in each kind of macro access, with the
+gated groups idle and right before an access, under the clock-gating
+monitors), `reset-mutants` (broken reset paths, which must be caught),
+`scan-shift-exit-bad` (test mode left with `scan_en` at 1, which must
+fail), `check-select-reset` and its `-bad` copy
 (no flop behind a macro select or gate enable reset from `rst_n`),
 `check-floorplan-gated-bad` and `eco-check-gated-bad` (a spare or new flop
 on a gated leaf must fail), `power-report` (sign-off's power by macro port,
