@@ -365,8 +365,8 @@ Edge        At the ports and memories
             edge 3 has left the FIFO.
 4           the rest of the core domain takes its reset. A memory access whose select
             was set before edge 4 is performed whole at edge 4, and a write either
-            completes whole there or was never started. From edge 4 every chip select
-            is inactive and the fill buffer and the result FIFO are empty.
+            completes whole there or was never started. After edge 4 no chip select
+            is active and the fill buffer and the result FIFO are empty.
 5 and on    no access and no transfer while ``rst_n`` stays low.
 ==========  ===========================================================================
 
@@ -377,7 +377,9 @@ the DMA sends again every word of the load that was under way. After ``rst_n`` r
 same way from the first edge at which it is sampled high, ``fill_ready``
 rises at edge 3 and a word offered then is taken at edge 4, the first edge
 at which the buffer runs again. The core starts only when the host sets
-RUN.
+RUN. A register request that is pending through the reset is performed at
+the sixth edge after the release at the earliest, because the core's
+request synchronizer is held clear until the third.
 
 8 Test sessions
 ===============
