@@ -398,3 +398,63 @@ macro inputs (PR-7). The same report timed the core reset's assertion
 through the clear pins and found it 1.09 ns late at the slow corner on the
 base and 1.22 ns on the change order, so PR-8 stays open in
 ``signoff/pending``. PR-10 has no covering run.
+
+6 Synchronous core reset
+========================
+
+Release 1.4 takes the core domain's reset through the flops' data inputs
+from a three-stage synchronizer, resets the fill and result handshakes one
+stage earlier and opens the gates of the flops that reset (specification
+sections 2.2 and 2.3, interfaces sections 7 and 8). The change was reviewed
+before layout from the statement of work and the specification alone, and
+cases were worked through it edge by edge: a core reset at each phase of
+every macro access, fill and result transfer and register access, power-up
+from unknown state, test-mode entry and exit, the change order's window
+wrap and a metal-only change that adds a flop. Its findings are given below
+in the same form.
+
+=====  ========  =================================================  ==============================================  ==========================================
+ID     Severity  Failing case                                       Fix or reason                                   Covered by
+=====  ========  =================================================  ==============================================  ==========================================
+RR-1   serious   The result output register's gate is enabled only  ``res_valid`` stays on an ungated flop, and     directed case ``result_ready`` with
+                 when a word is loaded. With ``res_valid`` behind   the gate, enabled when the port is empty or     ``res_ready`` held high over bursts and
+                 it, ``res_valid`` cannot fall when the word        its word is taken, serves the data flops alone  three search blocks, one transfer a word
+                 leaves, and one word is presented again at every                                                   and BLOCKS equal to the transfers; each
+                 edge until the next block                                                                          term of the enable stuck at 0 and at 1
+                                                                                                                    (``make reset-mutants``)
+RR-2   serious   ``fill_ready`` moved to a synchronous reset alone  A third synchronizer stage resets the core,     directed cases ``fill_offsets``,
+                 falls one edge after the buffer behind it is       and the second resets ``fill_ready`` and        ``fill_offsets_busy`` and
+                 cleared, so a word taken at that edge is lost      ``res_valid`` through their data inputs, so     ``result_offsets``, a core reset at each
+                 although accepted, and a result word can leave a   each is 0 by the edge at which its buffer is    of 20 offsets of a streaming fill and of a
+                 FIFO that is being cleared                         reset                                           result transfer; mutants that reset the
+                                                                                                                    handshakes late
+RR-3   serious   In the change order RING_DEPTH feeds the wrap      RING_DEPTH takes the synchronized reset         ``make check-reset-timing`` on both
+                 logic in front of the banks' address pins. An      through its data inputs, and the wrap stands    change-order revisions
+                 asynchronous clear during a read of row 70 at      in front of the S1 row register
+                 depth 64 would move address 6 to 70 inside the
+                 macros' setup window
+RR-4   serious   With ``scan_en`` at 1 every flop takes its scan    Interfaces section 8 and specification section  ``make scan-shift``, which ends with the
+                 input, so a synchronous reset does nothing while   2.3 give the entry and exit sequences (both     exit sequence and fails on any macro
+                 a test session ends, and a select flop holding a   resets low for three cycles of each clock,      write, and ``make scan-shift-exit-bad``,
+                 shifted 1 writes its macro when ``test_mode``      with ``scan_en`` at 0 on exit)                  which leaves with ``scan_en`` at 1 and
+                 falls                                                                                              must fail
+RR-5   minor     A later metal-only change puts a spare flop,       Such a spare flop keeps its clear tied high     ``make metal-cases``: ``reset-gate``,
+                 whose reset is a clear pin, in the fan-in of a     and takes the reset through a spare gate, and   ``reset-far`` (the script must stop) and
+                 macro input, a gate enable or a port handshake     the edit script stops where none is within      ``reset-kept``
+                                                                    reach (specification section 10.5)
+RR-6   serious   The host writes CTRL with RUN at 1 and a core      The request level falls at the ``rclk`` edge    bench ``regreset`` and directed case
+                 reset begins just after ``reg_ack`` rises. Had     at which ``reg_ack`` rises, so no request is    ``reg_reset`` (resets in every phase of a
+                 the request level toward the core stayed up until  pending when the reset ends. Interfaces         write), and ``release_access``
+                 ``reg_req`` fell, the core would leave reset with  section 4.1 now states it
+                 a request pending and no acknowledge and write
+                 RUN again, against the phase-2 row of interfaces
+                 section 4.2
+RR-7   minor     Section 11.4 still gave release 1.3's misses       The figures of the reset assertion check of     ``make check-reset-timing`` on all four
+                 through the clear pins and no figure for the       release 1.4 replace them                        revisions
+                 synchronous reset
+RR-8   minor     Section 2.2 gave the synchronized reset two gate   Section 2.2 gives eleven: one for each lane's   the reset assertion check's eleven gate
+                 enables, but each of the ten lanes has its own     accumulator and one for the best cost           enables reached from the synchronizer, and
+                 accumulator gate and the tracker one more, so a                                                    the clock-gating monitor, which requires
+                 check built from the document would leave nine                                                     the eleven pulses in reset
+                 out
+=====  ========  =================================================  ==============================================  ==========================================
