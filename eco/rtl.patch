@@ -38,33 +38,57 @@
    // Reference read
    output logic       s1_valid,
    output logic [7:0] ref_rd_cs,
-@@ -78,6 +81,8 @@
+@@ -78,6 +81,7 @@
    logic       s1_read;
    logic [7:0] s1_banks;
    logic [7:0] s2_banks;
-+  logic [8:0] ring_difference;
 +  logic [7:0] sad_row_wrapped;
  
    // A halted pipeline does not read, also in the cycle where RUN falls
    assign s1_valid  = s1_valid_q & run;
-@@ -112,6 +117,16 @@
+@@ -112,6 +116,41 @@
    assign ref_capture = {8{s2_valid_q}} & s2_banks;
  
    // --------------------------------------------------------------------------
 +  // Window wrap
 +  // --------------------------------------------------------------------------
 +  // A row at or past the depth is read one depth lower. The row is wrapped
-+  // before the S1 register, where the issue path has slack, so that the
-+  // bank address and the fill collision check both see a registered row.
-+  // Depth 0 passes the row through unchanged.
-+  assign ring_difference = {1'b0, sad_addr} - {1'b0, ring_depth};
-+  assign sad_row_wrapped = ring_difference[8] ? sad_addr : ring_difference[7:0];
++  // before the S1 register, so that the bank address and the fill collision
++  // check both see a registered row. Depth 0 passes the row through
++  // unchanged. The row arrives late from the issue stage, so the
++  // subtraction is written as a prefix carry network: mapped as a ripple
++  // borrow it took 4.8 ns at the slow corner.
++  logic [7:0] wrap_generate [4];
++  logic [7:0] wrap_through [4];
++  logic [7:0] wrap_sum;
++
++  assign wrap_through[0]  = ~(sad_addr ^ ring_depth);
++  assign wrap_generate[0] = (sad_addr & ~ring_depth) | {7'd0, wrap_through[0][0]};
++
++  for (genvar level = 1; level < 4; level++) begin : g_wrap_level
++    localparam int SPAN = 1 << (level - 1);
++
++    for (genvar position = 0; position < 8; position++) begin : g_position
++      if (position >= SPAN) begin : g_merge
++        assign wrap_generate[level][position] = wrap_generate[level-1][position] |
++                                                (wrap_through[level-1][position] & wrap_generate[level-1][position-SPAN]);
++        assign wrap_through[level][position]  = wrap_through[level-1][position] & wrap_through[level-1][position-SPAN];
++      end else begin : g_keep
++        assign wrap_generate[level][position] = wrap_generate[level-1][position];
++        assign wrap_through[level][position]  = wrap_through[level-1][position];
++      end
++    end
++  end
++
++  // A carry out of bit 7 means the row is at or past the depth
++  assign wrap_sum        = wrap_through[0] ^ {wrap_generate[3][6:0], 1'b1};
++  assign sad_row_wrapped = wrap_generate[3][7] ? wrap_sum : sad_addr;
 +
 +  // --------------------------------------------------------------------------
    // Valid flags
    // --------------------------------------------------------------------------
    always_ff @(posedge clk) begin
-@@ -146,7 +161,7 @@
+@@ -146,7 +185,7 @@
    // --------------------------------------------------------------------------
    always_ff @(posedge clk) begin
      if (s1_load) begin
