@@ -222,6 +222,7 @@ eco-signoff: $(ECO_FINAL_DIR)/final.gds eco-equiv
 	$(MAKE) --no-print-directory eco-reset-x || status=1; \
 	$(MAKE) --no-print-directory check-select-reset SELECT_CHECK_DEF=$(ECO_FINAL_DIR)/final.def || status=1; \
 	$(MAKE) --no-print-directory eco-check-reset-timing || status=1; \
+	$(MAKE) --no-print-directory skew-check SKEW_BUILD=$(ECO_BUILD) || status=1; \
 	$(MAKE) --no-print-directory power-intent pr-tests POWER_RTL_DIR=$(ECO_SRC)/rtl POWER_BENCH_DIR=$(ECO_SRC) POWER_DIR=build/power-eco || status=1; \
 	$(MAKE) --no-print-directory reset-tests POWER_RTL_DIR=$(ECO_SRC)/rtl POWER_BENCH_DIR=$(ECO_SRC) RESET_TEST_DIR=build/reset-eco || status=1; \
 	$(MAKE) --no-print-directory power-report POWER_SIGNOFF=$(ECO_SIGNOFF_OUT) POWER_NETLIST=$(ECO_FINAL_DIR)/final.v || status=1; \

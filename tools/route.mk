@@ -78,6 +78,49 @@ skew-report: $(FINAL_DIR)/final.odb
 	$(ROUTE_ENV) $(if $(SKEW_LIMIT_PCT),ME_SKEW_LIMIT_PCT=$(SKEW_LIMIT_PCT)) \
 	  $(ROUTE_LAYOUT) -log $(FINAL_DIR)/skew_report.log flow/skew_report.tcl
 
+# Port register skew as a check of a finished layout of any revision:
+# SKEW_BUILD names its folder (build/innsbruck_me, build/innsbruck_me_eco,
+# build/innsbruck_me_metal or build/innsbruck_me_eco_metal). The check reads
+# what stands there and builds nothing. It fails with a FAIL: line on a
+# scene and clock over the limit, on a scene, clock or port set that it
+# cannot judge, and when the report does not finish.
+SKEW_BUILD ?= $(PNR_BUILD)
+SKEW_LOG   ?= $(SKEW_BUILD)/final/skew_check.log
+SKEW_ENV    = ME_BUILD=$(abspath $(SKEW_BUILD)) ME_THREADS=$(ROUTE_THREADS) \
+              ME_LAYOUT_HOOKS=$(abspath tools/layout_hooks.tcl) \
+              $(if $(SKEW_LIMIT_PCT),ME_SKEW_LIMIT_PCT=$(SKEW_LIMIT_PCT))
+
+.PHONY: skew-check skew-check-bad
+skew-check:
+	@mkdir -p $(dir $(SKEW_LOG))
+	@if [ ! -f $(SKEW_BUILD)/final/final.odb ]; then \
+	  echo "FAIL: no finished layout in $(SKEW_BUILD)/final"; exit 1; \
+	fi
+	@$(SKEW_ENV) $(ROUTE_LAYOUT) flow/skew_report.tcl > $(SKEW_LOG) 2>&1; status=$$?; \
+	sed -n '/^scene  *clock  *period/,/^$$/p' $(SKEW_LOG) | grep -v '^\[\|^$$'; \
+	grep -E '^(FAIL|Port register skew)' $(SKEW_LOG); \
+	if [ $$status -ne 0 ] || ! grep -q '^Port register skew: within the limits' $(SKEW_LOG); then \
+	  grep -q '^FAIL' $(SKEW_LOG) || echo "FAIL: the skew report of $(SKEW_BUILD) did not finish, log in $(SKEW_LOG)"; \
+	  exit 1; \
+	fi; \
+	echo "skew-check: PASS on $(SKEW_BUILD)"
+
+# The same layout against a limit below its figure must fail with a FAIL:
+# line on an over-limit scene
+SKEW_BAD_LIMIT_PCT ?= 0.5
+SKEW_BAD_LOG        = $(SKEW_BUILD)/check/skew_check_bad.log
+
+skew-check-bad:
+	@mkdir -p $(dir $(SKEW_BAD_LOG))
+	@if $(MAKE) --no-print-directory skew-check SKEW_BUILD=$(SKEW_BUILD) SKEW_LIMIT_PCT=$(SKEW_BAD_LIMIT_PCT) \
+	    SKEW_LOG=$(SKEW_BAD_LOG) > $(SKEW_BAD_LOG).out 2>&1; then \
+	  cat $(SKEW_BAD_LOG).out; echo "skew-check-bad: FAIL, the check passed at a limit of $(SKEW_BAD_LIMIT_PCT)%"; exit 1; \
+	elif ! grep -q '^FAIL: .* over the limit of $(SKEW_BAD_LIMIT_PCT)' $(SKEW_BAD_LOG).out; then \
+	  cat $(SKEW_BAD_LOG).out; echo "skew-check-bad: FAIL, the check failed without an over-limit line"; exit 1; \
+	fi; \
+	grep '^FAIL' $(SKEW_BAD_LOG).out; \
+	echo "skew-check-bad: PASS, the check failed at a limit of $(SKEW_BAD_LIMIT_PCT)% as it must"
+
 # Picture of the finished layout for the README
 PICTURE_FINAL ?= runs/innsbruck_me_final.png
 PICTURE_TITLE ?= final
