@@ -178,7 +178,8 @@ signoff-base: gds equiv power-sources-update
 	$(MAKE) check-select-reset-bad || status=1; \
 	$(MAKE) check-reset-timing || status=1; \
 	$(MAKE) check-reset-timing-bad || status=1; \
-	$(MAKE) skew-report || status=1; \
+	$(MAKE) skew-check SKEW_BUILD=$(PNR_BUILD) || status=1; \
+	$(MAKE) skew-check-bad SKEW_BUILD=$(PNR_BUILD) || status=1; \
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) scan-shift-bad || status=1; \
 	$(MAKE) scan-shift-exit-bad || status=1; \
@@ -206,6 +207,7 @@ $(1)-signoff: $$($(2)_OUT)/final/final.gds $(1)-equiv
 	$$(MAKE) --no-print-directory $(1)-reset-x || status=1; \
 	$$(MAKE) --no-print-directory check-select-reset SELECT_CHECK_DEF=$$($(2)_OUT)/final/final.def || status=1; \
 	$$(MAKE) --no-print-directory check-reset-timing RESET_CHECK_DIR=$$($(2)_OUT)/final || status=1; \
+	$$(MAKE) --no-print-directory skew-check SKEW_BUILD=$$($(2)_OUT) || status=1; \
 	$$(MAKE) --no-print-directory power-report POWER_SIGNOFF=build/signoff/innsbruck_me-$(1) \
 	  POWER_NETLIST=$$($(2)_OUT)/final/final.v || status=1; \
 	$$(MAKE) --no-print-directory $(1)-record > $$($(2)_OUT)/final/record.txt || status=1; \

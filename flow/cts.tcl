@@ -43,6 +43,181 @@ clock_tree_synthesis \
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Port registers at the register mean
+# ----------------------------------------------------------------------------
+
+# The tree builder balances each gate against the free leaves by an estimate
+# of the subtree behind it, so a flop that hangs alone on a short chain
+# beside the gates lands up to 250 ps off the register mean. The scan chain
+# ends are port registers picked by place and often such flops. A port
+# register further off than cts(port_window) in a scene moves to the leaf
+# that arrives nearest the mean, behind the same gate or on the free tree,
+# or, if early, takes a clock buffer of its own.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set reach [expr {round($cts(port_reach) * $dbu)}]
+set_mode func
+
+proc gate_above {net} {
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[is_clock_gate_master [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+proc inst_center {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Arrivals of the clk registers, and the leaf nets that drive them
+set sums [lrepeat [llength $cts(port_scenes)] 0.0]
+set leaf_times {}
+set leaf_places {}
+set pin_times {}
+set count 0
+foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+  if {[is_macro_pin $pin]} continue
+  set times [lmap scene $cts(port_scenes) {clock_pin_arrival $pin clk $scene}]
+  if {"" in $times} continue
+  set inst [$block findInst [get_name [get_cells -of_objects $pin]]]
+  set net  [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+  dict set pin_times [get_full_name $pin] $times
+  dict lappend leaf_times $net $times
+  dict lappend leaf_places $net [inst_center $inst]
+  set sums [lmap total $sums time $times {expr {$total + $time}}]
+  incr count
+}
+set means [lmap total $sums {expr {$total / $count}}]
+
+proc offsets {times means} {
+  lmap time $times mean $means {expr {$time - $mean}}
+}
+proc farthest {offsets} {
+  tcl::mathfunc::max {*}[lmap offset $offsets {expr {abs($offset)}}]
+}
+
+set leaves {}
+dict for {net list} $leaf_times {
+  set totals [lrepeat [llength $means] 0.0]
+  foreach times $list {
+    set totals [lmap total $totals time $times {expr {$total + $time}}]
+  }
+  set arrival [lmap total $totals {expr {$total / [llength $list]}}]
+  dict set leaves $net [list [gate_above $net] [llength $list] [dict get $leaf_places $net] $arrival]
+}
+
+# A move stands only if the measured arrival gains cts(port_gain) and the
+# leaf keeps its slew; the estimate from the leaf's own registers misses
+# the wire to the moved flop.
+lassign [port_register_pins $skew(ports)] port_pins gate_pins
+set moved 0
+dict for {label pin} $port_pins {
+  if {[is_macro_pin $pin] || ![dict exists $pin_times $label]} continue
+  set offset [offsets [dict get $pin_times $label] $means]
+  set distance [farthest $offset]
+  if {$distance <= $cts(port_window)} continue
+
+  set inst  [$block findInst [get_name [get_cells -of_objects $pin]]]
+  set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+  set old   [$iterm getNet]
+  set gate  [gate_above $old]
+  lassign [inst_center $inst] x y
+  set candidates {}
+  dict for {net leaf} $leaves {
+    lassign $leaf leaf_gate size places arrival
+    if {$net eq $old || $leaf_gate ne $gate || $size >= $cts(port_leaf_size)} continue
+    set near [tcl::mathfunc::min {*}[lmap spot $places {
+      expr {abs([lindex $spot 0] - $x) + abs([lindex $spot 1] - $y)}
+    }]]
+    if {$near > $reach} continue
+    set expected [farthest [offsets $arrival $means]]
+    if {$expected < $distance - $cts(port_gain)} {
+      lappend candidates [list $net $expected]
+    }
+  }
+
+  set chosen ""
+  foreach candidate [lrange [lsort -real -index 1 $candidates] 0 [expr {$cts(port_tries) - 1}]] {
+    set net [lindex $candidate 0]
+    $iterm disconnect
+    $iterm connect $net
+    estimate_parasitics -placement
+    set now [offsets [lmap scene $cts(port_scenes) {clock_pin_arrival $pin clk $scene}] $means]
+    if {[farthest $now] < $distance - $cts(port_gain) && [get_property $pin slew_max] <= $cts(port_leaf_slew)} {
+      set chosen $net
+      break
+    }
+    $iterm disconnect
+    $iterm connect $old
+  }
+
+  # An early flop without such a leaf takes a buffer of its own, about one
+  # stage of the tree, kept only if it gains as a move must
+  if {$chosen eq "" && [lindex $offset 0] < 0} {
+    set name [$inst getName]_clock_delay
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cts(port_delay_buffer)] $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    $iterm disconnect
+    $iterm connect $net
+    [$buffer findITerm A] connect $old
+    [$buffer findITerm X] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    global_connect
+    estimate_parasitics -placement
+    set now [offsets [lmap scene $cts(port_scenes) {clock_pin_arrival $pin clk $scene}] $means]
+    if {[farthest $now] < $distance - $cts(port_gain)} {
+      set chosen $net
+    } else {
+      $iterm disconnect
+      $iterm connect $old
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+    }
+  }
+  set before [join [lmap value $offset {format %+.0f [expr {$value * 1000}]}] /]
+  if {$chosen eq ""} {
+    puts "Port register $label: $before ps, kept"
+    continue
+  }
+  incr moved
+  if {[dict exists $leaves $chosen]} {
+    dict set leaves $chosen [lreplace [dict get $leaves $chosen] 1 1 [expr {[lindex [dict get $leaves $chosen] 1] + 1}]]
+  }
+  puts "Port register $label: $before ps, now [join [lmap value $now {format %+.0f [expr {$value * 1000}]}] /] ps on [$chosen getName]"
+
+  # A leaf left without loads goes, with the chain that fed it alone
+  set net $old
+  while {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    set driver [[$net getFirstOutput] getInst]
+    if {[is_clock_gate_master [[$driver getMaster] getName]]} break
+    set input [[$driver findITerm A] getNet]
+    puts "Port register $label: [$driver getName] drives nothing and goes"
+    dict unset leaves $net
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+puts "Port registers moved nearer the mean: $moved"
+estimate_parasitics -placement
+
 report_clock_latency -digits 3
 report_clock_skew -digits 3
 

@@ -39,6 +39,22 @@ set cts(root_buffer)  sky130_fd_sc_hd__clkbuf_16
 set cts(max_skew)     0.15
 set cts(cluster_size) 24
 set cts(cluster_span) 60
+# Port registers that stand further than cts(port_window) ns from the
+# register mean in a scene of cts(port_scenes) move to a leaf nearer it,
+# if that gains cts(port_gain) ns. Of the leaves within cts(port_reach) um
+# that drive fewer than cts(port_leaf_size) registers, the cts(port_tries)
+# nearest the mean are tried. The moved clock pin keeps within
+# cts(port_leaf_slew) ns, the bound of the change order's new flops. An
+# early port register without such a leaf may take a cts(port_delay_buffer)
+# of its own.
+set cts(port_scenes)           {func_slow func_fast}
+set cts(port_window)           0.06
+set cts(port_gain)             0.02
+set cts(port_reach)            40.0
+set cts(port_leaf_size)        12
+set cts(port_tries)            3
+set cts(port_leaf_slew)        0.18
+set cts(port_delay_buffer)     sky130_fd_sc_hd__clkbuf_2
 
 # ----------------------------------------------------------------------------
 # Timing repair
@@ -88,6 +104,70 @@ set finish(fillers) {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_s
 # percent of the period, without and with macros on port paths
 set skew(limit_pct)       2.0
 set skew(macro_limit_pct) 3.0
+# Ports whose delays count from the mean clock arrival
+set skew(ports)           {fill_* res_* reg_* scan_in* scan_out*}
+# Every scene and clock that the report must find, each with registers and
+# port registers
+set skew(scenes)          {func_slow func_fast shift_slow shift_fast}
+set skew(clocks)          {clk rclk}
+
+# Clock arrival at a pin in a scene, midway between early and late, or an
+# empty string where the clock does not reach it
+proc clock_pin_arrival {pin clock scene} {
+  sta::with_output_to_variable text {report_arrival -scene $scene -digits 6 $pin}
+  foreach edge {r f} {
+    set head "($clock ^) $edge "
+    foreach line [split $text "\n"] {
+      set line [string trim $line]
+      if {[string first $head $line] != 0} continue
+      lassign [split [lindex [string range $line [string length $head] end] 0] :] early late
+      if {[string is double -strict $early] && [string is double -strict $late]} {
+        return [expr {($early + $late) / 2.0}]
+      }
+    }
+  }
+  return ""
+}
+
+proc is_macro_pin {pin} {
+  return [get_property [get_cells -of_objects $pin] is_macro]
+}
+
+proc is_clock_gate_master {master} {
+  global place
+  foreach pattern $place(clock_gate_cells) {
+    if {[string match $pattern $master]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Clock pins of the registers and macros that ports reach or are reached
+# from, and apart from them the clock pins of the gates whose enables come
+# from a port. Both are dicts from the pin's name to the pin.
+proc port_register_pins {patterns} {
+  set inputs  [get_ports -filter "direction == input" $patterns]
+  set outputs [get_ports -filter "direction == output" $patterns]
+  set port_pins {}
+  set gate_pins {}
+  foreach pin [get_fanout -from $inputs -endpoints_only] {
+    if {[sta::Pin_is_top_level_port $pin]} continue
+    set cell [get_cells -of_objects $pin]
+    foreach clock_pin [get_pins -of_objects $cell -filter "is_clock"] {
+      if {[is_clock_gate_master [get_property $cell ref_name]]} {
+        dict set gate_pins [get_full_name $clock_pin] $clock_pin
+      } else {
+        dict set port_pins [get_full_name $clock_pin] $clock_pin
+      }
+    }
+  }
+  foreach pin [get_fanin -to $outputs -startpoints_only] {
+    if {[sta::Pin_is_top_level_port $pin]} continue
+    dict set port_pins [get_full_name $pin] $pin
+  }
+  return [list $port_pins $gate_pins]
+}
 
 # ----------------------------------------------------------------------------
 # Sessions

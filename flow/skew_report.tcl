@@ -4,12 +4,12 @@
 
 # Runs on the design in the session when port_skew_loaded is set, or reads
 # a stage: final/final.odb with its extracted parasitics, or the database
-# that ME_SKEW_ODB names, on estimated wires.
+# that ME_SKEW_ODB names, on wires estimated from placement or, with
+# ME_SKEW_WIRES=global_routing, from its global routes. Both corners share
+# one session: with no generated clock in the design, each scene's arrivals
+# equal those of a session that holds its corner alone.
 
 source [file join [file dirname [file normalize [info script]]] route_settings.tcl]
-
-# Ports whose delays count from the mean clock arrival
-set skew(ports) {fill_* res_* reg_* scan_in* scan_out*}
 
 if {[info exists ::env(ME_SKEW_LIMIT_PCT)]} {
   set skew(limit_pct)       $::env(ME_SKEW_LIMIT_PCT)
@@ -35,77 +35,29 @@ if {![info exists port_skew_loaded]} {
         read_spef -corner ${mode}_$corner $final_dir/final_$corner.spef
       }
     }
+  } elseif {[info exists ::env(ME_SKEW_WIRES)] && $::env(ME_SKEW_WIRES) eq "global_routing"} {
+    estimate_parasitics -global_routing
   } else {
     estimate_parasitics -placement
   }
 }
 
 # ----------------------------------------------------------------------------
-# Arrivals
+# Port registers
 # ----------------------------------------------------------------------------
 
-# Clock arrival at a pin in a scene, midway between early and late, or an
-# empty string where the clock does not reach it
-proc clock_arrival {pin clock scene} {
-  sta::with_output_to_variable text {report_arrival -scene $scene -digits 6 $pin}
-  foreach edge {r f} {
-    set head "($clock ^) $edge "
-    foreach line [split $text "\n"] {
-      set line [string trim $line]
-      if {[string first $head $line] != 0} continue
-      lassign [split [lindex [string range $line [string length $head] end] 0] :] early late
-      if {[string is double -strict $early] && [string is double -strict $late]} {
-        return [expr {($early + $late) / 2.0}]
-      }
-    }
-  }
-  return ""
-}
-
-proc is_macro_pin {pin} {
-  return [get_property [get_cells -of_objects $pin] is_macro]
-}
-
-proc is_clock_gate {cell} {
-  global place
-  set master [get_property $cell ref_name]
-  foreach pattern $place(clock_gate_cells) {
-    if {[string match $pattern $master]} {
-      return 1
-    }
-  }
-  return 0
-}
-
-# Clock pins of the registers and macros that ports reach or are reached from
-set inputs   [get_ports -filter "direction == input" $skew(ports)]
-set outputs  [get_ports -filter "direction == output" $skew(ports)]
 # A clock gate whose enable comes from a port is no register. Its clock pin
 # stands ahead of the flops it drives, and its enable is timed by the gating
 # check, so it is listed apart.
-set port_pins {}
-set gate_pins {}
-foreach pin [get_fanout -from $inputs -endpoints_only] {
-  if {[sta::Pin_is_top_level_port $pin]} continue
-  set cell [get_cells -of_objects $pin]
-  foreach clock_pin [get_pins -of_objects $cell -filter "is_clock"] {
-    if {[is_clock_gate $cell]} {
-      dict set gate_pins [get_full_name $clock_pin] $clock_pin
-    } else {
-      dict set port_pins [get_full_name $clock_pin] $clock_pin
-    }
-  }
-}
-foreach pin [get_fanin -to $outputs -startpoints_only] {
-  if {[sta::Pin_is_top_level_port $pin]} continue
-  dict set port_pins [get_full_name $pin] $pin
-}
+lassign [port_register_pins $skew(ports)] port_pins gate_pins
 
 # ----------------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------------
 
 set failures 0
+set found {}
+set over {}
 puts [format "%-11s %-5s %8s %8s %8s %8s %6s %8s %7s %7s  %s" \
   scene clock period min_ns mean_ns max_ns ports skew_ps skew_% limit_% worst]
 foreach scene_object [sta::scenes] {
@@ -122,14 +74,19 @@ foreach scene_object [sta::scenes] {
     set high -1e9
     foreach pin [all_registers -rise_clock $name -edge_triggered -clock_pins] {
       if {[is_macro_pin $pin]} continue
-      set arrival [clock_arrival $pin $name $scene]
+      set arrival [clock_pin_arrival $pin $name $scene]
       if {$arrival eq ""} continue
       set sum [expr {$sum + $arrival}]
       incr count
       set low  [expr {min($low, $arrival)}]
       set high [expr {max($high, $arrival)}]
     }
-    if {$count == 0} continue
+    if {$count == 0} {
+      lappend over "FAIL: $scene $name reaches no register"
+      dict set found $scene $name 0
+      incr failures
+      continue
+    }
     set mean [expr {$sum / $count}]
 
     # Port registers against that mean
@@ -138,7 +95,7 @@ foreach scene_object [sta::scenes] {
     set worst_limit $skew(limit_pct)
     set members 0
     dict for {label pin} $port_pins {
-      set arrival [clock_arrival $pin $name $scene]
+      set arrival [clock_pin_arrival $pin $name $scene]
       if {$arrival eq ""} continue
       incr members
       set limit [expr {[is_macro_pin $pin] ? $skew(macro_limit_pct) : $skew(limit_pct)}]
@@ -149,18 +106,25 @@ foreach scene_object [sta::scenes] {
         set worst_pin $label
       }
     }
+    if {$members == 0} {
+      lappend over "FAIL: $scene $name reaches no port register"
+      dict set found $scene $name 0
+      incr failures
+      continue
+    }
+    dict set found $scene $name 1
     set skew_ps [expr {$worst * $period * 10.0}]
-    set verdict ""
+    puts [format "%-11s %-5s %8.2f %8.3f %8.3f %8.3f %6d %8.1f %7.2f %7.2f  %s" \
+      $scene $name $period $low $mean $high $members $skew_ps $worst $worst_limit $worst_pin]
     if {$worst > $worst_limit} {
-      set verdict "  FAIL"
+      lappend over [format "FAIL: %s %s port register skew %.1f ps (%.2f%%) over the limit of %.2f%%, at %s" \
+        $scene $name $skew_ps $worst $worst_limit $worst_pin]
       incr failures
     }
-    puts [format "%-11s %-5s %8.2f %8.3f %8.3f %8.3f %6d %8.1f %7.2f %7.2f  %s%s" \
-      $scene $name $period $low $mean $high $members $skew_ps $worst $worst_limit $worst_pin $verdict]
 
     # Gates on port paths, against the same mean
     dict for {label pin} $gate_pins {
-      set arrival [clock_arrival $pin $name $scene]
+      set arrival [clock_pin_arrival $pin $name $scene]
       if {$arrival eq ""} continue
       lappend gate_lines [format "%-11s %-5s %8.3f %8.1f  %s" $scene $name $arrival \
         [expr {($arrival - $mean) * 1000.0}] $label]
@@ -179,8 +143,22 @@ if {[info exists gate_lines]} {
 
 set_mode func
 
+# Every scene and clock must have been judged
+foreach scene $skew(scenes) {
+  foreach name $skew(clocks) {
+    if {![dict exists $found $scene $name]} {
+      lappend over "FAIL: $scene $name not judged, the scene or the clock is missing"
+      incr failures
+    }
+  }
+}
+
 if {$failures > 0} {
-  puts "Port register skew: $failures clock and scene pairs over the limit"
+  puts ""
+  foreach line $over {
+    puts $line
+  }
+  puts "Port register skew: $failures failures"
   if {![info exists port_skew_loaded]} {
     exit 1
   }
