@@ -771,6 +771,69 @@ revision (``make check-reset-timing``). In release 1.3 the clears reached
 the instruction memory's select and gate enable up to 1.09 ns more than a
 cycle after the edge at the slow corner, and 2.81 ns in release 1.2.
 
+11.3 Savings
+------------
+
+The table below gives the saving estimated from release 1.2's activity
+for each measure, in order of size, beside the saving measured in release
+run ``rel-5`` on the base. A port's saving is its clock energy in the
+cycles in which it is not selected. A register group saves its clock pin
+energy in the cycles in which it does not load, less the clock buffers
+and gates that its subtree adds. All macro figures rest on typical-only
+Liberty views and are estimates.
+
+====================================  =============  =============
+Measure                               Estimate (mW)  Measured (mW)
+====================================  =============  =============
+Reference bank write ports            12.3           12.3
+Reference bank read ports             5.3            5.3
+Data memory, both ports               4.1            4.1
+Instruction memory, both ports        2.6            2.6
+Core register file and its leaves     about 4        3.9
+Lanes, aligner, capture, VRF read     about 3        1.0
+Tracker, result and fill entries      about 0.5      0.6
+Clock trunk and repair buffers                       3.8
+Other parts, net                                     -0.4
+Total                                 about 32       33.2
+====================================  =============  =============
+
+The lanes save less than estimated, because their stage registers are
+valid in most workload cycles and their gated subtrees add 1.6 mW of clock
+buffers and gates. The clock trunk and the buffers that repair inserts
+shrink, with fewer free-running sinks and fewer hold multiplexers. The measured figures come from the breakdown
+of sign-off's per-instance power (``make power-report``). The other parts
+are the lanes' logic (0.7 mW more) and the clock leaves of the register
+block and the top level, less the logic of the banks, the VRF and the fill
+buffer, where recirculating multiplexers were removed.
+
+The read-port figure counts the whole workload, in which a read port is
+selected in 66.9% of cycles. Banks 1 to 6 hold pixels at every offset, so
+only banks 0 and 7 are read less often (33.4% of cycles). In sustained
+search (544 row reads in 678 cycles) the read ports save about 3.8 mW, 1.3
+mW of it from the seven-bank read. The target is at most 118.0 mW of
+workload power at the typical corner, 12.5% below release 1.2, on every
+revision.
+
+11.4 Clock tree with the gates
+------------------------------
+
+Each macro gate stands beside the clock pin it drives, so a macro clock pin
+lies one gate delay below the leaf that feeds the gate, and the tree
+builder balances the gate against the free leaves of the registers. Three
+paths bound that balance:
+
+* Read data leaves the macro after the falling edge at its clock pin and is
+  captured at the next rising edge beside the macro. A macro clock pin that
+  is late against its capture registers takes its lateness from the half
+  period that the read data has.
+* The macro's inputs are launched by registers near the mean arrival. A
+  late macro clock pin adds its lateness to the hold that those inputs need
+  at the fast corner.
+* A gate latches its enable at its own clock pin, one gate delay ahead of
+  the macro's clock pin, so a chip select has that much less time as a gate
+  enable than as a macro input.
+
+The table below gives these figures for the base of release run ``rel-5``
 (``make clock-budget``). The macro clock pins stay within 3% of the period
 of the register mean, the limit for macros on port paths, and every path
 keeps its margin.
@@ -798,3 +861,25 @@ take their enables from the fill and result ports. Their clock pins stand
 flops they drive, and their enables are timed by the gating check. They
 are no registers, so the port-register skew limit is not applied to them,
 and the skew report lists them apart.
+
+The port budgets count from the mean clock arrival of all ``clk``
+registers, and every register that a port reaches or is reached from, the
+scan-chain ends included, must stay within 2.00% of the period of that mean
+(240 ps) at both corners on every revision. The tree builder balances each
+gate against the free leaves by an estimate of the subtree behind it.
+Gated and free registers then arrive together on the whole, their means 8
+ps apart at the slow corner, but a free flop on a short chain beside a gate
+comes up to 250 ps early, and the worst port registers of release 1.3 were
+such flops. After the tree is built, each port register more than 60 ps
+from the mean at either corner moves to a leaf within 40 um that arrives
+nearer it, behind the same gate or on the free tree, that drives fewer than
+12 registers and keeps its slew within 0.18 ns, or an early one takes a
+clock buffer of its own. A move stands only if it gains 20 ps. This centres
+the port registers to within about 80 ps on estimated wires. Routing then
+moves a register by about 46 ps (one standard deviation) against the mean,
+and the register file's gated subtrees by up to 70 ps.
+
+The change order adds eight flops to free leaves and about 250 cells on the
+frozen tree. It moved the figure by 3.4 ps in release 1.3 and by 7.8 ps on
+the first layout of release 1.4. A base held at 1.5% (180 ps) leaves 60 ps
+for the change order, about eight times its largest shift seen.
