@@ -185,8 +185,8 @@ signoff-base: gds equiv power-sources-update
 	$(MAKE) scan-shift-exit-bad || status=1; \
 	$(MAKE) reset-x || status=1; \
 	$(MAKE) power-intent pr-tests || status=1; \
-	$(MAKE) reset-tests || status=1; \
-	$(MAKE) reset-mutants || status=1; \
+	$(MAKE) -j8 reset-tests || status=1; \
+	$(MAKE) -j8 reset-mutants || status=1; \
 	$(MAKE) power-intent-bad || status=1; \
 	$(MAKE) power-mutants || status=1; \
 	$(MAKE) power-report || status=1; \
