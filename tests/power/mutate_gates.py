@@ -10,11 +10,10 @@
     mutate_gates.py NAME SOURCE COPY  copy SOURCE to COPY and apply NAME
 """
 
-import argparse
 import re
-import shutil
 import sys
-from pathlib import Path
+
+import mutate
 
 # Gate enables of the macro ports, reference reads and register groups:
 # file, instance, port and the new expression, where {value} is the stuck
@@ -93,11 +92,9 @@ def replace_connection(text, instance, port, template, value):
 def apply(name, copy):
     if name in CASES:
         file_name, old, new, _ = CASES[name]
-        path = copy / file_name
-        text = path.read_text()
-        if text.count(old) != 1:
-            raise ValueError(f"{file_name}: '{old}' found {text.count(old)} times")
-        path.write_text(text.replace(old, new))
+        found = mutate.replace_once(copy / file_name, old, new)
+        if found != 1:
+            raise ValueError(f"{file_name}: '{old}' found {found} times")
         return
     base, _, value = name.rpartition("_")
     if base not in GATES or value not in ("0", "1"):
@@ -108,13 +105,9 @@ def apply(name, copy):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
-    parser.add_argument("--list", action="store_true")
+    parser = mutate.parser(__doc__)
     parser.add_argument("--cases", action="store_true")
     parser.add_argument("--run", metavar="NAME")
-    parser.add_argument("name", nargs="?")
-    parser.add_argument("source", nargs="?", type=Path)
-    parser.add_argument("copy", nargs="?", type=Path)
     arguments = parser.parse_args()
 
     if arguments.list:
@@ -128,18 +121,7 @@ def main():
             parser.error(f"unknown case mutant {arguments.run}")
         print(CASES[arguments.run][3])
         return 0
-    if not (arguments.name and arguments.source and arguments.copy):
-        parser.error("NAME, SOURCE and COPY are needed")
-
-    if arguments.copy.exists():
-        shutil.rmtree(arguments.copy)
-    shutil.copytree(arguments.source, arguments.copy)
-    try:
-        apply(arguments.name, arguments.copy)
-    except ValueError as error:
-        print(f"mutate_gates.py: {arguments.name}: {error}", file=sys.stderr)
-        return 1
-    return 0
+    return mutate.write_copy(parser, arguments, apply)
 
 
 if __name__ == "__main__":

@@ -6,14 +6,8 @@
 
 module power_cases_tb;
 
-  localparam int ACK_LIMIT    = 40;
-  localparam int ERROR_LIMIT  = 30;
-  localparam int REPORT_LIMIT = 6;
-
-  localparam bit [7:0] REG_CTRL   = 8'h00;
-  localparam bit [7:0] REG_STATUS = 8'h04;
-  localparam bit [7:0] REG_PARAM0 = 8'h08;
-  localparam bit [7:0] REG_PARAM1 = 8'h0C;
+  localparam int    REPORT_LIMIT = 6;
+  localparam string CYCLE_NAME   = "cycle";
 
   // --------------------------------------------------------------------------
   // Clocks
@@ -43,40 +37,7 @@ module power_cases_tb;
   end
 
   `include "innsbruck_me_ports.svh"
-
-  // --------------------------------------------------------------------------
-  // Reporting
-  // --------------------------------------------------------------------------
-  string       test_name;
-  int          error_count;
-  int          checks;
-  int          repeats_after_ack;
-  int unsigned cycle;
-
-  function automatic void fail(string text);
-    error_count++;
-    $display("BENCH FAIL: %s (%0t, cycle %0d)", text, $time, cycle);
-    if (error_count >= ERROR_LIMIT) begin
-      $display("BENCH FAIL: %0d errors, run stopped", error_count);
-      $finish;
-    end
-  endfunction
-
-  function automatic void check_word(string what, bit [31:0] seen, bit [31:0] expected);
-    checks++;
-    if (seen !== expected) begin
-      fail($sformatf("%s: 0x%08h, expected 0x%08h", what, seen, expected));
-    end
-  endfunction
-
-  bit [31:0] random_state;
-
-  function automatic bit [31:0] random_word();
-    random_state ^= random_state << 13;
-    random_state ^= random_state >> 17;
-    random_state ^= random_state << 5;
-    return random_state;
-  endfunction
+  `include "case_tasks.svh"
 
   // --------------------------------------------------------------------------
   // Core reset tracking
@@ -136,13 +97,6 @@ module power_cases_tb;
   // --------------------------------------------------------------------------
   // Fill port
   // --------------------------------------------------------------------------
-  typedef struct {
-    bit [11:0]   addr;
-    bit [31:0]   data;
-    int unsigned cycle;
-  } fill_word_t;
-
-  fill_word_t fill_queue [$];
   fill_word_t fill_ledger [$];
   fill_word_t fill_discarded [$];
   int         fill_gap_percent;
@@ -154,7 +108,6 @@ module power_cases_tb;
 
   // Words are offered at the falling edge and taken at the rising edge
   initial begin : fill_driver
-    fill_word_t word;
     fill_valid = 1'b0;
     fill_addr  = '0;
     fill_data  = '0;
@@ -165,20 +118,13 @@ module power_cases_tb;
         fill_accepted = 1'b0;
       end
       if (!fill_valid && fill_queue.size() > 0 && int'(random_word() % 100) >= fill_gap_percent) begin
-        word       = fill_queue.pop_front();
-        fill_addr  = word.addr;
-        fill_data  = word.data;
-        fill_valid = 1'b1;
+        offer_fill();
       end
     end
   end
 
   function automatic void queue_fill(bit [11:0] addr, bit [31:0] data);
-    fill_word_t word;
-    word.addr  = addr;
-    word.data  = data;
-    word.cycle = 0;
-    fill_queue.push_back(word);
+    fill_queue.push_back('{addr: addr, data: data, cycle: 0});
   endfunction
 
   // Judged just after the falling edge, once the ledger has taken the edge
@@ -313,97 +259,17 @@ module power_cases_tb;
 `endif
 
   // --------------------------------------------------------------------------
-  // Register port
+  // Register port and start
   // --------------------------------------------------------------------------
-  task automatic wait_ack(bit level, string what, output bit reached);
-    int waited;
-    waited  = 0;
-    reached = 1'b1;
-    while (reg_ack !== level) begin
-      @(negedge rclk);
-      waited++;
-      if (waited > ACK_LIMIT) begin
-        fail($sformatf("reg_ack did not reach %0d within %0d rclk cycles (%s)", level, ACK_LIMIT, what));
-        reached = 1'b0;
-        return;
-      end
-    end
-  endtask
-
-  task automatic reg_access(bit write, bit [7:0] addr, bit [31:0] wdata, output bit [31:0] rdata);
-    bit reached;
-    @(negedge rclk);
-    wait_ack(1'b0, "before a request", reached);
-    reg_write = write;
-    reg_addr  = addr;
-    reg_wdata = wdata;
-    reg_req   = 1'b1;
-    @(negedge rclk);
-    wait_ack(1'b1, $sformatf("access to 0x%02h", addr), reached);
-    rdata   = reg_rdata;
-    reg_req = 1'b0;
-    @(negedge rclk);
-    wait_ack(1'b0, $sformatf("end of access to 0x%02h", addr), reached);
-  endtask
-
   task automatic reg_set(bit [7:0] addr, bit [31:0] data);
     bit [31:0] unused;
     reg_access(1'b1, addr, data, unused);
   endtask
 
-  task automatic expect_reg(bit [7:0] addr, bit [31:0] expected, string what);
-    bit [31:0] data;
-    reg_access(1'b0, addr, '0, data);
-    check_word($sformatf("%s, register 0x%02h", what, addr), data, expected);
-  endtask
-
-  // --------------------------------------------------------------------------
-  // Start and programs
-  // --------------------------------------------------------------------------
-  bit [31:0] program_image [512];
-
   task automatic start_bench();
-    scan_in   = '0;
-    scan_en   = 1'b0;
-    test_mode = 1'b0;
-    reg_req   = 1'b0;
-    reg_write = 1'b0;
-    reg_addr  = '0;
-    reg_wdata = '0;
-    res_ready = 1'b1;
-    rst_n     = 1'b0;
-    rrst_n    = 1'b0;
-    repeat (5) @(posedge rclk);
-    @(negedge rclk);
-    rrst_n = 1'b1;
-    @(negedge clk);
-    #1;
-    rst_n = 1'b1;
+    power_up();
     repeat (3) @(posedge rclk);
     wait_domain_live();
-  endtask
-
-  task automatic load_program(string path);
-    foreach (program_image[index]) program_image[index] = '0;
-    $readmemh(path, program_image);
-    foreach (program_image[index]) begin
-      queue_fill(12'hA00 + 12'(index), program_image[index]);
-    end
-    fill_drain();
-  endtask
-
-  task automatic wait_halted(int limit_cycles, string what);
-    bit [31:0]   status;
-    int unsigned start;
-    start = cycle;
-    forever begin
-      reg_access(1'b0, REG_STATUS, '0, status);
-      if (status[1]) break;
-      if (cycle - start > limit_cycles) begin
-        fail($sformatf("core not halted after %0d cycles (%s)", limit_cycles, what));
-        return;
-      end
-    end
   endtask
 
   // Result words, as the dump program sends them, and their arrival
@@ -479,6 +345,7 @@ module power_cases_tb;
   real live_time;
 
   int  phase_counts [6];
+  int  repeats_after_ack;
   bit  case_watch;
 
   always @(posedge reg_ack) begin
@@ -494,7 +361,6 @@ module power_cases_tb;
   // reg_ack rises.
   task automatic register_reset_case(real delay_ns, int drop_cycles, bit [31:0] value);
     bit [31:0] seen;
-    bit        reached;
     int        phase;
     bit        held_back;
     bit        ack_before_live;
@@ -539,7 +405,7 @@ module power_cases_tb;
         reg_wdata    = value;
         reg_req      = 1'b1;
         @(negedge rclk);
-        wait_ack(1'b1, "write cut by a core reset", reached);
+        wait_ack(1'b1, "write cut by a core reset");
         repeat (drop_cycles) begin
           @(negedge rclk);
           if (reg_ack !== 1'b1) fail("reg_ack fell while reg_req was 1");
@@ -547,7 +413,7 @@ module power_cases_tb;
         reg_req           = 1'b0;
         request_drop_time = $realtime;
         @(negedge rclk);
-        wait_ack(1'b0, "end of a write cut by a core reset", reached);
+        wait_ack(1'b0, "end of a write cut by a core reset");
       end
     join
     case_watch = 1'b0;
@@ -1461,16 +1327,9 @@ module power_cases_tb;
   // --------------------------------------------------------------------------
   // Run
   // --------------------------------------------------------------------------
-  initial begin : watchdog
-    #(3000.0 * 1000.0);
-    $display("BENCH FAIL: watchdog after 3000 us");
-    $finish;
-  end
+  initial watchdog(3000);
 
   initial begin : run
-    error_count       = 0;
-    checks            = 0;
-    cycle             = 0;
     low_edges         = 0;
     reset_edges       = 0;
     high_edges        = 0;
@@ -1518,12 +1377,7 @@ module power_cases_tb;
     if (fill_ready_errors > 0) begin
       $display("BENCH FAIL: fill_ready wrong in %0d cycles", fill_ready_errors);
     end
-    if (error_count == 0) begin
-      $display("BENCH PASS");
-    end else begin
-      $display("BENCH FAIL: %0d errors", error_count);
-    end
-    $finish;
+    finish_run();
   end
 
 endmodule

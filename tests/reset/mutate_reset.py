@@ -8,10 +8,12 @@
     mutate_reset.py NAME SOURCE COPY  copy SOURCE to COPY and apply NAME
 """
 
-import argparse
-import shutil
 import sys
 from pathlib import Path
+
+# mutate.py stands beside mutate_gates.py
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "power"))
+import mutate
 
 
 def hold(name, value):
@@ -161,36 +163,19 @@ def apply(name, copy):
     if name not in MUTANTS:
         raise ValueError(f"unknown mutant {name}")
     file_name, old, new = MUTANTS[name]
-    path = copy / file_name
-    text = path.read_text()
-    if text.count(old) != 1:
-        raise ValueError(f"{file_name}: text found {text.count(old)} times")
-    path.write_text(text.replace(old, new))
+    found = mutate.replace_once(copy / file_name, old, new)
+    if found != 1:
+        raise ValueError(f"{file_name}: text found {found} times")
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
-    parser.add_argument("--list", action="store_true")
-    parser.add_argument("name", nargs="?")
-    parser.add_argument("source", nargs="?", type=Path)
-    parser.add_argument("copy", nargs="?", type=Path)
+    parser = mutate.parser(__doc__)
     arguments = parser.parse_args()
 
     if arguments.list:
         print(" ".join(MUTANTS))
         return 0
-    if not (arguments.name and arguments.source and arguments.copy):
-        parser.error("NAME, SOURCE and COPY are needed")
-
-    if arguments.copy.exists():
-        shutil.rmtree(arguments.copy)
-    shutil.copytree(arguments.source, arguments.copy)
-    try:
-        apply(arguments.name, arguments.copy)
-    except ValueError as error:
-        print(f"mutate_reset.py: {arguments.name}: {error}", file=sys.stderr)
-        return 1
-    return 0
+    return mutate.write_copy(parser, arguments, apply)
 
 
 if __name__ == "__main__":

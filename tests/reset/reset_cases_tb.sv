@@ -8,17 +8,10 @@ module reset_cases_tb;
 
   import me_model_pkg::*;
 
-  localparam int ACK_LIMIT    = 40;
-  localparam int ERROR_LIMIT  = 30;
-  localparam int REPORT_LIMIT = 8;
-  localparam int MODEL_STEPS  = 400000;
-  localparam int BLOCK_LIMIT  = 2000;
-
-  localparam bit [7:0] REG_CTRL   = 8'h00;
-  localparam bit [7:0] REG_STATUS = 8'h04;
-  localparam bit [7:0] REG_PARAM0 = 8'h08;
-  localparam bit [7:0] REG_PARAM1 = 8'h0C;
-  localparam bit [7:0] REG_BLOCKS = 8'h10;
+  localparam int    REPORT_LIMIT = 8;
+  localparam int    MODEL_STEPS  = 400000;
+  localparam int    BLOCK_LIMIT  = 2000;
+  localparam string CYCLE_NAME   = "edge";
 
   localparam bit [31:0] STATUS_EMPTY = 32'h4;
 
@@ -63,38 +56,7 @@ module reset_cases_tb;
   defparam dut.u_dmem.u_macro.VERBOSE = 0;
   defparam dut.u_imem.u_macro.VERBOSE = 0;
 
-  // --------------------------------------------------------------------------
-  // Reporting
-  // --------------------------------------------------------------------------
-  string       test_name;
-  int          error_count;
-  int          checks;
-  int unsigned cycle;
-
-  function automatic void fail(string text);
-    error_count++;
-    $display("BENCH FAIL: %s (%0t, edge %0d)", text, $time, cycle);
-    if (error_count >= ERROR_LIMIT) begin
-      $display("BENCH FAIL: %0d errors, run stopped", error_count);
-      $finish;
-    end
-  endfunction
-
-  function automatic void check_word(string what, bit [31:0] seen, bit [31:0] expected);
-    checks++;
-    if (seen !== expected) begin
-      fail($sformatf("%s: 0x%08h, expected 0x%08h", what, seen, expected));
-    end
-  endfunction
-
-  bit [31:0] random_state;
-
-  function automatic bit [31:0] random_word();
-    random_state ^= random_state << 13;
-    random_state ^= random_state >> 17;
-    random_state ^= random_state << 5;
-    return random_state;
-  endfunction
+  `include "../power/case_tasks.svh"
 
   me_model model;
 
@@ -170,19 +132,11 @@ module reset_cases_tb;
   // --------------------------------------------------------------------------
   // Fill port
   // --------------------------------------------------------------------------
-  typedef struct {
-    bit [11:0]   addr;
-    bit [31:0]   data;
-    int unsigned cycle;
-  } fill_word_t;
-
-  fill_word_t fill_queue [$];
   fill_word_t fill_log [$];
   bit         fill_taken;
 
   // Words are offered after the falling edge and taken at the rising edge
   initial begin : fill_driver
-    fill_word_t word;
     fill_valid = 1'b0;
     fill_addr  = '0;
     fill_data  = '0;
@@ -193,21 +147,12 @@ module reset_cases_tb;
         fill_valid = 1'b0;
         fill_taken = 1'b0;
       end
-      if (!fill_valid && fill_queue.size() > 0) begin
-        word       = fill_queue.pop_front();
-        fill_addr  = word.addr;
-        fill_data  = word.data;
-        fill_valid = 1'b1;
-      end
+      if (!fill_valid && fill_queue.size() > 0) offer_fill();
     end
   end
 
   function automatic void queue_fill(bit [11:0] addr, bit [31:0] data);
-    fill_word_t word;
-    word.addr  = addr;
-    word.data  = data;
-    word.cycle = 0;
-    fill_queue.push_back(word);
+    fill_queue.push_back('{addr: addr, data: data, cycle: 0});
     if (addr < 12'hC00) image[addr] = data;
     model.fill(addr, data);
   endfunction
@@ -436,62 +381,10 @@ module reset_cases_tb;
   // --------------------------------------------------------------------------
   // Register port
   // --------------------------------------------------------------------------
-  task automatic wait_ack(bit level, string what);
-    int waited;
-    waited = 0;
-    while (reg_ack !== level) begin
-      @(negedge rclk);
-      waited++;
-      if (waited > ACK_LIMIT) begin
-        fail($sformatf("reg_ack did not reach %0d within %0d rclk cycles (%s)", level, ACK_LIMIT, what));
-        return;
-      end
-    end
-  endtask
-
-  task automatic reg_access(bit write, bit [7:0] addr, bit [31:0] wdata, output bit [31:0] rdata);
-    @(negedge rclk);
-    wait_ack(1'b0, "before a request");
-    reg_write = write;
-    reg_addr  = addr;
-    reg_wdata = wdata;
-    reg_req   = 1'b1;
-    @(negedge rclk);
-    wait_ack(1'b1, $sformatf("access to 0x%02h", addr));
-    rdata   = reg_rdata;
-    reg_req = 1'b0;
-    @(negedge rclk);
-    wait_ack(1'b0, $sformatf("end of access to 0x%02h", addr));
-  endtask
-
   task automatic reg_set(bit [7:0] addr, bit [31:0] data);
     bit [31:0] unused;
     reg_access(1'b1, addr, data, unused);
     model.reg_write(addr, data);
-  endtask
-
-  task automatic reg_get(bit [7:0] addr, output bit [31:0] data);
-    reg_access(1'b0, addr, '0, data);
-  endtask
-
-  task automatic expect_reg(bit [7:0] addr, bit [31:0] expected, string what);
-    bit [31:0] data;
-    reg_get(addr, data);
-    check_word($sformatf("%s, register 0x%02h", what, addr), data, expected);
-  endtask
-
-  task automatic wait_halted(int limit_cycles, string what);
-    bit [31:0]   status;
-    int unsigned start;
-    start = cycle;
-    forever begin
-      reg_get(REG_STATUS, status);
-      if (status[1]) break;
-      if (cycle - start > limit_cycles) begin
-        fail($sformatf("core not halted after %0d cycles (%s)", limit_cycles, what));
-        return;
-      end
-    end
   endtask
 
   // The core clears RUN and the words in the FIFO leave
@@ -503,34 +396,13 @@ module reset_cases_tb;
   // --------------------------------------------------------------------------
   // Start, programs and searches
   // --------------------------------------------------------------------------
-  bit [31:0] program_image [512];
-
   // Power-up, then every memory filled with random words
   task automatic start_bench(string program_path);
-    scan_in   = '0;
-    scan_en   = 1'b0;
-    test_mode = 1'b0;
-    reg_req   = 1'b0;
-    reg_write = 1'b0;
-    reg_addr  = '0;
-    reg_wdata = '0;
-    res_ready = 1'b1;
-    rst_n     = 1'b0;
-    rrst_n    = 1'b0;
-    repeat (5) @(posedge rclk);
-    @(negedge rclk);
-    rrst_n = 1'b1;
-    @(negedge clk);
-    #1;
-    rst_n = 1'b1;
+    power_up();
     repeat (4) @(posedge clk);
     repeat (3) @(posedge rclk);
-
-    foreach (program_image[index]) program_image[index] = '0;
-    $readmemh(program_path, program_image);
     for (int addr = 0; addr < 'hA00; addr++) queue_fill(12'(addr), random_word());
-    for (int index = 0; index < 512; index++) queue_fill(12'hA00 + 12'(index), program_image[index]);
-    fill_drain();
+    load_program(program_path);
     compare_memories("after the first fill");
   endtask
 
@@ -627,9 +499,7 @@ module reset_cases_tb;
     check_counted(first, 32'hC000_0000, "burst after a core reset");
 
     // Three blocks of the search
-    for (int index = 0; index < 512; index++) program_image[index] = '0;
-    $readmemh("sw/search.hex", program_image);
-    for (int index = 0; index < 512; index++) queue_fill(12'hA00 + 12'(index), program_image[index]);
+    queue_program("sw/search.hex");
     fill_search(3);
     core_reset(3);
     first = result_log.size();
@@ -1000,16 +870,9 @@ module reset_cases_tb;
   // --------------------------------------------------------------------------
   // Run
   // --------------------------------------------------------------------------
-  initial begin : watchdog
-    #(2000.0 * 1000.0);
-    $display("BENCH FAIL: watchdog after 2000 us");
-    $finish;
-  end
+  initial watchdog(2000);
 
   initial begin : run
-    error_count        = 0;
-    checks             = 0;
-    cycle              = 0;
     reset_first        = 0;
     reset_release      = 0;
     reset_low          = 1'b0;
@@ -1039,12 +902,7 @@ module reset_cases_tb;
     $display("checked %0d values, %0d edges with the core reset in effect", checks, effect_edges);
     if (effect_edges == 0) fail("no edge with the core reset in effect");
     if (effect_faults_more > 0) fail($sformatf("%0d more faults while the core reset was in effect", effect_faults_more));
-    if (error_count == 0) begin
-      $display("BENCH PASS");
-    end else begin
-      $display("BENCH FAIL: %0d errors", error_count);
-    end
-    $finish;
+    finish_run();
   end
 
 endmodule
