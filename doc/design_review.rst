@@ -345,12 +345,12 @@ PR-7   serious   The capture flops of the data and instruction      Each macro g
                  at each macro input launched from an ungated
                  leaf, such as the S1 row register at the read
                  address of each bank
-PR-8   minor     Section 11.2 and R2-1 rest on the synchronous      The paths from the core reset synchronizer      ``make clock-budget``, which times those
-                 assertion of the core reset. The clear reaches a   through the clear pins to each gate enable and  paths at ss: they miss by 1.08 ns to a gate
-                 select or enable flop a reset-tree delay after     chip select are reported at ss with those arcs  enable and 1.09 ns to a chip select (2.81 ns
-                 the edge, and the flop's output must settle at     enabled. Failing that, these flops take the     in release 1.2), so the finding stays open
-                 the gate and the macro before the next rising      reset through their data input
-                 edge. Recovery and removal time only the release,
+PR-8   minor     Section 11.2 and R2-1 rest on the synchronous      The paths from the core reset synchronizer      ``make check-reset-timing`` on every
+                 assertion of the core reset. The clear reaches a   through the clear pins to each gate enable and  revision, setup at ss and hold at ff. In
+                 select or enable flop a reset-tree delay after     chip select are reported at ss with those arcs  release 1.3 the paths missed by 1.08 ns to
+                 the edge, and the flop's output must settle at     enabled. Failing that, these flops take the     a gate enable and 1.09 ns to a chip select;
+                 the gate and the macro before the next rising      reset through their data input                  release 1.4 takes the reset through the
+                 edge. Recovery and removal time only the release,                                                  data inputs (section 6)
                  and a timer follows no path through a clear pin
                  unless told to, so nothing shows that margin
                  across the die
