@@ -147,7 +147,7 @@ eco-check-frozen: $(ECO_CHECK_DEF)
 # A copy of the DEF with one new flop's clock pin on a net of its own must fail
 eco-check-bad: $(ECO_FINAL_DIR)/final.def eco-frozen-bad
 	@mkdir -p $(ECO_CHECK_DIR)
-	@python3 tests/eco/move_clock_pin.py --def $< --flop 'u_regs.ring_depth\[3\]$$_DFFE_PP0P_' \
+	@python3 tests/eco/move_clock_pin.py --def $< --flop 'u_regs.ring_depth\[3\]$$_DFFE_PP_' \
 	  --out $(ECO_CHECK_DIR)/bad_clock.def
 	@if $(MAKE) --no-print-directory eco-check-clock ECO_CHECK_DEF=$(ECO_CHECK_DIR)/bad_clock.def; then \
 	  echo "eco-check-bad: FAIL, the check passed a flop on a clock net of its own"; exit 1; \
@@ -159,7 +159,7 @@ eco-check-bad: $(ECO_FINAL_DIR)/final.def eco-frozen-bad
 # on that flop's gated leaf alone
 eco-check-gated-bad: $(ECO_FINAL_DIR)/final.def
 	@mkdir -p $(ECO_CHECK_DIR)
-	@python3 tests/eco/gate_clock_pin.py --def $< --flop 'u_regs.ring_depth\[3\]$$_DFFE_PP0P_' \
+	@python3 tests/eco/gate_clock_pin.py --def $< --flop 'u_regs.ring_depth\[3\]$$_DFFE_PP_' \
 	  --out $(ECO_CHECK_DIR)/bad_gated_clock.def
 	@if $(MAKE) --no-print-directory eco-check-clock ECO_CHECK_DEF=$(ECO_CHECK_DIR)/bad_gated_clock.def \
 	    > $(ECO_CHECK_DIR)/bad_gated_clock.log 2>&1; then \
