@@ -598,7 +598,7 @@ class MetalPatch:
             if len(leading) > 1:
                 sets.extend((item,) for item in leading)
             for sinks in sets:
-                if sinks not in seen:
+                if sinks not in seen and not self.feeds_scan_data(sinks):
                     seen.add(sinks)
                     found.append((net, sinks))
         self.log("nets in the fan-in of the changed endpoints %d, sink sets %d" % (len(nets), len(found)))
@@ -980,6 +980,28 @@ class MetalPatch:
         self.centroid = centroid
         self.cluster = cluster
         self.distance = distance
+
+    def feeds_scan_data(self, sinks):
+        """Whether a sink is a scan input or reaches one through buffers.
+
+        Scan stitching may take a scan input from a functional net behind
+        buffers or inverters, and rewiring such a sink would cut the chain.
+        """
+        base = self.base
+        for name, pin in sinks:
+            if pin == "SCD":
+                return True
+            instance = base.netlist.instances.get(name)
+            if instance is None or base.kinds.get(name) != "logic":
+                continue
+            cell = base.cells[instance.master]
+            if len(cell.inputs()) != 1 or len(cell.outputs()) != 1:
+                continue
+            for output, other in outputs_of(base, instance):
+                loads, nets = buffered_loads(base, other)
+                if any(load_pin == "SCD" for load_name, load_pin in loads):
+                    return True
+        return False
 
     def nearest_cluster(self, kinds, centroid):
         """Cluster with unused spares of every kind, nearest the centroid."""
