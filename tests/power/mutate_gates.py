@@ -49,10 +49,14 @@ CASES = {
     "param0_kept":     ("me_regs.sv", "param0 <= 32'd0;", "param0 <= param0;", "reg_reset"),
     "fill_kept":       ("me_fill.sv", "entry_valid   <= 2'b00;",
                         "entry_valid   <= (^entry_valid === 1'bx) ? 2'b00 : entry_valid;", "ref_reset"),
+    "reg_bypass_held": ("me_reset_sync.sv", "assign rst_n_out = bypass | (~test_mode & last);",
+                        "assign rst_n_out = bypass | ((THIRD_STAGE ? ~test_mode : 1'b1) & last);", "reset_bypass"),
 }
 
 # fill_kept clears the buffer at power-up alone, so that its words outlive
 # every later core reset
+# reg_bypass_held lets the register port's two stages hold their domain out
+# of reset in test mode after rrst_n falls
 
 
 def gate_names():

@@ -481,6 +481,82 @@ module power_cases_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Test: register-port reset in test mode
+  // --------------------------------------------------------------------------
+  // In test mode rrst_n clears the register port's flops directly, so a
+  // held reg_ack must fall before the next rclk edge, not two edges later
+  // through the synchronizer. The RTL has no chains, so the session shifts
+  // nothing and the accesses run with scan_en at 0, as in a capture.
+  localparam bit [31:0] SESSION_VALUE = 32'h2468_ACE0;
+  localparam bit [31:0] HELD_VALUE    = 32'h0F1E_2D3C;
+
+  // Both pins low for three cycles of each clock
+  task automatic hold_both_resets();
+    scan_en = 1'b0;
+    @(negedge rclk);
+    rst_n  = 1'b0;
+    rrst_n = 1'b0;
+    repeat (3) @(negedge rclk);
+  endtask
+
+  task automatic release_both_resets();
+    @(negedge rclk);
+    rrst_n = 1'b1;
+    @(negedge clk);
+    #1;
+    rst_n = 1'b1;
+    wait_domain_live();
+    repeat (3) @(negedge rclk);
+  endtask
+
+  task automatic test_reset_bypass();
+    start_bench();
+    reg_set(REG_PARAM0, 32'h1357_9BDF);
+
+    // Entry
+    hold_both_resets();
+    test_mode = 1'b1;
+    release_both_resets();
+    expect_reg(REG_PARAM0, 32'h0, "test mode entered");
+    reg_set(REG_PARAM0, SESSION_VALUE);
+    expect_reg(REG_PARAM0, SESSION_VALUE, "write in test mode");
+
+    // Write acknowledged and held
+    @(negedge rclk);
+    reg_write = 1'b1;
+    reg_addr  = REG_PARAM0;
+    reg_wdata = HELD_VALUE;
+    reg_req   = 1'b1;
+    @(negedge rclk);
+    wait_ack(1'b1, "held write in test mode");
+    repeat (2) @(negedge rclk);
+    checks++;
+    if (reg_ack !== 1'b1) fail("reg_ack fell while reg_req was 1 in test mode");
+
+    // Judged 5 ns before the next rising edge of rclk
+    rrst_n = 1'b0;
+    #20.0;
+    checks++;
+    if (reg_ack !== 1'b0) fail("reg_ack still 1 20 ns after rrst_n fell in test mode, before the next rclk edge");
+    repeat (3) begin
+      @(negedge rclk);
+      checks++;
+      if (reg_ack !== 1'b0) fail("reg_ack at 1 while rrst_n was low in test mode");
+    end
+    reg_req = 1'b0;
+    @(negedge rclk);
+    rrst_n = 1'b1;
+    repeat (2) @(negedge rclk);
+    expect_reg(REG_PARAM0, HELD_VALUE, "write acknowledged before a register-port reset in test mode");
+
+    // Exit
+    hold_both_resets();
+    test_mode = 1'b0;
+    release_both_resets();
+    expect_reg(REG_PARAM0, 32'h0, "test mode left");
+  endtask
+
+  // --------------------------------------------------------------------------
   // Test: core reset during reference fill
   // --------------------------------------------------------------------------
   bit [31:0] reference_old [256];
@@ -1355,6 +1431,7 @@ module power_cases_tb;
     case (test_name)
       "fill_busy": test_fill_busy();
       "reg_reset": test_reg_reset();
+      "reset_bypass": test_reset_bypass();
 `ifdef PORTS_ONLY
       "ref_reset": fail("ref_reset reads the banks inside the design, which this build leaves out");
 `else
