@@ -833,34 +833,40 @@ paths bound that balance:
   the macro's clock pin, so a chip select has that much less time as a gate
   enable than as a macro input.
 
-The table below gives these figures for the base of release run ``rel-5``
-(``make clock-budget``). The macro clock pins stay within 3% of the period
-of the register mean, the limit for macros on port paths, and every path
-keeps its margin.
+The table below gives these figures for the base of release run ``rel-8``
+(``make clock-budget``), and the core reset's assertion from the reset
+assertion check (``make check-reset-timing``). The macro clock pins stay
+within 3% of the period of the register mean, the limit for macros on port
+paths, and every path keeps its margin.
 
 ==================================================  ================  ================
 Figure                                              ss_100C_1v60      ff_n40C_1v95
 ==================================================  ================  ================
-Mean clock arrival at the registers                 4.315 ns          1.542 ns
-Macro clock pins from that mean                     -136 to +248 ps   -52 to +77 ps
-Worst setup slack of macro read data                +1.366 ns
-Worst setup slack at a macro input                  +0.689 ns
-Worst hold slack at a macro input                                     +0.191 ns
-Worst setup slack of a gate enable                  +0.641 ns
-Worst hold slack of a gate enable                                     +0.543 ns
-Core reset assertion to a gate enable, setup        -1.079 ns
-Core reset assertion to a macro chip select, setup  -1.086 ns
+Mean clock arrival at the registers                 4.877 ns          1.752 ns
+Macro clock pins from that mean                     +9 to +207 ps     +4 to +87 ps
+Worst setup slack of macro read data                +1.527 ns
+Worst setup slack at a macro input                  +0.630 ns
+Worst hold slack at a macro input                                     +0.227 ns
+Worst setup slack of a gate enable                  +0.429 ns
+Worst hold slack of a gate enable                                     +0.529 ns
+Core reset, synchronizer to the reset data inputs   +3.946 ns         +0.358 ns
+Core reset, reset flops to macro inputs             +1.054 ns         +0.439 ns
+Core reset, reset flops to gate enables             +0.962 ns         +0.646 ns
+Core reset, synchronizer to the eleven reset terms  +4.785 ns         +1.018 ns
+Core reset, reset flops to the port handshakes      +3.599 ns         +0.465 ns
 ==================================================  ================  ================
 
 The worst gate enable is the fetch select of the instruction memory's
-port 1, as expected. The last two lines time the core reset's assertion
-from its synchronizer through the clear pins, which sign-off does not time,
-and they miss (section 11.2). The gates of the fill entries and of the result FIFO
-take their enables from the fill and result ports. Their clock pins stand
-0.84 to 1.25 ns ahead of the register mean at the slow corner, ahead of the
-flops they drive, and their enables are timed by the gating check. They
-are no registers, so the port-register skew limit is not applied to them,
-and the skew report lists them apart.
+port 1, as expected. No path from the synchronizer to a macro input, a gate
+enable or a port passes a clear pin. In release 1.3 the same check failed
+by 1.086 ns at the instruction memory's select and 1.079 ns at a gate
+enable, every path through a clear pin. The synchronized reset net keeps
+3.9 ns of its budget of section 2.2 at the slow corner. The gates of the
+fill entries and of the result FIFO take their enables from the fill and
+result ports. Their clock pins stand 0.93 to 1.34 ns ahead of the register
+mean at the slow corner, ahead of the flops they drive, and their enables
+are timed by the gating check. They are no registers, so the port-register
+skew limit is not applied to them, and the skew report lists them apart.
 
 The port budgets count from the mean clock arrival of all ``clk``
 registers, and every register that a port reaches or is reached from, the
@@ -880,6 +886,8 @@ moves a register by about 46 ps (one standard deviation) against the mean,
 and the register file's gated subtrees by up to 70 ps.
 
 The change order adds eight flops to free leaves and about 250 cells on the
-frozen tree. It moved the figure by 3.4 ps in release 1.3 and by 7.8 ps on
-the first layout of release 1.4. A base held at 1.5% (180 ps) leaves 60 ps
-for the change order, about eight times its largest shift seen.
+frozen tree. It moved the figure by 3.4 ps in release 1.3 and by 7.6 to
+7.8 ps in release 1.4. A base held at 1.5% (180 ps) leaves 60 ps for the
+change order, about eight times its largest shift seen. In release run
+``rel-8`` the base reads 149.8 ps (1.25%) at the slow corner, 90 ps inside
+the limit, and the change order 157.4 ps (1.31%).
