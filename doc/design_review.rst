@@ -396,8 +396,14 @@ budget report put the macro clock pins within -136 to +248 ps of the
 register mean with +1.366 ns on the read data and +0.191 ns of hold at the
 macro inputs (PR-7). The same report timed the core reset's assertion
 through the clear pins and found it 1.09 ns late at the slow corner on the
-base and 1.22 ns on the change order, so PR-8 stays open in
-``signoff/pending``. PR-10 has no covering run.
+base and 1.22 ns on the change order, so PR-8 stayed open in release 1.3,
+and PR-10 had no covering run. Release 1.4 covers both: the reset assertion
+check passed on every revision of run ``rel-8`` (section 6), and ``make
+metal-cases`` rewires the best-cost gate's enable through a spare
+(``best-gate``), while ``make gate-trial-slack`` makes that edit on the
+finished base through a spare nor2 and inverter and runs sign-off's
+``slack``, which passed with +4.236 ns of gating setup at the gate at ss
+and +0.814 ns of hold at ff.
 
 6 Synchronous core reset
 ========================
@@ -458,3 +464,22 @@ RR-8   minor     Section 2.2 gave the synchronized reset two gate   Section 2.2 
                  check built from the document would leave nine                                                     the eleven pulses in reset
                  out
 =====  ========  =================================================  ==============================================  ==========================================
+
+Release run ``rel-8`` (commit ``30b0bd4``, ``runs/release-1.4.rst``) ran
+the covering runs named in the table. The reset cases ``result_ready``,
+``fill_offsets``, ``fill_offsets_busy``, ``result_offsets``,
+``access_reset``, ``idle_reset`` and ``release_access`` passed in the
+simulator on the RTL of the base and of the change order, under the
+clock-gating monitor, which required the eleven gate pulses in every reset
+cycle and no select, other gate or handshake active. All 26 reset mutants,
+the stuck terms of the result output gate among them, were caught (RR-1,
+RR-2, RR-8). The reset assertion check passed on all four revisions, with
+no path to any class through a clear pin, and found eleven gate enables
+reached from the synchronizer (RR-3, RR-7, RR-8). ``make scan-shift`` ended
+each revision's shift with the exit sequence and no macro written, and
+``make scan-shift-exit-bad`` failed as it must (RR-4). ``make metal-cases``
+passed ``reset-gate``, ``reset-far`` and ``reset-kept`` (RR-5). The bench's
+``regreset`` run and the ``reg_reset`` and ``release_access`` cases passed
+(RR-6). Sign-off's mutation draw in the first release attempt left one
+survivor, the register port's test-mode bypass, which the case
+``reset_bypass`` of the extra bench now catches.

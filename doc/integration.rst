@@ -16,7 +16,7 @@ met5 carries only the supply straps. The block runs on two asynchronous
 clocks, ``clk`` for the core and ``rclk`` for the register port.
 
 Every figure in this document comes from the base layout of release run
-rel-5, built at commit ``8dc6258``, unless a revision is named. The ports and registers are described in
+rel-8, built at commit ``30b0bd4``, unless a revision is named. The ports and registers are described in
 "Innsbruck-ME interfaces", and the clocks, resets and modes in section 2 of
 "Innsbruck-ME motion-estimation engine" (the specification).
 
@@ -72,12 +72,12 @@ the midpoints of early and late arrival at each sink.
 =====  ============  ===============  =====  ========  =========  ========
 Clock  Corner        Sinks            Count  Min (ns)  Mean (ns)  Max (ns)
 =====  ============  ===============  =====  ========  =========  ========
-clk    ss_100C_1v60  flip-flops       5749   3.551     3.803      3.966
-clk    ss_100C_1v60  SRAM clock pins  20     3.667     3.848      4.050
-rclk   ss_100C_1v60  flip-flops       81     0.903     0.914      0.925
-clk    ff_n40C_1v95  flip-flops       5749   1.288     1.369      1.450
-clk    ff_n40C_1v95  SRAM clock pins  20     1.317     1.377      1.445
-rclk   ff_n40C_1v95  flip-flops       81     0.343     0.349      0.353
+clk    ss_100C_1v60  flip-flops       5750   4.379     4.536      4.810
+clk    ss_100C_1v60  SRAM clock pins  20     4.546     4.638      4.742
+rclk   ss_100C_1v60  flip-flops       81     0.875     0.882      0.894
+clk    ff_n40C_1v95  flip-flops       5750   1.572     1.626      1.719
+clk    ff_n40C_1v95  SRAM clock pins  20     1.630     1.665      1.713
+rclk   ff_n40C_1v95  flip-flops       81     0.333     0.338      0.341
 =====  ============  ===============  =====  ========  =========  ========
 
 The ten SRAMs are clocked through 20 clock gates inside the block, one per
@@ -110,11 +110,11 @@ Ports                              Clock  Budget, func (ns)  Budget, shift (ns)
 The timing models carry the insertion delay as clock tree arcs and must be
 timed with propagated clocks, since an ideal clock leaves the insertion
 delay out of every clock-to-output. At a load of 20 fF the clock-to-output
-of ``res_data[0]`` is 5.62 ns at ``ss_100C_1v60``, 3.02 ns at
-``tt_025C_1v80`` and 1.99 ns at ``ff_n40C_1v95``. The 5,749 flip-flops on
+of ``res_data[0]`` is 6.48 ns at ``ss_100C_1v60``, 3.46 ns at
+``tt_025C_1v80`` and 2.26 ns at ``ff_n40C_1v95``. The 5,750 flip-flops on
 ``clk`` include the 76 spare flops, and the 81 on ``rclk`` the two spare
 flops beside the register port. The figures are those of the base in
-release run ``rel-5``.
+release run ``rel-8``.
 
 4 Resets and power-up
 =====================
@@ -195,7 +195,7 @@ VSS  north  met4   77      9.4 to 2072.0
 ===  =====  =====  ======  ==============
 
 The power of each revision was measured by sign-off in release run
-``rel-5`` on the testbench's ``workload`` run (twelve blocks searched in
+``rel-8`` on the testbench's ``workload`` run (twelve blocks searched in
 117,120 ns, with the activity of every net taken from that run without cell
 delays), in functional mode at the typical corner (tt, 1.80 V, 25 C), with
 the layout's extracted parasitics. The table below splits it as sign-off
@@ -208,10 +208,10 @@ Revision                  Macros     Clock    Registers  Other      Total
                           (mW)       (mW)     (mW)       logic      (mW)
                                                          (mW)
 ========================  =========  =======  =========  =========  =====
-Base                      64.74      10.46    9.90       16.62      101.71
-Change order              64.74      10.51    9.94       16.75      101.93
-Base, STATUS fix          64.74      10.46    9.90       16.62      101.71
-Change order, STATUS fix  64.74      10.51    9.94       16.75      101.93
+Base                      64.75      10.06    10.24      17.43      102.48
+Change order              64.75      10.10    10.27      17.54      102.66
+Base, STATUS fix          64.75      10.06    10.24      17.43      102.48
+Change order, STATUS fix  64.75      10.10    10.27      17.54      102.66
 ========================  =========  =======  =========  =========  =====
 
 Leakage is 0.11 mW of each total. Each macro port is clocked only in the
@@ -310,10 +310,10 @@ clock pin near the mean arrival as the reference.
 The views are checked before they are delivered. The abstract is read back
 and compared with the layout (size, every pin shape, the edge of every
 signal pin and the free keep-out). Each model is read into OpenSTA and its
-clock-to-output at ``res_data[0]`` is compared with flat timing, within 9
-ps on rel-5. The netlist without supply pins is timed with each extraction
+clock-to-output at ``res_data[0]`` is compared with flat timing, within 5
+ps on rel-8. The netlist without supply pins is timed with each extraction
 and each mode's constraints. Every net of the extractions is found in it,
-and each of the 1,315 drivers without parasitics drives nothing. Most of
+and each of the 1,308 drivers without parasitics drives nothing. Most of
 them are the open outputs of the spare cells and the unused read data pins
 of the macros' read-write ports. The slack of
 that flat timing is given below in ns.
@@ -321,14 +321,14 @@ that flat timing is given below in ns.
 ============  ==========  =========  ===========  ==========
 Corner        Func setup  Func hold  Shift setup  Shift hold
 ============  ==========  =========  ===========  ==========
-ss_100C_1v60  0.295       0.399      2.514        0.424
-tt_025C_1v80  3.324       0.185      7.180        0.185
-ff_n40C_1v95  4.082       0.096      9.030        0.096
+ss_100C_1v60  0.326       0.317      4.364        0.454
+tt_025C_1v80  3.344       0.142      7.962        0.209
+ff_n40C_1v95  4.104       0.076      9.457        0.113
 ============  ==========  =========  ===========  ==========
 
 These figures use the layout tool's extraction. The sign-off command
-extracts on its own and found +0.230 ns of setup slack at ``ss_100C_1v60``
-and +0.082 ns of hold slack at ``ff_n40C_1v95`` in the func mode.
+extracts on its own and found +0.505 ns of setup slack at ``ss_100C_1v60``
+and +0.068 ns of hold slack at ``ff_n40C_1v95`` in the func mode.
 
 10 Limits of the views
 ======================

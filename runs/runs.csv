@@ -94,3 +94,12 @@ rel-5,2026-12-21,8dc6258,sign-off,0.378,0.00,0.099,"829 over adjusted capacity a
 rel-5-eco,2026-12-21,8dc6258,sign-off,0.375,0.00,0.100,,0,376326,21.94,release 1.3 run of the change order replayed on the gated base: SIGNOFF OPEN with 28 passed and the die-area goal open. 257 cells added and 16 moved; the eight RING_DEPTH flops on three ungated leaves within the 0.18 ns slew bound; 101.93 mW
 rel-5-metal,2026-12-21,8dc6258,sign-off,0.378,0.00,0.099,,0,374385,21.94,release 1.3 run of the gated base with the metal-only STATUS fix: SIGNOFF OPEN with 28 passed and the die-area goal open. 1 spare inverter (spare_16_inv_0) and 1 rewire; 4 nets rerouted; no cell added moved or resized
 rel-5-eco-metal,2026-12-21,8dc6258,sign-off,0.375,0.00,0.097,,0,376326,21.94,release 1.3 run of the change order with the metal-only STATUS fix: SIGNOFF OPEN with 28 passed and the die-area goal open. 1 spare buffer (spare_8_buf_0) and 2 rewires; 4 nets rerouted; no cell added moved or resized
+sr-base-1,2026-12-21,1ff02f8,sign-off,0.166,0.00,0.107,,0,,21.94,first layout of the synchronous core reset (flow figures); sign-off failed crossings (rst_n reached the lane accumulator gates and 333 more points through a merged bypass gate) and exceptions (an artifact of constraints edited during the run); port-register skew 198.9 ps (1.66%)
+sr-eco-1,2026-12-21,1ff02f8,route,-0.304,-1.40,0.090,,0,,21.94,change order on sr-base-1: setup missed at u_ref_addr.s1_addr through the window wrap's ripple borrow (4.8 ns at ss); port-register skew 200.1 ps
+sr-base-2,2026-12-21,67c2cfc,route,0.118,0.00,0.079,,0,,21.94,bypass through its own and2 cell: crossings and exceptions passed (--only); port-register skew 153.9 ps (1.28%)
+sr-eco-2,2026-12-21,67c2cfc,route,0.024,0.00,0.079,,0,,21.94,change order on sr-base-2: the wrap path still worst
+sr-eco-3,2026-12-21,e76d0bd,route,0.102,0.00,0.079,,0,,21.94,window wrap as a prefix carry network: worst path is the base's core forwarding path; 161 new cells in the edit list
+sr-base-3,2026-12-21,0de279b,route,0.326,0.00,0.076,,0,,21.94,port registers moved near the register mean after the tree: skew 149.8 ps (1.25%); reset assertion check +0.962 ns ss and +0.358 ns ff
+sr-eco-4,2026-12-21,0de279b,route,0.213,0.00,0.076,,0,,21.94,change order on sr-base-3: skew 157.4 ps (1.31%); reset assertion check +0.934 ns ss
+rel-6,2026-12-22,6187b66,sign-off,0.505,0.00,0.068,"2371 over adjusted capacity after global-route repair on 2064 edges",0,382678,21.94,first release 1.4 run: base and change order SIGNOFF OPEN (27 and 28 passed, die-area goal open); stopped when the base's STATUS fix wrote no edit list (its chosen rewire would have cut scan chain 2) and the change order's damaged copy named the RING_DEPTH flop by its release 1.3 name
+rel-7,2026-12-22,10fb4a0,synthesis,,,,,,,,release run stopped after six minutes to take in the reset_bypass case (30b0bd4) for the survivor of sign-off's mutation draw in rel-6

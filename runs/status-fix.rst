@@ -127,3 +127,40 @@ Path through                Scene       Start           Fixed
 The whole-block slack at sign-off is in ``release-1.3.rst``: the fix left
 the worst setup slack of each revision unchanged (+0.378 and +0.375 ns) and
 the change order's worst hold slack at +0.097 ns against +0.100.
+
+5 Release 1.4
+=============
+
+Release run ``rel-8`` (commit ``30b0bd4``) made the fix on the bases of the
+synchronous core reset. In the first release attempt, ``rel-6``, the
+script's best point on the base was the input of ``rebuffer813``, an
+inverter whose output drives both the register read logic and the next
+flop's scan input, and its chain check then found::
+
+    scan chain fault: scan_in[2] ends at broken after u_regs.halted$_DFFE_PP_ (2 scan loads), was scan_out[2]
+    no edit list written
+
+Commit ``10fb4a0`` leaves a sink set out of the search when it reaches a
+scan input through buffers or inverters. The base's fix then took one spare
+buffer and two rewires, and the change order's one spare inverter and two
+rewires, as listed in ``release-1.4.rst``. Sign-off ``frozen`` found no cell
+added, moved, removed or resized on either, with 4 and 6 nets rerouted.
+The setup and hold slack in ns through the changed nets and pins, from the
+fix's timing step at the start and on the fixed layout, is given below for
+the base.
+
+==========================  ==========  ==============  ==============
+Path through                Scene       Start           Fixed
+                                        setup / hold    setup / hold
+==========================  ==========  ==============  ==============
+``_3412_``                  func_slow   7.445 / 0.778   6.887 / 1.138
+``_3412_``                  func_fast   10.422 / 0.183  10.268 / 0.340
+``u_core._08325_/A2``       func_slow   6.901 / 3.115   7.142 / 3.235
+``u_core._08325_/A2``       func_fast   10.177 / 0.836  10.408 / 0.912
+``u_regs._0453_/A1``        func_slow   6.868 / 3.359   6.887 / 3.232
+``u_regs._0453_/A1``        func_fast   10.127 / 0.921  10.268 / 0.941
+==========================  ==========  ==============  ==============
+
+The fix left the worst setup slack of the base at +0.505 ns and moved the
+change order's from +0.365 to +0.369 ns; the worst hold slack stayed at
++0.068 and +0.065 ns.
