@@ -103,3 +103,7 @@ sr-base-3,2026-12-21,0de279b,route,0.326,0.00,0.076,,0,,21.94,port registers mov
 sr-eco-4,2026-12-21,0de279b,route,0.213,0.00,0.076,,0,,21.94,change order on sr-base-3: skew 157.4 ps (1.31%); reset assertion check +0.934 ns ss
 rel-6,2026-12-22,6187b66,sign-off,0.505,0.00,0.068,"2371 over adjusted capacity after global-route repair on 2064 edges",0,382678,21.94,first release 1.4 run: base and change order SIGNOFF OPEN (27 and 28 passed, die-area goal open); stopped when the base's STATUS fix wrote no edit list (its chosen rewire would have cut scan chain 2) and the change order's damaged copy named the RING_DEPTH flop by its release 1.3 name
 rel-7,2026-12-22,10fb4a0,synthesis,,,,,,,,release run stopped after six minutes to take in the reset_bypass case (30b0bd4) for the survivor of sign-off's mutation draw in rel-6
+rel-8,2026-12-22,30b0bd4,sign-off,0.505,0.00,0.068,"2371 over adjusted capacity after global-route repair on 2064 edges",0,382678,21.94,release 1.4 run of the synchronous-reset base from a clean checkout of one commit: SIGNOFF OPEN with 27 passed and the die-area goal open; reset assertion check +0.962 ns ss and +0.358 ns ff; port-register skew 149.8 ps (1.25%); power 102.48 mW
+rel-8-eco,2026-12-22,30b0bd4,sign-off,0.365,0.00,0.065,,0,384609,21.94,release 1.4 run of the change order on the synchronous-reset base: SIGNOFF OPEN with 28 passed and the die-area goal open; 263 cells added and 8 moved (271); reset assertion check +0.934 ns ss; port-register skew 157.4 ps (1.31%); power 102.66 mW
+rel-8-metal,2026-12-22,30b0bd4,sign-off,0.505,0.00,0.068,,0,382678,21.94,release 1.4 run of the base with the metal-only STATUS fix: SIGNOFF OPEN with 28 passed and the die-area goal open; 1 spare buffer (spare_26_buf_0) and 2 rewires; 4 nets rerouted; no cell added moved or resized
+rel-8-eco-metal,2026-12-22,30b0bd4,sign-off,0.369,0.00,0.065,,0,384609,21.94,release 1.4 run of the change order with the metal-only STATUS fix: SIGNOFF OPEN with 28 passed and the die-area goal open; 1 spare inverter (spare_16_inv_0) and 2 rewires; 6 nets rerouted; no cell added moved or resized
