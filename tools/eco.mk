@@ -131,12 +131,39 @@ ECO_CHECK_CLOCK  = python3 tests/eco/check_clock_scan.py --def $(ECO_CHECK_DEF) 
 ECO_CHECK_FROZEN = python3 tests/eco/check_frozen.py --def $(ECO_CHECK_DEF) --base $(BASE_BUILD)/final/final.def \
                    --macros '$(ECO_CHECK_MACROS)' --count $(ECO_MACRO_COUNT)
 
-.PHONY: eco-check eco-check-clock eco-check-frozen eco-check-bad eco-check-gated-bad eco-frozen-bad
+# Each new flop's clock leaf, its slew at ss against the bound of the edit
+# script, and its arrival against the register mean, on the extracted layout
+ECO_LEAF_SLEW := $(shell sed -n 's/^set eco(leaf_slew) *//p' flow/eco.tcl)
+ECO_CHECK_LEAVES = ME_BUILD=$(abspath $(ECO_BUILD)) ME_THREADS=$(ECO_THREADS) \
+                   ME_LAYOUT_HOOKS=$(abspath tools/layout_hooks.tcl) ME_ECO_FLOPS='$(ECO_CHECK_FLOPS)' \
+                   ME_ECO_COUNT=$(ECO_CHECK_COUNT) ME_ECO_LEAF_SLEW=$(ECO_LEAF_SLEW) \
+                   laypnr -no_init -no_splash -exit -threads $(ECO_THREADS) flow/eco_leaves.tcl \
+                   > $(ECO_FINAL_DIR)/eco_leaves.log 2>&1; \
+                   status=$$?; grep -v '^\[\|^read \|^generated-by' $(ECO_FINAL_DIR)/eco_leaves.log; \
+                   grep -q '^New flop leaves: within the bound' $(ECO_FINAL_DIR)/eco_leaves.log && [ $$status -eq 0 ]
+
+.PHONY: eco-check eco-check-clock eco-check-frozen eco-check-leaves eco-check-bad eco-check-gated-bad eco-frozen-bad
 eco-check: $(ECO_CHECK_DEF)
 	@status=0; \
 	$(ECO_CHECK_CLOCK) || status=1; \
 	$(ECO_CHECK_FROZEN) || status=1; \
+	$(ECO_CHECK_LEAVES) || status=1; \
 	exit $$status
+
+eco-check-leaves: $(ECO_FINAL_DIR)/final.odb
+	@$(ECO_CHECK_LEAVES)
+
+# The same layout against a leaf bound below every slew must fail on each
+# new flop
+.PHONY: eco-check-leaves-bad
+eco-check-leaves-bad: $(ECO_FINAL_DIR)/final.odb
+	@mkdir -p $(ECO_CHECK_DIR)
+	@if $(MAKE) --no-print-directory eco-check-leaves ECO_LEAF_SLEW=0.001 > $(ECO_CHECK_DIR)/leaves_bad.log 2>&1; then \
+	  echo "eco-check-leaves-bad: FAIL, the check passed a leaf bound of 0.001 ns"; exit 1; \
+	elif [ "$$(grep -c '^FAIL: .* over the leaf bound of 0.001 ns' $(ECO_CHECK_DIR)/leaves_bad.log)" != $(ECO_CHECK_COUNT) ]; then \
+	  cat $(ECO_CHECK_DIR)/leaves_bad.log; echo "eco-check-leaves-bad: FAIL, the check did not fail on each new flop"; exit 1; \
+	fi; \
+	echo "eco-check-leaves-bad: PASS, the check failed on all $(ECO_CHECK_COUNT) new flops as it must"
 
 eco-check-clock: $(ECO_CHECK_DEF)
 	@$(ECO_CHECK_CLOCK)
@@ -217,12 +244,14 @@ eco-signoff: $(ECO_FINAL_DIR)/final.gds eco-equiv
 	signoff run signoff/innsbruck_me-eco.toml -D base=$(BASE_BUILD) --out $(ECO_SIGNOFF_OUT) \
 	  $(ECO_SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory eco-check || status=1; \
+	$(MAKE) --no-print-directory eco-check-leaves-bad || status=1; \
 	$(MAKE) --no-print-directory eco-check-gated-bad || status=1; \
 	$(MAKE) --no-print-directory eco-scan-shift || status=1; \
 	$(MAKE) --no-print-directory eco-reset-x || status=1; \
 	$(MAKE) --no-print-directory check-select-reset SELECT_CHECK_DEF=$(ECO_FINAL_DIR)/final.def || status=1; \
 	$(MAKE) --no-print-directory eco-check-reset-timing || status=1; \
 	$(MAKE) --no-print-directory skew-check SKEW_BUILD=$(ECO_BUILD) || status=1; \
+	$(MAKE) --no-print-directory check-clock-tree CLOCK_BUILD=$(ECO_BUILD) || status=1; \
 	$(MAKE) --no-print-directory power-intent pr-tests POWER_RTL_DIR=$(ECO_SRC)/rtl POWER_BENCH_DIR=$(ECO_SRC) POWER_DIR=build/power-eco || status=1; \
 	$(MAKE) --no-print-directory reset-tests POWER_RTL_DIR=$(ECO_SRC)/rtl POWER_BENCH_DIR=$(ECO_SRC) RESET_TEST_DIR=build/reset-eco || status=1; \
 	$(MAKE) --no-print-directory power-report POWER_SIGNOFF=$(ECO_SIGNOFF_OUT) POWER_NETLIST=$(ECO_FINAL_DIR)/final.v || status=1; \

@@ -31,7 +31,7 @@ endef
 
 ROUTE_COMMON  = tools/layout_hooks.tcl flow/settings.tcl flow/route_settings.tcl constraints/func.sdc constraints/shift.sdc \
                 constraints/common.tcl
-CTS_INPUTS    = $(PLACE_DIR)/5_place.odb flow/cts.tcl $(ROUTE_COMMON)
+CTS_INPUTS    = $(PLACE_DIR)/5_place.odb flow/cts.tcl flow/clock_trunk.tcl flow/clock_plan.tcl $(ROUTE_COMMON)
 ROUTE_INPUTS  = $(CTS_DIR)/6_cts.odb flow/route.tcl $(ROUTE_COMMON)
 FINAL_INPUTS  = $(ROUTE_DIR)/8_route.odb flow/finish.tcl flow/skew_report.tcl $(ROUTE_COMMON)
 GDS_INPUTS    = $(FINAL_DIR)/final.def flow/gds.py $(PLATFORM_SKY130)/sky130hd.lyt $(GDS_LEFS) $(GDS_CELLS)

@@ -46,3 +46,28 @@ check-floorplan-gated-bad: $(SPARES_CHECK_DEF)
 	fi; \
 	grep '^FAIL' $(SPARES_GATED_DEF).log; \
 	echo "check-floorplan-gated-bad: PASS, the check failed on $(SPARES_GATED_DEF) as it must"
+
+# A copy of the routed DEF with one trunk cell moved into the change order's
+# area must fail, on that cell alone. The DEF is read as it stands and is
+# not a prerequisite, so that the check never starts a layout stage.
+TRUNK_CHECK_DEF ?= $(PNR_BUILD)/final/final.def
+TRUNK_BAD_CELL  ?= clk_trunk_root_west
+TRUNK_BAD_DEF    = $(SPARES_CHECK_DIR)/bad_trunk.def
+TRUNK_BAD_LINE   = ^FAIL: trunk cell $(TRUNK_BAD_CELL) at .* of the change order's area
+
+.PHONY: check-floorplan-trunk-bad
+check-floorplan-trunk-bad:
+	@test -f $(TRUNK_CHECK_DEF) || { echo "check-floorplan-trunk-bad: FAIL, no layout $(TRUNK_CHECK_DEF)"; exit 1; }
+	@mkdir -p $(SPARES_CHECK_DIR)
+	@python3 tests/clock/trunk_into_keepout.py --def $(TRUNK_CHECK_DEF) --cell $(TRUNK_BAD_CELL) \
+	  --area-size $(SPARSE_SIZE) --out $(TRUNK_BAD_DEF)
+	@if $(PNR_ENV) ME_CHECK_DEF=$(abspath $(TRUNK_BAD_DEF)) $(LAYOUT_READ) flow/check_floorplan.tcl \
+	    > $(TRUNK_BAD_DEF).log 2>&1; then \
+	  echo "check-floorplan-trunk-bad: FAIL, the check passed $(TRUNK_BAD_DEF)"; exit 1; \
+	elif ! grep -q "$(TRUNK_BAD_LINE)" $(TRUNK_BAD_DEF).log; then \
+	  cat $(TRUNK_BAD_DEF).log; echo "check-floorplan-trunk-bad: FAIL, the check missed $(TRUNK_BAD_CELL) in the change order's area"; exit 1; \
+	elif grep '^FAIL' $(TRUNK_BAD_DEF).log | grep -qv "$(TRUNK_BAD_LINE)"; then \
+	  grep '^FAIL' $(TRUNK_BAD_DEF).log; echo "check-floorplan-trunk-bad: FAIL, the check failed on $(TRUNK_BAD_DEF) for another reason"; exit 1; \
+	fi; \
+	grep '^FAIL' $(TRUNK_BAD_DEF).log; \
+	echo "check-floorplan-trunk-bad: PASS, the check failed on $(TRUNK_BAD_DEF) as it must"
