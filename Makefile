@@ -121,6 +121,7 @@ test: $(SW_HEX)
 include tools/place.mk
 include tools/spares.mk
 include tools/route.mk
+include tools/clock_check.mk
 include tools/views.mk
 
 # ----------------------------------------------------------------------------
@@ -174,12 +175,15 @@ signoff-base: gds equiv power-sources-update
 	$(MAKE) check-floorplan ME_CHECK_DEF=$(abspath $(FINAL_DIR)/final.def) || status=1; \
 	$(MAKE) check-floorplan-bad || status=1; \
 	$(MAKE) check-floorplan-gated-bad || status=1; \
+	$(MAKE) check-floorplan-trunk-bad || status=1; \
 	$(MAKE) check-select-reset || status=1; \
 	$(MAKE) check-select-reset-bad || status=1; \
 	$(MAKE) check-reset-timing || status=1; \
 	$(MAKE) check-reset-timing-bad || status=1; \
 	$(MAKE) skew-check SKEW_BUILD=$(PNR_BUILD) || status=1; \
 	$(MAKE) skew-check-bad SKEW_BUILD=$(PNR_BUILD) || status=1; \
+	$(MAKE) check-clock-tree CLOCK_BUILD=$(PNR_BUILD) || status=1; \
+	$(MAKE) check-clock-tree-bad CLOCK_BUILD=$(PNR_BUILD) || status=1; \
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) scan-shift-bad || status=1; \
 	$(MAKE) scan-shift-exit-bad || status=1; \
@@ -208,6 +212,7 @@ $(1)-signoff: $$($(2)_OUT)/final/final.gds $(1)-equiv
 	$$(MAKE) --no-print-directory check-select-reset SELECT_CHECK_DEF=$$($(2)_OUT)/final/final.def || status=1; \
 	$$(MAKE) --no-print-directory check-reset-timing RESET_CHECK_DIR=$$($(2)_OUT)/final || status=1; \
 	$$(MAKE) --no-print-directory skew-check SKEW_BUILD=$$($(2)_OUT) || status=1; \
+	$$(MAKE) --no-print-directory check-clock-tree CLOCK_BUILD=$$($(2)_OUT) || status=1; \
 	$$(MAKE) --no-print-directory power-report POWER_SIGNOFF=build/signoff/innsbruck_me-$(1) \
 	  POWER_NETLIST=$$($(2)_OUT)/final/final.v || status=1; \
 	$$(MAKE) --no-print-directory $(1)-record > $$($(2)_OUT)/final/record.txt || status=1; \

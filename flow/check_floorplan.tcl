@@ -1,11 +1,12 @@
 # ============================================================================
-# check_floorplan.tcl : floorplan, keep-out, pins, macros, scan and spares
+# check_floorplan.tcl : floorplan, keep-out, pins, macros, scan, spares, trunk
 # ============================================================================
 
 # Reads the placed (or routed) DEF and the floorplan DEF, prints one line per
 # failure and exits with 1 if there is any.
 
-source [file join [file dirname [file normalize [info script]]] settings.tcl]
+source [file join [file dirname [file normalize [info script]]] route_settings.tcl]
+source [file join [file dirname [file normalize [info script]]] clock_plan.tcl]
 
 if {[info exists ::env(ME_CHECK_DEF)]} {
   set layout_def $::env(ME_CHECK_DEF)
@@ -952,6 +953,184 @@ foreach inst $port_flops {
   set nearest [expr {[llength $regport_flops] > 0 ? [format %.0f [um [farthest_flop [list $x $y] $regport_flops]]] : "-"}]
   puts [format "  %-20s %-26s %9s %9s %-24s %s" [$inst getName] [[$inst getMaster] getName] [um $x] [um $y] \
     [[[$inst findITerm CLK] getNet] getName] $nearest]
+}
+
+# ----------------------------------------------------------------------------
+# Clock trunk
+# ----------------------------------------------------------------------------
+
+# Trim cells in front of early taps are placed cells, so they stay out of
+# the trunk even though they carry the tap's name.
+set trunk_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {^clk_(trunk|tap)_} $name] && ![regexp {^clk_tap_.*_trim_\d+$} $name]} {
+    lappend trunk_cells $inst
+  }
+}
+
+# Keep-outs: the change order's area, the read-bus strips and the spare
+# cluster boxes, found as the clock tree stage finds them
+set plan [plan_floorplan]
+lassign [dict get $plan datapath] dp_x0 dp_y0 dp_x1 dp_y1
+set trunk_keep_outs {}
+foreach blockage [$block getBlockages] {
+  lassign [plan_box [$blockage getBBox]] x0 y0 x1 y1
+  if {[$blockage isSoft] && $x0 >= $dp_x0 && $x1 <= $dp_x1 && $y0 >= $dp_y0 && $y1 <= $dp_y1} {
+    set box [$blockage getBBox]
+    lappend trunk_keep_outs [list "change order's area" [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+if {[llength $trunk_keep_outs] == 0} {
+  fail "no soft blockage inside the datapath block marks the change order's area"
+}
+foreach strip_box [dict get $plan read_strips] {
+  lappend trunk_keep_outs [list "read-bus strip" {*}[lmap value $strip_box {to_dbu $value}]]
+}
+foreach cluster $grid_clusters {
+  set x0 inf
+  set y0 inf
+  set x1 -inf
+  set y1 -inf
+  foreach inst $members($cluster) {
+    set box [$inst getBBox]
+    set x0 [expr {min($x0, [$box xMin])}]
+    set y0 [expr {min($y0, [$box yMin])}]
+    set x1 [expr {max($x1, [$box xMax])}]
+    set y1 [expr {max($y1, [$box yMax])}]
+  }
+  lappend trunk_keep_outs [list "box of spare_$cluster" $x0 $y0 $x1 $y1]
+}
+set trunk_margin [to_dbu $cts(trunk_margin)]
+set keep_out_text {}
+foreach area $trunk_keep_outs {
+  if {![string match "box of *" [lindex $area 0]]} {
+    lappend keep_out_text "[lindex $area 0] ([box_um [lrange $area 1 end]])"
+  }
+}
+puts [format "Clock trunk keep-outs: %s, %d spare cluster boxes, %.1f um margin" \
+  [join $keep_out_text ", "] [llength $grid_clusters] $cts(trunk_margin)]
+
+proc near_keep_out {x0 y0 x1 y1 area margin} {
+  lassign $area label a0 b0 a1 b1
+  overlaps $x0 $y0 $x1 $y1 [list [expr {$a0 - $margin}] [expr {$b0 - $margin}] [expr {$a1 + $margin}] [expr {$b1 + $margin}]]
+}
+
+# Trunk cells
+
+foreach inst $trunk_cells {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+    fail "trunk cell $name is [$inst getPlacementStatus], not FIXED"
+  }
+  set box [$inst getBBox]
+  foreach area $trunk_keep_outs {
+    if {[near_keep_out [$box xMin] [$box yMin] [$box xMax] [$box yMax] $area $trunk_margin]} {
+      fail "trunk cell $name at ([um [$box xMin]], [um [$box yMin]]) lies within $cts(trunk_margin) um of the [lindex $area 0] ([box_um [lrange $area 1 end]])"
+    }
+  }
+}
+
+# Trunk wires
+
+# The port net and the output net of every clk_trunk_* cell, which has the
+# cell's name. A net with one pin alone needs no wire.
+set trunk_nets {}
+if {[llength $trunk_cells] > 0} {
+  lappend trunk_nets [[$block findBTerm clk] getNet]
+}
+foreach inst $trunk_cells {
+  if {![string match clk_trunk_* [$inst getName]]} {
+    continue
+  }
+  set net [$block findNet [$inst getName]]
+  if {$net eq "NULL"} {
+    fail "trunk cell [$inst getName] drives no net of its own name"
+  } else {
+    lappend trunk_nets $net
+  }
+}
+set routed_nets {}
+set unrouted_nets {}
+foreach net $trunk_nets {
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL" || $wire eq ""} {
+    lappend unrouted_nets [$net getName]
+  } else {
+    lappend routed_nets $net
+  }
+}
+if {[llength $routed_nets] > 0 && [llength $unrouted_nets] > 0} {
+  fail "trunk nets without wires in a routed layout: [join $unrouted_nets {, }]"
+}
+
+# A trunk wire may cross a read-bus strip but not run along it, so only
+# horizontal segments inside a strip count there. The change order's area
+# and the cluster boxes keep every shape out, with the margin.
+set wire_count [dict create]
+set wire_first [dict create]
+set trunk_shapes 0
+foreach net $routed_nets {
+  set itr [odb::dbWirePathItr]
+  $itr begin [$net getWire]
+  while {[$itr getNextPath $path]} {
+    set start [$path cget -point]
+    lassign [list [$start getX] [$start getY]] from_x from_y
+    while {[$itr getNextShape $pshape]} {
+      set shape [$pshape cget -shape]
+      set end [$pshape cget -point]
+      incr trunk_shapes
+      lassign [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] x0 y0 x1 y1
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set layer [$via getName]
+      } else {
+        set layer [[$shape getTechLayer] getName]
+      }
+      set horizontal [expr {![$shape isVia] && [$end getY] == $from_y && [$end getX] != $from_x}]
+      lassign [list [$end getX] [$end getY]] from_x from_y
+      foreach area $trunk_keep_outs {
+        if {[lindex $area 0] eq "read-bus strip"} {
+          set hit [expr {$horizontal && [near_keep_out $x0 $y0 $x1 $y1 $area 0]}]
+        } else {
+          set hit [near_keep_out $x0 $y0 $x1 $y1 $area $trunk_margin]
+        }
+        if {$hit} {
+          set key [list [$net getName] {*}$area]
+          dict incr wire_count $key
+          if {![dict exists $wire_first $key]} {
+            dict set wire_first $key [list $layer $x0 $y0 $x1 $y1]
+          }
+        }
+      }
+    }
+  }
+}
+dict for {key count} $wire_count {
+  set area [lrange $key 1 end]
+  set first [dict get $wire_first $key]
+  if {[lindex $area 0] eq "read-bus strip"} {
+    set what "runs along the read-bus strip ([box_um [lrange $area 1 end]]) in $count horizontal\
+      [expr {$count == 1 ? "segment" : "segments"}]"
+  } else {
+    set what "runs within $cts(trunk_margin) um of the [lindex $area 0] ([box_um [lrange $area 1 end]]) in $count\
+      [expr {$count == 1 ? "shape" : "shapes"}]"
+  }
+  fail "trunk net [lindex $key 0] $what, the first on [lindex $first 0] at ([box_um [lrange $first 1 end]])"
+}
+
+if {[llength $trunk_cells] == 0} {
+  puts "Clock trunk: no clk_trunk_* or clk_tap_* cells in $layout_def, so trunk cells and trunk wires were not checked"
+} elseif {[llength $routed_nets] == 0} {
+  puts "Clock trunk: [llength $trunk_cells] cells checked, trunk wires not checked ([llength $unrouted_nets] trunk nets, none routed in $layout_def)"
+} else {
+  puts "Clock trunk: [llength $trunk_cells] cells and $trunk_shapes wire shapes of [llength $routed_nets] trunk nets checked"
 }
 
 # ----------------------------------------------------------------------------

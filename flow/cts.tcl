@@ -30,16 +30,26 @@ detailed_placement
 # Clock trees
 # ----------------------------------------------------------------------------
 
-# One tree for each clock. Flops and clock gates are sinks of the same
-# tree. The flops behind a gate get a subtree of its output, and a gate in
-# front of an SRAM port drives the clock pin alone. Gated branches are
-# balanced against the rest only coarsely.
+# The clk trunk, taps, distribution and matched stages come from the
+# floorplan (clock_trunk.tcl). The tree builder then builds only the leaves
+# below the gates and matched stages that need them, and the rclk tree.
+source [file join [file dirname [file normalize [info script]]] clock_trunk.tcl]
+
+set leaf_nets [concat $match_nets $gate_nets [[[[ord::get_db_block] findBTerm rclk] getNet] getName]]
 clock_tree_synthesis \
+  -clk_nets [lsort -unique $leaf_nets] \
   -buf_list $cts(buffers) \
   -root_buf $cts(root_buffer) \
   -sink_clustering_size $cts(cluster_size) \
   -sink_clustering_max_diameter $cts(cluster_span) \
+  -apply_ndr none \
   -max_skew $cts(max_skew)
+set_propagated_clock [all_clocks]
+detailed_placement
+puts "Spare flops on free leaves: [attach_spares $spare_pins $match_nets]"
+
+# Early taps and matched stages take their trim stages
+puts "Trim stages: [trim_taps $taps [matched_stages $match_nets]]"
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -48,13 +58,13 @@ estimate_parasitics -placement
 # Port registers at the register mean
 # ----------------------------------------------------------------------------
 
-# The tree builder balances each gate against the free leaves by an estimate
-# of the subtree behind it, so a flop that hangs alone on a short chain
-# beside the gates lands up to 250 ps off the register mean. The scan chain
-# ends are port registers picked by place and often such flops. A port
-# register further off than cts(port_window) in a scene moves to the leaf
-# that arrives nearest the mean, behind the same gate or on the free tree,
-# or, if early, takes a clock buffer of its own.
+# The trims balance each region and matched stage by its mean, and single
+# registers still spread about 150 ps either side of it with the leaves'
+# wires. The scan chain ends are port registers picked by place and can be
+# any of them. A port register further off than cts(port_window) in a
+# scene moves to the leaf that arrives nearest the mean, behind the same
+# gate or on the free tree, or one level up if late, or, if early, takes a
+# clock buffer of its own.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set reach [expr {round($cts(port_reach) * $dbu)}]
@@ -149,6 +159,14 @@ dict for {label pin} $port_pins {
     if {$expected < $distance - $cts(port_gain)} {
       lappend candidates [list $net $expected]
     }
+  }
+
+  # A late register may also move one level up, onto the net that feeds its
+  # leaf buffer, and so skip that buffer
+  set leaf_driver [[$old getFirstOutput] getInst]
+  set feed [$leaf_driver findITerm A]
+  if {[lindex $offset 0] > 0 && $feed ne "NULL" && [$feed getNet] ne "NULL"} {
+    lappend candidates [list [$feed getNet] 0.0]
   }
 
   set chosen ""

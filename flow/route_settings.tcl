@@ -32,13 +32,46 @@ set rc_rules   [list slow $rc_dir/rules.openrcx.sky130A.max.calibre \
 # Clock tree
 # ----------------------------------------------------------------------------
 
+# Trunk of clk: clkbuf_16 cells on wires of twice the spacing (a wider
+# wire adds more capacitance than it saves resistance over these lengths),
+# taps of clkbuf_16 for register regions and clkbuf_8 for macro clock pins,
+# whose pins within cts(pair_distance) um on one edge share a tap. Trunk
+# cells and wires keep cts(trunk_margin) um from every keep-out.
+set cts(trunk_buffer)     sky130_fd_sc_hd__clkbuf_16
+set cts(tap_buffer)       sky130_fd_sc_hd__clkbuf_16
+set cts(macro_tap_buffer) sky130_fd_sc_hd__clkbuf_8
+set cts(trunk_width)      *1
+set cts(trunk_spacing)    *2
+set cts(pair_distance)    120.0
+set cts(trunk_margin)     5.0
+# Matched stage of each group of up to cts(match_size) free registers
+# within cts(match_span) um, a clkbuf_4, whose delay follows an
+# sdlclkp_4's within 50 ps at ss and 15 ps at ff at the load of a few leaf
+# buffers. The gates take that size. The span stays below the leaves'
+# cluster span, so that a group gets one level of leaves.
+set cts(match_buffer)     sky130_fd_sc_hd__clkbuf_4
+set cts(gate_cell)        sky130_fd_sc_hd__sdlclkp_4
+set cts(match_size)       32
+set cts(match_span)       250.0
+# Second-level sinks per distribution buffer
+set cts(distribution_size) 64
+set cts(distribution_span) 2000.0
+# Trim cells and their delay at ss with one cell of load, largest first; a
+# cell is added while the shortfall exceeds its delay less the tolerance.
+# Macro clock pins aim cts(macro_offset) ns behind the register mean.
+set cts(trim_cells)     {sky130_fd_sc_hd__clkdlybuf4s50_2 1.00 sky130_fd_sc_hd__clkdlybuf4s25_2 0.60 \
+                         sky130_fd_sc_hd__clkbuf_2 0.30}
+set cts(trim_tolerance) 0.12
+set cts(macro_offset)   0.05
+
+# Leaves below the taps
 set cts(buffers)      {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set cts(root_buffer)  sky130_fd_sc_hd__clkbuf_16
 # Skew aim of the tree builder, in ns. It keeps the builder from trading
 # skew for slack, though the built tree ends near 0.3 ns.
 set cts(max_skew)     0.15
-set cts(cluster_size) 24
-set cts(cluster_span) 60
+set cts(cluster_size) 32
+set cts(cluster_span) 300
 # Port registers that stand further than cts(port_window) ns from the
 # register mean in a scene of cts(port_scenes) move to a leaf nearer it,
 # if that gains cts(port_gain) ns. Of the leaves within cts(port_reach) um

@@ -1,0 +1,414 @@
+# ============================================================================
+# clock_trunk.tcl : planned clk trunk, taps and matched stages
+# ============================================================================
+
+source [file join [file dirname [file normalize [info script]]] clock_plan.tcl]
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+lassign [clock_plan $cts(trunk_buffer) $cts(tap_buffer) $cts(macro_tap_buffer) \
+           $cts(pair_distance) $cts(trunk_margin)] trunk_cells taps plan
+
+# ----------------------------------------------------------------------------
+# Sinks of the clk port
+# ----------------------------------------------------------------------------
+
+set port_net [[$block findBTerm clk] getNet]
+set sinks [$port_net getITerms]
+foreach iterm $sinks {
+  $iterm disconnect
+}
+
+# ----------------------------------------------------------------------------
+# Trunk and taps
+# ----------------------------------------------------------------------------
+
+set out_net [dict create]
+foreach cell $trunk_cells {
+  lassign $cell name master left bottom orient driver
+  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  $inst setOrient $orient
+  $inst setLocation [expr {round($left * $dbu)}] [expr {round($bottom * $dbu)}]
+  $inst setPlacementStatus "FIRM"
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$inst findITerm X] connect $net
+  dict set out_net $name $net
+}
+foreach cell $trunk_cells {
+  lassign $cell name master left bottom orient driver
+  set input [expr {$driver eq "port" ? $port_net : [dict get $out_net $driver]}]
+  [[$block findInst $name] findITerm A] connect $input
+}
+global_connect
+
+# Trunk wires under their own rule (route_settings.tcl)
+create_ndr -name clk_trunk -width $cts(trunk_width) -spacing $cts(trunk_spacing)
+assign_ndr -ndr clk_trunk -net [$port_net getName]
+foreach cell $trunk_cells {
+  if {[string match clk_trunk_* [lindex $cell 0]]} {
+    assign_ndr -ndr clk_trunk -net [lindex $cell 0]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Sinks to taps
+# ----------------------------------------------------------------------------
+
+proc cell_center {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+}
+
+# Macro clock pins: the gate in front of each goes to the pin's tap
+set macro_gates {}
+foreach tap $taps {
+  lassign $tap name master x y kind group box
+  if {$kind ne "macro"} continue
+  foreach pin $group {
+    lassign $pin macro mterm
+    set net [[[$block findInst $macro] findITerm [$mterm getName]] getNet]
+    set gate [[$net getFirstOutput] getInst]
+    [$gate findITerm CLK] connect [dict get $out_net $name]
+    lappend macro_gates [$gate getName]
+  }
+}
+
+# Registers and their gates go to the tap of the region that holds them, or
+# to the nearest region tap where none does
+set region_taps {}
+foreach tap $taps {
+  lassign $tap name master x y kind region box
+  if {$kind eq "region"} {
+    lappend region_taps [list $name $region $box $x $y]
+  }
+}
+proc region_of {x y} {
+  set best {}
+  foreach entry $::region_taps {
+    lassign $entry name region box tx ty
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+      return $entry
+    }
+    set distance [expr {abs($x - $tx) + abs($y - $ty)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $entry]
+    }
+  }
+  return [lindex $best 1]
+}
+
+set free {}
+set gated {}
+set counts [dict create]
+foreach iterm $sinks {
+  set inst [$iterm getInst]
+  if {[$inst getName] in $macro_gates} continue
+  lassign [cell_center $inst] x y
+  lassign [region_of $x $y] tap region
+  if {[is_clock_gate_master [[$inst getMaster] getName]]} {
+    dict lappend gated $region [list $iterm $x $y]
+    dict incr counts "$region gates"
+  } else {
+    dict lappend free $region [list $iterm $x $y]
+    dict incr counts "$region free"
+  }
+}
+dict for {key count} $counts {
+  puts [format "Clock region %-24s %5d" $key $count]
+}
+
+# ----------------------------------------------------------------------------
+# Matched stages of the free registers
+# ----------------------------------------------------------------------------
+
+# A gated register sees tap, gate and leaf; a free one would see tap and
+# leaf only. Free registers therefore hang in groups of up to a gate's load
+# on a buffer that matches the gate's delay, so both kinds arrive together.
+# Groups come from halving a set along the longer side of its box until
+# each holds no more than the limit.
+proc split_groups {members limit {span 1e9}} {
+  set xs [lmap member $members {lindex $member 1}]
+  set ys [lmap member $members {lindex $member 2}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $members] == 1 || ([llength $members] <= $limit && max($width, $height) <= $span)} {
+    return [list $members]
+  }
+  set wide [expr {$width >= $height}]
+  set sorted [lsort -real -index [expr {$wide ? 1 : 2}] $members]
+  set half [expr {[llength $sorted] / 2}]
+  concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+         [split_groups [lrange $sorted $half end] $limit $span]
+}
+
+proc group_center {group} {
+  list [expr {[tcl::mathop::+ {*}[lmap member $group {lindex $member 1}]] / [llength $group]}] \
+       [expr {[tcl::mathop::+ {*}[lmap member $group {lindex $member 2}]] / [llength $group]}]
+}
+
+# New clock buffer at x, y driving a new net of its own name
+proc clock_buffer {name master x y} {
+  set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
+  $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $::block $name]
+  $net setSigType CLOCK
+  [$inst findITerm X] connect $net
+  return $inst
+}
+
+# Second-level sinks of each region: its gates and its matched stages
+set second [dict create]
+foreach {region members} $gated {
+  foreach member $members {
+    dict lappend second $region $member
+  }
+}
+
+# Groups also keep within cts(match_span) um. Spare flops form no group
+# and stay off the tree while the leaves are built, and then each hangs on
+# the nearest free leaf (attach_spares).
+set match_nets {}
+set spare_pins {}
+dict for {region members} $free {
+  set registers {}
+  foreach member $members {
+    if {[string match spare_* [[[lindex $member 0] getInst] getName]]} {
+      lappend spare_pins [lindex $member 0]
+    } else {
+      lappend registers $member
+    }
+  }
+  if {![llength $registers]} continue
+  set index 0
+  foreach group [split_groups $registers $cts(match_size) $cts(match_span)] {
+    lassign [group_center $group] x y
+    set inst [clock_buffer clk_match_${region}_[incr index] $cts(match_buffer) $x $y]
+    set net [[$inst findITerm X] getNet]
+    foreach member $group {
+      [lindex $member 0] connect $net
+    }
+    lappend match_nets [$inst getName]
+    dict lappend second $region [list [$inst findITerm A] $x $y]
+  }
+}
+
+# Every gate and matched stage drives its registers through leaves of the
+# tree builder, so both kinds see the same stages. Gates take the size that
+# the matched stage copies.
+set gate_nets {}
+foreach {region members} $gated {
+  foreach member $members {
+    set inst [[lindex $member 0] getInst]
+    lappend gate_nets [[[$inst findITerm GCLK] getNet] getName]
+    $inst swapMaster [$db findMaster $cts(gate_cell)]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Distribution level
+# ----------------------------------------------------------------------------
+
+# A region with more second-level sinks than one buffer can drive, or
+# spread over more than cts(distribution_span) um, gets a level of
+# clkbuf_16 between tap and sinks, each over a group of up to
+# cts(distribution_size) sinks within cts(distribution_span) um
+set distribution 0
+dict for {region members} $second {
+  set tap_net [dict get $out_net clk_tap_$region]
+  set groups [split_groups $members $cts(distribution_size) $cts(distribution_span)]
+  if {[llength $groups] == 1} {
+    foreach member $members {
+      [lindex $member 0] connect $tap_net
+    }
+    continue
+  }
+
+  set index 0
+  foreach group $groups {
+    lassign [group_center $group] x y
+    set inst [clock_buffer clk_dist_${region}_[incr index] $cts(tap_buffer) $x $y]
+    [$inst findITerm A] connect $tap_net
+    foreach member $group {
+      [lindex $member 0] connect [[$inst findITerm X] getNet]
+    }
+    incr distribution
+  }
+}
+global_connect
+puts "Clock trunk: [llength $trunk_cells] cells, $distribution distribution buffers, [llength $match_nets] matched and [llength $gate_nets] gated nets"
+
+# ----------------------------------------------------------------------------
+# Trim stages
+# ----------------------------------------------------------------------------
+
+# Clock pins below a net: registers and macro clock pins, found through
+# buffers, inverters and gates
+proc sinks_below {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+          lappend found $iterm
+          continue
+        }
+        set output {}
+        foreach other [$inst getITerms] {
+          if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+            set output [$other getNet]
+          }
+        }
+        if {[$master isSequential] && ![is_clock_gate_master [$master getName]]} {
+          lappend found $iterm
+        } elseif {$output ne ""} {
+          lappend next $output
+        }
+      }
+    }
+    set nets $next
+  }
+  return $found
+}
+
+# Spare flops on the nearest leaf below a matched stage, by the distance
+# from the flop to the leaf's driver
+proc attach_spares {spare_pins match_nets} {
+  set leaves {}
+  set nets [lmap name $match_nets {$::block findNet $name}]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      set registers 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {[$master isSequential]} {
+          incr registers
+        } else {
+          set output [[$iterm getInst] findITerm X]
+          if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+      if {$registers} {
+        lappend leaves [list $net {*}[cell_center [[$net getFirstOutput] getInst]]]
+      }
+    }
+    set nets $next
+  }
+  foreach iterm $spare_pins {
+    lassign [cell_center [$iterm getInst]] x y
+    set best {}
+    foreach leaf $leaves {
+      set distance [expr {abs([lindex $leaf 1] - $x) + abs([lindex $leaf 2] - $y)}]
+      if {$best eq "" || $distance < [lindex $best 1]} {
+        set best [list [lindex $leaf 0] $distance]
+      }
+    }
+    $iterm connect [lindex $best 0]
+  }
+  return [llength $spare_pins]
+}
+
+proc iterm_pin {iterm} {
+  get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Mean arrival at ss and ff of the sinks below each tap
+proc tap_arrivals {taps} {
+  set result {}
+  foreach tap $taps {
+    set name [lindex $tap 0]
+    set net [[[$::block findInst $name] findITerm X] getNet]
+    set sums {0.0 0.0}
+    set count 0
+    foreach iterm [sinks_below $net] {
+      set pin [iterm_pin $iterm]
+      set times [list [clock_pin_arrival $pin clk func_slow] [clock_pin_arrival $pin clk func_fast]]
+      if {"" in $times} continue
+      set sums [lmap sum $sums time $times {expr {$sum + $time}}]
+      incr count
+    }
+    if {$count} {
+      dict set result $name [list {*}[lmap sum $sums {expr {$sum / $count}}] $count]
+    }
+  }
+  return $result
+}
+
+# Early taps take a chain of delay cells at their input. The register
+# regions are brought to the mean of the datapath block's registers, and
+# the macro clock pins to that mean plus cts(macro_offset). The matched
+# stages follow in later rounds, so that free registers come to the same
+# mean as gated ones. Cells are taken largest first by their delay at ss in
+# cts(trim_cells), and each round trims what the one before left.
+proc trim_taps {taps matches} {
+  global cts
+  set trimmed 0
+  foreach round {1 2 3} {
+    set stages $taps
+    if {$round > 1} {
+      set stages [concat $taps $matches]
+    }
+    estimate_parasitics -placement
+    set arrivals [tap_arrivals $stages]
+    set sum 0.0
+    set count 0
+    dict for {name values} $arrivals {
+      if {[string match clk_tap_datapath_* $name]} {
+        lassign $values slow fast number
+        set sum [expr {$sum + $slow * $number}]
+        incr count $number
+      }
+    }
+    set target [expr {$sum / $count}]
+    puts [format "Trim round %d: datapath register mean %.3f ns at ss" $round $target]
+    foreach stage $stages {
+      lassign $stage name master x y kind
+      if {![dict exists $arrivals $name]} continue
+      lassign [dict get $arrivals $name] slow fast number
+      set aim [expr {$kind eq "macro" ? $target + $cts(macro_offset) : $target}]
+      set short [expr {$aim - $slow}]
+      set chain {}
+      foreach {cell delay} $cts(trim_cells) {
+        while {$short > $delay - $cts(trim_tolerance)} {
+          lappend chain $cell
+          set short [expr {$short - $delay}]
+        }
+      }
+      puts [format "Trim %-60s %5d sinks %.3f / %.3f ns, %+.3f to aim: %s" $name $number $slow $fast \
+              [expr {$aim - $slow}] [expr {[llength $chain] ? $chain : "none"}]]
+      set input [[$::block findInst $name] findITerm A]
+      foreach cell $chain {
+        set inst [clock_buffer ${name}_trim_[incr trimmed] $cell $x $y]
+        set driver_net [$input getNet]
+        $input disconnect
+        [$inst findITerm A] connect $driver_net
+        $input connect [[$inst findITerm X] getNet]
+      }
+    }
+    global_connect
+    detailed_placement
+  }
+  estimate_parasitics -placement
+  return $trimmed
+}
+
+# Matched stages in the form of the taps' list, for the trims
+proc matched_stages {names} {
+  lmap name $names {
+    lassign [cell_center [$::block findInst $name]] x y
+    list $name $::cts(match_buffer) $x $y match
+  }
+}
