@@ -341,12 +341,15 @@ proc plan_regions {plan} {
 # cells in the west channel: the pin cell and the north head at the north
 # corridor and the branch cell at the south corridor. The pin cell drives
 # two roots on the north corridor, above the columns of the datapath
-# block's quarters. Each root drives the taps of its column, and the east
-# root's column also the two halves of the east column, the south head and
-# a north-east head. The north head drives the band's west end above the
-# west memory and the north half's macro taps up to the east column, the
-# north-east head those beyond it, the branch cell the west end below the
-# west memory, and the south head the other macro taps of the south half.
+# block's quarters. Each root drives the taps of its column, the west
+# root's column also the two halves of the band's west end, and the east
+# root's column the two halves of the east column, the south head and a
+# north-east head. Every register region thus shares the pin cell and a
+# root with the others, which the timer credits against its derates. The
+# north head drives the north half's macro taps up to the east column, the
+# north-east head those beyond it, the branch cell the macro taps of the
+# band's west end, and the south head the other macro taps of the south
+# half.
 # So no two trunk runs share the corridor east of the middle memory's
 # corner. The north corridor carries the long run west of the datapath
 # block, because the south one is narrowed there by the spare clusters
@@ -410,8 +413,8 @@ proc clock_plan {trunk_master tap_master macro_tap_master pair_distance margin} 
       datapath_ne { set x $x_right; set driver clk_trunk_root_east }
       east_north  { set x $x_right; set driver clk_trunk_root_east }
       east_south  { set x $x_right; set driver clk_trunk_root_east }
-      west_north  { set x $x_west;  set driver clk_trunk_north }
-      west_south  { set x $x_west;  set driver clk_trunk_branch }
+      west_north  { set x $x_left;  set driver clk_trunk_root_west }
+      west_south  { set x $x_left;  set driver clk_trunk_root_west }
     }
     lappend taps [list clk_tap_$region $tap_master $x $y region $region $box $driver]
   }

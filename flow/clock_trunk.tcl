@@ -351,8 +351,43 @@ proc tap_arrivals {taps} {
 # regions are brought to the mean of the datapath block's registers, and
 # the macro clock pins to that mean plus cts(macro_offset). The matched
 # stages follow in later rounds, so that free registers come to the same
-# mean as gated ones. Cells are taken largest first by their delay at ss in
-# cts(trim_cells), and each round trims what the one before left.
+# mean as gated ones. Each chain is the mix of cts(trim_cells) whose delays
+# at ss and ff come nearest the shortfall at both corners, since the cells
+# scale between the corners unlike the register paths they stand in for.
+# Each round trims what the one before left.
+proc trim_mixes {cells} {
+  if {![llength $cells]} {
+    return [list {}]
+  }
+  lassign [lindex $cells 0] cell slow fast limit
+  set result {}
+  foreach rest [trim_mixes [lrange $cells 1 end]] {
+    for {set count 0} {$count <= $limit} {incr count} {
+      lappend result [concat [lrepeat $count [list $cell $slow $fast]] $rest]
+    }
+  }
+  return $result
+}
+
+proc trim_chain {short_slow short_fast} {
+  global cts
+  set cells [lmap {cell slow fast limit} $cts(trim_cells) {list $cell $slow $fast $limit}]
+  set best [list [expr {max(abs($short_slow), abs($short_fast))}] {}]
+  foreach mix [trim_mixes $cells] {
+    set slow 0.0
+    set fast 0.0
+    foreach entry $mix {
+      set slow [expr {$slow + [lindex $entry 1]}]
+      set fast [expr {$fast + [lindex $entry 2]}]
+    }
+    set error [expr {max(abs($short_slow - $slow), abs($short_fast - $fast))}]
+    if {$error < [lindex $best 0] - 1e-9 || ($error < [lindex $best 0] + 1e-9 && [llength $mix] < [llength [lindex $best 1]])} {
+      set best [list $error [lmap entry $mix {lindex $entry 0}]]
+    }
+  }
+  return [lindex $best 1]
+}
+
 proc trim_taps {taps matches} {
   global cts
   set trimmed 0
@@ -363,32 +398,30 @@ proc trim_taps {taps matches} {
     }
     estimate_parasitics -placement
     set arrivals [tap_arrivals $stages]
-    set sum 0.0
+    set sums {0.0 0.0}
     set count 0
     dict for {name values} $arrivals {
       if {[string match clk_tap_datapath_* $name]} {
         lassign $values slow fast number
-        set sum [expr {$sum + $slow * $number}]
+        set sums [list [expr {[lindex $sums 0] + $slow * $number}] [expr {[lindex $sums 1] + $fast * $number}]]
         incr count $number
       }
     }
-    set target [expr {$sum / $count}]
-    puts [format "Trim round %d: datapath register mean %.3f ns at ss" $round $target]
+    lassign [lmap sum $sums {expr {$sum / $count}}] target_slow target_fast
+    puts [format "Trim round %d: datapath register mean %.3f ns at ss, %.3f ns at ff" $round $target_slow $target_fast]
     foreach stage $stages {
       lassign $stage name master x y kind
       if {![dict exists $arrivals $name]} continue
       lassign [dict get $arrivals $name] slow fast number
-      set aim [expr {$kind eq "macro" ? $target + $cts(macro_offset) : $target}]
-      set short [expr {$aim - $slow}]
+      set offset [expr {$kind eq "macro" ? $cts(macro_offset) : 0.0}]
+      set short_slow [expr {$target_slow + $offset - $slow}]
+      set short_fast [expr {$target_fast + $offset * $target_fast / $target_slow - $fast}]
       set chain {}
-      foreach {cell delay} $cts(trim_cells) {
-        while {$short > $delay - $cts(trim_tolerance)} {
-          lappend chain $cell
-          set short [expr {$short - $delay}]
-        }
+      if {$short_slow > $cts(trim_tolerance)} {
+        set chain [trim_chain $short_slow $short_fast]
       }
-      puts [format "Trim %-60s %5d sinks %.3f / %.3f ns, %+.3f to aim: %s" $name $number $slow $fast \
-              [expr {$aim - $slow}] [expr {[llength $chain] ? $chain : "none"}]]
+      puts [format "Trim %-60s %5d sinks %.3f / %.3f ns, %+.3f / %+.3f to aim: %s" $name $number $slow $fast \
+              $short_slow $short_fast [expr {[llength $chain] ? $chain : "none"}]]
       set input [[$::block findInst $name] findITerm A]
       foreach cell $chain {
         set inst [clock_buffer ${name}_trim_[incr trimmed] $cell $x $y]

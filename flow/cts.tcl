@@ -184,27 +184,31 @@ dict for {label pin} $port_pins {
     $iterm connect $old
   }
 
-  # An early flop without such a leaf takes a buffer of its own, about one
-  # stage of the tree, kept only if it gains as a move must
-  if {$chosen eq "" && [lindex $offset 0] < 0} {
+  # An early flop that no leaf brings within the window takes a buffer of
+  # its own, about one stage of the tree, kept only if it gains as a move
+  # must
+  set current [expr {$chosen eq "" ? $old : $chosen}]
+  set standing [expr {$chosen eq "" ? $offset : $now}]
+  if {[lindex $standing 0] < 0 && [farthest $standing] > $cts(port_window)} {
     set name [$inst getName]_clock_delay
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cts(port_delay_buffer)] $name]
     set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
     $iterm disconnect
     $iterm connect $net
-    [$buffer findITerm A] connect $old
+    [$buffer findITerm A] connect $current
     [$buffer findITerm X] connect $net
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     global_connect
     estimate_parasitics -placement
-    set now [offsets [lmap scene $cts(port_scenes) {clock_pin_arrival $pin clk $scene}] $means]
-    if {[farthest $now] < $distance - $cts(port_gain)} {
+    set delayed [offsets [lmap scene $cts(port_scenes) {clock_pin_arrival $pin clk $scene}] $means]
+    if {[farthest $delayed] < [farthest $standing] - $cts(port_gain)} {
       set chosen $net
+      set now $delayed
     } else {
       $iterm disconnect
-      $iterm connect $old
+      $iterm connect $current
       odb::dbInst_destroy $buffer
       odb::dbNet_destroy $net
     }

@@ -56,13 +56,16 @@ set cts(match_span)       250.0
 # Second-level sinks per distribution buffer
 set cts(distribution_size) 64
 set cts(distribution_span) 2000.0
-# Trim cells and their delay at ss with one cell of load, largest first; a
-# cell is added while the shortfall exceeds its delay less the tolerance.
-# Macro clock pins aim cts(macro_offset) ns behind the register mean.
-set cts(trim_cells)     {sky130_fd_sc_hd__clkdlybuf4s50_2 1.00 sky130_fd_sc_hd__clkdlybuf4s25_2 0.60 \
-                         sky130_fd_sc_hd__clkbuf_2 0.30}
-set cts(trim_tolerance) 0.12
-set cts(macro_offset)   0.05
+# Trim cells with their delay at ss and at ff with one cell of load, and
+# the most of each in one chain. A stage is trimmed where its shortfall at
+# ss exceeds cts(trim_tolerance) ns.
+# Macro clock pins aim cts(macro_offset) ns behind the register mean: none,
+# since hold into the macro inputs at ff is the tighter side of the balance.
+set cts(trim_cells)     {sky130_fd_sc_hd__clkdlybuf4s50_2 1.01 0.386 3 \
+                         sky130_fd_sc_hd__clkdlybuf4s25_2 0.61 0.214 6 \
+                         sky130_fd_sc_hd__clkbuf_2        0.31 0.116 3}
+set cts(trim_tolerance) 0.15
+set cts(macro_offset)   0.0
 
 # Leaves below the taps
 set cts(buffers)      {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
@@ -70,8 +73,8 @@ set cts(root_buffer)  sky130_fd_sc_hd__clkbuf_16
 # Skew aim of the tree builder, in ns. It keeps the builder from trading
 # skew for slack, though the built tree ends near 0.3 ns.
 set cts(max_skew)     0.15
-set cts(cluster_size) 32
-set cts(cluster_span) 300
+set cts(cluster_size) 36
+set cts(cluster_span) 600
 # Port registers that stand further than cts(port_window) ns from the
 # register mean in a scene of cts(port_scenes) move to a leaf nearer it,
 # if that gains cts(port_gain) ns. Of the leaves within cts(port_reach) um
