@@ -1033,8 +1033,8 @@ foreach inst $trunk_cells {
 
 # Trunk wires
 
-# The port net and the output net of every clk_trunk_* cell, which has the
-# cell's name. A net with one pin alone needs no wire.
+# The port net and the output net of every clk_trunk_* cell. A net with
+# one pin alone needs no wire.
 set trunk_nets {}
 if {[llength $trunk_cells] > 0} {
   lappend trunk_nets [[$block findBTerm clk] getNet]
@@ -1043,9 +1043,10 @@ foreach inst $trunk_cells {
   if {![string match clk_trunk_* [$inst getName]]} {
     continue
   }
-  set net [$block findNet [$inst getName]]
+  set output [$inst findITerm X]
+  set net [expr {$output eq "NULL" ? "NULL" : [$output getNet]}]
   if {$net eq "NULL"} {
-    fail "trunk cell [$inst getName] drives no net of its own name"
+    fail "trunk cell [$inst getName] drives no net"
   } else {
     lappend trunk_nets $net
   }

@@ -61,6 +61,7 @@ proc network_kind {name master} {
     clk_tap_*   { return tap }
     clk_dist_*  { return distribution }
     clk_match_* { return matched }
+    clk_spare_* { return spare }
   }
   return leaf
 }
@@ -196,6 +197,15 @@ if {$step eq "corner"} {
     set pin [sta::db_to_sta_pin $iterm]
     puts $handle [list [sink_name $iterm] [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
   }
+  # Input and output of each trunk, tap and distribution cell, for the
+  # stage table
+  dict for {name cell} [dict get $walk cells] {
+    if {[lindex $cell 0] ni {trunk tap distribution}} continue
+    foreach port {A X} {
+      set pin [get_pins $name/$port]
+      puts $handle [list $name/$port [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
+    }
+  }
   puts $handle end
   close $handle
   puts "Clock insertion at $corner: [llength [dict get $walk sinks]] sinks written"
@@ -287,7 +297,7 @@ foreach port {clk rclk} {
 }
 
 # Cells by kind
-set kinds {trunk 0 tap 0 distribution 0 matched 0 trim 0 leaf 0 gate 0}
+set kinds {trunk 0 tap 0 distribution 0 matched 0 trim 0 spare 0 leaf 0 gate 0}
 dict for {name cell} [dict get $walk cells] {
   dict incr kinds [lindex $cell 0]
 }
@@ -375,8 +385,10 @@ proc stats {values} {
 set groups {}
 set regions {}
 set judged {}
+set corner_arrivals {}
 foreach corner [dict keys $clock_corners] {
   set arrivals [read_corner $corner]
+  dict set corner_arrivals $corner $arrivals
   if {$arrivals eq ""} continue
   set missing 0
   foreach sink [dict get $walk sinks] {
@@ -447,6 +459,41 @@ foreach tap $taps {
   lassign [region_cells $regions "$tap gated ff"] gated_ff_count gated_ff
   puts [format "%-44s %6d %8s %8s %6d %8s %8s" $tap \
     [expr {max($free_count, $free_ff_count)}] $free_ss $free_ff [expr {max($gated_count, $gated_ff_count)}] $gated_ss $gated_ff]
+}
+
+# Stages of the trunk, taps and distribution: arrival at the cell's input
+# and its delay, midpoints of early and late, at both corners
+set stages {}
+dict for {name cell} [dict get $walk cells] {
+  if {[lindex $cell 0] in {trunk tap distribution}} {
+    lappend stages [list $name {*}$cell]
+  }
+}
+puts ""
+puts "Trunk, tap and distribution stages (ns): arrival at the input and cell delay, midpoints"
+puts [format "%-44s %-12s %5s %8s %8s %8s %8s" cell kind level ss_in ss_cell ff_in ff_cell]
+foreach stage [lsort -integer -index 2 $stages] {
+  lassign $stage name kind level
+  set figures {}
+  foreach corner [dict keys $clock_corners] {
+    set arrivals [dict get $corner_arrivals $corner]
+    set times {}
+    foreach port {A X} {
+      if {[dict exists $arrivals $name/$port]} {
+        lassign [dict get $arrivals $name/$port] early late
+        if {[string is double -strict $early] && [string is double -strict $late]} {
+          lappend times [expr {($early + $late) / 2.0}]
+        }
+      }
+    }
+    if {[llength $times] != 2} {
+      fail "stage $name not timed at $corner" 0
+      lappend figures - -
+    } else {
+      lappend figures [format %.3f [lindex $times 0]] [format %.3f [expr {[lindex $times 1] - [lindex $times 0]}]]
+    }
+  }
+  puts [format "%-44s %-12s %5d %8s %8s %8s %8s" [string range $name 0 43] $kind $level {*}$figures]
 }
 
 # ----------------------------------------------------------------------------

@@ -32,7 +32,7 @@ foreach cell $trunk_cells {
   $inst setOrient $orient
   $inst setLocation [expr {round($left * $dbu)}] [expr {round($bottom * $dbu)}]
   $inst setPlacementStatus "FIRM"
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_out]
   $net setSigType CLOCK
   [$inst findITerm X] connect $net
   dict set out_net $name $net
@@ -49,7 +49,7 @@ create_ndr -name clk_trunk -width $cts(trunk_width) -spacing $cts(trunk_spacing)
 assign_ndr -ndr clk_trunk -net [$port_net getName]
 foreach cell $trunk_cells {
   if {[string match clk_trunk_* [lindex $cell 0]]} {
-    assign_ndr -ndr clk_trunk -net [lindex $cell 0]
+    assign_ndr -ndr clk_trunk -net [lindex $cell 0]_out
   }
 }
 
@@ -150,12 +150,14 @@ proc group_center {group} {
        [expr {[tcl::mathop::+ {*}[lmap member $group {lindex $member 2}]] / [llength $group]}]
 }
 
-# New clock buffer at x, y driving a new net of its own name
+# New clock buffer at x, y driving a new net of its name with _out added.
+# A net never takes a cell's own name, which the netlist readers of
+# sign-off refuse.
 proc clock_buffer {name master x y} {
   set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
   $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
   $inst setPlacementStatus PLACED
-  set net [odb::dbNet_create $::block $name]
+  set net [odb::dbNet_create $::block ${name}_out]
   $net setSigType CLOCK
   [$inst findITerm X] connect $net
   return $inst
@@ -171,7 +173,7 @@ foreach {region members} $gated {
 
 # Groups also keep within cts(match_span) um. Spare flops form no group
 # and stay off the tree while the leaves are built, and then each hangs on
-# the nearest free leaf (attach_spares).
+# the nearest free leaf that has room (attach_spares).
 set match_nets {}
 set spare_pins {}
 dict for {region members} $free {
@@ -280,45 +282,126 @@ proc sinks_below {net} {
   return $found
 }
 
-# Spare flops on the nearest leaf below a matched stage, by the distance
-# from the flop to the leaf's driver
-proc attach_spares {spare_pins match_nets} {
-  set leaves {}
-  set nets [lmap name $match_nets {$::block findNet $name}]
+# Spare flops on the free clock tree. A spare joins the nearest free leaf
+# (a matched stage's net or a leaf below it) that keeps its slew within
+# cts(spare_slew) at ss by the placement estimate and gains no more than
+# cts(spare_slew_rise) by the spare, among the nearest cts(spare_tries).
+# Where none has room, the spare takes a cts(spare_buffer) of its own at the
+# nearest pin of the nearest free clock net, a tap's included, so that the
+# buffer and not the leaf drives the spare's wire; later spares may join
+# that buffer's net. Trunk nets, trims and nets behind a gate take no spare.
+# Far spares on full leaves spread their wire over a region: thirteen on
+# the band's west end's one free leaf once took it to 0.40 ns at tt, spares
+# on tap nets took five of them over 150 ps at tt, and spares on the
+# nearest leaf with the least slew left 225 register clock pins over it.
+proc free_clock_nets {} {
+  set found {}
+  set nets {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[string match clk_tap_* $name] && ![string match *_trim_* $name]} {
+      lappend nets [list [[$inst findITerm X] getNet] 0]
+    }
+  }
   while {[llength $nets]} {
     set next {}
-    foreach net $nets {
-      set registers 0
+    foreach entry $nets {
+      lassign $entry net leaf
+      lappend found $entry
       foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
-        set master [[$iterm getInst] getMaster]
-        if {[$master isSequential]} {
-          incr registers
-        } else {
-          set output [[$iterm getInst] findITerm X]
-          if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-            lappend next [$output getNet]
-          }
+        set inst [$iterm getInst]
+        if {[is_clock_gate_master [[$inst getMaster] getName]] || [string match *_trim_* [$inst getName]]} continue
+        set output [$inst findITerm X]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          set below [expr {$leaf || [string match clk_match_* [$inst getName]]}]
+          lappend next [list [$output getNet] $below]
         }
-      }
-      if {$registers} {
-        lappend leaves [list $net {*}[cell_center [[$net getFirstOutput] getInst]]]
       }
     }
     set nets $next
   }
+  return $found
+}
+
+proc net_slew {net} {
+  set worst 0.0
+  foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+    set slew [get_property $pin slew_max]
+    if {[string is double -strict $slew]} {
+      set worst [expr {max($worst, $slew)}]
+    }
+  }
+  return $worst
+}
+
+proc distance_to {spots x y} {
+  set best {}
+  foreach spot $spots {
+    set distance [expr {abs([lindex $spot 0] - $x) + abs([lindex $spot 1] - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance {*}$spot]
+    }
+  }
+  return $best
+}
+
+proc attach_spares {spare_pins} {
+  global cts
+  set places {}
+  foreach entry [free_clock_nets] {
+    lassign $entry net leaf
+    set spots [lmap iterm [$net getITerms] {cell_center [$iterm getInst]}]
+    lappend places [list $net $leaf $spots]
+  }
+  estimate_parasitics -placement
+  set buffers 0
   foreach iterm $spare_pins {
+    set spare [[$iterm getInst] getName]
     lassign [cell_center [$iterm getInst]] x y
-    set best {}
-    foreach leaf $leaves {
-      set distance [expr {abs([lindex $leaf 1] - $x) + abs([lindex $leaf 2] - $y)}]
-      if {$best eq "" || $distance < [lindex $best 1]} {
-        set best [list [lindex $leaf 0] $distance]
+    set ranked {}
+    foreach place $places {
+      lassign $place net leaf spots
+      lappend ranked [list $net $leaf {*}[distance_to $spots $x $y]]
+    }
+    set ranked [lsort -real -index 2 $ranked]
+    set chosen ""
+    set tries 0
+    foreach candidate $ranked {
+      lassign $candidate net leaf
+      if {!$leaf} continue
+      if {[incr tries] > $cts(spare_tries)} break
+      set before [net_slew $net]
+      $iterm connect $net
+      estimate_parasitics -placement
+      set after [net_slew $net]
+      $iterm disconnect
+      if {$after <= $cts(spare_slew) && $after - $before <= $cts(spare_slew_rise)} {
+        set chosen $net
+        break
       }
     }
-    $iterm connect [lindex $best 0]
+    if {$chosen ne ""} {
+      $iterm connect $chosen
+      continue
+    }
+    # A buffer of its own at the nearest pin of the nearest free clock net
+    lassign [lindex $ranked 0] net leaf distance spot_x spot_y
+    set buffer [clock_buffer clk_spare_$spare $cts(spare_buffer) $spot_x $spot_y]
+    [$buffer findITerm A] connect $net
+    set own [[$buffer findITerm X] getNet]
+    $iterm connect $own
+    incr buffers
+    lappend places [list $own 1 [list [list $spot_x $spot_y] [list $x $y]]]
+    estimate_parasitics -placement
+    set slew [net_slew $own]
+    puts [format "Spare flop %s on its own buffer from %s, %.0f um, %.3f ns" $spare [$net getName] $distance $slew]
   }
-  return [llength $spare_pins]
+  if {$buffers} {
+    detailed_placement
+  }
+  estimate_parasitics -placement
+  return [list [llength $spare_pins] $buffers]
 }
 
 proc iterm_pin {iterm} {

@@ -35,7 +35,8 @@ detailed_placement
 # below the gates and matched stages that need them, and the rclk tree.
 source [file join [file dirname [file normalize [info script]]] clock_trunk.tcl]
 
-set leaf_nets [concat $match_nets $gate_nets [[[[ord::get_db_block] findBTerm rclk] getNet] getName]]
+set leaf_nets [concat [lmap name $match_nets {expr {"${name}_out"}}] $gate_nets \
+                 [[[[ord::get_db_block] findBTerm rclk] getNet] getName]]
 clock_tree_synthesis \
   -clk_nets [lsort -unique $leaf_nets] \
   -buf_list $cts(buffers) \
@@ -46,7 +47,8 @@ clock_tree_synthesis \
   -max_skew $cts(max_skew)
 set_propagated_clock [all_clocks]
 detailed_placement
-puts "Spare flops on free leaves: [attach_spares $spare_pins $match_nets]"
+lassign [attach_spares $spare_pins] spares spare_buffers
+puts "Spare flops on the free clock tree: $spares, $spare_buffers of them on buffers of their own"
 
 # Early taps and matched stages take their trim stages
 puts "Trim stages: [trim_taps $taps [matched_stages $match_nets]]"

@@ -53,6 +53,15 @@ set cts(match_buffer)     sky130_fd_sc_hd__clkbuf_4
 set cts(gate_cell)        sky130_fd_sc_hd__sdlclkp_4
 set cts(match_size)       32
 set cts(match_span)       250.0
+# A spare flop takes the nearest of cts(spare_tries) free leaves whose
+# slew stays within cts(spare_slew) ns at ss and rises by no more than
+# cts(spare_slew_rise), or a cts(spare_buffer) of its own. Sign-off's
+# 150 ps at tt is about 0.22 ns at ss; the placement estimate ran up to
+# 0.03 ns below the extracted slew.
+set cts(spare_slew)       0.18
+set cts(spare_slew_rise)  0.015
+set cts(spare_tries)      40
+set cts(spare_buffer)     sky130_fd_sc_hd__clkbuf_8
 # Second-level sinks per distribution buffer
 set cts(distribution_size) 64
 set cts(distribution_span) 2000.0

@@ -101,9 +101,27 @@ sr-eco-2,2026-12-21,67c2cfc,route,0.024,0.00,0.079,,0,,21.94,change order on sr-
 sr-eco-3,2026-12-21,e76d0bd,route,0.102,0.00,0.079,,0,,21.94,window wrap as a prefix carry network: worst path is the base's core forwarding path; 161 new cells in the edit list
 sr-base-3,2026-12-21,0de279b,route,0.326,0.00,0.076,,0,,21.94,port registers moved near the register mean after the tree: skew 149.8 ps (1.25%); reset assertion check +0.962 ns ss and +0.358 ns ff
 sr-eco-4,2026-12-21,0de279b,route,0.213,0.00,0.076,,0,,21.94,change order on sr-base-3: skew 157.4 ps (1.31%); reset assertion check +0.934 ns ss
-rel-6,2026-12-22,6187b66,sign-off,0.505,0.00,0.068,"2371 over adjusted capacity after global-route repair on 2064 edges",0,382678,21.94,first release 1.4 run: base and change order SIGNOFF OPEN (27 and 28 passed, die-area goal open); stopped when the base's STATUS fix wrote no edit list (its chosen rewire would have cut scan chain 2) and the change order's damaged copy named the RING_DEPTH flop by its release 1.3 name
+rel-6,2026-12-22,6187b66,sign-off,0.505,0.00,0.068,"2371 over adjusted capacity after global-route repair on 2064 edges",0,382678,21.94,"first release 1.4 run: base and change order SIGNOFF OPEN (27 and 28 passed, die-area goal open); stopped when the base's STATUS fix wrote no edit list (its chosen rewire would have cut scan chain 2) and the change order's damaged copy named the RING_DEPTH flop by its release 1.3 name"
 rel-7,2026-12-22,10fb4a0,synthesis,,,,,,,,release run stopped after six minutes to take in the reset_bypass case (30b0bd4) for the survivor of sign-off's mutation draw in rel-6
 rel-8,2026-12-22,30b0bd4,sign-off,0.505,0.00,0.068,"2371 over adjusted capacity after global-route repair on 2064 edges",0,382678,21.94,release 1.4 run of the synchronous-reset base from a clean checkout of one commit: SIGNOFF OPEN with 27 passed and the die-area goal open; reset assertion check +0.962 ns ss and +0.358 ns ff; port-register skew 149.8 ps (1.25%); power 102.48 mW
 rel-8-eco,2026-12-22,30b0bd4,sign-off,0.365,0.00,0.065,,0,384609,21.94,release 1.4 run of the change order on the synchronous-reset base: SIGNOFF OPEN with 28 passed and the die-area goal open; 263 cells added and 8 moved (271); reset assertion check +0.934 ns ss; port-register skew 157.4 ps (1.31%); power 102.66 mW
 rel-8-metal,2026-12-22,30b0bd4,sign-off,0.505,0.00,0.068,,0,382678,21.94,release 1.4 run of the base with the metal-only STATUS fix: SIGNOFF OPEN with 28 passed and the die-area goal open; 1 spare buffer (spare_26_buf_0) and 2 rewires; 4 nets rerouted; no cell added moved or resized
 rel-8-eco-metal,2026-12-22,30b0bd4,sign-off,0.369,0.00,0.065,,0,384609,21.94,release 1.4 run of the change order with the metal-only STATUS fix: SIGNOFF OPEN with 28 passed and the die-area goal open; 1 spare inverter (spare_16_inv_0) and 2 rewires; 6 nets rerouted; no cell added moved or resized
+ck-1,2026-12-22,de807e7+flow,route,0.352,0.00,0.090,5037 over adjusted capacity after global-route repair on 4495 edges,,,21.94,"first designed clk trunk: pin chain to one root in the datapath block's middle, heads and spines with repeaters, taps for seven regions and 14 macro groups, matched stages, trims on estimated wires; mean insertion 3.395 ns at ss and 826 clk buffers by the clock report, port-register skew 565 ps (4.71%) at a vector register file scan end under the east column's spread gates; the floorplan check found 27 trunk wire shapes in keep-outs, among them the pin's run 186 um inside the south read strip and the root's net across the change order's area; CTS leaves with the builder's own wire rule doubled the overflow; WNS and hold by the flow's extraction"
+ck-2,2026-12-22,de807e7+flow,route,0.204,0.00,0.095,2192 over adjusted capacity after global-route repair on 1961 edges,,,21.94,"every gate and matched stage on leaves, leaves without a wire rule and trunk at single width and double spacing: overflow back under release 1.4's; not measured by the clock report; WNS and hold by the flow's extraction"
+ck-3,2026-12-22,de807e7+flow,route,0.083,0.00,0.093,2449 over adjusted capacity after global-route repair on 2086 edges,,,21.94,"trunk as straight runs on corridors clear of the spare clusters, two roots on the south corridor: ECO area clear, 12 trunk wire failures left; 959 clk buffers, mean insertion 2.979 ns; skew 699 ps (5.83%) at the east column's vector register file scan end; WNS and hold by the flow's extraction"
+ck-4,2026-12-22,de807e7+flow,route,0.161,0.00,0.092,1919 over adjusted capacity after global-route repair on 1736 edges,,,21.94,"east column split in halves, the north half on the east root: skew 805 ps (6.71%) at an early free core flop on a small matched group; 873 clk buffers, mean insertion 3.071 ns; WNS and hold by the flow's extraction"
+ck-5,2026-12-22,de807e7+flow,route,0.187,0.00,0.098,1864 over adjusted capacity after global-route repair on 1703 edges,,,21.94,"matched stages trimmed like taps: free and gated means within 0.15 ns in every region; skew 235 ps (1.96%), 922 clk buffers, mean insertion 3.093 ns; WNS and hold by the flow's extraction"
+ck-6,2026-12-22,de807e7+flow,route,0.119,0.00,0.138,1707 over adjusted capacity after global-route repair on 1551 edges,,,21.94,"macro taps on the corridors and late port registers one level up: skew 206 ps (1.71%), 935 clk buffers; the runs of the branch and pin cells still left the narrow south corridor west of the datapath block for the south strip and the spare clusters; WNS and hold by the flow's extraction"
+ck-7,2026-12-22,de807e7+flow,route,0.250,0.00,0.090,1768 over adjusted capacity after global-route repair on 1602 edges,,,21.94,"long run moved to the north corridor, pin cell and heads in the west channel: floorplan check passed; skew 194 ps (1.61%) at a late free core flop behind a matched group spread by spare flops; 940 clk buffers, mean insertion 2.986 ns; WNS and hold by the flow's extraction"
+ck-8,2026-12-22,de807e7+flow,route,0.175,0.00,0.100,2239 over adjusted capacity after global-route repair on 2014 edges,,,21.94,"matched groups within 250 um: skew 213 ps (1.77%) at the same flop, whose group the spare flops still spread; WNS and hold by the flow's extraction"
+ck-9,2026-12-22,de807e7+flow,route,0.205,0.00,0.092,1817 over adjusted capacity after global-route repair on 1635 edges,,,21.94,"spare flops off the tree while the leaves are built, then on the nearest free leaf: skew 136 ps (1.14%), 918 clk buffers, mean insertion 3.006 ns; one 137 um run of the pin's net inside the north strip where it shared the corridor with the north head; WNS and hold by the flow's extraction"
+ck-10,2026-12-22,0f91de5,route,0.219,0.00,0.145,1485 over adjusted capacity after global-route repair on 1323 edges,,,21.94,"north head split at the east column: floorplan check passed, skew 128 ps (1.06%), 922 clk buffers, mean insertion 2.988 ns; sign-off's slack and electrical checks failed: hold -0.179 ns at ss on 63 fill inputs (no common path between the fill registers' branch and the ports' reference register), setup -0.069 ns from a trimmed lane gate in the west band, three slews of 1.539 ns; WNS and hold by the flow's extraction"
+ck-11,2026-12-22,0f91de5+flow,route,0.314,0.00,0.090,1686 over adjusted capacity after global-route repair on 1519 edges,,,21.94,"the band's west end on the west root's column and leaves of up to 36 sinks in 600 um: sign-off electrical passed and setup +0.508 ns, hold -0.045 ns at ff into the instruction memory's data inputs (its write-port tap trimmed by 2.9 ns at ss alone); WNS and hold by the flow's extraction"
+ck-12,2026-12-22,0f91de5+flow,route,0.088,0.00,0.135,2465 over adjusted capacity after global-route repair on 2080 edges,,,21.94,"pin cell at the clk pin driving branch and north head, macro taps aimed at the register mean: sign-off slack passed (setup +0.092 ns) but scan enable slews of 1.657 ns failed and the overflow rose above release 1.4's; not taken; WNS and hold by the flow's extraction"
+ck-13,2026-12-22,0f91de5+flow,route,0.202,0.00,0.097,1905 over adjusted capacity after global-route repair on 1698 edges,,,21.94,"ck-11's trunk with trims chosen at both corners: sign-off slack and electrical passed (setup +0.186, hold +0.016 ns); skew 231 ps (1.92%) at an early free flop that a leaf move left outside the window; 977 clk buffers; WNS and hold by the flow's extraction"
+ck-14,2026-12-22,0ebebcd,route,0.222,0.00,0.100,1833 over adjusted capacity after global-route repair on 1642 edges,,,21.94,"ck-13 with an own buffer for early port registers after a leaf move, trim tolerance 0.15 ns and leaves of up to 36: sign-off slack and electrical passed (setup +0.247, hold +0.003 ns), skew 134.5 ps (1.12%) at ss and 48.7 ps at ff, 921 clk buffers, mean insertion 3.010 ns, floorplan check passed; taken for release 1.5; WNS and hold by the flow's extraction"
+rel-9,2026-12-22,0ebebcd,sign-off,,,,,,,,"first release 1.5 attempt from a clean checkout, stopped after the base and the STATUS fix on it failed sign-off: the clock trunk's nets took their cells' names, which the netlist reader of sign-off refused (rtl, structure, crossings, equivalence, power and gate-level simulation failed and parasitics found no parasitics on those nets), and the clock check found 137 register clock pins over 150 ps of slew at tt, where up to 13 spare flops hung on one full free leaf (0.396 ns)"
+ck-15,2026-12-22,0ebebcd+flow,route,0.202,0.00,0.139,1671 over adjusted capacity after global-route repair on 1503 edges,,,21.94,"trunk nets named with _out, spare flops on the nearest free clock net (tap, matched or leaf) within 0.20 ns by the placement estimate: sign-off parasitics, electrical, slack (setup +0.251, hold +0.128 ns) and rtl passed; clocks failed with 11 of 5831 register clock pins over 150 ps at tt (worst 181.5 ps, spare_35_dff_0), spare flops on tap nets with long wires; skew 137.3 ps (1.14%) at ss and 57.3 ps at ff, 927 clk buffers, mean insertion 3.051 ns; WNS and hold by the flow's extraction"
+ck-16,2026-12-22,0ebebcd+flow,route,,,,,,,21.94,"spare flops on matched nets and leaves alone, nearest with the least slew where none keeps 0.18 ns: sign-off clocks failed with 225 of 5831 register clock pins over 150 ps at tt (worst 465 ps, spare_39_dff_0), far spares on full leaves; parasitics, electrical, slack (setup +0.308, hold +0.091 ns), rtl and power (100.87 mW) passed; not taken"
+ck-17,2026-12-22,0ebebcd+flow,route,0.223,0.00,0.085,1910 over adjusted capacity after global-route repair on 1704 edges,,,21.94,"a spare flop with no free leaf of room takes a clkbuf_8 of its own at the nearest pin of the nearest free clock net (57 of 76): sign-off parasitics, electrical, slack, rtl, power (99.94 mW) and clocks passed (other checks not run); skew 125.4 ps (1.04%) at ss and 43.5 ps (0.36%) at ff; 982 clk buffers and inverters (7 trunk, 22 tap, 2 distribution, 47 matched, 108 trim, 57 spare, 739 leaf), 10 levels, 186.7 mm of clock wire; mean insertion 3.049 ns at ss and 1.092 ns at ff; floorplan check passed; setup and hold from sign-off's slack check"
