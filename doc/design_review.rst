@@ -483,3 +483,81 @@ passed ``reset-gate``, ``reset-far`` and ``reset-kept`` (RR-5). The bench's
 (RR-6). Sign-off's mutation draw in the first release attempt left one
 survivor, the register port's test-mode bypass, which the case
 ``reset_bypass`` of the extra bench now catches.
+
+7 Clock structure
+=================
+
+Release 1.5 replaces the tree builder's stock ``clk`` tree with a clock
+structure designed from the floorplan (specification section 12). The plan
+was reviewed before layout from the statement of work and the
+specification alone, with the sinks of release 1.4's layout counted by
+region and the gate, buffer and wire delays of section 12 worked through
+for each region at both corners. CK-1 to CK-7 below are its findings. The
+trial layouts of the structure (runs ``ck-1`` to ``ck-17``, ``runs/runs.csv``)
+then found CK-8 to CK-10, and the trials ``ck-15`` to ``ck-17`` and the
+first release attempt ``rel-9`` found CK-11, which changed the plan before
+release.
+
+=====  ========  =================================================  ==============================================  ==========================================
+ID     Severity  Failing case                                       Fix or reason                                   Covered by
+=====  ========  =================================================  ==============================================  ==========================================
+CK-1   serious   With gates as tap sinks, a gated flop sees tap,    Every group of up to 32 free registers hangs    the skew check on every revision; the
+                 gate and leaf and a free flop only tap and leaf.   on a matched ``clkbuf_4`` whose delay           clock report's register mean by region,
+                 An ``sdlclkp_4`` takes 0.40 to 0.44 ns at ss and   follows the gate's, every gate is sized to      free and gated apart
+                 4,908 of the 5,750 sinks are gated, so a free      ``sdlclkp_4``, and the trims bring each
+                 leaf leads the register mean by at least 0.34 ns   matched stage to the register mean
+                 (2.8%) against the 2.00% port-register limit,
+                 and the port registers of ``me_ref_addr`` and
+                 ``me_regs`` are free
+CK-2   serious   The datapath block (144 gate pins and several      Each tap's arrival follows from what is         the clock report's register mean by
+                 hundred free flops over 853 x 665 um) needs a      measured below it: early taps and matched       region at ss and ff; the skew check
+                 distribution level and the fill and result         stages take trims to one mean. Each pair of
+                 regions none, so with balanced taps the shallow    neighbouring macro clock pins and each middle
+                 regions' port registers lead the mean by about     memory port has its own tap. The pin stays,
+                 0.40 ns (3.3%). The clk pin sits inside the west   since the trunk reaches the north corridor
+                 memory's span, so the pin to the root is at        along the west channel and a move south would
+                 least 1.49 mm                                      lengthen it
+CK-3   serious   The change order's eight RING_DEPTH flops stand    The matched groups there hold at most 32        ``make eco-check``, which reports each new
+                 within one leaf's span beside ``me_ref_addr``. A   registers in 250 um and leaves at most 36, and  flop's leaf, its slew at ss and its
+                 ``clkbuf_8`` leaf of 24 flops at ss goes from      the base's port registers stay within 1.5%      arrival, and must fail at a bound below
+                 0.27 to 0.37 ns of transition and from 0.483 to    of the period, 60 ps inside the window. The     every slew (``eco-check-leaves-bad``);
+                 0.557 ns of delay with all eight, and the frozen   edit script takes each new flop to the nearest  the skew check on both change-order
+                 tree allows no new buffer                          free leaf within 0.18 ns                        revisions
+CK-4   minor     76 spare flops are on ``clk`` and two on           The plan's query takes the sinks of the clk     the clock report's sink counts by clock
+                 ``rclk``; a query of all clock sinks would move    pin's net alone; ``rclk`` keeps its tree
+                 the ``rclk`` pair
+CK-5   minor     ``me_regs`` stands in the east column, not         The change order's leaves are those of the      the clock report's regions
+                 beside ``me_ref_addr``                             south quarters; ``me_regs`` is a region of its
+                                                                    own (east column, south half)
+CK-6   minor     The root and trunk could put fixed buffers and     Trunk cells keep 5 um from these areas, and     ``make check-floorplan`` on every finished
+                 wide wires into the change order's area, the       the trunk is drawn as straight runs along       layout, extended to trunk cells and wires;
+                 read-bus strips and the spare clusters             corridors and columns clear of them (CK-10)     ``check-floorplan-trunk-bad`` (root moved
+                                                                                                                    into the change order's area) must fail
+CK-7   minor     A tree of its own for the 76 scattered spare       Spare flops hang on the nearest free leaf once  clock wire and clock power in
+                 flops would need about 11 mm of wire and 0.5 mW    the leaves are built, where it keeps 0.18 ns    ``runs/release-1.5.rst``; sign-off's
+                                                                    at ss (CK-11)                                   clock slew check
+CK-8   serious   With the fill registers on a trunk branch of       Every register region shares the pin cell and   sign-off's hold at every corner on every
+                 their own, the ports' reference register stands    a root with the others; the band's west end     revision
+                 on another branch, and the timer credits no        hangs on the west root's column
+                 common path against the 5% derates. Sign-off's
+                 hold failed by 0.18 ns at ss on 63 fill inputs
+                 (``ck-10``)
+CK-9   serious   Delay cells scale between ss and ff unlike the     Trims are chosen by their delays at both        sign-off's hold at ff; the clock report's
+                 register paths. The instruction memory's write     corners together, and macro pins aim at the     macro clock pins at ff
+                 port, trimmed by 2.9 ns at ss alone, took its      register mean
+                 clock 0.40 ns after the fill register that
+                 launches its data at ff, and hold into its data
+                 inputs missed by 45 ps (``ck-11``)
+CK-10  minor     The router takes a trunk net through any gap in    Every trunk net is a straight run or a column   ``make check-floorplan``
+                 its box. The south corridor west of the datapath   with its sinks on it; the long run west of the
+                 block is 12 um between the spare clusters and the  datapath block takes the north corridor, and
+                 west memory, and the pin's run left it for the     no two trunk runs share a corridor east of the
+                 south read strip over 186 um (``ck-1``)            middle memory's corner
+CK-11  serious   Spare flops on the nearest free leaf load full     A spare joins the nearest free leaf that keeps  sign-off's clock slew check at tt on
+                 leaves with long wires. Sign-off's clock slew      0.18 ns at ss with it by the placement          every revision
+                 limit of 150 ps at tt failed at 137 register       estimate, or takes a ``clkbuf_8`` of its own
+                 clock pins in the first release attempt            at the nearest free clock net; 57 of 76 did
+                 (``rel-9``), at 11 with spares on tap nets         so in ``ck-17``, where the check passed
+                 (``ck-15``) and at 225 with spares on leaves
+                 alone (``ck-16``)
+=====  ========  =================================================  ==============================================  ==========================================

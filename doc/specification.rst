@@ -891,3 +891,155 @@ frozen tree. It moved the figure by 3.4 ps in release 1.3 and by 7.6 to
 change order, about eight times its largest shift seen. In release run
 ``rel-8`` the base reads 149.8 ps (1.25%) at the slow corner, 90 ps inside
 the limit, and the change order 157.4 ps (1.31%).
+
+12 Clock structure
+==================
+
+The ``clk`` tree is designed from the floorplan and built by the clock
+stage's own script before the tree builder runs; the tree builder then
+builds only the leaves below the clock gates and the matched stages, and
+the ``rclk`` tree. Every position follows from the ``clk`` pin, the macros,
+the core area and the floorplan's keep-outs by query, so every layout of
+one floorplan gets the same trunk, and the clock tree check holds a layout
+to it. The figures of this section are those of trial run ``ck-17`` on the
+base (clock report and sign-off's clock, slack and power checks); the
+release run of all four revisions on this structure has not been made.
+
+12.1 Sinks by region
+--------------------
+
+The ``clk`` pin's net reaches 5,750 registers (the 76 spare flops among
+them), 20 macro clock pins and 164 clock gates; ``rclk`` reaches 81
+registers, the two ``rclk`` spares among them, and the clock script's query
+of the ``clk`` pin's net leaves them alone. The registers fall into eight
+regions, each with a tap: the four quarters of the datapath block, and the
+south and north halves of the band's west end (beside the west middle
+memory) and of the east column (``me_regs``, the result block and the data
+memory's neighbours). The fill entries stand in the band's west end and
+``me_ref_addr`` in the datapath block's south quarters, so the change
+order's RING_DEPTH flops join the free leaves of those quarters. Each
+macro clock pin is driven by its own gate beside it; the pins of
+neighbouring banks that face one gap share a tap, and each middle memory's
+port has a tap of its own, fourteen macro taps in all.
+
+=======================  ===========  ==============  ============
+Region (tap)             Free flops   Gated flops     Register mean at ss / ff (ns)
+=======================  ===========  ==============  ============
+datapath block, SW       319          1,396           3.051 / 1.090
+datapath block, SE       321          192             3.092 / 1.091
+datapath block, NW       4            916             3.006 / 1.068
+datapath block, NE       9            1,984           3.106 / 1.118
+band west end, south     13           120             3.012 / 1.074
+band west end, north     2            44              2.939 / 1.041
+east column, south       144          0               3.114 / 1.121
+east column, north       21           256             3.057 / 1.092
+=======================  ===========  ==============  ============
+
+The means are those of the gated registers, or of the free ones where a
+region has no gated register. Nine spare flops hang below macro taps by
+their own buffers and are counted under no region above.
+
+12.2 Trunk
+----------
+
+The ``clk`` pin stands on the west edge at y = 608.3 um, between the west
+middle memory's write-port pins. Its net feeds three ``clkbuf_16`` cells in
+the west channel: the pin cell and the north head on the north corridor
+(y = 1009.1 um), above the middle memories, and the branch cell on the south
+corridor (y = 541.3 um). The corridors are the middles of the widest free
+stretches of the channels above and below the middle memories, clear of the
+read-bus strips and the spare clusters. The pin cell drives two roots on
+the north corridor, at the free columns of the datapath block's west and
+east quarters (x = 931.0 and 1369.4 um), a straight run of about 924 um.
+The west root drives the taps of its column and of the band's west end;
+the east root those of its column and of the east column, a south head and
+a north-east head. Every register region thus shares the pin cell and a
+root with the others, which the timer credits against its derates (CK-8
+of the design review). The north head, the north-east head, the branch
+cell and the south head drive the macro taps.
+
+Trunk and tap cells are ``clkbuf_16`` (macro taps ``clkbuf_8``), placed as
+fixed cells 5 um clear of the macros, the change order's area, the read
+strips and the spare clusters, and every trunk net is a straight run or a
+column with its sinks on it. The trunk nets take a wire rule of single
+width and double spacing; a wider wire adds more capacitance than it saves
+resistance over these lengths. The stage delays at ss are 0.44 ns for the
+pin cell with the port net, 0.47 and 0.51 ns for the roots with their
+924 and 1,362 um runs, and 0.33 to 0.77 ns for the register taps, the
+largest at the datapath block's north-east quarter with its 1,984 gated
+flops; at ff they are 0.15 to 0.32 ns. The roots' outputs arrive at 0.97 to
+1.02 ns at ss.
+
+12.3 Gates, matched stages and leaves
+-------------------------------------
+
+Below a tap, a gated flop sees the gate (``sdlclkp_4``, 0.40 to 0.44 ns at
+ss) and its leaf. Every free register therefore stands in a group of up
+to 32 registers within 250 um on a matched ``clkbuf_4``, whose delay
+follows the gate's within 50 ps at ss and 15 ps at ff at the load of a few
+leaf buffers (CK-1). The datapath block's south-west quarter, whose tap
+would exceed a ``clkbuf_16``'s load with more than 64 gates and matched
+stages, takes a distribution level of two ``clkbuf_16`` cells (CK-2). The
+tree builder builds the leaves below each gate and matched stage from
+``clkbuf_4``, ``clkbuf_8`` and ``clkbuf_16`` cells, in clusters of up to 36
+sinks within 600 um, so that the spread gates of the register file get one
+level of leaves.
+
+The taps' arrivals differ by their subtrees, so the flops and the macro
+clock pins are balanced, not the taps: after the leaves are built, each
+tap or matched stage whose sinks arrive more than 0.15 ns ahead of the
+datapath block's register mean at ss takes a chain of delay cells
+(``clkdlybuf4s50_2``, ``clkdlybuf4s25_2`` or ``clkbuf_2``), chosen by their
+delays at ss and ff together, since a chain trimmed at ss alone came
+0.12 ns late at ff (CK-9). ``ck-17`` took 108 trim cells. A port register
+still more than 60 ps from the mean at either corner then moves one level
+up if late or takes a ``clkbuf_2`` of its own if early (section 11.4).
+
+Spare flops stay off the tree while the leaves are built. Each then joins
+the nearest free leaf that keeps its slew within 0.18 ns at ss by the
+placement estimate, or takes a ``clkbuf_8`` of its own at the nearest pin
+of the nearest free clock net (CK-7, CK-11); 57 of the 76 did so in
+``ck-17``.
+
+12.4 Expected and measured figures
+----------------------------------
+
+The shortest path from the pin to a gated flop is the pin cell, a root, a
+tap, a gate and a leaf: with the stages of ``ck-17`` at ss, 0.97 ns to the
+root's output, 0.33 ns for the south-west tap, 0.40 ns for the gate and
+about 0.48 ns for a loaded ``clkbuf_8`` leaf, about 2.2 ns. That lower
+bound stands more than two stages below the 3.5 ns limit of mean insertion
+at ss; the trims that bring the other regions to the latest quarter's mean
+take the measured mean to 3.05 ns.
+
+====================================  ==============  ==============
+Figure (``ck-17``, base)              ss_100C_1v60    ff_n40C_1v95
+====================================  ==============  ==============
+Register insertion, min / mean / max  1.97 / 3.05 /   0.70 / 1.09 /
+                                      3.61 ns         1.30 ns
+Macro clock pins, min / mean / max    2.92 / 2.98 /   1.04 / 1.06 /
+                                      3.10 ns         1.10 ns
+Gate clock pins, mean                 1.97 ns         0.75 ns
+Port-register skew                    125.4 ps        43.5 ps
+                                      (1.04%)         (0.36%)
+====================================  ==============  ==============
+
+The network holds 982 buffers (7 trunk, 22 tap,
+2 distribution, 47 matched, 108 trim, 57 spare buffers and 739 leaves),
+against 2,236 in release 1.4, in 10 levels, with 186.7 mm of clock wire
+(196 mm in release 1.4). The macro clock pins stand within 3% of the
+period of the register mean at both corners (within 1.1%).
+
+The three paths of section 11.4 keep their margins on this tree
+(``make clock-budget`` on ``ck-17``): macro read data to registers +1.589
+ns of setup at ss, macro inputs +0.674 ns of setup at ss and +0.217 ns of
+hold at ff, gate enables +0.294 ns of setup at ss (the instruction
+memory's fetch select, as in section 11.4) and +0.599 ns of hold at ff. The
+macro clock pins stand -131 to +50 ps from the register mean at ss and
+-42 to +6 ps at ff by that measure. Its register mean, 3.963 ns at ss, is
+0.91 ns above the insertion of the table, since it times the clock with
+the constraints' derates and with the ``buf_2`` drive that the
+constraints give every input, ``clk`` among them, on a port net of about
+470 um to the three cells in the west channel; the share of each has not
+been measured. The integration notes' measure takes an ideal edge at the
+pin.

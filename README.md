@@ -50,12 +50,18 @@ and every own check that `make signoff` runs, and the die-area goal stays
 open (`signoff/pending`): routing capacity on met1 to met4 outside the
 macros bounds the outline (specification section 10.3, `runs/outline.rst`).
 
-Release 1.4 closed the two own reports that release 1.3 left open. The core
-reset now reaches every macro input, gate enable and port only by timed
-paths (`make check-reset-timing`, which fails on release 1.3's layout), and
-port registers are moved to leaves near the register mean after the tree is
-built (`make skew-check`). `runs/release-1.4.rst` gives the before-and-after
-table against `rel-5`.
+Release 1.4 closed the reset-assertion and port-skew reports
+(`runs/release-1.4.rst`).
+
+Release 1.5 (a `clk` tree designed from the floorplan, specification
+section 12) is open: `main` builds the new
+tree, but its release run has not been made, so the table above is still
+release 1.4's. Trial `ck-17` (commit `efffb62`, base only) passed
+sign-off's clocks, slack, electrical, parasitics, rtl and power checks
+(others not run): 982 `clk` buffers (2,236), mean insertion 3.05 ns
+at ss (4.54), skew 1.04%, setup +0.223 ns, 99.94 mW, overflow 1,910
+tracks after repair (2,371). The change order and STATUS fix revisions
+have not been built on it.
 
 Known weaknesses, each with its record:
 
@@ -109,12 +115,9 @@ hold the targets, and `tools/README.rst` gives the tool behind each step.
 
 ## Documents
 
-* [doc/specification.rst](doc/specification.rst): structure, timing,
-  resets, memories, change order, floorplan and power
-* [doc/interface.rst](doc/interface.rst): ports, registers, reset and test
-  sequences
-* [doc/integration.rst](doc/integration.rst): pins, clocks, power, keep-out
-  and the hand-off views
+* [doc/specification.rst](doc/specification.rst): the design
+* [doc/interface.rst](doc/interface.rst): ports and registers
+* [doc/integration.rst](doc/integration.rst): integration notes and views
 * [doc/design_review.rst](doc/design_review.rst): findings and their
   covering runs
 * [eco/](eco/): the change order's and the STATUS fix's patches
