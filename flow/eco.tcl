@@ -426,10 +426,12 @@ foreach flop $new_flops {
 
 # The new flops form one segment of the nearest chain of their clock. They
 # go in ahead of the nearest scan flop, between it and its scan input, and
-# take scan_en from that flop's enable net.
+# take scan_en from that flop's enable net. Spare flops belong to no chain
+# (their scan inputs are tied), so they are never the next flop.
 set chain_flops {}
 foreach inst [$block getInsts] {
-  if {[lsearch -exact $new_insts $inst] >= 0 || ![is_scan_flop $inst]} {
+  if {[lsearch -exact $new_insts $inst] >= 0 || ![is_scan_flop $inst]
+      || [string match spare_* [$inst getName]]} {
     continue
   }
   set clock [[$inst findITerm CLK] getNet]
