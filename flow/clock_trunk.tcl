@@ -171,11 +171,62 @@ foreach {region members} $gated {
   }
 }
 
+# Room for the change order (design review CK-3). Its eight new flops
+# stand in its area, the soft blockage inside the datapath block, and the
+# frozen tree takes no new buffer. The cts(reserve_size) free registers
+# nearest that area form a matched group of their own, whose leaf then
+# has room for the eight flops with short wires. Spare flops and the port
+# step leave that group alone (free_clock_nets, cts(port_leaf_size)).
+# Without it the leaves that pass the area had no room within the change
+# order's bound of 0.18 ns at ss (release run rel-10).
+lassign [dict get $plan datapath] dp_x0 dp_y0 dp_x1 dp_y1
+set eco_areas {}
+foreach blockage [$block getBlockages] {
+  lassign [plan_box [$blockage getBBox]] x0 y0 x1 y1
+  if {[$blockage isSoft] && $x0 >= $dp_x0 && $x1 <= $dp_x1 && $y0 >= $dp_y0 && $y1 <= $dp_y1} {
+    lappend eco_areas [list $x0 $y0 $x1 $y1]
+  }
+}
+if {[llength $eco_areas] != 1} {
+  error "clock_trunk: [llength $eco_areas] soft blockages inside the datapath block, the change order's area must be one"
+}
+lassign [lindex $eco_areas 0] x0 y0 x1 y1
+set eco_x [expr {($x0 + $x1) / 2.0}]
+set eco_y [expr {($y0 + $y1) / 2.0}]
+set nearest {}
+dict for {region members} $free {
+  foreach member $members {
+    if {[string match spare_* [[[lindex $member 0] getInst] getName]]} continue
+    lassign $member iterm x y
+    lappend nearest [list [expr {hypot($x - $eco_x, $y - $eco_y)}] $region $member]
+  }
+}
+set reserve_members {}
+foreach entry [lrange [lsort -real -index 0 $nearest] 0 [expr {$cts(reserve_size) - 1}]] {
+  lassign $entry distance region member
+  dict set free $region [lsearch -all -inline -not -exact [dict get $free $region] $member]
+  lappend reserve_members $member
+}
+set reserve_region [lindex [region_of $eco_x $eco_y] 1]
+puts [format "Clock reserve: %d registers within %.0f um of the change order's area at (%.1f, %.1f), region %s" \
+        [llength $reserve_members] [lindex [lindex [lsort -real -index 0 $nearest] [expr {[llength $reserve_members] - 1}]] 0] \
+        $eco_x $eco_y $reserve_region]
+
 # Groups also keep within cts(match_span) um. Spare flops form no group
 # and stay off the tree while the leaves are built, and then each hangs on
 # the nearest free leaf that has room (attach_spares).
 set match_nets {}
 set spare_pins {}
+if {[llength $reserve_members]} {
+  lassign [group_center $reserve_members] x y
+  set inst [clock_buffer clk_match_${reserve_region}_reserve $cts(match_buffer) $x $y]
+  set net [[$inst findITerm X] getNet]
+  foreach member $reserve_members {
+    [lindex $member 0] connect $net
+  }
+  lappend match_nets [$inst getName]
+  dict lappend second $reserve_region [list [$inst findITerm A] $x $y]
+}
 dict for {region members} $free {
   set registers {}
   foreach member $members {
@@ -289,7 +340,8 @@ proc sinks_below {net} {
 # Where none has room, the spare takes a cts(spare_buffer) of its own at the
 # nearest pin of the nearest free clock net, a tap's included, so that the
 # buffer and not the leaf drives the spare's wire; later spares may join
-# that buffer's net. Trunk nets, trims and nets behind a gate take no spare.
+# that buffer's net. Trunk nets, trims, nets behind a gate and the change
+# order's reserved group take no spare.
 # Far spares on full leaves spread their wire over a region: thirteen on
 # the band's west end's one free leaf once took it to 0.40 ns at tt, spares
 # on tap nets took five of them over 150 ps at tt, and spares on the
@@ -311,7 +363,8 @@ proc free_clock_nets {} {
       foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
         set inst [$iterm getInst]
-        if {[is_clock_gate_master [[$inst getMaster] getName]] || [string match *_trim_* [$inst getName]]} continue
+        if {[is_clock_gate_master [[$inst getMaster] getName]] || [string match *_trim_* [$inst getName]]
+            || [string match clk_match_*_reserve [$inst getName]]} continue
         set output [$inst findITerm X]
         if {$output ne "NULL" && [$output getNet] ne "NULL"} {
           set below [expr {$leaf || [string match clk_match_* [$inst getName]]}]

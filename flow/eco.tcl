@@ -61,7 +61,9 @@ proc distance {a b} {
 }
 
 # Follow a clock net up through buffers to a port. Returns the port, or {}
-# behind a clock gate, an inverter or logic.
+# behind a clock gate, an inverter or logic. Clock buffers and the delay
+# cells of the trims count as buffers: leaves below a trimmed matched stage
+# were no candidates before (release run rel-10).
 proc clock_port {net} {
   for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
     foreach bterm [$net getBTerms] {
@@ -75,7 +77,7 @@ proc clock_port {net} {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq "" || ![regexp {__clkbuf_} [[$driver getMaster] getName]]} {
+    if {$driver eq "" || ![regexp {__clk(buf|dlybuf)} [[$driver getMaster] getName]]} {
       return {}
     }
     set net [[$driver findITerm A] getNet]
@@ -358,7 +360,11 @@ foreach inst $new_insts {
 # clock pins driven by a clock buffer that leads back to the clock port
 # through buffers alone, never through a clock gate. A leaf is taken only
 # if its clock pins stay within eco(leaf_slew), by the placement estimate at
-# the slow corner.
+# the slow corner, and only if it clocks a register of the base other than
+# a spare flop: a spare flop's own buffer hangs on a tap or trunk net, about
+# 0.5 ns ahead of the register mean, with a long wire to its flop (in
+# release run rel-10 the replay put all eight new flops on two such nets,
+# and the routed slew came to 0.21 ns).
 proc leaf_slew {net} {
   set worst 0.0
   foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] {
@@ -379,7 +385,7 @@ foreach net [$block getNets] {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver [$iterm getInst]
-    } elseif {[is_scan_flop [$iterm getInst]]} {
+    } elseif {[is_scan_flop [$iterm getInst]] && ![string match spare_* [[$iterm getInst] getName]]} {
       incr sinks
     }
   }

@@ -53,6 +53,10 @@ set cts(match_buffer)     sky130_fd_sc_hd__clkbuf_4
 set cts(gate_cell)        sky130_fd_sc_hd__sdlclkp_4
 set cts(match_size)       32
 set cts(match_span)       250.0
+# The cts(reserve_size) free registers nearest the change order's area
+# form a matched group of their own, whose leaf keeps room for its eight
+# new flops: with them it drives no more than a matched leaf elsewhere.
+set cts(reserve_size)     12
 # A spare flop takes the nearest of cts(spare_tries) free leaves whose
 # slew stays within cts(spare_slew) ns at ss and rises by no more than
 # cts(spare_slew_rise), or a cts(spare_buffer) of its own. Sign-off's
