@@ -496,7 +496,7 @@ for each region at both corners. CK-1 to CK-7 below are its findings. The
 trial layouts of the structure (runs ``ck-1`` to ``ck-17``, ``runs/runs.csv``)
 then found CK-8 to CK-10, and the trials ``ck-15`` to ``ck-17`` and the
 first release attempt ``rel-9`` found CK-11, which changed the plan before
-release.
+release. The release attempt ``rel-10`` found CK-12.
 
 =====  ========  =================================================  ==============================================  ==========================================
 ID     Severity  Failing case                                       Fix or reason                                   Covered by
@@ -517,12 +517,14 @@ CK-2   serious   The datapath block (144 gate pins and several      Each tap's a
                  0.40 ns (3.3%). The clk pin sits inside the west   since the trunk reaches the north corridor
                  memory's span, so the pin to the root is at        along the west channel and a move south would
                  least 1.49 mm                                      lengthen it
-CK-3   serious   The change order's eight RING_DEPTH flops stand    The matched groups there hold at most 32        ``make eco-check``, which reports each new
-                 within one leaf's span beside ``me_ref_addr``. A   registers in 250 um and leaves at most 36, and  flop's leaf, its slew at ss and its
-                 ``clkbuf_8`` leaf of 24 flops at ss goes from      the base's port registers stay within 1.5%      arrival, and must fail at a bound below
-                 0.27 to 0.37 ns of transition and from 0.483 to    of the period, 60 ps inside the window. The     every slew (``eco-check-leaves-bad``);
-                 0.557 ns of delay with all eight, and the frozen   edit script takes each new flop to the nearest  the skew check on both change-order
-                 tree allows no new buffer                          free leaf within 0.18 ns                        revisions
+CK-3   serious   The change order's eight RING_DEPTH flops stand    The twelve free registers nearest the change    ``make eco-check``, which reports each new
+                 within one leaf's span beside ``me_ref_addr``. A   order's area form a matched group of their own  flop's leaf, its slew at ss and its
+                 ``clkbuf_8`` leaf of 24 flops at ss goes from      (``clk_match_datapath_sw_reserve``), which      arrival, and must fail at a bound below
+                 0.27 to 0.37 ns of transition and from 0.483 to    spare flops and the port step leave alone, so   every slew (``eco-check-leaves-bad``);
+                 0.557 ns of delay with all eight, and the frozen   its leaf keeps room (CK-12); the base's port    the skew check on both change-order
+                 tree allows no new buffer                          registers stay within 1.5% of the period. The   revisions
+                                                                    edit script takes each new flop to the nearest
+                                                                    free leaf of a base register within 0.18 ns
 CK-4   minor     76 spare flops are on ``clk`` and two on           The plan's query takes the sinks of the clk     the clock report's sink counts by clock
                  ``rclk``; a query of all clock sinks would move    pin's net alone; ``rclk`` keeps its tree
                  the ``rclk`` pair
@@ -560,4 +562,12 @@ CK-11  serious   Spare flops on the nearest free leaf load full     A spare join
                  (``rel-9``), at 11 with spares on tap nets         so in ``ck-17``, where the check passed
                  (``ck-15``) and at 225 with spares on leaves
                  alone (``ck-16``)
+CK-12  serious   The leaves that pass the change order's area had   The reserved group of CK-3; the edit script     ``make eco-check`` on both change-order
+                 no room within 0.18 ns at ss, and the edit         takes only leaves that clock a base register    revisions (``rel-11``)
+                 script took a spare flop's own buffer as a leaf    other than a spare, and walks up through the
+                 and found no leaf below a trimmed matched stage.   trims' delay cells
+                 In release run ``rel-10`` the eight flops hung on
+                 two spares' buffers, 0.46 to 0.55 ns ahead of the
+                 register mean, and ``eco-check`` failed on each
+                 at 0.207 to 0.212 ns of routed slew
 =====  ========  =================================================  ==============================================  ==========================================

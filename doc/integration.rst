@@ -10,13 +10,13 @@ Innsbruck-ME integration notes
 ========
 
 Innsbruck-ME is delivered as a hard block of one flat level in sky130hd. It
-holds ten SRAM macros and 38,139 standard cells, 988 of them spare cells,
+holds ten SRAM macros and 32,963 standard cells, 988 of them spare cells,
 taps, fill and decap aside, on a die of 2280.00 x 1520.00 um. Signals are routed on met1 to met4, and
 met5 carries only the supply straps. The block runs on two asynchronous
 clocks, ``clk`` for the core and ``rclk`` for the register port.
 
 Every figure in this document comes from the base layout of release run
-rel-8, built at commit ``30b0bd4``, unless a revision is named. The ports and registers are described in
+rel-11, built at commit ``0558436``, unless a revision is named. The ports and registers are described in
 "Innsbruck-ME interfaces", and the clocks, resets and modes in section 2 of
 "Innsbruck-ME motion-estimation engine" (the specification).
 
@@ -33,23 +33,23 @@ Port        Bits  Direction  Edge   Layer  Position (um)
 ==========  ====  =========  =====  =====  ================
 test_mode   1     input      west   met3   434.2
 scan_in     8     input      west   met3   435.5 to 1085.6
-rst_n       1     input      west   met3   498.1
-fill_data   32    input      west   met3   499.5 to 544.3
-fill_addr   12    input      west   met3   533.5 to 560.7
-fill_ready  1     output     west   met3   547.1
-fill_valid  1     input      west   met3   553.9
-clk         1     input      west   met3   676.3
-scan_out    8     output     west   met3   725.2 to 787.8
-scan_en     1     input      west   met3   1028.5
-scan_out    1     output     south  met2   1987.9
-reg_addr    8     input      south  met2   1988.8 to 2000.8
-reg_wdata   32    input      south  met2   1990.7 to 2049.5
-reg_write   1     input      south  met2   2005.4
-rrst_n      1     input      south  met2   2007.2
-reg_req     1     input      south  met2   2010.0
-reg_ack     1     output     south  met2   2010.9
-reg_rdata   32    output     south  met2   2014.6 to 2058.7
-rclk        1     input      south  met2   2048.6
+rst_n       1     input      west   met3   475.0
+fill_data   32    input      west   met3   504.9 to 552.5
+fill_addr   12    input      west   met3   523.9 to 566.1
+fill_ready  1     output     west   met3   534.8
+fill_valid  1     input      west   met3   537.5
+clk         1     input      west   met3   608.3
+scan_out    8     output     west   met3   725.2 to 789.1
+scan_en     1     input      west   met3   800.0
+reg_addr    8     input      south  met2   1987.9 to 2026.5
+reg_wdata   32    input      south  met2   1989.7 to 2056.0
+reg_rdata   32    output     south  met2   2013.7 to 2054.1
+reg_ack     1     output     south  met2   2015.5
+reg_req     1     input      south  met2   2023.8
+rclk        1     input      south  met2   2034.8
+reg_write   1     input      south  met2   2056.9
+rrst_n      1     input      south  met2   2057.8
+scan_out    1     output     south  met2   2058.7
 scan_in     1     input      south  met2   2270.3
 res_valid   1     output     east   met3   378.4
 res_ready   1     input      east   met3   379.8
@@ -72,12 +72,12 @@ the midpoints of early and late arrival at each sink.
 =====  ============  ===============  =====  ========  =========  ========
 Clock  Corner        Sinks            Count  Min (ns)  Mean (ns)  Max (ns)
 =====  ============  ===============  =====  ========  =========  ========
-clk    ss_100C_1v60  flip-flops       5750   4.379     4.536      4.810
-clk    ss_100C_1v60  SRAM clock pins  20     4.546     4.638      4.742
-rclk   ss_100C_1v60  flip-flops       81     0.875     0.882      0.894
-clk    ff_n40C_1v95  flip-flops       5750   1.572     1.626      1.719
-clk    ff_n40C_1v95  SRAM clock pins  20     1.630     1.665      1.713
-rclk   ff_n40C_1v95  flip-flops       81     0.333     0.338      0.341
+clk    ss_100C_1v60  flip-flops       5750   1.959     3.032      3.594
+clk    ss_100C_1v60  SRAM clock pins  20     2.895     2.970      3.085
+rclk   ss_100C_1v60  flip-flops       81     0.655     0.663      0.672
+clk    ff_n40C_1v95  flip-flops       5750   0.696     1.085      1.289
+clk    ff_n40C_1v95  SRAM clock pins  20     1.034     1.059      1.104
+rclk   ff_n40C_1v95  flip-flops       81     0.256     0.261      0.266
 =====  ============  ===============  =====  ========  =========  ========
 
 The ten SRAMs are clocked through 20 clock gates inside the block, one per
@@ -110,11 +110,15 @@ Ports                              Clock  Budget, func (ns)  Budget, shift (ns)
 The timing models carry the insertion delay as clock tree arcs and must be
 timed with propagated clocks, since an ideal clock leaves the insertion
 delay out of every clock-to-output. At a load of 20 fF the clock-to-output
-of ``res_data[0]`` is 6.48 ns at ``ss_100C_1v60``, 3.46 ns at
-``tt_025C_1v80`` and 2.26 ns at ``ff_n40C_1v95``. The 5,750 flip-flops on
+of ``res_data[0]`` is 4.94 ns at ``ss_100C_1v60``, 2.62 ns at
+``tt_025C_1v80`` and 1.69 ns at ``ff_n40C_1v95``. The 5,750 flip-flops on
 ``clk`` include the 76 spare flops, and the 81 on ``rclk`` the two spare
 flops beside the register port. The figures are those of the base in
-release run ``rel-8``.
+release run ``rel-11``. From release 1.5 the ``clk`` structure is the one
+derived in section 12 of the specification, with the ``clk`` pin where
+release 1.4 had it; its mean insertion at ``ss_100C_1v60`` fell from 4.54
+to 3.03 ns and the clock-to-output by about the same 1.5 ns, so a chip tree
+balanced to release 1.4 must be balanced again.
 
 4 Resets and power-up
 =====================
@@ -195,7 +199,7 @@ VSS  north  met4   77      9.4 to 2072.0
 ===  =====  =====  ======  ==============
 
 The power of each revision was measured by sign-off in release run
-``rel-8`` on the testbench's ``workload`` run (twelve blocks searched in
+``rel-11`` on the testbench's ``workload`` run (twelve blocks searched in
 117,120 ns, with the activity of every net taken from that run without cell
 delays), in functional mode at the typical corner (tt, 1.80 V, 25 C), with
 the layout's extracted parasitics. The table below splits it as sign-off
@@ -208,10 +212,10 @@ Revision                  Macros     Clock    Registers  Other      Total
                           (mW)       (mW)     (mW)       logic      (mW)
                                                          (mW)
 ========================  =========  =======  =========  =========  =====
-Base                      64.75      10.06    10.24      17.43      102.48
-Change order              64.75      10.10    10.27      17.54      102.66
-Base, STATUS fix          64.75      10.06    10.24      17.43      102.48
-Change order, STATUS fix  64.75      10.10    10.27      17.54      102.66
+Base                      64.74      8.07     10.27      17.65      100.72
+Change order              64.75      8.09     10.30      17.74      100.88
+Base, STATUS fix          64.74      8.07     10.27      17.64      100.72
+Change order, STATUS fix  64.75      8.09     10.30      17.74      100.88
 ========================  =========  =======  =========  =========  =====
 
 Leakage is 0.11 mW of each total. Each macro port is clocked only in the
@@ -223,7 +227,7 @@ the data memory's ports in 17.0% and 3.9% and the instruction memory's in
 are estimates. A chip whose workload keeps the lanes busier, or reads the
 memories more often, must repeat the analysis with its own activity.
 
-The static drop of 0.32% per rail found at sign-off assumes every one of
+The static drop of 0.27% per rail found at sign-off assumes every one of
 these 264 ``VDD`` and 265 ``VSS`` strap ends is fed. That analysis adds 6 mW
 to each of the eight reference macros (256 x 32) and 3 mW to each of the two
 other macros (512 x 32), on top of the macros' own Liberty power. A chip
@@ -311,9 +315,9 @@ The views are checked before they are delivered. The abstract is read back
 and compared with the layout (size, every pin shape, the edge of every
 signal pin and the free keep-out). Each model is read into OpenSTA and its
 clock-to-output at ``res_data[0]`` is compared with flat timing, within 5
-ps on rel-8. The netlist without supply pins is timed with each extraction
+ps on rel-11. The netlist without supply pins is timed with each extraction
 and each mode's constraints. Every net of the extractions is found in it,
-and each of the 1,308 drivers without parasitics drives nothing. Most of
+and each of the 1,317 drivers without parasitics drives nothing. Most of
 them are the open outputs of the spare cells and the unused read data pins
 of the macros' read-write ports. The slack of
 that flat timing is given below in ns.
@@ -321,14 +325,14 @@ that flat timing is given below in ns.
 ============  ==========  =========  ===========  ==========
 Corner        Func setup  Func hold  Shift setup  Shift hold
 ============  ==========  =========  ===========  ==========
-ss_100C_1v60  0.326       0.317      4.364        0.454
-tt_025C_1v80  3.344       0.142      7.962        0.209
-ff_n40C_1v95  4.104       0.076      9.457        0.113
+ss_100C_1v60  0.249       0.370      4.228        0.443
+tt_025C_1v80  3.457       0.169      7.999        0.187
+ff_n40C_1v95  4.169       0.083      9.477        0.083
 ============  ==========  =========  ===========  ==========
 
 These figures use the layout tool's extraction. The sign-off command
-extracts on its own and found +0.505 ns of setup slack at ``ss_100C_1v60``
-and +0.068 ns of hold slack at ``ff_n40C_1v95`` in the func mode.
+extracts on its own and found +0.341 ns of setup slack at ``ss_100C_1v60``
+and +0.075 ns of hold slack at ``ff_n40C_1v95`` in the func mode.
 
 10 Limits of the views
 ======================

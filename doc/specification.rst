@@ -833,8 +833,8 @@ paths bound that balance:
   the macro's clock pin, so a chip select has that much less time as a gate
   enable than as a macro input.
 
-The table below gives these figures for the base of release run ``rel-8``
-(``make clock-budget``), and the core reset's assertion from the reset
+The table below gives these figures for the base of release run ``rel-11``
+on the clock structure of section 12 (``make clock-budget``), and the core reset's assertion from the reset
 assertion check (``make check-reset-timing``). The macro clock pins stay
 within 3% of the period of the register mean, the limit for macros on port
 paths, and every path keeps its margin.
@@ -842,18 +842,18 @@ paths, and every path keeps its margin.
 ==================================================  ================  ================
 Figure                                              ss_100C_1v60      ff_n40C_1v95
 ==================================================  ================  ================
-Mean clock arrival at the registers                 4.877 ns          1.752 ns
-Macro clock pins from that mean                     +9 to +207 ps     +4 to +87 ps
-Worst setup slack of macro read data                +1.527 ns
-Worst setup slack at a macro input                  +0.630 ns
-Worst hold slack at a macro input                                     +0.227 ns
-Worst setup slack of a gate enable                  +0.429 ns
-Worst hold slack of a gate enable                                     +0.529 ns
-Core reset, synchronizer to the reset data inputs   +3.946 ns         +0.358 ns
-Core reset, reset flops to macro inputs             +1.054 ns         +0.439 ns
-Core reset, reset flops to gate enables             +0.962 ns         +0.646 ns
-Core reset, synchronizer to the eleven reset terms  +4.785 ns         +1.018 ns
-Core reset, reset flops to the port handshakes      +3.599 ns         +0.465 ns
+Mean clock arrival at the registers                 3.930 ns          1.386 ns
+Macro clock pins from that mean                     -139 to +54 ps    -51 to +17 ps
+Worst setup slack of macro read data                +1.704 ns
+Worst setup slack at a macro input                  +0.713 ns
+Worst hold slack at a macro input                                     +0.210 ns
+Worst setup slack of a gate enable                  +0.313 ns
+Worst hold slack of a gate enable                                     +0.568 ns
+Core reset, synchronizer to the reset data inputs   +4.199 ns         +0.360 ns
+Core reset, reset flops to macro inputs             +1.174 ns         +0.506 ns
+Core reset, reset flops to gate enables             +0.899 ns         +0.571 ns
+Core reset, synchronizer to the eleven reset terms  +5.109 ns         +1.060 ns
+Core reset, reset flops to the port handshakes      +3.722 ns         +0.446 ns
 ==================================================  ================  ================
 
 The worst gate enable is the fetch select of the instruction memory's
@@ -861,10 +861,10 @@ port 1, as expected. No path from the synchronizer to a macro input, a gate
 enable or a port passes a clear pin. In release 1.3 the same check failed
 by 1.086 ns at the instruction memory's select and 1.079 ns at a gate
 enable, every path through a clear pin. The synchronized reset net keeps
-3.9 ns of its budget of section 2.2 at the slow corner. The gates of the
+4.2 ns of its budget of section 2.2 at the slow corner. The gates of the
 fill entries and of the result FIFO take their enables from the fill and
-result ports. Their clock pins stand 0.93 to 1.34 ns ahead of the register
-mean at the slow corner, ahead of the flops they drive, and their enables
+result ports. Their clock pins stand 0.88 to 1.22 ns ahead of the register
+mean at the slow corner (ideal edge at the pin, ``rel-11``), ahead of the flops they drive, and their enables
 are timed by the gating check. They are no registers, so the port-register
 skew limit is not applied to them, and the skew report lists them apart.
 
@@ -890,7 +890,10 @@ frozen tree. It moved the figure by 3.4 ps in release 1.3 and by 7.6 to
 7.8 ps in release 1.4. A base held at 1.5% (180 ps) leaves 60 ps for the
 change order, about eight times its largest shift seen. In release run
 ``rel-8`` the base reads 149.8 ps (1.25%) at the slow corner, 90 ps inside
-the limit, and the change order 157.4 ps (1.31%).
+the limit, and the change order 157.4 ps (1.31%). On the clock structure
+of section 12 the step still moved 51 port registers in release run
+``rel-11``, where the base reads 159.1 ps (1.33%) and the change order,
+whose flops join a leaf reserved for them, 148.8 ps (1.24%).
 
 12 Clock structure
 ==================
@@ -901,9 +904,11 @@ builds only the leaves below the clock gates and the matched stages, and
 the ``rclk`` tree. Every position follows from the ``clk`` pin, the macros,
 the core area and the floorplan's keep-outs by query, so every layout of
 one floorplan gets the same trunk, and the clock tree check holds a layout
-to it. The figures of this section are those of trial run ``ck-17`` on the
-base (clock report and sign-off's clock, slack and power checks); the
-release run of all four revisions on this structure has not been made.
+to it. The figures of this section are those of the base in release run
+``rel-11`` (clock report, ``make clock-budget`` and sign-off); trial run
+``ck-17`` and the release attempt ``rel-10``, without the change order's
+reserved group (section 12.3), gave the same trunk and figures within
+20 ps.
 
 12.1 Sinks by region
 --------------------
@@ -916,8 +921,9 @@ regions, each with a tap: the four quarters of the datapath block, and the
 south and north halves of the band's west end (beside the west middle
 memory) and of the east column (``me_regs``, the result block and the data
 memory's neighbours). The fill entries stand in the band's west end and
-``me_ref_addr`` in the datapath block's south quarters, so the change
-order's RING_DEPTH flops join the free leaves of those quarters. Each
+``me_ref_addr`` in the datapath block's south quarters. The change
+order's RING_DEPTH flops stand in its area there and join a leaf reserved
+for them (section 12.3). Each
 macro clock pin is driven by its own gate beside it; the pins of
 neighbouring banks that face one gap share a tap, and each middle memory's
 port has a tap of its own, fourteen macro taps in all.
@@ -925,14 +931,14 @@ port has a tap of its own, fourteen macro taps in all.
 =======================  ===========  ==============  ============
 Region (tap)             Free flops   Gated flops     Register mean at ss / ff (ns)
 =======================  ===========  ==============  ============
-datapath block, SW       319          1,396           3.051 / 1.090
-datapath block, SE       321          192             3.092 / 1.091
-datapath block, NW       4            916             3.006 / 1.068
-datapath block, NE       9            1,984           3.106 / 1.118
-band west end, south     13           120             3.012 / 1.074
-band west end, north     2            44              2.939 / 1.041
-east column, south       144          0               3.114 / 1.121
-east column, north       21           256             3.057 / 1.092
+datapath block, SW       323          1,396           3.043 / 1.087
+datapath block, SE       318          192             3.068 / 1.082
+datapath block, NW       4            916             2.992 / 1.063
+datapath block, NE       9            1,984           3.084 / 1.110
+band west end, south     12           120             2.988 / 1.065
+band west end, north     2            44              2.935 / 1.040
+east column, south       144          0               3.085 / 1.110
+east column, north       21           256             3.057 / 1.091
 =======================  ===========  ==============  ============
 
 The means are those of the gated registers, or of the free ones where a
@@ -963,12 +969,12 @@ fixed cells 5 um clear of the macros, the change order's area, the read
 strips and the spare clusters, and every trunk net is a straight run or a
 column with its sinks on it. The trunk nets take a wire rule of single
 width and double spacing; a wider wire adds more capacitance than it saves
-resistance over these lengths. The stage delays at ss are 0.44 ns for the
-pin cell with the port net, 0.47 and 0.51 ns for the roots with their
+resistance over these lengths. The stage delays at ss are 0.43 ns for the
+pin cell with the port net, 0.47 and 0.50 ns for the roots with their
 924 and 1,362 um runs, and 0.33 to 0.77 ns for the register taps, the
 largest at the datapath block's north-east quarter with its 1,984 gated
-flops; at ff they are 0.15 to 0.32 ns. The roots' outputs arrive at 0.97 to
-1.02 ns at ss.
+flops; at ff they are 0.15 to 0.32 ns. The roots' outputs arrive at 0.95 to
+1.00 ns at ss.
 
 12.3 Gates, matched stages and leaves
 -------------------------------------
@@ -991,53 +997,62 @@ tap or matched stage whose sinks arrive more than 0.15 ns ahead of the
 datapath block's register mean at ss takes a chain of delay cells
 (``clkdlybuf4s50_2``, ``clkdlybuf4s25_2`` or ``clkbuf_2``), chosen by their
 delays at ss and ff together, since a chain trimmed at ss alone came
-0.12 ns late at ff (CK-9). ``ck-17`` took 108 trim cells. A port register
+0.12 ns late at ff (CK-9). ``rel-11`` took 106 trim cells. A port register
 still more than 60 ps from the mean at either corner then moves one level
 up if late or takes a ``clkbuf_2`` of its own if early (section 11.4).
+
+The twelve free registers nearest the change order's area form a matched
+group of their own, ``clk_match_datapath_sw_reserve``, whose leaf thus
+keeps room for the change order's eight flops with short wires (20 sinks
+with them, as a matched leaf elsewhere). Spare flops and the port step
+leave that group alone. Without it the leaves that pass the area had no
+room within the change order's bound of 0.18 ns at ss, and the first
+replay on this tree (release attempt ``rel-10``) hung the eight flops on
+two spare flops' own buffers (CK-3, CK-12 of the design review).
 
 Spare flops stay off the tree while the leaves are built. Each then joins
 the nearest free leaf that keeps its slew within 0.18 ns at ss by the
 placement estimate, or takes a ``clkbuf_8`` of its own at the nearest pin
 of the nearest free clock net (CK-7, CK-11); 57 of the 76 did so in
-``ck-17``.
+``rel-11``.
 
 12.4 Expected and measured figures
 ----------------------------------
 
 The shortest path from the pin to a gated flop is the pin cell, a root, a
-tap, a gate and a leaf: with the stages of ``ck-17`` at ss, 0.97 ns to the
+tap, a gate and a leaf: with the stages of ``rel-11`` at ss, 0.96 ns to the
 root's output, 0.33 ns for the south-west tap, 0.40 ns for the gate and
 about 0.48 ns for a loaded ``clkbuf_8`` leaf, about 2.2 ns. That lower
 bound stands more than two stages below the 3.5 ns limit of mean insertion
 at ss; the trims that bring the other regions to the latest quarter's mean
-take the measured mean to 3.05 ns.
+take the measured mean to 3.03 ns.
 
 ====================================  ==============  ==============
-Figure (``ck-17``, base)              ss_100C_1v60    ff_n40C_1v95
+Figure (``rel-11``, base)             ss_100C_1v60    ff_n40C_1v95
 ====================================  ==============  ==============
-Register insertion, min / mean / max  1.97 / 3.05 /   0.70 / 1.09 /
-                                      3.61 ns         1.30 ns
-Macro clock pins, min / mean / max    2.92 / 2.98 /   1.04 / 1.06 /
-                                      3.10 ns         1.10 ns
-Gate clock pins, mean                 1.97 ns         0.75 ns
-Port-register skew                    125.4 ps        43.5 ps
-                                      (1.04%)         (0.36%)
+Register insertion, min / mean / max  1.96 / 3.03 /   0.70 / 1.09 /
+                                      3.59 ns         1.29 ns
+Macro clock pins, min / mean / max    2.90 / 2.97 /   1.03 / 1.06 /
+                                      3.09 ns         1.10 ns
+Gate clock pins, mean                 1.95 ns         0.74 ns
+Port-register skew                    159.1 ps        56.8 ps
+                                      (1.33%)         (0.47%)
 ====================================  ==============  ==============
 
-The network holds 982 buffers (7 trunk, 22 tap,
-2 distribution, 47 matched, 108 trim, 57 spare buffers and 739 leaves),
-against 2,236 in release 1.4, in 10 levels, with 186.7 mm of clock wire
-(196 mm in release 1.4). The macro clock pins stand within 3% of the
-period of the register mean at both corners (within 1.1%).
+The network holds 970 buffers (7 trunk, 22 tap,
+2 distribution, 48 matched, 106 trim, 57 spare buffers and 728 leaves),
+against 2,236 in release 1.4, in 10 levels (14), with 186.5 mm of clock
+wire (203.3 mm on release 1.4's layout by the clock report's measure). The macro clock pins stand within 3% of the
+period of the register mean at both corners (within 1.2%).
 
 The three paths of section 11.4 keep their margins on this tree
-(``make clock-budget`` on ``ck-17``): macro read data to registers +1.589
-ns of setup at ss, macro inputs +0.674 ns of setup at ss and +0.217 ns of
-hold at ff, gate enables +0.294 ns of setup at ss (the instruction
-memory's fetch select, as in section 11.4) and +0.599 ns of hold at ff. The
-macro clock pins stand -131 to +50 ps from the register mean at ss and
--42 to +6 ps at ff by that measure. Its register mean, 3.963 ns at ss, is
-0.91 ns above the insertion of the table, since it times the clock with
+(``make clock-budget`` on ``rel-11``): macro read data to registers +1.704
+ns of setup at ss, macro inputs +0.713 ns of setup at ss and +0.210 ns of
+hold at ff, gate enables +0.313 ns of setup at ss (the instruction
+memory's fetch select, as in section 11.4) and +0.568 ns of hold at ff. The
+macro clock pins stand -139 to +54 ps from the register mean at ss and
+-51 to +17 ps at ff by that measure. Its register mean, 3.930 ns at ss, is
+0.90 ns above the insertion of the table, since it times the clock with
 the constraints' derates and with the ``buf_2`` drive that the
 constraints give every input, ``clk`` among them, on a port net of about
 470 um to the three cells in the west channel; the share of each has not

@@ -10,12 +10,14 @@ Innsbruck-ME clock structure trials
 =======
 
 Release 1.5 replaces the tree builder's stock ``clk`` tree with the
-structure of specification section 12. Its release run has not been made:
-the first attempt, ``rel-9`` at commit ``0ebebcd``, failed sign-off on the
-base and was stopped (section 3), and the fix was tried on the base alone
-(``ck-15`` to ``ck-17``). The change order and the STATUS fix have not
-been built on the new tree, and ``make signoff`` has not been run on it.
-Every run is a row of ``runs/runs.csv``.
+structure of specification section 12. The trials below led to the release
+attempts ``rel-10`` (commit ``bc6bc63``), whose change order failed
+``make eco-check`` (CK-12 of the design review), and ``rel-11`` (commit
+``0558436``), the release run; both are recorded in
+``runs/release-1.5.rst``. The first attempt, ``rel-9`` at commit
+``0ebebcd``, failed sign-off on the base and was stopped (section 3), and
+the fix was tried on the base alone (``ck-15`` to ``ck-17``). Every run is
+a row of ``runs/runs.csv``.
 
 2 Trial ck-17 (commit efffb62, base)
 ====================================

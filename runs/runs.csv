@@ -125,3 +125,8 @@ rel-9,2026-12-22,0ebebcd,sign-off,,,,,,,,"first release 1.5 attempt from a clean
 ck-15,2026-12-22,0ebebcd+flow,route,0.202,0.00,0.139,1671 over adjusted capacity after global-route repair on 1503 edges,,,21.94,"trunk nets named with _out, spare flops on the nearest free clock net (tap, matched or leaf) within 0.20 ns by the placement estimate: sign-off parasitics, electrical, slack (setup +0.251, hold +0.128 ns) and rtl passed; clocks failed with 11 of 5831 register clock pins over 150 ps at tt (worst 181.5 ps, spare_35_dff_0), spare flops on tap nets with long wires; skew 137.3 ps (1.14%) at ss and 57.3 ps at ff, 927 clk buffers, mean insertion 3.051 ns; WNS and hold by the flow's extraction"
 ck-16,2026-12-22,0ebebcd+flow,route,,,,,,,21.94,"spare flops on matched nets and leaves alone, nearest with the least slew where none keeps 0.18 ns: sign-off clocks failed with 225 of 5831 register clock pins over 150 ps at tt (worst 465 ps, spare_39_dff_0), far spares on full leaves; parasitics, electrical, slack (setup +0.308, hold +0.091 ns), rtl and power (100.87 mW) passed; not taken"
 ck-17,2026-12-22,0ebebcd+flow,route,0.223,0.00,0.085,1910 over adjusted capacity after global-route repair on 1704 edges,,,21.94,"a spare flop with no free leaf of room takes a clkbuf_8 of its own at the nearest pin of the nearest free clock net (57 of 76): sign-off parasitics, electrical, slack, rtl, power (99.94 mW) and clocks passed (other checks not run); skew 125.4 ps (1.04%) at ss and 43.5 ps (0.36%) at ff; 982 clk buffers and inverters (7 trunk, 22 tap, 2 distribution, 47 matched, 108 trim, 57 spare, 739 leaf), 10 levels, 186.7 mm of clock wire; mean insertion 3.049 ns at ss and 1.092 ns at ff; floorplan check passed; setup and hold from sign-off's slack check"
+rel-10,2026-12-22,bc6bc63,sign-off,0.223,0.00,0.085,1910 over adjusted capacity after global-route repair on 1704 edges,0,372763,21.94,"first release attempt of release 1.5 on the clock structure, stopped after make signoff: the base reproduced ck-17 to the last digit and every sign-off check but the die-area goal passed on all four revisions, as did the base's own checks and its release bar, but make eco-check failed: the change order's eight RING_DEPTH flops hung on two spare flops' own clock buffers at 0.207 to 0.212 ns of routed slew (bound 0.18) and 0.46 to 0.55 ns ahead of the register mean; fixed by a reserved matched group (CK-12)"
+rel-11,2026-12-22,0558436,sign-off,0.341,0.00,0.075,1921 over adjusted capacity after global-route repair on 1708 edges,0,380271,21.94,"release 1.5 run of the base on the designed clock structure from a clean checkout of one commit: SIGNOFF OPEN with 27 passed and the die-area goal open; 970 clk buffers and inverters, 10 levels, 186.5 mm of clock wire; mean insertion 3.032 ns at ss and 1.085 ns at ff; clock network 8.07 mW of 100.72 mW; port-register skew 159.1 ps (1.33%) at ss and 56.8 ps (0.47%) at ff; reset assertion check +0.899 ns ss and +0.360 ns ff; 463 hold buffers"
+rel-11-eco,2026-12-22,0558436,sign-off,0.339,0.00,0.074,36 over adjusted capacity after the replay's incremental global-route repair on 35 edges,0,382213,21.94,release 1.5 run of the change order on the designed clock structure: SIGNOFF OPEN with 28 passed and the die-area goal open; 256 cells added and 9 moved (265); the eight RING_DEPTH flops on the reserved leaf at 0.171 ns of slew and 55 ps ahead of the register mean at ss; mean insertion 3.035 ns at ss; port-register skew 148.8 ps (1.24%); reset assertion check +0.871 ns ss; power 100.88 mW
+rel-11-metal,2026-12-22,0558436,sign-off,0.341,0.00,0.075,,0,380271,21.94,release 1.5 run of the base with the metal-only STATUS fix: SIGNOFF OPEN with 28 passed and the die-area goal open; 1 spare buffer (spare_26_buf_0) and 2 rewires; 4 nets rerouted; no cell added moved or resized
+rel-11-eco-metal,2026-12-22,0558436,sign-off,0.339,0.00,0.074,,0,382213,21.94,release 1.5 run of the change order with the metal-only STATUS fix: SIGNOFF OPEN with 28 passed and the die-area goal open; 1 spare inverter (spare_16_inv_0) and 2 rewires; 6 nets rerouted; no cell added moved or resized

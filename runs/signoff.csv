@@ -1,62 +1,62 @@
 name,figure,value
 innsbruck_me,bench_search_cycles,678
-innsbruck_me,cell_area_um2,382678
+innsbruck_me,cell_area_um2,380271
 innsbruck_me,core_area_um2,3.43938e+06
 innsbruck_me,die_area_um2,3.4656e+06
 innsbruck_me,excepted_endpoints,1230
 innsbruck_me,exceptions,10
-innsbruck_me,hold_slack_ns,0.068291
+innsbruck_me,hold_slack_ns,0.074763
 innsbruck_me,max_delays_ns,12
 innsbruck_me,period_ns,12
-innsbruck_me,power_mw,102.482
-innsbruck_me,setup_slack_ns,0.504661
+innsbruck_me,power_mw,100.723
+innsbruck_me,setup_slack_ns,0.340875
 innsbruck_me,synth_cells,25546
 innsbruck_me,timed_endpoints,24504
-innsbruck_me,wire_length_um,2.68652e+06
+innsbruck_me,wire_length_um,2.6626e+06
 innsbruck_me-eco,bench_ring_search_cycles_32,906
 innsbruck_me-eco,bench_search_cycles,678
-innsbruck_me-eco,cell_area_um2,384609
+innsbruck_me-eco,cell_area_um2,382213
 innsbruck_me-eco,core_area_um2,3.43938e+06
 innsbruck_me-eco,die_area_um2,3.4656e+06
-innsbruck_me-eco,eco_cells_added_moved,271
-innsbruck_me-eco,excepted_endpoints,1280
+innsbruck_me-eco,eco_cells_added_moved,265
+innsbruck_me-eco,excepted_endpoints,1282
 innsbruck_me-eco,exceptions,10
-innsbruck_me-eco,hold_slack_ns,0.065436
+innsbruck_me-eco,hold_slack_ns,0.073769
 innsbruck_me-eco,max_delays_ns,12
 innsbruck_me-eco,period_ns,12
-innsbruck_me-eco,power_mw,102.656
-innsbruck_me-eco,setup_slack_ns,0.364874
+innsbruck_me-eco,power_mw,100.877
+innsbruck_me-eco,setup_slack_ns,0.339251
 innsbruck_me-eco,synth_cells,25353
-innsbruck_me-eco,timed_endpoints,24537
-innsbruck_me-eco,wire_length_um,2.73868e+06
+innsbruck_me-eco,timed_endpoints,24538
+innsbruck_me-eco,wire_length_um,2.71353e+06
 innsbruck_me-eco-metal,bench_ring_search_cycles_32,906
 innsbruck_me-eco-metal,bench_search_cycles,678
-innsbruck_me-eco-metal,cell_area_um2,384609
+innsbruck_me-eco-metal,cell_area_um2,382213
 innsbruck_me-eco-metal,core_area_um2,3.43938e+06
 innsbruck_me-eco-metal,die_area_um2,3.4656e+06
-innsbruck_me-eco-metal,excepted_endpoints,1280
+innsbruck_me-eco-metal,excepted_endpoints,1282
 innsbruck_me-eco-metal,exceptions,10
-innsbruck_me-eco-metal,hold_slack_ns,0.06536
+innsbruck_me-eco-metal,hold_slack_ns,0.073769
 innsbruck_me-eco-metal,max_delays_ns,12
 innsbruck_me-eco-metal,metal_cells_changed,0
 innsbruck_me-eco-metal,period_ns,12
-innsbruck_me-eco-metal,power_mw,102.655
-innsbruck_me-eco-metal,setup_slack_ns,0.368582
+innsbruck_me-eco-metal,power_mw,100.876
+innsbruck_me-eco-metal,setup_slack_ns,0.339251
 innsbruck_me-eco-metal,synth_cells,25235
-innsbruck_me-eco-metal,timed_endpoints,24537
-innsbruck_me-eco-metal,wire_length_um,2.73773e+06
+innsbruck_me-eco-metal,timed_endpoints,24538
+innsbruck_me-eco-metal,wire_length_um,2.71275e+06
 innsbruck_me-metal,bench_search_cycles,678
-innsbruck_me-metal,cell_area_um2,382678
+innsbruck_me-metal,cell_area_um2,380271
 innsbruck_me-metal,core_area_um2,3.43938e+06
 innsbruck_me-metal,die_area_um2,3.4656e+06
 innsbruck_me-metal,excepted_endpoints,1230
 innsbruck_me-metal,exceptions,10
-innsbruck_me-metal,hold_slack_ns,0.068291
+innsbruck_me-metal,hold_slack_ns,0.074763
 innsbruck_me-metal,max_delays_ns,12
 innsbruck_me-metal,metal_cells_changed,0
 innsbruck_me-metal,period_ns,12
-innsbruck_me-metal,power_mw,102.481
-innsbruck_me-metal,setup_slack_ns,0.50477
+innsbruck_me-metal,power_mw,100.722
+innsbruck_me-metal,setup_slack_ns,0.340875
 innsbruck_me-metal,synth_cells,25362
 innsbruck_me-metal,timed_endpoints,24504
-innsbruck_me-metal,wire_length_um,2.68606e+06
+innsbruck_me-metal,wire_length_um,2.66192e+06

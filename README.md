@@ -6,19 +6,19 @@ and a fused operation reads a 256-bit reference row, aligns it and feeds ten
 SAD lanes. A tracker keeps the lowest cost and its motion vector, and one
 result word per block leaves on the result port. The block holds ten SRAM
 macros and about 25,500 standard cells on a 2280 x 1520 um die, with 76
-clusters of spare cells. 164 clock gates hold the workload to 102.5 mW.
+clusters of spare cells. 164 clock gates hold the workload to 100.7 mW.
 The core domain takes its reset synchronously. Four revisions are
 delivered: the base, the change order (a programmable window depth,
 RING_DEPTH), and each with the metal-only STATUS fix.
 
 ![Finished layout](runs/innsbruck_me_final.png)
 
-The picture is the finished base of release run `rel-8` (commit `30b0bd4`),
+The picture is the finished base of release run `rel-11` (commit `0558436`),
 coloured by module, spare cells in black.
 
 ## Targets and results
 
-Release run `rel-8` (commit `30b0bd4`) measured the four revisions: the
+Release run `rel-11` (commit `0558436`) measured the four revisions: the
 base (B), the change order (C) and each with the STATUS fix (B+F, C+F).
 `runs/runs.csv` lists every run.
 
@@ -27,16 +27,17 @@ base (B), the change order (C) and each with the STATUS fix (B+F, C+F).
 | Sign-off, both modes | SIGNOFF PASS | OPEN, 27 passed | OPEN, 28 passed | OPEN, 28 passed | OPEN, 28 passed | open (die area) |
 | Die area | at most 2,790,000 um2 | 3,465,600 um2, 24% over | B's | B's | C's | open |
 | Starting utilization | 46% at 3:2 | 21.9% | B's | B's | C's | open |
-| Workload power, typical corner | at most 118.0 mW | 102.48 mW (estimate: typical-only SRAM views) | 102.66 | 102.48 | 102.66 | met |
-| Setup at ss, func | at least +0.10 ns | +0.505 ns | +0.365 | +0.505 | +0.369 | met |
-| Hold at ff | no violation | +0.068 ns | +0.065 | +0.068 | +0.065 | met |
-| Core reset assertion, own check | no negative slack, ss setup and ff hold | +0.962 / +0.358 ns | +0.934 / +0.358 | +0.962 / +0.358 | +0.934 / +0.358 | met |
-| Port-register skew, own check | 2.00% of the period | 1.25% (149.8 ps) | 1.31% | 1.25% | 1.31% | met |
+| Workload power, typical corner | at most 118.0 mW | 100.72 mW (estimate: typical-only SRAM views) | 100.88 | 100.72 | 100.88 | met |
+| Setup at ss, func | at least +0.10 ns | +0.341 ns | +0.339 | +0.341 | +0.339 | met |
+| Hold at ff | no violation | +0.075 ns | +0.074 | +0.075 | +0.074 | met |
+| Core reset assertion, own check | no negative slack, ss setup and ff hold | +0.899 / +0.360 ns | +0.871 / +0.360 | +0.899 / +0.360 | +0.871 / +0.360 | met |
+| Port-register skew, own check | 2.00% of the period | 1.33% (159.1 ps) | 1.24% | 1.33% | 1.24% | met |
+| `clk` tree, own check | mean insertion at ss at most 3.5 ns, at most 1,000 buffers | 3.03 ns, 970 | 3.04 ns, 970 | as B | as C | met |
 | Search of one block | at most 1,100 cycles | 678 | 678; 906 at depth 32 | 678 | as C | met |
 | Clock gates | each macro port and register group | 164 | 164 | 164 | 164 | met |
 | IR drop, DRC, LVS, antennas | 3%, clean | 0.27%, clean | 0.27%, clean | 0.27%, clean | 0.27%, clean | met |
 | Cells | about 38,000 | 25,546 synthesized, 991 spare | 25,353 | B's | C's | met |
-| Change order: cells added or moved | at most 400 | | 271 | | | met |
+| Change order: cells added or moved | at most 400 | | 265 | | | met |
 | STATUS fix: metal only | no cell changed | | | 0 cells changed, 4 nets rerouted, 1 spare buffer | 0 cells changed, 6 nets rerouted, 1 spare inverter | met |
 | Netlist against RTL | proved equal | equal | equal | equal | equal | met |
 | Coverage, lines and branches | 90% | 99.3%, 97.7% | 99.5%, 98.7% | 99.3%, 97.7% | 99.5%, 98.7% | met |
@@ -50,18 +51,10 @@ and every own check that `make signoff` runs, and the die-area goal stays
 open (`signoff/pending`): routing capacity on met1 to met4 outside the
 macros bounds the outline (specification section 10.3, `runs/outline.rst`).
 
-Release 1.4 closed the reset-assertion and port-skew reports
-(`runs/release-1.4.rst`).
-
-Release 1.5 (a `clk` tree designed from the floorplan, specification
-section 12) is open: `main` builds the new
-tree, but its release run has not been made, so the table above is still
-release 1.4's. Trial `ck-17` (commit `efffb62`, base only) passed
-sign-off's clocks, slack, electrical, parasitics, rtl and power checks
-(others not run): 982 `clk` buffers (2,236), mean insertion 3.05 ns
-at ss (4.54), skew 1.04%, setup +0.223 ns, 99.94 mW, overflow 1,910
-tracks after repair (2,371). The change order and STATUS fix revisions
-have not been built on it.
+Release 1.5 designs the `clk` tree from the floorplan (specification
+section 12): 970 buffers (2,236 in release 1.4), mean insertion 3.03 ns
+at ss (4.54), clock power 8.07 mW (10.06), overflow 1,921 tracks (2,371),
+with setup down from +0.505 to +0.341 ns on the base (`runs/release-1.5.rst`).
 
 Known weaknesses, each with its record:
 
@@ -86,6 +79,7 @@ Known weaknesses, each with its record:
 | 1.2 | `40ccce6` | `rel-3` | four revisions OPEN, die-area goal ([record](runs/release-1.2.rst)) |
 | 1.3 | `8dc6258` | `rel-5` | four revisions OPEN, die-area goal; reset assertion and C's port skew open ([record](runs/release-1.3.rst)) |
 | 1.4 | `30b0bd4` | `rel-8` | four revisions OPEN, die-area goal; reset and port-skew checks pass on all four ([record](runs/release-1.4.rst)) |
+| 1.5 | `0558436` | `rel-11` | four revisions OPEN, die-area goal; clock tree check passes on all four ([record](runs/release-1.5.rst)) |
 
 ## Building and testing
 
@@ -97,7 +91,7 @@ The test command, which CI (`.ci/run`) runs, is
 sign-off command and the own checks on each; `make views` builds the
 hand-off views. Stages run again only when the content of their inputs
 changes, and `build/` is never committed. The main own checks are
-`check-reset-timing`, `skew-check`, `scan-shift`, `reset-x`,
+`check-reset-timing`, `skew-check`, `check-clock-tree`, `scan-shift`, `reset-x`,
 `power-intent`, `pr-tests`, `reset-tests`, `power-mutants`,
 `reset-mutants`, `check-floorplan`, `check-select-reset`, `eco-check`,
 `metal-check`, `metal-cases` and `gate-trial-slack`, most with a damaged
