@@ -51,6 +51,40 @@ if {![info exists port_skew_loaded]} {
 # check, so it is listed apart.
 lassign [port_register_pins $skew(ports)] port_pins gate_pins
 
+# Free or gated: a port register is gated when a clock gate stands on the
+# way from its clock pin up through the clock buffers and delay cells
+proc behind_gate {pin} {
+  set block [ord::get_db_block]
+  set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+  if {$inst eq "NULL"} {
+    return ""
+  }
+  set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    if {[llength [$net getBTerms]]} {
+      return 0
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set master [[$driver getInst] getMaster]
+    if {[is_clock_gate_master [$master getName]]} {
+      return 1
+    }
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+set port_class {}
+dict for {label pin} $port_pins {
+  dict set port_class $label [behind_gate $pin]
+}
+
 # ----------------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------------
@@ -94,10 +128,19 @@ foreach scene_object [sta::scenes] {
     set worst_pin ""
     set worst_limit $skew(limit_pct)
     set members 0
+    set class_worst {free {0 0.0 {}} gated {0 0.0 {}} unknown {0 0.0 {}}}
     dict for {label pin} $port_pins {
       set arrival [clock_pin_arrival $pin $name $scene]
       if {$arrival eq ""} continue
       incr members
+      set class [dict get {0 free 1 gated {} unknown} [dict get $port_class $label]]
+      lassign [dict get $class_worst $class] class_count class_ps class_pin
+      set offset_ps [expr {($arrival - $mean) * 1000.0}]
+      if {abs($offset_ps) >= abs($class_ps) || $class_count == 0} {
+        set class_ps $offset_ps
+        set class_pin $label
+      }
+      dict set class_worst $class [list [incr class_count] $class_ps $class_pin]
       set limit [expr {[is_macro_pin $pin] ? $skew(macro_limit_pct) : $skew(limit_pct)}]
       set share [expr {abs($arrival - $mean) / $period * 100.0}]
       if {$share / $limit > $worst / $worst_limit} {
@@ -113,6 +156,12 @@ foreach scene_object [sta::scenes] {
       continue
     }
     dict set found $scene $name 1
+    dict for {class entry} $class_worst {
+      lassign $entry class_count class_ps class_pin
+      if {$class_count == 0} continue
+      lappend class_lines [format "%-11s %-5s %-7s %6d %8.1f %7.2f  %s" $scene $name $class $class_count \
+        $class_ps [expr {abs($class_ps) / 10.0 / $period}] $class_pin]
+    }
     set skew_ps [expr {$worst * $period * 10.0}]
     puts [format "%-11s %-5s %8.2f %8.3f %8.3f %8.3f %6d %8.1f %7.2f %7.2f  %s" \
       $scene $name $period $low $mean $high $members $skew_ps $worst $worst_limit $worst_pin]
@@ -129,6 +178,17 @@ foreach scene_object [sta::scenes] {
       lappend gate_lines [format "%-11s %-5s %8.3f %8.1f  %s" $scene $name $arrival \
         [expr {($arrival - $mean) * 1000.0}] $label]
     }
+  }
+}
+
+# The same worst offsets from the register mean, free and gated port
+# registers apart (design review CK-1); the limit applies to both alike
+if {[info exists class_lines]} {
+  puts ""
+  puts "Port registers by class, worst offset from the register mean"
+  puts [format "%-11s %-5s %-7s %6s %8s %7s  %s" scene clock class ports skew_ps skew_% worst]
+  foreach line $class_lines {
+    puts $line
   }
 }
 
