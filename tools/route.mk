@@ -97,7 +97,7 @@ skew-check:
 	  echo "FAIL: no finished layout in $(SKEW_BUILD)/final"; exit 1; \
 	fi
 	@$(SKEW_ENV) $(ROUTE_LAYOUT) flow/skew_report.tcl > $(SKEW_LOG) 2>&1; status=$$?; \
-	sed -n '/^scene  *clock  *period/,/^$$/p' $(SKEW_LOG) | grep -v '^\[\|^$$'; \
+	sed -n '/^scene  *clock  *period/,/^$$/p; /^Port registers by class/,/^$$/p' $(SKEW_LOG) | grep -v '^\[\|^$$'; \
 	grep -E '^(FAIL|Port register skew)' $(SKEW_LOG); \
 	if [ $$status -ne 0 ] || ! grep -q '^Port register skew: within the limits' $(SKEW_LOG); then \
 	  grep -q '^FAIL' $(SKEW_LOG) || echo "FAIL: the skew report of $(SKEW_BUILD) did not finish, log in $(SKEW_LOG)"; \
