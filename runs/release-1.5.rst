@@ -155,7 +155,9 @@ Sign-off verdict, passed    OPEN, 27  OPEN, 27  OPEN, 28  OPEN, 28  OPEN, 28  OP
 Reset slack, ss setup (ns)  +0.962    +0.899    +0.934    +0.871    +0.962    +0.899    +0.934    +0.871
 Reset slack, ff hold (ns)   +0.358    +0.360    +0.358    +0.360    +0.358    +0.360    +0.358    +0.360
 Port skew, ss (ps)          149.8     159.1     157.4     148.8     149.7     159.1     156.9     149.0
-Port skew, ff (ps)          not kept  56.8      not kept  54.1      not kept  56.8      not kept  54.2
+Port skew, ff (ps)          69.0      56.8      70.7      54.1      not kept  56.8      not kept  54.2
+Free / gated, ss (ps)       150/100   159/148   157/105   149/149   not kept  159/148   not kept  149/149
+Free / gated, ff (ps)       69/32     57/50     71/34     54/51     not kept  57/50     not kept  54/51
 Setup, func, ss (ns)        +0.505    +0.341    +0.365    +0.339    +0.505    +0.341    +0.369    +0.339
 Setup, shift, ss (ns)       +4.317    +4.123    +3.046    +2.600    +4.317    +4.123    +3.046    +2.600
 Hold, ff (ns)               +0.068    +0.075    +0.065    +0.074    +0.068    +0.075    +0.065    +0.074
@@ -174,8 +176,14 @@ Model clk-to-out, ff (ns)   2.256     1.685     2.267     1.692     2.256     1.
 Static IR drop              0.27%     0.27%     0.27%     0.27%     0.27%     0.27%     0.27%     0.27%
 ==========================  ========  ========  ========  ========  ========  ========  ========  ========
 
-Release 1.4's placed cells and hold buffers are those of its rebuilt
-layouts (section 2), and "not kept" marks a figure that the release 1.4
+Release 1.4's placed cells, hold buffers and skew at ff are those of its
+rebuilt layouts (section 2). "Free / gated" gives the worst offset from
+the register mean of the 28 free and the 122 gated port registers of
+``clk`` apart, by the skew report's table of classes (commit ``170114e``),
+which was run after the release on the layouts of ``rel-11`` and on
+release 1.4's rebuilt ones. In release 1.4 the free port registers came
+late and the gated ones early; in release 1.5 the free ones come up to
+159 ps early and the gated ones up to 149 ps late. "not kept" marks a figure that the release 1.4
 record does not give and that was not measured again. Placed
 cells are every cell but taps, fill and decap, the ten macros aside.
 
@@ -338,8 +346,7 @@ and the paths that bind it were read but not changed. The port-register
 step of specification section 11.4 still moved 51 port registers on the
 base; no layout without it was run, so whether the new tree still needs
 it is not shown. The clock report's free-register means count the spare
-flops, and free and gated port registers are not split by the skew
-check, which lists the gates apart. The clock tree check's plan
+flops. The clock tree check's plan
 comparison covers the trunk and tap cells, not the matched, trim and leaf
 buffers, which the tree builder and the trims place. ``duplicates``
 against release 1.4 lists eight pairs that this release's commits added:
