@@ -267,6 +267,15 @@ of ``make signoff`` holds no failed step. A selection of their lines::
     skew-check: PASS on build/innsbruck_me_eco_metal
     check-clock-tree: PASS on build/innsbruck_me_eco_metal
 
+``make signoff`` runs the floorplan check, with its trunk cells and
+wires (CK-6), on the base alone. It was run by hand on the finished
+layouts of the other three revisions of ``rel-11`` after the release, and
+passed on each (29 trunk cells, 359 to 371 wire shapes of 8 trunk
+nets)::
+
+    Clock trunk: 29 cells and 371 wire shapes of 8 trunk nets checked
+    Floorplan check: passed
+
 The skew report lists the fill and result gates apart from the port
 registers: their clock pins stand 1.22 and 0.88 ns ahead of the register
 mean at ss, and their enables are timed by the gating check. The power
