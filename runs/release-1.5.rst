@@ -336,6 +336,15 @@ group of their own (CK-12); a trial of it in a scratch clone passed
 the change order of ``rel-10``, whose clocks check (150 ps at tt) passed
 with the 0.21 ns at ss. The own check's bound of 0.18 ns was kept.
 
+The port-register step of specification section 11.4 moved 51 port
+registers on the base of ``rel-11``, 51 of the 970 buffers being theirs. To
+see whether the new tree still needs it, trial ``ck-18`` (commit
+``c0df1e3`` with the step's window set to 100 ns, so that it moves none)
+built the base again in a scratch clone: the skew check then read 234.6
+ps (1.96%) at ss, at ``u_core.wb_vector_word[23]``, free and early,
+against the base's limit of 1.5%, with 919 buffers and a mean insertion of
+3.039 ns. The step stays.
+
 9 Open and not checked
 ======================
 
@@ -351,10 +360,7 @@ are estimates. DRC ran without the density rules, and DRC and LVS took the
 SRAMs as black boxes. The split of the clock budget's 0.90 ns between the
 derates and the clock port's driving cell (specification section 12.4)
 was not measured. Setup on the base fell by 164 ps against release 1.4
-and the paths that bind it were read but not changed. The port-register
-step of specification section 11.4 still moved 51 port registers on the
-base; no layout without it was run, so whether the new tree still needs
-it is not shown. The clock report's free-register means count the spare
+and the paths that bind it were read but not changed. The clock report's free-register means count the spare
 flops. The clock tree check's plan
 comparison covers the trunk and tap cells, not the matched, trim and leaf
 buffers, which the tree builder and the trims place. ``duplicates``

@@ -130,3 +130,4 @@ rel-11,2026-12-22,0558436,sign-off,0.341,0.00,0.075,1921 over adjusted capacity 
 rel-11-eco,2026-12-22,0558436,sign-off,0.339,0.00,0.074,36 over adjusted capacity after the replay's incremental global-route repair on 35 edges,0,382213,21.94,release 1.5 run of the change order on the designed clock structure: SIGNOFF OPEN with 28 passed and the die-area goal open; 256 cells added and 9 moved (265); the eight RING_DEPTH flops on the reserved leaf at 0.171 ns of slew and 55 ps ahead of the register mean at ss; mean insertion 3.035 ns at ss; port-register skew 148.8 ps (1.24%); reset assertion check +0.871 ns ss; power 100.88 mW
 rel-11-metal,2026-12-22,0558436,sign-off,0.341,0.00,0.075,,0,380271,21.94,release 1.5 run of the base with the metal-only STATUS fix: SIGNOFF OPEN with 28 passed and the die-area goal open; 1 spare buffer (spare_26_buf_0) and 2 rewires; 4 nets rerouted; no cell added moved or resized
 rel-11-eco-metal,2026-12-22,0558436,sign-off,0.339,0.00,0.074,,0,382213,21.94,release 1.5 run of the change order with the metal-only STATUS fix: SIGNOFF OPEN with 28 passed and the die-area goal open; 1 spare inverter (spare_16_inv_0) and 2 rewires; 6 nets rerouted; no cell added moved or resized
+ck-18,2026-12-22,c0df1e3+flow,route,,,,2181 over adjusted capacity after global-route repair on 1978 edges,,,21.94,"the base of release 1.5 with the port-register step off (cts(port_window) 100 ns, no register moved): port-register skew 234.6 ps (1.96%) at ss and 74.7 ps (0.62%) at ff, over the base's 1.5%, so the step stays; 919 clk buffers and inverters; mean insertion 3.039 ns at ss; clock tree check passed; sign-off not run"
