@@ -337,13 +337,12 @@ the change order of ``rel-10``, whose clocks check (150 ps at tt) passed
 with the 0.21 ns at ss. The own check's bound of 0.18 ns was kept.
 
 The port-register step of specification section 11.4 moved 51 port
-registers on the base of ``rel-11``, 51 of the 970 buffers being theirs. To
-see whether the new tree still needs it, trial ``ck-18`` (commit
+registers on the base of ``rel-11``. To see whether the new tree still needs it, trial ``ck-18`` (commit
 ``c0df1e3`` with the step's window set to 100 ns, so that it moves none)
 built the base again in a scratch clone: the skew check then read 234.6
 ps (1.96%) at ss, at ``u_core.wb_vector_word[23]``, free and early,
-against the base's limit of 1.5%, with 919 buffers and a mean insertion of
-3.039 ns. The step stays.
+against the base's limit of 1.5%, with 919 buffers (970 with the step)
+and a mean insertion of 3.039 ns. The step stays.
 
 9 Open and not checked
 ======================
