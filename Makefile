@@ -7,8 +7,22 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := synth
 
 DESIGN  := innsbruck_me
-BUILD   := build/$(DESIGN)
-SIGNOFF := signoff run signoff/$(DESIGN).toml
+
+# Speed grade: empty for 83.3 MHz (12.0 ns), or 100 for the 100 MHz grade
+# (10.0 ns), which builds the same flow into its own folders with its own
+# constraints (constraints/func-100.sdc), design description and sign-off
+# configuration. Every layout session reads the grade from ME_GRADE.
+GRADE        ?=
+GRADE_SUFFIX := $(if $(GRADE),-$(GRADE))
+GRADE_TAG    := $(if $(GRADE),_$(GRADE))
+export ME_GRADE := $(GRADE)
+
+BUILD   := build/$(DESIGN)$(GRADE_TAG)
+SIGNOFF := signoff run signoff/$(DESIGN)$(GRADE_SUFFIX).toml
+
+# Constraints of the grade: its own files read the shared ones
+GRADE_SDCS := constraints/func.sdc constraints/shift.sdc constraints/common.tcl \
+              $(if $(GRADE),constraints/func$(GRADE_SUFFIX).sdc constraints/shift$(GRADE_SUFFIX).sdc)
 
 PDK_ROOT ?= /opt/pdk
 THREADS  ?= 8
@@ -21,6 +35,17 @@ design_key = $(shell python3 -c 'import json; value = json.load(open("design.jso
 
 TOP := $(call design_key,top)
 RTL ?= $(call design_key,files)
+
+# The 100 MHz grade's design descriptions are written from the 83.3 MHz
+# ones by flow/grade_design.py and committed; this check rebuilds them
+.PHONY: grade-designs grade-designs-check
+grade-designs:
+	python3 flow/grade_design.py --source design.json --out design-100.json --period 10.0
+	python3 flow/grade_design.py --source eco/design.json --out eco/design-100.json --period 10.0 \
+	  --build-from build/innsbruck_me_eco/ --build-to build/innsbruck_me_100_eco/
+
+grade-designs-check: grade-designs
+	git diff --exit-code -- design-100.json eco/design-100.json
 
 # ----------------------------------------------------------------------------
 # Kit views
@@ -65,11 +90,11 @@ FORCE:
 # Synthesis
 # ----------------------------------------------------------------------------
 SYNTH_DIR  := $(BUILD)/synth
-SYNTH_SDC  := constraints/func.sdc
+SYNTH_SDC  := constraints/func$(GRADE_SUFFIX).sdc
 SYNTH_LIBS  = $(SLOW_LIB) $(SRAM_LIBS)
 SYNTH_LEFS  = $(TECH_LEF) $(CELL_LEF)
 
-SYNTH_INPUTS = design.json $(RTL) $(SYNTH_SDC) constraints/common.tcl \
+SYNTH_INPUTS = design.json $(RTL) $(GRADE_SDCS) \
                tools/synth.tcl tools/tools.mk $(SYNTH_LIBS) $(SYNTH_LEFS)
 
 include tools/tools.mk
@@ -149,7 +174,7 @@ include tools/reset_check.mk
 # own checks, the base first and then the change order on its routed
 # database. Each step runs even when an earlier one fails, and the target
 # fails if any did.
-SIGNOFF_OUT ?= build/signoff/innsbruck_me
+SIGNOFF_OUT ?= build/signoff/innsbruck_me$(GRADE_SUFFIX)
 
 # The committed feed points follow the power grid of the current die
 .PHONY: power-sources-update
@@ -194,7 +219,7 @@ signoff-base: gds equiv power-sources-update
 	$(MAKE) power-intent-bad || status=1; \
 	$(MAKE) power-mutants || status=1; \
 	$(MAKE) power-report || status=1; \
-	$(MAKE) gate-trial-slack || status=1; \
+	$(if $(GRADE),,$(MAKE) gate-trial-slack || status=1;) \
 	exit $$status
 
 # The STATUS fix on each revision: the fixed revision's layout, its
@@ -221,16 +246,31 @@ endef
 $(eval $(call metal_signoff,metal,METAL))
 $(eval $(call metal_signoff,eco-metal,ECO_METAL))
 
-# The base first, then the change order and the base's fix side by side,
-# then the change order's fix. SIGNOFF_CORES shares the cores between the
-# runs that go side by side.
+# The 83.3 MHz grade: the base first, then the change order and the base's
+# fix side by side, then the change order's fix. SIGNOFF_CORES shares the
+# cores between the runs that go side by side.
 SIGNOFF_CORES ?= 7
 
-signoff:
+.PHONY: signoff-83 signoff-100
+signoff-83:
 	@status=0; \
-	$(MAKE) signoff-base SIGNOFF_FLAGS='$(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES)' || status=1; \
-	$(MAKE) -k -j2 eco-signoff metal-signoff \
+	$(MAKE) signoff-base GRADE= SIGNOFF_FLAGS='$(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES)' || status=1; \
+	$(MAKE) -k -j2 eco-signoff metal-signoff GRADE= \
 	  ECO_SIGNOFF_FLAGS='$(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES)' \
 	  METAL_SIGNOFF_FLAGS='$(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES)' || status=1; \
-	$(MAKE) eco-metal-signoff METAL_SIGNOFF_FLAGS='$(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES)' || status=1; \
+	$(MAKE) eco-metal-signoff GRADE= METAL_SIGNOFF_FLAGS='$(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES)' || status=1; \
+	exit $$status
+
+# The 100 MHz grade: its base, then its change order. It has no STATUS fix.
+signoff-100:
+	@status=0; \
+	$(MAKE) signoff-base GRADE=100 SIGNOFF_FLAGS='$(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES)' || status=1; \
+	$(MAKE) eco-signoff GRADE=100 ECO_SIGNOFF_FLAGS='$(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES)' || status=1; \
+	exit $$status
+
+# All six levels, one grade after the other
+signoff:
+	@status=0; \
+	$(MAKE) signoff-83 || status=1; \
+	$(MAKE) signoff-100 || status=1; \
 	exit $$status

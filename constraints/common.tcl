@@ -65,7 +65,7 @@ port_budget rclk 20.0 reg_*
 # (three flops for rst_n, two for rrst_n), or drives its domain's resets
 # directly in test mode, and is bounded to one core period with no hold
 # check.
-set_max_delay 12.0 -ignore_clock_latency -from [get_ports {rst_n rrst_n}]
+set_max_delay $::me_period -ignore_clock_latency -from [get_ports {rst_n rrst_n}]
 set_false_path -hold                     -from [get_ports {rst_n rrst_n}]
 
 # ----------------------------------------------------------------------------
@@ -75,7 +75,7 @@ set_false_path -hold                     -from [get_ports {rst_n rrst_n}]
 # two-flop synchronizers and the captured request and read data are held
 # while they cross, so every path between the domains is bounded to one core
 # period and has no hold check.
-set_max_delay 12.0 -ignore_clock_latency -from [get_clocks rclk] -to [get_clocks clk]
-set_max_delay 12.0 -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks rclk]
+set_max_delay $::me_period -ignore_clock_latency -from [get_clocks rclk] -to [get_clocks clk]
+set_max_delay $::me_period -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks rclk]
 set_false_path -hold -from [get_clocks rclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk]  -to [get_clocks rclk]

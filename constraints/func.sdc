@@ -5,7 +5,11 @@
 # ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
-create_clock -name clk  -period 12.0 [get_ports clk]
+# The core period is the speed grade's: 12.0 ns (83.3 MHz) unless a grade's
+# own file (func-100.sdc) sets ::me_grade_period and reads this one. The
+# crossing and reset bounds of common.tcl follow it.
+set ::me_period [expr {[info exists ::me_grade_period] ? $::me_grade_period : 12.0}]
+create_clock -name clk  -period $::me_period [get_ports clk]
 create_clock -name rclk -period 50.0 [get_ports rclk]
 
 set_clock_uncertainty -setup 0.36 [get_clocks clk]
@@ -26,6 +30,6 @@ source [file join [file dirname [file normalize [info script]]] common.tcl]
 # ----------------------------------------------------------------------------
 # Scan ports
 # ----------------------------------------------------------------------------
-# The tester reads scan_out only while shifting, so a quarter of the period
-# is left outside, as in shift mode
+# The tester reads scan_out only while shifting, so 3.0 ns, a quarter of the
+# 83.3 MHz period, is left outside in every grade, as in shift mode
 scan_budget 3.0

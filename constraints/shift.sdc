@@ -5,6 +5,10 @@
 # ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
+# Shift runs at 25 MHz in every speed grade. The crossing and reset bounds
+# of common.tcl follow the grade's core period: 12.0 ns unless a grade's
+# own file (shift-100.sdc) sets ::me_grade_period and reads this one.
+set ::me_period [expr {[info exists ::me_grade_period] ? $::me_grade_period : 12.0}]
 create_clock -name clk  -period 40.0 [get_ports clk]
 create_clock -name rclk -period 40.0 [get_ports rclk]
 

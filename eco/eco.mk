@@ -2,7 +2,7 @@
 # eco.mk : change order sources and synthesis
 # ============================================================================
 
-ECO_BUILD   := build/innsbruck_me_eco
+ECO_BUILD   := build/innsbruck_me$(GRADE_TAG)_eco
 ECO_SRC     := $(ECO_BUILD)/src
 ECO_PATCHES := eco/rtl.patch eco/model.patch eco/bench.patch
 
@@ -35,7 +35,7 @@ eco-src: $(ECO_SRC)/applied
 # ----------------------------------------------------------------------------
 # The project's own synthesis rule runs on the patched copies, in the file
 # order of the change order's design description
-ECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
+ECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design$(GRADE_SUFFIX).json"))["files"]))')
 
 .PHONY: eco-synth
 eco-synth: $(ECO_SRC)/applied

@@ -20,8 +20,8 @@ if {[info exists ::env(ME_THREADS)]} {
 
 set fast_lib   $cell_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib
 set corners    [list slow $slow_lib fast $fast_lib]
-set mode_sdcs  [list func $project_dir/constraints/func.sdc \
-                     shift $project_dir/constraints/shift.sdc]
+set mode_sdcs  [list func $project_dir/constraints/func$grade_suffix.sdc \
+                     shift $project_dir/constraints/shift$grade_suffix.sdc]
 # Extraction rules of the kit for each corner, slow with max RC and fast
 # with min RC
 set rc_dir     $::env(PDK_ROOT)/sky130A/libs.tech/openlane

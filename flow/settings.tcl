@@ -21,10 +21,16 @@ if {[info exists ::env(ME_BUILD)]} {
 } else {
   set build_dir $project_dir/build/$design_top
 }
+# Speed grade: ME_GRADE empty for 83.3 MHz, or 100 for the 100 MHz grade,
+# whose constraints are constraints/func-100.sdc and shift-100.sdc
+set grade_suffix ""
+if {[info exists ::env(ME_GRADE)] && $::env(ME_GRADE) ne ""} {
+  set grade_suffix -$::env(ME_GRADE)
+}
 if {[info exists ::env(ME_SDC)]} {
   set sdc_file $::env(ME_SDC)
 } else {
-  set sdc_file $project_dir/constraints/func.sdc
+  set sdc_file $project_dir/constraints/func$grade_suffix.sdc
 }
 
 set floorplan_dir $build_dir/floorplan

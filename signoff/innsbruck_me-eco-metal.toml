@@ -11,6 +11,7 @@ design  = "eco/design-eco-metal.json"
 [vars]
 build = "build/innsbruck_me_eco_metal"
 base  = "build/innsbruck_me_eco"
+grade = ""
 
 [files]
 synth = "$build/synth/netlist.v"

@@ -11,6 +11,7 @@ design  = "eco/design.json"
 [vars]
 build = "build/innsbruck_me_eco"
 base  = "build/innsbruck_me"
+grade = ""
 
 [files]
 synth = "$build/synth/netlist.v"

@@ -11,6 +11,7 @@ design  = "eco/design-metal.json"
 [vars]
 build = "build/innsbruck_me_metal"
 base  = "build/innsbruck_me"
+grade = ""
 
 [files]
 synth = "$build/synth/netlist.v"

@@ -2,16 +2,18 @@
 # innsbruck_me.common.toml : sign-off settings shared by every revision
 # ============================================================================
 
-# Each revision's configuration sets [vars] build to its layout folder.
+# Each revision's configuration sets [vars] build to its layout folder, and
+# grade to its speed grade's suffix: empty for 83.3 MHz, -100 for 100 MHz,
+# whose constraint files read the shared ones at a 10.0 ns core period.
 
 # Modes
 [[mode]]
 name = "func"
-sdc  = ["constraints/func.sdc"]
+sdc  = ["constraints/func$grade.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/shift.sdc"]
+sdc  = ["constraints/shift$grade.sdc"]
 
 # Kit macros
 # Run-time LEF copies with antenna gate areas on the inputs, made by the flow

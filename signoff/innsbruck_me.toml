@@ -8,6 +8,7 @@ design  = "design.json"
 
 [vars]
 build = "build/innsbruck_me"
+grade = ""
 
 [files]
 synth = "$build/synth/netlist.v"
