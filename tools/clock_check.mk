@@ -21,7 +21,7 @@ CLOCK_TIMEOUT ?= 1200
 CLOCK_LAYOUT   = timeout $(CLOCK_TIMEOUT) $(subst -threads $(ROUTE_THREADS),-threads $(CLOCK_THREADS),$(ROUTE_LAYOUT))
 CLOCK_ENV      = ME_BUILD=$(abspath $(CLOCK_BUILD)) ME_THREADS=$(CLOCK_THREADS) \
                  ME_LAYOUT_HOOKS=$(abspath tools/layout_hooks.tcl) ME_CLOCK_DIR=$(abspath $(CLOCK_LOG_DIR)) \
-                 ME_CLOCK_BASE=$(CLOCK_BASE) ME_SDC=$(abspath $(CLOCK_LOG_DIR))/func.sdc \
+                 ME_CLOCK_BASE=$(CLOCK_BASE) ME_SDC=$(abspath $(CLOCK_LOG_DIR))/func$(GRADE_SUFFIX).sdc \
                  $(if $(CLOCK_DEF),ME_CLOCK_DEF=$(abspath $(CLOCK_DEF)))
 
 # Insertion is taken on an ideal edge at the clk pin, as for the integration
@@ -32,7 +32,7 @@ define clock_sessions
 	@mkdir -p $(CLOCK_LOG_DIR)
 	@if [ ! -f $(CLOCK_LAYOUT_FILE) ]; then echo "FAIL: no finished layout at $(CLOCK_LAYOUT_FILE)"; exit 1; fi
 	@rm -f $(addprefix $(CLOCK_LOG_DIR)/,clock_ss.txt clock_ff.txt clock_plan.txt clock_report.log)
-	@for file in func.sdc common.tcl; do sed '/set_driving_cell/d' constraints/$$file > $(CLOCK_LOG_DIR)/$$file; done
+	@for file in func.sdc common.tcl $(if $(GRADE),func$(GRADE_SUFFIX).sdc); do sed '/set_driving_cell/d' constraints/$$file > $(CLOCK_LOG_DIR)/$$file; done
 	@for corner in ss ff; do \
 	  $(CLOCK_ENV) ME_CLOCK_STEP=corner ME_CLOCK_CORNER=$$corner $(CLOCK_LAYOUT) flow/clock_report.tcl \
 	    > $(CLOCK_LOG_DIR)/clock_$$corner.log 2>&1 & \

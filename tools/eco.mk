@@ -4,7 +4,7 @@
 
 # The change order is laid out on the routed base in BASE_BUILD. Every
 # output goes to ECO_BUILD (eco/eco.mk).
-BASE_BUILD  ?= build/innsbruck_me
+BASE_BUILD  ?= $(BUILD)
 ECO_THREADS ?= 4
 
 ECO_LAYOUT  := laypnr -no_init -no_splash -exit -threads $(ECO_THREADS)
@@ -51,7 +51,7 @@ eco-edits: $(ECO_EDITS_DIR)/edits.tcl
 # Layout
 # ----------------------------------------------------------------------------
 ECO_COMMON       = tools/layout_hooks.tcl flow/settings.tcl flow/route_settings.tcl \
-                   constraints/func.sdc constraints/shift.sdc constraints/common.tcl
+                   $(GRADE_SDCS)
 ECO_ROUTE_INPUTS = $(BASE_BUILD)/final/final.odb $(ECO_EDITS_DIR)/edits.tcl flow/eco.tcl $(ECO_COMMON)
 ECO_FINAL_INPUTS = $(ECO_ROUTE_DIR)/8_route.odb flow/finish.tcl flow/skew_report.tcl $(ECO_COMMON)
 ECO_GDS_INPUTS   = $(ECO_FINAL_DIR)/final.def flow/gds.py $(PLATFORM_SKY130)/sky130hd.lyt $(GDS_LEFS) $(GDS_CELLS)
@@ -101,7 +101,7 @@ eco-timing: $(ECO_FINAL_DIR)/final.odb
 # There the port buffers drive scan_out, so their outputs are left open too.
 # The stamp waits for synthesis, which makes the patched sources and the
 # run-time SRAM views that a parallel make would otherwise read too early.
-ECO_EQUIV_DESIGN    = eco/design.json
+ECO_EQUIV_DESIGN    = eco/design$(GRADE_SUFFIX).json
 ECO_EQUIV_SOURCES   = $(ECO_RTL)
 ECO_EQUIV_LIBS      = $(ECO_LIBS)
 ECO_EQUIV_NETLIST   = $(ECO_FINAL_DIR)/final.v
@@ -236,12 +236,12 @@ eco-reset-x:
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-ECO_SIGNOFF_OUT ?= build/signoff/innsbruck_me-eco
+ECO_SIGNOFF_OUT ?= build/signoff/innsbruck_me$(GRADE_SUFFIX)-eco
 
 .PHONY: eco-signoff
 eco-signoff: $(ECO_FINAL_DIR)/final.gds eco-equiv
 	@status=0; \
-	signoff run signoff/innsbruck_me-eco.toml -D base=$(BASE_BUILD) --out $(ECO_SIGNOFF_OUT) \
+	signoff run signoff/innsbruck_me$(GRADE_SUFFIX)-eco.toml -D base=$(BASE_BUILD) --out $(ECO_SIGNOFF_OUT) \
 	  $(ECO_SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory eco-check || status=1; \
 	$(MAKE) --no-print-directory eco-check-leaves-bad || status=1; \
@@ -252,7 +252,7 @@ eco-signoff: $(ECO_FINAL_DIR)/final.gds eco-equiv
 	$(MAKE) --no-print-directory eco-check-reset-timing || status=1; \
 	$(MAKE) --no-print-directory skew-check SKEW_BUILD=$(ECO_BUILD) || status=1; \
 	$(MAKE) --no-print-directory check-clock-tree CLOCK_BUILD=$(ECO_BUILD) || status=1; \
-	$(MAKE) --no-print-directory power-intent pr-tests POWER_RTL_DIR=$(ECO_SRC)/rtl POWER_BENCH_DIR=$(ECO_SRC) POWER_DIR=build/power-eco || status=1; \
-	$(MAKE) --no-print-directory reset-tests POWER_RTL_DIR=$(ECO_SRC)/rtl POWER_BENCH_DIR=$(ECO_SRC) RESET_TEST_DIR=build/reset-eco || status=1; \
+	$(MAKE) --no-print-directory power-intent pr-tests POWER_RTL_DIR=$(ECO_SRC)/rtl POWER_BENCH_DIR=$(ECO_SRC) POWER_DIR=build/power$(GRADE_TAG)-eco || status=1; \
+	$(MAKE) --no-print-directory reset-tests POWER_RTL_DIR=$(ECO_SRC)/rtl POWER_BENCH_DIR=$(ECO_SRC) RESET_TEST_DIR=build/reset$(GRADE_TAG)-eco || status=1; \
 	$(MAKE) --no-print-directory power-report POWER_SIGNOFF=$(ECO_SIGNOFF_OUT) POWER_NETLIST=$(ECO_FINAL_DIR)/final.v || status=1; \
 	exit $$status

@@ -2,7 +2,7 @@
 # equiv.mk : layout netlists proved equal to the RTL
 # ============================================================================
 
-PNR_BUILD     ?= build/innsbruck_me
+PNR_BUILD     ?= $(BUILD)
 PLACE_DIR     ?= $(PNR_BUILD)/place
 EQUIV_DIR     ?= $(PNR_BUILD)/equiv
 EQUIV_STAGE   ?= 5_place

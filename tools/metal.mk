@@ -21,7 +21,7 @@ ECO_METAL_BASE_FINAL = $(if $(filter $(ECO_METAL_BASE),$(ECO_BUILD)),$(ECO_FINAL
 
 METAL_LIBS      = $(SLOW_LIB) $(SRAM_LIBS)
 METAL_COMMON    = tools/layout_hooks.tcl flow/settings.tcl flow/route_settings.tcl \
-                  constraints/func.sdc constraints/shift.sdc constraints/common.tcl
+                  $(GRADE_SDCS)
 METAL_PATCH_OPTIONS = --hold scan_en=0 --skip-ports "scan_out*"
 
 # ----------------------------------------------------------------------------

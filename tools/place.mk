@@ -2,7 +2,7 @@
 # place.mk : floorplan, power grid, scan and placement runs
 # ============================================================================
 
-PNR_BUILD   ?= build/innsbruck_me
+PNR_BUILD   ?= $(BUILD)
 PNR_NETLIST ?= $(PNR_BUILD)/synth/netlist.v
 THREADS     ?= 8
 
@@ -41,11 +41,11 @@ POWER_GRID_INPUTS  = $(FLOORPLAN_DIR)/1_floorplan.odb flow/power_grid.tcl flow/s
 SCAN_INPUTS        = $(FLOORPLAN_DIR)/2_power_grid.odb flow/scan_insert.tcl flow/settings.tcl
 SPARES_INPUTS      = $(FLOORPLAN_DIR)/3_scan_insert.odb flow/spares.tcl flow/settings.tcl
 PLACE_INPUTS       = $(FLOORPLAN_DIR)/3_spares.odb $(FLOORPLAN_DIR)/regions.tcl flow/place.tcl flow/scan_stitch.tcl \
-                     flow/settings.tcl constraints/func.sdc constraints/common.tcl
+                     flow/settings.tcl $(GRADE_SDCS)
 REPAIR_INPUTS      = $(PLACE_DIR)/4_detail_place.odb flow/repair_place.tcl flow/settings.tcl \
-                     constraints/func.sdc constraints/common.tcl
+                     $(GRADE_SDCS)
 PLACE_REPORT_INPUTS = $(PLACE_DIR)/5_place.odb $(FLOORPLAN_DIR)/regions.tcl flow/report_place.tcl \
-                     flow/settings.tcl constraints/func.sdc constraints/common.tcl
+                     flow/settings.tcl $(GRADE_SDCS)
 
 $(FLOORPLAN_DIR)/1_floorplan.sha256: $(PNR_NETLIST) pnr-force
 	$(call pnr_stamp,$(FLOORPLAN_INPUTS))

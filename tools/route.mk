@@ -29,8 +29,7 @@ define route_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-ROUTE_COMMON  = tools/layout_hooks.tcl flow/settings.tcl flow/route_settings.tcl constraints/func.sdc constraints/shift.sdc \
-                constraints/common.tcl
+ROUTE_COMMON  = tools/layout_hooks.tcl flow/settings.tcl flow/route_settings.tcl $(GRADE_SDCS)
 CTS_INPUTS    = $(PLACE_DIR)/5_place.odb flow/cts.tcl flow/clock_trunk.tcl flow/clock_plan.tcl $(ROUTE_COMMON)
 ROUTE_INPUTS  = $(CTS_DIR)/6_cts.odb flow/route.tcl $(ROUTE_COMMON)
 FINAL_INPUTS  = $(ROUTE_DIR)/8_route.odb flow/finish.tcl flow/skew_report.tcl $(ROUTE_COMMON)
@@ -175,3 +174,32 @@ check-select-reset-bad: $(SELECT_CHECK_DEF)
 .PHONY: clock-budget
 clock-budget: $(FINAL_DIR)/final.odb
 	$(ROUTE_ENV) $(ROUTE_LAYOUT) -log $(FINAL_DIR)/clock_budget.log flow/clock_budget.tcl
+
+# Worst slack and failing endpoints by path class of one stage, setup at ss
+# and hold at ff in sessions of their own side by side. CLASS_ODB names the
+# stage (the clock stage by default, on wires estimated from placement, or
+# from global routes with CLASS_WIRES=global_routing); the tables go to
+# CLASS_DIR.
+CLASS_ODB   ?= $(CTS_DIR)/6_cts.odb
+CLASS_DIR   ?= $(PNR_REPORTS)
+CLASS_WIRES ?=
+CLASS_ENV    = ME_BUILD=$(abspath $(PNR_BUILD)) ME_THREADS=4 ME_LAYOUT_HOOKS=$(abspath tools/layout_hooks.tcl) \
+               ME_CLASS_ODB=$(abspath $(CLASS_ODB)) $(if $(CLASS_WIRES),ME_CLASS_WIRES=$(CLASS_WIRES))
+CLASS_LAYOUT = laypnr -no_init -no_splash -exit -threads 4
+
+.PHONY: classes
+classes:
+	@mkdir -p $(CLASS_DIR)
+	@test -f $(CLASS_ODB) || { echo "FAIL: no stage at $(CLASS_ODB)"; exit 1; }
+	@for corner in slow fast; do \
+	  $(CLASS_ENV) ME_CLASS_CORNER=$$corner ME_CLASS_OUT=$(abspath $(CLASS_DIR))/classes_$$corner.txt \
+	    $(CLASS_LAYOUT) flow/timing_classes.tcl > $(CLASS_DIR)/classes_$$corner.log 2>&1 & \
+	done; wait; status=0; \
+	for corner in slow fast; do \
+	  if grep -q '^Failing endpoints' $(CLASS_DIR)/classes_$$corner.txt 2>/dev/null; then \
+	    cat $(CLASS_DIR)/classes_$$corner.txt; \
+	  else \
+	    tail -n 20 $(CLASS_DIR)/classes_$$corner.log; \
+	    echo "FAIL: the class table at $$corner did not finish, log in $(CLASS_DIR)/classes_$$corner.log"; status=1; \
+	  fi; \
+	done; exit $$status

@@ -35,7 +35,7 @@ VIEW_LAYOUT_FILES = $(FINAL_DIR)/final.def $(FINAL_DIR)/final.gds \
                     $(FINAL_DIR)/final_slow.spef $(FINAL_DIR)/final_fast.spef
 VIEW_INPUTS       = $(VIEW_LAYOUT_FILES) flow/write_views.tcl flow/integration_figures.tcl \
                     flow/settings.tcl flow/route_settings.tcl tools/views.mk \
-                    constraints/func.sdc constraints/shift.sdc constraints/common.tcl \
+                    $(GRADE_SDCS) \
                     $(VIEW_CORNERS:%=$(CELL_DIR)/lib/sky130_fd_sc_hd__%.lib) \
                     $(SRAMS:%=$(SRAM_DIR)/lib/%_TT_1p8V_25C.lib) $(SRAMS:%=$(SRAM_DIR)/lef/%.lef)
 
