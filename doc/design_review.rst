@@ -571,3 +571,55 @@ CK-12  serious   The leaves that pass the change order's area had   The reserved
                  register mean, and ``eco-check`` failed on each
                  at 0.207 to 0.212 ns of routed slew
 =====  ========  =================================================  ==============================================  ==========================================
+
+8 100 MHz speed grade
+=====================
+
+The 100 MHz speed grade closes the same block at 10.0 ns on the die,
+macros, pins, grid, spare clusters and clock structure of release 1.5
+(specification section 13). The grade was reviewed before layout from the
+statement of work and the specification alone, with the figures of release
+run ``rel-11`` taken to 10.0 ns and worked through for each path class. Its
+findings are given below in the same form.
+
+=====  ========  =================================================  ==============================================  ==========================================
+ID     Severity  Failing case                                       Fix or reason                                   Covered by
+=====  ========  =================================================  ==============================================  ==========================================
+SG-1   serious   Budgets scaled with the period, 4.5 ns on the      The grade's limits keep 5.4 and 4.8 ns,         sign-off's port budgets on
+                 fill port and 4.0 ns on the result port, give the  counted from the register mean, and the block   ``innsbruck_me-100`` and
+                 block more time inside. A chip whose DMA keeps     keeps 4.24 and 4.84 ns inside (specification    ``innsbruck_me-100-eco``; the fill gate
+                 its 5.4 ns then misses the fill path at the        section 13.1)                                   enables in the trial's class table (``make
+                 boundary by 0.9 ns, and the result path by 0.8                                                     classes GRADE=100``), whose gates stand up
+                 ns, while the block's sign-off passes                                                              to 1.22 ns ahead of the register mean
+SG-2   serious   The wrap into the S1 row address and the           Every trial also lays out the change order's    the trial's class table on the change
+                 RING_DEPTH register read exist only in the change  RTL and tabulates both classes, and the base's  order's full layout trial (``make classes
+                 order's netlist, and both lose the full 2.0 ns     placement gives them their margin before it is  GRADE=100 PNR_BUILD=build/trial/eco100``);
+                 from their launching registers. The wrap is left   frozen, for example with ``me_ref_addr``,       sign-off's ``slack`` on
+                 about 2.5 ns, so its prefix network must take      ``me_regs`` and the core's issue stage placed   ``innsbruck_me-100-eco``
+                 under about 2.4 ns at ss. The register read        together
+                 missed by 0.22 to 0.93 ns on narrower 12.0 ns
+                 bases. A base timed alone shows neither, and once
+                 it is frozen the change order has 400 cells to
+                 mend them
+SG-3   serious   Timing at placement takes ideal clocks, while the  Trials run through the scripted clock stage     the trial's class table with the clock
+                 gate clock pins stand 1.08 ns ahead of the         and are timed with propagated clocks on         stage's arrivals (``make classes`` on
+                 register mean at ss, and up to 1.44 ns. The fetch  estimated wires                                 ``cts/6_cts.odb``), set beside the routed
+                 select, expected at -1.69 ns after routing, then                                                   result (``make classes
+                 reads about -0.6 ns, and the class from the reset                                                  CLASS_ODB=.../final/final.odb``)
+                 flops to the gate enables, expected at -1.10 ns,
+                 reads about zero, so a trial judged at placement
+                 hides both
+SG-4   minor     At 10.0 ns the reset assertion check is expected   No fix of their own. Both classes are subsets   the reset assertion check on both 100 MHz
+                 to fail from the reset flops to the gate enables   of the gate-enable and macro-input endpoints    levels (``make check-reset-timing
+                 (-1.10 ns) and to the macro inputs (-0.83 ns)      and close with them. The synchronized reset     GRADE=100`` and ``make
+                                                                    net keeps +2.20 ns and is left as it is         eco-check-reset-timing GRADE=100``)
+SG-5   minor     The budgets count from the register mean. Read     The reference is stated with the budgets of     the integration notes' budget table for
+                 from the ``clk`` pin instead, a fill input with    both grades (specification section 13.1,        both grades
+                 its 0 ns minimum delay reaches registers clocked   integration notes section 3)
+                 0.70 to 1.29 ns after the pin at ff, and hold
+                 fails
+SG-6   minor     At 10.0 ns the bench's 50 ns ``rclk`` is five      The 100 MHz levels also run the bench with      ``make rclk-walk`` on both 100 MHz levels;
+                 core periods, so every register-port edge lands    ``rclk`` at 50.3 ns, which walks through the    ``make rclk-walk-bad`` (50.0 ns) must fail
+                 at one phase of ``clk`` and the crossings are      phases of ``clk``, as a run of its own. The     the phase monitor
+                 tried at that phase alone                          locked bench is not changed
+=====  ========  =================================================  ==============================================  ==========================================

@@ -1058,3 +1058,253 @@ constraints give every input, ``clk`` among them, on a port net of about
 470 um to the three cells in the west channel; the share of each has not
 been measured. The integration notes' measure takes an ideal edge at the
 pin.
+
+13 100 MHz speed grade
+======================
+
+The 100 MHz speed grade is the same block closed at 10.0 ns. It keeps the
+die (2280 x 1520 um), the macros and their positions, the pins, the power
+grid, the spare clusters and the clock structure of section 12, so that it
+fits the slot of the 83.3 MHz block. The RTL, the constraints and the flow
+are those of the 83.3 MHz grade with the core period set to 10.0 ns
+(``GRADE=100``). The grade has the two levels listed below.
+
+==========================  ==================================================
+Level                       Content
+==========================  ==================================================
+``innsbruck_me-100``        base, laid out at 10.0 ns
+``innsbruck_me-100-eco``    change order of section 8, replayed on that base
+                            by the change order's script
+==========================  ==================================================
+
+The change order keeps the rules that bind it on the 83.3 MHz base. It adds
+or moves at most 400 cells, leaves the macros, pins, clock tree and grid as
+they are, puts its new flops on existing clock leaves and scan chains, and
+is proved equivalent to the changed RTL. The STATUS fix of section 8.1 is
+not part of the grade, and STATUS behaves as in the base revision (section
+4.3 of Innsbruck-ME interfaces). Port behaviour and the reset latencies of
+section 2.2 are counted in clock edges and do not change.
+
+13.1 Clocks and port budgets
+----------------------------
+
+Only the functional period of ``clk`` changes. The clocks of both grades
+are given below.
+
+=====  =====  ==============  ==============  ====================
+Clock  Mode   Period at       Period at       Uncertainty (setup /
+              83.3 MHz        100 MHz         hold)
+=====  =====  ==============  ==============  ====================
+clk    func   12.0 ns         10.0 ns         0.36 / 0.05 ns
+rclk   func   50.0 ns         50.0 ns         1.5 / 0.05 ns
+clk    shift  40.0 ns         40.0 ns         0.36 / 0.05 ns
+rclk   shift  40.0 ns         40.0 ns         1.5 / 0.05 ns
+=====  =====  ==============  ==============  ====================
+
+The two clocks stay asynchronous to each other. Paths between them and from
+the raw reset pins are bounded by one core period, 10.0 ns. At that period
+the bench's 50 ns ``rclk`` is five core periods, and every register-port
+edge would fall at one phase of ``clk``. Both levels of the grade are
+therefore also run with ``rclk`` at 50.3 ns, which walks through the phases
+of ``clk`` in steps of 0.3 ns, as a run of its own beside the locked bench.
+
+The port budgets stay in nanoseconds. The fetch DMA, mode decision and the
+host keep their own timing in the chip, and a budget cut with the period
+would let such a chip miss at the block's boundary while the block's
+sign-off passes. As in the 83.3 MHz grade, the budgets count from the mean
+clock arrival at the block's registers, to which the chip balances its tree
+(Innsbruck-ME integration notes, section 3). The table below gives each
+budget and the time that it leaves inside the block, the period less the
+budget and the setup uncertainty, with that time's share of the period.
+
+=================================  =====  =====  ======  ================  ================
+Ports                              Clock  Mode   Budget  Inside at         Inside at
+                                                 (ns)    83.3 MHz          100 MHz
+=================================  =====  =====  ======  ================  ================
+``fill_*``                         clk    func   5.4     6.24 ns (52.0%)   4.24 ns (42.4%)
+``res_*``                          clk    func   4.8     6.84 ns (57.0%)   4.84 ns (48.4%)
+``scan_in``, ``scan_out`` 0 to 7   clk    func   3.0     8.64 ns (72.0%)   6.64 ns (66.4%)
+``scan_in``, ``scan_out`` 0 to 7   clk    shift  10.0    29.64 ns (74.1%)  29.64 ns (74.1%)
+``reg_*``                          rclk   func   20.0    28.5 ns (57.0%)   28.5 ns (57.0%)
+``scan_in``, ``scan_out`` 8        rclk   func   3.0     45.5 ns (91.0%)   45.5 ns (91.0%)
+``scan_in``, ``scan_out`` 8        rclk   shift  10.0    28.5 ns (71.3%)   28.5 ns (71.3%)
+=================================  =====  =====  ======  ================  ================
+
+Every budget has a minimum of 0 ns. Counted from the ``clk`` pin instead of
+the register mean, a fill input with that minimum would reach registers
+clocked 0.70 to 1.29 ns after the pin at the fast corner, and hold would
+fail. The gates of the fill entries and of the result FIFO latch their
+enables from ``fill_valid`` and ``res_ready`` 1.22 and 0.88 ns ahead of the
+register mean at the slow corner (``rel-11``). At 10.0 ns those enables
+keep about 3.0 and 4.0 ns inside the block, against 5.0 and 6.0 ns at
+12.0 ns, less the setup of the gate.
+
+13.2 Path classes at 10.0 ns
+----------------------------
+
+Both levels must keep at least +0.10 ns of setup in ``func`` at the slow
+corner at 10.0 ns, show no hold violation at the slow or the fast corner in
+either mode, and pass the reset assertion check at 10.0 ns.
+
+The margin of each path class at 10.0 ns is derived from the base of
+release run ``rel-11`` at 12.0 ns (sections 11.4 and 12.4, and section 4 of
+Innsbruck-ME release 1.5 run). A full-cycle path loses 2.0 ns of setup
+slack. A path from a macro's read data, which leaves after the falling
+edge, loses 1.0 ns, as its half cycle shrinks from 6.0 to 5.0 ns. Hold does not
+depend on the period. The figures at 10.0 ns are those expected of the base
+before any change for the grade. Where a class has no hold figure of its
+own, the worst hold of the base, +0.075 ns at ff, bounds it. For the ports
+the table gives the time left inside the block (section 13.1). The classes
+and their figures are given below in ns, setup at ss and hold at ff.
+
+===================================  =============  =============  =======  ===================================
+Path class                           Setup at       Setup at       Hold     Closed by
+                                     12.0 ns        10.0 ns,
+                                                    expected
+===================================  =============  =============  =======  ===================================
+Datapath, register to register       +0.341         -1.66                   synthesis and layout at 10.0 ns
+Gate enables                         +0.313         -1.69          +0.568   layout, or the registered fetch
+                                                                            gate term of finding PR-6 (RTL)
+Macro inputs                         +0.713         -1.29          +0.210   layout
+Macro read data to registers         +1.704         +0.70                   margin kept
+Reset flops to gate enables          +0.899         -1.10          +0.571   with the gate enables
+Reset flops to macro inputs          +1.174         -0.83          +0.506   with the macro inputs
+Reset flops to port handshakes       +3.722         +1.72          +0.446   margin kept
+Reset synchronizer to data inputs    +4.199         +2.20          +0.360   margin kept
+Reset synchronizer to reset terms    +5.109         +3.11          +1.060   margin kept
+Fill inputs, time inside             6.24           4.24                    layout
+Result outputs, time inside          6.84           4.84                    layout
+Change order, wrap into S1 row       about 4.5      about 2.5               placement of the base, prefix
+                                     for the wrap   for the wrap            network under about 2.4 ns
+Change order, RING_DEPTH read        -0.22 to       1.0 to 2.0              placement of the base
+                                     -0.93          lower
+===================================  =============  =============  =======  ===================================
+
+The worst register path of ``rel-11`` runs from the vector register file's
+read data into lane 1's pair sums, whose gate hangs on the north-west
+quarter's tap (section 4 of Innsbruck-ME release 1.5 run). That layout had
+to meet 12.0 ns only, and synthesis and layout at 10.0 ns must find the
+1.66 ns that the path lacks. Because the SAD pipeline already takes the
+seven cycles that the architecture allows (section 6), a path that layout
+leaves short is restructured within its stage and gains no stage. The
+worst gate enable is the fetch select of the instruction memory's port 1
+(section 11.4). If layout leaves it short, the fetch gate takes the
+registered term that finding PR-6 of the design review provides, at a cost
+of at most 0.4 mW. The macro inputs are launched by registers near the
+register mean and lose the full 2.0 ns.
+
+The reset classes that fail are subsets of the gate-enable and macro-input
+endpoints and close with them. The synchronized reset net keeps +2.20 ns
+and is left as it is. On the change order of ``rel-11`` the reset check
+read +0.871 ns at ss, which gives about -1.13 ns at 10.0 ns.
+
+The wrap and the RING_DEPTH read exist only in the change order's netlist,
+and once the base is frozen the change order has its 400 cells to mend
+them. The base's placement must therefore give both their margin, for
+example by placing ``me_ref_addr``, ``me_regs`` and the core's issue stage
+together (section 5 of Innsbruck-ME die steps, release 1.1). The row
+reaches the wrap from the core's issue stage. In run ``sr-eco-1`` the
+wrap's ripple borrow took 4.8 ns at ss and missed by 0.30 ns at 12.0 ns
+(section 2 of Innsbruck-ME release 1.4 run). The wrap therefore had about
+4.5 ns.
+At 10.0 ns it has about 2.5 ns, and the prefix network must take under
+about 2.4 ns at ss to leave the target of +0.10 ns.
+
+The register read merges RING_DEPTH into the load path of the data
+memory's port 1. On the 2280 um die the change order closed with
++0.047 ns in the flow, and on the narrower bases of the die steps the load
+path through the new read gates missed by 0.22 to 0.93 ns (section 4 of
+Innsbruck-ME die steps, release 1.1). At 10.0 ns the memory's read data
+loses 1.0 ns on this path and the RING_DEPTH flops lose 2.0 ns.
+
+13.3 Throughput
+---------------
+
+The cycle counts of section 7 hold at both grades. They would change only
+if the grade's RTL added a pipeline stage. No RTL change is planned by this
+section, and a change that adds a cycle is entered here with its cost. The
+SAD pipeline cannot take one (section 6). The limit stays 1,100 cycles
+between result words, measured by the bench. The table below gives the
+cycles of one block and its search time at both grades, the cycles times
+the period.
+
+====================================  ==========  ===========  ===========
+Search                                Cycles      At 83.3      At 100
+                                                  MHz (us)     MHz (us)
+====================================  ==========  ===========  ===========
+Derived in section 7                  about 681   about 8.17   about 6.81
+Base, bench ``workload``              678         8.14         6.78
+Change order, ring depth 60           747         8.96         7.47
+Change order, ring depth 32           906         10.87        9.06
+Limit                                 1,100       13.20        11.00
+====================================  ==========  ===========  ===========
+
+The bench's ``workload`` run of twelve blocks takes 117,120 ns at 12.0 ns
+and 97,600 ns at 10.0 ns.
+
+13.4 Clock structure and skew
+-----------------------------
+
+The grade keeps the clock structure of section 12, with its trunk, taps,
+gates, matched stages and trims, and the port-register step of section
+11.4 with its thresholds of 60 and 20 ps. None of them depends on the
+period, and the figures of section 12.4 are expected again, within what a
+new placement moves the leaves and trims. The table below sets the limits
+of both grades beside the figures of the base in ``rel-11``.
+
+========================================  ============  ============  ==================
+Figure                                    Limit at      Limit at      ``rel-11``, base
+                                          83.3 MHz      100 MHz
+========================================  ============  ============  ==================
+Port-register skew, both corners          240 ps        200 ps        159.1 ps at ss,
+                                          (2.00%)       (2.00%)       56.8 ps at ff
+Macro clock pins from the register mean   360 ps (3%)   300 ps (3%)   -139 to +54 ps
+                                                                      at ss
+Mean register insertion at ss             3.5 ns        3.5 ns        3.03 ns
+``clk`` buffers and inverters             1,000         1,000         970
+========================================  ============  ============  ==================
+
+The port-register window shrinks with the period from 240 to 200 ps, while
+the skew is a figure of the tree in picoseconds. The base of ``rel-11``
+reads 159.1 ps at ss, 1.59% of 10.0 ns, which leaves 41 ps for the change
+order's eight flops. The change order has moved the figure by 3.4 ps in
+release 1.3, by 7.6 to 7.8 ps in release 1.4 and by -10.3 ps in ``rel-11``.
+The room is about four times its largest shift. The macro clock pins of
+``rel-11`` stand within 1.4% of 10.0 ns of the register mean, and a late
+pin takes its lateness from the half cycle of section 13.2.
+
+The gate clock pins stand 1.08 ns ahead of the register mean at ss on
+average and up to 1.44 ns (``rel-11``, 1.95 against 3.03 ns). A gate
+enable has that much less of the cycle than a register path, 11 to 14% of
+the period at 10.0 ns. Timing at placement takes ideal clocks and leaves
+this lead out. The fetch select, expected at -1.69 ns after routing, then
+reads about -0.6 ns, and the class from the reset flops to the gate enables
+reads about zero. Trials of the grade are therefore timed with the arrivals
+of the scripted clock stage on estimated wires.
+
+13.5 Power
+----------
+
+The workload runs the same cycles at 10.0 ns, so every part of the power
+that is charged per clock edge rises by the ratio of the periods, 1.2. The
+54 mW that the limits add to the macros for the drop analysis does not
+scale with the frequency. The table below takes the figures of the base in
+``rel-11`` (typical corner) to 10.0 ns.
+
+=====================  ============  ============
+Part                   12.0 ns       10.0 ns,
+                       (``rel-11``)  expected
+=====================  ============  ============
+Macros, added          54.00 mW      54.00 mW
+Macros, Liberty        10.74 mW      12.89 mW
+Clock network          8.07 mW       9.68 mW
+Registers              10.27 mW      12.32 mW
+Other logic            17.65 mW      21.18 mW
+Total                  100.72 mW     about 110.1 mW
+=====================  ============  ============
+
+The target stays at most 118.0 mW of workload power at the typical corner
+on both levels, about 8 mW above the expected figure. Cells that layout
+adds to meet 10.0 ns are not in this estimate. The static drop of
+``rel-11``, 0.27% per rail, rises with the total to about 0.3%, against
+the limit of 3%.
