@@ -186,7 +186,7 @@
      expect_reg(8'h18, 0, "unused offset after a write");
      expect_reg(8'h20, 0, "unlisted offset after a write");
      expect_reg(REG_CTRL, 0, "CTRL after writes elsewhere");
-@@ -1902,6 +1984,452 @@
+@@ -1902,6 +1984,461 @@
    endtask
  
    // --------------------------------------------------------------------------
@@ -411,41 +411,50 @@
 +  // Test: ring depth register
 +  // --------------------------------------------------------------------------
 +
-+  localparam int PAIR_RCLK  = 12;
-+  localparam int HALT_STEPS = 21;
-+  localparam int HALT_SIDE  = 8;
++  localparam int      PAIR_CORE   = 50;
++  localparam realtime RCLK_PERIOD = 50.0;
++  localparam int      HALT_STEPS  = 21;
++  localparam int      HALT_SIDE   = 8;
 +
-+  // RUN is written, and a second access is raised exactly PAIR_RCLK rclk
-+  // cycles later. 600 ns is 50 core periods, so the second access reaches
-+  // the core exactly 50 cycles after RUN rises, whatever the phase of the
-+  // clocks. Both must take the same number of rclk cycles to their
-+  // acknowledge, or one was not taken at the first edge after its request.
++  // RUN is written, and a second access is raised exactly pair_rclk rclk
++  // cycles later, PAIR_CORE core periods: 12 cycles at 12.0 ns and 10 at
++  // 10.0 ns. The second access then reaches the core exactly 50 cycles after
++  // RUN rises, whatever the phase of the clocks. Both must take the same
++  // number of rclk cycles to their acknowledge, or one was not taken at the
++  // first edge after its request.
++  int pair_rclk;
++
 +  task automatic access_after_run(bit write, bit [7:0] addr, bit [31:0] wdata, output bit [31:0] rdata);
 +    int run_latency;
 +    int access_latency;
 +
++    pair_rclk = int'(PAIR_CORE * clk_period / RCLK_PERIOD);
++    if (pair_rclk * RCLK_PERIOD - PAIR_CORE * clk_period > 0.001 ||
++        PAIR_CORE * clk_period - pair_rclk * RCLK_PERIOD > 0.001) begin
++      fail($sformatf("%0d core periods of %0.3f ns are no whole number of rclk cycles", PAIR_CORE, clk_period));
++    end
 +    run_latency    = -1;
 +    access_latency = -1;
 +    rdata          = '0;
 +    repeat (4) @(negedge rclk);
 +    raise_request(1'b1, REG_CTRL, 32'h1);
 +    model.reg_write(REG_CTRL, 32'h1);
-+    for (int edges = 1; edges <= PAIR_RCLK + ACK_LIMIT; edges++) begin
++    for (int edges = 1; edges <= pair_rclk + ACK_LIMIT; edges++) begin
 +      @(negedge rclk);
-+      if (edges == PAIR_RCLK) begin
++      if (edges == pair_rclk) begin
 +        if (reg_req !== 1'b0 || reg_ack !== 1'b0) begin
 +          fail("the RUN write had not ended when the timed access was due");
 +        end
 +        raise_request(write, addr, wdata);
 +      end else if (reg_req === 1'b1 && reg_ack === 1'b1) begin
-+        if (edges < PAIR_RCLK) begin
++        if (edges < pair_rclk) begin
 +          run_latency = edges;
 +        end else begin
-+          access_latency = edges - PAIR_RCLK;
++          access_latency = edges - pair_rclk;
 +          rdata          = reg_rdata;
 +        end
 +        reg_req = 1'b0;
-+      end else if (edges > PAIR_RCLK && reg_req === 1'b0 && reg_ack === 1'b0) begin
++      end else if (edges > pair_rclk && reg_req === 1'b0 && reg_ack === 1'b0) begin
 +        break;
 +      end
 +    end
@@ -639,7 +648,7 @@
    // Run
    // --------------------------------------------------------------------------
    initial begin : watchdog
-@@ -1962,6 +2490,10 @@
+@@ -1962,6 +2499,10 @@
        "tracker":      test_tracker();
        "restart":      test_restart();
        "regmap":       test_regmap();

@@ -3,7 +3,7 @@
 # ============================================================================
 --- a/tb/innsbruck_me_tb.sv
 +++ b/tb/innsbruck_me_tb.sv
-@@ -2285,15 +2285,12 @@
+@@ -2294,15 +2294,12 @@
        return;
      end
  
@@ -21,7 +21,7 @@
        end else begin
          expected = STATUS_HALTED | STATUS_EMPTY;
        end
-@@ -2322,8 +2319,7 @@
+@@ -2331,8 +2328,7 @@
        end
        model.reg_write(REG_RING_DEPTH, expected);
      end
