@@ -118,7 +118,7 @@ EARLY ?= $(SYNTH_DIR)/netlist.v
 
 .PHONY: early
 early: $(EARLY)
-	$(SIGNOFF) --early $(EARLY) --out build/signoff/early
+	$(SIGNOFF) --early $(EARLY) --out build/signoff/early$(GRADE_SUFFIX)
 
 # ----------------------------------------------------------------------------
 # Program images and tests
@@ -166,6 +166,7 @@ include tools/reset_tests.mk
 include tools/eco.mk
 include tools/metal.mk
 include tools/reset_check.mk
+include tools/rclk_walk.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off
