@@ -29,12 +29,6 @@ set die   [$block getDieArea]
 set core  [$block getCoreArea]
 set failures 0
 
-proc fail {message} {
-  global failures
-  puts "FAIL: $message"
-  incr failures
-}
-
 # A target that signoff/pending lists as open is printed, not counted.
 proc miss {key message} {
   global project_dir
@@ -500,6 +494,22 @@ proc box_um {box} {
   return [join [lmap value $box {um $value}] " "]
 }
 
+# Box around a set of instances
+proc box_of {insts} {
+  set x0 inf
+  set y0 inf
+  set x1 -inf
+  set y1 -inf
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set x0 [expr {min($x0, [$box xMin])}]
+    set y0 [expr {min($y0, [$box yMin])}]
+    set x1 [expr {max($x1, [$box xMax])}]
+    set y1 [expr {max($y1, [$box yMax])}]
+  }
+  return [list $x0 $y0 $x1 $y1]
+}
+
 set spare_kinds {}
 foreach {kind cell count} $spare(cells) {
   set kind_of($cell) $kind
@@ -593,21 +603,13 @@ foreach name $region_names {
   set region_area($name) 0.0
 }
 foreach cluster $clusters {
-  set x0 inf
-  set y0 inf
-  set x1 -inf
-  set y1 -inf
   foreach inst $members($cluster) {
-    set box [$inst getBBox]
-    set x0 [expr {min($x0, [$box xMin])}]
-    set y0 [expr {min($y0, [$box yMin])}]
-    set x1 [expr {max($x1, [$box xMax])}]
-    set y1 [expr {max($y1, [$box yMax])}]
     set name [region_of [centre $inst]]
     incr region_cells($name)
     set master [$inst getMaster]
     set region_area($name) [expr {$region_area($name) + [$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
   }
+  lassign [box_of $members($cluster)] x0 y0 x1 y1
   incr region_clusters([region_of [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]])
 }
 puts "Spare cells by region:"
@@ -988,18 +990,7 @@ foreach strip_box [dict get $plan read_strips] {
   lappend trunk_keep_outs [list "read-bus strip" {*}[lmap value $strip_box {to_dbu $value}]]
 }
 foreach cluster $grid_clusters {
-  set x0 inf
-  set y0 inf
-  set x1 -inf
-  set y1 -inf
-  foreach inst $members($cluster) {
-    set box [$inst getBBox]
-    set x0 [expr {min($x0, [$box xMin])}]
-    set y0 [expr {min($y0, [$box yMin])}]
-    set x1 [expr {max($x1, [$box xMax])}]
-    set y1 [expr {max($y1, [$box yMax])}]
-  }
-  lappend trunk_keep_outs [list "box of spare_$cluster" $x0 $y0 $x1 $y1]
+  lappend trunk_keep_outs [list "box of spare_$cluster" {*}[box_of $members($cluster)]]
 }
 set trunk_margin [to_dbu $cts(trunk_margin)]
 set keep_out_text {}

@@ -30,12 +30,6 @@ read_def $layout_def
 set block [ord::get_db_block]
 set failures 0
 
-proc fail {message} {
-  global failures
-  puts "FAIL: $message"
-  incr failures
-}
-
 proc is_repeater {inst} {
   return [regexp {__(clk)?(buf|inv)_|__clkdlybuf|__dlygate|__dlymetal|__bufinv_} [[$inst getMaster] getName]]
 }

@@ -7,13 +7,7 @@ source [file join [file dirname [file normalize [info script]]] route_settings.t
 
 set_thread_count $route(threads)
 open_routing_stage $final_dir/final.odb
-read_built_constraints
-set_propagated_clock [all_clocks]
-foreach {corner rules} $rc_rules {
-  foreach {mode sdc} $mode_sdcs {
-    read_spef -corner ${mode}_$corner $final_dir/final_$corner.spef
-  }
-}
+read_final_timing
 set_mode func
 
 # ----------------------------------------------------------------------------

@@ -10,21 +10,9 @@ set slew_bound   $::env(ME_ECO_LEAF_SLEW)
 
 set_thread_count $route(threads)
 open_routing_stage $final_dir/final.odb
-read_built_constraints
-set_propagated_clock [all_clocks]
-foreach {corner rules} $rc_rules {
-  foreach {mode sdc} $mode_sdcs {
-    read_spef -corner ${mode}_$corner $final_dir/final_$corner.spef
-  }
-}
+read_final_timing
 set block [ord::get_db_block]
 set failures 0
-
-proc fail {message} {
-  global failures
-  puts "FAIL: $message"
-  incr failures
-}
 
 # ----------------------------------------------------------------------------
 # Register mean of clk at ss and ff

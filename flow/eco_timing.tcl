@@ -10,13 +10,7 @@ set_thread_count $route(threads)
 read_db $final_dir/final.odb
 read_scenes
 source $platform_dir/setRC.tcl
-read_built_constraints
-set_propagated_clock [all_clocks]
-foreach {corner rules} $rc_rules {
-  foreach {mode sdc} $mode_sdcs {
-    read_spef -corner ${mode}_$corner $final_dir/final_$corner.spef
-  }
-}
+read_final_timing
 
 # ----------------------------------------------------------------------------
 # Start and end points

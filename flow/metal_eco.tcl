@@ -413,13 +413,7 @@ if {$step eq "timing"} {
   read_db $final_dir/final.odb
   read_scenes
   source $platform_dir/setRC.tcl
-  read_built_constraints
-  set_propagated_clock [all_clocks]
-  foreach {corner rules} $rc_rules {
-    foreach {mode sdc} $mode_sdcs {
-      read_spef -corner ${mode}_$corner $final_dir/final_$corner.spef
-    }
-  }
+  read_final_timing
 
   set block [ord::get_db_block]
   set points {}

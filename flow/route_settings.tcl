@@ -253,6 +253,30 @@ proc read_built_constraints {} {
 }
 
 # ----------------------------------------------------------------------------
+# Checks and reports
+# ----------------------------------------------------------------------------
+
+# Timing of the open final/final.odb: the constraints of the built tree,
+# propagated clocks and the extracted parasitics of every scene
+proc read_final_timing {} {
+  global final_dir mode_sdcs rc_rules
+  read_built_constraints
+  set_propagated_clock [all_clocks]
+  foreach {corner rules} $rc_rules {
+    foreach {mode sdc} $mode_sdcs {
+      read_spef -corner ${mode}_$corner $final_dir/final_$corner.spef
+    }
+  }
+}
+
+# One failure of a check, printed and counted in the global failures
+proc fail {message} {
+  global failures
+  puts "FAIL: $message"
+  incr failures
+}
+
+# ----------------------------------------------------------------------------
 # Hooks
 # ----------------------------------------------------------------------------
 
