@@ -121,6 +121,11 @@ set repair(macro_buffer)        sky130_fd_sc_hd__buf_2
 set repair(setup_margin) 0.05
 set repair(hold_margin)  0.08
 set repair(passes)       5
+# Area that setup repair may spend for 1% of the period, and its effort.
+# At 10.0 ns repair stopped 0.16 ns short with twice the cells' area free,
+# since each further step cost more area than the default ratio allows.
+set repair(area_per_period) 20
+set repair(effort)          high
 # Cap on the buffers of hold repair, in percent
 set repair(hold_buffers) 10
 
@@ -290,6 +295,9 @@ proc hook_repair_design_held {args} {
 }
 
 proc hook_extraction_rules {rules} {
+}
+
+proc hook_repair_effort {area_per_period effort} {
 }
 
 proc hook_repair_setup {margin passes} {

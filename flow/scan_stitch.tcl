@@ -163,14 +163,75 @@ proc arrange_chain {members} {
   return $chain
 }
 
+# Flops that may end a chain: rising edge, outside the clock gates, and no
+# synchronizer's first stage
+proc end_flop {flop} {
+  return [expr {![lindex $flop 3] && ![lindex $flop 4] && ![sync_first_stage [lindex $flop 0]]}]
+}
+
+proc end_flops {flops} {
+  set count 0
+  foreach flop $flops {
+    incr count [end_flop $flop]
+  }
+  return $count
+}
+
 set chains {}
 set ordered [serpentine $domain($scan(clk_port))]
 set total [llength $ordered]
-set start 0
+set members {}
 for {set i 0} {$i < $scan(clk_chains)} {incr i} {
-  set end [expr {($total * ($i + 1)) / $scan(clk_chains)}]
-  lappend chains [list $i [arrange_chain [lrange $ordered $start [expr {$end - 1}]]]]
-  set start $end
+  set first [expr {($total * $i) / $scan(clk_chains)}]
+  set last  [expr {($total * ($i + 1)) / $scan(clk_chains) - 1}]
+  set indices {}
+  for {set index $first} {$index <= $last} {incr index} {
+    lappend indices $index
+  }
+  lappend members $indices
+}
+
+# A stretch of gated flops alone (the vector register file) would leave a
+# chain's ends behind a clock gate, whose subtree can arrive 0.3 ns after
+# the mean. Such a chain trades its outer flops for the nearest free flops
+# of chains that have more than two, so that chain lengths stay.
+proc free_count {indices} {
+  global ordered
+  return [end_flops [lmap index $indices {lindex $ordered $index}]]
+}
+
+for {set i 0} {$i < $scan(clk_chains)} {incr i} {
+  set own [lindex $members $i]
+  set low  [lindex $own 0]
+  set high [lindex $own end]
+  for {set step 1} {[free_count $own] < 2 && $step < $total} {incr step} {
+    foreach candidate [list [expr {$high + $step}] [expr {$low - $step}]] {
+      if {[free_count $own] >= 2 || $candidate < 0 || $candidate >= $total} continue
+      if {![end_flop [lindex $ordered $candidate]]} continue
+      set other [lsearch -index 0 [lmap indices $members {list [expr {$candidate in $indices}]}] 1]
+      if {$other == $i || [free_count [lindex $members $other]] <= 2} continue
+      # The outer gated flop on the candidate's side goes the other way
+      set given [expr {$candidate > $high ? [lindex $own end] : [lindex $own 0]}]
+      if {[end_flop [lindex $ordered $given]]} {
+        set given [expr {$candidate > $high ? [lindex $own 0] : [lindex $own end]}]
+      }
+      set theirs [lindex $members $other]
+      lset theirs [lsearch $theirs $candidate] $given
+      lset own [lsearch $own $given] $candidate
+      lset members $other [lsort -integer $theirs]
+      set own [lsort -integer $own]
+      lset members $i $own
+      puts "Scan chain $i takes [[lindex $ordered $candidate 0] getName] from chain $other for its ends"
+    }
+  }
+}
+
+for {set i 0} {$i < $scan(clk_chains)} {incr i} {
+  set flops [lmap index [lindex $members $i] {lindex $ordered $index}]
+  if {[end_flops $flops] < 2} {
+    puts "WARNING: scan chain $i has [end_flops $flops] free flops for its ends"
+  }
+  lappend chains [list $i [arrange_chain $flops]]
 }
 if {[info exists domain($scan(rclk_port))]} {
   lappend chains [list $scan(rclk_chain) [arrange_chain [serpentine $domain($scan(rclk_port))]]]

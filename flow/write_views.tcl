@@ -199,7 +199,7 @@ if {$view eq "layout"} {
 if {$view eq "model"} {
   read_layout
   read_corner_libraries $corner
-  read_sdc $work_dir/func.sdc
+  read_sdc $work_dir/func$grade_suffix.sdc
   set_propagated_clock [all_clocks]
   read_spef ${view_name}_$corner.spef
   write_timing_model -library_name ${design_top}_$corner -cell_name $design_top ${view_name}_$corner.lib
