@@ -79,14 +79,7 @@ say "Layout $layout_dir, $corner corner, $check"
 
 # Session of one corner
 set_thread_count $route(threads)
-read_db $layout_dir/final.odb
-set libs [concat [dict get $corners $corner] [lmap master $sram_masters {sram_lib_copy $master}]]
-foreach lib $libs {
-  read_liberty $lib
-}
-set scene func_$corner
-read_sdc -mode func [dict get $mode_sdcs func]
-define_scene $scene -mode func -liberty $libs
+set scene [read_corner_scene $layout_dir/final.odb $corner]
 if {[catch {read_spef $spef_file} message]} {
   fail "read_spef $spef_file: $message"
   finish

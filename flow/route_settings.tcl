@@ -247,6 +247,20 @@ proc read_scenes {} {
   }
 }
 
+# One corner's libraries and the func mode in one scene, func_CORNER. With
+# both corners loaded, a generated clock's latency mixes them.
+proc read_corner_scene {odb_file corner} {
+  global corners mode_sdcs sram_masters
+  read_db $odb_file
+  set libs [concat [dict get $corners $corner] [lmap master $sram_masters {sram_lib_copy $master}]]
+  foreach lib $libs {
+    read_liberty $lib
+  }
+  read_sdc -mode func [dict get $mode_sdcs func]
+  define_scene func_$corner -mode func -liberty $libs
+  return func_$corner
+}
+
 # Read the constraints again once the tree stands, so that the port delays
 # count from the registers' mean arrival
 proc read_built_constraints {} {

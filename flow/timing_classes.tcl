@@ -53,14 +53,7 @@ if {![file exists $stage_odb]} {
 # Session of one corner
 # ----------------------------------------------------------------------------
 set_thread_count $route(threads)
-read_db $stage_odb
-set libs [concat [dict get $corners $corner] [lmap master $sram_masters {sram_lib_copy $master}]]
-foreach lib $libs {
-  read_liberty $lib
-}
-set scene func_$corner
-read_sdc -mode func [dict get $mode_sdcs func]
-define_scene $scene -mode func -liberty $libs
+set scene [read_corner_scene $stage_odb $corner]
 source $platform_dir/setRC.tcl
 hook_extraction_rules [dict get $rc_rules $corner]
 set_routing_layers -signal $place(signal_layers) -clock $place(clock_layers)
