@@ -16,6 +16,11 @@ proc hook_repair_design_held {args} {
   repair_design -case_ports {*}$args
 }
 
+# Area allowed for slack, and effort, of the repairs that follow
+proc hook_repair_effort {area_per_period effort} {
+  set_opt_config -area_per_period $area_per_period -effort $effort
+}
+
 # Setup repair by sizing, buffering and swaps. Rebuilding logic cones took
 # 5,200 cells (28,000 um2) for 26 ps at global route on the 2280 um die.
 proc hook_repair_setup {margin passes} {

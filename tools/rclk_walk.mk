@@ -152,49 +152,40 @@ RCLK_WALK_BAD_DIR   := build/rclk-walk-bad
 RCLK_WALK_BAD_LEVEL ?= base
 RCLK_WALK_BAD_TEST  ?= workload
 
-# 50.0 ns is a multiple of clk: the bench passes, the monitor must fail on
-# the bins that no edge reached
-.PHONY: rclk-walk-bad
-rclk-walk-bad:
-	@rm -rf $(RCLK_WALK_BAD_DIR)/phase && mkdir -p $(RCLK_WALK_BAD_DIR)/phase
-	@$(RCLK_WALK_MAKE) rclk-walk-runs RCLK_WALK_DIR=$(RCLK_WALK_BAD_DIR)/phase RCLK_WALK_PERIOD=50.0 \
-	  RCLK_WALK_LEVELS=$(RCLK_WALK_BAD_LEVEL) RCLK_WALK_TESTS=$(RCLK_WALK_BAD_TEST) \
-	  > $(RCLK_WALK_BAD_DIR)/phase/make.log 2>&1 || true
-	@result=$(RCLK_WALK_BAD_DIR)/phase/$(RCLK_WALK_BAD_LEVEL)/$(RCLK_WALK_BAD_TEST).txt; \
+# $(call rclk_walk_fails,TARGET,FOLDER,PERIOD,REQUEST,MUST,MUST_NOT,CAUSE,RESULT)
+# runs one test with rclk at PERIOD judged against REQUEST. It passes when
+# the bench passed and the run failed on a line with MUST and none with
+# MUST_NOT, and prints RESULT.
+define rclk_walk_fails
+	@rm -rf $(RCLK_WALK_BAD_DIR)/$(2) && mkdir -p $(RCLK_WALK_BAD_DIR)/$(2)
+	@$(RCLK_WALK_MAKE) rclk-walk-runs RCLK_WALK_DIR=$(RCLK_WALK_BAD_DIR)/$(2) RCLK_WALK_PERIOD=$(3) \
+	  RCLK_WALK_REQUEST=$(4) RCLK_WALK_LEVELS=$(RCLK_WALK_BAD_LEVEL) RCLK_WALK_TESTS=$(RCLK_WALK_BAD_TEST) \
+	  > $(RCLK_WALK_BAD_DIR)/$(2)/make.log 2>&1 || true
+	@result=$(RCLK_WALK_BAD_DIR)/$(2)/$(RCLK_WALK_BAD_LEVEL)/$(RCLK_WALK_BAD_TEST).txt; \
 	log=$${result%.txt}.log; \
 	verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log 2>/dev/null | tail -n 1); \
-	missed=$$(grep -m 1 'not visited' $$log 2>/dev/null); \
-	if ! [ -s $$result ] || grep -q ': PASS' $$result || [ "$$verdict" != "BENCH PASS" ] || [ -z "$$missed" ] \
-	   || grep -q 'off the' $$log; then \
-	  echo "rclk-walk-bad: FAIL, the run at 50.0 ns did not fail on unvisited bins alone ($${verdict:-no bench verdict}), log in $$log"; \
-	  cat $$result $(RCLK_WALK_BAD_DIR)/phase/make.log 2>/dev/null | head -n 12; \
+	found=$$(grep -m 1 '$(5)' $$log 2>/dev/null); \
+	if ! [ -s $$result ] || grep -q ': PASS' $$result || [ "$$verdict" != "BENCH PASS" ] || [ -z "$$found" ] \
+	   || grep -q '$(6)' $$log; then \
+	  echo "$(1): FAIL, the run did not fail on $(7) alone ($${verdict:-no bench verdict}), log in $$log"; \
+	  cat $$result $(RCLK_WALK_BAD_DIR)/$(2)/make.log 2>/dev/null | head -n 12; \
 	  exit 1; \
 	fi; \
 	head -n 1 $$result; \
-	echo "  $$missed"; \
-	echo "rclk-walk-bad: PASS, rclk at 50.0 ns stayed at one phase of clk and failed as it must"
+	echo "  $$found"; \
+	echo "$(1): PASS, $(8)"
+endef
+
+# 50.0 ns is a multiple of clk: the bench passes, the monitor must fail on
+# the bins that no edge reached
+.PHONY: rclk-walk-bad rclk-walk-period-bad
+rclk-walk-bad:
+	$(call rclk_walk_fails,rclk-walk-bad,phase,50.0,50.0,not visited,off the,unvisited bins,rclk at 50.0 ns stayed at one phase of clk and failed as it must)
 
 # A copy at 50.3 ns judged against 50.4 ns, 0.2% off, must fail the period
 # check with every bin visited
-.PHONY: rclk-walk-period-bad
 rclk-walk-period-bad:
-	@rm -rf $(RCLK_WALK_BAD_DIR)/period && mkdir -p $(RCLK_WALK_BAD_DIR)/period
-	@$(RCLK_WALK_MAKE) rclk-walk-runs RCLK_WALK_DIR=$(RCLK_WALK_BAD_DIR)/period RCLK_WALK_PERIOD=50.3 \
-	  RCLK_WALK_REQUEST=50.4 RCLK_WALK_LEVELS=$(RCLK_WALK_BAD_LEVEL) RCLK_WALK_TESTS=$(RCLK_WALK_BAD_TEST) \
-	  > $(RCLK_WALK_BAD_DIR)/period/make.log 2>&1 || true
-	@result=$(RCLK_WALK_BAD_DIR)/period/$(RCLK_WALK_BAD_LEVEL)/$(RCLK_WALK_BAD_TEST).txt; \
-	log=$${result%.txt}.log; \
-	verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log 2>/dev/null | tail -n 1); \
-	off=$$(grep -m 1 'periods off the requested' $$log 2>/dev/null); \
-	if ! [ -s $$result ] || grep -q ': PASS' $$result || [ "$$verdict" != "BENCH PASS" ] || [ -z "$$off" ] \
-	   || grep -q 'not visited' $$log; then \
-	  echo "rclk-walk-period-bad: FAIL, the run judged against 50.4 ns did not fail on its period alone ($${verdict:-no bench verdict}), log in $$log"; \
-	  cat $$result $(RCLK_WALK_BAD_DIR)/period/make.log 2>/dev/null | head -n 12; \
-	  exit 1; \
-	fi; \
-	head -n 1 $$result; \
-	echo "  $$off"; \
-	echo "rclk-walk-period-bad: PASS, a 50.3 ns rclk judged against 50.4 ns failed as it must"
+	$(call rclk_walk_fails,rclk-walk-period-bad,period,50.3,50.4,periods off the requested,not visited,its period,a 50.3 ns rclk judged against 50.4 ns failed as it must)
 
 # Bench copies without the rclk block, and with two of them, must stop
 # the derivation

@@ -46,7 +46,9 @@ $(HANDOFF_WORK)/inputs.sha256: FORCE
 	$(call write_stamp,$(VIEW_INPUTS),$(VIEWS_LAYOUT) $(VIEWS_READ) $(VIEWS_STA))
 
 # Constraints without set_driving_cell for the timing models
-$(HANDOFF_WORK)/func.sdc $(HANDOFF_WORK)/common.tcl: $(HANDOFF_WORK)/%: constraints/% $(HANDOFF_WORK)/inputs.sha256
+VIEW_SDC_COPIES := $(addprefix $(HANDOFF_WORK)/,func.sdc common.tcl $(if $(GRADE),func$(GRADE_SUFFIX).sdc))
+
+$(VIEW_SDC_COPIES): $(HANDOFF_WORK)/%: constraints/% $(HANDOFF_WORK)/inputs.sha256
 	sed '/set_driving_cell/d' constraints/$* > $@
 
 # ----------------------------------------------------------------------------
@@ -67,7 +69,7 @@ $(VIEW_LEF): $(HANDOFF_WORK)/inputs.sha256
 $(VIEW_NETLISTS) $(VIEW_NAME)_tt_025C_1v80.spef: $(VIEW_LEF)
 
 # One session a corner
-$(VIEW_LIBS): $(VIEW_NAME)_%.lib: $(VIEW_NAME)_%.spef $(HANDOFF_WORK)/func.sdc $(HANDOFF_WORK)/common.tcl
+$(VIEW_LIBS): $(VIEW_NAME)_%.lib: $(VIEW_NAME)_%.spef $(VIEW_SDC_COPIES)
 	$(VIEWS_ENV) ME_VIEW=model ME_CORNER=$* $(VIEWS_LAYOUT) -log $(HANDOFF_WORK)/model_$*.log flow/write_views.tcl
 
 $(VIEW_SDCS): $(VIEW_NAME)_%.sdc: $(VIEW_NAME)_ss_100C_1v60.spef
@@ -105,8 +107,8 @@ views: $(HANDOFF_DIR)/check.txt
 # ----------------------------------------------------------------------------
 VIEW_FIGURE_CORNERS := ss_100C_1v60 ff_n40C_1v95
 
-$(HANDOFF_WORK)/clocks_%.txt: $(VIEW_NAME)_%.spef $(HANDOFF_WORK)/func.sdc $(HANDOFF_WORK)/common.tcl
-	$(VIEWS_ENV) ME_SDC=$(abspath $(HANDOFF_WORK)/func.sdc) ME_CORNER=$* \
+$(HANDOFF_WORK)/clocks_%.txt: $(VIEW_NAME)_%.spef $(VIEW_SDC_COPIES)
+	$(VIEWS_ENV) ME_SDC=$(abspath $(HANDOFF_WORK)/func$(GRADE_SUFFIX).sdc) ME_CORNER=$* \
 	  $(VIEWS_READ) -log $(HANDOFF_WORK)/clocks_$*.log flow/integration_figures.tcl
 
 $(HANDOFF_DIR)/figures.rst: $(VIEW_FIGURE_CORNERS:%=$(HANDOFF_WORK)/clocks_%.txt)
