@@ -117,9 +117,9 @@ proc path_class {start end start_cell end_cell} {
   set end_gate  [dict exists $gate_names $end_cell]
   set end_macro [dict exists $macro_names $end_cell]
   if {[dict exists $reset_names $start_cell]} {
-    if {$end_gate}  { return "reset to gates" }
-    if {$end_macro} { return "reset to macros" }
-    return "reset, other"
+    if {$end_gate}  { return "sync to gates" }
+    if {$end_macro} { return "sync to macros" }
+    return "sync, other"
   }
   if {$end_gate}  { return "gate enables" }
   if {$end_macro} { return "macro inputs" }
@@ -158,16 +158,16 @@ proc worst_of {query} {
   return $worst
 }
 
-set class_names {"gate enables" "macro inputs" "macro read data" "reset to gates" "reset to macros"
-                 "reset, other" "fill inputs" "result outputs" "wrap" "RING_DEPTH read" "register read"
+set class_names {"gate enables" "macro inputs" "macro read data" "sync to gates" "sync to macros"
+                 "sync, other" "fill inputs" "result outputs" "wrap" "RING_DEPTH read" "register read"
                  "datapath"}
 set class_queries [dict create \
   "gate enables"    [list -to $gate_enables] \
   "macro inputs"    [list -to $macro_inputs] \
   "macro read data" [list -through $macro_data] \
-  "reset to gates"  [list -from $reset_starts -to $gate_enables] \
-  "reset to macros" [list -from $reset_starts -to $macro_inputs] \
-  "reset, other"    [list -from $reset_starts] \
+  "sync to gates"  [list -from $reset_starts -to $gate_enables] \
+  "sync to macros" [list -from $reset_starts -to $macro_inputs] \
+  "sync, other"    [list -from $reset_starts] \
   "fill inputs"     [list -from $fill_inputs] \
   "result outputs"  [list -to $res_outputs]]
 if {[llength $wrap_ends] > 0} {
@@ -228,7 +228,7 @@ foreach name $class_names {
     }
   }
   if {$best eq {}} {
-    if {[lsearch {"reset to macros" "wrap" "RING_DEPTH read" "register read"} $name] >= 0 &&
+    if {[lsearch {"sync to macros" "wrap" "RING_DEPTH read" "register read"} $name] >= 0 &&
         [dict get $count $name] == 0} {
       say [format "%-16s %8s %9s  %s" $name - - "no such path in this netlist"]
       continue
