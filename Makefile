@@ -192,6 +192,7 @@ POWER_OUT     ?= build/power-report/$(notdir $(POWER_SIGNOFF)).txt
 .PHONY: power-report
 power-report:
 	python3 flow/power_breakdown.py $(POWER_SIGNOFF) --netlist $(POWER_NETLIST) --out $(POWER_OUT) \
+	  --limits signoff/innsbruck_me$(GRADE_SUFFIX).limits.toml \
 	  $(if $(POWER_BEFORE),--compare $(POWER_BEFORE) --compare-netlist $(POWER_BEFORE_NETLIST))
 
 .PHONY: signoff signoff-base
@@ -262,11 +263,14 @@ signoff-83:
 	$(MAKE) eco-metal-signoff GRADE= METAL_SIGNOFF_FLAGS='$(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES)' || status=1; \
 	exit $$status
 
-# The 100 MHz grade: its base, then its change order. It has no STATUS fix.
+# The 100 MHz grade: its base, then its change order, and the bench of both
+# with rclk walking through the phases of clk. It has no STATUS fix.
 signoff-100:
 	@status=0; \
 	$(MAKE) signoff-base GRADE=100 SIGNOFF_FLAGS='$(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES)' || status=1; \
 	$(MAKE) eco-signoff GRADE=100 ECO_SIGNOFF_FLAGS='$(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES)' || status=1; \
+	$(MAKE) -j8 rclk-walk GRADE=100 || status=1; \
+	$(MAKE) rclk-walk-bad rclk-walk-period-bad rclk-walk-derive-bad GRADE=100 || status=1; \
 	exit $$status
 
 # All six levels, one grade after the other
