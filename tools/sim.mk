@@ -2,7 +2,7 @@
 # sim.mk : scan shift and reset X simulations
 # ============================================================================
 
-SIM_DIR  ?= build/sim
+SIM_DIR  ?= build/sim$(GRADE_TAG)
 SIM_SEED ?= 1
 
 # Functional kit models. The 1 ns flop delay keeps flops on gated and
