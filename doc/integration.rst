@@ -94,18 +94,24 @@ The block's input and output delays count from the mean clock arrival at its
 registers. A chip register that talks to the block therefore meets the
 budgets below only when its clock arrives with that mean insertion delay.
 The chip's clock tree must be balanced to it, or the difference must be
-taken from the budget. Every budget has a minimum of 0 ns, and the reset
-inputs are bounded to 12.0 ns without a hold check.
+taken from the budget. Read from the ``clk`` pin instead, a fill input at
+its 0 ns minimum would reach registers clocked 0.70 to 1.29 ns after the
+pin at ``ff_n40C_1v95``, and hold would fail. Every budget has a minimum of
+0 ns, and the reset inputs are bounded to one core period without a hold
+check: 12.0 ns at 83.3 MHz and 10.0 ns at 100 MHz. The budgets are the
+same in nanoseconds at both speed grades, so the time left inside the
+block shrinks with the period (specification section 13.1).
 
-=================================  =====  =================  ==================
-Ports                              Clock  Budget, func (ns)  Budget, shift (ns)
-=================================  =====  =================  ==================
-``fill_*``                         clk    5.4                5.4
-``res_*``                          clk    4.8                4.8
-``reg_*``                          rclk   20.0               20.0
-``scan_in``, ``scan_out`` 0 to 7   clk    3.0                10.0
-``scan_in``, ``scan_out`` 8        rclk   3.0                10.0
-=================================  =====  =================  ==================
+=================================  =====  =================  ==================  ==================
+Ports                              Clock  Budget, func (ns)  Budget, shift (ns)  Inside at 83.3 /
+                                                                                 100 MHz, func (ns)
+=================================  =====  =================  ==================  ==================
+``fill_*``                         clk    5.4                5.4                 6.24 / 4.24
+``res_*``                          clk    4.8                4.8                 6.84 / 4.84
+``reg_*``                          rclk   20.0               20.0                28.5 / 28.5
+``scan_in``, ``scan_out`` 0 to 7   clk    3.0                10.0                8.64 / 6.64
+``scan_in``, ``scan_out`` 8        rclk   3.0                10.0                45.5 / 45.5
+=================================  =====  =================  ==================  ==================
 
 The timing models carry the insertion delay as clock tree arcs and must be
 timed with propagated clocks, since an ideal clock leaves the insertion
