@@ -44,7 +44,9 @@ report_scenes "at global route"
 
 global_route -start_incremental
 repair_held_nets -slew_margin $repair(slew_margin) -cap_margin $repair(cap_margin)
-hook_repair_effort $repair(area_per_period) $repair(effort)
+if {$repair(effort) ne ""} {
+  hook_repair_effort $repair(area_per_period) $repair(effort)
+}
 hook_repair_setup $repair(setup_margin) $repair(passes)
 repair_timing -hold -hold_margin $repair(hold_margin) -max_buffer_percent $repair(hold_buffers)
 detailed_placement

@@ -121,11 +121,18 @@ set repair(macro_buffer)        sky130_fd_sc_hd__buf_2
 set repair(setup_margin) 0.05
 set repair(hold_margin)  0.08
 set repair(passes)       5
-# Area that setup repair may spend for 1% of the period, and its effort.
-# At 10.0 ns repair stopped 0.16 ns short with twice the cells' area free,
-# since each further step cost more area than the default ratio allows.
-set repair(area_per_period) 20
-set repair(effort)          high
+# Area that setup repair may spend for 1% of the period, and its effort,
+# in the 100 MHz grade alone. At 10.0 ns repair stopped 0.16 ns short with
+# twice the cells' area free, since each further step cost more area than
+# the default ratio allows. At 12.0 ns the flow with this repair and the
+# traded chain ends left one data slew and 32 clock slews over sign-off's
+# limits (run rel-12), so the 83.3 MHz grade keeps release 1.5's flow.
+set repair(area_per_period) {}
+set repair(effort)          {}
+if {$grade_suffix eq "-100"} {
+  set repair(area_per_period) 20
+  set repair(effort)          high
+}
 # Cap on the buffers of hold repair, in percent
 set repair(hold_buffers) 10
 

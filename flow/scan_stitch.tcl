@@ -200,7 +200,7 @@ proc free_count {indices} {
   return [end_flops [lmap index $indices {lindex $ordered $index}]]
 }
 
-for {set i 0} {$i < $scan(clk_chains)} {incr i} {
+for {set i 0} {$scan(trade_ends) && $i < $scan(clk_chains)} {incr i} {
   set own [lindex $members $i]
   set low  [lindex $own 0]
   set high [lindex $own end]

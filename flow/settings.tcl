@@ -152,6 +152,9 @@ set scan(clk_port)    clk
 set scan(rclk_port)   rclk
 set scan(rclk_chain)  8
 set scan(sync_first)  {*stage1*}
+# A chain without two free flops for its ends trades for them (see
+# grade settings below)
+set scan(trade_ends)  0
 
 # ----------------------------------------------------------------------------
 # Spare cells
@@ -306,6 +309,17 @@ proc write_stage {dir name} {
   file mkdir $dir
   write_db  $dir/$name.odb
   write_def $dir/$name.def
+}
+
+# ----------------------------------------------------------------------------
+# Speed grade
+# ----------------------------------------------------------------------------
+
+# The 100 MHz grade trades scan-chain ends: its placement puts a whole chain
+# in the vector register file, whose gated ends stood 324 ps late. The
+# 83.3 MHz grade keeps the chains, and so the layouts, of release 1.5.
+if {$grade_suffix eq "-100"} {
+  set scan(trade_ends) 1
 }
 
 # ----------------------------------------------------------------------------
