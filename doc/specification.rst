@@ -1055,9 +1055,14 @@ macro clock pins stand -139 to +54 ps from the register mean at ss and
 0.90 ns above the insertion of the table, since it times the clock with
 the constraints' derates and with the ``buf_2`` drive that the
 constraints give every input, ``clk`` among them, on a port net of about
-470 um to the three cells in the west channel; the share of each has not
-been measured. The integration notes' measure takes an ideal edge at the
-pin.
+470 um to the three cells in the west channel. Measured on the same
+layout, one corner a session, the whole 0.898 ns at ss (0.301 ns at ff)
+comes from that drive: the ``buf_2`` takes 0.58 ns to drive the port
+net's 0.104 pF, and its 0.81 ns slew slows the first trunk cell by
+0.32 ns. The derates add nothing to a mean taken midway between early and
+late arrival, since the early and late factors cancel; taken late alone
+they would add 0.15 ns. The integration notes' measure takes an ideal edge
+at the pin.
 
 13 100 MHz speed grade
 ======================
@@ -1067,7 +1072,10 @@ die (2280 x 1520 um), the macros and their positions, the pins, the power
 grid, the spare clusters and the clock structure of section 12, so that it
 fits the slot of the 83.3 MHz block. The RTL, the constraints and the flow
 are those of the 83.3 MHz grade with the core period set to 10.0 ns
-(``GRADE=100``). The grade has the two levels listed below.
+(``GRADE=100``). Two settings of the flow apply to this grade alone:
+setup repair may spend more area for slack, at a higher effort, and a scan
+chain that holds no two free flops trades its ends for free flops of a
+neighbour. The grade has the two levels listed below.
 
 ==========================  ==================================================
 Level                       Content
@@ -1221,9 +1229,9 @@ loses 1.0 ns on this path and the RING_DEPTH flops lose 2.0 ns.
 ---------------
 
 The cycle counts of section 7 hold at both grades. They would change only
-if the grade's RTL added a pipeline stage. No RTL change is planned by this
-section, and a change that adds a cycle is entered here with its cost. The
-SAD pipeline cannot take one (section 6). The limit stays 1,100 cycles
+if the grade's RTL added a pipeline stage. The grade closed in layout with
+no RTL change, so no cycle is added; a later change that adds one is
+entered here with its cost. The SAD pipeline cannot take one (section 6). The limit stays 1,100 cycles
 between result words, measured by the bench. The table below gives the
 cycles of one block and its search time at both grades, the cycles times
 the period.
@@ -1281,6 +1289,17 @@ this lead out. The fetch select, expected at -1.69 ns after routing, then
 reads about -0.6 ns, and the class from the reset flops to the gate enables
 reads about zero. Trials of the grade are therefore timed with the arrivals
 of the scripted clock stage on estimated wires.
+
+The leaves are the part of the structure that follows the placement. The
+netlist synthesized at 10.0 ns places the vector register file by bit, and
+each of its 64 gated quarters of 32 flops spreads over a median
+half-perimeter of 959 um, against 459 um at 83.3 MHz. The leaves below
+those gates then take 531 buffers instead of 308, and the network of the
+100 MHz base holds about 1,224 buffers and inverters, over the limit of
+1,000, while its mean insertion stays within 3.5 ns. Keeping the register
+file by entry in placement, or splitting its gates by region, would bring
+the count back; both change the structure that the grade keeps, and the
+limit stays open for this grade.
 
 13.5 Power
 ----------

@@ -131,3 +131,13 @@ rel-11-eco,2026-12-22,0558436,sign-off,0.339,0.00,0.074,36 over adjusted capacit
 rel-11-metal,2026-12-22,0558436,sign-off,0.341,0.00,0.075,,0,380271,21.94,release 1.5 run of the base with the metal-only STATUS fix: SIGNOFF OPEN with 28 passed and the die-area goal open; 1 spare buffer (spare_26_buf_0) and 2 rewires; 4 nets rerouted; no cell added moved or resized
 rel-11-eco-metal,2026-12-22,0558436,sign-off,0.339,0.00,0.074,,0,382213,21.94,release 1.5 run of the change order with the metal-only STATUS fix: SIGNOFF OPEN with 28 passed and the die-area goal open; 1 spare inverter (spare_16_inv_0) and 2 rewires; 6 nets rerouted; no cell added moved or resized
 ck-18,2026-12-22,c0df1e3+flow,route,,,,2181 over adjusted capacity after global-route repair on 1978 edges,,,21.94,"the base of release 1.5 with the port-register step off (cts(port_window) 100 ns, no register moved): port-register skew 234.6 ps (1.96%) at ss and 74.7 ps (0.62%) at ff, over the base's 1.5%, so the step stays; 919 clk buffers and inverters; mean insertion 3.039 ns at ss; clock tree check passed; sign-off not run"
+g100-t1,2026-12-23,cc3867a+GRADE=100,route,-0.052,,0.119,3614 over adjusted capacity after global-route repair on 3011 edges,,,,"trial T1 of the 100 MHz grade: release 1.5's flow at 10.0 ns; clock stage -0.195 ns with 60 failing endpoints (58 in the core's issue stage into the operand registers, 2 fetch-select gate enables); routed in the flow's extraction 4 failing endpoints; port-register skew 324 ps (3.24%) on a scan-chain end in the vector register file; sign-off not run"
+g100-t1-eco-rtl,2026-12-23,cc3867a+GRADE=100,clock tree,0.162,0.00,0.061,,,,,"the change order's RTL laid out in full on T1's flow at 10.0 ns, class table at the clock stage on estimated wires: wrap +0.587 ns, RING_DEPTH read +3.332 ns, register read +1.303 ns, worst +0.162 ns on a gate enable; not routed"
+g100-t2,2026-12-23,cc3867a+flow,clock tree,0.024,0.00,0.063,,,,,"T1 with setup repair at an area of 20 per 1% of the period and high effort, and scan chains run on to their second free flop: every class met at the clock stage, but chains of 837, 1232, 556 and 212 flops, so rejected"
+g100-t3,2026-12-23,e5fd3b1+GRADE=100,sign-off,0.180,0.00,0.080,2864 over adjusted capacity after global-route repair on 2390 edges,0,399420,,"T3, the release's flow: repair area and effort, chain ends traded for free flops at equal length; whole sign-off 28 passed, failed only record (no row yet) and the die-area goal; power 110.52 mW; port-register skew 175 ps (1.75%); 1224 clk buffers and inverters over the clock tree check's 1000"
+g100-t3-eco,2026-12-23,e5fd3b1+GRADE=100,sign-off slack,0.180,0.00,0.080,77 over adjusted capacity after the replay's global-route repair on 76 edges,,,,"the change order replayed on T3: flow extraction +0.063 ns on u_core.wb_rd[3] to u_core.ex_rs2_value[1] behind a slew buffer of the replay on an adder bit; sign-off slack and electrical +0.180 ns (+0.239 on that endpoint); 220 cells added or moved"
+g100-t4,2026-12-23,e5fd3b1+flow,route,0.098,0.00,0.084,3307 over adjusted capacity after global-route repair on 2741 edges,,,,"T3 with the core's 1506 capture pins at 0.56 ns of setup uncertainty while the repairs ran: base +0.098 ns and its change order +0.072 ns in the flow's extraction; dropped; sign-off not run"
+g100-t5,2026-12-23,e5fd3b1+flow,sign-off slack,0.133,0.00,0.085,3338 over adjusted capacity after global-route repair on 2751 edges,,,,"T3 with the repairs' setup margin at 0.15 ns: base +0.097 ns in the flow, +0.133 ns by sign-off slack; its change order +0.097 ns in the flow, +0.132 ns by sign-off; dropped for T3"
+g100-ck1,2026-12-23,4e997b4~1+flow,clock tree,0.038,,,,,,,"T3's placement with the leaves built without regard to the data paths: 904 buffers named by the tree builder against 899, setup after repair at the clock stage +0.038 against +0.117; dropped"
+g100-pl1,2026-12-23,4e997b4~1+flow,placement,,,,,,,,"timing-driven placement without register spreading: the same placement as T3 (gated quarters of the vector register file at a median half-perimeter of 959 um); dropped"
+g100-ck2,2026-12-23,4e997b4~1+flow,clock tree,-0.026,,,,,,,"T3's placement with sink clusters of 64 sinks and 1200 um: 930 buffers named by the tree builder (531 below the vector register file's gates, as in T3), setup after repair at the clock stage -0.026 ns; dropped"
