@@ -36,7 +36,7 @@ endef
 .PHONY: pnr-force
 pnr-force:
 
-FLOORPLAN_INPUTS   = $(PNR_NETLIST) flow/floorplan.tcl flow/settings.tcl
+FLOORPLAN_INPUTS   = $(PNR_NETLIST) flow/floorplan.tcl flow/settings.tcl flow/pins.tcl
 POWER_GRID_INPUTS  = $(FLOORPLAN_DIR)/1_floorplan.odb flow/power_grid.tcl flow/settings.tcl
 SCAN_INPUTS        = $(FLOORPLAN_DIR)/2_power_grid.odb flow/scan_insert.tcl flow/settings.tcl
 SPARES_INPUTS      = $(FLOORPLAN_DIR)/3_scan_insert.odb flow/spares.tcl flow/settings.tcl
