@@ -203,6 +203,8 @@ signoff-base: gds equiv power-sources-update
 	$(MAKE) check-floorplan-bad || status=1; \
 	$(MAKE) check-floorplan-gated-bad || status=1; \
 	$(MAKE) check-floorplan-trunk-bad || status=1; \
+	$(MAKE) pin-check || status=1; \
+	$(MAKE) pin-check-bad || status=1; \
 	$(MAKE) check-select-reset || status=1; \
 	$(MAKE) check-select-reset-bad || status=1; \
 	$(MAKE) check-reset-timing || status=1; \
@@ -223,6 +225,35 @@ signoff-base: gds equiv power-sources-update
 	$(MAKE) power-report || status=1; \
 	$(if $(GRADE),,$(MAKE) gate-trial-slack || status=1;) \
 	exit $$status
+
+# Signal pins of a finished layout against flow/pins.tcl, the pins of the
+# 83.3 MHz base, from which the 100 MHz grade places its own so that both
+# grades fit one slot. On the 83.3 MHz base the check shows that the table
+# is current. A copy with one pin moved must fail, on that pin alone.
+PIN_DEF     ?= $(FINAL_DIR)/final.def
+PIN_BAD_PIN ?= clk
+PIN_BAD_DEF  = $(PNR_BUILD)/check/bad_pin.def
+
+.PHONY: pin-table pin-check pin-check-bad
+pin-table:
+	python3 flow/pin_table.py --def build/innsbruck_me/final/final.def --write flow/pins.tcl
+
+pin-check:
+	@python3 flow/pin_table.py --def $(PIN_DEF) --check flow/pins.tcl | tail -n 20; \
+	status=$${PIPESTATUS[0]}; \
+	if [ $$status -ne 0 ]; then echo "pin-check: FAIL on $(PIN_DEF)"; exit 1; fi; \
+	echo "pin-check: PASS on $(PIN_DEF)"
+
+pin-check-bad:
+	@mkdir -p $(dir $(PIN_BAD_DEF))
+	@python3 tests/pins/move_pin.py --def $(PIN_DEF) --pin $(PIN_BAD_PIN) --shift 1.36 --out $(PIN_BAD_DEF)
+	@if python3 flow/pin_table.py --def $(PIN_BAD_DEF) --check flow/pins.tcl > $(PIN_BAD_DEF).out 2>&1; then \
+	  echo "pin-check-bad: FAIL, the check passed $(PIN_BAD_DEF)"; exit 1; \
+	elif [ "$$(grep -c '^FAIL' $(PIN_BAD_DEF).out)" != 1 ] || ! grep -qF 'FAIL: pin $(PIN_BAD_PIN) at' $(PIN_BAD_DEF).out; then \
+	  cat $(PIN_BAD_DEF).out; echo "pin-check-bad: FAIL, the check did not fail on the moved $(PIN_BAD_PIN) alone"; exit 1; \
+	fi; \
+	grep '^FAIL' $(PIN_BAD_DEF).out; \
+	echo "pin-check-bad: PASS, the check failed on $(PIN_BAD_DEF) as it must"
 
 # The STATUS fix on each revision: the fixed revision's layout, its
 # sign-off configuration and the own checks of a metal-only change

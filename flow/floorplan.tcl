@@ -471,8 +471,38 @@ foreach {group edge} $fp(pin_edges) {
   set side [dict get {west left east right south bottom} $edge]
   set_io_pin_constraint -pin_names $fp($group) -region [format "%s:%.2f-%.2f" $side $span_0 $span_1]
 }
-place_pins -hor_layers $fp(pin_hor_layer) -ver_layers $fp(pin_ver_layer) \
-  -min_distance $fp(pin_min_tracks) -min_distance_in_tracks
+# The 100 MHz grade fits the slot of the 83.3 MHz block: each signal pin
+# takes the layer and rectangle that it has there (fp(pin_table), written by
+# flow/pin_table.py from the 83.3 MHz base). The pin placer's order follows
+# the netlist, which differs between the grades.
+if {$fp(pin_table) ne ""} {
+  source $fp(pin_table)
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  foreach pin $pin_table {
+    lassign $pin name layer x0 y0 x1 y1
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "pin $name of $fp(pin_table) is not a port of the netlist"
+    }
+    # The rectangle as it stands, which need not be centred on a grid point
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer] {*}[lmap value [list $x0 $y0 $x1 $y1] {ord::microns_to_dbu $value}]
+    $bpin setPlacementStatus PLACED
+  }
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && [lsearch -exact -index 0 $pin_table [$bterm getName]] < 0} {
+      error "port [$bterm getName] has no pin in $fp(pin_table)"
+    }
+  }
+  puts "Pins: [llength $pin_table] signal pins placed from $fp(pin_table)"
+} else {
+  place_pins -hor_layers $fp(pin_hor_layer) -ver_layers $fp(pin_ver_layer) \
+    -min_distance $fp(pin_min_tracks) -min_distance_in_tracks
+}
 
 # ----------------------------------------------------------------------------
 # Save

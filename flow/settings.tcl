@@ -322,6 +322,12 @@ if {$grade_suffix eq "-100"} {
   set scan(trade_ends) 1
 }
 
+# The 100 MHz grade places its pins where the 83.3 MHz base has them
+set fp(pin_table) ""
+if {$grade_suffix eq "-100"} {
+  set fp(pin_table) $project_dir/flow/pins.tcl
+}
+
 # ----------------------------------------------------------------------------
 # Trial overrides
 # ----------------------------------------------------------------------------
