@@ -224,7 +224,9 @@ eco-frozen-bad: $(ECO_FINAL_DIR)/final.def
 # ----------------------------------------------------------------------------
 # Scan shift and reset from X on the change order
 # ----------------------------------------------------------------------------
-ECO_SIM_VARS = BUILD=$(ECO_BUILD) RTL="$(ECO_RTL)" SIM_DIR=$(ECO_SIM_DIR)
+# The simulations take BUILD for their sources; the layout folders stay
+# those of this make, or the change order would be rebuilt on itself
+ECO_SIM_VARS = BUILD=$(ECO_BUILD) PNR_BUILD=$(PNR_BUILD) BASE_BUILD=$(BASE_BUILD) RTL="$(ECO_RTL)" SIM_DIR=$(ECO_SIM_DIR)
 
 .PHONY: eco-scan-shift eco-reset-x
 eco-scan-shift: $(ECO_FINAL_DIR)/final.v

@@ -179,7 +179,7 @@ $(1)-record: $$($(2)_OUT)/final/timing.txt
 
 # Scan shift on the final netlist, reset from X on the fixed RTL and its
 # synthesized netlist
-$(1)_sim_vars = BUILD=$$($(2)_BUILD) RTL="$$($(2)_RTL)" SIM_DIR=$$($(2)_OUT)/sim
+$(1)_sim_vars = BUILD=$$($(2)_BUILD) PNR_BUILD=$$(PNR_BUILD) BASE_BUILD=$$(BASE_BUILD) RTL="$$($(2)_RTL)" SIM_DIR=$$($(2)_OUT)/sim
 
 .PHONY: $(1)-scan-shift $(1)-reset-x
 $(1)-scan-shift: $$($(2)_OUT)/final/final.v
