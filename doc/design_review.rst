@@ -623,3 +623,26 @@ SG-6   minor     At 10.0 ns the bench's 50 ns ``rclk`` is five      The 100 MHz 
                  at one phase of ``clk`` and the crossings are      phases of ``clk``, as a run of its own. The     the phase monitor
                  tried at that phase alone                          locked bench is not changed
 =====  ========  =================================================  ==============================================  ==========================================
+
+The covering runs of release run ``rel-14`` (commit ``9cdf230``) gave the
+following; the record of release 1.6 holds the tables.
+
+* SG-1: sign-off's ``constrained`` and ``slack`` checks passed on both
+  100 MHz levels with the port budgets of 5.4 and 4.8 ns; the fill class
+  keeps +0.559 ns on the base (``fill_valid`` into a fill entry's gate) and
+  +0.556 ns on the change order, and the result class +2.02 and +1.99 ns.
+* SG-2: on the change order's full layout trial (T1) the wrap kept +0.587
+  ns and the RING_DEPTH read +3.332 ns at the clock stage; on the routed
+  100 MHz change order of ``rel-14`` the wrap keeps +0.090 ns and the
+  RING_DEPTH read +1.984 ns by the flow's extraction, and sign-off's
+  ``slack`` gives the level +0.155 ns.
+* SG-3: every trial was judged at the clock stage with its arrivals, beside
+  the routed result (trial tables T1 and T3 of the record); the fetch
+  select's class, the gate enables, keeps +0.238 ns routed on the base.
+* SG-4: ``make check-reset-timing`` passed on both 100 MHz levels (base
+  +0.527 ns at ss and +0.354 ns at ff, change order +0.510 and +0.354 ns).
+* SG-5: the integration notes give the budget table of both grades with
+  the time inside at each and the hold reading from the pin.
+* SG-6: ``make rclk-walk`` passed its 19 runs on both 100 MHz levels with
+  all ten phase bins of ``clk`` hit, and the failing runs failed as they
+  must.

@@ -15,8 +15,14 @@ taps, fill and decap aside, on a die of 2280.00 x 1520.00 um. Signals are routed
 met5 carries only the supply straps. The block runs on two asynchronous
 clocks, ``clk`` for the core and ``rclk`` for the register port.
 
-Every figure in this document comes from the base layout of release run
-rel-11, built at commit ``0558436``, unless a revision is named. The ports and registers are described in
+The block comes in two speed grades on the same die, macros, pins, power
+grid, spare cells and clock structure, so that either fits one slot:
+83.3 MHz (``clk`` at 12.0 ns) and 100 MHz (10.0 ns, the levels
+``innsbruck_me-100`` and ``innsbruck_me-100-eco``, specification section
+13). Every figure in this document comes from the 83.3 MHz base layout of
+release run rel-14, built at commit ``9cdf230``, which equals that of
+release run rel-11 figure for figure, unless a grade or revision is named.
+The 100 MHz base holds 37,142 standard cells (taps, fill and decap aside). The ports and registers are described in
 "Innsbruck-ME interfaces", and the clocks, resets and modes in section 2 of
 "Innsbruck-ME motion-estimation engine" (the specification).
 
@@ -57,7 +63,10 @@ res_data    32    output     east   met3   381.1 to 423.3
 ==========  ====  =========  =====  =====  ================
 
 The bits on the south edge are ``scan_in[8]`` and ``scan_out[8]``, the ends
-of the chain on ``rclk``.
+of the chain on ``rclk``. The 100 MHz grade has every signal pin on the
+same layer and rectangle as the 83.3 MHz base: its floorplan places them
+from a table of the 83.3 MHz base's pins, and ``make pin-check`` compares
+each finished base with that table.
 
 3 Clocks
 ========
@@ -79,6 +88,24 @@ clk    ff_n40C_1v95  flip-flops       5750   0.696     1.085      1.289
 clk    ff_n40C_1v95  SRAM clock pins  20     1.034     1.059      1.104
 rclk   ff_n40C_1v95  flip-flops       81     0.256     0.261      0.266
 =====  ============  ===============  =====  ========  =========  ========
+
+The 100 MHz base (``innsbruck_me-100`` of rel-14) has the same structure
+with its own leaves:
+
+=====  ============  ===============  =====  ========  =========  ========
+Clock  Corner        Sinks            Count  Min (ns)  Mean (ns)  Max (ns)
+=====  ============  ===============  =====  ========  =========  ========
+clk    ss_100C_1v60  flip-flops       5750   2.230     3.178      3.824
+clk    ss_100C_1v60  SRAM clock pins  20     2.964     3.129      3.276
+rclk   ss_100C_1v60  flip-flops       81     0.684     0.689      0.698
+clk    ff_n40C_1v95  flip-flops       5750   0.805     1.133      1.366
+clk    ff_n40C_1v95  SRAM clock pins  20     1.039     1.111      1.175
+rclk   ff_n40C_1v95  flip-flops       81     0.262     0.265      0.268
+=====  ============  ===============  =====  ========  =========  ========
+
+A chip that takes either grade into one slot balances its tree to the
+grade it mounts: the mean register insertion differs by 0.15 ns at ss and
+0.05 ns at ff between them.
 
 The ten SRAMs are clocked through 20 clock gates inside the block, one per
 port, and about 4,900 flops through 144 more. The chip sees none of these
@@ -117,7 +144,8 @@ The timing models carry the insertion delay as clock tree arcs and must be
 timed with propagated clocks, since an ideal clock leaves the insertion
 delay out of every clock-to-output. At a load of 20 fF the clock-to-output
 of ``res_data[0]`` is 4.94 ns at ``ss_100C_1v60``, 2.62 ns at
-``tt_025C_1v80`` and 1.69 ns at ``ff_n40C_1v95``. The 5,750 flip-flops on
+``tt_025C_1v80`` and 1.69 ns at ``ff_n40C_1v95`` at 83.3 MHz, and 5.08,
+2.70 and 1.73 ns on the 100 MHz base. The 5,750 flip-flops on
 ``clk`` include the 76 spare flops, and the 81 on ``rclk`` the two spare
 flops beside the register port. The figures are those of the base in
 release run ``rel-11``. From release 1.5 the ``clk`` structure is the one
@@ -205,8 +233,9 @@ VSS  north  met4   77      9.4 to 2072.0
 ===  =====  =====  ======  ==============
 
 The power of each revision was measured by sign-off in release run
-``rel-11`` on the testbench's ``workload`` run (twelve blocks searched in
-117,120 ns, with the activity of every net taken from that run without cell
+``rel-14`` (the 83.3 MHz figures equal ``rel-11``'s) on the testbench's
+``workload`` run (twelve blocks searched in 117,120 ns at 83.3 MHz and in
+98,150 ns at 100 MHz, with the activity of every net taken from that run without cell
 delays), in functional mode at the typical corner (tt, 1.80 V, 25 C), with
 the layout's extracted parasitics. The table below splits it as sign-off
 does: macros are the ten SRAMs, the clock network is the cells of the
@@ -222,6 +251,8 @@ Base                      64.74      8.07     10.27      17.65      100.72
 Change order              64.75      8.09     10.30      17.74      100.88
 Base, STATUS fix          64.74      8.07     10.27      17.64      100.72
 Change order, STATUS fix  64.75      8.09     10.30      17.74      100.88
+100 MHz base              66.86      9.79     11.93      21.77      110.35
+100 MHz change order      66.86      9.83     11.97      21.93      110.59
 ========================  =========  =======  =========  =========  =====
 
 Leakage is 0.11 mW of each total. Each macro port is clocked only in the
@@ -233,7 +264,8 @@ the data memory's ports in 17.0% and 3.9% and the instruction memory's in
 are estimates. A chip whose workload keeps the lanes busier, or reads the
 memories more often, must repeat the analysis with its own activity.
 
-The static drop of 0.27% per rail found at sign-off assumes every one of
+The static drop of 0.27% per rail found at sign-off (0.32% on the 100 MHz
+levels) assumes every one of
 these 264 ``VDD`` and 265 ``VSS`` strap ends is fed. That analysis adds 6 mW
 to each of the eight reference macros (256 x 32) and 3 mW to each of the two
 other macros (512 x 32), on top of the macros' own Liberty power. A chip
@@ -284,7 +316,9 @@ its pins, clocks and figures must be taken from those views.
 ``make views`` packages the finished layout of ``build/innsbruck_me`` into
 ``build/handoff/base``. ``make views REV=eco
 PNR_BUILD=build/innsbruck_me_eco`` packages the layout of another build
-folder into ``build/handoff/eco``. The views are built,
+folder into ``build/handoff/eco``; ``make views GRADE=100 REV=100`` packages
+the 100 MHz base from ``build/innsbruck_me_100``, whose views carry the
+constraints of that grade. The views are built,
 never committed, and are rebuilt when the content of their inputs changes.
 ``make views-figures`` prints the tables of sections 2, 3 and 6 again for
 the layout packaged, so this document can be refreshed when the die
@@ -321,9 +355,10 @@ The views are checked before they are delivered. The abstract is read back
 and compared with the layout (size, every pin shape, the edge of every
 signal pin and the free keep-out). Each model is read into OpenSTA and its
 clock-to-output at ``res_data[0]`` is compared with flat timing, within 5
-ps on rel-11. The netlist without supply pins is timed with each extraction
+ps on rel-11 and rel-14. The netlist without supply pins is timed with each extraction
 and each mode's constraints. Every net of the extractions is found in it,
-and each of the 1,317 drivers without parasitics drives nothing. Most of
+and each of the 1,317 drivers without parasitics (1,332 on the 100 MHz
+base) drives nothing. Most of
 them are the open outputs of the spare cells and the unused read data pins
 of the macros' read-write ports. The slack of
 that flat timing is given below in ns.
@@ -336,9 +371,20 @@ tt_025C_1v80  3.457       0.169      7.999        0.187
 ff_n40C_1v95  4.169       0.083      9.477        0.083
 ============  ==========  =========  ===========  ==========
 
+On the 100 MHz base of rel-14, at 10.0 ns:
+
+============  ==========  =========  ===========  ==========
+Corner        Func setup  Func hold  Shift setup  Shift hold
+============  ==========  =========  ===========  ==========
+ss_100C_1v60  0.138       0.358      1.804        0.398
+tt_025C_1v80  2.299       0.164      5.726        0.170
+ff_n40C_1v95  2.992       0.078      7.251        0.078
+============  ==========  =========  ===========  ==========
+
 These figures use the layout tool's extraction. The sign-off command
 extracts on its own and found +0.341 ns of setup slack at ``ss_100C_1v60``
-and +0.075 ns of hold slack at ``ff_n40C_1v95`` in the func mode.
+and +0.075 ns of hold slack at ``ff_n40C_1v95`` in the func mode at
+83.3 MHz, and +0.232 and +0.071 ns on the 100 MHz base.
 
 10 Limits of the views
 ======================

@@ -1294,9 +1294,10 @@ The leaves are the part of the structure that follows the placement. The
 netlist synthesized at 10.0 ns places the vector register file by bit, and
 each of its 64 gated quarters of 32 flops spreads over a median
 half-perimeter of 959 um, against 459 um at 83.3 MHz. The leaves below
-those gates then take 531 buffers instead of 308, and the network of the
-100 MHz base holds about 1,224 buffers and inverters, over the limit of
-1,000, while its mean insertion stays within 3.5 ns. Keeping the register
+those gates then take 531 buffers instead of 308 (trial T3), and the
+network of the 100 MHz base holds 1,208 buffers and inverters in release
+run ``rel-14`` (1,224 in T3), over the limit of 1,000, while its mean
+insertion stays within 3.5 ns (3.18 ns at ss). Keeping the register
 file by entry in placement, or splitting its gates by region, would bring
 the count back; both change the structure that the grade keeps, and the
 limit stays open for this grade.
@@ -1327,3 +1328,30 @@ on both levels, about 8 mW above the expected figure. Cells that layout
 adds to meet 10.0 ns are not in this estimate. The static drop of
 ``rel-11``, 0.27% per rail, rises with the total to about 0.3%, against
 the limit of 3%.
+
+13.6 Results
+------------
+
+Release run ``rel-14`` built both levels of the grade from the RTL of
+release 1.5. Against the expectations of this section:
+
+=====================================  ==================  ==================
+Figure                                 Expected            ``rel-14``, base /
+                                                           change order
+=====================================  ==================  ==================
+Setup, func, ss                        at least +0.10 ns   +0.232 / +0.155 ns
+Hold, ff                               no violation        +0.071 / +0.071 ns
+Reset assertion check, ss setup        positive            +0.527 / +0.510 ns
+Port-register skew, ss                 within 200 ps       158.5 / 159.3 ps
+Mean register insertion, ss            at most 3.5 ns      3.18 / 3.18 ns
+``clk`` buffers and inverters          at most 1,000       1,208 / 1,208
+Workload power, typical                about 110.1 mW      110.35 / 110.59 mW
+Cycles of one block                    678                 677 / 677
+=====================================  ==================  ==================
+
+Every path class met its budget with no RTL change (section 13.3). The
+buffer count stays open (section 13.4). The pins are those of the
+83.3 MHz base, placed from a table of its pins (``flow/pins.tcl``, written
+by ``make pin-table``) and compared by ``make pin-check``; the pin
+placer alone orders them by the netlist, which differs between the
+grades.

@@ -141,3 +141,11 @@ g100-t5,2026-12-23,e5fd3b1+flow,sign-off slack,0.133,0.00,0.085,3338 over adjust
 g100-ck1,2026-12-23,4e997b4~1+flow,clock tree,0.038,,,,,,,"T3's placement with the leaves built without regard to the data paths: 904 buffers named by the tree builder against 899, setup after repair at the clock stage +0.038 against +0.117; dropped"
 g100-pl1,2026-12-23,4e997b4~1+flow,placement,,,,,,,,"timing-driven placement without register spreading: the same placement as T3 (gated quarters of the vector register file at a median half-perimeter of 959 um); dropped"
 g100-ck2,2026-12-23,4e997b4~1+flow,clock tree,-0.026,,,,,,,"T3's placement with sink clusters of 64 sinks and 1200 um: 930 buffers named by the tree builder (531 below the vector register file's gates, as in T3), setup after repair at the clock stage -0.026 ns; dropped"
+rel-12,2026-12-23,4e997b4,sign-off,,,,,,,21.94,"first release 1.6 attempt from a clean checkout, stopped after the 83.3 MHz base failed sign-off with trial T3's flow: electrical (a data slew of 1.877 ns at a gate input in the instruction memory's wrapper (u_imem), behind a repair buffer) and clocks (a clock slew of 161 ps at tt on 32 register clock pins of the vector register file); T3's repair and scan settings then became settings of the 100 MHz grade alone (23edbf9)"
+rel-13,2026-12-23,2fef641,sign-off,0.341,0.00,0.075,1921 over adjusted capacity after global-route repair on 1708 edges,0,380271,21.94,"second release 1.6 attempt: the 83.3 MHz base and change order equal rel-11 figure for figure (SIGNOFF OPEN, die-area goal alone), as did the base's STATUS fix; innsbruck_me-100 SIGNOFF OPEN with setup +0.180 ns and innsbruck_me-100-eco SIGNOFF OPEN with +0.180 ns; stopped when the 100 MHz views showed 123 of 179 signal pins elsewhere than on the 83.3 MHz base (clk at 612.3 against 608.3 um); the 100 MHz grade then took its pins from a table of the 83.3 MHz base's (9cdf230)"
+rel-14,2026-12-23,9cdf230,sign-off,0.341,0.00,0.075,1921 over adjusted capacity after global-route repair on 1708 edges,0,380271,21.94,"release 1.6 run of the 83.3 MHz base from a clean checkout of one commit: equal to rel-11 in every figure; SIGNOFF OPEN with 27 passed and the die-area goal open; every own check passed, the new pin check among them (179 pins as in flow/pins.tcl)"
+rel-14-eco,2026-12-23,9cdf230,sign-off,0.339,0.00,0.074,36 over adjusted capacity after the replay's incremental global-route repair on 35 edges,0,382213,21.94,"release 1.6 run of the 83.3 MHz change order: equal to rel-11-eco; SIGNOFF OPEN with 28 passed and the die-area goal open; 256 cells added and 9 moved; its scan-shift run failed for a fault of the make includes and passed when repeated at 903f276 on the unchanged layout"
+rel-14-metal,2026-12-23,9cdf230,sign-off,0.341,0.00,0.075,,0,380271,21.94,"release 1.6 run of the base's STATUS fix: equal to rel-11-metal; SIGNOFF OPEN with 28 passed and the die-area goal open"
+rel-14-eco-metal,2026-12-23,9cdf230,sign-off,0.339,0.00,0.074,,0,382213,21.94,"release 1.6 run of the change order's STATUS fix: equal to rel-11-eco-metal; SIGNOFF OPEN with 28 passed and the die-area goal open; every own check passed, its scan-shift run among them with the make includes of 903f276"
+rel-14-100,2026-12-23,9cdf230,sign-off,0.232,0.00,0.071,4037 over adjusted capacity after global-route repair on 3157 edges,0,400478,21.34,"release 1.6 run of the 100 MHz base with the 83.3 MHz base's pins: SIGNOFF OPEN with 27 passed and the die-area goal open; power 110.35 mW; port-register skew 158.5 ps (1.59%) at ss and 58.4 ps at ff; reset check +0.527 / +0.354 ns; 1208 clk buffers and inverters (clock tree check fails, pending), mean insertion 3.178 ns at ss; floorplan check fails on two trunk nets' routed wires in keep-out margins; 744 hold buffers"
+rel-14-100-eco,2026-12-23,9cdf230,sign-off,0.155,0.00,0.071,75 over adjusted capacity after the replay's incremental global-route repair on 74 edges,0,402789,21.34,"release 1.6 run of the change order on the 100 MHz base: SIGNOFF OPEN with 28 passed and the die-area goal open; 277 cells added and 20 moved (297); eco-check passed, the eight RING_DEPTH flops on the reserved leaf at 0.160 ns, 129 ps ahead of the register mean; power 110.59 mW; wrap +0.090 ns and datapath +0.046 ns by the flow's extraction; scan-shift repeated at 903f276 as on the 83.3 MHz change order"

@@ -13,6 +13,36 @@ innsbruck_me,setup_slack_ns,0.340875
 innsbruck_me,synth_cells,25546
 innsbruck_me,timed_endpoints,24504
 innsbruck_me,wire_length_um,2.6626e+06
+innsbruck_me-100,bench_search_cycles,677
+innsbruck_me-100,cell_area_um2,400478
+innsbruck_me-100,core_area_um2,3.43938e+06
+innsbruck_me-100,die_area_um2,3.4656e+06
+innsbruck_me-100,excepted_endpoints,1230
+innsbruck_me-100,exceptions,10
+innsbruck_me-100,hold_slack_ns,0.070735
+innsbruck_me-100,max_delays_ns,10
+innsbruck_me-100,period_ns,10
+innsbruck_me-100,power_mw,110.347
+innsbruck_me-100,setup_slack_ns,0.231785
+innsbruck_me-100,synth_cells,28117
+innsbruck_me-100,timed_endpoints,24504
+innsbruck_me-100,wire_length_um,2.79024e+06
+innsbruck_me-100-eco,bench_ring_search_cycles_32,906
+innsbruck_me-100-eco,bench_search_cycles,677
+innsbruck_me-100-eco,cell_area_um2,402789
+innsbruck_me-100-eco,core_area_um2,3.43938e+06
+innsbruck_me-100-eco,die_area_um2,3.4656e+06
+innsbruck_me-100-eco,eco_cells_added_moved,297
+innsbruck_me-100-eco,excepted_endpoints,1278
+innsbruck_me-100-eco,exceptions,10
+innsbruck_me-100-eco,hold_slack_ns,0.070518
+innsbruck_me-100-eco,max_delays_ns,10
+innsbruck_me-100-eco,period_ns,10
+innsbruck_me-100-eco,power_mw,110.591
+innsbruck_me-100-eco,setup_slack_ns,0.154873
+innsbruck_me-100-eco,synth_cells,28313
+innsbruck_me-100-eco,timed_endpoints,24536
+innsbruck_me-100-eco,wire_length_um,2.85601e+06
 innsbruck_me-eco,bench_ring_search_cycles_32,906
 innsbruck_me-eco,bench_search_cycles,678
 innsbruck_me-eco,cell_area_um2,382213
