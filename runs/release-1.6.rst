@@ -75,7 +75,7 @@ clones, and passed. Two own checks failed on the 100 MHz levels:
   north trunk net runs 82 um along the edge of the north read-bus strip,
   and the south head's net comes within 5 um of two spare clusters
   (section 6). Release 1.5 and ``rel-13``'s 100 MHz base passed it; it
-  stays open, with no pending row, since one attempt was made (section
+  stays open, with no pending row, since two attempts were made (section
   6), and the release went on from this routed database. Its damaged-copy
   run fails for the same second reason.
 
@@ -366,13 +366,26 @@ north read-bus strip climbs in steps from y = 1002 um at x = 279 um to
 1035.2 um between x = 600 and 682 um, 1.5 um into the strip, and back to
 1013 um; the south head's net crosses spare cluster 1's box on met3 and
 ends 1.6 um below spare cluster 5's. The datapath block below both is
-where the global route overflows most. One attempt was made after the
-run, on a copy of the routed database: the two nets' wires were removed
-and routed again incrementally; the global router kept their guides and
-the detailed router drew the same three faults. No attempt on the
-global route itself was made in this release; routing the trunk nets
-before the others, or guides that keep them on their corridors, are the
-candidates.
+where the global route overflows most. Two attempts were made after the
+run, on copies of the release's databases, with scratch scripts that were
+not committed:
+
+* the two nets' wires were removed from the routed database and routed
+  again incrementally: the global router kept their guides and the
+  detailed router drew the same three faults;
+* the route stage was run again from the clock stage's database with the
+  global router's capacity cut by 80% for every net on met2 to met4 over
+  the spare cluster boxes and their 5 um margins, and on met3 in 5 um
+  bands along the read-bus strips: three faults again, elsewhere (the
+  north net 147 um along the strip's edge, the pin cell's net 225 um
+  inside the strip, the south head's net beside spare cluster 16), with
+  setup +0.107 ns by the flow's extraction.
+
+Both show that the trunk nets follow the congestion of the datapath
+block wherever it pushes them. Routing the trunk nets before the others
+and holding their wires, or guides that keep them on their corridors,
+are the candidates left; a third attempt was not made, so no pending row
+stands for this check.
 
 The change orders' scan-shift run failed in ``rel-14`` on both grades for
 a reason of the make includes (section 9) and was run again at commit

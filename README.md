@@ -63,8 +63,8 @@ Open on the 100 MHz grade:
   count where it was (`signoff/pending`, specification section 13.4).
 * The floorplan check fails on the base: two routed clock trunk nets enter
   the 5 um margins of the north read-bus strip and of two spare clusters
-  in the congested datapath. One rerouting attempt drew the same wires;
-  no pending row, since three attempts were not made.
+  in the congested datapath. Two attempts (rerouting the nets, less
+  capacity in the margins) left three faults each; no pending row.
 * Each check's damaged-copy run then fails for that second reason too;
   both are listed as misses, not changed.
 
