@@ -584,13 +584,17 @@ order's fix ran after the clone had taken ``903f276`` and passed.
 11 Known weaknesses
 ===================
 
-Each with its record. The 100 MHz grade adds the first four.
+Each with its record. The 100 MHz grade adds the first five.
 
-* The 100 MHz levels have 1,224 ``clk`` buffers and inverters against the
+* The 100 MHz levels have 1,208 ``clk`` buffers and inverters against the
   clock tree check's 1,000 (``signoff/pending``, specification section
   13.4). On the same layouts ``check-clock-tree-bad`` fails for a second
   reason, the count, beside the moved trunk cell that it looks for; it is
   listed as a miss, not changed.
+* On the 100 MHz base two routed trunk nets enter the keep-out margins
+  that the floorplan check holds them to (sections 1 and 6); the router
+  places trunk wires with the rest, so a congested datapath can move
+  them on any later layout.
 * The rclk walk leaves out the locked bench's ``ring_regs`` case, which
   places an access a whole number of core periods after ``RUN`` and does
   not hold at 50.3 ns (design review SG-6).
