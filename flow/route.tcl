@@ -63,6 +63,10 @@ repair_antennas $route(diode) -ratio_margin $route(ratio_margin)
 check_placement -verbose
 puts "Antenna violations after repair: [check_antennas]"
 
+if {$route(trunk_alone)} {
+  route_trunk_alone
+}
+
 write_stage $route_dir 7_global_route
 
 # ----------------------------------------------------------------------------

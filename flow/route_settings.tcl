@@ -147,6 +147,12 @@ set route(sram_gate_area) 0.06
 set route(drc_report)    $route_dir/drc.rpt
 # Rounds of repair on extracted wires after detailed routing
 set route(repair_rounds) 3
+# Guides of the clk trunk nets from a global route of the trunk alone (see
+# route_trunk_alone); off in both grades as released, so a trial sets it
+# through ME_SETTINGS
+if {![info exists route(trunk_alone)]} {
+  set route(trunk_alone) 0
+}
 
 # ----------------------------------------------------------------------------
 # Fill
@@ -467,6 +473,58 @@ proc sram_lef_copy {master} {
     close $out
   }
   return $copy
+}
+
+# The clk trunk nets: the port net and the output net of every clk_trunk_*
+# cell, as the floorplan check finds them
+proc trunk_net_list {block} {
+  set nets [list [[$block findBTerm clk] getNet]]
+  foreach inst [$block getInsts] {
+    if {[string match clk_trunk_* [$inst getName]]} {
+      set output [$inst findITerm X]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend nets [$output getNet]
+      }
+    }
+  }
+  return $nets
+}
+
+# Guides for the trunk nets from a global route of the trunk alone. In the
+# full route their guides follow the congestion of the datapath block into
+# the keep-out margins that the floorplan check holds them to (trial
+# g100-tw3 on the 100 MHz base of rel-14). Every other net keeps the guides
+# of the full route: it is held as special while the trunk is routed, and
+# its guides are written back.
+proc route_trunk_alone {} {
+  global route
+  set block [ord::get_db_block]
+  set trunk [trunk_net_list $block]
+  set held {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [lsearch -exact $trunk $net] >= 0} {
+      continue
+    }
+    set guides {}
+    foreach guide [$net getGuides] {
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] \
+                        [$guide isJumper] [$guide isConnectedToTerm]]
+    }
+    lappend held $net $guides
+    $net setSpecial
+  }
+  global_route -congestion_iterations $route(iterations)
+  foreach {net guides} $held {
+    $net clearSpecial
+    $net clearGuides
+    foreach entry $guides {
+      lassign $entry layer via_layer box congested jumper to_term
+      set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
+      $guide setIsJumper $jumper
+      $guide setIsConnectedToTerm $to_term
+    }
+  }
+  puts "Trunk: [llength $trunk] nets guided by a route of the trunk alone, [expr {[llength $held] / 2}] nets kept their guides"
 }
 
 proc load_sram_antennas {} {
