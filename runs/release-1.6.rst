@@ -74,9 +74,10 @@ clones, and passed. Two own checks failed on the 100 MHz levels:
 * the floorplan check's clock trunk wires (design review CK-6): the routed
   north trunk net runs 82 um along the edge of the north read-bus strip,
   and the south head's net comes within 5 um of two spare clusters
-  (section 6). Release 1.5 and ``rel-13``'s 100 MHz base passed it; it
-  stays open, with no pending row, since two attempts were made (section
-  6), and the release went on from this routed database. Its damaged-copy
+  (section 6). Release 1.5 and ``rel-13``'s 100 MHz base passed it. It
+  stays open on this release's layout, which went on as routed; the third
+  attempt after the run, guides of a route of the trunk alone, passed the
+  check on a trial (section 6) and is in the flow as an option, off. Its damaged-copy
   run fails for the same second reason.
 
 Every other own check passed on every level.
@@ -382,10 +383,28 @@ not committed:
   setup +0.107 ns by the flow's extraction.
 
 Both show that the trunk nets follow the congestion of the datapath
-block wherever it pushes them. Routing the trunk nets before the others
-and holding their wires, or guides that keep them on their corridors,
-are the candidates left; a third attempt was not made, so no pending row
-stands for this check.
+block wherever it pushes them. The third attempt gave the trunk nets the
+guides of a global route of the trunk alone, with every other net held
+as special and keeping the guides of the full route; first in a scratch
+session from the release's global-route database (floorplan check passed,
++0.064 ns by the flow's extraction), then as the flow option
+``route(trunk_alone)`` of commit ``ee4429c``, set through a trial's
+settings file, on the route stage from the release's clock stage (trial
+``g100-tw3``)::
+
+    Trunk: 8 nets guided by a route of the trunk alone, 37877 nets kept their guides
+    [INFO DRT-0199]   Number of violations = 0.
+    Round 2 kept: setup slack 0.121, total 0.000, hold slack 0.085, pins at or over limits 0.
+    Clock trunk: 29 cells and 446 wire shapes of 8 trunk nets checked
+    Floorplan check: passed
+
+On that trial sign-off's ``slack``, ``electrical``, ``clocks`` and
+``routing`` passed (setup +0.220 ns, hold +0.083 ns); its other checks,
+the change order on it and the own checks but the floorplan check were
+not run. The option is off in both grades: release 1.6 was built without it, and
+its layouts and figures stand as recorded. The next release run of the
+100 MHz grade can take it; until then the check stays open on this
+level, with no pending row, since its cause is found.
 
 The change orders' scan-shift run failed in ``rel-14`` on both grades for
 a reason of the make includes (section 9) and was run again at commit
@@ -592,9 +611,9 @@ Each with its record. The 100 MHz grade adds the first five.
   reason, the count, beside the moved trunk cell that it looks for; it is
   listed as a miss, not changed.
 * On the 100 MHz base two routed trunk nets enter the keep-out margins
-  that the floorplan check holds them to (sections 1 and 6); the router
-  places trunk wires with the rest, so a congested datapath can move
-  them on any later layout.
+  that the floorplan check holds them to (sections 1 and 6). With
+  ``route(trunk_alone)`` off, the router places trunk wires with the rest,
+  so a congested datapath can move them on any later layout.
 * The rclk walk leaves out the locked bench's ``ring_regs`` case, which
   places an access a whole number of core periods after ``RUN`` and does
   not hold at 50.3 ns (design review SG-6).

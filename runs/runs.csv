@@ -151,4 +151,4 @@ rel-14-100,2026-12-23,9cdf230,sign-off,0.232,0.00,0.071,4037 over adjusted capac
 rel-14-100-eco,2026-12-23,9cdf230,sign-off,0.155,0.00,0.071,75 over adjusted capacity after the replay's incremental global-route repair on 74 edges,0,402789,21.34,"release 1.6 run of the change order on the 100 MHz base: SIGNOFF OPEN with 28 passed and the die-area goal open; 277 cells added and 20 moved (297); eco-check passed, the eight RING_DEPTH flops on the reserved leaf at 0.160 ns, 129 ps ahead of the register mean; power 110.59 mW; wrap +0.090 ns and datapath +0.046 ns by the flow's extraction; scan-shift repeated at 903f276 as on the 83.3 MHz change order"
 g100-tw1,2026-12-23,903f276+scratch,route,,,,,,,,"after rel-14, on a copy of the 100 MHz base's routed database: the wires of clk_trunk_north_out and clk_trunk_south_out removed and routed again incrementally; same guides and the same three trunk-wire faults of the floorplan check"
 g100-tw2,2026-12-23,903f276+scratch,route,0.107,,0.072,11429 over adjusted capacity after global-route repair on 7818 edges (capacity cut in the keep-out margins),,,,"after rel-14, the 100 MHz base's route stage again from its clock stage with 80% less global-route capacity for every net on met2 to met4 over the spare cluster boxes plus 5 um and on met3 in 5 um bands along the read-bus strips: still three trunk-wire faults (north net and pin cell net along the north strip, south head beside spare cluster 16); WNS and hold by the flow's extraction; dropped"
-g100-tw3,2026-12-23,903f276+flow,route,0.121,0.00,0.085,4037 over adjusted capacity after global-route repair on 3157 edges,0,,,"after rel-14, the 100 MHz base's route stage again from rel-14's clock stage with route(trunk_alone) set through ME_SETTINGS: the eight trunk nets take their guides from a global route of the trunk alone, every other net keeps those of the full route; detailed route 0 violations, routed repair from -0.409 to +0.121 ns in two rounds; the floorplan check passed (29 trunk cells, 446 wire shapes of 8 trunk nets); WNS and hold by the flow's extraction; the same step in a scratch session from rel-14's global-route database also passed; not in release 1.6"
+g100-tw3,2026-12-23,903f276+flow,route,0.121,0.00,0.085,4037 over adjusted capacity after global-route repair on 3157 edges,0,,,"after rel-14, the 100 MHz base's route stage again from rel-14's clock stage with route(trunk_alone) set through ME_SETTINGS: the eight trunk nets take their guides from a global route of the trunk alone, every other net keeps those of the full route; detailed route 0 violations, routed repair from -0.409 to +0.121 ns in two rounds; the floorplan check passed (29 trunk cells, 446 wire shapes of 8 trunk nets); sign-off's slack, electrical, clocks and routing passed (setup +0.220 ns, hold +0.083 ns), its other checks not run; WNS and hold by the flow's extraction; the same step in a scratch session from rel-14's global-route database also passed; not in release 1.6"

@@ -63,8 +63,9 @@ Open on the 100 MHz grade:
   count where it was (`signoff/pending`, specification section 13.4).
 * The floorplan check fails on the base: two routed clock trunk nets enter
   the 5 um margins of the north read-bus strip and of two spare clusters
-  in the congested datapath. Two attempts (rerouting the nets, less
-  capacity in the margins) left three faults each; no pending row.
+  in the congested datapath. Guides from a route of the trunk alone
+  passed it on a trial after the release; the flow has them as the option
+  `route(trunk_alone)`, off until a release run of the grade takes it.
 * Each check's damaged-copy run then fails for that second reason too;
   both are listed as misses, not changed.
 
