@@ -191,7 +191,9 @@ module me_core
   // --------------------------------------------------------------------------
   // Run state
   // --------------------------------------------------------------------------
-  assign ebreak_in_execute = ex_valid && ex_is_ebreak;
+  // While S1 of the SAD pipeline holds its read, the instruction in EX
+  // waits, whatever it is, and none of its effects take place
+  assign ebreak_in_execute = ex_valid && ex_is_ebreak && !sad_hold;
 
   // Nothing younger than an EBREAK leaves EX
   always_ff @(posedge clk) begin
@@ -396,7 +398,7 @@ module me_core
     endcase
   end
 
-  assign redirect        = run && ex_valid && (ex_is_jal || ex_is_jalr || (ex_is_branch && ex_condition));
+  assign redirect        = run && ex_valid && !sad_hold && (ex_is_jal || ex_is_jalr || (ex_is_branch && ex_condition));
   assign redirect_target = ex_is_jalr ? ex_address[10:2] : ex_target;
 
   // Address map
@@ -404,7 +406,7 @@ module me_core
   assign ex_in_mmio = ex_address[31:5] == MMIO_BASE[31:5];
 
   // Stores and the first word of me.vld on port 0
-  assign dmem0_cs   = run && ex_valid && ((ex_is_store && ex_in_dmem) || ex_is_vld);
+  assign dmem0_cs   = run && ex_valid && !sad_hold && ((ex_is_store && ex_in_dmem) || ex_is_vld);
   assign dmem0_we   = ex_is_store;
   assign dmem0_addr = ex_address[10:2];
 
@@ -426,7 +428,7 @@ module me_core
   end
 
   // Loads and the second word of me.vld on port 1
-  assign dmem1_cs   = run && ex_valid && ((ex_is_load && ex_in_dmem) || ex_is_vld);
+  assign dmem1_cs   = run && ex_valid && !sad_hold && ((ex_is_load && ex_in_dmem) || ex_is_vld);
   assign dmem1_addr = ex_is_vld ? ex_address_next : ex_address[10:2];
 
   // SAD issue, held in EX by sad_hold; sad_issue stays asserted while held
@@ -444,15 +446,15 @@ module me_core
 
   // Tracker and result FIFO
   assign ex_best_wait  = sad_busy || track_busy;
-  assign best_take     = run && ex_valid && ex_is_best && !ex_best_wait;
-  assign res_push      = run && ex_valid && ex_is_out && !res_full;
+  assign best_take     = run && ex_valid && !sad_hold && ex_is_best && !ex_best_wait;
+  assign res_push      = run && ex_valid && !sad_hold && ex_is_out && !res_full;
   assign res_push_data = ex_rs1_forward;
 
   // Stalls
   assign ex_vld_pending = (mem_valid && mem_is_vld) || (wb_valid && wb_is_vld);
 
   assign execute_stall = ex_valid && ((dmem1_cs && dmem_hold)
-                                   || (ex_is_sad && sad_hold)
+                                   || sad_hold
                                    || (ex_is_vget && ex_vld_pending)
                                    || (ex_is_best && ex_best_wait)
                                    || (ex_is_out && res_full));

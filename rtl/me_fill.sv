@@ -172,8 +172,9 @@ module me_fill (
 
   assign defer = ~head_priority & ((head_ref & ref_same) | (head_imem & imem_same) | (head_dmem & dmem_same));
 
-  // The holds follow the core's read selects and rows without a flop. The
-  // core must not derive those selects, or its port 0 select, from a hold.
+  // The holds follow the read selects and rows without a flop. The core
+  // must not derive its selects from fetch_hold or dmem_hold; ref_hold
+  // follows S1 alone, so the core's selects may follow sad_hold.
   assign ref_hold   = head_priority & head_ref & ref_same;
   assign fetch_hold = head_priority & head_imem & imem_same;
   assign dmem_hold  = head_priority & head_dmem & ~core_dmem0_cs & dmem_same;
