@@ -328,6 +328,13 @@ if {$grade_suffix eq "-100"} {
   set fp(pin_table) $project_dir/flow/pins.tcl
 }
 
+# The 100 MHz grade takes its clk trunk guides from a route of the trunk
+# alone: from the full global route its trunk wires ran into the keep-outs
+# of the north read-bus strip and of two spare clusters
+if {$grade_suffix eq "-100"} {
+  set route(trunk_alone) 1
+}
+
 # ----------------------------------------------------------------------------
 # Trial overrides
 # ----------------------------------------------------------------------------
