@@ -82,7 +82,7 @@ reason = "Four-phase request and acknowledge levels, each taken through a two-fl
 [[crossing]]
 scheme = "qualified"
 from   = ["u_regport.cap_*", "u_regs.rdata_hold*"]
-reason = "The captured request is held until the next request and is read only after req_level has crossed. The read data is held while ack_level is 1 and is taken only after it has crossed."
+reason = "The captured request is held until the next request and is read only after req_level has crossed. The read data is held while ack_level is 1 and is taken only after it has crossed, except across a core reset: a read performed at the third edge of the reset loads rdata_hold and ack_level together, the next edge clears ack_level, and an rclk edge within that one-cycle pulse makes done load reg_rdata two rclk periods later. req_level is still 1, so the core performs the read again after the release and rewrites rdata_hold; for a reset of 5 or 6 core cycles at 12.0 ns, and for other lengths at 10.0 ns, the rewrite falls within one core period of the edge that loads reg_rdata, which can then take a word in transition. The read is then in the phase that Innsbruck-ME interfaces, section 4.2, gives as after the core acts and before reg_ack rises, whose outcome is the value from before the reset, from after it, or a mix of their bits."
 
 # Scan chains
 [[inserted]]
