@@ -120,6 +120,22 @@ EARLY ?= $(SYNTH_DIR)/netlist.v
 early: $(EARLY)
 	$(SIGNOFF) --early $(EARLY) --out build/signoff/early$(GRADE_SUFFIX)
 
+# Early checks of the levels built on a base's layout, on their synthesized
+# netlists: the change order in either grade and both STATUS fixes at
+# 83.3 MHz. The synthesis targets come from eco/eco.mk and eco/metal.mk.
+.PHONY: early-eco early-metal early-eco-metal
+early-eco: eco-synth
+	signoff run signoff/$(DESIGN)$(GRADE_SUFFIX)-eco.toml --early $(ECO_BUILD)/synth/netlist.v \
+	  --out build/signoff/early$(GRADE_SUFFIX)-eco
+
+early-metal: metal-synth
+	signoff run signoff/$(DESIGN)-metal.toml --early $(METAL_BUILD)/synth/netlist.v \
+	  --out build/signoff/early-metal
+
+early-eco-metal: eco-metal-synth
+	signoff run signoff/$(DESIGN)-eco-metal.toml --early $(ECO_METAL_BUILD)/synth/netlist.v \
+	  --out build/signoff/early-eco-metal
+
 # ----------------------------------------------------------------------------
 # Program images and tests
 # ----------------------------------------------------------------------------
