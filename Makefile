@@ -243,9 +243,9 @@ signoff-base: gds equiv power-sources-update
 	exit $$status
 
 # Signal pins of a finished layout against flow/pins.tcl, the pins of the
-# 83.3 MHz base, from which the 100 MHz grade places its own so that both
-# grades fit one slot. On the 83.3 MHz base the check shows that the table
-# is current. A copy with one pin moved must fail, on that pin alone.
+# released 83.3 MHz base, from which both grades place their own so that
+# they fit one slot. A copy with one pin moved must fail, on that pin alone.
+# pin-table writes the table from the 83.3 MHz base's layout.
 PIN_DEF     ?= $(FINAL_DIR)/final.def
 PIN_BAD_PIN ?= clk
 PIN_BAD_DEF  = $(PNR_BUILD)/check/bad_pin.def

@@ -471,10 +471,10 @@ foreach {group edge} $fp(pin_edges) {
   set side [dict get {west left east right south bottom} $edge]
   set_io_pin_constraint -pin_names $fp($group) -region [format "%s:%.2f-%.2f" $side $span_0 $span_1]
 }
-# The 100 MHz grade fits the slot of the 83.3 MHz block: each signal pin
-# takes the layer and rectangle that it has there (fp(pin_table), written by
-# flow/pin_table.py from the 83.3 MHz base). The pin placer's order follows
-# the netlist, which differs between the grades.
+# Each signal pin takes the layer and rectangle of the pin table
+# (fp(pin_table), written by flow/pin_table.py from the 83.3 MHz base), so
+# that both grades and every netlist fit one slot. The pin placer's order
+# follows the netlist, so it would move pins on any change.
 if {$fp(pin_table) ne ""} {
   source $fp(pin_table)
   set block [ord::get_db_block]

@@ -322,11 +322,9 @@ if {$grade_suffix eq "-100"} {
   set scan(trade_ends) 1
 }
 
-# The 100 MHz grade places its pins where the 83.3 MHz base has them
-set fp(pin_table) ""
-if {$grade_suffix eq "-100"} {
-  set fp(pin_table) $project_dir/flow/pins.tcl
-}
+# Both grades place their pins from the table of the released 83.3 MHz
+# base, so that a change of the netlist leaves the block's slot as it is
+set fp(pin_table) $project_dir/flow/pins.tcl
 
 # The 100 MHz grade takes its clk trunk guides from a route of the trunk
 # alone: from the full global route its trunk wires ran into the keep-outs
