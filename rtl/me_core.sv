@@ -192,7 +192,8 @@ module me_core
   // Run state
   // --------------------------------------------------------------------------
   // While S1 of the SAD pipeline holds its read, the instruction in EX
-  // waits, whatever it is, and none of its effects take place
+  // waits, whatever it is. Its effects wait with it, and the fill unit
+  // keeps its data memory requests from the macro.
   assign ebreak_in_execute = ex_valid && ex_is_ebreak && !sad_hold;
 
   // Nothing younger than an EBREAK leaves EX
@@ -406,7 +407,7 @@ module me_core
   assign ex_in_mmio = ex_address[31:5] == MMIO_BASE[31:5];
 
   // Stores and the first word of me.vld on port 0
-  assign dmem0_cs   = run && ex_valid && !sad_hold && ((ex_is_store && ex_in_dmem) || ex_is_vld);
+  assign dmem0_cs   = run && ex_valid && ((ex_is_store && ex_in_dmem) || ex_is_vld);
   assign dmem0_we   = ex_is_store;
   assign dmem0_addr = ex_address[10:2];
 
@@ -428,7 +429,7 @@ module me_core
   end
 
   // Loads and the second word of me.vld on port 1
-  assign dmem1_cs   = run && ex_valid && !sad_hold && ((ex_is_load && ex_in_dmem) || ex_is_vld);
+  assign dmem1_cs   = run && ex_valid && ((ex_is_load && ex_in_dmem) || ex_is_vld);
   assign dmem1_addr = ex_is_vld ? ex_address_next : ex_address[10:2];
 
   // SAD issue, held in EX by sad_hold; sad_issue stays asserted while held

@@ -172,9 +172,8 @@ module me_fill (
 
   assign defer = ~head_priority & ((head_ref & ref_same) | (head_imem & imem_same) | (head_dmem & dmem_same));
 
-  // The holds follow the read selects and rows without a flop. The core
-  // must not derive its selects from fetch_hold or dmem_hold; ref_hold
-  // follows S1 alone, so the core's selects may follow sad_hold.
+  // The holds follow the core's read selects and rows without a flop. The
+  // core must not derive those selects, or its port 0 select, from a hold.
   assign ref_hold   = head_priority & head_ref & ref_same;
   assign fetch_hold = head_priority & head_imem & imem_same;
   assign dmem_hold  = head_priority & head_dmem & ~core_dmem0_cs & dmem_same;
@@ -189,12 +188,14 @@ module me_fill (
 
   assign imem_wr_cs = imem_write;
 
-  // Held reads do not reach the macros
+  // Held reads do not reach the macros. While ref_hold holds the S1 read
+  // the core stalls, so its data memory requests are kept from the macro,
+  // and on port 0 they still keep fill writes out.
   assign imem_read_cs = imem_rd_cs & ~fetch_hold;
-  assign dmem_read_cs = dmem1_rd_cs & ~dmem_hold;
+  assign dmem_read_cs = dmem1_rd_cs & ~dmem_hold & ~ref_hold;
 
   // Data memory port 0, the core first
-  assign dmem0_cs    = core_dmem0_cs | dmem_write;
+  assign dmem0_cs    = (core_dmem0_cs & ~ref_hold) | dmem_write;
   assign dmem0_we    = core_dmem0_cs ? core_dmem0_we : 1'b1;
   assign dmem0_addr  = core_dmem0_cs ? core_dmem0_addr : head_addr[8:0];
   assign dmem0_wdata = core_dmem0_cs ? core_dmem0_wdata : wr_data;
