@@ -920,7 +920,7 @@ module power_cases_tb;
     fetch_request     = dut.u_core.imem_cs === 1'b1;
     fetch_addr        = dut.u_core.imem_addr;
     fetch_hold_seen   = fetch_request && dut.fetch_hold === 1'b1;
-    load_request      = dut.u_core.dmem1_cs === 1'b1;
+    load_request      = dut.u_core.dmem1_cs === 1'b1 && dut.sad_hold !== 1'b1;
     load_addr         = dut.u_core.dmem1_addr;
     load_hold_seen    = load_request && dut.dmem_hold === 1'b1;
     banks_read_before = bank_read_edges;
@@ -1401,6 +1401,339 @@ module power_cases_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Test: core behind a me.sad read held by a fill write
+  // --------------------------------------------------------------------------
+  // held_sad_vld.S and held_sad_out.S send a marker twelve no-operations
+  // ahead of three me.sad on vector register 0: a clear on row X, then A
+  // and B on row R, B with commit and dy 1. One fill word into row R, bank
+  // 0 to 3, is taken at a swept number of cycles after the marker, so that
+  // its write falls before A's read, meets it, meets B's or falls after
+  // both. A read that meets the write returns the old row, so the best word
+  // is that of A and B both reading the new row, of A the old and B the
+  // new, or of both the old, and it changes with the placement in that
+  // order, A old and B new at exactly one placement. Only that write holds
+  // B's read, so the core stalls once there, whatever instruction is in
+  // EX. In held_sad_vld.S the me.vld right behind B rewrites quarters 0
+  // and 1 of vector register 0, and B must compare the register as loaded.
+  // In held_sad_out.S a me.out of x0 stands in its place, and its word
+  // leaves one cycle later with the stall.
+  localparam int        HELD_ROW_X    = 17;
+  localparam int        HELD_ROW_R    = 42;
+  localparam bit [31:0] HELD_MARKER   = 32'h4D33_A5C3;
+  localparam int        HELD_VLD_WORD = 64;
+  localparam int        HELD_FIRST    = 7;
+  localparam int        HELD_LAST     = 19;
+  localparam int        HELD_AROUND   = 4;
+  localparam int        HELD_TRIES    = 64;
+
+  // The me.out after B in held_sad_out.S is the sixteenth instruction
+  // after the marker's me.out, past twelve no-operations and three me.sad,
+  // each issued in one cycle
+  localparam int        HELD_NOPS = 12;
+  localparam int        HELD_GAP  = HELD_NOPS + 3 + 1;
+
+  typedef enum int {
+    HELD_BOTH_NEW,
+    HELD_A_OLD,
+    HELD_BOTH_OLD,
+    HELD_UNDECIDED
+  } held_outcome_t;
+
+  typedef bit [31:0] held_row_t [8];
+  typedef bit [31:0] held_vector_t [4];
+
+  localparam string HELD_OUTCOME_NAMES [4] = '{"A and B new", "A old and B new", "A and B old", "none"};
+  localparam string HELD_FORM_NAMES [2]    = '{"me.vld", "me.out"};
+  localparam string HELD_PROGRAMS [2]      = '{"tests/cases/held_sad_vld.hex", "tests/cases/held_sad_out.hex"};
+
+  // Cycles in which S1 holds its read, seen inside the design only
+  int held_sad_cycles;
+
+`ifndef PORTS_ONLY
+  always @(posedge clk) begin
+    if (dut.sad_hold === 1'b1) held_sad_cycles++;
+  end
+`endif
+
+  // Lane sums of a row read at offset 0 against a vector register
+  // (specification section 5)
+  function automatic lane_sums_t held_row_sums(held_row_t row, held_vector_t vector);
+    lane_sums_t sums;
+    bit [7:0]   current;
+    bit [7:0]   candidate;
+    for (int lane = 0; lane < me_pkg::LANES; lane++) begin
+      sums[lane] = '0;
+      for (int pixel = 0; pixel < 16; pixel++) begin
+        current    = vector[pixel / 4][8 * (pixel % 4) +: 8];
+        candidate  = row[(lane + pixel) / 4][8 * ((lane + pixel) % 4) +: 8];
+        sums[lane] += (current > candidate) ? current - candidate : candidate - current;
+      end
+    end
+    return sums;
+  endfunction
+
+  // Best word after the clear on row X and A, then B's commit (section 6.1)
+  function automatic bit [31:0] held_best_word(held_row_t row_x, held_row_t row_a, held_row_t row_b,
+                                               held_vector_t vector, held_vector_t vector_b);
+    lane_sums_t sums_x;
+    lane_sums_t sums_a;
+    lane_sums_t sums_b;
+    bit [15:0]  total;
+    bit [15:0]  lowest;
+    int         lowest_lane;
+    sums_x = held_row_sums(row_x, vector);
+    sums_a = held_row_sums(row_a, vector);
+    sums_b = held_row_sums(row_b, vector_b);
+    lowest      = 16'hFFFF;
+    lowest_lane = 0;
+    for (int lane = 0; lane < me_pkg::LANES; lane++) begin
+      total = sums_x[lane] + sums_a[lane] + sums_b[lane];
+      if (total < lowest) begin
+        lowest      = total;
+        lowest_lane = lane;
+      end
+    end
+    return {lowest, 8'd1, 8'(lowest_lane - 8)};
+  endfunction
+
+  // Words of the three outcomes, and the words of B against the rewritten
+  // register, which none may share
+  function automatic bit held_words(held_row_t row_x, held_row_t row_old, held_row_t row_new,
+                                    held_vector_t vector, held_vector_t rewritten,
+                                    output bit [31:0] allowed [3], output bit [31:0] wrong [3]);
+    allowed[HELD_BOTH_NEW] = held_best_word(row_x, row_new, row_new, vector, vector);
+    allowed[HELD_A_OLD]    = held_best_word(row_x, row_old, row_new, vector, vector);
+    allowed[HELD_BOTH_OLD] = held_best_word(row_x, row_old, row_old, vector, vector);
+    wrong[HELD_BOTH_NEW]   = held_best_word(row_x, row_new, row_new, vector, rewritten);
+    wrong[HELD_A_OLD]      = held_best_word(row_x, row_old, row_new, vector, rewritten);
+    wrong[HELD_BOTH_OLD]   = held_best_word(row_x, row_old, row_old, vector, rewritten);
+    for (int first = 0; first < 3; first++) begin
+      for (int second = 0; second < 3; second++) begin
+        if (first != second && allowed[first] == allowed[second]) return 1'b0;
+        if (allowed[first] == wrong[second]) return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // One run of a program with row R as loaded and the fill word taken
+  // delay cycles after the marker. The result words are left in
+  // result_words and result_times.
+  task automatic held_run(held_row_t row_old, int bank, bit [31:0] new_word, int delay, string what);
+    real target;
+    int  taken;
+
+    foreach (row_old[index]) queue_fill(reference_address(HELD_ROW_R, index), row_old[index]);
+    fill_drain();
+    result_words.delete();
+    result_times.delete();
+    held_sad_cycles = 0;
+    reg_set(REG_CTRL, 1);
+    wait_results(1, 1'b1, {what, ", marker"});
+    if (result_words.size() == 0) return;
+
+    // Queued just after the falling edge before the one at which the
+    // driver offers it, and taken at the rising edge after that
+    target = result_times[0] + (real'(delay) - 1.5) * clk_period;
+    while ($realtime < target - clk_period / 4.0) @(negedge clk);
+    if ($realtime > target + clk_period / 4.0) begin
+      fail($sformatf("%s: the bench saw the marker too late to place the fill word", what));
+    end
+    #1;
+    queue_fill(reference_address(HELD_ROW_R, bank), new_word);
+    @(posedge clk);
+    @(posedge clk);
+    #1;
+    taken = $rtoi(($realtime - 1.0 - result_times[0]) / clk_period + 0.5);
+    checks++;
+    if (!(sampled_valid && sampled_ready) || taken != delay) begin
+      fail($sformatf("%s: fill word not taken %0d cycles after the marker", what, delay));
+    end
+
+    wait_halted(2000, what);
+    repeat (10) @(negedge clk);
+  endtask
+
+  task automatic test_held_sad();
+    held_row_t     row_x;
+    held_row_t     row_old;
+    held_row_t     row_new;
+    held_vector_t  vector;
+    held_vector_t  rewritten;
+    bit [31:0]     new_words [4];
+    bit [31:0]     allowed [4][3];
+    bit [31:0]     wrong [4][3];
+    held_outcome_t outcomes [2][4][HELD_FIRST:HELD_LAST];
+    int            collision [2][4];
+    int            words;
+    int            expected_gap;
+    bit            found;
+    bit            shaped;
+    bit [31:0]     best;
+    string         what;
+    string         expected_list;
+    string         seen_as;
+
+    start_bench();
+    port_watch         = 1'b1;
+    fill_latency_limit = 3;
+
+    // Vector registers 0 to 15 from data words 0 to 63, the me.vld's
+    // quarters from words 64 and 65, rows X and R in all eight banks
+    for (int index = 0; index < 64; index++) begin
+      block_words[index] = random_word();
+      queue_fill(12'h800 + 12'(index), block_words[index]);
+    end
+    foreach (vector[quarter]) vector[quarter] = block_words[quarter];
+    rewritten = vector;
+    for (int quarter = 0; quarter < 2; quarter++) begin
+      do rewritten[quarter] = random_word(); while (rewritten[quarter] == vector[quarter]);
+      queue_fill(12'h800 + 12'(HELD_VLD_WORD + quarter), rewritten[quarter]);
+    end
+    for (int bank = 0; bank < 8; bank++) begin
+      row_x[bank]   = random_word();
+      row_old[bank] = random_word();
+      queue_fill(reference_address(HELD_ROW_X, bank), row_x[bank]);
+      queue_fill(reference_address(HELD_ROW_R, bank), row_old[bank]);
+    end
+    fill_drain();
+
+    // One new word a bank, drawn until the outcomes' words tell them apart
+    for (int bank = 0; bank < 4; bank++) begin
+      found = 1'b0;
+      for (int attempt = 0; attempt < HELD_TRIES && !found; attempt++) begin
+        row_new         = row_old;
+        row_new[bank]   = random_word();
+        new_words[bank] = row_new[bank];
+        found = row_new[bank] != row_old[bank]
+                && held_words(row_x, row_old, row_new, vector, rewritten, allowed[bank], wrong[bank]);
+      end
+      if (!found) fail($sformatf("no word for bank %0d of row %0d within %0d tries tells the outcomes apart",
+                                 bank, HELD_ROW_R, HELD_TRIES));
+    end
+
+    reg_set(REG_PARAM0, HELD_ROW_X);
+    reg_set(REG_PARAM1, HELD_ROW_R);
+
+    for (int form = 0; form < 2; form++) begin
+      load_program(HELD_PROGRAMS[form]);
+      words = (form == 0) ? 3 : 4;
+      for (int bank = 0; bank < 4; bank++) begin
+        expected_list = $sformatf("0x%08h (%s), 0x%08h (%s) or 0x%08h (%s)",
+                                  allowed[bank][0], HELD_OUTCOME_NAMES[0], allowed[bank][1], HELD_OUTCOME_NAMES[1],
+                                  allowed[bank][2], HELD_OUTCOME_NAMES[2]);
+        for (int delay = HELD_FIRST; delay <= HELD_LAST; delay++) begin
+          what = $sformatf("%s form, fill word to bank %0d of row %0d taken %0d cycles after the marker",
+                           HELD_FORM_NAMES[form], bank, HELD_ROW_R, delay);
+          held_run(row_old, bank, new_words[bank], delay, what);
+
+          // Best word
+          outcomes[form][bank][delay] = HELD_UNDECIDED;
+          check_word({what, ", result word count"}, 32'(result_words.size()), 32'(words));
+          if (result_words.size() != words) continue;
+          check_word({what, ", marker"}, result_words[0], HELD_MARKER);
+          best = result_words[words - 1];
+          for (int outcome = 0; outcome < 3; outcome++) begin
+            if (best == allowed[bank][outcome]) outcomes[form][bank][delay] = held_outcome_t'(outcome);
+          end
+          checks++;
+          if (outcomes[form][bank][delay] == HELD_UNDECIDED) begin
+            seen_as = "";
+            for (int outcome = 0; outcome < 3; outcome++) begin
+              if (best == wrong[bank][outcome]) begin
+                seen_as = {seen_as, seen_as == "" ? " (" : ", or ", HELD_OUTCOME_NAMES[outcome]};
+              end
+            end
+            if (seen_as != "") seen_as = {seen_as, ", with B against vector register 0 as the me.vld rewrote it)"};
+            fail($sformatf("%s: best word 0x%08h%s, expected %s", what, best, seen_as, expected_list));
+            continue;
+          end
+
+          // Cycles from the marker to the first word after B, one more
+          // for the me.vld before it in its form and one more for the stall
+          check_word({what, ", word after B"}, result_words[1], 32'h0);
+          expected_gap = HELD_GAP + ((form == 0) ? 1 : 0)
+                         + ((outcomes[form][bank][delay] == HELD_A_OLD) ? 1 : 0);
+          check_gap($sformatf("%s, marker to the word after %s (%s)", what, form == 0 ? "the me.vld" : "B",
+                              HELD_OUTCOME_NAMES[outcomes[form][bank][delay]]), marker_gap(0), expected_gap);
+          if (form == 1) begin
+            check_word({what, ", second word after B"}, result_words[2], 32'h0);
+            check_gap({what, ", between the two words after B"}, marker_gap(1), 1);
+          end
+`ifndef PORTS_ONLY
+          check_word({what, ", cycles with the S1 read held"}, 32'(held_sad_cycles),
+                     (outcomes[form][bank][delay] == HELD_A_OLD) ? 1 : 0);
+`endif
+        end
+
+        // Both new before one placement, A old and B new at it, both old
+        // after it, with HELD_AROUND placements or more on each side
+        collision[form][bank] = -1;
+        shaped = 1'b1;
+        for (int delay = HELD_FIRST; delay <= HELD_LAST; delay++) begin
+          if (outcomes[form][bank][delay] == HELD_A_OLD) begin
+            if (collision[form][bank] >= 0) shaped = 1'b0;
+            collision[form][bank] = delay;
+          end
+        end
+        for (int delay = HELD_FIRST; delay <= HELD_LAST; delay++) begin
+          if (collision[form][bank] < 0
+              || outcomes[form][bank][delay] != (delay < collision[form][bank] ? HELD_BOTH_NEW
+                                                 : delay == collision[form][bank] ? HELD_A_OLD : HELD_BOTH_OLD)) begin
+            shaped = 1'b0;
+          end
+        end
+        checks++;
+        if (!shaped) begin
+          fail($sformatf("%s form, bank %0d: outcomes by placement %s, %s", HELD_FORM_NAMES[form], bank,
+                         held_sequence(outcomes[form][bank]),
+                         "not A and B new, then A old and B new once, then A and B old"));
+        end else if (collision[form][bank] - HELD_FIRST < HELD_AROUND
+                     || HELD_LAST - collision[form][bank] < HELD_AROUND) begin
+          fail($sformatf("%s form, bank %0d: the write meets A's read %0d cycles after the marker, %s %0d",
+                         HELD_FORM_NAMES[form], bank, collision[form][bank],
+                         "placements before or after it fewer than", HELD_AROUND));
+        end
+        $display("%s form, bank %0d: outcomes from %0d to %0d cycles after the marker %s",
+                 HELD_FORM_NAMES[form], bank, HELD_FIRST, HELD_LAST, held_sequence(outcomes[form][bank]));
+      end
+    end
+
+    // The write meets A's read at one placement, the same in both forms
+    for (int bank = 0; bank < 4; bank++) begin
+      checks++;
+      if (collision[0][bank] != collision[0][0] || collision[1][bank] != collision[0][0]) begin
+        fail($sformatf("bank %0d: the write meets A's read at %s in the me.vld form and at %s in %s %s", bank,
+                       held_placement(collision[0][bank]), held_placement(collision[1][bank]),
+                       "the me.out form, for bank 0 in the me.vld form at", held_placement(collision[0][0])));
+      end
+    end
+    $display("held me.sad placements %0d, the fill write meets A's read at %s",
+             2 * 4 * (HELD_LAST - HELD_FIRST + 1), held_placement(collision[0][0]));
+  endtask
+
+  function automatic string held_placement(int delay);
+    if (delay < 0) return "no placement";
+    return $sformatf("%0d cycles after the marker", delay);
+  endfunction
+
+  // Outcomes of a sweep as one letter a placement: n both new, a A old and
+  // B new, o both old, x none
+  function automatic string held_sequence(held_outcome_t outcomes [HELD_FIRST:HELD_LAST]);
+    string letters;
+    letters = "";
+    for (int delay = HELD_FIRST; delay <= HELD_LAST; delay++) begin
+      case (outcomes[delay])
+        HELD_BOTH_NEW: letters = {letters, "n"};
+        HELD_A_OLD:    letters = {letters, "a"};
+        HELD_BOTH_OLD: letters = {letters, "o"};
+        default:       letters = {letters, "x"};
+      endcase
+    end
+    return letters;
+  endfunction
+
+  // --------------------------------------------------------------------------
   // Run
   // --------------------------------------------------------------------------
   initial watchdog(3000);
@@ -1441,6 +1774,7 @@ module power_cases_tb;
       "held_read": test_held_read();
       "reg_walk": test_reg_walk();
       "fill_stalls": test_fill_stalls();
+      "held_sad": test_held_sad();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
 
