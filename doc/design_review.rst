@@ -310,8 +310,8 @@ PR-4   minor     Section 11.3 gives the read ports 5.3 mW from the  Section 11.3
                  workload's 66.9% and calls 3.8 mW the saving of    in sustained search beside 5.3 mW for the       of release 1.3
                  the seven-bank read alone in a search. In          workload, and 1.3 mW (1.1 over the workload)
                  back-to-back searches each bank is read in 7/8 of  for the seven-bank read
-                 the 544 row reads of a 678-cycle search (70.2% of
-                 cycles), so the read ports save 12.8 x 0.298 =
+                 the 544 row reads of a 677-cycle search (70.3% of
+                 cycles), so the read ports save 12.8 x 0.297 =
                  3.8 mW in all, not 5, and the seven-bank read
                  alone 1.3 mW
 PR-5   minor     The change order's area stands among the lanes,    The eight RING_DEPTH flops and every spare      ``make eco-check``, which reports each new

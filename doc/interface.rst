@@ -181,6 +181,8 @@ Offset  Name        Access  Reset  Fields
                                    ignores writes
 ======  ==========  ======  =====  =========================================================
 
+Bits that no field names read 0 and ignore writes.
+
 The program reads the same registers with loads at byte address
 ``0x1000 + offset``. It cannot write them.
 
@@ -336,6 +338,12 @@ address or resource.
 +----------------------------------------------+--------------------------------------------------------------+
 | ``me.vget`` after ``me.vld`` of its register | ``me.vget`` waits for the write                              |
 +----------------------------------------------+--------------------------------------------------------------+
+| ``me.sad`` after ``me.vld`` of its vector    | the ``me.sad`` uses the new value                            |
+| register                                     |                                                              |
++----------------------------------------------+--------------------------------------------------------------+
+| ``me.vld`` after ``me.sad`` of its vector    | the ``me.sad`` uses the old value, also when its row read    |
+| register                                     | waits (specification section 3.1)                            |
++----------------------------------------------+--------------------------------------------------------------+
 | ``me.out`` with the result FIFO full         | the core stalls until a word leaves                          |
 +----------------------------------------------+--------------------------------------------------------------+
 | ``me.best`` with SAD operations in flight    | the core stalls until the pipeline and tracker are empty     |
@@ -369,6 +377,9 @@ Edge        At the ports and memories
             is active and the fill buffer and the result FIFO are empty.
 5 and on    no access and no transfer while ``rst_n`` stays low.
 ==========  ===========================================================================
+
+At power-up the flops start unknown, so ``fill_ready`` and ``res_valid`` are
+known only from edge 3, and the DMA and mode decision ignore them until then.
 
 Memory contents and the vector register file are never changed by the reset
 itself. Words in the fill buffer at edge 4 are lost. The port gives no

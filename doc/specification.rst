@@ -196,8 +196,8 @@ different ports. The outcome is fixed:
   read of the same row in that cycle is not performed and waits one cycle.
   The reader stalls for that cycle.
 * A core store or ``me.vld`` on data memory port 0 wins over a fill write,
-  which waits in the fill buffer. A deferred write keeps its priority until
-  it is performed.
+  also a deferred one, which waits in the fill buffer. A read of its word
+  meanwhile returns the old word.
 
 Reads assert their chip select only when they read, and a halted pipeline
 does not read. A read that a deferred write holds is dropped in that cycle
@@ -223,11 +223,14 @@ instruction costs one cycle. The register file has 31 registers and x0 reads
 FENCE, ECALL and unknown opcodes execute as no-operations. Of funct7 only
 bit 5 is decoded, where it selects SUB and SRA, so other funct7 values of an
 RV32I opcode execute as the base operation. The reference model rejects such
-programs rather than follow them. EBREAK halts the
+programs rather than follow them. Encodings that RV32I reserves must not be
+used; their effect is undefined. EBREAK halts the
 core once all older instructions have completed, clears CTRL.RUN and sets
 STATUS.HALTED. Loads and stores ignore the address bits below their access
 size, and fetch ignores bits 1:0 of the program counter. The program counter
-wraps within the 2 KB instruction memory.
+wraps within the 2 KB instruction memory. A jump target's bits 1:0 are
+dropped, so the program counter, AUIPC and links see them as 0. A jump at
+0x7FC links 0x800.
 
 4.2 Address map
 ---------------
@@ -235,13 +238,13 @@ wraps within the 2 KB instruction memory.
 The core addresses the data memory and the register block as listed below.
 The instruction memory cannot be read or written by the core.
 
-======================  ==================================  ==============================
+======================  ==================================  ================================
 Byte address            Target                              Access
-======================  ==================================  ==============================
+======================  ==================================  ================================
 0x0000 to 0x07FF        data memory, word ``addr[10:2]``    load and store, any size
-0x1000 to 0x101F        register block, word ``addr[4:2]``  load only; stores ignored
+0x1000 to 0x101F        register block, word ``addr[4:2]``  load of any size; stores ignored
 other                   none                                loads return 0, stores ignored
-======================  ==================================  ==============================
+======================  ==================================  ================================
 
 4.3 Start and halt
 ------------------
@@ -249,9 +252,10 @@ other                   none                                loads return 0, stor
 While CTRL.RUN is 0 the core is held with its pipeline, the SAD pipeline and
 the tracker empty, the program counter at 0 and the best cost at 0xFFFF. A
 write of 1 to RUN starts the program at address 0 with these cleared, so a
-search aborted by clearing RUN leaves nothing behind. Clearing RUN halts the
-core at once. Instructions that have not reached WB are discarded, and a
-store in EX in that cycle is not written.
+search aborted by clearing RUN leaves nothing behind. The lanes'
+accumulators are kept, so a search begins with a ``me.sad`` that sets clear.
+Clearing RUN halts the core at once. Instructions that have not reached WB
+are discarded, and a store in EX in that cycle is not written.
 
 5 Custom operations
 ===================
@@ -270,14 +274,18 @@ me.best     011     [11:7] rd
 me.out      100     [19:15] rs1
 ==========  ======  ==================================================================
 
+Other funct3 values execute as no-operations.
+
 **me.sad** reads reference row ``(rs1 + row) mod 256`` and compares it with
 vector register ``row``. Lane ``l`` (0 to 9) takes the sixteen pixels that
 start at pixel ``offset + l`` of the reference row and the sixteen pixels of
 the vector register, and adds their absolute differences to its accumulator.
-With ``clear`` set the accumulator is loaded instead. With ``commit`` set,
-each lane's accumulated sum after this row enters the tracker as the cost of
-vector ``dx = offset - 8 + l``, ``dy = rs2`` (signed, -8 to 8). The offset
-must lie in 0 to 7. ``me.sad`` writes no register and issues every cycle.
+With ``clear`` set the accumulator is loaded instead. Beyond sixteen rows
+without clear the sum wraps modulo 65,536. With ``commit`` set, each lane's
+accumulated sum after this row enters the tracker as the cost of vector
+``dx = offset - 8 + l``, ``dy = rs2`` (signed, -8 to 8). ``rs2`` must lie
+in -8 to 8. The offset must lie in 0 to 7. ``me.sad`` writes no register
+and issues every cycle.
 
 **me.vld** reads data memory words ``w = (rs1 + imm)[10:2]`` on port 0 and
 ``(w + 1) mod 512`` on port 1 in one cycle, and writes them into quarters
@@ -337,7 +345,7 @@ lower sum replaces the best cost and vector. An equal sum does not, so the
 earliest candidate in search order (``dy``, then ``dx``) is kept. The largest
 possible SAD is 16 x 16 x 255 = 65,280, so the restored cost 0xFFFF is
 replaced by the first commit. Commits are at least sixteen cycles apart in
-the search program, and the tracker needs two.
+the search program. The tracker takes a commit in every cycle.
 
 7 Throughput
 ============
@@ -368,8 +376,19 @@ block is derived below.
 With eight lanes the program takes three passes at offsets 0, 8 and 9 (about
 950 cycles), and with six lanes three at offsets 0, 6 and 11. The search
 program selects the passes from ``LANES``. The limit is 1,100 cycles between
-consecutive result words. The testbench measures it on a stream of at least
-eight blocks while the fill port loads the next window and block.
+consecutive result words.
+
+With every window and block loaded and PARAM0 raised before the program asks
+for it, and ``res_ready`` held at 1, the delivered program
+(``sw/search.hex``) takes 677 cycles between consecutive result words with
+PARAM1 set and 676 with PARAM1 at 0, which saves one branch per block
+(section 5 of Innsbruck-ME interfaces). Simulation gives these figures in
+every revision at 12.0 and 10.0 ns. The testbench checks the limit on the
+longest interval of its ``workload`` run, twelve blocks while the fill port
+loads the next window and block, with ``res_ready`` low in about a tenth of
+the cycles. Its blocks arrive in time, but the interval also counts any
+cycle in which a word waits on the result port, and it reads 678 at 12.0 ns
+and 677 at 10.0 ns.
 
 8 Change order
 ==============
@@ -407,10 +426,12 @@ In ring mode the search program keeps its window base below the depth by
 subtracting the depth in software at each vertical step, and the fetch DMA
 writes only rows that the running search does not read. The testbench's
 ring-mode workload (twelve blocks at a depth of 60, with the next sixteen
-rows streamed during each search) measures 747 cycles between result words
-against 678 in the base revision, within the limit of 1,100. At the
-smallest legal depth, 32, the next block's sixteen rows can load only after
-``me.best``, and twelve more blocks measure 906 cycles.
+rows streamed during each search) gives a longest interval of 747 cycles
+between result words, one of them a cycle in which a word waits on the
+result port, against 677 in the base revision (section 7). The limit of
+1,100 is met. At the smallest legal depth, 32, the next block's sixteen rows
+can load only after ``me.best``, and the longest interval of twelve more
+blocks, 906 cycles, includes the program's wait for them.
 
 8.1 STATUS fix
 --------------
@@ -809,7 +830,7 @@ buffer, where recirculating multiplexers were removed.
 The read-port figure counts the whole workload, in which a read port is
 selected in 66.9% of cycles. Banks 1 to 6 hold pixels at every offset, so
 only banks 0 and 7 are read less often (33.4% of cycles). In sustained
-search (544 row reads in 678 cycles) the read ports save about 3.8 mW, 1.3
+search (544 row reads in 677 cycles) the read ports save about 3.8 mW, 1.3
 mW of it from the seven-bank read. The target is at most 118.0 mW of
 workload power at the typical corner, 12.5% below release 1.2, on every
 revision.
@@ -1232,18 +1253,20 @@ The cycle counts of section 7 hold at both grades. They would change only
 if the grade's RTL added a pipeline stage. The grade closed in layout with
 no RTL change, so no cycle is added; a later change that adds one is
 entered here with its cost. The SAD pipeline cannot take one (section 6). The limit stays 1,100 cycles
-between result words, measured by the bench. The table below gives the
-cycles of one block and its search time at both grades, the cycles times
-the period.
+between result words. The table below gives the cycles of one block and
+its search time at both grades, the cycles times the period. The rows of
+every revision have each block loaded in time (section 7), and those of
+the change order are the longest intervals of section 8.
 
 ====================================  ==========  ===========  ===========
 Search                                Cycles      At 83.3      At 100
                                                   MHz (us)     MHz (us)
 ====================================  ==========  ===========  ===========
 Derived in section 7                  about 681   about 8.17   about 6.81
-Base, bench ``workload``              678         8.14         6.78
-Change order, ring depth 60           747         8.96         7.47
-Change order, ring depth 32           906         10.87        9.06
+Every revision, PARAM1 set            677         8.12         6.77
+Every revision, PARAM1 at 0           676         8.11         6.76
+Change order, depth 60, longest       747         8.96         7.47
+Change order, depth 32, longest       906         10.87        9.06
 Limit                                 1,100       13.20        11.00
 ====================================  ==========  ===========  ===========
 
@@ -1346,7 +1369,7 @@ Port-register skew, ss                 within 200 ps       158.5 / 159.3 ps
 Mean register insertion, ss            at most 3.5 ns      3.18 / 3.18 ns
 ``clk`` buffers and inverters          at most 1,000       1,208 / 1,208
 Workload power, typical                about 110.1 mW      110.35 / 110.59 mW
-Cycles of one block                    678                 677 / 677
+Cycles of one block, PARAM1 set        677                 677 / 677
 =====================================  ==================  ==================
 
 Every path class met its budget with no RTL change (section 13.3). The

@@ -35,7 +35,7 @@ figure.
 | Port-register skew, ss | 2.00% of the period | 1.33% | 1.24% | 1.33% | 1.24% | 1.59% | 1.59% | met |
 | `clk` tree: mean insertion at ss, buffers | 3.5 ns, 1,000 | 3.03 ns, 970 | 3.04 ns, 970 | as B | as C | 3.18 ns, 1,208 | 3.18 ns, 1,208 | open (B100, C100) |
 | Workload power, typical corner | at most 118.0 mW | 100.72 mW | 100.88 | 100.72 | 100.88 | 110.35 | 110.59 | met |
-| Search of one block | at most 1,100 cycles | 678 | 678; 906 at depth 32 | 678 | as C | 677 | 677; 906 at depth 32 | met |
+| Search of one block, PARAM1 set / 0 | at most 1,100 cycles | 677 / 676 | 677 / 676; 906 at depth 32 | as B | as C | as B | as C | met |
 | IR drop, DRC, LVS, antennas | 3%, clean | 0.27%, clean | 0.27%, clean | as B | as C | 0.32%, clean | 0.32%, clean | met |
 | Change order: cells added or moved | at most 400 | | 265 | | | | 297 | met |
 | STATUS fix: metal only | no cell changed | | | 0 changed | 0 changed | | | met |
@@ -44,7 +44,14 @@ figure.
 | Own tests and checks | all pass | all pass | all pass | all pass | all pass | clock tree and trunk wires fail | clock tree fails | open (B100, C100) |
 
 Power rests on typical-only SRAM views and is an estimate. Every figure
-is sign-off's except the reset, skew and tree rows, which are own checks.
+is sign-off's except the reset, skew and tree rows, which are own checks,
+and the search row. That row gives the cycles between result words of
+`sw/search.hex` in simulation, with every block loaded in time and
+`res_ready` at 1. Sign-off's `bench_search_cycles` is the longest interval
+of the testbench's workload, which also counts a cycle in which a word
+waits on the result port (678 at 12.0 ns, 677 at 10.0 ns). At depth 32
+the next block's rows load only after `me.best`, and the longest interval
+there, 906, includes the wait for them.
 
 ## Status
 
