@@ -1517,9 +1517,11 @@ module power_cases_tb;
   endfunction
 
   // One run of a program with row R as loaded and the fill word taken
-  // delay cycles after the marker. The result words are left in
-  // result_words and result_times.
-  task automatic held_run(held_row_t row_old, int bank, bit [31:0] new_word, int delay, string what);
+  // delay cycles after the marker. With spare_row set, a random word into
+  // bank 7 of that row follows it in the next cycle. The result words are
+  // left in result_words and result_times.
+  task automatic held_run(held_row_t row_old, int bank, bit [31:0] new_word, int delay, string what,
+                          int spare_row = -1);
     real target;
     int  taken;
 
@@ -1541,6 +1543,7 @@ module power_cases_tb;
     end
     #1;
     queue_fill(reference_address(HELD_ROW_R, bank), new_word);
+    if (spare_row >= 0) queue_fill(reference_address(spare_row, 7), random_word());
     @(posedge clk);
     @(posedge clk);
     #1;
@@ -1548,6 +1551,14 @@ module power_cases_tb;
     checks++;
     if (!(sampled_valid && sampled_ready) || taken != delay) begin
       fail($sformatf("%s: fill word not taken %0d cycles after the marker", what, delay));
+    end
+    if (spare_row >= 0) begin
+      @(posedge clk);
+      #1;
+      checks++;
+      if (!(sampled_valid && sampled_ready)) begin
+        fail($sformatf("%s: word into row %0d not taken right after the fill word", what, spare_row));
+      end
     end
 
     wait_halted(2000, what);
@@ -1734,6 +1745,428 @@ module power_cases_tb;
   endfunction
 
   // --------------------------------------------------------------------------
+  // Test: each kind of instruction behind a held me.sad read
+  // --------------------------------------------------------------------------
+  // held_sad_effects.S runs the three me.sad of held_sad_vld.S and puts, by
+  // form, a taken branch, a jal, a store, a load, a me.vld, a me.out, a
+  // me.best or an EBREAK right behind B. The fill word into row R is swept
+  // as in held_sad, and a word into a row that no me.sad reads follows it
+  // in the next cycle. A deferred write keeps both in the buffer for one
+  // cycle, which the port shows as fill_ready at 0, so the first placement
+  // with a deferral is the one at which the write meets A's read and holds
+  // B's. The forms with a best word must show A old and B new there. The
+  // instruction behind B must take effect once, in program order and one
+  // cycle later at that placement.
+  localparam string     EFFECT_PROGRAM    = "tests/cases/held_sad_effects.hex";
+  localparam int        EFFECT_FORMS      = 8;
+  localparam int        EFFECT_SPARE_ROW  = 100;
+  localparam int        EFFECT_LOAD_WORD  = 66;
+  localparam bit [8:0]  EFFECT_STORE_WORD = 9'd300;
+  localparam bit [31:0] EFFECT_TARGET     = 32'h7A26_E71C;
+  localparam bit [31:0] EFFECT_OUT_WORD   = 32'h0C7E_5A11;
+  localparam bit [31:0] EFFECT_STORE_NEW  = 32'h51A7_E2D4;
+
+  typedef enum int {
+    EFFECT_BRANCH,
+    EFFECT_JAL,
+    EFFECT_STORE,
+    EFFECT_LOAD,
+    EFFECT_VLD,
+    EFFECT_OUT,
+    EFFECT_BEST,
+    EFFECT_EBREAK
+  } effect_form_t;
+
+  localparam string EFFECT_NAMES [EFFECT_FORMS] = '{"taken branch", "jal", "store", "load", "me.vld", "me.out",
+                                                    "me.best", "EBREAK"};
+
+  // Cycles from the marker to the first word after B without a stall. The
+  // instruction behind B issues 16 cycles after the marker. A taken branch
+  // or jump costs two cycles, a load its use one, a me.vget waits for the
+  // me.vld's write, and a me.best waits until B has left the tracker.
+  localparam int EFFECT_GAPS [EFFECT_FORMS] = '{19, 19, 19, 18, 20, 16, 25, 0};
+
+  // Signals counted inside the design, and the cycles in which each must
+  // fire for the instruction behind B, by form
+  typedef enum int {
+    COUNT_REDIRECT,
+    COUNT_PUSH,
+    COUNT_TAKE,
+    COUNT_EBREAK,
+    COUNT_PORT0,
+    COUNT_PORT1
+  } effect_count_t;
+
+  localparam int    EFFECT_SIGNALS = 6;
+  localparam string EFFECT_SIGNAL_NAMES [EFFECT_SIGNALS] = '{"redirect", "res_push", "best_take", "ebreak_in_execute",
+                                                            "data memory port 0 select",
+                                                            "data memory port 1 select"};
+
+  localparam int EFFECT_EXPECTED [EFFECT_FORMS][EFFECT_SIGNALS] = '{
+    '{1, 0, 0, 0, 0, 0},
+    '{1, 0, 0, 0, 0, 0},
+    '{0, 0, 0, 0, 1, 0},
+    '{0, 0, 0, 0, 0, 1},
+    '{0, 0, 0, 0, 1, 1},
+    '{0, 1, 0, 0, 0, 0},
+    '{0, 0, 1, 0, 0, 0},
+    '{0, 0, 0, 1, 0, 0}
+  };
+
+  // Window from the cycle after B's issue until the instruction behind it
+  // leaves EX
+  effect_form_t effect_form;
+  int           effect_counts [EFFECT_SIGNALS];
+  int           effect_issues;
+  bit           effect_open;
+  bit           effect_window;
+  int           effect_cycles;
+  int           effect_held;
+  int           effect_reads;
+  bit           effect_first_held;
+  bit           effect_first_kind;
+  bit           effect_port0_write;
+  bit [8:0]     effect_port0_addr;
+  bit [31:0]    effect_port0_data;
+  bit [8:0]     effect_port1_addr;
+
+  function automatic void effect_reset(effect_form_t form);
+    effect_form = form;
+    foreach (effect_counts[index]) effect_counts[index] = 0;
+    effect_issues      = 0;
+    effect_open        = 1'b0;
+    effect_window      = 1'b0;
+    effect_cycles      = 0;
+    effect_held        = 0;
+    effect_reads       = 0;
+    effect_first_held  = 1'b0;
+    effect_first_kind  = 1'b0;
+    effect_port0_write = 1'b0;
+    effect_port0_addr  = '0;
+    effect_port0_data  = '0;
+    effect_port1_addr  = '0;
+  endfunction
+
+`ifndef PORTS_ONLY
+  function automatic bit ex_holds(effect_form_t form);
+    case (form)
+      EFFECT_BRANCH: return dut.u_core.ex_is_branch === 1'b1;
+      EFFECT_JAL:    return dut.u_core.ex_is_jal === 1'b1;
+      EFFECT_STORE:  return dut.u_core.ex_is_store === 1'b1;
+      EFFECT_LOAD:   return dut.u_core.ex_is_load === 1'b1;
+      EFFECT_VLD:    return dut.u_core.ex_is_vld === 1'b1;
+      EFFECT_OUT:    return dut.u_core.ex_is_out === 1'b1;
+      EFFECT_BEST:   return dut.u_core.ex_is_best === 1'b1;
+      default:       return dut.u_core.ex_is_ebreak === 1'b1;
+    endcase
+  endfunction
+
+  always @(negedge clk) begin
+    effect_window = effect_open;
+    if (effect_open) begin
+      if (effect_cycles == 0) begin
+        effect_first_kind = dut.u_core.ex_valid === 1'b1 && ex_holds(effect_form);
+        effect_first_held = dut.sad_hold === 1'b1;
+      end
+      effect_cycles++;
+      if (dut.sad_hold === 1'b1) effect_held++;
+      if (dut.u_core.redirect === 1'b1) effect_counts[COUNT_REDIRECT]++;
+      if (dut.u_core.res_push === 1'b1) effect_counts[COUNT_PUSH]++;
+      if (dut.u_core.best_take === 1'b1) effect_counts[COUNT_TAKE]++;
+      if (dut.u_core.ebreak_in_execute === 1'b1) effect_counts[COUNT_EBREAK]++;
+      if (dut.u_core.ex_valid !== 1'b1 || dut.u_core.execute_stall !== 1'b1) effect_open = 1'b0;
+    end
+    if (dut.u_core.sad_issue === 1'b1 && dut.sad_hold !== 1'b1) begin
+      effect_issues++;
+      if (effect_issues == 3) effect_open = 1'b1;
+    end
+    if (dut.u_ref_addr.s1_read === 1'b1) effect_reads++;
+  end
+
+  // Macro accesses at the port clocks, as the port watch takes them
+  always @(posedge dut.u_dmem.u_macro.clk0) begin
+    if (effect_window && dut.u_dmem.u_macro.csb0 === 1'b0) begin
+      effect_counts[COUNT_PORT0]++;
+      effect_port0_write = dut.u_dmem.u_macro.web0 === 1'b0;
+      effect_port0_addr  = dut.u_dmem.u_macro.addr0;
+      effect_port0_data  = dut.u_dmem.u_macro.din0;
+    end
+  end
+
+  always @(posedge dut.u_dmem.u_macro.clk1) begin
+    if (effect_window && dut.u_dmem.u_macro.csb1 === 1'b0) begin
+      effect_counts[COUNT_PORT1]++;
+      effect_port1_addr = dut.u_dmem.u_macro.addr1;
+    end
+  end
+`endif
+
+  // Words that the form sends after the marker, the best word last
+  function automatic void effect_words(effect_form_t form, bit [31:0] link, bit [31:0] load_word,
+                                       held_vector_t rewritten, bit [31:0] best, ref bit [31:0] words [$]);
+    words.delete();
+    words.push_back(HELD_MARKER);
+    case (form)
+      EFFECT_BRANCH: words.push_back(EFFECT_TARGET);
+      EFFECT_JAL: begin
+        words.push_back(link);
+        words.push_back(link);
+      end
+      EFFECT_STORE:  words.push_back(EFFECT_STORE_NEW);
+      EFFECT_LOAD:   words.push_back(load_word);
+      EFFECT_VLD: begin
+        words.push_back(rewritten[0]);
+        words.push_back(rewritten[1]);
+      end
+      EFFECT_OUT:    words.push_back(EFFECT_OUT_WORD);
+      default: ;
+    endcase
+    if (form != EFFECT_EBREAK) words.push_back(best);
+  endfunction
+
+  // One letter a placement: d deferred, - not
+  function automatic string effect_deferrals(bit deferred [HELD_FIRST:HELD_LAST]);
+    string letters;
+    letters = "";
+    for (int delay = HELD_FIRST; delay <= HELD_LAST; delay++) letters = {letters, deferred[delay] ? "d" : "-"};
+    return letters;
+  endfunction
+
+  task automatic test_held_sad_effects();
+    held_row_t     row_x;
+    held_row_t     row_old;
+    held_row_t     row_new;
+    held_vector_t  vector;
+    held_vector_t  rewritten;
+    bit [31:0]     new_words [4];
+    bit [31:0]     allowed [4][3];
+    bit [31:0]     wrong [4][3];
+    bit [31:0]     load_word;
+    bit [31:0]     link;
+    bit [31:0]     expected [$];
+    held_outcome_t outcomes [EFFECT_FORMS][HELD_FIRST:HELD_LAST];
+    bit            deferred [EFFECT_FORMS][HELD_FIRST:HELD_LAST];
+    int            collision [EFFECT_FORMS];
+    int            full_before;
+    int            links;
+    int            bank;
+    int            draws;
+    bit            found;
+    bit            found_all;
+    bit            held;
+    bit            shaped;
+    bit [31:0]     best;
+    string         what;
+    string         form_name;
+
+    start_bench();
+    port_watch         = 1'b1;
+    fill_latency_limit = 3;
+
+    // Vector register 0 from data words 0 to 3, the me.vld's quarters from
+    // words 64 and 65, the load's word 66, rows X and R in all eight banks
+    for (int index = 0; index < 4; index++) begin
+      block_words[index] = random_word();
+      queue_fill(12'h800 + 12'(index), block_words[index]);
+    end
+    foreach (vector[quarter]) vector[quarter] = block_words[quarter];
+    rewritten = vector;
+    for (int quarter = 0; quarter < 2; quarter++) begin
+      do rewritten[quarter] = random_word(); while (rewritten[quarter] == vector[quarter]);
+      queue_fill(12'h800 + 12'(HELD_VLD_WORD + quarter), rewritten[quarter]);
+    end
+
+    // A load that port 1 does not perform would return the word of the
+    // last read there, which is word 1 or 3
+    do load_word = random_word(); while (load_word == vector[1] || load_word == vector[3]);
+    queue_fill(12'h800 + 12'(EFFECT_LOAD_WORD), load_word);
+
+    // Rows X and R, and one new word for each of banks 0 to 3, drawn until
+    // the outcomes' words tell them apart in all four banks
+    draws = 0;
+    do begin
+      foreach (row_x[index]) row_x[index] = random_word();
+      foreach (row_old[index]) row_old[index] = random_word();
+      found_all = 1'b1;
+      for (int index = 0; index < 4; index++) begin
+        found = 1'b0;
+        for (int attempt = 0; attempt < HELD_TRIES && !found; attempt++) begin
+          row_new          = row_old;
+          row_new[index]   = random_word();
+          new_words[index] = row_new[index];
+          found = row_new[index] != row_old[index]
+                  && held_words(row_x, row_old, row_new, vector, rewritten, allowed[index], wrong[index]);
+        end
+        found_all &= found;
+      end
+      draws++;
+    end while (!found_all && draws < HELD_TRIES);
+    if (!found_all) fail($sformatf("no rows X and R within %0d draws let a word in each of banks 0 to 3 %s",
+                                   HELD_TRIES, "tell the outcomes apart"));
+    for (int index = 0; index < 8; index++) begin
+      queue_fill(reference_address(HELD_ROW_X, index), row_x[index]);
+      queue_fill(reference_address(HELD_ROW_R, index), row_old[index]);
+    end
+    fill_drain();
+
+    // The jal's link is the address after the only jal that writes ra
+    load_program(EFFECT_PROGRAM);
+    links = 0;
+    link  = '0;
+    foreach (program_image[index]) begin
+      if (program_image[index][11:0] == 12'h0EF) begin
+        links++;
+        link = 32'(4 * index + 4);
+      end
+    end
+    check_word({EFFECT_PROGRAM, ", jal instructions that write ra"}, 32'(links), 1);
+    reg_set(REG_PARAM1, HELD_ROW_R);
+
+    for (int form = 0; form < EFFECT_FORMS; form++) begin
+      form_name = EFFECT_NAMES[form];
+      bank      = form % 4;
+      reg_set(REG_PARAM0, HELD_ROW_X | (form << 8));
+      for (int delay = HELD_FIRST; delay <= HELD_LAST; delay++) begin
+        what = $sformatf("%s form, fill word to bank %0d of row %0d taken %0d cycles after the marker",
+                         form_name, bank, HELD_ROW_R, delay);
+        effect_reset(effect_form_t'(form));
+        full_before = fill_full_cycles;
+        held_run(row_old, bank, new_words[bank], delay, what, EFFECT_SPARE_ROW);
+
+        // Deferral seen at the port, the first of the sweep holding B
+        deferred[form][delay] = fill_full_cycles != full_before;
+        checks++;
+        if (fill_full_cycles - full_before > 1) begin
+          fail($sformatf("%s: fill buffer full in %0d cycles, expected 0 or 1", what,
+                         fill_full_cycles - full_before));
+        end
+        held = deferred[form][delay] && (delay == HELD_FIRST || !deferred[form][delay - 1]);
+
+        // Best word, from which the outcome follows
+        outcomes[form][delay] = HELD_UNDECIDED;
+        best = '0;
+        if (form != EFFECT_EBREAK && result_words.size() > 0) begin
+          best = result_words[result_words.size() - 1];
+          for (int outcome = 0; outcome < 3; outcome++) begin
+            if (best == allowed[bank][outcome]) outcomes[form][delay] = held_outcome_t'(outcome);
+          end
+          checks++;
+          if (outcomes[form][delay] == HELD_UNDECIDED) begin
+            fail($sformatf("%s: best word 0x%08h, expected 0x%08h (%s), 0x%08h (%s) or 0x%08h (%s)", what, best,
+                           allowed[bank][0], HELD_OUTCOME_NAMES[0], allowed[bank][1], HELD_OUTCOME_NAMES[1],
+                           allowed[bank][2], HELD_OUTCOME_NAMES[2]));
+          end else if ((outcomes[form][delay] == HELD_A_OLD) != held) begin
+            fail($sformatf("%s: best word of %s, but the fill port shows %s", what,
+                           HELD_OUTCOME_NAMES[outcomes[form][delay]],
+                           held ? "the first deferral of the sweep" : "no first deferral"));
+          end
+        end
+
+        // Words in program order, each once, and the stall before the first
+        // word after B
+        effect_words(effect_form_t'(form), link, load_word, rewritten, best, expected);
+        check_word({what, ", result word count"}, 32'(result_words.size()), 32'(expected.size()));
+        for (int index = 0; index < expected.size() && index < result_words.size(); index++) begin
+          check_word($sformatf("%s, result word %0d", what, index), result_words[index], expected[index]);
+        end
+        if (form != EFFECT_EBREAK && result_words.size() >= 2) begin
+          check_gap($sformatf("%s, marker to the first word after B%s", what, held ? " with B held" : ""),
+                    marker_gap(0), EFFECT_GAPS[form] + (held ? 1 : 0));
+        end
+
+`ifndef PORTS_ONLY
+        // Each effect in exactly one cycle, and the wait in EX while S1 holds
+        check_word({what, ", me.sad issued"}, 32'(effect_issues), 3);
+        check_word({what, ", rows read in S1"}, 32'(effect_reads), 3);
+        checks++;
+        if (!effect_first_kind) fail($sformatf("%s: EX does not hold the %s in the cycle after B's issue", what,
+                                               form_name));
+        checks++;
+        if (effect_open || effect_cycles == 0) fail($sformatf("%s: the %s did not leave EX", what, form_name));
+        for (int signal = 0; signal < EFFECT_SIGNALS; signal++) begin
+          check_word($sformatf("%s, cycles with %s while the %s was in EX", what, EFFECT_SIGNAL_NAMES[signal],
+                               form_name), 32'(effect_counts[signal]), 32'(EFFECT_EXPECTED[form][signal]));
+        end
+        check_word({what, ", cycles with the S1 read held"}, 32'(held_sad_cycles), held ? 1 : 0);
+        checks++;
+        if (held && !(effect_first_held && effect_held == 1 && effect_cycles >= 2)) begin
+          fail($sformatf("%s: the %s did not wait in EX for the one cycle in which S1 held B's read", what,
+                         form_name));
+        end
+        case (form)
+          EFFECT_STORE: begin
+            checks++;
+            if (!effect_port0_write || effect_port0_addr != EFFECT_STORE_WORD
+                || effect_port0_data != EFFECT_STORE_NEW) begin
+              fail($sformatf("%s: port 0 %s of 0x%08h to word %0d, expected the store of 0x%08h to word %0d",
+                             what, effect_port0_write ? "write" : "read", effect_port0_data, effect_port0_addr,
+                             EFFECT_STORE_NEW, EFFECT_STORE_WORD));
+            end
+          end
+          EFFECT_LOAD: check_word({what, ", port 1 word"}, 32'(effect_port1_addr), EFFECT_LOAD_WORD);
+          EFFECT_VLD: begin
+            checks++;
+            if (effect_port0_write || effect_port0_addr != 9'(HELD_VLD_WORD)) begin
+              fail($sformatf("%s: port 0 %s of word %0d, expected a read of word %0d", what,
+                             effect_port0_write ? "write" : "read", effect_port0_addr, HELD_VLD_WORD));
+            end
+            check_word({what, ", port 1 word"}, 32'(effect_port1_addr), HELD_VLD_WORD + 1);
+          end
+          default: ;
+        endcase
+`endif
+      end
+
+      // One pair of deferrals, at A's read and at B's, and the outcomes of
+      // held_sad around them
+      collision[form] = -1;
+      shaped = 1'b1;
+      for (int delay = HELD_FIRST; delay <= HELD_LAST; delay++) begin
+        if (deferred[form][delay] && (delay == HELD_FIRST || !deferred[form][delay - 1])) begin
+          if (collision[form] >= 0) shaped = 1'b0;
+          collision[form] = delay;
+        end
+      end
+      for (int delay = HELD_FIRST; delay <= HELD_LAST; delay++) begin
+        if (collision[form] < 0
+            || deferred[form][delay] != (delay == collision[form] || delay == collision[form] + 1)) begin
+          shaped = 1'b0;
+        end
+        if (form != EFFECT_EBREAK
+            && (collision[form] < 0
+                || outcomes[form][delay] != (delay < collision[form] ? HELD_BOTH_NEW
+                                             : delay == collision[form] ? HELD_A_OLD : HELD_BOTH_OLD))) begin
+          shaped = 1'b0;
+        end
+      end
+      checks++;
+      if (!shaped) begin
+        fail($sformatf("%s form: deferrals by placement %s and outcomes %s, %s", form_name,
+                       effect_deferrals(deferred[form]), form == EFFECT_EBREAK ? "unseen" : held_sequence(outcomes[form]),
+                       "not two deferrals in a row with A old and B new at the first"));
+      end else if (collision[form] - HELD_FIRST < HELD_AROUND || HELD_LAST - collision[form] < HELD_AROUND) begin
+        fail($sformatf("%s form: the write meets A's read %0d cycles after the marker, %s %0d", form_name,
+                       collision[form], "placements before or after it fewer than", HELD_AROUND));
+      end
+      $display("%s form: deferrals from %0d to %0d cycles after the marker %s, outcomes %s", form_name, HELD_FIRST,
+               HELD_LAST, effect_deferrals(deferred[form]),
+               form == EFFECT_EBREAK ? "not sent" : held_sequence(outcomes[form]));
+    end
+
+    // The same placement in every form
+    for (int form = 1; form < EFFECT_FORMS; form++) begin
+      checks++;
+      if (collision[form] != collision[0]) begin
+        fail($sformatf("the write meets A's read at %s in the %s form and at %s in the %s form",
+                       held_placement(collision[form]), EFFECT_NAMES[form], held_placement(collision[0]),
+                       EFFECT_NAMES[0]));
+      end
+    end
+    $display("held me.sad effect placements %0d, the fill write meets A's read at %s",
+             EFFECT_FORMS * (HELD_LAST - HELD_FIRST + 1), held_placement(collision[0]));
+  endtask
+
+  // --------------------------------------------------------------------------
   // Run
   // --------------------------------------------------------------------------
   initial watchdog(3000);
@@ -1775,6 +2208,7 @@ module power_cases_tb;
       "reg_walk": test_reg_walk();
       "fill_stalls": test_fill_stalls();
       "held_sad": test_held_sad();
+      "held_sad_effects": test_held_sad_effects();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
 
