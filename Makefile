@@ -178,6 +178,7 @@ include eco/eco.mk
 include eco/metal.mk
 include tools/status.mk
 include tools/power_tests.mk
+include tools/held_mutants.mk
 include tools/reset_tests.mk
 include tools/eco.mk
 include tools/metal.mk
