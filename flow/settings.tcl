@@ -152,9 +152,10 @@ set scan(clk_port)    clk
 set scan(rclk_port)   rclk
 set scan(rclk_chain)  8
 set scan(sync_first)  {*stage1*}
-# A chain without two free flops for its ends trades for them (see
-# grade settings below)
-set scan(trade_ends)  0
+# A chain without two free flops for its ends trades for them. Placement
+# can put a whole chain in the vector register file, whose gated ends then
+# stand hundreds of ps from the register mean at the scan ports.
+set scan(trade_ends)  1
 
 # ----------------------------------------------------------------------------
 # Spare cells
@@ -314,13 +315,6 @@ proc write_stage {dir name} {
 # ----------------------------------------------------------------------------
 # Speed grade
 # ----------------------------------------------------------------------------
-
-# The 100 MHz grade trades scan-chain ends: its placement puts a whole chain
-# in the vector register file, whose gated ends stood 324 ps late. The
-# 83.3 MHz grade keeps the chains, and so the layouts, of release 1.5.
-if {$grade_suffix eq "-100"} {
-  set scan(trade_ends) 1
-}
 
 # Both grades place their pins from the table of the released 83.3 MHz
 # base, so that a change of the netlist leaves the block's slot as it is
