@@ -81,6 +81,7 @@ detailed_route -output_drc $route(drc_report) -verbose 1
 
 hook_repair_routed $route(repair_rounds) $repair(setup_margin) $repair(hold_margin) \
   [dict get $rc_rules slow] $repair(slew_margin) $repair(cap_margin)
+repair_routed_held_nets 2 [dict get $rc_rules slow] $repair(slew_margin) $repair(cap_margin)
 
 # ----------------------------------------------------------------------------
 # Checks
