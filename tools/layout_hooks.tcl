@@ -39,3 +39,10 @@ proc hook_repair_routed {rounds setup_margin hold_margin rules slew_margin cap_m
     -extract_args [list -ext_model_file $rules] \
     -design_args [list -case_ports -slew_margin $slew_margin -cap_margin $cap_margin]
 }
+
+# Limit repair alone on extracted wires, with no setup or hold repair
+proc hook_repair_routed_limits {rounds rules slew_margin cap_margin} {
+  repair_routed_timing -rounds $rounds -skip_hold -setup_margin -1000 \
+    -extract_args [list -ext_model_file $rules] \
+    -design_args [list -slew_margin $slew_margin -cap_margin $cap_margin]
+}
