@@ -148,7 +148,8 @@ set route(drc_report)    $route_dir/drc.rpt
 # Rounds of repair on extracted wires after detailed routing
 set route(repair_rounds) 3
 # Guides of the clk trunk nets from a global route of the trunk alone (see
-# route_trunk_alone); the speed grade's settings set it for 100 MHz
+# route_trunk_alone); off in both grades, so a trial sets it through
+# ME_SETTINGS
 if {![info exists route(trunk_alone)]} {
   set route(trunk_alone) 0
 }

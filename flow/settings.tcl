@@ -320,13 +320,6 @@ proc write_stage {dir name} {
 # base, so that a change of the netlist leaves the block's slot as it is
 set fp(pin_table) $project_dir/flow/pins.tcl
 
-# The 100 MHz grade takes its clk trunk guides from a route of the trunk
-# alone: from the full global route its trunk wires ran into the keep-outs
-# of the north read-bus strip and of two spare clusters
-if {$grade_suffix eq "-100"} {
-  set route(trunk_alone) 1
-}
-
 # ----------------------------------------------------------------------------
 # Trial overrides
 # ----------------------------------------------------------------------------
