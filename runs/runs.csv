@@ -152,3 +152,17 @@ rel-14-100-eco,2026-12-23,9cdf230,sign-off,0.155,0.00,0.071,75 over adjusted cap
 g100-tw1,2026-12-23,903f276+scratch,route,,,,,,,,"after rel-14, on a copy of the 100 MHz base's routed database: the wires of clk_trunk_north_out and clk_trunk_south_out removed and routed again incrementally; same guides and the same three trunk-wire faults of the floorplan check"
 g100-tw2,2026-12-23,903f276+scratch,route,0.107,,0.072,11429 over adjusted capacity after global-route repair on 7818 edges (capacity cut in the keep-out margins),,,,"after rel-14, the 100 MHz base's route stage again from its clock stage with 80% less global-route capacity for every net on met2 to met4 over the spare cluster boxes plus 5 um and on met3 in 5 um bands along the read-bus strips: still three trunk-wire faults (north net and pin cell net along the north strip, south head beside spare cluster 16); WNS and hold by the flow's extraction; dropped"
 g100-tw3,2026-12-23,903f276+flow,route,0.121,0.00,0.085,4037 over adjusted capacity after global-route repair on 3157 edges,0,,,"after rel-14, the 100 MHz base's route stage again from rel-14's clock stage with route(trunk_alone) set through ME_SETTINGS: the eight trunk nets take their guides from a global route of the trunk alone, every other net keeps those of the full route; detailed route 0 violations, routed repair from -0.409 to +0.121 ns in two rounds; the floorplan check passed (29 trunk cells, 446 wire shapes of 8 trunk nets); sign-off's slack, electrical, clocks and routing passed (setup +0.220 ns, hold +0.083 ns), its other checks not run; WNS and hold by the flow's extraction; the same step in a scratch session from rel-14's global-route database also passed; not in release 1.6"
+rel-15,2026-12-23,aa3a7fb,sign-off of both bases,,,,,0,,,"core stall mend with the core's data memory selects held (38ec63d); 83.3 MHz base: 124 of 179 pins moved from release 1.6, 3 slews over 1.5 ns, 1023 clk buffers and inverters; 100 MHz base: fill entries' address registers 880 um east of their pins, setup -1.16 ns at global route and -0.122 ns at sign-off, 48 slews over limit, port-register skew 2.51%; stopped after the bases"
+rel-16-83,2026-12-23,8b5c9b5,sign-off,0.327,0.00,0.081,4419 over adjusted capacity at global route on 3227 edges,0,,,"mend with the fill unit dropping held data memory requests (b44a2b6), pins from the table; chain end in the vector register file (port-register skew 6.13%), 17 slews over 1.5 ns on the scan_en and test_mode trees, 32 clock slews over 150 ps at tt; WNS and hold by the flow's extraction; stopped"
+rel-16-100,2026-12-23,8b5c9b5,route,-1.801,,0.337,4937 after global-route repair (incremental route),7537,,,"setup at global route -1.123 ns and -1.801 ns after its repair; with route(trunk_alone) the detailed route began at 86202 violations and ended at 7537; extraction stopped the finishing stage on 2571 faults"
+rheld,2026-12-23,8b5c9b5+scratch,route,0.327,0.00,0.081,,0,,,"on rel-16-83's routed database: the scan_en and test_mode trees repaired on extracted wires with the mode pins freed; 20 pins over their limits to none, setup and router violations unchanged; taken into 67353ce"
+e83,2026-12-23,4724777+scratch,synthesis,,,,,,,,"the mend as an ECO on release 1.6's 83.3 MHz base rebuilt from b38be9d: the change order's edit script found 199 of 6708 compared points differing and stopped (no net of the new netlist serves two core pins); dropped"
+t100p,2026-12-23,a68e55d+flow,global route,-1.137,,0.421,592 after global-route repair (incremental route),,,,"100 MHz base with one site of padding on every u_core cell: setup -6.805 ns at global route; dropped"
+rel-17,2026-12-23,a68e55d,sign-off of the 83.3 MHz base,0.297,0.00,0.071,,0,386213,,"chain ends traded in both grades (945e778), held trees repaired on extracted wires (67353ce); 83.3 MHz base: electrical passed, 12 clock pins over 150 ps at tt; 100 MHz base as rel-16-100; superseded by rel-18"
+t100n,2026-12-23,a68e55d+flow,route,-0.393,-4.93,0.073,,0,,,"rel-17's 100 MHz clock-stage database routed with route(trunk_alone) off: no router violation; WNS and hold by the flow's extraction; taken into f3dadf2"
+cts-split,2026-12-23,f3dadf2+scratch,clock tree,0.372,,0.289,,,,,"83.3 MHz clock stage with gated leaves over 0.20 ns at ss split in two: 9 leaves split, setup after repair +0.372 ns (+0.537 without); 9 more clock buffers on a tree over its limit; not taken"
+rel-18-83,2026-12-23,f3dadf2,sign-off,0.297,0.00,0.071,,0,386213,,"run of record of the mend at 83.3 MHz: SIGNOFF FAIL on the clock slew at tt (12 pins of bank 3's capture leaf, 150.76 ps against 150); 1098 clk buffers and inverters (own check fails); floorplan check fails on the pin cell's trunk net along the north strip; power 101.53 mW; port-register skew 1.38%"
+rel-18-83-eco,2026-12-23,f3dadf2,sign-off,0.291,0.00,0.071,,0,,,"change order on rel-18's base: SIGNOFF FAIL on the same clock slew; 271 cells added or moved; power 101.71 mW"
+rel-18-83-metal,2026-12-23,f3dadf2,sign-off,0.297,0.00,0.071,,0,,,"STATUS fix on rel-18's base: one spare cell, no cell changed; SIGNOFF FAIL on the same clock slew; the change order's STATUS fix found no metal-only implementation in two spare cells and was not built"
+rel-18-100,2026-12-23,f3dadf2,sign-off,-0.321,,0.049,,0,405976,,"100 MHz base: SIGNOFF FAIL on setup (mem_rd to the instruction memory's read gate), 25 clock pins up to 191.6 ps at tt, 3 data slews; reset assertion -0.198 ns; 1111 clk buffers and inverters; floorplan check fails on the scan chains' walk of the DEF while the scan shift passes; power 112.13 mW"
+rel-18-100-eco,2026-12-23,f3dadf2,sign-off,-0.418,,0.050,,0,,,"change order on rel-18's 100 MHz base: SIGNOFF FAIL on setup, clock slews and 4 data slews; 285 cells added or moved; reset assertion -0.296 ns; power 112.35 mW"

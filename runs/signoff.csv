@@ -1,64 +1,64 @@
 name,figure,value
 innsbruck_me,bench_search_cycles,678
-innsbruck_me,cell_area_um2,380271
+innsbruck_me,cell_area_um2,386213
 innsbruck_me,core_area_um2,3.43938e+06
 innsbruck_me,die_area_um2,3.4656e+06
 innsbruck_me,excepted_endpoints,1230
 innsbruck_me,exceptions,10
-innsbruck_me,hold_slack_ns,0.074763
+innsbruck_me,hold_slack_ns,0.070741
 innsbruck_me,max_delays_ns,12
 innsbruck_me,period_ns,12
-innsbruck_me,power_mw,100.723
-innsbruck_me,setup_slack_ns,0.340875
-innsbruck_me,synth_cells,25546
+innsbruck_me,power_mw,101.532
+innsbruck_me,setup_slack_ns,0.296993
+innsbruck_me,synth_cells,25904
 innsbruck_me,timed_endpoints,24504
-innsbruck_me,wire_length_um,2.6626e+06
+innsbruck_me,wire_length_um,2.86559e+06
 innsbruck_me-100,bench_search_cycles,677
-innsbruck_me-100,cell_area_um2,400478
+innsbruck_me-100,cell_area_um2,405976
 innsbruck_me-100,core_area_um2,3.43938e+06
 innsbruck_me-100,die_area_um2,3.4656e+06
 innsbruck_me-100,excepted_endpoints,1230
 innsbruck_me-100,exceptions,10
-innsbruck_me-100,hold_slack_ns,0.070735
+innsbruck_me-100,hold_slack_ns,0.049155
 innsbruck_me-100,max_delays_ns,10
 innsbruck_me-100,period_ns,10
-innsbruck_me-100,power_mw,110.347
-innsbruck_me-100,setup_slack_ns,0.231785
-innsbruck_me-100,synth_cells,28117
+innsbruck_me-100,power_mw,112.127
+innsbruck_me-100,setup_slack_ns,-0.321261
+innsbruck_me-100,synth_cells,28134
 innsbruck_me-100,timed_endpoints,24504
-innsbruck_me-100,wire_length_um,2.79024e+06
+innsbruck_me-100,wire_length_um,2.97868e+06
 innsbruck_me-100-eco,bench_ring_search_cycles_32,906
 innsbruck_me-100-eco,bench_search_cycles,677
-innsbruck_me-100-eco,cell_area_um2,402789
+innsbruck_me-100-eco,cell_area_um2,408442
 innsbruck_me-100-eco,core_area_um2,3.43938e+06
 innsbruck_me-100-eco,die_area_um2,3.4656e+06
-innsbruck_me-100-eco,eco_cells_added_moved,297
-innsbruck_me-100-eco,excepted_endpoints,1278
+innsbruck_me-100-eco,eco_cells_added_moved,285
+innsbruck_me-100-eco,excepted_endpoints,1282
 innsbruck_me-100-eco,exceptions,10
-innsbruck_me-100-eco,hold_slack_ns,0.070518
+innsbruck_me-100-eco,hold_slack_ns,0.049551
 innsbruck_me-100-eco,max_delays_ns,10
 innsbruck_me-100-eco,period_ns,10
-innsbruck_me-100-eco,power_mw,110.591
-innsbruck_me-100-eco,setup_slack_ns,0.154873
-innsbruck_me-100-eco,synth_cells,28313
-innsbruck_me-100-eco,timed_endpoints,24536
-innsbruck_me-100-eco,wire_length_um,2.85601e+06
+innsbruck_me-100-eco,power_mw,112.35
+innsbruck_me-100-eco,setup_slack_ns,-0.417524
+innsbruck_me-100-eco,synth_cells,28181
+innsbruck_me-100-eco,timed_endpoints,24538
+innsbruck_me-100-eco,wire_length_um,3.03642e+06
 innsbruck_me-eco,bench_ring_search_cycles_32,906
 innsbruck_me-eco,bench_search_cycles,678
-innsbruck_me-eco,cell_area_um2,382213
+innsbruck_me-eco,cell_area_um2,388012
 innsbruck_me-eco,core_area_um2,3.43938e+06
 innsbruck_me-eco,die_area_um2,3.4656e+06
-innsbruck_me-eco,eco_cells_added_moved,265
-innsbruck_me-eco,excepted_endpoints,1282
+innsbruck_me-eco,eco_cells_added_moved,271
+innsbruck_me-eco,excepted_endpoints,1278
 innsbruck_me-eco,exceptions,10
-innsbruck_me-eco,hold_slack_ns,0.073769
+innsbruck_me-eco,hold_slack_ns,0.070571
 innsbruck_me-eco,max_delays_ns,12
 innsbruck_me-eco,period_ns,12
-innsbruck_me-eco,power_mw,100.877
-innsbruck_me-eco,setup_slack_ns,0.339251
-innsbruck_me-eco,synth_cells,25353
-innsbruck_me-eco,timed_endpoints,24538
-innsbruck_me-eco,wire_length_um,2.71353e+06
+innsbruck_me-eco,power_mw,101.71
+innsbruck_me-eco,setup_slack_ns,0.290873
+innsbruck_me-eco,synth_cells,25749
+innsbruck_me-eco,timed_endpoints,24536
+innsbruck_me-eco,wire_length_um,2.93179e+06
 innsbruck_me-eco-metal,bench_ring_search_cycles_32,906
 innsbruck_me-eco-metal,bench_search_cycles,678
 innsbruck_me-eco-metal,cell_area_um2,382213
@@ -76,17 +76,17 @@ innsbruck_me-eco-metal,synth_cells,25235
 innsbruck_me-eco-metal,timed_endpoints,24538
 innsbruck_me-eco-metal,wire_length_um,2.71275e+06
 innsbruck_me-metal,bench_search_cycles,678
-innsbruck_me-metal,cell_area_um2,380271
+innsbruck_me-metal,cell_area_um2,386213
 innsbruck_me-metal,core_area_um2,3.43938e+06
 innsbruck_me-metal,die_area_um2,3.4656e+06
 innsbruck_me-metal,excepted_endpoints,1230
 innsbruck_me-metal,exceptions,10
-innsbruck_me-metal,hold_slack_ns,0.074763
+innsbruck_me-metal,hold_slack_ns,0.070741
 innsbruck_me-metal,max_delays_ns,12
 innsbruck_me-metal,metal_cells_changed,0
 innsbruck_me-metal,period_ns,12
-innsbruck_me-metal,power_mw,100.722
-innsbruck_me-metal,setup_slack_ns,0.340875
-innsbruck_me-metal,synth_cells,25362
+innsbruck_me-metal,power_mw,101.532
+innsbruck_me-metal,setup_slack_ns,0.297398
+innsbruck_me-metal,synth_cells,25315
 innsbruck_me-metal,timed_endpoints,24504
-innsbruck_me-metal,wire_length_um,2.66192e+06
+innsbruck_me-metal,wire_length_um,2.86587e+06

@@ -14,34 +14,35 @@ with the metal-only STATUS fix, B+F and C+F), and 100 MHz (10.0 ns) in two
 
 ![Finished layout](runs/innsbruck_me_final.png)
 
-The picture is the finished 83.3 MHz base, coloured by module, spare cells
-in black (release run `rel-11`; `rel-14` rebuilt it identically).
-`runs/innsbruck_me_100_final.png` shows the 100 MHz base of `rel-14`.
+The picture is the finished 83.3 MHz base of release 1.6, before the
+core's stall mend, coloured by module, spare cells in black (release run
+`rel-11`; `rel-14` rebuilt it identically). `runs/innsbruck_me_100_final.png`
+shows the 100 MHz base of `rel-14`.
 
 ## Targets and results
 
-Release run `rel-14` (commit `9cdf230`; the change orders' scan-shift run
-repeated at `903f276`) measured all six levels; `runs/runs.csv` lists every
-run. The 83.3 MHz revisions equal release 1.5's `rel-11` figure for
-figure.
+The RTL in this tree includes the core's stall behind a held S1 read
+(specification sections 3.1 and 6), which release 1.6 lacked. Run
+`rel-18` (commit `f3dadf2`) laid it out anew on every level but C+F; its
+record is `runs/stall-mend.rst`, and `runs/runs.csv` lists every run.
 
 | Target | Specification | B | C | B+F | C+F | B100 | C100 | Status |
 |---|---|---|---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | OPEN | OPEN | OPEN | OPEN | OPEN | OPEN | open (die area) |
-| Die area | at most 2,790,000 um2 | 3,465,600 um2, 24% over | B's | B's | C's | B's | B's | open |
-| Setup at ss, func | at least +0.10 ns | +0.341 | +0.339 | +0.341 | +0.339 | +0.232 | +0.155 | met |
-| Hold at ff | no violation | +0.075 | +0.074 | +0.075 | +0.074 | +0.071 | +0.071 | met |
-| Core reset assertion, ss / ff (ns) | no negative slack | +0.899 / +0.360 | +0.871 / +0.360 | as B | as C | +0.527 / +0.354 | +0.510 / +0.354 | met |
-| Port-register skew, ss | 2.00% of the period | 1.33% | 1.24% | 1.33% | 1.24% | 1.59% | 1.59% | met |
-| `clk` tree: mean insertion at ss, buffers | 3.5 ns, 1,000 | 3.03 ns, 970 | 3.04 ns, 970 | as B | as C | 3.18 ns, 1,208 | 3.18 ns, 1,208 | open (B100, C100) |
-| Workload power, typical corner | at most 118.0 mW | 100.72 mW | 100.88 | 100.72 | 100.88 | 110.35 | 110.59 | met |
+| Sign-off | SIGNOFF PASS | FAIL | FAIL | FAIL | not built | FAIL | FAIL | open |
+| Die area | at most 2,790,000 um2 | 3,465,600 um2, 24% over | B's | B's | | B's | B's | open |
+| Setup at ss, func | at least +0.10 ns | +0.297 | +0.291 | +0.297 | | -0.321 | -0.418 | open (100 MHz) |
+| Hold at ff | no violation | +0.071 | +0.071 | +0.071 | | +0.049 | +0.050 | met |
+| Clock slew at tt | at most 150 ps | 150.8 | 150.8 | 150.8 | | 191.6 | 191.6 | open |
+| Data slews, ss | at most 1.5 ns | met | met | met | | 3 over | 4 over | open (100 MHz) |
+| Core reset assertion, ss (ns) | no negative slack | +1.368 | +1.340 | +1.369 | | -0.198 | -0.296 | open (100 MHz) |
+| Port-register skew, ss | 2.00% of the period | 1.38% | 1.22% | 1.38% | | 1.41% | 1.39% | met |
+| `clk` tree buffers | 1,000 | 1,098 | 1,098 | 1,098 | | 1,111 | 1,111 | open |
+| Workload power, typical corner | at most 118.0 mW | 101.53 mW | 101.71 | 101.53 | | 112.13 | 112.35 | met |
 | Search of one block, PARAM1 set / 0 | at most 1,100 cycles | 677 / 676 | 677 / 676; 906 at depth 32 | as B | as C | as B | as C | met |
-| IR drop, DRC, LVS, antennas | 3%, clean | 0.27%, clean | 0.27%, clean | as B | as C | 0.32%, clean | 0.32%, clean | met |
-| Change order: cells added or moved | at most 400 | | 265 | | | | 297 | met |
-| STATUS fix: metal only | no cell changed | | | 0 changed | 0 changed | | | met |
-| Netlist against RTL | proved equal | equal | equal | equal | equal | equal | equal | met |
-| Coverage; mutants | 90%; 85% and 70% | met | met | met | met | met | met | met |
-| Own tests and checks | all pass | all pass | all pass | all pass | all pass | clock tree and trunk wires fail | clock tree fails | open (B100, C100) |
+| IR drop, DRC, LVS, antennas | 3%, clean | 0.26%, clean | 0.26%, clean | as B | | 0.33%, clean | 0.33%, clean | met |
+| Change order: cells added or moved | at most 400 | | 271 | | | | 285 | met |
+| STATUS fix: metal only | no cell changed | | | 0 changed | no fix found | | | open (C+F) |
+| Netlist against RTL | proved equal | equal | equal | equal | | equal | equal | met |
 
 Power rests on typical-only SRAM views and is an estimate. Every figure
 is sign-off's except the reset, skew and tree rows, which are own checks,
@@ -55,29 +56,20 @@ there, 906, includes the wait for them.
 
 ## Status
 
-No level is signed off. Each passes every check of the sign-off command
-but the die-area goal, which stays open (`signoff/pending`): routing
-capacity on met1 to met4 outside the macros bounds the outline
-(specification section 10.3, `runs/outline.rst`). The 83.3 MHz revisions
-pass every own check of `make signoff`.
+No level is signed off. Release 1.6 passed every sign-off check but the
+die-area goal, which stays open (`signoff/pending`, `runs/outline.rst`),
+but it predates the stall mend. On the mended layouts of `rel-18`:
 
-Open on the 100 MHz grade:
-
-* The clock tree check fails on both levels: 1,208 `clk` buffers and
-  inverters against 1,000 (mean insertion 3.18 ns, within 3.5). At 10.0 ns
-  the vector register file is placed by bit, and the leaves below its
-  gates take about 530 buffers instead of 308; three attempts left the
-  count where it was (`signoff/pending`, specification section 13.4).
-* The floorplan check fails on the base: two routed clock trunk nets enter
-  the 5 um margins of the north read-bus strip and of two spare clusters
-  in the congested datapath. Guides from a route of the trunk alone
-  passed it on a trial after the release; the flow has them as the option
-  `route(trunk_alone)`, off until a release run of the grade takes it.
-* Each check's damaged-copy run then fails for that second reason too;
-  both are listed as misses, not changed.
-
-Known weaknesses of every level are listed in section 11 of
-`runs/release-1.6.rst`.
+* Every 83.3 MHz level misses the clock slew of bank 3's capture leaf at
+  the typical corner by 0.76 ps on 12 pins; the `clk` tree has 1,098
+  buffers against 1,000; the base's pin-cell trunk net runs along the
+  north read-bus strip (floorplan check).
+* No metal-only STATUS fix within two spare cells was found on the change
+  order's new layout, so C+F was not built.
+* The 100 MHz levels miss setup, clock and data slews and the reset
+  assertion, and the floorplan check fails on the base's scan-chain walk.
+* The directed cases `held_sad` and `held_sad_effects` pass; `make
+  held-mutants` fails on one equivalent mutant, listed as a survivor.
 
 ## Releases
 
@@ -90,6 +82,7 @@ Known weaknesses of every level are listed in section 11 of
 | 1.4 | `30b0bd4` | `rel-8` | four revisions OPEN, die-area goal ([record](runs/release-1.4.rst)) |
 | 1.5 | `0558436` | `rel-11` | four revisions OPEN, die-area goal; clock tree check passes ([record](runs/release-1.5.rst)) |
 | 1.6 | `9cdf230` | `rel-14` | six levels OPEN, die-area goal; 100 MHz grade added, its clock tree and trunk-wire checks open ([record](runs/release-1.6.rst)) |
+| (mend) | `f3dadf2` | `rel-18` | not a release: stall mend laid out, sign-off fails ([record](runs/stall-mend.rst)) |
 
 ## Building and testing
 
