@@ -1320,7 +1320,10 @@ def main():
     parser.add_argument("--hold", nargs="*", default=["scan_en=0"], help="PORT=0 or PORT=1")
     parser.add_argument("--skip-ports", nargs="*", default=["scan_out*"])
     parser.add_argument("--reach", type=float, default=150.0, help="um from the pins' centroid")
-    parser.add_argument("--window", type=int, default=32, help="existing nets offered to the search")
+    # The new logic's support nets enter in both polarities. On the change
+    # order of run rel-18 they passed 32 entries before the net that a
+    # one-cell fix needs, so the window holds 96
+    parser.add_argument("--window", type=int, default=96, help="existing nets offered to the search")
     parser.add_argument("--max-cells", type=int, default=2, choices=(1, 2))
     parser.add_argument("--min-cells", type=int, default=0, choices=(0, 1, 2),
                         help="1 or 2 leaves out rewires to existing nets alone")
