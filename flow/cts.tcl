@@ -47,6 +47,47 @@ clock_tree_synthesis \
   -max_skew $cts(max_skew)
 set_propagated_clock [all_clocks]
 detailed_placement
+
+# Long single leaves split in two
+# The tree builder lets one clkbuf_16 drive a gated group along a whole
+# macro edge. Bank 3's 32 capture flops in one row of 411 um read 0.224 ns
+# here and 150.8 ps at tt after routing, over sign-off's 150 ps (run
+# rel-18). A leaf over cts(leaf_split_slew) gets a second buffer of its
+# size for the half of its registers along its longer side.
+estimate_parasitics -placement
+set leaf_drivers [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] clkbuf_*]
+set splits 0
+foreach name $leaf_drivers {
+  set inst [$block findInst $name]
+  set net [[$inst findITerm X] getNet]
+  set members {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {![$master isSequential] || [is_clock_gate_master [$master getName]]} {
+      set members {}
+      break
+    }
+    lassign [cell_center [$iterm getInst]] x y
+    lappend members [list $iterm $x $y]
+  }
+  if {[llength $members] < 2} continue
+  set slew [net_slew $net]
+  if {$slew <= $cts(leaf_split_slew)} continue
+  lassign [split_groups $members [expr {([llength $members] + 1) / 2}]] kept moved
+  lassign [group_center $moved] x y
+  set split [clock_buffer ${name}_split [[$inst getMaster] getName] $x $y]
+  [$split findITerm A] connect [[$inst findITerm A] getNet]
+  foreach member $moved {
+    [lindex $member 0] connect [[$split findITerm X] getNet]
+  }
+  puts [format "Leaf %s: %.3f ns at ss, %d of its %d registers moved to %s" [$net getName] $slew \
+          [llength $moved] [llength $members] [$split getName]]
+  incr splits
+}
+global_connect
+detailed_placement
+puts "Leaves split: $splits"
 lassign [attach_spares $spare_pins] spares spare_buffers
 puts "Spare flops on the free clock tree: $spares, $spare_buffers of them on buffers of their own"
 
@@ -99,6 +140,7 @@ proc inst_center {inst} {
 # Arrivals of the clk registers, and the leaf nets that drive them
 set sums [lrepeat [llength $cts(port_scenes)] 0.0]
 set leaf_times {}
+set leaf_labels {}
 set leaf_places {}
 set pin_times {}
 set count 0
@@ -110,6 +152,7 @@ foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
   set net  [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
   dict set pin_times [get_full_name $pin] $times
   dict lappend leaf_times $net $times
+  dict lappend leaf_labels $net [get_full_name $pin]
   dict lappend leaf_places $net [inst_center $inst]
   set sums [lmap total $sums time $times {expr {$total + $time}}]
   incr count
@@ -133,10 +176,63 @@ dict for {net list} $leaf_times {
   dict set leaves $net [list [gate_above $net] [llength $list] [dict get $leaf_places $net] $arrival]
 }
 
+lassign [port_register_pins $skew(ports)] port_pins gate_pins
+
+# A leaf of port registers alone, all early, takes one delay buffer ahead
+# of its leaf buffer in place of one for each register. The result port's
+# 32 data registers took 32 buffers in run rel-18.
+set leaf_delays 0
+dict for {net labels} $leaf_labels {
+  if {[llength $labels] < 2} continue
+  set worst 0.0
+  foreach label $labels {
+    set offset [offsets [dict get $pin_times $label] $means]
+    if {![dict exists $port_pins $label] || [lindex $offset 0] >= 0 || [farthest $offset] <= $cts(port_window)} {
+      set worst ""
+      break
+    }
+    set worst [expr {max($worst, [farthest $offset])}]
+  }
+  if {$worst eq ""} continue
+  set driver [[$net getFirstOutput] getInst]
+  set feed [$driver findITerm A]
+  if {$feed eq "NULL" || [$feed getNet] eq "NULL"} continue
+  set feed_net [$feed getNet]
+  set name [$driver getName]_delay
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cts(port_delay_buffer)] $name]
+  set delay_net [odb::dbNet_create $block ${name}_out]
+  $delay_net setSigType CLOCK
+  [$buffer findITerm A] connect $feed_net
+  [$buffer findITerm X] connect $delay_net
+  $feed disconnect
+  $feed connect $delay_net
+  lassign [inst_center $driver] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  global_connect
+  estimate_parasitics -placement
+  set times [lmap label $labels {lmap scene $cts(port_scenes) {clock_pin_arrival [dict get $port_pins $label] clk $scene}}]
+  set now [tcl::mathfunc::max {*}[lmap time $times {farthest [offsets $time $means]}]]
+  if {$now < $worst - $cts(port_gain)} {
+    foreach label $labels time $times {
+      dict set pin_times $label $time
+    }
+    puts [format "Port registers on %s: %d, %+.0f ps at worst, now %+.0f ps behind %s" [$net getName] \
+            [llength $labels] [expr {$worst * 1000}] [expr {$now * 1000}] $name]
+    incr leaf_delays
+  } else {
+    $feed disconnect
+    $feed connect $feed_net
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $delay_net
+  }
+}
+puts "Port register leaves delayed: $leaf_delays"
+estimate_parasitics -placement
+
 # A move stands only if the measured arrival gains cts(port_gain) and the
 # leaf keeps its slew; the estimate from the leaf's own registers misses
 # the wire to the moved flop.
-lassign [port_register_pins $skew(ports)] port_pins gate_pins
 set moved 0
 dict for {label pin} $port_pins {
   if {[is_macro_pin $pin] || ![dict exists $pin_times $label]} continue

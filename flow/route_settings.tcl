@@ -88,6 +88,9 @@ set cts(root_buffer)  sky130_fd_sc_hd__clkbuf_16
 set cts(max_skew)     0.15
 set cts(cluster_size) 36
 set cts(cluster_span) 600
+# Leaf slew at ss, by the placement estimate, above which a leaf is split:
+# within 10 ps of the 0.22 ns at ss that sign-off's 150 ps at tt come to
+set cts(leaf_split_slew) 0.21
 # Port registers that stand further than cts(port_window) ns from the
 # register mean in a scene of cts(port_scenes) move to a leaf nearer it,
 # if that gains cts(port_gain) ns. Of the leaves within cts(port_reach) um
