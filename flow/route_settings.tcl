@@ -151,10 +151,12 @@ set route(drc_report)    $route_dir/drc.rpt
 # Rounds of repair on extracted wires after detailed routing
 set route(repair_rounds) 3
 # Guides of the clk trunk nets from a global route of the trunk alone (see
-# route_trunk_alone); off in both grades, so a trial sets it through
-# ME_SETTINGS
+# route_trunk_alone), in the 83.3 MHz grade. With the full route the pin
+# cell's net ran 221 um along the north read-bus strip (run rel-18). In the
+# 100 MHz grade the detailed route did not converge with it (runs rel-16
+# and rel-17), so it is off there. A trial may set it through ME_SETTINGS.
 if {![info exists route(trunk_alone)]} {
-  set route(trunk_alone) 0
+  set route(trunk_alone) [expr {$grade_suffix eq "" ? 1 : 0}]
 }
 
 # ----------------------------------------------------------------------------
