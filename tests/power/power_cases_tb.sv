@@ -1516,6 +1516,54 @@ module power_cases_tb;
     return 1'b1;
   endfunction
 
+  // Data words 0 to words - 1 into data memory, vector register 0 from the
+  // first four, and the me.vld's two new quarters from words 64 and 65
+  task automatic held_vectors(int words, output held_vector_t vector, output held_vector_t rewritten);
+    for (int index = 0; index < words; index++) begin
+      block_words[index] = random_word();
+      queue_fill(12'h800 + 12'(index), block_words[index]);
+    end
+    foreach (vector[quarter]) vector[quarter] = block_words[quarter];
+    rewritten = vector;
+    for (int quarter = 0; quarter < 2; quarter++) begin
+      do rewritten[quarter] = random_word(); while (rewritten[quarter] == vector[quarter]);
+      queue_fill(12'h800 + 12'(HELD_VLD_WORD + quarter), rewritten[quarter]);
+    end
+  endtask
+
+  // A new word for one bank of row R, drawn until the outcomes' words tell
+  // them apart
+  function automatic bit held_bank_word(held_row_t row_x, held_row_t row_old, held_vector_t vector,
+                                        held_vector_t rewritten, int bank, output bit [31:0] new_word,
+                                        output bit [31:0] allowed [3], output bit [31:0] wrong [3]);
+    held_row_t row_new;
+
+    for (int attempt = 0; attempt < HELD_TRIES; attempt++) begin
+      row_new       = row_old;
+      row_new[bank] = random_word();
+      new_word      = row_new[bank];
+      if (row_new[bank] != row_old[bank]
+          && held_words(row_x, row_old, row_new, vector, rewritten, allowed, wrong)) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Outcome whose word the best word is
+  function automatic held_outcome_t held_outcome(bit [31:0] best, bit [31:0] allowed [3]);
+    for (int outcome = 0; outcome < 3; outcome++) begin
+      if (best == allowed[outcome]) return held_outcome_t'(outcome);
+    end
+    return HELD_UNDECIDED;
+  endfunction
+
+  // Outcome due at a placement: both new before the collision, A old and B
+  // new at it, both old after it
+  function automatic held_outcome_t held_expected(int delay, int collision);
+    return delay < collision ? HELD_BOTH_NEW : delay == collision ? HELD_A_OLD : HELD_BOTH_OLD;
+  endfunction
+
   // One run of a program with row R as loaded and the fill word taken
   // delay cycles after the marker. With spare_row set, a random word into
   // bank 7 of that row follows it in the next cycle. The result words are
@@ -1568,7 +1616,6 @@ module power_cases_tb;
   task automatic test_held_sad();
     held_row_t     row_x;
     held_row_t     row_old;
-    held_row_t     row_new;
     held_vector_t  vector;
     held_vector_t  rewritten;
     bit [31:0]     new_words [4];
@@ -1591,16 +1638,7 @@ module power_cases_tb;
 
     // Vector registers 0 to 15 from data words 0 to 63, the me.vld's
     // quarters from words 64 and 65, rows X and R in all eight banks
-    for (int index = 0; index < 64; index++) begin
-      block_words[index] = random_word();
-      queue_fill(12'h800 + 12'(index), block_words[index]);
-    end
-    foreach (vector[quarter]) vector[quarter] = block_words[quarter];
-    rewritten = vector;
-    for (int quarter = 0; quarter < 2; quarter++) begin
-      do rewritten[quarter] = random_word(); while (rewritten[quarter] == vector[quarter]);
-      queue_fill(12'h800 + 12'(HELD_VLD_WORD + quarter), rewritten[quarter]);
-    end
+    held_vectors(64, vector, rewritten);
     for (int bank = 0; bank < 8; bank++) begin
       row_x[bank]   = random_word();
       row_old[bank] = random_word();
@@ -1611,14 +1649,7 @@ module power_cases_tb;
 
     // One new word a bank, drawn until the outcomes' words tell them apart
     for (int bank = 0; bank < 4; bank++) begin
-      found = 1'b0;
-      for (int attempt = 0; attempt < HELD_TRIES && !found; attempt++) begin
-        row_new         = row_old;
-        row_new[bank]   = random_word();
-        new_words[bank] = row_new[bank];
-        found = row_new[bank] != row_old[bank]
-                && held_words(row_x, row_old, row_new, vector, rewritten, allowed[bank], wrong[bank]);
-      end
+      found = held_bank_word(row_x, row_old, vector, rewritten, bank, new_words[bank], allowed[bank], wrong[bank]);
       if (!found) fail($sformatf("no word for bank %0d of row %0d within %0d tries tells the outcomes apart",
                                  bank, HELD_ROW_R, HELD_TRIES));
     end
@@ -1644,9 +1675,7 @@ module power_cases_tb;
           if (result_words.size() != words) continue;
           check_word({what, ", marker"}, result_words[0], HELD_MARKER);
           best = result_words[words - 1];
-          for (int outcome = 0; outcome < 3; outcome++) begin
-            if (best == allowed[bank][outcome]) outcomes[form][bank][delay] = held_outcome_t'(outcome);
-          end
+          outcomes[form][bank][delay] = held_outcome(best, allowed[bank]);
           checks++;
           if (outcomes[form][bank][delay] == HELD_UNDECIDED) begin
             seen_as = "";
@@ -1688,9 +1717,7 @@ module power_cases_tb;
           end
         end
         for (int delay = HELD_FIRST; delay <= HELD_LAST; delay++) begin
-          if (collision[form][bank] < 0
-              || outcomes[form][bank][delay] != (delay < collision[form][bank] ? HELD_BOTH_NEW
-                                                 : delay == collision[form][bank] ? HELD_A_OLD : HELD_BOTH_OLD)) begin
+          if (collision[form][bank] < 0 || outcomes[form][bank][delay] != held_expected(delay, collision[form][bank])) begin
             shaped = 1'b0;
           end
         end
@@ -1935,7 +1962,6 @@ module power_cases_tb;
   task automatic test_held_sad_effects();
     held_row_t     row_x;
     held_row_t     row_old;
-    held_row_t     row_new;
     held_vector_t  vector;
     held_vector_t  rewritten;
     bit [31:0]     new_words [4];
@@ -1951,7 +1977,6 @@ module power_cases_tb;
     int            links;
     int            bank;
     int            draws;
-    bit            found;
     bit            found_all;
     bit            held;
     bit            shaped;
@@ -1965,16 +1990,7 @@ module power_cases_tb;
 
     // Vector register 0 from data words 0 to 3, the me.vld's quarters from
     // words 64 and 65, the load's word 66, rows X and R in all eight banks
-    for (int index = 0; index < 4; index++) begin
-      block_words[index] = random_word();
-      queue_fill(12'h800 + 12'(index), block_words[index]);
-    end
-    foreach (vector[quarter]) vector[quarter] = block_words[quarter];
-    rewritten = vector;
-    for (int quarter = 0; quarter < 2; quarter++) begin
-      do rewritten[quarter] = random_word(); while (rewritten[quarter] == vector[quarter]);
-      queue_fill(12'h800 + 12'(HELD_VLD_WORD + quarter), rewritten[quarter]);
-    end
+    held_vectors(4, vector, rewritten);
 
     // A load that port 1 does not perform would return the word of the
     // last read there, which is word 1 or 3
@@ -1989,15 +2005,8 @@ module power_cases_tb;
       foreach (row_old[index]) row_old[index] = random_word();
       found_all = 1'b1;
       for (int index = 0; index < 4; index++) begin
-        found = 1'b0;
-        for (int attempt = 0; attempt < HELD_TRIES && !found; attempt++) begin
-          row_new          = row_old;
-          row_new[index]   = random_word();
-          new_words[index] = row_new[index];
-          found = row_new[index] != row_old[index]
-                  && held_words(row_x, row_old, row_new, vector, rewritten, allowed[index], wrong[index]);
-        end
-        found_all &= found;
+        found_all &= held_bank_word(row_x, row_old, vector, rewritten, index, new_words[index], allowed[index],
+                                    wrong[index]);
       end
       draws++;
     end while (!found_all && draws < HELD_TRIES);
@@ -2047,9 +2056,7 @@ module power_cases_tb;
         best = '0;
         if (form != EFFECT_EBREAK && result_words.size() > 0) begin
           best = result_words[result_words.size() - 1];
-          for (int outcome = 0; outcome < 3; outcome++) begin
-            if (best == allowed[bank][outcome]) outcomes[form][delay] = held_outcome_t'(outcome);
-          end
+          outcomes[form][delay] = held_outcome(best, allowed[bank]);
           checks++;
           if (outcomes[form][delay] == HELD_UNDECIDED) begin
             fail($sformatf("%s: best word 0x%08h, expected 0x%08h (%s), 0x%08h (%s) or 0x%08h (%s)", what, best,
@@ -2133,9 +2140,7 @@ module power_cases_tb;
           shaped = 1'b0;
         end
         if (form != EFFECT_EBREAK
-            && (collision[form] < 0
-                || outcomes[form][delay] != (delay < collision[form] ? HELD_BOTH_NEW
-                                             : delay == collision[form] ? HELD_A_OLD : HELD_BOTH_OLD))) begin
+            && (collision[form] < 0 || outcomes[form][delay] != held_expected(delay, collision[form]))) begin
           shaped = 1'b0;
         end
       end
