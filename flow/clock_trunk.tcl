@@ -57,11 +57,6 @@ foreach cell $trunk_cells {
 # Sinks to taps
 # ----------------------------------------------------------------------------
 
-proc cell_center {inst} {
-  set box [$inst getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
-}
-
 # Macro clock pins: the gate in front of each goes to the pin's tap
 set macro_gates {}
 foreach tap $taps {
@@ -128,40 +123,6 @@ dict for {key count} $counts {
 # A gated register sees tap, gate and leaf; a free one would see tap and
 # leaf only. Free registers therefore hang in groups of up to a gate's load
 # on a buffer that matches the gate's delay, so both kinds arrive together.
-# Groups come from halving a set along the longer side of its box until
-# each holds no more than the limit.
-proc split_groups {members limit {span 1e9}} {
-  set xs [lmap member $members {lindex $member 1}]
-  set ys [lmap member $members {lindex $member 2}]
-  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $members] == 1 || ([llength $members] <= $limit && max($width, $height) <= $span)} {
-    return [list $members]
-  }
-  set wide [expr {$width >= $height}]
-  set sorted [lsort -real -index [expr {$wide ? 1 : 2}] $members]
-  set half [expr {[llength $sorted] / 2}]
-  concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
-         [split_groups [lrange $sorted $half end] $limit $span]
-}
-
-proc group_center {group} {
-  list [expr {[tcl::mathop::+ {*}[lmap member $group {lindex $member 1}]] / [llength $group]}] \
-       [expr {[tcl::mathop::+ {*}[lmap member $group {lindex $member 2}]] / [llength $group]}]
-}
-
-# New clock buffer at x, y driving a new net of its name with _out added.
-# A net never takes a cell's own name, which the netlist readers of
-# sign-off refuse.
-proc clock_buffer {name master x y} {
-  set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
-  $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
-  $inst setPlacementStatus PLACED
-  set net [odb::dbNet_create $::block ${name}_out]
-  $net setSigType CLOCK
-  [$inst findITerm X] connect $net
-  return $inst
-}
 
 # Second-level sinks of each region: its gates and its matched stages
 set second [dict create]
@@ -377,17 +338,6 @@ proc free_clock_nets {} {
   return $found
 }
 
-proc net_slew {net} {
-  set worst 0.0
-  foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] {
-    set slew [get_property $pin slew_max]
-    if {[string is double -strict $slew]} {
-      set worst [expr {max($worst, $slew)}]
-    }
-  }
-  return $worst
-}
-
 proc distance_to {spots x y} {
   set best {}
   foreach spot $spots {
@@ -550,6 +500,11 @@ proc trim_taps {taps matches} {
       if {![dict exists $arrivals $name]} continue
       lassign [dict get $arrivals $name] slow fast number
       set offset [expr {$kind eq "macro" ? $cts(macro_offset) : 0.0}]
+      foreach {pattern extra} $cts(macro_tap_offsets) {
+        if {$kind eq "macro" && [string match $pattern $name]} {
+          set offset [expr {$offset + $extra}]
+        }
+      }
       set short_slow [expr {$target_slow + $offset - $slow}]
       set short_fast [expr {$target_fast + $offset * $target_fast / $target_slow - $fast}]
       set chain {}

@@ -55,37 +55,7 @@ detailed_placement
 # rel-18). A leaf over cts(leaf_split_slew) gets a second buffer of its
 # size for the half of its registers along its longer side.
 estimate_parasitics -placement
-set leaf_drivers [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] clkbuf_*]
-set splits 0
-foreach name $leaf_drivers {
-  set inst [$block findInst $name]
-  set net [[$inst findITerm X] getNet]
-  set members {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set master [[$iterm getInst] getMaster]
-    if {![$master isSequential] || [is_clock_gate_master [$master getName]]} {
-      set members {}
-      break
-    }
-    lassign [cell_center [$iterm getInst]] x y
-    lappend members [list $iterm $x $y]
-  }
-  if {[llength $members] < 2} continue
-  set slew [net_slew $net]
-  if {$slew <= $cts(leaf_split_slew)} continue
-  lassign [split_groups $members [expr {([llength $members] + 1) / 2}]] kept moved
-  lassign [group_center $moved] x y
-  set split [clock_buffer ${name}_split [[$inst getMaster] getName] $x $y]
-  [$split findITerm A] connect [[$inst findITerm A] getNet]
-  foreach member $moved {
-    [lindex $member 0] connect [[$split findITerm X] getNet]
-  }
-  puts [format "Leaf %s: %.3f ns at ss, %d of its %d registers moved to %s" [$net getName] $slew \
-          [llength $moved] [llength $members] [$split getName]]
-  incr splits
-}
-global_connect
+lassign [split_long_leaves $cts(leaf_split_slew)] splits
 detailed_placement
 puts "Leaves split: $splits"
 lassign [attach_spares $spare_pins] spares spare_buffers
@@ -357,7 +327,7 @@ report_scenes "after the tree"
 if {$repair(effort) ne ""} {
   hook_repair_effort $repair(area_per_period) $repair(effort)
 }
-hook_repair_setup $repair(setup_margin) $repair(passes)
+hook_repair_setup $repair(setup_margin) $repair(passes) $repair(remap)
 repair_timing -hold -hold_margin $repair(hold_margin) -max_buffer_percent $repair(hold_buffers)
 detailed_placement
 check_placement -verbose

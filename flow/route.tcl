@@ -47,7 +47,7 @@ repair_held_nets -slew_margin $repair(slew_margin) -cap_margin $repair(cap_margi
 if {$repair(effort) ne ""} {
   hook_repair_effort $repair(area_per_period) $repair(effort)
 }
-hook_repair_setup $repair(setup_margin) $repair(passes)
+hook_repair_setup $repair(setup_margin) $repair(passes) $repair(remap)
 repair_timing -hold -hold_margin $repair(hold_margin) -max_buffer_percent $repair(hold_buffers)
 detailed_placement
 global_route -end_incremental
@@ -82,6 +82,54 @@ detailed_route -output_drc $route(drc_report) -verbose 1
 hook_repair_routed $route(repair_rounds) $repair(setup_margin) $repair(hold_margin) \
   [dict get $rc_rules slow] $repair(slew_margin) $repair(cap_margin)
 repair_routed_held_nets 2 [dict get $rc_rules slow] $repair(slew_margin) $repair(cap_margin)
+
+# ----------------------------------------------------------------------------
+# Long clock leaves on extracted wires
+# ----------------------------------------------------------------------------
+
+# Only the split leaves' buffers move, and only the nets that changed are
+# routed again
+if {$route(leaf_split_slew) ne ""} {
+  set db    [ord::get_db]
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+
+  extract_parasitics -ext_model_file [dict get $rc_rules slow]
+  write_spef $route_dir/leaves_slow.spef
+  foreach {mode sdc} $mode_sdcs {
+    read_spef -corner ${mode}_slow $route_dir/leaves_slow.spef
+  }
+
+  global_route -start_incremental
+  lassign [split_long_leaves $route(leaf_split_slew) split_routed 1] splits changed movable
+  puts "Routed leaves split: $splits"
+  if {$splits > 0} {
+    set held {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $movable $inst] < 0} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+      }
+    }
+    detailed_placement
+    foreach inst $held {
+      $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    foreach net $changed {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  global_route -end_incremental
+
+  if {$splits > 0} {
+    detailed_route -output_drc $route(drc_report) -verbose 1
+    hook_repair_routed $route(repair_rounds) $repair(setup_margin) $repair(hold_margin) \
+      [dict get $rc_rules slow] $repair(slew_margin) $repair(cap_margin)
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Checks

@@ -79,6 +79,14 @@ set cts(trim_cells)     {sky130_fd_sc_hd__clkdlybuf4s50_2 1.01 0.386 3 \
                          sky130_fd_sc_hd__clkbuf_2        0.31 0.116 3}
 set cts(trim_tolerance) 0.15
 set cts(macro_offset)   0.0
+# Further offset of single macro taps, by tap name pattern. At 10.0 ns the
+# instruction memory's read gates and chip select missed setup by up to
+# 0.046 ns from the core's branch and forwarding logic (run rel-19), with
+# 0.9 ns to spare on the memory's read data: its taps aim 0.15 ns later.
+set cts(macro_tap_offsets) {}
+if {$grade_suffix eq "-100"} {
+  set cts(macro_tap_offsets) {clk_tap_u_imem_u_macro_* 0.15}
+}
 
 # Leaves below the taps
 set cts(buffers)      {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
@@ -136,6 +144,12 @@ if {$grade_suffix eq "-100"} {
   set repair(area_per_period) 20
   set repair(effort)          high
 }
+# Setup repair may rebuild logic cones in the 100 MHz grade. Its misses in
+# run rel-19 lay at the ends of the core's forwarding and branch cones, 40
+# cells deep. On that run's placement the clock stage's repair reached
+# +0.135 ns with them rebuilt and +0.010 ns without, for 3,188 more cells
+# and 5,900 um2 less area.
+set repair(remap) [expr {$grade_suffix eq "-100" ? 1 : 0}]
 # Cap on the buffers of hold repair, in percent
 set repair(hold_buffers) 10
 
@@ -150,6 +164,15 @@ set route(sram_gate_area) 0.06
 set route(drc_report)    $route_dir/drc.rpt
 # Rounds of repair on extracted wires after detailed routing
 set route(repair_rounds) 3
+# Leaf slew at ss on extracted wires above which a routed leaf is split and
+# routed again, in the 100 MHz grade. Its base in run rel-19 had 6 clock
+# pins at up to 169 ps at tt behind VRF leaves of 0.24 ns at ss, which the
+# placement estimate at the clock stage had kept below 0.21 ns. The
+# 83.3 MHz grade's leaves stayed within sign-off's limit in that run.
+set route(leaf_split_slew) {}
+if {$grade_suffix eq "-100"} {
+  set route(leaf_split_slew) 0.22
+}
 # Guides of the clk trunk nets from a global route of the trunk alone (see
 # route_trunk_alone), in the 83.3 MHz grade. With the full route the pin
 # cell's net ran 221 um along the north read-bus strip (run rel-18). In the
@@ -332,7 +355,7 @@ proc hook_extraction_rules {rules} {
 proc hook_repair_effort {area_per_period effort} {
 }
 
-proc hook_repair_setup {margin passes} {
+proc hook_repair_setup {margin passes {remap 0}} {
   repair_timing -setup -setup_margin $margin -max_passes $passes
 }
 
@@ -466,6 +489,111 @@ proc count_markers {report} {
     close $handle
   }
   return $count
+}
+
+# ----------------------------------------------------------------------------
+# Clock cells
+# ----------------------------------------------------------------------------
+
+proc cell_center {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+}
+
+# Groups come from halving a set along the longer side of its box until
+# each holds no more than the limit and spans no more than span um.
+proc split_groups {members limit {span 1e9}} {
+  set xs [lmap member $members {lindex $member 1}]
+  set ys [lmap member $members {lindex $member 2}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $members] == 1 || ([llength $members] <= $limit && max($width, $height) <= $span)} {
+    return [list $members]
+  }
+  set wide [expr {$width >= $height}]
+  set sorted [lsort -real -index [expr {$wide ? 1 : 2}] $members]
+  set half [expr {[llength $sorted] / 2}]
+  concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+         [split_groups [lrange $sorted $half end] $limit $span]
+}
+
+proc group_center {group} {
+  list [expr {[tcl::mathop::+ {*}[lmap member $group {lindex $member 1}]] / [llength $group]}] \
+       [expr {[tcl::mathop::+ {*}[lmap member $group {lindex $member 2}]] / [llength $group]}]
+}
+
+proc net_slew {net} {
+  set worst 0.0
+  foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+    set slew [get_property $pin slew_max]
+    if {[string is double -strict $slew]} {
+      set worst [expr {max($worst, $slew)}]
+    }
+  }
+  return $worst
+}
+
+# New clock buffer at x, y driving a new net of its name with _out added.
+# A net never takes a cell's own name, which the netlist readers of
+# sign-off refuse.
+proc clock_buffer {name master x y} {
+  set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
+  $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $::block ${name}_out]
+  $net setSigType CLOCK
+  [$inst findITerm X] connect $net
+  return $inst
+}
+
+# Leaves of registers alone over limit ns of slew in the present parasitics
+# get a second buffer of their driver's size for half of their registers,
+# along the longer side of their box. With relocate set, the driver moves
+# to the middle of the half that it keeps. Returns the number of leaves
+# split, the nets that changed and the cells that moved or were added.
+proc split_long_leaves {limit {suffix split} {relocate 0}} {
+  set cells {}
+  set changed {}
+  set splits 0
+  set names [lsearch -all -inline -glob [lmap inst [$::block getInsts] {$inst getName}] clkbuf_*]
+  foreach name $names {
+    set inst [$::block findInst $name]
+    set net [[$inst findITerm X] getNet]
+    set members {}
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isOutputSignal] || [$master getType] eq "CORE_ANTENNACELL"} continue
+      if {![$master isSequential] || [is_clock_gate_master [$master getName]]} {
+        set members {}
+        break
+      }
+      lassign [cell_center [$iterm getInst]] x y
+      lappend members [list $iterm $x $y]
+    }
+    if {[llength $members] < 2} continue
+    set slew [net_slew $net]
+    if {$slew <= $limit} continue
+    lassign [split_groups $members [expr {([llength $members] + 1) / 2}]] kept moved
+    lassign [group_center $moved] x y
+    set split [clock_buffer ${name}_$suffix [[$inst getMaster] getName] $x $y]
+    set input [[$inst findITerm A] getNet]
+    [$split findITerm A] connect $input
+    foreach member $moved {
+      [lindex $member 0] connect [[$split findITerm X] getNet]
+    }
+    lappend cells $split
+    if {$relocate} {
+      lassign [group_center $kept] x y
+      $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+      lappend cells $inst
+    }
+    puts [format "Leaf %s: %.3f ns at ss, %d of its %d registers moved to %s" [$net getName] $slew \
+            [llength $moved] [llength $members] [$split getName]]
+    lappend changed $net [[$split findITerm X] getNet] $input
+    incr splits
+  }
+  global_connect
+  return [list $splits [lsort -unique $changed] $cells]
 }
 
 proc report_scenes {title} {
