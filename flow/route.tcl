@@ -47,7 +47,7 @@ repair_held_nets -slew_margin $repair(slew_margin) -cap_margin $repair(cap_margi
 if {$repair(effort) ne ""} {
   hook_repair_effort $repair(area_per_period) $repair(effort)
 }
-hook_repair_setup $repair(setup_margin) $repair(passes) $repair(remap)
+hook_repair_setup $repair(setup_margin) $repair(passes)
 repair_timing -hold -hold_margin $repair(hold_margin) -max_buffer_percent $repair(hold_buffers)
 detailed_placement
 global_route -end_incremental
