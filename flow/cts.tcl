@@ -327,7 +327,7 @@ report_scenes "after the tree"
 if {$repair(effort) ne ""} {
   hook_repair_effort $repair(area_per_period) $repair(effort)
 }
-hook_repair_setup $repair(setup_margin) $repair(passes) $repair(remap)
+hook_repair_setup $repair(setup_margin) $repair(passes)
 repair_timing -hold -hold_margin $repair(hold_margin) -max_buffer_percent $repair(hold_buffers)
 detailed_placement
 check_placement -verbose

@@ -144,14 +144,6 @@ if {$grade_suffix eq "-100"} {
   set repair(area_per_period) 20
   set repair(effort)          high
 }
-# Setup repair at the clock stage may rebuild logic cones in the 100 MHz
-# grade. Its misses in run rel-19 lay at the ends of the core's forwarding
-# and branch cones, 40 cells deep. On that run's placement the clock
-# stage's repair reached +0.135 ns with them rebuilt and +0.010 ns without,
-# for 3,188 more cells and 5,900 um2 less area. At global route the same
-# repair took setup from -1.31 to -5.41 ns and left the route crowded (run
-# rel-20), so it keeps the cones there.
-set repair(remap) [expr {$grade_suffix eq "-100" ? 1 : 0}]
 # Cap on the buffers of hold repair, in percent
 set repair(hold_buffers) 10
 
@@ -357,7 +349,7 @@ proc hook_extraction_rules {rules} {
 proc hook_repair_effort {area_per_period effort} {
 }
 
-proc hook_repair_setup {margin passes {remap 0}} {
+proc hook_repair_setup {margin passes} {
   repair_timing -setup -setup_margin $margin -max_passes $passes
 }
 
