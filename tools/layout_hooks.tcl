@@ -21,15 +21,10 @@ proc hook_repair_effort {area_per_period effort} {
   set_opt_config -area_per_period $area_per_period -effort $effort
 }
 
-# Setup repair by sizing, buffering and swaps, and with remap set also by
-# rebuilding logic cones. Rebuilding took 5,200 cells (28,000 um2) for 26 ps
-# at global route on the 2280 um die.
-proc hook_repair_setup {margin passes {remap 0}} {
-  if {$remap} {
-    repair_timing -setup -setup_margin $margin -max_passes $passes
-  } else {
-    repair_timing -setup -setup_margin $margin -max_passes $passes -skip_remap
-  }
+# Setup repair by sizing, buffering and swaps. Rebuilding logic cones took
+# 5,200 cells (28,000 um2) for 26 ps at global route on the 2280 um die.
+proc hook_repair_setup {margin passes} {
+  repair_timing -setup -setup_margin $margin -max_passes $passes -skip_remap
 }
 
 # Wire estimates from the kit's extraction rules
