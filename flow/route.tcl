@@ -84,12 +84,12 @@ hook_repair_routed $route(repair_rounds) $repair(setup_margin) $repair(hold_marg
 repair_routed_held_nets 2 [dict get $rc_rules slow] $repair(slew_margin) $repair(cap_margin)
 
 # ----------------------------------------------------------------------------
-# Long clock leaves on extracted wires
+# Port register delays and long clock leaves on extracted wires
 # ----------------------------------------------------------------------------
 
 # Only the split leaves' buffers move, and only the nets that changed are
 # routed again
-if {$route(leaf_split_slew) ne ""} {
+if {$route(leaf_split_slew) ne "" || $route(port_delay_review)} {
   set db    [ord::get_db]
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
@@ -101,8 +101,19 @@ if {$route(leaf_split_slew) ne ""} {
   }
 
   global_route -start_incremental
-  lassign [split_long_leaves $route(leaf_split_slew) split_routed 1] splits changed movable
-  puts "Routed leaves split: $splits"
+  set changed {}
+  set removed 0
+  if {$route(port_delay_review)} {
+    lassign [review_port_delays func_slow $repair(setup_margin)] removed review_nets
+    puts "Port register delays removed: $removed"
+    lappend changed {*}$review_nets
+  }
+  set splits 0
+  if {$route(leaf_split_slew) ne ""} {
+    lassign [split_long_leaves $route(leaf_split_slew) split_routed 1] splits split_nets movable
+    puts "Routed leaves split: $splits"
+    lappend changed {*}$split_nets
+  }
   if {$splits > 0} {
     set held {}
     foreach inst [$block getInsts] {
@@ -116,15 +127,15 @@ if {$route(leaf_split_slew) ne ""} {
       $inst setPlacementStatus PLACED
     }
     check_placement -verbose
-    foreach net $changed {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
+  }
+  foreach net [lsort -unique $changed] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
     }
   }
   global_route -end_incremental
 
-  if {$splits > 0} {
+  if {$splits + $removed > 0} {
     detailed_route -output_drc $route(drc_report) -verbose 1
     hook_repair_routed $route(repair_rounds) $repair(setup_margin) $repair(hold_margin) \
       [dict get $rc_rules slow] $repair(slew_margin) $repair(cap_margin)

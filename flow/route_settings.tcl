@@ -161,12 +161,22 @@ set route(repair_rounds) 3
 # Leaf slew at ss on extracted wires above which a routed leaf is split and
 # routed again, in the 100 MHz grade. Its base in run rel-19 had 6 clock
 # pins at up to 169 ps at tt behind VRF leaves of 0.24 ns at ss, which the
-# placement estimate at the clock stage had kept below 0.21 ns. The
-# 83.3 MHz grade's leaves stayed within sign-off's limit in that run.
+# placement estimate at the clock stage had kept below 0.21 ns; a trial on
+# rel-23's placement read 157.5 ps at tt in sign-off behind a leaf of
+# 0.218 ns at ss by this extraction. The 83.3 MHz grade's leaves stayed
+# within sign-off's limit in those runs.
 set route(leaf_split_slew) {}
 if {$grade_suffix eq "-100"} {
-  set route(leaf_split_slew) 0.22
+  set route(leaf_split_slew) 0.20
 }
+# The delay buffers that the clock stage gave early port registers (see
+# cts(port_delay_buffer)) judged again on extracted wires, in the 100 MHz
+# grade. Its base in run rel-23 kept them on registers whose leaves had come
+# later than the placement estimate: u_ref_addr.s1_addr[4] stood 179 ps
+# behind the register mean with its buffer and would stand 25 ps ahead
+# without it, and the buffer of u_core.mem_rd[2] cost the instruction
+# memory's gate enables the 0.22 ns by which they missed setup.
+set route(port_delay_review) [expr {$grade_suffix eq "-100"}]
 # Guides of the clk trunk nets from a global route of the trunk alone (see
 # route_trunk_alone), in the 83.3 MHz grade. With the full route the pin
 # cell's net ran 221 um along the north read-bus strip (run rel-18). In the
@@ -588,6 +598,72 @@ proc split_long_leaves {limit {suffix split} {relocate 0}} {
   }
   global_connect
   return [list $splits [lsort -unique $changed] $cells]
+}
+
+# Mean clock arrival at the registers of clk in a scene, macros left out,
+# as the port register skew report takes it
+proc register_mean_arrival {scene} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+    if {[is_macro_pin $pin]} continue
+    set arrival [clock_pin_arrival $pin clk $scene]
+    if {$arrival eq ""} continue
+    set sum [expr {$sum + $arrival}]
+    incr count
+  }
+  return [expr {$count ? $sum / $count : ""}]
+}
+
+# Each port register delay buffer of the clock stage (NAME_clock_delay,
+# driving the clock pin of register NAME alone) goes where the register
+# without it stands nearer the register mean in the scene, and its inputs
+# keep setup_margin ns of setup slack once the buffer's delay is taken off.
+# The register's clock pin then joins the buffer's input net. Returns the
+# number of buffers removed and the nets that changed.
+proc review_port_delays {scene setup_margin} {
+  set block [ord::get_db_block]
+  set mean [register_mean_arrival $scene]
+  if {$mean eq ""} {
+    error "review_port_delays: no register arrival in $scene"
+  }
+  set removed 0
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match *_clock_delay $name]} continue
+    set out  [[$inst findITerm X] getNet]
+    set leaf [[$inst findITerm A] getNet]
+    if {$out eq "NULL" || $leaf eq "NULL"} continue
+    set sinks [lsearch -all -inline -not -exact [$out getITerms] [$inst findITerm X]]
+    if {[llength $sinks] != 1 || [llength [$out getBTerms]]} {
+      puts "Port register delay $name: [llength $sinks] loads, kept"
+      continue
+    }
+    set clock_iterm [lindex $sinks 0]
+    set reg [[$clock_iterm getInst] getName]
+    set clock_pin  [get_pins "$reg/[[$clock_iterm getMTerm] getName]"]
+    set buffer_pin [get_pins "$name/A"]
+    set with    [expr {[clock_pin_arrival $clock_pin clk $scene] - $mean}]
+    set without [expr {[clock_pin_arrival $buffer_pin clk $scene] - $mean}]
+    set delay   [expr {$with - $without}]
+    set inputs  [get_pins -of_objects [get_cells $reg] -filter "direction == input"]
+    set paths   [find_timing_paths -to $inputs -path_delay max -scene $scene]
+    set slack   [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1e9}]
+    set verdict kept
+    if {abs($without) < abs($with) && $slack - $delay >= $setup_margin} {
+      $clock_iterm disconnect
+      $clock_iterm connect $leaf
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $out
+      lappend changed $leaf
+      incr removed
+      set verdict removed
+    }
+    puts [format "Port register delay %s: %+.0f ps with, %+.0f ps without, input slack %.3f ns, %s" \
+            $reg [expr {$with * 1000}] [expr {$without * 1000}] $slack $verdict]
+  }
+  return [list $removed [lsort -unique $changed]]
 }
 
 proc report_scenes {title} {
