@@ -80,12 +80,16 @@ set cts(trim_cells)     {sky130_fd_sc_hd__clkdlybuf4s50_2 1.01 0.386 3 \
 set cts(trim_tolerance) 0.15
 set cts(macro_offset)   0.0
 # Further offset of single macro taps, by tap name pattern. At 10.0 ns the
-# instruction memory's read gates and chip select missed setup by up to
-# 0.046 ns from the core's branch and forwarding logic (run rel-19), with
-# 0.9 ns to spare on the memory's read data: its taps aim 0.15 ns later.
+# instruction memory's gate enables bind from the core's forwarding, branch
+# and fetch logic (+0.016 ns in run rel-24, aimed 0.15 ns late), with
+# 0.8 ns to spare on the memory's read data. The trims end up to 0.25 ns
+# short of their aim (its clock pins stood +0.12 and -0.10 ns from the
+# register mean in rel-24), and an aim of 0.28 ns keeps the pins within
+# the 3% of the period that section 11.4 of the specification allows even
+# where a trim reaches it.
 set cts(macro_tap_offsets) {}
 if {$grade_suffix eq "-100"} {
-  set cts(macro_tap_offsets) {clk_tap_u_imem_u_macro_* 0.15}
+  set cts(macro_tap_offsets) {clk_tap_u_imem_u_macro_* 0.28}
 }
 
 # Leaves below the taps
