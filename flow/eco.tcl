@@ -299,18 +299,7 @@ foreach inst $outside {
 
 # Only new cells move. Every other placed cell is locked meanwhile.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-set held {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $new_insts $inst] < 0} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-  }
-}
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+place_only $new_insts
 
 # ----------------------------------------------------------------------------
 # Nearest taps of buffered nets
@@ -560,18 +549,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts $log "Repair: $added cells added, $resized resized"
-set held {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $movable $inst] < 0} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-  }
-}
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+place_only $movable
 
 # Nets of added, resized and moved cells lose their old wires too
 foreach inst $movable {

@@ -115,18 +115,7 @@ if {$route(leaf_split_slew) ne "" || $route(port_delay_review)} {
     lappend changed {*}$split_nets
   }
   if {$splits > 0} {
-    set held {}
-    foreach inst [$block getInsts] {
-      if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $movable $inst] < 0} {
-        $inst setPlacementStatus LOCKED
-        lappend held $inst
-      }
-    }
-    detailed_placement
-    foreach inst $held {
-      $inst setPlacementStatus PLACED
-    }
-    check_placement -verbose
+    place_only $movable
   }
   foreach net [lsort -unique $changed] {
     if {[$net getWire] ne "NULL"} {

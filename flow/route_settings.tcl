@@ -604,6 +604,23 @@ proc split_long_leaves {limit {suffix split} {relocate 0}} {
   return [list $splits [lsort -unique $changed] $cells]
 }
 
+# Detailed placement that moves the given cells alone: every other placed
+# cell is locked meanwhile and placed again after it
+proc place_only {movable} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $movable $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
 # Mean clock arrival at the registers of clk in a scene, macros left out,
 # as the port register skew report takes it
 proc register_mean_arrival {scene} {
