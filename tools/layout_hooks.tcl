@@ -32,11 +32,17 @@ proc hook_extraction_rules {rules} {
   set_extraction_rules_file $rules
 }
 
-# Repair rounds on extracted wires after detailed routing
-proc hook_repair_routed {rounds setup_margin hold_margin rules slew_margin cap_margin} {
+# Repair rounds on extracted wires after detailed routing. By default each
+# round prices exactly only the nets near the worst slack or a limit
+# (-selective); with exact set it prices every net (-exact).
+proc hook_repair_routed {rounds setup_margin hold_margin rules slew_margin cap_margin {exact 0}} {
+  set extract [list -ext_model_file $rules]
+  if {$exact} {
+    lappend extract -exact
+  }
   repair_routed_timing -rounds $rounds \
     -setup_margin $setup_margin -hold_margin $hold_margin \
-    -extract_args [list -ext_model_file $rules] \
+    -extract_args $extract \
     -design_args [list -case_ports -slew_margin $slew_margin -cap_margin $cap_margin]
 }
 
