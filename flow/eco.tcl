@@ -575,7 +575,8 @@ check_placement -verbose
 detailed_route -output_drc $eco_dir/drc.rpt -verbose 1
 
 hook_repair_routed $route(repair_rounds) $eco(setup_margin) $repair(hold_margin) \
-  [dict get $rc_rules slow] $repair(slew_margin) $repair(cap_margin)
+  [dict get $rc_rules slow] $repair(slew_margin) $repair(cap_margin) \
+  $route(exact_extraction)
 
 # The router moves neighbours of the changed nets too, and a moved wire can
 # break an antenna rule that the held nets would keep (sign-off found one

@@ -181,6 +181,13 @@ if {$grade_suffix eq "-100"} {
 # without it, and the buffer of u_core.mem_rd[2] cost the instruction
 # memory's gate enables the 0.22 ns by which they missed setup.
 set route(port_delay_review) [expr {$grade_suffix eq "-100"}]
+# Repair rounds on extracted wires price every net exactly, in the
+# 100 MHz grade. In run rel-25 a register file net routed round its way
+# (0.29 pF of wire over 185 um) read 1.367 ns of slew at ss in the flow's
+# final extraction and 1.545 ns at sign-off, over the 1.5 ns limit, while
+# the repair rounds, which had priced it quickly, saw no pin over its
+# limit with the margin.
+set route(exact_extraction) [expr {$grade_suffix eq "-100"}]
 # Guides of the clk trunk nets from a global route of the trunk alone (see
 # route_trunk_alone), in the 83.3 MHz grade. With the full route the pin
 # cell's net ran 221 um along the north read-bus strip (run rel-18). In the
@@ -369,7 +376,7 @@ proc hook_repair_setup {margin passes} {
 
 # Without the tool's repair on extracted wires, the routed design is
 # extracted and its timing only reported.
-proc hook_repair_routed {rounds setup_margin hold_margin rules slew_margin cap_margin} {
+proc hook_repair_routed {rounds setup_margin hold_margin rules slew_margin cap_margin {exact 0}} {
   extract_parasitics -ext_model_file $rules
   report_worst_slack -max
   report_worst_slack -min
