@@ -561,6 +561,26 @@ proc clock_buffer {name master x y} {
   return $inst
 }
 
+# A point inside a soft blockage (the change order's area, a macro pin gap),
+# grown by clearance um, moves to the nearest side of that box. Returns x y.
+# A cell placed at the point has its lower left corner there, so the
+# clearance exceeds the width of a clkbuf_16 (9.66 um).
+proc outside_soft_blockages {x y {clearance 12.0}} {
+  foreach blockage [$::block getBlockages] {
+    if {![$blockage isSoft]} continue
+    set box [$blockage getBBox]
+    set x0 [expr {[$box xMin] / double($::dbu) - $clearance}]
+    set y0 [expr {[$box yMin] / double($::dbu) - $clearance}]
+    set x1 [expr {[$box xMax] / double($::dbu) + $clearance}]
+    set y1 [expr {[$box yMax] / double($::dbu) + $clearance}]
+    if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
+    set sides [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+                    [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+    lassign [lindex [lsort -real -index 0 $sides] 0] distance x y
+  }
+  return [list $x $y]
+}
+
 # Leaves of registers alone over limit ns of slew in the present parasitics
 # get a second buffer of their driver's size for half of their registers,
 # along the longer side of their box. With relocate set, the driver moves
@@ -589,7 +609,7 @@ proc split_long_leaves {limit {suffix split} {relocate 0}} {
     set slew [net_slew $net]
     if {$slew <= $limit} continue
     lassign [split_groups $members [expr {([llength $members] + 1) / 2}]] kept moved
-    lassign [group_center $moved] x y
+    lassign [outside_soft_blockages {*}[group_center $moved]] x y
     set split [clock_buffer ${name}_$suffix [[$inst getMaster] getName] $x $y]
     set input [[$inst findITerm A] getNet]
     [$split findITerm A] connect $input
@@ -598,7 +618,7 @@ proc split_long_leaves {limit {suffix split} {relocate 0}} {
     }
     lappend cells $split
     if {$relocate} {
-      lassign [group_center $kept] x y
+      lassign [outside_soft_blockages {*}[group_center $kept]] x y
       $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
       lappend cells $inst
     }
