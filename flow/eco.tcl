@@ -574,6 +574,9 @@ repair_antennas $route(diode) -ratio_margin $route(ratio_margin)
 check_placement -verbose
 detailed_route -output_drc $eco_dir/drc.rpt -verbose 1
 
+if {$route(routed_max_transition) ne ""} {
+  set_max_transition $route(routed_max_transition) [current_design]
+}
 hook_repair_routed $route(repair_rounds) $eco(setup_margin) $repair(hold_margin) \
   [dict get $rc_rules slow] $repair(slew_margin) $repair(cap_margin) \
   $route(exact_extraction)

@@ -79,6 +79,9 @@ detailed_route -output_drc $route(drc_report) -verbose 1
 # Timing repair on extracted wires
 # ----------------------------------------------------------------------------
 
+if {$route(routed_max_transition) ne ""} {
+  set_max_transition $route(routed_max_transition) [current_design]
+}
 hook_repair_routed $route(repair_rounds) $repair(setup_margin) $repair(hold_margin) \
   [dict get $rc_rules slow] $repair(slew_margin) $repair(cap_margin) \
   $route(exact_extraction)

@@ -181,6 +181,12 @@ if {$grade_suffix eq "-100"} {
 # without it, and the buffer of u_core.mem_rd[2] cost the instruction
 # memory's gate enables the 0.22 ns by which they missed setup.
 set route(port_delay_review) [expr {$grade_suffix eq "-100"}]
+# Slew limit in ns to which the repairs on extracted wires hold every net,
+# in the 100 MHz grade, in place of the constraints' 1.5 ns. Those repairs
+# mend a net only where the flow's extraction reads its limit broken, and
+# in runs rel-25 to rel-27 it read a register file net at 1.367 ns at ss
+# where sign-off read 1.546 ns; 22 nets of rel-27's base read over 1.2 ns.
+set route(routed_max_transition) [expr {$grade_suffix eq "-100" ? 1.25 : ""}]
 # Repair rounds on extracted wires price every net exactly, in the
 # 100 MHz grade. In run rel-25 a register file net routed round its way
 # (0.29 pF of wire over 185 um) read 1.367 ns of slew at ss in the flow's
