@@ -82,11 +82,12 @@ set cts(macro_offset)   0.0
 # Further offset of single macro taps, by tap name pattern. At 10.0 ns the
 # instruction memory's gate enables bind from the core's forwarding, branch
 # and fetch logic (+0.016 ns in run rel-24, aimed 0.15 ns late), with
-# 0.8 ns to spare on the memory's read data. The trims end up to 0.25 ns
-# short of their aim (its clock pins stood +0.12 and -0.10 ns from the
-# register mean in rel-24), and an aim of 0.28 ns keeps the pins within
-# the 3% of the period that section 11.4 of the specification allows even
-# where a trim reaches it.
+# 0.8 ns to spare on the memory's read data. Its clock pins stood +0.12
+# and -0.10 ns from the register mean in rel-24, the trims having ended
+# short of their aim at the placement estimate. With an aim of 0.28 ns
+# the routed pins of run rel-27 stood +0.11 and +0.49 ns from the mean at
+# ss, the second over the 3% of the period that the grade's targets allow
+# a macro clock pin, while the gate enables kept +0.21 ns.
 set cts(macro_tap_offsets) {}
 if {$grade_suffix eq "-100"} {
   set cts(macro_tap_offsets) {clk_tap_u_imem_u_macro_* 0.28}
