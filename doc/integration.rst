@@ -19,10 +19,15 @@ The block comes in two speed grades on the same die, macros, pins, power
 grid, spare cells and clock structure, so that either fits one slot:
 83.3 MHz (``clk`` at 12.0 ns) and 100 MHz (10.0 ns, the levels
 ``innsbruck_me-100`` and ``innsbruck_me-100-eco``, specification section
-13). Every figure in this document comes from the 83.3 MHz base layout of
-release run rel-14, built at commit ``9cdf230``, which equals that of
-release run rel-11 figure for figure, unless a grade or revision is named.
-The 100 MHz base holds 37,142 standard cells (taps, fill and decap aside). The ports and registers are described in
+13). The clock, scan, power and view figures of sections 3, 5, 6 and 9
+come from the layouts whose netlist holds the core's stall behind a held
+S1 read: run rel-23 (commit ``a4217d1``) at 83.3 MHz and run rel-28
+(commit ``06a36ca``) at 100 MHz; the 100 MHz views and clock figures are
+those of run rel-27 (commit ``5d52822``), whose clock stage rel-28
+repeats, where a section names it. Other figures come from the 83.3 MHz
+base of release run rel-14 (commit ``9cdf230``) where a section names no
+run; the pins, grid and keep-out are the same on every layout. The 100 MHz
+base of rel-27 holds 37,580 standard cells (taps, fill and decap aside). The ports and registers are described in
 "Innsbruck-ME interfaces", and the clocks, resets and modes in section 2 of
 "Innsbruck-ME motion-estimation engine" (the specification).
 
@@ -76,36 +81,38 @@ section 2.1 of the specification. The table below gives the insertion delay
 from each clock pin to its sinks, with an ideal edge at the pin and without
 derates, on the extracted wires of each corner (maximum RC at
 ``ss_100C_1v60``, minimum RC at ``ff_n40C_1v95``). The mean is taken over
-the midpoints of early and late arrival at each sink.
+the midpoints of early and late arrival at each sink. The figures are those
+of the 83.3 MHz base of run ``rel-23``; release 1.6's base read a mean of
+3.032 ns at ss and 1.085 ns at ff.
 
 =====  ============  ===============  =====  ========  =========  ========
 Clock  Corner        Sinks            Count  Min (ns)  Mean (ns)  Max (ns)
 =====  ============  ===============  =====  ========  =========  ========
-clk    ss_100C_1v60  flip-flops       5750   1.959     3.032      3.594
-clk    ss_100C_1v60  SRAM clock pins  20     2.895     2.970      3.085
-rclk   ss_100C_1v60  flip-flops       81     0.655     0.663      0.672
-clk    ff_n40C_1v95  flip-flops       5750   0.696     1.085      1.289
-clk    ff_n40C_1v95  SRAM clock pins  20     1.034     1.059      1.104
+clk    ss_100C_1v60  flip-flops       5750   1.972     3.228      4.316
+clk    ss_100C_1v60  SRAM clock pins  20     2.942     3.098      3.250
+rclk   ss_100C_1v60  flip-flops       81     0.654     0.663      0.674
+clk    ff_n40C_1v95  flip-flops       5750   0.690     1.148      1.530
+clk    ff_n40C_1v95  SRAM clock pins  20     1.042     1.103      1.149
 rclk   ff_n40C_1v95  flip-flops       81     0.256     0.261      0.266
 =====  ============  ===============  =====  ========  =========  ========
 
-The 100 MHz base (``innsbruck_me-100`` of rel-14) has the same structure
+The 100 MHz base (``innsbruck_me-100`` of rel-27) has the same structure
 with its own leaves:
 
 =====  ============  ===============  =====  ========  =========  ========
 Clock  Corner        Sinks            Count  Min (ns)  Mean (ns)  Max (ns)
 =====  ============  ===============  =====  ========  =========  ========
-clk    ss_100C_1v60  flip-flops       5750   2.230     3.178      3.824
-clk    ss_100C_1v60  SRAM clock pins  20     2.964     3.129      3.276
-rclk   ss_100C_1v60  flip-flops       81     0.684     0.689      0.698
-clk    ff_n40C_1v95  flip-flops       5750   0.805     1.133      1.366
-clk    ff_n40C_1v95  SRAM clock pins  20     1.039     1.111      1.175
-rclk   ff_n40C_1v95  flip-flops       81     0.262     0.265      0.268
+clk    ss_100C_1v60  flip-flops       5750   2.263     3.214      3.922
+clk    ss_100C_1v60  SRAM clock pins  20     2.928     3.153      3.703
+rclk   ss_100C_1v60  flip-flops       81     0.641     0.648      0.652
+clk    ff_n40C_1v95  flip-flops       5750   0.816     1.144      1.411
+clk    ff_n40C_1v95  SRAM clock pins  20     1.028     1.121      1.337
+rclk   ff_n40C_1v95  flip-flops       81     0.251     0.254      0.257
 =====  ============  ===============  =====  ========  =========  ========
 
 A chip that takes either grade into one slot balances its tree to the
-grade it mounts: the mean register insertion differs by 0.15 ns at ss and
-0.05 ns at ff between them.
+grade it mounts: the mean register insertion differs by 0.01 ns at ss and 0.00 ns at ff (rel-27's 100 MHz base) between
+them.
 
 The ten SRAMs are clocked through 20 clock gates inside the block, one per
 port, and about 4,900 flops through 144 more. The chip sees none of these
@@ -186,7 +193,9 @@ session leaves the memories unchanged. The chains are listed below.
 ======  =====  ==============  ===============  ======
 Chain   Clock  ``scan_in``     ``scan_out``     Flops
 ======  =====  ==============  ===============  ======
-0 to 6  clk    west edge       west edge        709
+0 to 2  clk    west edge       west edge        709
+3       clk    west edge       west edge        710
+4 to 6  clk    west edge       west edge        709
 7       clk    west edge       west edge        710
 8       rclk   south edge      south edge       79
 ======  =====  ==============  ===============  ======
@@ -232,8 +241,8 @@ VSS  east   met5   48      16.3 to 1294.7
 VSS  north  met4   77      9.4 to 2072.0
 ===  =====  =====  ======  ==============
 
-The power of each revision was measured by sign-off in release run
-``rel-14`` (the 83.3 MHz figures equal ``rel-11``'s) on the testbench's
+The power of each revision was measured by sign-off in runs ``rel-23``
+(83.3 MHz) and ``rel-28`` (100 MHz) on the testbench's
 ``workload`` run (twelve blocks searched in 117,120 ns at 83.3 MHz and in
 98,150 ns at 100 MHz, with the activity of every net taken from that run without cell
 delays), in functional mode at the typical corner (tt, 1.80 V, 25 C), with
@@ -247,12 +256,12 @@ Revision                  Macros     Clock    Registers  Other      Total
                           (mW)       (mW)     (mW)       logic      (mW)
                                                          (mW)
 ========================  =========  =======  =========  =========  =====
-Base                      64.74      8.07     10.27      17.65      100.72
-Change order              64.75      8.09     10.30      17.74      100.88
-Base, STATUS fix          64.74      8.07     10.27      17.64      100.72
-Change order, STATUS fix  64.75      8.09     10.30      17.74      100.88
-100 MHz base              66.86      9.79     11.93      21.77      110.35
-100 MHz change order      66.86      9.83     11.97      21.93      110.59
+Base                      64.74      8.39     10.24      18.31      101.67
+Change order              64.74      8.42     10.28      18.43      101.86
+Base, STATUS fix          64.74      8.39     10.24      18.31      101.67
+Change order, STATUS fix  64.74      8.42     10.28      18.43      101.86
+100 MHz base              66.86      10.10    11.91      22.24      111.11
+100 MHz change order      66.87      10.13    11.95      22.39      111.33
 ========================  =========  =======  =========  =========  =====
 
 Leakage is 0.11 mW of each total. Each macro port is clocked only in the
@@ -264,7 +273,7 @@ the data memory's ports in 17.0% and 3.9% and the instruction memory's in
 are estimates. A chip whose workload keeps the lanes busier, or reads the
 memories more often, must repeat the analysis with its own activity.
 
-The static drop of 0.27% per rail found at sign-off (0.32% on the 100 MHz
+The static drop of 0.26% per rail found at sign-off (0.32% on the 100 MHz
 levels) assumes every one of
 these 264 ``VDD`` and 265 ``VSS`` strap ends is fed. That analysis adds 6 mW
 to each of the eight reference macros (256 x 32) and 3 mW to each of the two
@@ -355,10 +364,10 @@ The views are checked before they are delivered. The abstract is read back
 and compared with the layout (size, every pin shape, the edge of every
 signal pin and the free keep-out). Each model is read into OpenSTA and its
 clock-to-output at ``res_data[0]`` is compared with flat timing, within 5
-ps on rel-11 and rel-14. The netlist without supply pins is timed with each extraction
-and each mode's constraints. Every net of the extractions is found in it,
-and each of the 1,317 drivers without parasitics (1,332 on the 100 MHz
-base) drives nothing. Most of
+ps on rel-23 and rel-27. The netlist without supply pins is timed with each
+extraction and each mode's constraints. Every net of the extractions is
+found in it, and each of the 1,449 drivers without parasitics (1,376 on
+the 100 MHz base) drives nothing. Most of
 them are the open outputs of the spare cells and the unused read data pins
 of the macros' read-write ports. The slack of
 that flat timing is given below in ns.
@@ -366,25 +375,25 @@ that flat timing is given below in ns.
 ============  ==========  =========  ===========  ==========
 Corner        Func setup  Func hold  Shift setup  Shift hold
 ============  ==========  =========  ===========  ==========
-ss_100C_1v60  0.249       0.370      4.228        0.443
-tt_025C_1v80  3.457       0.169      7.999        0.187
-ff_n40C_1v95  4.169       0.083      9.477        0.083
+ss_100C_1v60  0.246       0.435      3.285        0.435
+tt_025C_1v80  3.682       0.186      7.504        0.186
+ff_n40C_1v95  4.287       0.097      9.076        0.097
 ============  ==========  =========  ===========  ==========
 
-On the 100 MHz base of rel-14, at 10.0 ns:
+On the 100 MHz base of rel-27, at 10.0 ns:
 
 ============  ==========  =========  ===========  ==========
 Corner        Func setup  Func hold  Shift setup  Shift hold
 ============  ==========  =========  ===========  ==========
-ss_100C_1v60  0.138       0.358      1.804        0.398
-tt_025C_1v80  2.299       0.164      5.726        0.170
-ff_n40C_1v95  2.992       0.078      7.251        0.078
+ss_100C_1v60  0.077       0.441      1.780        0.441
+tt_025C_1v80  2.202       0.166      5.686        0.166
+ff_n40C_1v95  2.913       0.074      7.249        0.074
 ============  ==========  =========  ===========  ==========
 
 These figures use the layout tool's extraction. The sign-off command
-extracts on its own and found +0.341 ns of setup slack at ``ss_100C_1v60``
-and +0.075 ns of hold slack at ``ff_n40C_1v95`` in the func mode at
-83.3 MHz, and +0.232 and +0.071 ns on the 100 MHz base.
+extracts on its own and found +0.343 ns of setup slack at ``ss_100C_1v60``
+and +0.095 ns of hold slack at ``ff_n40C_1v95`` in the func mode at
+83.3 MHz, and +0.202 and +0.068 ns on the 100 MHz base.
 
 10 Limits of the views
 ======================

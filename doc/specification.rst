@@ -901,10 +901,12 @@ such flops. After the tree is built, each port register more than 60 ps
 from the mean at either corner moves to a leaf within 40 um that arrives
 nearer it, behind the same gate or on the free tree, that drives fewer than
 12 registers and keeps its slew within 0.18 ns, or an early one takes a
-clock buffer of its own. A move stands only if it gains 20 ps. This centres
-the port registers to within about 80 ps on estimated wires. Routing then
-moves a register by about 46 ps (one standard deviation) against the mean,
-and the register file's gated subtrees by up to 70 ps.
+clock buffer of its own. A leaf that holds early port registers alone
+takes one buffer for the whole leaf first. A move stands only if it gains
+20 ps. This centres the port registers to within about 80 ps on estimated
+wires. Routing then moves a register by about 46 ps (one standard
+deviation) against the mean, and the register file's gated subtrees by up
+to 70 ps.
 
 The change order adds eight flops to free leaves and about 250 cells on the
 frozen tree. It moved the figure by 3.4 ps in release 1.3 and by 7.6 to
@@ -1010,7 +1012,12 @@ stages, takes a distribution level of two ``clkbuf_16`` cells (CK-2). The
 tree builder builds the leaves below each gate and matched stage from
 ``clkbuf_4``, ``clkbuf_8`` and ``clkbuf_16`` cells, in clusters of up to 36
 sinks within 600 um, so that the spread gates of the register file get one
-level of leaves.
+level of leaves. A leaf of registers whose slew exceeds 0.21 ns at ss by the
+placement estimate, within 10 ps of the 0.22 ns at ss that sign-off's
+150 ps at tt comes to, gets a second buffer of its size for the half of its
+registers along its longer side. Bank captures in one row along a macro
+edge are such leaves: bank 3's read 0.224 ns with one ``clkbuf_16`` for 32
+flops over 411 um, and 150.76 ps at tt after routing (run ``rel-18``).
 
 The taps' arrivals differ by their subtrees, so the flops and the macro
 clock pins are balanced, not the taps: after the leaves are built, each
@@ -1020,7 +1027,9 @@ datapath block's register mean at ss takes a chain of delay cells
 delays at ss and ff together, since a chain trimmed at ss alone came
 0.12 ns late at ff (CK-9). ``rel-11`` took 106 trim cells. A port register
 still more than 60 ps from the mean at either corner then moves one level
-up if late or takes a ``clkbuf_2`` of its own if early (section 11.4).
+up if late or takes a ``clkbuf_2`` of its own if early (section 11.4). A
+leaf that holds early port registers alone takes one ``clkbuf_2`` ahead of
+its leaf buffer instead, as the result port's 32 data registers do.
 
 The twelve free registers nearest the change order's area form a matched
 group of their own, ``clk_match_datapath_sw_reserve``, whose leaf thus
@@ -1064,7 +1073,9 @@ The network holds 970 buffers (7 trunk, 22 tap,
 2 distribution, 48 matched, 106 trim, 57 spare buffers and 728 leaves),
 against 2,236 in release 1.4, in 10 levels (14), with 186.5 mm of clock
 wire (203.3 mm on release 1.4's layout by the clock report's measure). The macro clock pins stand within 3% of the
-period of the register mean at both corners (within 1.2%).
+period of the register mean at both corners (within 1.2%). With the core's
+stall behind a held S1 read the base of run ``rel-23`` holds 1,074, over
+the limit (section 13.4).
 
 The three paths of section 11.4 keep their margins on this tree
 (``make clock-budget`` on ``rel-11``): macro read data to registers +1.704
@@ -1093,10 +1104,22 @@ die (2280 x 1520 um), the macros and their positions, the pins, the power
 grid, the spare clusters and the clock structure of section 12, so that it
 fits the slot of the 83.3 MHz block. The RTL, the constraints and the flow
 are those of the 83.3 MHz grade with the core period set to 10.0 ns
-(``GRADE=100``). Two settings of the flow apply to this grade alone:
-setup repair may spend more area for slack, at a higher effort, and a scan
-chain that holds no two free flops trades its ends for free flops of a
-neighbour. The grade has the two levels listed below.
+(``GRADE=100``). In both grades a scan chain that holds no two free
+flops trades its ends for free flops of a neighbour. Four settings of the
+flow apply to this grade alone:
+
+* setup repair may spend more area for slack, at a higher effort, and may
+  rebuild logic cones;
+* the instruction memory's macro taps aim 0.15 ns behind the register
+  mean, which gives its read gates and chip select that much more time
+  (section 13.2);
+* after the repairs on extracted wires, a leaf whose registers read more
+  than 0.22 ns of slew at ss is split as at the clock stage (section 12.3)
+  and its nets are routed again;
+* the clock trunk is routed with the other nets, where the 83.3 MHz grade
+  takes its guides from a route of the trunk alone.
+
+The grade has the two levels listed below.
 
 ==========================  ==================================================
 Level                       Content
@@ -1313,17 +1336,21 @@ reads about -0.6 ns, and the class from the reset flops to the gate enables
 reads about zero. Trials of the grade are therefore timed with the arrivals
 of the scripted clock stage on estimated wires.
 
-The leaves are the part of the structure that follows the placement. The
-netlist synthesized at 10.0 ns places the vector register file by bit, and
-each of its 64 gated quarters of 32 flops spreads over a median
-half-perimeter of 959 um, against 459 um at 83.3 MHz. The leaves below
-those gates then take 531 buffers instead of 308 (trial T3), and the
-network of the 100 MHz base holds 1,208 buffers and inverters in release
-run ``rel-14`` (1,224 in T3), over the limit of 1,000, while its mean
-insertion stays within 3.5 ns (3.18 ns at ss). Keeping the register
-file by entry in placement, or splitting its gates by region, would bring
-the count back; both change the structure that the grade keeps, and the
-limit stays open for this grade.
+The leaves are the part of the structure that follows the placement, and
+the vector register file's 64 gated quarters of 32 flops decide their
+count. Their median half-perimeter was 459 um on the 83.3 MHz base of
+release 1.6 and 959 um at 10.0 ns (trial T3), where their leaves took 531
+buffers instead of 308. The netlist with the core's stall behind a held S1
+read (section 6) places the core's vector write-back registers north of
+the data memory and draws part of the register file after them, 680 um at
+83.3 MHz (run ``rel-23``). The network then holds 1,074 buffers and
+inverters on the 83.3 MHz base of ``rel-23`` and 1,099 on the 100 MHz
+base of run ``rel-28``, over the limit of 1,000 in both grades, while
+the mean insertion stays within 3.5 ns. Splitting the spread gates by
+region gave more buffers, not fewer (803 against 777 from the tree builder
+on the placement of run ``rel-18``), since each copy takes a leaf level of
+its own, and holding the register file in a region laid it out by bit
+(797). The limit stays open in both grades (``runs/stall-mend.rst``).
 
 13.5 Power
 ----------
@@ -1356,25 +1383,33 @@ the limit of 3%.
 ------------
 
 Release run ``rel-14`` built both levels of the grade from the RTL of
-release 1.5. Against the expectations of this section:
+release 1.5, and run ``rel-28`` from the RTL with the core's stall behind
+a held S1 read (section 6). Against the expectations of this section:
 
-=====================================  ==================  ==================
-Figure                                 Expected            ``rel-14``, base /
-                                                           change order
-=====================================  ==================  ==================
-Setup, func, ss                        at least +0.10 ns   +0.232 / +0.155 ns
-Hold, ff                               no violation        +0.071 / +0.071 ns
-Reset assertion check, ss setup        positive            +0.527 / +0.510 ns
-Port-register skew, ss                 within 200 ps       158.5 / 159.3 ps
-Mean register insertion, ss            at most 3.5 ns      3.18 / 3.18 ns
-``clk`` buffers and inverters          at most 1,000       1,208 / 1,208
-Workload power, typical                about 110.1 mW      110.35 / 110.59 mW
-Cycles of one block, PARAM1 set        677                 677 / 677
-=====================================  ==================  ==================
+=====================================  ==================  ==================  ==================
+Figure                                 Expected            ``rel-14``, base /  ``rel-28``, base /
+                                                           change order        change order
+=====================================  ==================  ==================  ==================
+Setup, func, ss                        at least +0.10 ns   +0.232 / +0.155 ns  +0.202 / +0.036 ns
+Hold, ff                               no violation        +0.071 / +0.071 ns  +0.068 / +0.070 ns
+Reset assertion check, ss setup        positive            +0.527 / +0.510 ns  +0.478 / +0.464 ns
+Port-register skew, ss                 within 200 ps       158.5 / 159.3 ps    171.9 / 164.6 ps
+``clk`` buffers and inverters          at most 1,000       1,208 / 1,208       1,099 / 1,099
+Workload power, typical                about 110.1 mW      110.35 / 110.59 mW  111.11 / 111.33 mW
+Cycles of one block, PARAM1 set        677                 677 / 677           677 / 677
+=====================================  ==================  ==================  ==================
 
-Every path class met its budget with no RTL change (section 13.3). The
-buffer count stays open (section 13.4). The pins are those of the
-83.3 MHz base, placed from a table of its pins (``flow/pins.tcl``, written
-by ``make pin-table``) and compared by ``make pin-check``; the pin
-placer alone orders them by the netlist, which differs between the
-grades.
+In ``rel-14`` every path class met its budget with no RTL change (section
+13.3). With the core's stall, the gate enables of the instruction memory
+are the binding class: their paths run from the core's forwarding
+registers through the branch and fetch-row compare logic, 8.7 ns at ss.
+The memory's taps aim 0.28 ns behind the register mean (0.15 ns in run
+``rel-24``, where the enables kept +0.016 ns). On the routed base of
+``rel-28`` its port 1 clock pin stands 0.49 ns (run ``rel-27``, whose clock stage ``rel-28`` repeats) behind the mean at ss,
+over the 3% of the period (300 ps) that the grade allows a macro clock
+pin; no own check measures that target, and the figure comes from the
+views' insertion table. Both levels give SIGNOFF OPEN in ``rel-28``; the change order keeps less than the +0.10 ns target. The buffer count stays open
+(section 13.4). The pins are those of the 83.3 MHz base, placed from a
+table of its pins (``flow/pins.tcl``, written by ``make pin-table``) and
+compared by ``make pin-check``; the pin placer alone orders them by the
+netlist, which differs between the grades.

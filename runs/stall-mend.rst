@@ -101,8 +101,44 @@ rel-17   a68e55d    Chain ends traded in both grades, held trees repaired on
                     extracted wires. 83.3 MHz base: electrical passed, 12
                     clock slews over 150 ps at tt; 100 MHz base as rel-16.
                     Superseded by rel-18 (same layouts at 83.3 MHz)
-rel-18   f3dadf2    ``route(trunk_alone)`` off again; the run of record
-                    (section 5)
+rel-18   f3dadf2    ``route(trunk_alone)`` off again (section 5)
+rel-19   319c62e    Long leaves split and port-register leaves delayed as one
+                    at the clock stage, the 83.3 MHz trunk routed alone. The
+                    83.3 MHz run of record (section 6). 100 MHz base: setup
+                    -0.046 ns at the instruction memory's read gates, 6
+                    clock pins over 150 ps at tt. Stopped after the base
+rel-20   8318c25    100 MHz grade only: repair rebuilding cones at the clock
+                    stage and at global route, later instruction memory
+                    taps, routed leaves split. Setup -5.41 ns after repair
+                    at global route, the route overflowed and detailed
+                    routing stalled at 18 spacing faults. Stopped in the
+                    route stage
+rel-21   2abdf7e    100 MHz grade with cones rebuilt at the clock stage alone:
+                    +0.138 ns after repair there, but -1.79 ns after repair
+                    at global route (rel-19: -0.27). Stopped at global route
+rel-22   a4217d1    100 MHz grade with later instruction memory taps and
+                    routed leaves split, cones kept. Base: setup -0.048 ns
+                    at the instruction memory's gate enables. The change
+                    order's sign-off was cut off when the machine was
+                    replaced, and the build folders of rel-19 and rel-22
+                    were lost with it
+rel-23   a4217d1    Both grades again in clean clones: the 83.3 MHz run of
+                    record, every figure equal to rel-19's; the 100 MHz base
+                    equal to rel-22's, its change order -0.069 ns (section 6)
+rel-24   b823434    100 MHz grade with port register delays judged again on
+                    routed wires and routed leaves split from 0.20 ns. Base:
+                    SIGNOFF OPEN, setup +0.016 ns (section 6)
+rel-25   0a6f79f    100 MHz grade with the instruction memory's taps aimed
+                    0.28 ns late. Base: setup +0.200 ns, two data pins over
+                    1.5 ns; change order: setup -0.025 ns, slews, frozen
+rel-26   d9c35ee    As rel-25 with routed repair pricing every net exactly:
+                    the base's same two pins at 1.546 ns. Stopped after the
+                    base's sign-off had read them
+rel-27   5d52822    Split buffers kept out of soft blockages. Base: the
+                    same two pins at 1.546 ns; change order: those alone
+rel-28   06a36ca    Routed repairs hold nets to 1.25 ns of slew in the
+                    100 MHz grade: both levels SIGNOFF OPEN, the 100 MHz
+                    run of record (section 6)
 =======  =========  ============================================================
 
 Four fixes followed from these runs, each in its own commit:
@@ -123,6 +159,70 @@ Four fixes followed from these runs, each in its own commit:
   With it the detailed route of rel-16 and rel-17 began at 86,202
   violations and ended at 7,537, and extraction stopped the finishing
   stage on 2,571 faults.
+
+These followed from rel-18 to rel-21:
+
+* ``7825c99``: the STATUS fix's edit search offers 96 existing nets in
+  place of 32. On rel-18's change order the new logic's support nets, in
+  both polarities, filled the 32 entries before the net that a one-cell
+  fix needs; with 96 it found one spare buffer.
+* ``3e33547``: the floorplan check walks scan chains through
+  ``bufbuf`` cells, which repair had put on chain 2 of rel-18's 100 MHz
+  base (the cause of its 664 flops on no chain).
+* ``88e98a7``: at the clock stage a leaf over 0.21 ns at ss is split in
+  two (bank 3's capture leaf of rel-18), and a leaf of early port
+  registers alone takes one delay buffer in place of one for each register
+  (the result port's 32 data registers).
+* ``319c62e``: the 83.3 MHz grade routes the trunk from a route of the
+  trunk alone, after rel-18's pin-cell net ran along the north read-bus
+  strip.
+* ``d1ed59a`` and ``8318c25``, 100 MHz grade only: after the repairs on
+  extracted wires a leaf over 0.22 ns at ss is split, its driver moved to
+  the middle of its kept half and its nets routed again; the instruction
+  memory's taps aim 0.15 ns behind the register mean; setup repair may
+  rebuild logic cones.
+* ``2abdf7e``: cones are rebuilt at the clock stage alone (rel-20), and
+  ``ae4a171`` and ``a4217d1`` keep them at every stage again (rel-21).
+
+These followed from rel-23 to rel-26, in the 100 MHz grade alone but
+for ``7ae4d4c`` and ``5d52822``:
+
+* ``b823434``: every failing path of rel-23's 100 MHz base started at
+  ``u_core.mem_rd[2]``, which ends scan chain 3 and so counts as a port
+  register. The clock stage had given it a delay buffer from the placement
+  estimate (-128 ps from the register mean); on routed wires it stood
+  +141 ps behind the mean and the buffer cost the gate enables 0.22 ns.
+  The same step left ``u_ref_addr.s1_addr[4]`` +179 ps behind the mean
+  (+214 and +221 ps in trials t-tap and t-tap2). After the repairs on
+  extracted wires, the route stage now removes such a buffer where the
+  register stands nearer the mean without it and its inputs keep the setup
+  margin (four of fifteen on rel-23's base), and routed leaves split from
+  0.20 ns at ss, after t-tap2 read 157.5 ps at tt behind a leaf of
+  0.218 ns.
+* ``0a6f79f``: the instruction memory's taps aim 0.28 ns behind the
+  register mean in place of 0.15 ns. On rel-24's base the gate enables
+  still bound (+0.016 ns, from ``u_core.mem_rd[4]`` through 8.7 ns of
+  forwarding, branch and fetch-compare logic), while the memory's clock
+  pins stood +0.12 and -0.10 ns from the mean, since the trims end short
+  of their aim, and its read data kept 0.8 ns. The routed pins then came
+  later than the clock stage's estimate: on rel-27's base the port 1 pin
+  stood 0.49 ns behind the register mean at ss, over the 3% of the period
+  that the grade's targets allow a macro clock pin (``73aa842`` corrects
+  the setting's comment, which had claimed the opposite).
+* ``d9c35ee``: the repair rounds on routed wires price every net exactly.
+  rel-25's base failed sign-off's electrical check on two pins of one
+  register file net (``u_core._00811_``, 1.545 ns at ss), whose route went
+  round (0.29 pF of wire between cells 185 um apart); the flow's final
+  extraction read 1.367 ns. rel-26 showed that this does not mend it: the
+  net read 1.546 ns at sign-off again. The repair rounds mend limits only
+  where the flow reads a limit broken, and the flow's extraction reads
+  this net 12% below sign-off's.
+* ``5d52822``: a split leaf's buffer, and a relocated leaf driver, keep
+  out of soft blockages. rel-25's and rel-26's routed split put a buffer
+  in the change order's area, and rel-25's change order then failed the
+  frozen check, since its placement moved that clock buffer by 0.46 um.
+* ``7ae4d4c`` only gathers three copies of the lock, place and release loop
+  into one procedure, after the duplicate-code report named them.
 
 4 Trials
 ========
@@ -147,8 +247,84 @@ t100n      rel-17's 100 MHz clock-stage database routed with
            -0.393 ns by the flow's extraction. Taken into f3dadf2
 cts-split  83.3 MHz clock stage with gated leaves over 0.20 ns split in
            two: nine leaves split, setup after repair +0.372 ns; nine more
-           clock buffers on a tree already over its limit. Not taken
+           clock buffers on a tree already over its limit. Taken at 0.21 ns
+           into 88e98a7
+mp         The STATUS fix's edit search on rel-18's change order with 96
+           entries: one spare buffer, 2 rewires, checked on four pattern
+           sets; on the base the same inverter fix as with 32. Taken into
+           7825c99
+t1         rel-18's 83.3 MHz clock-stage database routed with
+           ``route(trunk_alone)``: no router violation, setup +0.325 ns by
+           the flow's extraction, floorplan check passed (367 trunk wire
+           shapes). Taken into 319c62e
+s2         rel-18's 83.3 MHz placement through the clock stage with the
+           leaf split at 0.21 ns and the port-register leaf delay: seven
+           leaves split, the result port's leaf 273 ps from the mean before
+           and 85 ps after, 1,074 ``clk`` buffers and inverters (1,098),
+           setup after repair +0.372 ns. Taken into 88e98a7
+r1         rel-19's 100 MHz placement through the clock stage with cones
+           rebuilt by setup repair: +0.135 ns after repair (+0.010 ns),
+           39,820 cells and 385,171 um2 (36,632 and 391,066). Taken into
+           8318c25, at the clock stage alone after rel-20
+l1         rel-19's routed 100 MHz base with leaves over 0.22 ns at ss split
+           and routed again: four leaves split, the worst register leaf
+           from 0.241 to 0.216 ns at ss, no router violation, setup by the
+           flow's extraction -0.120 to -0.158 ns. Taken into d1ed59a
+t-tap      rel-23's 100 MHz placement with the instruction memory's taps
+           aimed 0.35 ns behind the mean: sign-off setup +0.0005 ns (still
+           from ``mem_rd[2]`` behind its delay buffer), the memory's clock
+           pins +0.23 and +0.14 ns from the mean, port-register skew
+           220.8 ps at ``s1_addr[4]``. Not taken
+t-tap2     The same at 0.60 ns: sign-off setup +0.154 ns, but the memory's
+           clock pins up to +0.55 ns from the mean (section 11.4 of the
+           specification allows 3% of the period), six clock pins at up
+           to 157.5 ps at tt, port-register skew 214.0 ps. Not taken; its
+           slews led to the routed split at 0.20 ns in b823434
 =========  ===============================================================
+
+The ``clk`` count of the 83.3 MHz base rose from 970 in release 1.6 to
+1,098 in rel-18. The trials below, on rel-18's placement at the clock
+stage, name the tree builder's own buffers (777 in rel-18); none brought
+the count down.
+
+===============  ==============================================================
+Trial            Tree builder's buffers at the clock stage
+===============  ==============================================================
+skew limit       777 with the tree's skew limit at 0.29 ns, the value that its
+                 own message named (0.15 ns in the flow)
+gate copies      777 with the tree builder allowed to copy gates: none copied
+gate split       803 with every gate whose registers spread over 600 um split
+                 into copies by region (41 copies), as specification section
+                 13.4 proposed
+other balancing  768 without waiting for later trees, 773 with latency built as
+                 skew, 777 without insertion delays, 776 with no skew limit
+slew limits      847 with clusters of 64, 948 and 969 at register slew limits
+                 of 0.22 and 0.20 ns, 997 at a tree slew aim of 0.17 ns
+placement        774 without the timing-driven placer's register spreading
+                 (the same placement), 797 with the register file held in a
+                 region of the datapath block's east part, where its quarters
+                 lay out by bit (median spread 708 um)
+===============  ==============================================================
+
+The cause was found by placing four netlist and flow pairs with the same
+settings and building their trees the same way:
+
+=============================================  =============  ===================
+Netlist and flow                               Tree builder   Register file
+                                                              quarters' spread
+=============================================  =============  ===================
+Release 1.6's RTL and flow (``9cdf230``)       684            median 475 um
+Release 1.6's RTL, flow of ``7825c99``         681            median 462 um
+The mended RTL, release 1.6's flow             867            median 1,052 um
+The mended RTL and flow (rel-19)               774            median 680 um
+=============================================  =============  ===================
+
+The mended netlist places the core's vector write-back registers
+(``wb_vector_word``) north of the data memory (median y 1,028 um against
+639 um) and pulls part of the register file, which they write, into the
+channel north of that memory and up the east column. The quarters' leaves
+then take 428 buffers against 308. The count
+stands in ``signoff/pending`` with these attempts.
 
 5 Run rel-18
 ============
@@ -213,27 +389,129 @@ and three data pins are over 1.5 ns; the reset assertion misses by 0.198
 ns. Its floorplan check failed on the scan chains' walk through the
 routed DEF (chain 2 ends on a net with no scan input after 1,463 flops,
 664 flops reached by no chain), while the scan shift of the final netlist
-passed through all nine chains; the cause was not read. Hold, IR drop, DRC, LVS, antennas, equivalence, coverage, mutants,
-the scan shift and reset from X passed on every level that was built.
+passed through all nine chains. The walk did not know the ``bufbuf``
+cell that repair had put on chain 2 (fixed in ``3e33547``). Hold, IR
+drop, DRC, LVS, antennas, equivalence, coverage, mutants, the scan shift
+and reset from X passed on every level that was built.
 
 
-6 Open
+6 Runs of record
+================
+
+The machine was replaced after rel-22, and the build folders of rel-19 and
+rel-22 were lost with it. Run ``rel-23`` cloned commit ``a4217d1`` twice
+into empty folders, with the locked files copied beside the checkout, and
+ran ``make signoff-83 SIGNOFF_FLAGS=--record SIGNOFF_CORES=4`` and ``make
+signoff-100`` alike side by side from 02:24 UTC on 24 December. Its
+83.3 MHz levels equal rel-19's in every figure of sign-off and of the own
+checks, and it is the 83.3 MHz run of record. ``signoff run --release``
+and ``make views`` on the base and the change order followed in that
+clone. Its 100 MHz base equals rel-22's; its change order missed setup by
+0.069 ns. Runs ``rel-24`` to ``rel-28`` then built the 100 MHz grade alone
+at ``b823434``, ``0a6f79f``, ``d9c35ee``, ``5d52822`` and ``06a36ca``
+(section 3), each in a clean clone; rel-28 is the 100 MHz run of record,
+and ``73aa842`` changes a comment alone. The commits after ``a4217d1``
+change the 100 MHz grade alone or leave the 83.3 MHz layouts as they
+were: the 83.3 MHz base and change order rebuilt from rel-23's placements
+at ``7ae4d4c``, ``d9c35ee``, ``5d52822`` and ``06a36ca`` gave final DEFs
+equal to rel-23's byte for byte each time; the STATUS fixes were not
+rebuilt, their scripts being unchanged.
+
+The verdicts of the runs of record were::
+
+    SIGNOFF OPEN innsbruck_me: 28 passed; open: goals
+    SIGNOFF OPEN innsbruck_me-eco: 29 passed; open: goals
+    SIGNOFF OPEN innsbruck_me-metal: 29 passed; open: goals
+    SIGNOFF OPEN innsbruck_me-eco-metal: 29 passed; open: goals
+    SIGNOFF OPEN innsbruck_me-100: 28 passed; open: goals
+    SIGNOFF OPEN innsbruck_me-100-eco: 29 passed; open: goals
+
+    release: SIGNOFF FAIL innsbruck_me: 29 passed; failed: goals
+    release: SIGNOFF FAIL innsbruck_me-eco: 30 passed; failed: goals
+    release: SIGNOFF FAIL innsbruck_me-metal: 30 passed; failed: goals
+    release: SIGNOFF FAIL innsbruck_me-eco-metal: 30 passed; failed: goals
+
+The open goal is the die area on every level, as in every release; at the
+release bars it fails, since pending rows do not apply there. The change
+order's 400-cell goal and the fixes' goal of no cell changed passed. With
+the locked files beside the clones, ``lock`` passed on every level. At the
+release bars the locked bench alone caught 27 of 30 mutants (90%; release
+1.6: 26), and the runs with the extra bench's directed cases caught all
+30. One of the three survivors at the release bars holds ``head_ref`` at 0
+in the fill unit's ``ref_hold``, so no S1 read is ever held;
+``held_sad`` and ``held_sad_effects`` catch it.
+
+The table compares the runs of record with release 1.6 (run rel-14).
+Setup and hold are sign-off's at ss and ff; skew, reset and tree figures
+are the own checks'.
+
+=============================  =================  =================  =================  =================
+Figure                         B 1.6 / rel-23     C 1.6 / rel-23     B100 1.6 / rel-28   C100 1.6 / rel-28 
+=============================  =================  =================  =================  =================
+Setup, ns                      +0.341 / +0.343    +0.339 / +0.287    +0.232 / +0.202   +0.155 / +0.036
+Hold, ns                       +0.075 / +0.095    +0.074 / +0.095    +0.071 / +0.068    +0.071 / +0.070
+Clock slew at tt, worst ps     within / 145.7     within / 147.2     within / 136.3   within / 136.3
+Slews over limit (data)        0 / 0              0 / 0              0 / 0        0 / 0
+clk buffers and inverters      970 / 1,074        970 / 1,074        1,208 / 1,099     1,208 / 1,099
+Port-register skew, ss         1.33% / 1.50%      1.24% / 1.37%      1.59% / 1.72%     1.59% / 1.65%
+Reset assertion, ss, ns        +0.899 / +0.897    +0.871 / +0.866    +0.527 / +0.478   +0.510 / +0.464
+Workload power, mW             100.72 / 101.67    100.88 / 101.86    110.35 / 111.11   110.59 / 111.33
+Cells added or moved           -                  265 / 289          -                  297 / 333
+Floorplan check                pass / pass        -                  fail / pass        -
+=============================  =================  =================  =================  =================
+
+B+F equals B and C+F equals C in every sign-off figure, with no cell
+changed. B+F rewires one spare inverter, as before; C+F rewires one spare
+buffer to two pins (612 um of new wire on met1 to met4), found with the
+search window of ``7825c99``, and is proved equivalent to the fixed
+change order's RTL. Detailed routing ended with no violation on every
+level, and ``pin-check`` passed on both bases. The 83.3 MHz clock slew
+peaks at 147.2 ps at tt on a register file leaf, within the limit by
+2.8 ps.
+
+The 100 MHz runs compare as below (sign-off's setup and electrical
+checks, the base's own skew check):
+
+========  =========  ==================================  ==================================
+Run       Commit     Base                                Change order
+========  =========  ==================================  ==================================
+rel-23    a4217d1    FAIL: setup -0.048 ns at the        FAIL: setup -0.069 ns
+                     instruction memory's gate enables;
+                     skew 179.0 ps
+rel-24    b823434    OPEN: setup +0.016 ns at the gate   FAIL: setup -0.003 ns, one
+                     enables; skew 183.0 ps                endpoint (``mem_rd[4]`` to the
+                                                         fetch queue)
+rel-25    0a6f79f    FAIL: two pins of one net at        FAIL: setup -0.025 ns, the same
+                                                         slews, frozen
+                     1.545 ns slew at ss; setup
+                     +0.200 ns; skew 172.3 ps
+rel-26    d9c35ee    FAIL: the same two pins at          not run
+                     1.546 ns                                 
+========  =========  ==================================  ==================================
+
+rel-28 ran ``make signoff-100 SIGNOFF_FLAGS=--record SIGNOFF_CORES=4``
+in a clean clone of ``06a36ca`` from 06:25 UTC. Both 100 MHz levels give
+SIGNOFF OPEN, the die-area goal alone open. The change order keeps
++0.036 ns of setup, short of the grade's +0.10 ns target. The instruction
+memory's taps aim 0.28 ns behind the register mean, and on rel-27's base,
+whose clock stage rel-28 repeats, its port 1 clock pin stood 0.49 ns
+behind the mean at ss, over the 3% of the period that the grade allows a
+macro clock pin; no own check measures that target. ``make views GRADE=100
+REV=100`` was run on rel-27's base, not on rel-28's, when this record was
+written.
+
+7 Open
 ======
 
-The mend is not signed off on any level, and release 1.6's layouts,
-which predate it, remain the last that passed every sign-off check but
-the die-area goal.
-
-* 83.3 MHz: bank 3's capture-leaf slew at tt (12 pins, 150.76 ps), the
-  ``clk`` tree count (1,098 against 1,000) and the pin cell's trunk net
-  along the north strip. A split of long gated leaves was tried at the
-  clock stage (section 4) and not run to sign-off.
-* C+F: no metal-only STATUS fix on the change order's new layout within
-  two spare cells.
-* 100 MHz: setup (-0.321 ns base, -0.418 ns change order), clock slews at
-  tt, data slews, the reset assertion, the tree count (1,111) and the
-  floorplan check's chain walk (3 faults). With ``route(trunk_alone)`` the detailed route
-  does not converge on this netlist.
+* 100 MHz: C100's setup (+0.036 ns against +0.10 ns) and the
+  instruction memory's port 1 clock pin (0.49 ns behind the register mean
+  at ss, against 300 ps). rel-24 kept the pin within the target with the
+  taps aimed 0.15 ns late, at +0.016 ns of setup on its base.
+* 83.3 MHz and 100 MHz: the ``clk`` tree count (1,074 and 1,099 against
+  1,000, ``signoff/pending``), after the three attempts of section 4.
+* The 100 MHz base's trunk net from the south head runs along the south
+  read-bus strip and near a spare cluster (floorplan check, two faults),
+  as in release 1.6.
 * The ``best_take`` mutant of ``make held-mutants`` survives, being
   equivalent; the target fails on it.
 * ``held_sad_effects`` does not cover jalr, a branch not taken, or a store

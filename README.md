@@ -14,35 +14,36 @@ with the metal-only STATUS fix, B+F and C+F), and 100 MHz (10.0 ns) in two
 
 ![Finished layout](runs/innsbruck_me_final.png)
 
-The picture is the finished 83.3 MHz base of release 1.6, before the
-core's stall mend, coloured by module, spare cells in black (release run
-`rel-11`; `rel-14` rebuilt it identically). `runs/innsbruck_me_100_final.png`
-shows the 100 MHz base of `rel-14`.
+The picture is the finished 83.3 MHz base of run `rel-23`, coloured by
+module, spare cells in black; `runs/innsbruck_me_100_final.png` shows the
+100 MHz base of run `rel-28`.
 
 ## Targets and results
 
-The RTL in this tree includes the core's stall behind a held S1 read
-(specification sections 3.1 and 6), which release 1.6 lacked. Run
-`rel-18` (commit `f3dadf2`) laid it out anew on every level but C+F; its
-record is `runs/stall-mend.rst`, and `runs/runs.csv` lists every run.
+The RTL includes the core's stall behind a held S1 read (specification
+sections 3.1 and 6), which release 1.6 lacked. Run `rel-23` (commit
+`a4217d1`) laid out the four 83.3 MHz levels and run `rel-28` (commit
+`06a36ca`) the two 100 MHz levels, each in a clean clone with the locked
+files beside it; the 83.3 MHz layouts rebuilt at later commits stayed
+equal. The record is `runs/stall-mend.rst`; `runs/runs.csv` lists runs.
 
 | Target | Specification | B | C | B+F | C+F | B100 | C100 | Status |
 |---|---|---|---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | FAIL | FAIL | FAIL | not built | FAIL | FAIL | open |
-| Die area | at most 2,790,000 um2 | 3,465,600 um2, 24% over | B's | B's | | B's | B's | open |
-| Setup at ss, func | at least +0.10 ns | +0.297 | +0.291 | +0.297 | | -0.321 | -0.418 | open (100 MHz) |
-| Hold at ff | no violation | +0.071 | +0.071 | +0.071 | | +0.049 | +0.050 | met |
-| Clock slew at tt | at most 150 ps | 150.8 | 150.8 | 150.8 | | 191.6 | 191.6 | open |
-| Data slews, ss | at most 1.5 ns | met | met | met | | 3 over | 4 over | open (100 MHz) |
-| Core reset assertion, ss (ns) | no negative slack | +1.368 | +1.340 | +1.369 | | -0.198 | -0.296 | open (100 MHz) |
-| Port-register skew, ss | 2.00% of the period | 1.38% | 1.22% | 1.38% | | 1.41% | 1.39% | met |
-| `clk` tree buffers | 1,000 | 1,098 | 1,098 | 1,098 | | 1,111 | 1,111 | open |
-| Workload power, typical corner | at most 118.0 mW | 101.53 mW | 101.71 | 101.53 | | 112.13 | 112.35 | met |
+| Sign-off | SIGNOFF PASS | OPEN | OPEN | OPEN | OPEN | OPEN | OPEN | open |
+| Die area | at most 2,790,000 um2 | 3,465,600 um2, 24% over | B's | B's | B's | B's | B's | open |
+| Setup at ss, func | at least +0.10 ns | +0.343 | +0.287 | +0.343 | +0.287 | +0.202 | +0.036 | open (C100) |
+| Hold at ff | no violation | +0.095 | +0.095 | +0.095 | +0.095 | +0.068 | +0.070 | met |
+| Clock slew at tt | at most 150 ps | 145.7 | 147.2 | 145.7 | 147.2 | 136.3 | 136.3 | met |
+| Data slews, all corners | at most 1.5 ns | met | met | met | met | met | met | met |
+| Core reset assertion, ss (ns) | no negative slack | +0.897 | +0.866 | +0.897 | +0.866 | +0.478 | +0.464 | met |
+| Port-register skew, ss | 2.00% of the period | 1.50% | 1.37% | 1.50% | 1.37% | 1.72% | 1.65% | met |
+| `clk` tree buffers | 1,000 | 1,074 | 1,074 | 1,074 | 1,074 | 1,099 | 1,099 | open |
+| Workload power, typical corner | at most 118.0 mW | 101.67 mW | 101.86 | 101.67 | 101.86 | 111.11 | 111.33 | met |
 | Search of one block, PARAM1 set / 0 | at most 1,100 cycles | 677 / 676 | 677 / 676; 906 at depth 32 | as B | as C | as B | as C | met |
-| IR drop, DRC, LVS, antennas | 3%, clean | 0.26%, clean | 0.26%, clean | as B | | 0.33%, clean | 0.33%, clean | met |
-| Change order: cells added or moved | at most 400 | | 271 | | | | 285 | met |
-| STATUS fix: metal only | no cell changed | | | 0 changed | no fix found | | | open (C+F) |
-| Netlist against RTL | proved equal | equal | equal | equal | | equal | equal | met |
+| IR drop, DRC, LVS, antennas | 3%, clean | 0.26%, clean | 0.26%, clean | as B | as C | 0.32%, clean | 0.32%, clean | met |
+| Change order: cells added or moved | at most 400 | | 289 | | | | 333 | met |
+| STATUS fix: metal only | no cell changed | | | 0 changed | 0 changed | | | met |
+| Netlist against RTL | proved equal | equal | equal | equal | equal | equal | equal | met |
 
 Power rests on typical-only SRAM views and is an estimate. Every figure
 is sign-off's except the reset, skew and tree rows, which are own checks,
@@ -56,20 +57,22 @@ there, 906, includes the wait for them.
 
 ## Status
 
-No level is signed off. Release 1.6 passed every sign-off check but the
-die-area goal, which stays open (`signoff/pending`, `runs/outline.rst`),
-but it predates the stall mend. On the mended layouts of `rel-18`:
+No level is signed off. All six give SIGNOFF OPEN, the die-area goal
+alone open (`signoff/pending`, `runs/outline.rst`), as in release 1.6.
+The release bars, run on the 83.3 MHz levels only, fail on that goal
+alone. Every ECO and metal script runs on these layouts. Open:
 
-* Every 83.3 MHz level misses the clock slew of bank 3's capture leaf at
-  the typical corner by 0.76 ps on 12 pins; the `clk` tree has 1,098
-  buffers against 1,000; the base's pin-cell trunk net runs along the
-  north read-bus strip (floorplan check).
-* No metal-only STATUS fix within two spare cells was found on the change
-  order's new layout, so C+F was not built.
-* The 100 MHz levels miss setup, clock and data slews and the reset
-  assertion, and the floorplan check fails on the base's scan-chain walk.
-* The directed cases `held_sad` and `held_sad_effects` pass; `make
-  held-mutants` fails on one equivalent mutant, listed as a survivor.
+* The `clk` tree has 1,074 buffers and inverters at 83.3 MHz and
+  1,099 at 100 MHz against 1,000 (release 1.6: 970 and 1,208). The
+  mended netlist spreads the vector register file's gated quarters; three
+  attempts left the count over the limit (`signoff/pending`).
+* C100 keeps +0.036 ns of setup against the +0.10 ns target. The
+  instruction memory's port 1 clock pin stands 0.49 ns behind the
+  register mean at ss at 100 MHz (rel-27), over the 3% (300 ps) that the
+  grade allows; no own check measures it. `rel-24`, aimed 0.15 ns late,
+  kept it within, at +0.016 ns of setup on B100.
+* `make held-mutants` fails on one equivalent mutant, listed as a
+  survivor.
 
 ## Releases
 
@@ -82,7 +85,7 @@ but it predates the stall mend. On the mended layouts of `rel-18`:
 | 1.4 | `30b0bd4` | `rel-8` | four revisions OPEN, die-area goal ([record](runs/release-1.4.rst)) |
 | 1.5 | `0558436` | `rel-11` | four revisions OPEN, die-area goal; clock tree check passes ([record](runs/release-1.5.rst)) |
 | 1.6 | `9cdf230` | `rel-14` | six levels OPEN, die-area goal; 100 MHz grade added, its clock tree and trunk-wire checks open ([record](runs/release-1.6.rst)) |
-| (mend) | `f3dadf2` | `rel-18` | not a release: stall mend laid out, sign-off fails ([record](runs/stall-mend.rst)) |
+| (mend) | `a4217d1`, `06a36ca` | `rel-23`, `rel-28` | not a release: stall mend laid out, six levels OPEN, die-area goal; tree count, C100 setup target and a macro pin open ([record](runs/stall-mend.rst)) |
 
 ## Building and testing
 
@@ -100,7 +103,9 @@ checks include `check-reset-timing`, `skew-check`, `check-clock-tree`,
 `check-floorplan`, `pin-check`, `eco-check`, `metal-check` and `rclk-walk`, most with a
 damaged input that must fail (the `-bad` targets). The make includes in
 `tools/` hold the targets, and `tools/README.rst` gives the tool behind
-each step.
+each step. CI repeats a sign-off run once where the command could not
+start one of its own bench scripts ("Text file busy", a race inside the
+command seen once in three runs); any other failure stops it.
 
 ## Tools
 
