@@ -446,16 +446,16 @@ Setup and hold are sign-off's at ss and ff; skew, reset and tree figures
 are the own checks'.
 
 =============================  =================  =================  =================  =================
-Figure                         B 1.6 / rel-23     C 1.6 / rel-23     B100 1.6 / rel-28   C100 1.6 / rel-28 
+Figure                         B 1.6 / rel-23     C 1.6 / rel-23     B100 1.6 / rel-28  C100 1.6 / rel-28
 =============================  =================  =================  =================  =================
-Setup, ns                      +0.341 / +0.343    +0.339 / +0.287    +0.232 / +0.202   +0.155 / +0.036
+Setup, ns                      +0.341 / +0.343    +0.339 / +0.287    +0.232 / +0.202    +0.155 / +0.036
 Hold, ns                       +0.075 / +0.095    +0.074 / +0.095    +0.071 / +0.068    +0.071 / +0.070
-Clock slew at tt, worst ps     within / 145.7     within / 147.2     within / 136.3   within / 136.3
-Slews over limit (data)        0 / 0              0 / 0              0 / 0        0 / 0
-clk buffers and inverters      970 / 1,074        970 / 1,074        1,208 / 1,099     1,208 / 1,099
-Port-register skew, ss         1.33% / 1.50%      1.24% / 1.37%      1.59% / 1.72%     1.59% / 1.65%
-Reset assertion, ss, ns        +0.899 / +0.897    +0.871 / +0.866    +0.527 / +0.478   +0.510 / +0.464
-Workload power, mW             100.72 / 101.67    100.88 / 101.86    110.35 / 111.11   110.59 / 111.33
+Clock slew at tt, worst ps     within / 145.7     within / 147.2     within / 136.3     within / 136.3
+Slews over limit (data)        0 / 0              0 / 0              0 / 0              0 / 0
+clk buffers and inverters      970 / 1,074        970 / 1,074        1,208 / 1,099      1,208 / 1,099
+Port-register skew, ss         1.33% / 1.50%      1.24% / 1.37%      1.59% / 1.72%      1.59% / 1.65%
+Reset assertion, ss, ns        +0.899 / +0.897    +0.871 / +0.866    +0.527 / +0.478    +0.510 / +0.464
+Workload power, mW             100.72 / 101.67    100.88 / 101.86    110.35 / 111.11    110.59 / 111.33
 Cells added or moved           -                  265 / 289          -                  297 / 333
 Floorplan check                pass / pass        -                  fail / pass        -
 =============================  =================  =================  =================  =================
@@ -472,22 +472,22 @@ peaks at 147.2 ps at tt on a register file leaf, within the limit by
 The 100 MHz runs compare as below (sign-off's setup and electrical
 checks, the base's own skew check):
 
-========  =========  ==================================  ==================================
-Run       Commit     Base                                Change order
-========  =========  ==================================  ==================================
-rel-23    a4217d1    FAIL: setup -0.048 ns at the        FAIL: setup -0.069 ns
-                     instruction memory's gate enables;
-                     skew 179.0 ps
-rel-24    b823434    OPEN: setup +0.016 ns at the gate   FAIL: setup -0.003 ns, one
-                     enables; skew 183.0 ps                endpoint (``mem_rd[4]`` to the
-                                                         fetch queue)
-rel-25    0a6f79f    FAIL: two pins of one net at        FAIL: setup -0.025 ns, the same
-                                                         slews, frozen
-                     1.545 ns slew at ss; setup
-                     +0.200 ns; skew 172.3 ps
-rel-26    d9c35ee    FAIL: the same two pins at          not run
-                     1.546 ns                                 
-========  =========  ==================================  ==================================
+========  =========  ====================================  ====================================
+Run       Commit     Base                                  Change order
+========  =========  ====================================  ====================================
+rel-23    a4217d1    FAIL: setup -0.048 ns at the          FAIL: setup -0.069 ns
+                     instruction memory's gate enables
+rel-24    b823434    OPEN: setup +0.016 ns at the gate     FAIL: setup -0.003 ns, one
+                     enables; skew 183.0 ps                endpoint (``mem_rd[4]``)
+rel-25    0a6f79f    FAIL: two pins of one net at          FAIL: setup -0.025 ns, the same
+                     1.545 ns; setup +0.200 ns             slews, frozen
+rel-26    d9c35ee    FAIL: the same two pins at            not run
+                     1.546 ns
+rel-27    5d52822    FAIL: the same two pins at            FAIL: the same two pins at
+                     1.546 ns; setup +0.199 ns             1.555 ns; setup +0.012 ns
+rel-28    06a36ca    OPEN: setup +0.202 ns; skew           OPEN: setup +0.036 ns; 333 cells
+                     171.9 ps                              added or moved
+========  =========  ====================================  ====================================
 
 rel-28 ran ``make signoff-100 SIGNOFF_FLAGS=--record SIGNOFF_CORES=4``
 in a clean clone of ``06a36ca`` from 06:25 UTC. Both 100 MHz levels give
