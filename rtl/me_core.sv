@@ -194,7 +194,11 @@ module me_core
   // While S1 of the SAD pipeline holds its read, the instruction in EX
   // waits, whatever it is. Its effects wait with it, and the fill unit
   // keeps its data memory requests from the macro.
-  assign ebreak_in_execute = ex_valid && ex_is_ebreak && !sad_hold;
+  // An EBREAK leaves EX and halts only once every older me.sad has
+  // accumulated its row and made its commit: it waits, as me.best does,
+  // while the SAD pipeline or the tracker is busy. sad_hold comes only
+  // with S1 valid, so that wait covers a held S1 read too.
+  assign ebreak_in_execute = ex_valid && ex_is_ebreak && !ex_best_wait;
 
   // Nothing younger than an EBREAK leaves EX
   always_ff @(posedge clk) begin
@@ -457,7 +461,7 @@ module me_core
   assign execute_stall = ex_valid && ((dmem1_cs && dmem_hold)
                                    || sad_hold
                                    || (ex_is_vget && ex_vld_pending)
-                                   || (ex_is_best && ex_best_wait)
+                                   || ((ex_is_best || ex_is_ebreak) && ex_best_wait)
                                    || (ex_is_out && res_full));
 
   always_comb begin
