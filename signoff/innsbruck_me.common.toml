@@ -105,4 +105,4 @@ inc      = ["tb"]
 defines  = ["PORTS_ONLY"]
 plusargs = ["+test=reg_walk", "+test=fill_stalls", "+test=held_read", "+test=illegal_offset",
             "+test=fill_busy", "+test=reg_reset", "+test=reset_bypass", "+test=held_sad",
-            "+test=held_sad_effects"]
+            "+test=held_sad_effects", "+test=ebreak_drain"]

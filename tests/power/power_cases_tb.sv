@@ -2172,6 +2172,71 @@ module power_cases_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Test: EBREAK behind a me.sad in flight
+  // --------------------------------------------------------------------------
+  // An EBREAK halts the core once all older instructions have completed,
+  // and a me.sad completes in S6, where its row is accumulated. The lanes'
+  // accumulators are kept across a halt. Reference rows 0 to 31 hold 255 in every pixel and data
+  // words 0 to 63 hold 0, so every row adds 16 x 255 = 4,080 in each lane.
+  // ebreak_drain_first.S clears on row 0, waits with a me.best, adds row 0
+  // again and halts N no-operations later, N from PARAM0. Once it has
+  // halted, ebreak_drain_second.S adds row 0 once more, commits with dy 0
+  // and sends the best word: cost 12,240 at dx -8, where the lowest lane
+  // wins the tie. A halt that drops the first program's last row leaves
+  // cost 8,160.
+  localparam string     DRAIN_FIRST      = "tests/cases/ebreak_drain_first.hex";
+  localparam string     DRAIN_SECOND     = "tests/cases/ebreak_drain_second.hex";
+  localparam int        DRAIN_SPACINGS   = 8;
+  localparam int        DRAIN_HALT_LIMIT = 200;
+  localparam bit [15:0] DRAIN_ROW_SUM    = 16'(16 * 255);
+
+  // Best word after rows accumulated in every lane, committed with dy 0
+  function automatic bit [31:0] drain_best_word(int rows);
+    return {16'(rows * DRAIN_ROW_SUM), 8'd0, 8'(-8)};
+  endfunction
+
+  task automatic test_ebreak_drain();
+    bit [31:0]   expected;
+    int unsigned start;
+    int unsigned halt_cycles;
+    string       what;
+
+    start_bench();
+    for (int index = 0; index < 256; index++) queue_fill(12'(index), 32'hFFFF_FFFF);
+    for (int index = 0; index < 64; index++) queue_fill(12'h800 + 12'(index), 32'h0);
+    fill_drain();
+    expected = drain_best_word(3);
+
+    for (int spacing = 0; spacing < DRAIN_SPACINGS; spacing++) begin
+      what = $sformatf("%0d no-operations between the last me.sad and the EBREAK", spacing);
+
+      // First program, halted within the limit with RUN cleared
+      load_program(DRAIN_FIRST);
+      result_words.delete();
+      reg_set(REG_PARAM0, spacing);
+      start = cycle;
+      reg_set(REG_CTRL, 1);
+      wait_halted(DRAIN_HALT_LIMIT, {what, ", first program"});
+      halt_cycles = cycle - start;
+      expect_reg(REG_CTRL, 32'h0, {what, ", CTRL after the first program's halt"});
+      check_word({what, ", result words of the first program"}, 32'(result_words.size()), 0);
+
+      // Second program on the kept accumulators
+      load_program(DRAIN_SECOND);
+      reg_set(REG_CTRL, 1);
+      wait_halted(DRAIN_HALT_LIMIT, {what, ", second program"});
+      repeat (10) @(negedge clk);
+      check_word({what, ", result word count"}, 32'(result_words.size()), 1);
+      if (result_words.size() == 0) continue;
+      check_word({what, ", best word of the second program"}, result_words[0], expected);
+      $display("%s: HALTED read %0d cycles after the RUN write began, best word 0x%08h", what,
+               halt_cycles, result_words[0]);
+    end
+    $display("EBREAK spacings %0d, best word due 0x%08h, 0x%08h if the last row is dropped", DRAIN_SPACINGS,
+             expected, drain_best_word(2));
+  endtask
+
+  // --------------------------------------------------------------------------
   // Run
   // --------------------------------------------------------------------------
   initial watchdog(3000);
@@ -2214,6 +2279,7 @@ module power_cases_tb;
       "fill_stalls": test_fill_stalls();
       "held_sad": test_held_sad();
       "held_sad_effects": test_held_sad_effects();
+      "ebreak_drain": test_ebreak_drain();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
 
