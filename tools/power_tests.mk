@@ -26,7 +26,7 @@ POWER_PROGRAMS     = sw/search.hex $(wildcard tests/cases/*.hex)
 # Runs of the locked bench, the workload first, and the directed cases
 POWER_TESTS = workload reset regreset collide backpressure tracker restart regmap
 POWER_CASES = fill_busy reg_reset ref_reset illegal_offset held_read reg_walk fill_stalls \
-              reset_bypass held_sad held_sad_effects
+              reset_bypass held_sad held_sad_effects ebreak_drain
 
 # Release 1.2, whose macros are clocked on every cycle
 POWER_OLD_COMMIT ?= 40ccce6
