@@ -195,20 +195,23 @@ revisions of release 1.2 carry as a metal-only change, RUNNING reads 1 in
 every core cycle in which RUN is 1 and HALTED is 0. Without it (the base
 and the change order as released in 1.1), RUNNING also falls while an
 EBREAK drains, so STATUS shows neither RUNNING nor HALTED for two core
-cycles. The table below gives the bits in each cycle of a halt, counted from
-the cycle in which EBREAK is in EX.
+cycles. An EBREAK waits in EX while an older ``me.sad`` is in the SAD
+pipeline or its commit is in the tracker, as ``me.best`` does. The table
+below gives the bits in each cycle of a halt, counted from the cycle in
+which EBREAK leaves EX, the last of its cycles in EX.
 
 =========================  ========  =================  ================  ======
 Core cycle                 CTRL.RUN  RUNNING, with fix  RUNNING, without  HALTED
 =========================  ========  =================  ================  ======
-0, EBREAK in EX            1         1                  1                 0
+0, EBREAK leaves EX        1         1                  1                 0
 1, EBREAK in MEM           1         1                  0                 0
 2, EBREAK in WB            1         1                  0                 0
 3 and later                0         0                  0                 1
 =========================  ========  =================  ================  ======
 
 By cycle 1 every instruction before the EBREAK has made its stores and
-result-FIFO pushes, and no later instruction executes. With the fix, a host
+result-FIFO pushes, every ``me.sad`` before it has accumulated its row and
+made its commit, and no later instruction executes. With the fix, a host
 that has set RUN sees RUNNING until the cycle in which HALTED rises, and the
 two bits never read 0 together between the start and the halt. Without it,
 a host that reads both bits as 0 after setting RUN can conclude that the

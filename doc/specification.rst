@@ -226,7 +226,9 @@ RV32I opcode execute as the base operation. The reference model rejects such
 programs rather than follow them. Encodings that RV32I reserves must not be
 used; their effect is undefined. EBREAK halts the
 core once all older instructions have completed, clears CTRL.RUN and sets
-STATUS.HALTED. Loads and stores ignore the address bits below their access
+STATUS.HALTED. It waits in EX, as ``me.best`` does, until the SAD pipeline
+and the tracker are empty, so every older ``me.sad`` has accumulated its
+row and made its commit. Loads and stores ignore the address bits below their access
 size, and fetch ignores bits 1:0 of the program counter. The program counter
 wraps within the 2 KB instruction memory. A jump target's bits 1:0 are
 dropped, so the program counter, AUIPC and links see them as 0. A jump at
