@@ -50,6 +50,21 @@ if {![info exists port_skew_loaded]} {
 # stands ahead of the flops it drives, and its enable is timed by the gating
 # check, so it is listed apart.
 lassign [port_register_pins $skew(ports)] port_pins gate_pins
+set macro_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+    if {[llength $pin] == 1 && [get_property $pin is_clock]} {
+      lappend macro_clock_pins $pin
+    }
+  }
+}
+set macro_found [dict create]
+if {![llength $macro_clock_pins]} {
+  error "skew_report: no macro clock pins found"
+}
 
 # Free or gated: a port register is gated when a clock gate stands on the
 # way from its clock pin up through the clock buffers and delay cells
@@ -178,6 +193,22 @@ foreach scene_object [sta::scenes] {
       lappend gate_lines [format "%-11s %-5s %8.3f %8.1f  %s" $scene $name $arrival \
         [expr {($arrival - $mean) * 1000.0}] $label]
     }
+
+    # Macro clock pins against the same mean
+    foreach pin $macro_clock_pins {
+      set label [get_full_name $pin]
+      set arrival [clock_pin_arrival $pin $name $scene]
+      if {$arrival eq ""} continue
+      dict incr macro_found $scene
+      set offset_ps [expr {($arrival - $mean) * 1000.0}]
+      set share [expr {abs($offset_ps) / 10.0 / $period}]
+      lappend macro_lines [format "%-11s %-5s %8.3f %8.1f %7.2f  %s" $scene $name $arrival $offset_ps $share $label]
+      if {$share > $skew(macro_limit_pct)} {
+        lappend over [format "FAIL: %s %s macro clock pin %s %.1f ps (%.2f%%) from the register mean, over the limit of %.2f%%" \
+          $scene $name $label $offset_ps $share $skew(macro_limit_pct)]
+        incr failures
+      }
+    }
   }
 }
 
@@ -201,7 +232,25 @@ if {[info exists gate_lines]} {
   }
 }
 
+if {[info exists macro_lines]} {
+  puts ""
+  puts "Macro clock pins, offset from the register mean"
+  puts [format "%-11s %-5s %8s %8s %7s  %s" scene clock clock_ns from_mean_ps skew_% pin]
+  foreach line $macro_lines {
+    puts $line
+  }
+}
+
 set_mode func
+
+# Every scene must have judged the macro clock pins
+foreach scene $skew(scenes) {
+  if {![dict exists $macro_found $scene] || [dict get $macro_found $scene] != [llength $macro_clock_pins]} {
+    lappend over "FAIL: $scene judged [expr {[dict exists $macro_found $scene] ? [dict get $macro_found $scene] : 0}]\
+      of [llength $macro_clock_pins] macro clock pins"
+    incr failures
+  }
+}
 
 # Every scene and clock must have been judged
 foreach scene $skew(scenes) {
