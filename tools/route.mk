@@ -81,7 +81,8 @@ skew-report: $(FINAL_DIR)/final.odb
 # SKEW_BUILD names its folder (build/innsbruck_me, build/innsbruck_me_eco,
 # build/innsbruck_me_metal or build/innsbruck_me_eco_metal). The check reads
 # what stands there and builds nothing. It fails with a FAIL: line on a
-# scene and clock over the limit, on a scene, clock or port set that it
+# scene and clock over the limit, on a macro clock pin further from the
+# register mean than the macro limit, on a scene, clock or port set that it
 # cannot judge, and when the report does not finish.
 SKEW_BUILD ?= $(PNR_BUILD)
 SKEW_LOG   ?= $(SKEW_BUILD)/final/skew_check.log
@@ -96,7 +97,8 @@ skew-check:
 	  echo "FAIL: no finished layout in $(SKEW_BUILD)/final"; exit 1; \
 	fi
 	@$(SKEW_ENV) $(ROUTE_LAYOUT) flow/skew_report.tcl > $(SKEW_LOG) 2>&1; status=$$?; \
-	sed -n '/^scene  *clock  *period/,/^$$/p; /^Port registers by class/,/^$$/p' $(SKEW_LOG) | grep -v '^\[\|^$$'; \
+	sed -n '/^scene  *clock  *period/,/^$$/p; /^Port registers by class/,/^$$/p; /^Macro clock pins/,/^$$/p' $(SKEW_LOG) \
+	  | grep -v '^\[\|^$$'; \
 	grep -E '^(FAIL|Port register skew)' $(SKEW_LOG); \
 	if [ $$status -ne 0 ] || ! grep -q '^Port register skew: within the limits' $(SKEW_LOG); then \
 	  grep -q '^FAIL' $(SKEW_LOG) || echo "FAIL: the skew report of $(SKEW_BUILD) did not finish, log in $(SKEW_LOG)"; \
