@@ -414,7 +414,7 @@ for {set index 0} {$index <= $scan(rclk_chain)} {incr index} {
         set pin [[$iterm getMTerm] getName]
         if {$pin eq "SCD"} {
           lappend next $cell
-        } elseif {[regexp {__(clk)?(buf|inv|bufinv|bufbuf)_|__clkdlybuf|__dlygate|__dlymetal} [[$cell getMaster] getName]]} {
+        } elseif {[regexp {__(clk)?(buf|inv|invlp|bufinv|bufbuf)_|__clkdlybuf|__dlygate|__dlymetal} [[$cell getMaster] getName]]} {
           foreach output [$cell getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
               if {$scan_out in [[$output getNet] getBTerms]} {
