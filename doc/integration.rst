@@ -27,7 +27,9 @@ those of run rel-27 (commit ``5d52822``), whose clock stage rel-28
 repeats, where a section names it. Other figures come from the 83.3 MHz
 base of release run rel-14 (commit ``9cdf230``) where a section names no
 run; the pins, grid and keep-out are the same on every layout. The 100 MHz
-base of rel-27 holds 37,580 standard cells (taps, fill and decap aside). The ports and registers are described in
+base of rel-27 holds 37,580 standard cells (taps, fill and decap aside).
+The layouts that include the core's EBREAK wait (run rel-29) have had no
+views built, so none of these figures is theirs. The ports and registers are described in
 "Innsbruck-ME interfaces", and the clocks, resets and modes in section 2 of
 "Innsbruck-ME motion-estimation engine" (the specification).
 
@@ -129,8 +131,8 @@ registers. A chip register that talks to the block therefore meets the
 budgets below only when its clock arrives with that mean insertion delay.
 The chip's clock tree must be balanced to it, or the difference must be
 taken from the budget. Read from the ``clk`` pin instead, a fill input at
-its 0 ns minimum would reach registers clocked 0.70 to 1.29 ns after the
-pin at ``ff_n40C_1v95``, and hold would fail. Every budget has a minimum of
+its 0 ns minimum would reach registers clocked as late after the pin as
+the table's ``ff_n40C_1v95`` rows give, and hold would fail. Every budget has a minimum of
 0 ns, and the reset inputs are bounded to one core period without a hold
 check: 12.0 ns at 83.3 MHz and 10.0 ns at 100 MHz. The budgets are the
 same in nanoseconds at both speed grades, so the time left inside the

@@ -503,18 +503,7 @@ written.
 7 Open
 ======
 
-* 100 MHz: C100's setup (+0.036 ns against +0.10 ns) and the
-  instruction memory's port 1 clock pin (0.49 ns behind the register mean
-  at ss, against 300 ps). rel-24 kept the pin within the target with the
-  taps aimed 0.15 ns late, at +0.016 ns of setup on its base.
-* 83.3 MHz and 100 MHz: the ``clk`` tree count (1,074 and 1,099 against
-  1,000, ``signoff/pending``), after the three attempts of section 4.
-* The 100 MHz base's trunk net from the south head runs along the south
-  read-bus strip and near a spare cluster (floorplan check, two faults),
-  as in release 1.6.
-* The ``best_take`` mutant of ``make held-mutants`` survives, being
-  equivalent; the target fails on it.
-* ``held_sad_effects`` does not cover jalr, a branch not taken, or a store
-  or load outside data memory. An EBREAK right behind a ``me.sad`` halts
-  while that ``me.sad`` is in the SAD pipeline, and RUN's fall then drops
-  its row; this holds with or without the hold and is not checked.
+The core's EBREAK wait (``runs/ebreak-mend.rst``) changed the netlist
+again, and its runs took up what these runs left open: the ``clk`` tree
+count, C100's setup and the instruction memory's clock pin. The record of
+those runs states what stays open.

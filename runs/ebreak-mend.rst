@@ -1,0 +1,165 @@
+.. ===========================================================================
+.. ebreak-mend.rst : EBREAK wait for older me.sad, layout runs
+.. ===========================================================================
+
+======================================
+Innsbruck-ME EBREAK wait, layout runs
+======================================
+
+1 Change
+========
+
+Specification section 4.1 halts the core on EBREAK once all older
+instructions have completed, and a ``me.sad`` completes in S6, where its
+row is accumulated. The core let an EBREAK leave EX while the SAD pipeline
+still held an older ``me.sad``. RUN fell two cycles later, and
+``me_ref_addr`` cleared the valid flags of the stages in flight, so with
+zero or one instruction between the last ``me.sad`` and the EBREAK its row
+was never accumulated.
+
+Commit ``1e0e043`` holds the EBREAK in EX while ``sad_busy`` or
+``track_busy`` is set, as ``me.best`` waits. ``sad_hold`` comes only with
+S1 valid, so the wait also covers a held S1 read, whose term it replaces.
+The halt table of the interface now counts from the cycle in which the
+EBREAK leaves EX (``1d6d974``).
+
+2 Tests
+=======
+
+The directed case ``ebreak_drain`` (``8b1062d``) runs two programs on the
+kept accumulators, with zero to seven no-operations between the last
+``me.sad`` and the EBREAK of the first. The second program's best word is
+due as 0x2FD000F8 (cost 12,240) at every spacing.
+
+============  ===========================================  ===================
+Spacing       RTL before ``1e0e043``                       RTL of ``1e0e043``
+============  ===========================================  ===================
+0 and 1       0x1FE000F8, the last row dropped (FAIL)      0x2FD000F8
+2 to 7        0x2FD000F8                                   0x2FD000F8
+============  ===========================================  ===================
+
+The case runs in ``make pr-tests`` and, with the ports alone, in
+sign-off's extra bench. The held-read mutants gained ``ebreak_stall``,
+which lets the EBREAK leave EX while it waits; ``ebreak_drain`` kills it
+with the probes and with the ports alone. ``make held-mutants`` now gives
+a mutant that every case passes to the equivalence checker, against the
+unmutated RTL, and counts it as equivalent only on a proof
+(``d3c3541``). Its result::
+
+    held-mutants: PASS, 7 killed, 1 proved equivalent of 8
+
+The proof of ``best_take`` took 4 s. ``held-mutants-equiv-bad`` runs the
+same proof on ``res_push`` and passes only when the checker finds the
+difference, which it did in 45 s.
+
+3 Layout run rel-29
+===================
+
+The change alters the synthesized netlist of every level, so both grades
+were laid out anew. Run ``rel-29`` cloned commit ``538f4ce`` twice into
+empty folders, with the locked files beside the checkouts, and ran ``make
+signoff-83 SIGNOFF_FLAGS=--record SIGNOFF_CORES=4`` and ``make
+signoff-100`` alike side by side from 09:26 UTC; both ended within an
+hour. The verdicts were::
+
+    SIGNOFF OPEN innsbruck_me: 28 passed; open: goals
+    SIGNOFF OPEN innsbruck_me-eco: 29 passed; open: goals
+    SIGNOFF OPEN innsbruck_me-metal: 29 passed; open: goals
+    SIGNOFF OPEN innsbruck_me-100: 28 passed; open: goals
+    SIGNOFF OPEN innsbruck_me-100-eco: 29 passed; open: goals
+
+The STATUS fix of the change order (C+F) was not built. The edit search
+fixed the host's read of STATUS (``u_regs.rdata_hold[0]``) with one spare
+buffer, then found no substitution point of at most two spare cells for
+the core's load of STATUS (``u_core.wb_memory[0]``)::
+
+    sink sets that fix every changed endpoint 4 (97 not fitting, 0 cones too large)
+    stopped: no substitution point with an implementation of at most 2 spare cells
+
+A reach of 250 and 400 um and windows of 200 and 400 nets stopped the same
+way. ``runs/signoff.csv`` holds rel-29's figures for the five levels that
+were built, and rel-23's for C+F.
+
+The table compares rel-29 with the runs of record of the stall mend (rel-23
+at 83.3 MHz, rel-28 at 100 MHz). Setup and hold are sign-off's at ss and
+ff; skew, reset and tree figures are the own checks'.
+
+=============================  =================  =================  =================  =================
+Figure                         B rel-23 / 29      C rel-23 / 29      B100 rel-28 / 29   C100 rel-28 / 29
+=============================  =================  =================  =================  =================
+Setup, ns                      +0.343 / +0.325    +0.287 / +0.324    +0.202 / +0.118    +0.036 / +0.073
+Hold, ns                       +0.095 / +0.075    +0.095 / +0.075    +0.068 / +0.089    +0.070 / +0.089
+Clock slew at tt, worst ps     145.7 / 121.9      147.2 / 121.9      136.3 / 124.6      136.3 / 128.3
+clk buffers and inverters      1,074 / 942        1,074 / 942        1,099 / 1,188      1,099 / 1,188
+Port-register skew, ss         1.50% / 1.57%      1.37% / 1.43%      1.72% / 1.68%      1.65% / 1.55%
+Reset assertion, ss, ns        +0.897 / +0.775    +0.866 / +0.757    +0.478 / +0.582    +0.464 / +0.524
+Workload power, mW             101.67 / 98.57     101.86 / 98.74     111.11 / 111.24    111.33 / 111.52
+Search, cycles                 678 / 678          678 / 678          677 / 677          677 / 677
+Cells added or moved           -                  289 / 249          -                  333 / 362
+=============================  =================  =================  =================  =================
+
+The search row is sign-off's ``bench_search_cycles``, within 1,100 on
+every level; the change order's search at depth 32 reads 906. IR drop is
+0.26% at 83.3 MHz and 0.32% at 100 MHz, and DRC, LVS, antennas and the
+equivalence of each netlist with its RTL passed on every level built.
+The 83.3 MHz tree now holds 942 buffers and inverters, within the limit of
+1,000: on this netlist the vector register file's quarters took fewer
+leaves, with the flow unchanged. The 100 MHz tree holds 1,188 (release
+1.6: 1,208).
+
+The 100 MHz base failed the floorplan check in two ways. Its scan chain
+walk stopped after 582 flops of chain 2 at a ``clkinvlp_4`` that repair
+had put on the chain, which the walk did not know (fixed in ``bff93ca``),
+and the trunk nets from the pin cell and the north head run along the
+north read-bus strip, as in release 1.6.
+
+4 Checks added after rel-29
+===========================
+
+No own check measured the grade's limit on macro clock pins, 3% of the
+period from the register mean. Since ``048b960`` the skew check lists every
+macro clock pin in every scene and fails above that limit. Run on rel-29's
+layouts, the 83.3 MHz base is within it (worst bank 6 port 1, -171.1 ps,
+1.43%), and the 100 MHz base is not::
+
+    func_slow   clk      3.884   -335.5    3.36  g_bank[2].u_bank.u_sram.u_macro/clk1
+    func_slow   clk      4.392    172.3    1.72  u_imem.u_macro/clk1
+
+The instruction memory's port 1 pin, 0.49 ns behind the mean on rel-27,
+stands at +172.3 ps here, within the limit.
+
+5 Trials
+========
+
+These ran on copies of rel-23's 83.3 MHz placement through the clock stage
+and are in no run of record.
+
+=========================  ==========================================================
+Trial                      ``clk`` buffers and inverters at the clock stage
+=========================  ==========================================================
+as the flow                1,074, equal to rel-23
+slew aim 0.195 / 0.210 ns  1,161 / 1,212 (``-max_slew`` given)
+without timing             1,074 (the tree builder's ``-no_timing``)
+no tree balance            1,074
+cell load derate 1.0       1,074
+buffer distance 300 um     1,233
+matched stages resized     998: a short matched stage takes a slower delay cell in
+                           place of a chain in front of it; setup after repair at
+                           the clock stage fell from +0.372 to +0.219 ns
+=========================  ==========================================================
+
+The leaves below the vector register file's gates drive about seven
+registers each, far below the slew aim and the cluster size, and none of
+the tree builder's options changed that. The last trial was not taken,
+since rel-29's netlist met the limit with the flow unchanged.
+
+6 Open
+======
+
+* The STATUS fix of the change order (C+F) on the new layout: the edit
+  search finds no fix of the core's load of STATUS within two spare cells.
+* 100 MHz: C100's setup (+0.073 ns against +0.10 ns), bank 2 port 1's
+  clock pin (-335.5 ps against 300 ps), the ``clk`` tree count (1,188
+  against 1,000) and the trunk nets along the north read-bus strip.
+* ``make views`` and the release bars were not run on rel-29's layouts,
+  so the integration notes' figures are those of rel-23 and rel-27.
