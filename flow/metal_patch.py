@@ -232,13 +232,14 @@ def traced_to(design, net):
     return net, inverted
 
 
-def buffered_loads(design, net):
-    """Loads of the net and of the buffers and inverters it drives."""
+def tree_loads(design, net):
+    """Loads of the net and of the buffers and inverters it drives, each
+    with whether it sees the net inverted, and the nets of that tree."""
     loads = []
-    stack = [net]
+    stack = [(net, False)]
     seen = set()
     while stack:
-        current = stack.pop()
+        current, inverted = stack.pop()
         if current in seen:
             continue
         seen.add(current)
@@ -247,10 +248,16 @@ def buffered_loads(design, net):
             cell = design.cells[instance.master]
             if design.kinds[name] == "logic" and len(cell.inputs()) == 1 and len(cell.outputs()) == 1:
                 for output, other in outputs_of(design, instance):
-                    stack.append(other)
+                    stack.append((other, inverted != (not is_buffer(cell))))
             else:
-                loads.append((name, pin))
+                loads.append((name, pin, inverted))
     return loads, seen
+
+
+def buffered_loads(design, net):
+    """Loads of the net and of the buffers and inverters it drives."""
+    loads, seen = tree_loads(design, net)
+    return [(name, pin) for name, pin, inverted in loads], seen
 
 
 def scan_chains(design):
@@ -516,14 +523,18 @@ class MetalPatch:
                         stack.append(load)
         return sorted(seen, key=lambda name: self.position[name])
 
+    def functional(self, name, pin):
+        cell = self.cells[self.base.netlist.instances[name].master]
+        return not (pin in ("SCD", "SCE") or pin_base(pin) in cell.clock_pins or is_spare(name))
+
     def functional_loads(self, net):
-        loads = []
-        for name, pin in self.base.loads.get(net, []):
-            cell = self.cells[self.base.netlist.instances[name].master]
-            if pin in ("SCD", "SCE") or pin_base(pin) in cell.clock_pins or is_spare(name):
-                continue
-            loads.append((name, pin))
-        return loads
+        return [(name, pin) for name, pin in self.base.loads.get(net, []) if self.functional(name, pin)]
+
+    def tree_functional_loads(self, net):
+        """Functional loads behind the net's buffers and inverters, with
+        whether each sees the net inverted."""
+        loads = tree_loads(self.base, net)[0]
+        return [(name, pin, inverted) for name, pin, inverted in loads if self.functional(name, pin)]
 
     def trial(self, sinks):
         """Required function (value, care) at the sink pins, with the nets
@@ -567,7 +578,8 @@ class MetalPatch:
     def candidates(self):
         """Sink sets to try: every functional load of a net in the fan-in
         of the changed endpoints, the loads that reach them, and each of
-        those alone."""
+        those alone; and the loads of one polarity that reach them behind
+        the buffers and inverters of a net."""
         base = self.base
         roots = [self.points[key] for key in self.differing]
         nets = base.fanin([net for net in roots if net])[1]
@@ -576,22 +588,26 @@ class MetalPatch:
             if key[0]:
                 reach.add(key)
         reach_nets = set(nets)
+
+        def leads(name, pin):
+            if (name, pin) in reach:
+                return True
+            if base.kinds[name] != "logic":
+                return False
+            instance = base.netlist.instances[name]
+            return any(other in reach_nets for output, other in outputs_of(base, instance))
+
         found = []
         seen = set()
+        trees = set()
         for net in sorted(nets, key=lambda item: (item not in roots, item)):
             if net.startswith("1'b") or net.startswith("spare_"):
                 continue
+            trees.add(traced_to(base, net)[0])
             loads = self.functional_loads(net)
             if not loads:
                 continue
-            leading = []
-            for name, pin in loads:
-                if (name, pin) in reach:
-                    leading.append((name, pin))
-                elif base.kinds[name] == "logic":
-                    instance = base.netlist.instances[name]
-                    if any(other in reach_nets for output, other in outputs_of(base, instance)):
-                        leading.append((name, pin))
+            leading = [(name, pin) for name, pin in loads if leads(name, pin)]
             sets = [tuple(loads)]
             if leading and len(leading) < len(loads):
                 sets.append(tuple(leading))
@@ -601,7 +617,23 @@ class MetalPatch:
                 if sinks not in seen and not self.feeds_scan_data(sinks):
                     seen.add(sinks)
                     found.append((net, sinks))
-        self.log("nets in the fan-in of the changed endpoints %d, sink sets %d" % (len(nets), len(found)))
+
+        # Buffering may split one signal over several nets, and a point
+        # that serves every endpoint then has sinks on more than one of them
+        single = len(found)
+        for root in sorted(trees):
+            if is_spare(root):
+                continue
+            loads = self.tree_functional_loads(root)
+            for polarity in (False, True):
+                sinks = tuple(sorted((name, pin) for name, pin, inverted in loads
+                                     if inverted == polarity and leads(name, pin)))
+                spread = set(base.netlist.instances[name].pins[pin] for name, pin in sinks)
+                if len(spread) > 1 and sinks not in seen and not self.feeds_scan_data(sinks):
+                    seen.add(sinks)
+                    found.append((root, sinks))
+        self.log("nets in the fan-in of the changed endpoints %d, sink sets %d, %d of them behind buffers" %
+                 (len(nets), len(found), len(found) - single))
         return found
 
     # ------------------------------------------------------------------
@@ -1177,10 +1209,11 @@ class MetalPatch:
             q_nets[register["name"]] = self.new_net()
             self.new_nets.append(q_nets[register["name"]])
         if self.point[0] is not None:
-            net, sinks = self.point
+            sinks = self.point[1]
             output = self.build(self.implementation, q_nets)
             for name, pin in sinks:
-                self.edits_rewires.append({"inst": name, "pin": pin, "from": net, "to": output})
+                before = self.base.netlist.instances[name].pins[pin]
+                self.edits_rewires.append({"inst": name, "pin": pin, "from": before, "to": output})
         for register, d_cells in zip(self.registers, self.d_implementations):
             d_net = self.build(d_cells, q_nets)
             flop = self.flop_for(register, q_nets[register["name"]], d_net)
@@ -1461,10 +1494,15 @@ def main():
         net, sinks = item.point
         if net is None:
             continue
-        log("substitution point %s, %d of %d functional loads rewired" %
-            (net, len(sinks), len(item.functional_loads(net))))
-        for name, pin in sinks:
-            log("  %s/%s" % (name, pin))
+        sink_nets = [item.base.netlist.instances[name].pins[pin] for name, pin in sinks]
+        if set(sink_nets) == {net}:
+            log("substitution point %s, %d of %d functional loads rewired" %
+                (net, len(sinks), len(item.functional_loads(net))))
+        else:
+            log("substitution point %s behind its buffers and inverters, %d of %d functional loads rewired" %
+                (net, len(sinks), len(item.tree_functional_loads(net))))
+        for (name, pin), sink_net in zip(sinks, sink_nets):
+            log("  %s/%s on %s" % (name, pin, sink_net))
         if item.implementation and item.implementation[0][0] == "source":
             log("new function: the existing net %s" % names(item.implementation[0][1]))
         else:

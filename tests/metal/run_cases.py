@@ -176,6 +176,19 @@ def best_gate_edits(code, text, edits):
     return faults
 
 
+def split_tree_edits(code, text, edits):
+    """Input s reaches both changed outputs through a buffer and two
+    inverters, and a third output keeps s. The three sinks behind the
+    chain move to t together, from the nets they stand on."""
+    if code != 0 or edits is None:
+        return ["exit %d, no edit list" % code]
+    moves = sorted((item["inst"], item["pin"], item["from"], item["to"]) for item in edits["rewire"])
+    expected = [("g1", "A", "n1", "t"), ("g2", "A1", "n1", "t"), ("g2", "B1", "n2", "t")]
+    if moves != expected:
+        return ["rewires %s, not %s" % (moves, expected)]
+    return []
+
+
 def fails_with(message):
     def expectation(code, text, edits):
         faults = []
@@ -204,6 +217,7 @@ CASES = [
                 "and no spare cluster within the reach of 150.0 um")),
     ("reset-kept", "reset_kept", [], reset_kept_edits),
     ("best-gate", "best_gate", [], best_gate_edits),
+    ("split-tree", "split_tree", [], split_tree_edits),
 ]
 
 
