@@ -77,7 +77,15 @@ the core's load of STATUS (``u_core.wb_memory[0]``)::
     stopped: no substitution point with an implementation of at most 2 spare cells
 
 A reach of 250 and 400 um and windows of 200 and 400 nets stopped the same
-way. ``runs/signoff.csv`` holds rel-29's figures for the five levels that
+way. The core's ``halted`` flop reaches both endpoints through a buffer
+and two inverters, so the sinks that must move stand on two nets, and the
+search built sink sets from the loads of one net only. Since ``a166ad6``
+it also offers the loads behind a net's buffer and inverter chain. On
+rel-29's change order it then finds one spare buffer (``spare_59_buf_0``)
+and three rewires, about 363 um of new wire, checked on four fresh pattern
+sets; on the base it gives the same edit list as before. The small case
+``split_tree`` of ``make metal-cases`` fails with the old search and
+passes with the new one. C+F has not been laid out with that edit list. ``runs/signoff.csv`` holds rel-29's figures for the five levels that
 were built, and rel-23's for C+F.
 
 The table compares rel-29 with the runs of record of the stall mend (rel-23
@@ -156,8 +164,8 @@ since rel-29's netlist met the limit with the flow unchanged.
 6 Open
 ======
 
-* The STATUS fix of the change order (C+F) on the new layout: the edit
-  search finds no fix of the core's load of STATUS within two spare cells.
+* The STATUS fix of the change order (C+F) is not laid out on the new
+  layout; its edit list exists since ``a166ad6``.
 * 100 MHz: C100's setup (+0.073 ns against +0.10 ns), bank 2 port 1's
   clock pin (-335.5 ps against 300 ps), the ``clk`` tree count (1,188
   against 1,000) and the trunk nets along the north read-bus strip.

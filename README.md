@@ -59,8 +59,9 @@ No level is signed off. The five levels built give SIGNOFF OPEN, the
 die-area goal alone open (`signoff/pending`, `runs/outline.rst`), as in
 release 1.6. Open:
 
-* C+F: the STATUS fix's edit search finds no fix of the core's load of
-  STATUS within two spare cells on the new change order.
+* C+F is not laid out. rel-29's edit search found no fix of the core's
+  load of STATUS within two spare cells; the search of `a166ad6` finds one
+  spare buffer and three rewires on that change order.
 * 100 MHz: C100 keeps +0.073 ns of setup against +0.10 ns; bank 2's
   port 1 clock pin stands 335.5 ps before the register mean (3% is
   300 ps); the `clk` tree holds 1,188 buffers and inverters against
