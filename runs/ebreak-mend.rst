@@ -136,7 +136,34 @@ layouts, the 83.3 MHz base is within it (worst bank 6 port 1, -171.1 ps,
 The instruction memory's port 1 pin, 0.49 ns behind the mean on rel-27,
 stands at +172.3 ps here, within the limit.
 
-5 Trials
+5 Run rel-30 and the change order's STATUS fix
+==============================================
+
+Run ``rel-30`` repeated rel-29 at commit ``bff93ca`` in clean clones, with
+the macro pin check and the chain walk fix in. The final DEFs of both bases
+equal rel-29's byte for byte, and every sign-off figure is rel-29's. The
+83.3 MHz base passed the floorplan, skew and tree checks. The 100 MHz
+base's floorplan check now fails on the two trunk nets alone, and its skew
+check on bank 2's port 1 clock pin::
+
+    FAIL: func_slow clk macro clock pin g_bank[2].u_bank.u_sram.u_macro/clk1 -335.5 ps (3.36%) from the register mean, over the limit of 3.00%
+
+rel-30's own C+F stopped in the edit search as rel-29's did. In the same
+clone, updated to ``3787173``, ``make eco-metal-signoff`` then built C+F
+with the search of ``a166ad6`` on rel-30's change order::
+
+    cell    spare_59_buf_0           sky130_fd_sc_hd__buf_4     A=_3412_, X=metal_1
+    rewire  eco_179/A1: net8184 -> metal_1
+    rewire  eco_187/A2: net8184 -> metal_1
+    rewire  u_core._08209_/A1: net802 -> metal_1
+    SIGNOFF OPEN innsbruck_me-eco-metal (not signed off): 29 passed; open: goals
+
+Detailed routing ended with no violation, no cell was added, moved,
+resized or removed, and the netlist is equivalent to the fixed change
+order's RTL. Setup is +0.324 ns, hold +0.075 ns and power 98.74 mW, as on
+C.
+
+6 Trials
 ========
 
 These ran on copies of rel-23's 83.3 MHz placement through the clock stage
@@ -161,11 +188,9 @@ registers each, far below the slew aim and the cluster size, and none of
 the tree builder's options changed that. The last trial was not taken,
 since rel-29's netlist met the limit with the flow unchanged.
 
-6 Open
+7 Open
 ======
 
-* The STATUS fix of the change order (C+F) is not laid out on the new
-  layout; its edit list exists since ``a166ad6``.
 * 100 MHz: C100's setup (+0.073 ns against +0.10 ns), bank 2 port 1's
   clock pin (-335.5 ps against 300 ps), the ``clk`` tree count (1,188
   against 1,000) and the trunk nets along the north read-bus strip.

@@ -31,20 +31,20 @@ innsbruck_me-eco,timed_endpoints,24536
 innsbruck_me-eco,wire_length_um,2.51156e+06
 innsbruck_me-eco-metal,bench_ring_search_cycles_32,906
 innsbruck_me-eco-metal,bench_search_cycles,678
-innsbruck_me-eco-metal,cell_area_um2,386745
+innsbruck_me-eco-metal,cell_area_um2,375865
 innsbruck_me-eco-metal,core_area_um2,3.43938e+06
 innsbruck_me-eco-metal,die_area_um2,3.4656e+06
 innsbruck_me-eco-metal,excepted_endpoints,1278
 innsbruck_me-eco-metal,exceptions,10
-innsbruck_me-eco-metal,hold_slack_ns,0.095402
+innsbruck_me-eco-metal,hold_slack_ns,0.074909
 innsbruck_me-eco-metal,max_delays_ns,12
 innsbruck_me-eco-metal,metal_cells_changed,0
 innsbruck_me-eco-metal,period_ns,12
-innsbruck_me-eco-metal,power_mw,101.857
-innsbruck_me-eco-metal,setup_slack_ns,0.287111
-innsbruck_me-eco-metal,synth_cells,25217
+innsbruck_me-eco-metal,power_mw,98.7425
+innsbruck_me-eco-metal,setup_slack_ns,0.324114
+innsbruck_me-eco-metal,synth_cells,25436
 innsbruck_me-eco-metal,timed_endpoints,24536
-innsbruck_me-eco-metal,wire_length_um,2.95475e+06
+innsbruck_me-eco-metal,wire_length_um,2.51066e+06
 innsbruck_me-metal,bench_search_cycles,678
 innsbruck_me-metal,cell_area_um2,373940
 innsbruck_me-metal,core_area_um2,3.43938e+06

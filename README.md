@@ -23,51 +23,48 @@ module, spare cells in black; `runs/innsbruck_me_100_final.png` shows the
 The RTL includes the core's stall behind a held S1 read and the EBREAK's
 wait for older `me.sad` (specification sections 3.1, 4.1 and 6), which
 release 1.6 lacked. Run `rel-29` (commit `538f4ce`) laid out all levels in
-clean clones with the locked files beside them; the STATUS fix of the
-change order (C+F) was not built on it. The record is
+clean clones with the locked files beside them, and `rel-30`
+(`bff93ca`) repeated it byte for byte; C+F was built in rel-30's clone at
+`3787173`. The record is
 `runs/ebreak-mend.rst`; `runs/runs.csv` lists runs.
 
 | Target | Specification | B | C | B+F | C+F | B100 | C100 | Status |
 |---|---|---|---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | OPEN | OPEN | OPEN | not built | OPEN | OPEN | open |
-| Die area | at most 2,790,000 um2 | 3,465,600 um2, 24% over | B's | B's | | B's | B's | open |
-| Setup at ss, func | at least +0.10 ns | +0.325 | +0.324 | +0.325 | | +0.118 | +0.073 | open (C100) |
-| Hold at ff | no violation | +0.075 | +0.075 | +0.075 | | +0.089 | +0.089 | met |
-| Clock slew at tt | at most 150 ps | 121.9 | 121.9 | 121.9 | | 124.6 | 128.3 | met |
-| Data slews, all corners | at most 1.5 ns | met | met | met | | met | met | met |
-| Core reset assertion, ss (ns) | no negative slack | +0.775 | +0.757 | +0.775 | | +0.582 | +0.524 | met |
-| Port-register skew, ss | 2.00% of the period | 1.57% | 1.43% | 1.57% | | 1.68% | 1.55% | met |
+| Sign-off | SIGNOFF PASS | OPEN | OPEN | OPEN | OPEN | OPEN | OPEN | open |
+| Die area | at most 2,790,000 um2 | 3,465,600 um2, 24% over | B's | B's | B's | B's | B's | open |
+| Setup at ss, func | at least +0.10 ns | +0.325 | +0.324 | +0.325 | +0.324 | +0.118 | +0.073 | open (C100) |
+| Hold at ff | no violation | +0.075 | +0.075 | +0.075 | +0.075 | +0.089 | +0.089 | met |
+| Clock slew at tt | at most 150 ps | 121.9 | 121.9 | 121.9 | 121.9 | 124.6 | 128.3 | met |
+| Data slews, all corners | at most 1.5 ns | met | met | met | met | met | met | met |
+| Core reset assertion, ss (ns) | no negative slack | +0.775 | +0.757 | +0.775 | +0.757 | +0.582 | +0.524 | met |
+| Port-register skew, ss | 2.00% of the period | 1.57% | 1.43% | 1.57% | 1.43% | 1.68% | 1.55% | met |
 | Macro clock pins, ss | 3% of the period | 1.43% | | | | 3.36% (bank 2) | | open (100 MHz) |
-| `clk` tree buffers | 1,000 | 942 | 942 | 942 | | 1,188 | 1,188 | open (100 MHz) |
-| Workload power, typical corner | at most 118.0 mW | 98.57 mW | 98.74 | 98.57 | | 111.24 | 111.52 | met |
-| Search of one block | at most 1,100 cycles | 678 | 678; 906 at depth 32 | 678 | | 677 | 677 | met |
-| IR drop, DRC, LVS, antennas | 3%, clean | 0.26%, clean | as B | as B | | 0.32%, clean | as B100 | met |
+| `clk` tree buffers | 1,000 | 942 | 942 | 942 | 942 | 1,188 | 1,188 | open (100 MHz) |
+| Workload power, typical corner | at most 118.0 mW | 98.57 mW | 98.74 | 98.57 | 98.74 | 111.24 | 111.52 | met |
+| Search of one block | at most 1,100 cycles | 678 | 678; 906 at depth 32 | 678 | as C | 677 | 677 | met |
+| IR drop, DRC, LVS, antennas | 3%, clean | 0.26%, clean | as B | as B | as B | 0.32%, clean | as B100 | met |
 | Change order: cells added or moved | at most 400 | | 249 | | | | 362 | met |
-| STATUS fix: metal only | no cell changed | | | 0 changed | not built | | | open (C+F) |
-| Netlist against RTL | proved equal | equal | equal | equal | | equal | equal | met |
+| STATUS fix: metal only | no cell changed | | | 0 changed | 0 changed | | | met |
+| Netlist against RTL | proved equal | equal | equal | equal | equal | equal | equal | met |
 
 Power rests on typical-only SRAM views and is an estimate. Every figure
 is sign-off's except the reset, skew, macro pin and tree rows, which are
 own checks. The search row is sign-off's `bench_search_cycles`, the
 longest interval between result words of the testbench's workload. The
-macro pin row was measured after the run on its layouts (commit
-`048b960`); the change orders' pins were not measured.
+macro pin row gives the bases' worst pins from rel-30's skew check.
 
 ## Status
 
-No level is signed off. The five levels built give SIGNOFF OPEN, the
-die-area goal alone open (`signoff/pending`, `runs/outline.rst`), as in
+No level is signed off. All six give SIGNOFF OPEN, the die-area goal
+alone open (`signoff/pending`, `runs/outline.rst`), as in
 release 1.6. Open:
 
-* C+F is not laid out. rel-29's edit search found no fix of the core's
-  load of STATUS within two spare cells; the search of `a166ad6` finds one
-  spare buffer and three rewires on that change order.
 * 100 MHz: C100 keeps +0.073 ns of setup against +0.10 ns; bank 2's
   port 1 clock pin stands 335.5 ps before the register mean (3% is
   300 ps); the `clk` tree holds 1,188 buffers and inverters against
   1,000; the trunk nets run along the north read-bus strip, as in
   release 1.6.
-* `make views` and the release bars were not run on rel-29's layouts;
+* `make views` and the release bars were not run on these layouts;
   the integration notes give the figures of rel-23 and rel-27.
 
 ## Releases
@@ -82,7 +79,7 @@ release 1.6. Open:
 | 1.5 | `0558436` | `rel-11` | four revisions OPEN, die-area goal; clock tree check passes ([record](runs/release-1.5.rst)) |
 | 1.6 | `9cdf230` | `rel-14` | six levels OPEN, die-area goal; 100 MHz grade added, its clock tree and trunk-wire checks open ([record](runs/release-1.6.rst)) |
 | (mend) | `a4217d1`, `06a36ca` | `rel-23`, `rel-28` | not a release: stall mend laid out, six levels OPEN, die-area goal; tree count, C100 setup target and a macro pin open ([record](runs/stall-mend.rst)) |
-| (mend) | `538f4ce` | `rel-29` | not a release: EBREAK wait laid out, five levels OPEN, die-area goal; C+F not built; C100 setup, a macro pin and the 100 MHz tree open ([record](runs/ebreak-mend.rst)) |
+| (mend) | `538f4ce`, `3787173` | `rel-29`, `rel-30` | not a release: EBREAK wait laid out, six levels OPEN, die-area goal; C100 setup, a macro pin and the 100 MHz tree open ([record](runs/ebreak-mend.rst)) |
 
 ## Building and testing
 
