@@ -163,6 +163,18 @@ resized or removed, and the netlist is equivalent to the fixed change
 order's RTL. Setup is +0.324 ns, hold +0.075 ns and power 98.74 mW, as on
 C.
 
+``signoff run --release`` then ran in that clone on the four 83.3 MHz
+levels::
+
+    SIGNOFF FAIL innsbruck_me: 29 passed; failed: goals
+    SIGNOFF FAIL innsbruck_me-eco: 30 passed; failed: goals
+    SIGNOFF FAIL innsbruck_me-metal: 30 passed; failed: goals
+    SIGNOFF FAIL innsbruck_me-eco-metal: 30 passed; failed: goals
+
+The failed goal is the die area alone on every level, as in every release,
+since pending rows do not apply at the release bars. The release bars were
+not run on the 100 MHz levels.
+
 6 Trials
 ========
 
@@ -194,5 +206,6 @@ since rel-29's netlist met the limit with the flow unchanged.
 * 100 MHz: C100's setup (+0.073 ns against +0.10 ns), bank 2 port 1's
   clock pin (-335.5 ps against 300 ps), the ``clk`` tree count (1,188
   against 1,000) and the trunk nets along the north read-bus strip.
-* ``make views`` and the release bars were not run on rel-29's layouts,
-  so the integration notes' figures are those of rel-23 and rel-27.
+* ``make views`` was not run on these layouts, so the integration notes'
+  figures are those of rel-23 and rel-27; the release bars were not run on
+  the 100 MHz levels.

@@ -64,8 +64,9 @@ release 1.6. Open:
   300 ps); the `clk` tree holds 1,188 buffers and inverters against
   1,000; the trunk nets run along the north read-bus strip, as in
   release 1.6.
-* `make views` and the release bars were not run on these layouts;
-  the integration notes give the figures of rel-23 and rel-27.
+* `make views` was not run on these layouts; the integration notes give
+  the figures of rel-23 and rel-27. The release bars, run on the 83.3 MHz
+  levels only, fail on the die-area goal alone.
 
 ## Releases
 
