@@ -22,6 +22,15 @@ set eco(setup_margin) 0.15
 # and read 159 ps at sign-off's typical corner, against its limit of 150.
 # This bound keeps about 25 ps of that limit in hand.
 set eco(leaf_slew) 0.18
+# Base cells that repair may also size, on the worst paths through new
+# logic that are still below eco(setup_margin) once the new logic alone has
+# been repaired: at most eco(path_cells) cells, from eco(path_count) paths.
+# In run rel-30 the 100 MHz change order kept +0.073 ns at sign-off on
+# the wrap into u_ref_addr.s1_addr, through base gates of the core's
+# forwarding logic ahead of the new cells and the base a22o_1 behind them,
+# which the hold on every base cell left at their first sizes.
+set eco(path_cells) 20
+set eco(path_count) 50
 
 set_thread_count $route(threads)
 open_routing_stage $base_dir/final/final.odb
@@ -529,6 +538,69 @@ foreach inst $new_insts {
 global_route -start_incremental
 repair_design -slew_margin $repair(slew_margin) -cap_margin $repair(cap_margin)
 hook_repair_setup $eco(setup_margin) $repair(passes)
+
+# Base cells on the paths that are still short: combinational standard
+# cells of the base on the worst paths through a new cell. The
+# eco(path_cells) of them with the longest delay on such a path are freed
+# for sizing (their nets stay held), and setup repair runs again.
+set path_delays {}
+foreach path [find_timing_paths -path_delay max -group_path_count $eco(path_count) \
+                -endpoint_path_count 1 -slack_max $eco(setup_margin) -sort_by_slack] {
+  set delays {}
+  set through_new 0
+  set previous {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    if {[get_property $pin is_port]} {
+      set previous {}
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    set name [[sta::sta_to_db_inst $cell] getName]
+    if {[dict exists $new_names $name]} {
+      set through_new 1
+    } elseif {[llength $previous] && [lindex $previous 0] eq $name} {
+      dict set delays $name [list [expr {$arrival - [lindex $previous 1]}] $cell]
+    }
+    set previous [list $name $arrival]
+  }
+  if {!$through_new} {
+    continue
+  }
+  dict for {name entry} $delays {
+    set inst [$block findInst $name]
+    set master [$inst getMaster]
+    set output_net {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set output_net [$iterm getNet]
+      }
+    }
+    if {![dict exists $masters $name] || [$master isBlock] || [$master isSequential]
+        || [string match spare_* $name] || $output_net eq "" || [$output_net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {![dict exists $path_delays $name] || [lindex [dict get $path_delays $name] 0] < [lindex $entry 0]} {
+      dict set path_delays $name $entry
+    }
+  }
+}
+set path_names {}
+set path_cells {}
+foreach {name entry} [lrange [lsort -stride 2 -index {1 0} -real -decreasing $path_delays] 0 [expr {2 * $eco(path_cells) - 1}]] {
+  lappend path_names $name
+  lappend path_cells [lindex $entry 1]
+}
+puts $log "Path cells: [llength $path_names] base cells freed for sizing, of [dict size $path_delays] on paths below the margin"
+foreach name $path_names {
+  puts $log [format "  %-36s %-26s %.3f ns" $name [dict get $masters $name] [lindex [dict get $path_delays $name] 0]]
+}
+if {[llength $path_cells]} {
+  unset_dont_touch $path_cells
+  hook_repair_setup $eco(setup_margin) $repair(passes)
+  report_scenes "after repair with the path cells at global route"
+}
 repair_timing -hold -hold_margin $repair(hold_margin)
 
 # Only new, repair and resized cells move in legalization. Repair may have
