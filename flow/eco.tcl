@@ -23,13 +23,14 @@ set eco(setup_margin) 0.15
 # This bound keeps about 25 ps of that limit in hand.
 set eco(leaf_slew) 0.18
 # Base cells that repair may also size, on the worst paths through new
-# logic that are still below eco(setup_margin) once the new logic alone has
-# been repaired: at most eco(path_cells) cells, from eco(path_count) paths.
+# logic or changed nets that are still below eco(setup_margin) once the new
+# logic alone has been repaired: at most eco(path_cells) cells, from
+# eco(path_count) paths.
 # In run rel-30 the 100 MHz change order kept +0.073 ns at sign-off on
 # the wrap into u_ref_addr.s1_addr, through base gates of the core's
 # forwarding logic ahead of the new cells and the base a22o_1 behind them,
 # which the hold on every base cell left at their first sizes.
-set eco(path_cells) 20
+set eco(path_cells) 30
 set eco(path_count) 50
 
 set_thread_count $route(threads)
@@ -516,10 +517,12 @@ foreach net [lsort -unique [concat $touched $trees]] {
   }
 }
 set free_cells [lmap inst $new_insts {get_cells [$inst getName]}]
+set free_drivers {}
 foreach net [lsort -unique [concat $touched $trees]] {
   set driver [$net getFirstDriverInst]
   if {$driver ne "NULL" && [$net getSigType] eq "SIGNAL" && ![[$driver getMaster] isBlock]} {
     lappend free_cells [get_cells [$driver getName]]
+    dict set free_drivers [$driver getName] 1
   }
 }
 set_dont_touch [get_nets *]
@@ -540,7 +543,9 @@ repair_design -slew_margin $repair(slew_margin) -cap_margin $repair(cap_margin)
 hook_repair_setup $eco(setup_margin) $repair(passes)
 
 # Base cells on the paths that are still short: combinational standard
-# cells of the base on the worst paths through a new cell. The
+# cells of the base on the worst paths through a new cell or through the
+# driver of a net that the edits changed, whose new loads slow base paths
+# too. The
 # eco(path_cells) of them with the longest delay on such a path are freed
 # for sizing (their nets stay held), and setup repair runs again.
 set path_delays {}
@@ -558,7 +563,7 @@ foreach path [find_timing_paths -path_delay max -group_path_count $eco(path_coun
     }
     set cell [get_cells -of_objects $pin]
     set name [[sta::sta_to_db_inst $cell] getName]
-    if {[dict exists $new_names $name]} {
+    if {[dict exists $new_names $name] || [dict exists $free_drivers $name]} {
       set through_new 1
     } elseif {[llength $previous] && [lindex $previous 0] eq $name} {
       dict set delays $name [list [expr {$arrival - [lindex $previous 1]}] $cell]
