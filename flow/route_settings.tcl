@@ -88,9 +88,14 @@ set cts(macro_offset)   0.0
 # the routed pins of run rel-27 stood +0.11 and +0.49 ns from the mean at
 # ss, the second over the 3% of the period that the grade's targets allow
 # a macro clock pin, while the gate enables kept +0.21 ns.
+# The bank taps aim 0.15 ns late at 10.0 ns. The register mean rose by
+# 0.16 ns at ss after the last trim round in run rel-30, so the routed bank
+# pins stood 35 to 336 ps before it, bank 2's port 1 over the 300 ps of the
+# grade. The banks keep at least 0.7 ns of setup on both sides of their
+# pins there, and 0.29 ns of hold at ff, where the aim comes to 0.06 ns.
 set cts(macro_tap_offsets) {}
 if {$grade_suffix eq "-100"} {
-  set cts(macro_tap_offsets) {clk_tap_u_imem_u_macro_* 0.28}
+  set cts(macro_tap_offsets) {clk_tap_u_imem_u_macro_* 0.28 clk_tap_g_bank_* 0.15}
 }
 
 # Leaves below the taps
