@@ -82,7 +82,7 @@ detailed_route -output_drc $route(drc_report) -verbose 1
 if {$route(routed_max_transition) ne ""} {
   set_max_transition $route(routed_max_transition) [current_design]
 }
-hook_repair_routed $route(repair_rounds) $repair(setup_margin) $repair(hold_margin) \
+hook_repair_routed $route(repair_rounds) $route(setup_margin) $repair(hold_margin) \
   [dict get $rc_rules slow] $repair(slew_margin) $repair(cap_margin) \
   $route(exact_extraction)
 repair_routed_held_nets 2 [dict get $rc_rules slow] $repair(slew_margin) $repair(cap_margin)
@@ -130,7 +130,7 @@ if {$route(leaf_split_slew) ne "" || $route(port_delay_review)} {
 
   if {$splits + $removed > 0} {
     detailed_route -output_drc $route(drc_report) -verbose 1
-    hook_repair_routed $route(repair_rounds) $repair(setup_margin) $repair(hold_margin) \
+    hook_repair_routed $route(repair_rounds) $route(setup_margin) $repair(hold_margin) \
       [dict get $rc_rules slow] $repair(slew_margin) $repair(cap_margin) \
       $route(exact_extraction)
   }

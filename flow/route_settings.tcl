@@ -168,6 +168,14 @@ set route(sram_gate_area) 0.06
 set route(drc_report)    $route_dir/drc.rpt
 # Rounds of repair on extracted wires after detailed routing
 set route(repair_rounds) 3
+# Setup slack that those rounds aim for, in ns. At 10.0 ns the rounds
+# stopped once the flow's extraction gave the base +0.05 ns, and on a
+# trial of rel-30's 100 MHz placement sign-off then read +0.085 ns on the
+# fill's write data into bank 7, against the grade's +0.10 ns: the two
+# extractions differ by path. The 100 MHz grade aims at +0.12 ns.
+if {![info exists route(setup_margin)]} {
+  set route(setup_margin) [expr {$grade_suffix eq "-100" ? 0.12 : $repair(setup_margin)}]
+}
 # Leaf slew at ss on extracted wires above which a routed leaf is split and
 # routed again, in the 100 MHz grade. Its base in run rel-19 had 6 clock
 # pins at up to 169 ps at tt behind VRF leaves of 0.24 ns at ss, which the
@@ -204,7 +212,12 @@ set route(exact_extraction) [expr {$grade_suffix eq "-100"}]
 # route_trunk_alone), in the 83.3 MHz grade. With the full route the pin
 # cell's net ran 221 um along the north read-bus strip (run rel-18). In the
 # 100 MHz grade the detailed route did not converge with it (runs rel-16
-# and rel-17), so it is off there. A trial may set it through ME_SETTINGS.
+# and rel-17). On rel-30's 100 MHz placement with the bank taps late and
+# the rounds aiming at +0.12 ns it routed clean and passed the floorplan
+# check, but sign-off's timing read +0.113 ns on the base and +0.091 ns on
+# the change order (trials r12t, c100u), against +0.144 and +0.144 ns
+# without it (r12, c100v), so it stays off there. A trial may set it
+# through ME_SETTINGS.
 if {![info exists route(trunk_alone)]} {
   set route(trunk_alone) [expr {$grade_suffix eq "" ? 1 : 0}]
 }
