@@ -10,8 +10,9 @@ Innsbruck-ME integration notes
 ========
 
 Innsbruck-ME is delivered as a hard block of one flat level in sky130hd. It
-holds ten SRAM macros and 32,963 standard cells, 988 of them spare cells,
-taps, fill and decap aside, on a die of 2280.00 x 1520.00 um. Signals are routed on met1 to met4, and
+holds ten SRAM macros and, at 83.3 MHz, 32,500 further cells (988 of
+them spare cells, antenna diodes included, taps, fill and decap aside) on a
+die of 2280.00 x 1520.00 um. Signals are routed on met1 to met4, and
 met5 carries only the supply straps. The block runs on two asynchronous
 clocks, ``clk`` for the core and ``rclk`` for the register port.
 
@@ -19,17 +20,16 @@ The block comes in two speed grades on the same die, macros, pins, power
 grid, spare cells and clock structure, so that either fits one slot:
 83.3 MHz (``clk`` at 12.0 ns) and 100 MHz (10.0 ns, the levels
 ``innsbruck_me-100`` and ``innsbruck_me-100-eco``, specification section
-13). The clock, scan, power and view figures of sections 3, 5, 6 and 9
-come from the layouts whose netlist holds the core's stall behind a held
-S1 read: run rel-23 (commit ``a4217d1``) at 83.3 MHz and run rel-28
-(commit ``06a36ca``) at 100 MHz; the 100 MHz views and clock figures are
-those of run rel-27 (commit ``5d52822``), whose clock stage rel-28
-repeats, where a section names it. Other figures come from the 83.3 MHz
-base of release run rel-14 (commit ``9cdf230``) where a section names no
-run; the pins, grid and keep-out are the same on every layout. The 100 MHz
-base of rel-27 holds 37,580 standard cells (taps, fill and decap aside).
-The layouts that include the core's EBREAK wait (run rel-29) have had no
-views built, so none of these figures is theirs. The ports and registers are described in
+13). The clock, power and view figures of sections 3, 6 and 9 come from
+the layouts whose netlist holds the core's stall behind a held S1 read and
+the EBREAK's wait: run rel-30 (commit ``bff93ca``) at 83.3 MHz, whose
+layouts run rel-31 repeated byte for byte, and run rel-31 (commits
+``43f81d2`` and ``3f6aea9``) at 100 MHz. Other figures come from the
+83.3 MHz base of release run rel-14 (commit ``9cdf230``) where a section
+names no run; the pins, grid and keep-out are the same on every layout,
+and the views of rel-30 and rel-31 give the tables of sections 2 and 6
+unchanged. The views' netlist of the 100 MHz base of rel-31 holds 38,788
+cells besides the macros, counted alike. The ports and registers are described in
 "Innsbruck-ME interfaces", and the clocks, resets and modes in section 2 of
 "Innsbruck-ME motion-estimation engine" (the specification).
 
@@ -84,37 +84,38 @@ from each clock pin to its sinks, with an ideal edge at the pin and without
 derates, on the extracted wires of each corner (maximum RC at
 ``ss_100C_1v60``, minimum RC at ``ff_n40C_1v95``). The mean is taken over
 the midpoints of early and late arrival at each sink. The figures are those
-of the 83.3 MHz base of run ``rel-23``; release 1.6's base read a mean of
+of the 83.3 MHz base of run ``rel-30``; release 1.6's base read a mean of
 3.032 ns at ss and 1.085 ns at ff.
 
 =====  ============  ===============  =====  ========  =========  ========
 Clock  Corner        Sinks            Count  Min (ns)  Mean (ns)  Max (ns)
 =====  ============  ===============  =====  ========  =========  ========
-clk    ss_100C_1v60  flip-flops       5750   1.972     3.228      4.316
-clk    ss_100C_1v60  SRAM clock pins  20     2.942     3.098      3.250
-rclk   ss_100C_1v60  flip-flops       81     0.654     0.663      0.674
-clk    ff_n40C_1v95  flip-flops       5750   0.690     1.148      1.530
-clk    ff_n40C_1v95  SRAM clock pins  20     1.042     1.103      1.149
-rclk   ff_n40C_1v95  flip-flops       81     0.256     0.261      0.266
+clk    ss_100C_1v60  flip-flops       5750   1.979     3.000      3.791
+clk    ss_100C_1v60  SRAM clock pins  20     2.828     2.939      3.049
+rclk   ss_100C_1v60  flip-flops       81     0.633     0.639      0.643
+clk    ff_n40C_1v95  flip-flops       5750   0.715     1.076      1.354
+clk    ff_n40C_1v95  SRAM clock pins  20     1.004     1.051      1.111
+rclk   ff_n40C_1v95  flip-flops       81     0.249     0.251      0.254
 =====  ============  ===============  =====  ========  =========  ========
 
-The 100 MHz base (``innsbruck_me-100`` of rel-27) has the same structure
+The 100 MHz base (``innsbruck_me-100`` of rel-31) has the same structure
 with its own leaves:
 
 =====  ============  ===============  =====  ========  =========  ========
 Clock  Corner        Sinks            Count  Min (ns)  Mean (ns)  Max (ns)
 =====  ============  ===============  =====  ========  =========  ========
-clk    ss_100C_1v60  flip-flops       5750   2.263     3.214      3.922
-clk    ss_100C_1v60  SRAM clock pins  20     2.928     3.153      3.703
-rclk   ss_100C_1v60  flip-flops       81     0.641     0.648      0.652
-clk    ff_n40C_1v95  flip-flops       5750   0.816     1.144      1.411
-clk    ff_n40C_1v95  SRAM clock pins  20     1.028     1.121      1.337
-rclk   ff_n40C_1v95  flip-flops       81     0.251     0.254      0.257
+clk    ss_100C_1v60  flip-flops       5750   2.259     3.278      3.968
+clk    ss_100C_1v60  SRAM clock pins  20     3.108     3.252      3.423
+rclk   ss_100C_1v60  flip-flops       81     0.663     0.670      0.677
+clk    ff_n40C_1v95  flip-flops       5750   0.820     1.167      1.394
+clk    ff_n40C_1v95  SRAM clock pins  20     1.098     1.163      1.236
+rclk   ff_n40C_1v95  flip-flops       81     0.260     0.263      0.267
 =====  ============  ===============  =====  ========  =========  ========
 
 A chip that takes either grade into one slot balances its tree to the
-grade it mounts: the mean register insertion differs by 0.01 ns at ss and 0.00 ns at ff (rel-27's 100 MHz base) between
-them.
+grade it mounts: the mean register insertion of the 100 MHz base of rel-31
+lies 0.28 ns later at ss and 0.09 ns later at ff than that of the
+83.3 MHz base of rel-30.
 
 The ten SRAMs are clocked through 20 clock gates inside the block, one per
 port, and about 4,900 flops through 144 more. The chip sees none of these
@@ -152,12 +153,11 @@ Ports                              Clock  Budget, func (ns)  Budget, shift (ns) 
 The timing models carry the insertion delay as clock tree arcs and must be
 timed with propagated clocks, since an ideal clock leaves the insertion
 delay out of every clock-to-output. At a load of 20 fF the clock-to-output
-of ``res_data[0]`` is 4.94 ns at ``ss_100C_1v60``, 2.62 ns at
-``tt_025C_1v80`` and 1.69 ns at ``ff_n40C_1v95`` at 83.3 MHz, and 5.08,
-2.70 and 1.73 ns on the 100 MHz base. The 5,750 flip-flops on
-``clk`` include the 76 spare flops, and the 81 on ``rclk`` the two spare
-flops beside the register port. The figures are those of the base in
-release run ``rel-11``. From release 1.5 the ``clk`` structure is the one
+of ``res_data[0]`` is 5.08 ns at ``ss_100C_1v60``, 2.70 ns at
+``tt_025C_1v80`` and 1.74 ns at ``ff_n40C_1v95`` on the 83.3 MHz base of
+rel-30, and 5.09, 2.70 and 1.74 ns on the 100 MHz base of rel-31. The
+5,750 flip-flops on ``clk`` include the 76 spare flops, and the 81 on
+``rclk`` the two spare flops beside the register port. From release 1.5 the ``clk`` structure is the one
 derived in section 12 of the specification, with the ``clk`` pin where
 release 1.4 had it; its mean insertion at ``ss_100C_1v60`` fell from 4.54
 to 3.03 ns and the clock-to-output by about the same 1.5 ns, so a chip tree
@@ -243,8 +243,8 @@ VSS  east   met5   48      16.3 to 1294.7
 VSS  north  met4   77      9.4 to 2072.0
 ===  =====  =====  ======  ==============
 
-The power of each revision was measured by sign-off in runs ``rel-23``
-(83.3 MHz) and ``rel-28`` (100 MHz) on the testbench's
+The power of each revision was measured by sign-off in runs ``rel-30``
+(83.3 MHz) and ``rel-31`` (100 MHz) on the testbench's
 ``workload`` run (twelve blocks searched in 117,120 ns at 83.3 MHz and in
 98,150 ns at 100 MHz, with the activity of every net taken from that run without cell
 delays), in functional mode at the typical corner (tt, 1.80 V, 25 C), with
@@ -258,12 +258,12 @@ Revision                  Macros     Clock    Registers  Other      Total
                           (mW)       (mW)     (mW)       logic      (mW)
                                                          (mW)
 ========================  =========  =======  =========  =========  =====
-Base                      64.74      8.39     10.24      18.31      101.67
-Change order              64.74      8.42     10.28      18.43      101.86
-Base, STATUS fix          64.74      8.39     10.24      18.31      101.67
-Change order, STATUS fix  64.74      8.42     10.28      18.43      101.86
-100 MHz base              66.86      10.10    11.91      22.24      111.11
-100 MHz change order      66.87      10.13    11.95      22.39      111.33
+Base                      64.79      7.93     9.83       16.02      98.57
+Change order              64.79      7.95     9.86       16.14      98.74
+Base, STATUS fix          64.79      7.93     9.83       16.02      98.57
+Change order, STATUS fix  64.79      7.95     9.86       16.14      98.74
+100 MHz base              66.83      9.69     12.38      22.59      111.49
+100 MHz change order      66.83      9.74     12.42      22.80      111.80
 ========================  =========  =======  =========  =========  =====
 
 Leakage is 0.11 mW of each total. Each macro port is clocked only in the
@@ -366,9 +366,9 @@ The views are checked before they are delivered. The abstract is read back
 and compared with the layout (size, every pin shape, the edge of every
 signal pin and the free keep-out). Each model is read into OpenSTA and its
 clock-to-output at ``res_data[0]`` is compared with flat timing, within 5
-ps on rel-23 and rel-27. The netlist without supply pins is timed with each
+ps on rel-30 and rel-31. The netlist without supply pins is timed with each
 extraction and each mode's constraints. Every net of the extractions is
-found in it, and each of the 1,449 drivers without parasitics (1,376 on
+found in it, and each of the 1,306 drivers without parasitics (1,339 on
 the 100 MHz base) drives nothing. Most of
 them are the open outputs of the spare cells and the unused read data pins
 of the macros' read-write ports. The slack of
@@ -377,25 +377,26 @@ that flat timing is given below in ns.
 ============  ==========  =========  ===========  ==========
 Corner        Func setup  Func hold  Shift setup  Shift hold
 ============  ==========  =========  ===========  ==========
-ss_100C_1v60  0.246       0.435      3.285        0.435
-tt_025C_1v80  3.682       0.186      7.504        0.186
-ff_n40C_1v95  4.287       0.097      9.076        0.097
+ss_100C_1v60  0.251       0.324      1.511        0.408
+tt_025C_1v80  3.421       0.143      6.542        0.192
+ff_n40C_1v95  4.097       0.078      8.493        0.092
 ============  ==========  =========  ===========  ==========
 
-On the 100 MHz base of rel-27, at 10.0 ns:
+On the 100 MHz base of rel-31, at 10.0 ns:
 
 ============  ==========  =========  ===========  ==========
 Corner        Func setup  Func hold  Shift setup  Shift hold
 ============  ==========  =========  ===========  ==========
-ss_100C_1v60  0.077       0.441      1.780        0.441
-tt_025C_1v80  2.202       0.166      5.686        0.166
-ff_n40C_1v95  2.913       0.074      7.249        0.074
+ss_100C_1v60  0.096       0.559      2.252        0.559
+tt_025C_1v80  2.286       0.245      6.132        0.245
+ff_n40C_1v95  2.984       0.127      7.601        0.127
 ============  ==========  =========  ===========  ==========
 
 These figures use the layout tool's extraction. The sign-off command
-extracts on its own and found +0.343 ns of setup slack at ``ss_100C_1v60``
-and +0.095 ns of hold slack at ``ff_n40C_1v95`` in the func mode at
-83.3 MHz, and +0.202 and +0.068 ns on the 100 MHz base.
+extracts on its own and found +0.325 ns of setup slack at ``ss_100C_1v60``
+and +0.075 ns of hold slack at ``ff_n40C_1v95`` in the func mode on the
+83.3 MHz base of rel-30, and +0.144 and +0.125 ns on the 100 MHz base of
+rel-31.
 
 10 Limits of the views
 ======================

@@ -1342,17 +1342,15 @@ The leaves are the part of the structure that follows the placement, and
 the vector register file's 64 gated quarters of 32 flops decide their
 count. Their median half-perimeter was 459 um on the 83.3 MHz base of
 release 1.6 and 959 um at 10.0 ns (trial T3), where their leaves took 531
-buffers instead of 308. The netlist with the core's stall behind a held S1
-read (section 6) places the core's vector write-back registers north of
-the data memory and draws part of the register file after them, 680 um at
-83.3 MHz (run ``rel-23``). The network then holds 1,074 buffers and
-inverters on the 83.3 MHz base of ``rel-23`` and 1,099 on the 100 MHz
-base of run ``rel-28``, over the limit of 1,000 in both grades, while
-the mean insertion stays within 3.5 ns. Splitting the spread gates by
-region gave more buffers, not fewer (803 against 777 from the tree builder
-on the placement of run ``rel-18``), since each copy takes a leaf level of
-its own, and holding the register file in a region laid it out by bit
-(797). The limit stays open in both grades (``runs/stall-mend.rst``).
+buffers instead of 308. Splitting the spread gates by region gave more
+buffers, not fewer (803 against 777 from the tree builder on the placement
+of run ``rel-18``), since each copy takes a leaf level of its own, and
+holding the register file in a region laid it out by bit (797). With the
+core's stall and the EBREAK's wait (sections 4.1 and 6), the mean
+half-perimeter of the register file's gated nets of 16 to 40 flops is 559 um on the 83.3 MHz base and 1,115 um
+on the 100 MHz base (runs ``rel-30`` and ``rel-31``), and the network holds
+942 and 1,182 buffers and inverters. The limit is met at 83.3 MHz and
+stays open at 100 MHz (``runs/ebreak-mend.rst``).
 
 13.5 Power
 ----------
@@ -1385,33 +1383,36 @@ the limit of 3%.
 ------------
 
 Release run ``rel-14`` built both levels of the grade from the RTL of
-release 1.5, and run ``rel-28`` from the RTL with the core's stall behind
-a held S1 read (section 6). Against the expectations of this section:
+release 1.5, and run ``rel-31`` from the RTL with the core's stall behind a
+held S1 read and the EBREAK's wait (sections 4.1 and 6). Against the
+expectations of this section:
 
 =====================================  ==================  ==================  ==================
-Figure                                 Expected            ``rel-14``, base /  ``rel-28``, base /
+Figure                                 Expected            ``rel-14``, base /  ``rel-31``, base /
                                                            change order        change order
 =====================================  ==================  ==================  ==================
-Setup, func, ss                        at least +0.10 ns   +0.232 / +0.155 ns  +0.202 / +0.036 ns
-Hold, ff                               no violation        +0.071 / +0.071 ns  +0.068 / +0.070 ns
-Reset assertion check, ss setup        positive            +0.527 / +0.510 ns  +0.478 / +0.464 ns
-Port-register skew, ss                 within 200 ps       158.5 / 159.3 ps    171.9 / 164.6 ps
-``clk`` buffers and inverters          at most 1,000       1,208 / 1,208       1,099 / 1,099
-Workload power, typical                about 110.1 mW      110.35 / 110.59 mW  111.11 / 111.33 mW
+Setup, func, ss                        at least +0.10 ns   +0.232 / +0.155 ns  +0.144 / +0.144 ns
+Hold, ff                               no violation        +0.071 / +0.071 ns  +0.125 / +0.125 ns
+Reset assertion check, ss setup        positive            +0.527 / +0.510 ns  +0.660 / +0.607 ns
+Port-register skew, ss                 within 200 ps       158.5 / 159.3 ps    180.2 / 166.7 ps
+``clk`` buffers and inverters          at most 1,000       1,208 / 1,208       1,182 / 1,182
+Workload power, typical                about 110.1 mW      110.35 / 110.59 mW  111.49 / 111.80 mW
 Cycles of one block, PARAM1 set        677                 677 / 677           677 / 677
 =====================================  ==================  ==================  ==================
 
 In ``rel-14`` every path class met its budget with no RTL change (section
 13.3). With the core's stall, the gate enables of the instruction memory
-are the binding class: their paths run from the core's forwarding
-registers through the branch and fetch-row compare logic, 8.7 ns at ss.
-The memory's taps aim 0.28 ns behind the register mean (0.15 ns in run
-``rel-24``, where the enables kept +0.016 ns). On the routed base of
-``rel-28`` its port 1 clock pin stands 0.49 ns (run ``rel-27``, whose clock stage ``rel-28`` repeats) behind the mean at ss,
-over the 3% of the period (300 ps) that the grade allows a macro clock
-pin; no own check measures that target, and the figure comes from the
-views' insertion table. Both levels give SIGNOFF OPEN in ``rel-28``; the change order keeps less than the +0.10 ns target. The buffer count stays open
-(section 13.4). The pins are those of the 83.3 MHz base, placed from a
+are a binding class: their paths run from the core's forwarding registers
+through the branch and fetch-row compare logic, 8.7 ns at ss, and the
+memory's taps aim 0.28 ns behind the register mean. The bank taps aim
+0.15 ns behind it, since the mean rises after the taps are trimmed. On the
+routed base of ``rel-31`` every macro clock pin lies within 3% of the
+period (300 ps) of the register mean at ss, the worst bank 3's port 0 at
+-170.6 ps, and the instruction memory's port 1 at +144.2 ps. The change
+order frees base cells on its short paths for sizing, and the repair on
+extracted wires aims at +0.12 ns in this grade (``runs/ebreak-mend.rst``).
+Both levels give SIGNOFF OPEN in ``rel-31``, the die-area goal alone open.
+The buffer count stays open (section 13.4). The pins are those of the 83.3 MHz base, placed from a
 table of its pins (``flow/pins.tcl``, written by ``make pin-table``) and
 compared by ``make pin-check``; the pin placer alone orders them by the
 netlist, which differs between the grades.

@@ -200,12 +200,163 @@ registers each, far below the slew aim and the cluster size, and none of
 the tree builder's options changed that. The last trial was not taken,
 since rel-29's netlist met the limit with the flow unchanged.
 
-7 Open
+7 The 100 MHz targets: trials and run rel-31
+============================================
+
+Three targets of release 1.6 were still missed at 100 MHz after rel-30:
+C100's setup (+0.073 ns against +0.10 ns), bank 2's port 1 clock pin
+(-335.5 ps against 300 ps) and the 83.3 MHz tree count, which rel-29 had
+already mended. Each trial below started from rel-30's 100 MHz placement
+and its own clock stage, and was judged by sign-off's timing group
+(``--only timing``, with ``frozen`` for the change order) and the own
+checks named.
+
+7.1 Causes
+----------
+
+* C100: the change order's repair could size only the new cells and the
+  drivers of the nets they touch. Its worst path ran from
+  ``u_core.wb_funct3[1]`` through the core's forwarding gates, a full adder
+  of the new wrap logic (0.84 ns) and the base ``u_ref_addr._103_``
+  (a22o_1) into ``u_ref_addr.s1_addr[3]``; the base gates stood at their
+  first sizes. The new loads on the forwarding nets also slowed base paths
+  that pass no new cell (``u_core.ex_rs1_value[21]`` fell from +0.377 to
+  +0.083 ns in trial c100t).
+* Bank pins: every bank clock pin stood 35 to 336 ps before the register
+  mean at ss, since that mean rose by 0.16 ns after the last trim round,
+  which aimed the macro taps at the mean.
+* The 100 MHz base itself: the repair rounds on extracted wires aimed at
+  +0.05 ns by the flow's extraction, which reads some paths worse and
+  others better than sign-off's. With the bank taps moved, sign-off read
+  +0.085 ns on the fill's write data into bank 7 (trial b100k).
+
+7.2 Changes
+-----------
+
+* ``38303d7``, ``6f60d41``: after the new logic is repaired, the 30
+  combinational base cells of longest delay on the 50 worst paths that
+  pass a new cell or the driver of a changed net, and are still below the
+  change order's margin, may be sized; setup repair runs again. At
+  83.3 MHz no such path is left (``Path cells: 0``).
+* ``6fd8708``: in the 100 MHz grade the bank taps aim 0.15 ns behind the
+  register mean.
+* ``43f81d2``: in the 100 MHz grade the repair rounds on extracted wires
+  aim at +0.12 ns. The trunk routed alone was tried again there (r12t):
+  clean and within the floorplan check, but with less setup on both levels,
+  so it stays off in that grade.
+* ``3f6aea9`` lowered the slew at which a new flop takes a clock leaf to
+  0.16 ns and was reverted by ``ddf9540`` (section 7.4).
+
+7.3 Trials
+----------
+
+======  ========================================  =========  ==========================================
+Trial   Layout                                    Setup, ns  Other figures
+======  ========================================  =========  ==========================================
+c100p   change order on rel-30's 100 MHz base,    +0.117     336 cells added, 37 moved
+        20 path cells
+b100k   base with the bank taps late              +0.085     macro pins -170.4 to +80.7 ps
+r12     b100k's clock stage, rounds at +0.12 ns   +0.144     equal to rel-31's base
+r12t    r12 with the trunk routed alone           +0.113     floorplan check passed
+c100t   change order on r12t, 20 path cells       +0.083     ``ex_rs1_value[21]`` slowed
+c100u   change order on r12t, ``6f60d41``         +0.091     384 cells added or moved
+c100v   change order on r12, ``6f60d41``          +0.144     383 cells added or moved
+======  ========================================  =========  ==========================================
+
+Every trial's detailed route ended without violation. ``runs/runs.csv``
+has a row for each.
+
+7.4 Run rel-31
+--------------
+
+Run ``rel-31`` cloned commit ``43f81d2`` twice into empty folders, with the
+locked files beside the checkouts, and ran ``make signoff-83
+SIGNOFF_FLAGS=--record SIGNOFF_CORES=4 THREADS=8`` and ``make signoff-100``
+alike side by side from 17:15 UTC. The verdicts were::
+
+    SIGNOFF OPEN innsbruck_me: 28 passed; open: goals
+    SIGNOFF OPEN innsbruck_me-eco: 29 passed; open: goals
+    SIGNOFF OPEN innsbruck_me-metal: 29 passed; open: goals
+    SIGNOFF OPEN innsbruck_me-eco-metal: 29 passed; open: goals
+    SIGNOFF OPEN innsbruck_me-100: 28 passed; open: goals
+    SIGNOFF OPEN innsbruck_me-100-eco: 29 passed; open: goals
+
+The final DEFs of all four 83.3 MHz levels equal rel-30's byte for byte,
+C+F included (one spare buffer, three rewires), and so does every
+sign-off figure of them. The 100 MHz base equals trial r12 and the change
+order trial c100v.
+
+=============================  ==================  ==================
+Figure                         B100 rel-30 / 31    C100 rel-30 / 31
+=============================  ==================  ==================
+Setup, ns                      +0.118 / +0.144     +0.073 / +0.144
+Hold, ns                       +0.089 / +0.125     +0.089 / +0.125
+Clock slew at tt, worst ps     124.6 / 124.7       128.3 / 124.8
+Worst macro clock pin, ss      3.36% / 1.71%       -
+Port-register skew, ss         1.68% / 1.80%       1.55% / 1.67%
+Reset assertion, ss, ns        +0.582 / +0.660     +0.524 / +0.607
+Workload power, mW             111.24 / 111.49     111.52 / 111.80
+Cells added or moved           -                   362 / 383
+``clk`` buffers and inverters  1,188 / 1,182       1,188 / 1,182
+=============================  ==================  ==================
+
+The search took 677 cycles on both levels, 906 at depth 32. IR drop is
+0.32%, and DRC, LVS, antennas and the equivalence with the RTL passed on
+both. Every macro clock pin now lies within 3% of the period (worst bank
+3's port 0 at -170.6 ps, then the data memory's port 0 at -150.2 ps), and
+the skew check passes.
+
+Own checks that failed on the 100 MHz levels:
+
+* ``check-floorplan`` on the base: the pin cell's trunk net runs along the
+  north read-bus strip in 8 segments on met3; the north head's net no
+  longer does. ``check-floorplan-trunk-bad`` then fails too, since its
+  damaged copy fails for that reason as well.
+* ``check-clock-tree``: 1,182 buffers and inverters (section 7.5).
+  ``check-clock-tree-bad`` fails for the same reason as the trunk case.
+* ``eco-check`` on the change order: the reserve leaf carries five of the
+  eight RING_DEPTH flops and reads 0.192 ns of slew at ss, over the leaf
+  bound of 0.18 ns with which the change order chooses leaves (rel-30:
+  0.178 ns). Sign-off's clock slew at tt, 150 ps, passes.
+
+Commit ``3f6aea9`` lowered that bound to 0.16 ns and the change order was
+laid out and signed off again in rel-31's 100 MHz clone. The check reads
+its bound from the same setting, so it failed four flops at 0.168 ns
+against 0.160 ns, and sign-off's setup fell to +0.015 ns on the base path
+``u_core.ex_rs1_value[18]``, slowed by the new loads on the forwarding
+nets (386 cells added or moved). ``ddf9540`` reverted it, and the change
+order was laid out again in that clone at ``ddf9540``. Every sign-off
+figure came out as the first time (the first layout was overwritten by the
+second and not kept for a byte comparison), ``eco-check`` failed as before,
+and the rclk walk passed.
+
+``signoff run --release`` then ran on all six levels. Each gave SIGNOFF
+FAIL on the die-area goal alone, as in every release, since pending rows do
+not apply at the release bars. ``make views`` ran on the 83.3 MHz base of
+rel-30 (equal to rel-31's) and ``make views GRADE=100 REV=100`` on rel-31's
+100 MHz base; both view checks passed, and the integration notes now give
+their figures.
+
+7.5 The 100 MHz clock tree
+--------------------------
+
+The tree builder gives each of the vector register file's gated quarters
+of 32 flops two to seven leaves (most three or four) at 83.3 MHz and three
+to eleven (most five or six) at 100 MHz, with up to three levels
+(``u_vrf._0040_``: 3 cells and 717 um of wire at 83.3 MHz, 16 cells and
+2,504 um at 100 MHz). The quarters are
+placed apart: the mean half-perimeter of the register file's gated nets
+of 16 to 40 flops (70 nets and 64 nets) is 559 um on rel-30's
+83.3 MHz placement, in columns about 30 to 80 um wide, and 1,115 um on the
+100 MHz placement, in boxes of about 350 x 380 um. The builder's buffers
+count 689 at 83.3 MHz and 912 at 100 MHz. The placement of the register
+file at 100 MHz was not changed.
+
+8 Open
 ======
 
-* 100 MHz: C100's setup (+0.073 ns against +0.10 ns), bank 2 port 1's
-  clock pin (-335.5 ps against 300 ps), the ``clk`` tree count (1,188
-  against 1,000) and the trunk nets along the north read-bus strip.
-* ``make views`` was not run on these layouts, so the integration notes'
-  figures are those of rel-23 and rel-27; the release bars were not run on
-  the 100 MHz levels.
+* 100 MHz: the ``clk`` tree count (1,182 against 1,000, section 7.5),
+  the pin cell's trunk net along the north read-bus strip, and
+  the reserve leaf of the 100 MHz change order's new flops (0.192 ns
+  against the 0.18 ns of ``eco-check``).
+* The die-area goal on every level, as in every release.

@@ -13,6 +13,36 @@ innsbruck_me,setup_slack_ns,0.32535
 innsbruck_me,synth_cells,25195
 innsbruck_me,timed_endpoints,24504
 innsbruck_me,wire_length_um,2.4476e+06
+innsbruck_me-100,bench_search_cycles,677
+innsbruck_me-100,cell_area_um2,404144
+innsbruck_me-100,core_area_um2,3.43938e+06
+innsbruck_me-100,die_area_um2,3.4656e+06
+innsbruck_me-100,excepted_endpoints,1234
+innsbruck_me-100,exceptions,10
+innsbruck_me-100,hold_slack_ns,0.124689
+innsbruck_me-100,max_delays_ns,10
+innsbruck_me-100,period_ns,10
+innsbruck_me-100,power_mw,111.494
+innsbruck_me-100,setup_slack_ns,0.143928
+innsbruck_me-100,synth_cells,28432
+innsbruck_me-100,timed_endpoints,24506
+innsbruck_me-100,wire_length_um,2.86915e+06
+innsbruck_me-100-eco,bench_ring_search_cycles_32,906
+innsbruck_me-100-eco,bench_search_cycles,677
+innsbruck_me-100-eco,cell_area_um2,406980
+innsbruck_me-100-eco,core_area_um2,3.43938e+06
+innsbruck_me-100-eco,die_area_um2,3.4656e+06
+innsbruck_me-100-eco,eco_cells_added_moved,383
+innsbruck_me-100-eco,excepted_endpoints,1282
+innsbruck_me-100-eco,exceptions,10
+innsbruck_me-100-eco,hold_slack_ns,0.125173
+innsbruck_me-100-eco,max_delays_ns,10
+innsbruck_me-100-eco,period_ns,10
+innsbruck_me-100-eco,power_mw,111.796
+innsbruck_me-100-eco,setup_slack_ns,0.143644
+innsbruck_me-100-eco,synth_cells,28202
+innsbruck_me-100-eco,timed_endpoints,24538
+innsbruck_me-100-eco,wire_length_um,2.92635e+06
 innsbruck_me-eco,bench_ring_search_cycles_32,906
 innsbruck_me-eco,bench_search_cycles,678
 innsbruck_me-eco,cell_area_um2,375865
@@ -60,33 +90,3 @@ innsbruck_me-metal,setup_slack_ns,0.325395
 innsbruck_me-metal,synth_cells,25303
 innsbruck_me-metal,timed_endpoints,24504
 innsbruck_me-metal,wire_length_um,2.44738e+06
-innsbruck_me-100,bench_search_cycles,677
-innsbruck_me-100,cell_area_um2,399511
-innsbruck_me-100,core_area_um2,3.43938e+06
-innsbruck_me-100,die_area_um2,3.4656e+06
-innsbruck_me-100,excepted_endpoints,1230
-innsbruck_me-100,exceptions,10
-innsbruck_me-100,hold_slack_ns,0.08868
-innsbruck_me-100,max_delays_ns,10
-innsbruck_me-100,period_ns,10
-innsbruck_me-100,power_mw,111.238
-innsbruck_me-100,setup_slack_ns,0.117748
-innsbruck_me-100,synth_cells,28432
-innsbruck_me-100,timed_endpoints,24504
-innsbruck_me-100,wire_length_um,2.88655e+06
-innsbruck_me-100-eco,bench_ring_search_cycles_32,906
-innsbruck_me-100-eco,bench_search_cycles,677
-innsbruck_me-100-eco,cell_area_um2,402617
-innsbruck_me-100-eco,core_area_um2,3.43938e+06
-innsbruck_me-100-eco,die_area_um2,3.4656e+06
-innsbruck_me-100-eco,eco_cells_added_moved,362
-innsbruck_me-100-eco,excepted_endpoints,1278
-innsbruck_me-100-eco,exceptions,10
-innsbruck_me-100-eco,hold_slack_ns,0.089351
-innsbruck_me-100-eco,max_delays_ns,10
-innsbruck_me-100-eco,period_ns,10
-innsbruck_me-100-eco,power_mw,111.522
-innsbruck_me-100-eco,setup_slack_ns,0.073141
-innsbruck_me-100-eco,synth_cells,28202
-innsbruck_me-100-eco,timed_endpoints,24536
-innsbruck_me-100-eco,wire_length_um,2.94528e+06
